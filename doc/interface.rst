@@ -1,0 +1,599 @@
+Numfor-DEMOD interface
+======================
+
+This manual gives what is seen at the ports of ``numfor_demod`` and of its
+carrier partition ``carrier_demod``, and every register that a configuration
+packet can write. All numbers are two's complement unless stated. Times in
+cycles are ``clk_core`` cycles (7.518 ns).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - west
+     - Core clock, 133 MHz
+   * - ``clk_ref``
+     - in
+     - 1
+     - west
+     - Reference clock, 10 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - west
+     - Core reset, active low
+   * - ``rst_ref_n``
+     - in
+     - 1
+     - west
+     - Reference-domain reset, active low
+   * - ``hop_strobe``
+     - in
+     - 1
+     - west
+     - Dwell boundary, high for one ``clk_ref`` cycle
+   * - ``smp_data``
+     - in
+     - 32
+     - south
+     - One symbol (two samples), or a configuration word
+   * - ``smp_valid``
+     - in
+     - 1
+     - south
+     - Beat valid
+   * - ``smp_tag``
+     - in
+     - 4
+     - south
+     - Beat tag
+   * - ``llr_data``
+     - out
+     - 40
+     - north
+     - LLRs of two symbols
+   * - ``llr_tag``
+     - out
+     - 4
+     - north
+     - Carrier (1:0), first beat of a dwell (2), last beat of a dwell (3)
+   * - ``llr_valid``
+     - out
+     - 1
+     - north
+     - Beat valid
+   * - ``llr_ready``
+     - in
+     - 1
+     - north
+     - Sink ready
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - Scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - west
+     - Test mode
+   * - ``scan_in``
+     - in
+     - 10
+     - west
+     - Scan chain inputs (0 and 1 top logic, 2 to 9 partitions)
+   * - ``scan_out``
+     - out
+     - 10
+     - west
+     - Scan chain outputs
+
+In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
+
+Sample port
+-----------
+
+A beat is taken in every cycle in which ``smp_valid`` is 1. There is no
+back-pressure on this port.
+
+.. list-table:: Tags
+   :header-rows: 1
+
+   * - ``smp_tag``
+     - Beat
+   * - 0 to 3
+     - Symbol of carrier 0 to 3
+   * - 4 to 7
+     - Last symbol of the current dwell of carrier 0 to 3
+   * - 8 to 13
+     - Reserved, dropped without effect
+   * - 14
+     - Configuration header
+   * - 15
+     - Configuration data
+
+A symbol beat holds two complex samples at two samples per symbol. The first
+sample in time is in bits 15:0. In each sample, I is in the low byte and Q in
+the high byte, both signed 8-bit.
+
+.. list-table:: Symbol beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - First sample, I
+   * - 15:8
+     - First sample, Q
+   * - 23:16
+     - Second sample, I
+   * - 31:24
+     - Second sample, Q
+
+Rules for the source:
+
+* At most one beat of a carrier in any two consecutive cycles, and on average
+  at most 20 Msym/s for each carrier.
+* The last symbol of each dwell of a carrier is sent with tag 4 to 7. A dwell
+  whose last beat is missing is closed by the next hop instead, and its last
+  symbols then wait for that hop (see the specification, dwell end).
+* Guard gap: no beat of any carrier from 64 cycles (481 ns) before the
+  ``clk_ref`` rising edge that samples ``hop_strobe`` high until 8 cycles
+  (60 ns) after it. A beat inside the gap may be counted in either dwell.
+* Every dwell with a header carries a payload of at least four times its
+  header length (the minimum dwell). A shorter one is processed correctly,
+  but its backlog delays the next dwell's start and may overflow the buffer.
+
+The guard gap makes the dwell boundary the same in every partition whatever
+the phase of the strobe synchronizer, and lets the last symbol of the old
+dwell leave the carrier loop before the hop reaches the partitions.
+
+Hop strobe
+----------
+
+``hop_strobe`` is sampled on the rising edge of ``clk_ref``. A strobe is one
+``clk_ref`` cycle high. The synchronized hop event follows the sampling edge
+by two to four ``clk_core`` cycles. Strobes must be at least 4 ``clk_ref``
+cycles apart. A strobe that is high when ``rst_ref_n`` or ``rst_core_n`` is
+released gives no hop.
+
+Configuration packets
+---------------------
+
+Configuration shares the sample port. A packet is a header beat (tag 14)
+followed by data beats (tag 15). A header opens a packet and closes any open
+one. Each data beat writes one 32-bit word at the packet's address, which then
+increments by one.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Word address of the first data beat
+   * - 23:16
+     - Number of data beats, 1 to 255, with 0 meaning 256
+   * - 31:24
+     - Reserved, written 0
+
+A packet closes when its count is reached, when another header arrives, or
+when the core is reset. Data beats with no open packet are dropped and have no
+effect. A packet that is closed early by a header has written the words it
+received. Writes to unmapped addresses are dropped. Configuration and symbol
+beats may be interleaved freely.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word address
+     - Target
+   * - 0x0000
+     - ``PLAN_CTRL`` register
+   * - 0x0100 to 0x01FF
+     - Plan SRAM, entry 0 to 255
+   * - 0x0200 to 0x02FF
+     - Reference SRAM, word 0 to 255
+   * - 0x1000 + 0x800 * c
+     - Carrier c registers (c = 0 to 3), see below
+   * - 0x1400 + 0x800 * c to 0x17FF + 0x800 * c
+     - Carrier c context words
+
+``PLAN_CTRL`` (write only, reset 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Plan length minus one
+   * - 15:8
+     - Restart entry
+   * - 31:16
+     - Reserved, written 0
+
+A write to ``PLAN_CTRL`` sets the length and restarts the plan: the dwell
+announced next is the restart entry, and later dwells follow it in order,
+wrapping after entry (length minus one) to entry 0. The dwell in progress is
+not changed. After a core reset the plan has one entry (entry 0), and entry 0
+is announced as the first dwell.
+
+Plan entry (one 32-bit word per dwell), for each carrier c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8c+5 : 8c
+     - Context of carrier c, 0 to 63
+   * - 8c+7 : 8c+6
+     - Modulation: 0 QPSK, 1 8PSK, 2 16APSK, 3 idle
+
+Reference SRAM word ``4 * ctx + w`` holds header reference symbols
+``16 * w`` to ``16 * w + 15`` of context ``ctx``, two bits each, symbol ``k``
+in bits ``2k+1 : 2k`` of its word. The low bit of a symbol is 1 for a negative
+I, the high bit 1 for a negative Q. The reference SRAM is shared by the four
+carriers.
+
+Carrier registers
+-----------------
+
+Each field is taken by the carrier at the start of each dwell. A write during
+a dwell applies from the next dwell on. All reset to 0 except where stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Bits
+     - Field
+   * - 0x000
+     - ``HDR_LEN``
+     - 6:0
+     - Header length in symbols, 0 to 64; 0 means no header and no replay
+   * - 0x001
+     - ``MU``
+     - 3:0
+     - FFE step size as a right shift; 15 freezes the FFE taps
+   * -
+     -
+     - 7:4
+     - DFE step size as a right shift; 15 freezes the DFE taps
+   * - 0x002
+     - ``LOOP``
+     - 3:0
+     - Proportional gain shift ``kp``; 15 removes the term
+   * -
+     -
+     - 7:4
+     - Integral gain shift ``ki``; 15 removes the term
+   * - 0x003
+     - ``LLR_SHIFT``
+     - 3:0
+     - Demapper output shift
+
+Fields not listed are reserved and written 0. Offsets 0x004 to 0x3FF are
+unmapped.
+
+Context words
+-------------
+
+Each carrier keeps 64 contexts. A context is eight 64-bit words, four in each
+context SRAM, and a configuration write reaches one 32-bit half of a word.
+The offset within the carrier's context region is
+``{ctx[5:0], sram, word[1:0], half}``. The low half (``half`` 0) is held in a
+staging register. The write of the high half commits both halves, the high
+half with the staged low half, as one 64-bit word. Write each word low half
+first.
+
+The eight words of a context are numbered ``g = 4 * sram + word``. Word ``g``
+holds two taps and 16 bits of loop state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of word g
+     - Field
+   * - 23:0
+     - Tap ``2g``: I in 11:0, Q in 23:12
+   * - 47:24
+     - Tap ``2g+1``: I in 35:24, Q in 47:36
+   * - 63:48
+     - Loop state bits ``16g+15 : 16g``
+
+Taps 0 to 11 are the feedforward taps (tap 0 applies to the newest sample),
+taps 12 to 15 the feedback taps for decisions one to four symbols old. Tap
+values are Q1.10 (1024 is 1.0). Loop state bits 15:0 are the NCO phase
+(65536 is one turn), bits 39:16 the frequency integrator, the rest reserved.
+FFE taps of index ``FFE_TAPS`` and above are not used, and they and the
+reserved loop-state bits are written back as 0.
+
+A context SRAM's contents after power-up are unknown, so every context that
+the plan uses must be written before its first dwell.
+
+LLR port
+--------
+
+A beat is transferred in every cycle in which ``llr_valid`` and
+``llr_ready`` are both 1. ``llr_valid`` never falls without a transfer, and
+the beat does not change while it waits. While ``rst_core_n`` holds the core
+in reset, ``llr_valid`` is 0.
+
+.. list-table:: LLR beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - First symbol: LLR of bit k in bits ``5k+4 : 5k``, k = 0 to 3
+   * - 39:20
+     - Second symbol, same layout
+
+Each LLR is a 5-bit value from -15 to +15. A positive value means that the bit
+is more likely 0. Bits that the modulation lacks (bit 2 and 3 for QPSK, bit 3
+for 8PSK) are 0. A symbol that was lost to a full buffer has every LLR 0 (an
+erasure). When a dwell's payload is odd, the second symbol of its last beat is
+absent and each of its four fields is 10000 (-16), which no LLR takes.
+
+``llr_tag[1:0]`` is the carrier, ``llr_tag[2]`` marks a dwell's first beat and
+``llr_tag[3]`` its last. A dwell of one or two payload symbols gives a single
+beat with both flags. Every dwell emits exactly its payload length in symbols,
+including erasures, and a dwell with no payload or an idle modulation emits no
+beat. The beats of one carrier leave in symbol order. Beats of different
+carriers are interleaved in an order that is not specified.
+
+Carrier partition ports
+-----------------------
+
+The partition ``carrier_demod`` is hardened once and placed four times. Every
+port is registered inside the partition, except ``clk_core``, ``rst_core_n``,
+``scan_en`` and ``scan_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - west
+     - Core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - west
+     - Core reset from the top's pin, buffered only
+   * - ``smp_valid``
+     - in
+     - 1
+     - south
+     - Symbol of this carrier
+   * - ``smp_data``
+     - in
+     - 32
+     - south
+     - Symbol, as at the top
+   * - ``smp_last``
+     - in
+     - 1
+     - south
+     - Last symbol of the dwell
+   * - ``smp_dwell``
+     - in
+     - 2
+     - south
+     - Dwell number of the symbol, counted by the top at each hop
+   * - ``cfg_valid``
+     - in
+     - 1
+     - south
+     - Configuration write to this carrier
+   * - ``cfg_addr``
+     - in
+     - 11
+     - south
+     - Carrier-local word address (0x000 registers, 0x400 contexts)
+   * - ``cfg_data``
+     - in
+     - 32
+     - south
+     - Write data
+   * - ``hop_load``
+     - in
+     - 1
+     - south
+     - Announcement of the next dwell
+   * - ``hop_ctx``
+     - in
+     - 6
+     - south
+     - Next dwell's context, valid with ``hop_load``
+   * - ``hop_mod``
+     - in
+     - 2
+     - south
+     - Next dwell's modulation, valid with ``hop_load``
+   * - ``hop_event``
+     - in
+     - 1
+     - south
+     - Dwell switch
+   * - ``hop_done``
+     - out
+     - 1
+     - south
+     - Pulse: new dwell in use and old context written back
+   * - ``ref_req``
+     - out
+     - 1
+     - south
+     - Reference word request, held until ``ref_valid``
+   * - ``ref_addr``
+     - out
+     - 8
+     - south
+     - Reference SRAM word address
+   * - ``ref_valid``
+     - in
+     - 1
+     - south
+     - Reference word returned
+   * - ``ref_data``
+     - in
+     - 32
+     - south
+     - Reference word
+   * - ``llr_valid``
+     - out
+     - 1
+     - north
+     - LLR beat
+   * - ``llr_data``
+     - out
+     - 40
+     - north
+     - As at the top
+   * - ``llr_first``
+     - out
+     - 1
+     - north
+     - First beat of a dwell
+   * - ``llr_last``
+     - out
+     - 1
+     - north
+     - Last beat of a dwell
+   * - ``llr_ready``
+     - in
+     - 1
+     - north
+     - Permission to send
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - Scan shift enable, buffered only
+   * - ``scan_mode``
+     - in
+     - 1
+     - west
+     - Test mode, buffered only
+   * - ``scan_in``
+     - in
+     - 2
+     - west
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - west
+     - Scan chain outputs
+
+The partition's LLR port uses a registered permission instead of a per-beat
+handshake: a beat is transferred in every cycle in which ``llr_valid`` is 1,
+and the partition raises ``llr_valid`` only in a cycle after it has sampled
+``llr_ready`` high. The top holds ``llr_ready`` high while its merge FIFO for
+the carrier has room for the beats that can still arrive over the registered
+round trip.
+
+The partition holds ``ref_req`` and ``ref_addr`` until it sees ``ref_valid``,
+and has one request open at a time. ``hop_load`` and ``hop_event`` are
+one-cycle pulses. ``hop_done`` is a one-cycle pulse for every ``hop_event``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Configuration write and the scheduler's read of the plan SRAM in the same cycle
+     - The write goes first. The read follows in the next cycle and returns
+       the new entry. An entry written before its announcement is used for
+       that dwell.
+   * - Configuration write and a partition's read of the reference SRAM
+     - The write goes first and the read follows, so it returns the new word.
+       Reference words are fetched for every announced dwell, also when its
+       context is the live one, so a write applies to every dwell announced
+       after the write.
+   * - Two or more partitions requesting reference words
+     - Served round-robin, one word per cycle. The order is free; each
+       request is served within 8 cycles.
+   * - Configuration write to a context word against prefetch or write-back
+     - After the write, the SRAM and any bank that holds the context contain
+       the written word, whatever the order. A write-back later in the same
+       dwell saves the bank, which includes the write and any LMS updates
+       made since. A write during the dwell that uses the context takes effect
+       at an unspecified symbol of that dwell; a write between dwells (in the
+       guard gap) applies from the next dwell's first symbol.
+   * - Symbol write and read of the buffer SRAM in the same cycle
+     - The write goes first; the read waits one cycle. Neither is lost.
+   * - Beats of the four partitions at the LLR merge
+     - Round-robin among carriers with a beat waiting. The order between
+       carriers is free; each carrier's order is kept and no beat is lost.
+   * - Configuration write to a carrier register in use
+     - The register changes at once; the carrier takes the new value at the
+       start of its next dwell.
+   * - Configuration write to the context staging register of another word
+     - A low half followed by a low half of another word replaces the staged
+       value. A high half commits with whatever low half is staged.
+   * - Hop while a configuration packet is open
+     - The packet continues. Its writes apply as above, so a packet that
+       spans a dwell start may be taken partly by each dwell.
+   * - ``PLAN_CTRL`` write while a hop is being processed
+     - The write applies to the next announcement. If the next dwell was
+       already announced, it is announced again with the restart entry, and
+       the partition prefetches it again into its idle bank.
+
+Resets
+------
+
+Each clock domain has its own reset. The reset pins are synchronized in each
+level, and the synchronized reset both asserts and releases on the clock, so
+both clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - Clears all core logic of the top and the partitions: open packets,
+       plan position and length, announcements, banks and their valid bits,
+       buffers, FIFOs and LLR beats in flight. SRAM contents (plan, reference,
+       contexts) are kept. The core is in reset from the third rising edge of
+       ``clk_core`` after the pin falls to the third after it rises. While it
+       is in reset, ``llr_valid`` is 0 and sample and configuration beats are
+       dropped. Beats sampled on the first three edges after the pin falls
+       may or may not take effect. A beat sampled on the fourth edge after
+       the pin rises is taken. After release the plan restarts at entry 0.
+   * - ``rst_ref_n``
+     - 4 ``clk_ref`` cycles
+     - Clears the strobe capture registers only. A strobe during this reset,
+       or one that is high when it ends, gives no hop. Core logic continues;
+       a lost hop is recovered by a ``PLAN_CTRL`` write.
+
+A reset of one domain alone never gives a spurious hop.

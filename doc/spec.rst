@@ -1,0 +1,500 @@
+Numfor-DEMOD specification
+==========================
+
+Numfor-DEMOD is the receive demodulator of a satellite terminal modem. It
+sits between the channelizer (south) and the FEC decoder (north), takes four
+beam-hopping carriers on one sample stream, equalizes and tracks each carrier,
+and emits max-log LLRs on one output stream. It is built in IHP SG13G2 for
+133 MHz at the slow corner (1.08 V, 125 C).
+
+The block has two levels. The carrier partition ``carrier_demod`` demodulates
+one carrier; it is hardened once and placed four times as ``u_carrier0`` to
+``u_carrier3``, west to east. The top ``numfor_demod`` holds the shared logic
+and the four copies. Ports, packets and registers are given in the interface
+manual (Numfor-DEMOD interface).
+
+.. list-table:: Names
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level
+     - ``numfor_demod``
+   * - Partition
+     - ``carrier_demod``
+   * - Core clock, 7.518 ns
+     - ``clk_core``
+   * - Reference clock, 100 ns, asynchronous
+     - ``clk_ref``
+   * - Resets, active low
+     - ``rst_core_n``, ``rst_ref_n``
+   * - Timing modes
+     - ``func``, ``shift``
+   * - Feedforward taps
+     - ``FFE_TAPS``, 6 to 12
+
+Carrier partition
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``smp_buffer``
+     - Writes each symbol with its dwell number, last flag and loss count
+       into the 256x48 buffer SRAM, and reads it back for the header pass,
+       the replay and the payload.
+   * - ``ffe``
+     - Fractionally spaced feedforward equalizer, ``FFE_TAPS`` complex taps
+       at T/2, computed by ceil(``FFE_TAPS``/5) complex multiply-accumulate
+       units time-shared over the slot.
+   * - ``derotator``, ``phase_detector``, ``loop_filter``, ``nco``
+     - Second-order carrier loop.
+   * - ``dfe``, ``slicer``
+     - Four decision-feedback taps, hard decisions and the error term.
+   * - ``demapper``
+     - Max-log LLRs, 5 bits each.
+   * - ``lms``
+     - Sign-error LMS for the FFE and DFE taps, time-shared over the slot.
+   * - ``context_ctrl``
+     - Dwell state machine, the two 256x64 context SRAMs, the two tap banks,
+       prefetch and write-back.
+   * - ``ref_client``
+     - Fetches the four reference words of each announced dwell into the
+       idle reference bank.
+   * - ``llr_pack``
+     - Pairs two symbols into a 40-bit beat and holds the output FIFO.
+   * - ``carrier_regs``
+     - Per-carrier registers, taken at each dwell start.
+
+Symbol slot
+~~~~~~~~~~~
+
+The datapath takes one symbol every five cycles (26.6 Msym/s against the
+20 Msym/s input), and the carrier loop closes in exactly those five cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - c0
+     - Derotation multiply of the FFE output by the NCO phasor
+   * - c1
+     - DFE subtraction (feedback sum prepared in the previous slot) and
+       slicing
+   * - c2
+     - Phase detection against the decision or the reference symbol
+   * - c3
+     - PI loop filter and phase accumulation
+   * - c4
+     - Sine and cosine lookup, registered for c0 of the next slot
+
+The FFE output, the feedback sum, the demapper and the LMS updates lie outside
+this recurrence and are pipelined. A path that misses timing inside the
+recurrence is fixed by moving work between c0 and c4 or by a faster structure,
+never by a sixth cycle, because a longer loop loses tracking within a dwell.
+
+A slot runs only when its symbol and the samples that the FFE needs are in
+hand, and when the output FIFO has room; otherwise the slot waits. Results
+never depend on such waits.
+
+Dwell sequence
+~~~~~~~~~~~~~~
+
+A dwell of one carrier is a guard gap, a header of ``HDR_LEN`` known QPSK
+symbols and a payload. Let ``N`` be the number of symbols of the dwell
+(received and lost) and ``H = min(HDR_LEN, N)``. The datapath processes one
+stream of symbols for each dwell:
+
+1. the header pass: symbols 0 to H-1, as they arrive;
+2. the replay: symbols 0 to H-1 again, read from the buffer;
+3. the payload: symbols H to N-1, following the replay.
+
+With ``HDR_LEN`` 0 there is no header pass and no replay. LLRs are emitted for
+payload symbols only. Every dwell emits exactly ``N - H`` symbols of LLRs.
+
+At the start of each pass (header pass and replay) the FFE window and the DFE
+history are cleared, so the replay starts from the same window and history as
+the header pass. The NCO phase at the start of the replay is set back by the
+header length times the frequency term:
+
+``phase = (phase - H * (freq >>> 8)) mod 65536``
+
+where ``phase`` and ``freq`` are the loop state after the header pass. The
+frequency integrator and the taps keep their trained values.
+
+In both header passes the decision is the reference symbol, for phase
+detection, the DFE history and the LMS error (data-aided). In the payload it
+is the slicer's decision for the dwell's modulation (decision-directed).
+
+Dwell boundaries
+~~~~~~~~~~~~~~~~
+
+The top counts synchronized hop events and tags every symbol with the count
+modulo 4 (its dwell number). The partition opens dwell ``n`` at its ``n``-th
+``hop_event`` and processes in it exactly the symbols tagged ``n mod 4``.
+Symbols that arrive before the first hop after reset, and symbols of a dwell
+whose modulation is idle, are dropped.
+
+A dwell's symbols end with the symbol that has the last flag. If that symbol
+is lost or the source omits the flag, the dwell's symbols end once the next
+``hop_event`` has arrived and no symbol of that number is left in the buffer.
+``hop_event`` travels with the distribution bus one cycle behind the symbols,
+so it never reaches a partition before a symbol tagged with the old number.
+FFE window samples beyond the dwell's last symbol read zero, so the last
+symbol never waits for the next dwell.
+
+The dwell switch happens at ``hop_event`` once the old dwell's last symbol
+has left the recurrence and its last LMS updates are committed. New symbols
+wait in the buffer until then. A dwell that receives no symbol still switches
+on its hops.
+
+Lost symbols
+~~~~~~~~~~~~
+
+A symbol that finds the buffer full is lost. The partition counts lost symbols
+and stores with the next symbol of the same dwell the number lost just before
+it (0 to 255, saturating). Losses not followed by a stored symbol of their
+dwell are added at the dwell's end. Each lost symbol is processed in its place
+as an erased symbol: both samples are zero, its phase error is 0, it makes no
+LMS update, and in the payload all its LLRs are 0.
+
+Context memory
+~~~~~~~~~~~~~~
+
+Each partition keeps taps and loop state for 64 dwell contexts in its two
+256x64 context SRAMs, at word ``4 * ctx + word`` of each (layout in the
+interface manual). Two tap banks hold one context each: the FFE and DFE taps,
+the phase and the frequency integrator, the context number and modulation,
+and a valid bit. One bank is live (read and updated by the datapath), the
+other idle. Two reference banks, exchanged at every dwell switch, hold the
+four reference words of the live and the next dwell.
+
+* ``hop_load`` announces the next dwell's context and modulation. The
+  partition then fetches its four reference words into the idle reference
+  bank, always, even when the context is the live one.
+* If the announced context differs from the live one, the partition reads
+  the context from both SRAMs into the idle tap bank once any write-back is
+  complete, and sets the bank's valid bit.
+* At the dwell switch the tap banks exchange roles in one cycle, unless the
+  next context equals the live one, in which case the live bank is kept and
+  nothing is read or written. The reference banks always exchange.
+* After an exchange the old context is written back from the now idle bank to
+  both SRAMs (four cycles, both SRAMs in parallel), only if that bank is
+  valid. The bank's valid bit is then cleared and ``hop_done`` pulses.
+* A switch waits until the next dwell's tap bank (when needed) and reference
+  bank are valid.
+* A configuration write to a context word goes to the SRAM and to any bank
+  that holds that context. A configuration write has priority over prefetch
+  reads; a write-back has priority over both.
+
+Taps of index ``FFE_TAPS`` to 11 and the reserved loop-state bits are written
+back as 0.
+
+Arithmetic
+----------
+
+All values are two's complement. ``>>>`` is an arithmetic right shift
+(rounding toward minus infinity). ``satN(v)`` clamps ``v`` to the signed
+``N``-bit range. ``sign(v)`` is +1 for ``v >= 0`` and -1 otherwise, and
+``csgn(v) = sign(Re v) + j sign(Im v)``.
+
+Feedforward equalizer
+~~~~~~~~~~~~~~~~~~~~~
+
+Let ``s[i]`` be sample ``i`` of the dwell (two per symbol, symbol ``m``
+holding samples ``2m`` and ``2m+1``), with ``s[i] = 0`` outside
+``0 .. 2N-1`` and for erased symbols. With ``la = floor(FFE_TAPS / 4)`` the
+window of symbol ``n`` is ``x_k = s[2(n + la) + 1 - k]`` for
+``k = 0 .. FFE_TAPS-1``, and
+
+``y_n = sat12((sum_k c_k * x_k + 128) >>> 8)``
+
+per component, with complex products ``c * x``, taps ``c_k`` in Q1.10 and
+samples as received.
+
+Derotator and NCO
+~~~~~~~~~~~~~~~~~
+
+The NCO holds a 16-bit phase (65536 is one turn). The phasor for a phase is
+``C = round(255 * cos(2 pi i / 256))`` and ``S = round(255 * sin(2 pi i / 256))``
+with ``i = phase[15:8]``, rounded half away from zero. Symbol ``n`` is
+derotated with the phasor of ``phase_n``:
+
+``z_I = sat12((y_I * C + y_Q * S + 128) >>> 8)``
+
+``z_Q = sat12((y_Q * C - y_I * S + 128) >>> 8)``
+
+Decision feedback and slicer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With decisions ``a_m`` of the current pass (0 before the pass starts) and
+feedback taps ``d_j`` (Q1.10, ``j = 1 .. 4``):
+
+``f_n = sat12((sum_j d_j * a_{n-j} + 512) >>> 10)`` per component
+
+``q_n = sat12(z_n - f_n)`` per component
+
+The decision ``a_n`` is the reference point in the header passes and the
+slicer's point in the payload. The error is ``e_n = q_n - a_n`` (13 bits).
+
+.. list-table:: Constellations (signal units, radius 256)
+   :header-rows: 1
+
+   * - Modulation
+     - Points and labels
+   * - QPSK and header references
+     - (+-181, +-181). Label bit 0 is 1 for negative I, bit 1 for negative Q.
+   * - 8PSK
+     - Point ``k`` at angle 45k degrees: (256, 0), (181, 181), (0, 256),
+       (-181, 181), (-256, 0), (-181, -181), (0, -256), (181, -181). Label
+       ``k xor (k >> 1)``.
+   * - 16APSK 4+12
+     - Inner ring (+-68, +-68). Outer ring at 15 + 30m degrees:
+       (+-247, +-66), (+-181, +-181), (+-66, +-247). Label bit 0 is 1 for
+       negative I and bit 1 for negative Q. Bits 3:2 are 00 for an outer
+       point next to the I axis, 01 for an outer point on a diagonal, 11 for
+       an outer point next to the Q axis and 10 for an inner point.
+
+The slicer decides with ``a = |q_I|`` and ``b = |q_Q|``, and signs
+``q_I >= 0`` and ``q_Q >= 0`` choosing the quadrant:
+
+* QPSK: by the signs alone.
+* 8PSK: the I-axis point if ``256 b < 106 a``, else the Q-axis point if
+  ``256 a < 106 b``, else the diagonal point.
+* 16APSK: the inner point if ``max(a, b) + (min(a, b) >> 1) < 186``; else the
+  outer point next to the I axis if ``256 b < 148 a``, next to the Q axis if
+  ``256 a < 148 b``, else on the diagonal.
+
+Phase detector and loop filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pe_n = sat12((q_Q * a_I - q_I * a_Q) >>> 10)``, or 0 for an erased symbol.
+
+With ``p = pe_n * 4096`` (24 bits), ``ki`` and ``kp`` from ``LOOP`` (a shift
+of 15 gives a term of 0):
+
+``freq = sat24(freq + (p >>> ki))``
+
+``phase_{n+1} = (phase_n + ((freq + (p >>> kp)) >>> 8)) mod 65536``
+
+using the updated ``freq``.
+
+LMS
+~~~
+
+From symbol ``n`` (not erased), with its phasor ``(C, S)``, window ``x_k``
+and the back-rotated error ``e_b = (e_I C - e_Q S) + j (e_Q C + e_I S)``:
+
+* FFE, ``g = csgn(e_b)``, for each ``k``:
+  ``t = (g_I x_I + g_Q x_Q) + j (g_Q x_I - g_I x_Q)`` and
+  ``c_k = sat12(c_k - (t >>> mu_ffe))`` per component.
+* DFE, ``g = csgn(e_n)``, for each ``j``: with ``a = a_{n-j}``,
+  ``u = (g_I a_I + g_Q a_Q) + j (g_Q a_I - g_I a_Q)`` and
+  ``d_j = sat12(d_j + (u >>> mu_dfe))`` per component.
+
+A step of 15 makes no update. The update from stream symbol ``m`` (counting
+every symbol of the header pass, the replay and the payload in order) is used
+from stream symbol ``m + 3`` on: the FFE output and feedback sum of stream
+symbol ``m`` use the taps with every update from stream symbols 0 to ``m - 3``.
+This is fixed by stream position, not by cycles. All updates of a dwell are
+committed before its write-back.
+
+Demapper
+~~~~~~~~
+
+With ``r = (q + 4) >>> 3`` per component and each point ``p`` of the
+modulation at ``round(p / 8)`` per component (rounded half away from zero),
+``D(p) = (r_I - p_I)^2 + (r_Q - p_Q)^2``. For each label bit ``k`` of the
+modulation, ``M0`` and ``M1`` are the least ``D`` over the points whose bit
+``k`` is 0 and 1, and
+
+``LLR_k = clamp((M1 - M0) >>> LLR_SHIFT, -15, 15)``
+
+Beats pair payload symbols in order; the first symbol of a pair is in bits
+19:0.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``smp_ingress``
+     - Registers the sample port at the pins, decodes the tag, adds the dwell
+       number and last flag, and passes configuration beats to the decoder.
+   * - ``cfg_decoder``
+     - Frames packets, writes ``PLAN_CTRL``, the plan and reference SRAMs,
+       and sends carrier writes down the distribution bus.
+   * - ``smp_distribute``
+     - The registered bus along the south strip, one stage at each
+       partition, carrying symbols, carrier writes and hop messages.
+   * - ``hop_sync``
+     - Captures ``hop_strobe`` on ``clk_ref`` and brings it to ``clk_core``
+       through a two-flop synchronizer and a rising-edge detector.
+   * - ``hop_scheduler``
+     - Steps through the plan SRAM, announces each next dwell and sends the
+       dwell switch.
+   * - ``ref_server``
+     - Serves reference words from the reference SRAM, round-robin.
+   * - ``llr_merge``
+     - A FIFO for each partition, a round-robin merge and a two-entry skid
+       buffer at the north pins.
+
+Hop path
+~~~~~~~~
+
+The strobe is captured on ``clk_ref``. The capture register is gated by an
+armed flag that sets only after the strobe has been seen low since
+``rst_ref_n`` ended, so a strobe cut by that reset gives no hop and the reset
+itself never makes a rising level. The level passes a two-flop synchronizer
+into ``clk_core``, and a rising-edge detector whose history resets to 1 gives
+the hop event, so a level that is high when the core reset ends gives none.
+
+On the event ``smp_ingress`` advances the dwell number, and the scheduler
+sends ``hop_event`` down the bus. It then reads the next plan entry and sends
+``hop_load`` with each carrier's context and modulation. After reset release
+the scheduler announces entry 0.
+
+The dwell switch, from the synchronized hop event to the new context in use
+with the old one written back, is budgeted for the farthest partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Hop scheduler register
+     - 1
+   * - Bus along the south strip, one register at each partition
+     - 4
+   * - Partition input register and bank exchange
+     - 2
+   * - Write-back of four words to both context SRAMs
+     - 5
+   * - Total, against a limit of 22
+     - 12
+
+The bound holds for a hop at which the old dwell's symbols are finished,
+which the guard gap ensures for a source that keeps the interface rules. An
+assertion in the RTL checks it on every such hop.
+
+LLR flow control
+~~~~~~~~~~~~~~~~
+
+A partition sends beats while its registered ``llr_ready`` is high. The merge
+FIFO of each partition raises ``llr_ready`` while it has at least as many free
+entries as beats can arrive over the registered round trip (from the FIFO's
+level through the return registers to the partition and back through the
+forward registers). At the north pins a two-entry skid buffer lets
+``llr_ready`` be registered without losing a beat.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` clocks everything but the strobe capture. ``clk_ref`` carries
+only the hop strobe, and its one crossing is the two-flop synchronizer.
+
+Each level synchronizes its reset pins with a three-stage synchronizer whose
+output both asserts and releases on the clock. The reset therefore never
+changes a register that feeds an SRAM input inside the macro's setup and hold
+window. Reset lengths and effects are given in the interface manual.
+
+Every register is a scan register. In ``shift`` both clocks run at 25 MHz,
+``scan_en`` and ``scan_mode`` are 1, clock gates are transparent through
+their test enable, and resets follow their pins, which are held high. The
+``clk_ref`` registers join chain 0 behind a lockup latch. Clocks, resets,
+``scan_en`` and ``scan_mode`` reach the partitions through buffers only.
+Register groups with an enable are clock-gated, aiming at four fifths of all
+registers behind a gate. SRAMs, clock gates, synchronizers and reset
+synchronizers stand behind wrappers. SRAM BIST inputs are tied off,
+``A_DLY`` is tied to 1 and ``A_BM`` is tied high.
+
+Sizes and margins
+-----------------
+
+Buffer
+~~~~~~
+
+The buffer holds the header until the replay has read it, plus the payload
+that arrives meanwhile. With a 64-symbol header at 20 Msym/s the header pass
+ends about 64 symbols after the header started (3.2 us), and the replay takes
+64 slots at 26.6 Msym/s (2.4 us), during which about 48 more symbols arrive,
+so the peak is about 64 + 48 = 112 of 256 entries. The backlog then drains
+at 6.6 Msym/s, which takes about 970 cycles (7.3 us, about 146 symbol times).
+A dwell therefore finishes before its hop only if its payload is at least
+four header lengths (the minimum dwell).
+
+LLR back-pressure stops the slots. At 20 Msym/s the 144 free entries left at
+the peak last 7.2 us of stall. A stall that ends too late in a dwell leaves
+a backlog that delays the next dwell's switch but gives exact LLRs.
+
+Memory timing
+~~~~~~~~~~~~~
+
+Every SRAM output is captured by a register with no logic in front, because
+a read takes about 5.2 ns of the 7.518 ns period at the slow corner. SRAM
+input hold reaches 1.2 ns at the slow corner and is repaired in the flow.
+
+Port budgets
+~~~~~~~~~~~~
+
+Sample input (3.4 ns external delay), LLR output (3.0 ns) and ``llr_ready``
+(3.0 ns) leave about 4 ns inside, so these ports are registered at the pins.
+Partition ports are registered inside the partition and driven by registers
+next to its pins in the top, and long top wires are registered at least
+every 1.4 mm.
+
+Power
+~~~~~
+
+The static IR-drop limit of 3% per rail is shared as 1.5% for the partition
+and 1.5% for the top, because their drops add.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle with the channelizer to the south and the FEC
+decoder to the north. The four partitions stand in one row with 40 um
+channels, a south strip carries the sample bus and the top's logic, and a
+north strip carries the LLR merge. Samples enter on the south edge, LLRs leave
+on the north edge, and clocks, strobe, resets and scan are on the west edge.
+
+.. list-table:: First estimate, derived again at RTL freeze
+   :header-rows: 1
+
+   * - Quantity
+     - Estimate
+   * - Partition cells after scan, tree and repair
+     - 16,000, about 385,000 um2
+   * - Partition macros (256x48 and two 256x64)
+     - 257,200 um2
+   * - Partition core at 52%
+     - 1.24 mm2, about 1,280 x 970 um
+   * - South strip, north strip, end margins
+     - 220 um, 140 um, 60 um west and 20 um east
+   * - Top die, 4:1
+     - 5,320 x 1,330 um
+
+In each partition the buffer SRAM sits at the south-west corner with its pins
+facing north. The two context SRAMs are stacked at the north-east corner with
+their pins facing south and a channel of about 100 um between them, because
+the upper SRAM's 140 live nets leave through that channel's west mouth. Sample,
+configuration, hop and reference pins lie on the south edge east of the
+buffer SRAM, and LLR pins on the north edge west of the context SRAMs, so data
+flows from south to north through the middle of the partition.
+
+At the top, the plan SRAM and the hop scheduler sit at the west end of the
+south strip beside the strobe synchronizer. The sample pins, ingress,
+configuration decoder, reference server and reference SRAM sit at the middle
+of the south strip, and the LLR pins and the merge at the middle of the north
+strip.
+
+Partition signals use Metal1 to Metal5, with a grid of Metal1 rails, Metal5
+straps and TopMetal1 straps and supply pins on TopMetal1. Metal5 straps cross
+the SRAMs' Metal4 supply pins. Top signals use up to TopMetal1, only in the
+strips and channels, with a grid on TopMetal1 and TopMetal2.
