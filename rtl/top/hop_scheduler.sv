@@ -1,0 +1,143 @@
+module hop_scheduler (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        hop_sync_event,
+  input  logic        plan_ctrl_write,
+  input  logic        plan_write,
+  input  logic [7:0]  table_addr,
+  input  logic [31:0] write_data,
+  output logic        hop_event,
+  output logic        hop_load,
+  output logic [31:0] hop_plan
+);
+
+  logic unused_data;
+
+  assign unused_data = ^write_data[31:16];
+
+  // plan position
+  logic [7:0] plan_last;
+  logic [7:0] announce_entry;
+  logic [7:0] next_entry;
+  logic       read_pending;
+  logic       read_issued;
+  logic       read_active;
+  logic       load_waiting;
+  logic       announce_sent;
+  logic       advance;
+  logic       issue_read;
+
+  // the announced entry counts as sent once its load has left, so a hop
+  // that overtakes the read keeps the entry for the dwell after it
+  assign announce_sent = !(read_pending || read_issued || read_active || load_waiting);
+  assign advance = hop_sync_event && announce_sent;
+  assign next_entry = (announce_entry >= plan_last) ? 8'd0 : announce_entry + 8'd1;
+
+  // configuration writes take the port first
+  assign issue_read = read_pending && !plan_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_last <= 8'd0;
+      announce_entry <= 8'd0;
+      read_pending <= 1'b1;
+    end else begin
+      if (plan_ctrl_write) begin
+        plan_last <= write_data[7:0];
+        announce_entry <= write_data[15:8];
+      end else if (advance) begin
+        announce_entry <= next_entry;
+      end
+
+      if (plan_ctrl_write || advance) begin
+        read_pending <= 1'b1;
+      end else if (issue_read) begin
+        read_pending <= 1'b0;
+      end
+    end
+  end
+
+  // plan memory port
+  logic        sram_enable;
+  logic        sram_write;
+  logic [7:0]  sram_addr;
+  logic [31:0] sram_wdata;
+  logic [31:0] sram_rdata;
+  logic        address_clk;
+  logic        wdata_clk;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (plan_write || issue_read),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (plan_write),
+    .test_enable (test_enable),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    sram_addr <= plan_write ? table_addr : announce_entry;
+  end
+
+  always_ff @(posedge wdata_clk) begin
+    sram_wdata <= write_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+      read_issued <= 1'b0;
+      read_active <= 1'b0;
+    end else begin
+      sram_enable <= plan_write || issue_read;
+      sram_write <= plan_write;
+      read_issued <= issue_read;
+      read_active <= read_issued;
+    end
+  end
+
+  sram_256x32 u_plan_sram (
+    .clk    (clk),
+    .enable (sram_enable),
+    .write  (sram_write),
+    .addr   (sram_addr),
+    .wdata  (sram_wdata),
+    .rdata  (sram_rdata)
+  );
+
+  // announcement and dwell switch
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (read_active),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    hop_plan <= sram_rdata;
+  end
+
+  // a load that would leave together with a hop event waits one cycle, so
+  // no partition sees both at once
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_event <= 1'b0;
+      hop_load <= 1'b0;
+      load_waiting <= 1'b0;
+    end else begin
+      hop_event <= hop_sync_event;
+      hop_load <= (read_active || load_waiting) && !hop_sync_event;
+      load_waiting <= (read_active || load_waiting) && hop_sync_event;
+    end
+  end
+
+endmodule

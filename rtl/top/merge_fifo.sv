@@ -1,0 +1,81 @@
+module merge_fifo #(
+  parameter int Depth = 8,
+  parameter int Threshold = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        write_valid,
+  input  logic [41:0] write_beat,
+  input  logic        read,
+  output logic [41:0] read_beat,
+  output logic        not_empty,
+  output logic        ready
+);
+
+  localparam int IndexWidth = $clog2(Depth);
+  localparam int CountWidth = $clog2(Depth + 1);
+
+  logic [IndexWidth-1:0] write_index;
+  logic [IndexWidth-1:0] read_index;
+  logic [CountWidth-1:0] count;
+  logic [41:0]           beats [Depth];
+
+  // storage
+  for (genvar entry = 0; entry < Depth; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [41:0] beat;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write_valid && (write_index == IndexWidth'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat <= write_beat;
+    end
+
+    assign beats[entry] = beat;
+  end
+
+  assign read_beat = beats[read_index];
+
+  // pointers, with the empty flag kept in a register of its own because it
+  // leads the merge choice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+      not_empty <= 1'b0;
+    end else begin
+      not_empty <= write_valid || (count > CountWidth'(1)) || ((count == CountWidth'(1)) && !read);
+      if (write_valid) begin
+        write_index <= (write_index == IndexWidth'(Depth - 1)) ? '0 : write_index + 1'b1;
+      end
+      if (read) begin
+        read_index <= (read_index == IndexWidth'(Depth - 1)) ? '0 : read_index + 1'b1;
+      end
+      if (write_valid && !read) begin
+        count <= count + 1'b1;
+      end else if (read && !write_valid) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // permission to send, raised while the beats that can still arrive over
+  // the registered round trip fit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= (CountWidth'(Depth) - count) >= CountWidth'(Threshold);
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> (count != CountWidth'(Depth)) || read);
+
+endmodule
