@@ -230,7 +230,10 @@ A write to ``PLAN_CTRL`` sets the length and restarts the plan: the dwell
 announced next is the restart entry, and later dwells follow it in order,
 wrapping after entry (length minus one) to entry 0. The dwell in progress is
 not changed. After a core reset the plan has one entry (entry 0), and entry 0
-is announced as the first dwell.
+is announced as the first dwell, read from the plan SRAM as it stands. After
+power-up, when the plan SRAM holds no valid entry, write the plan and then
+``PLAN_CTRL`` before the first hop, so that the first dwell is announced
+again from the written plan.
 
 Plan entry (one 32-bit word per dwell), for each carrier c:
 
@@ -517,8 +520,11 @@ the carrier has room for the beats that can still arrive over the registered
 round trip.
 
 The partition holds ``ref_req`` and ``ref_addr`` until it sees ``ref_valid``,
-and has one request open at a time. ``hop_load`` and ``hop_event`` are
-one-cycle pulses. ``hop_done`` is a one-cycle pulse for every ``hop_event``.
+has one request open at a time, and drops ``ref_req`` for at least one cycle
+between requests. ``hop_load`` and ``hop_event`` are one-cycle pulses and
+never arrive in the same cycle. A ``hop_load`` announces the dwell that starts
+at the next ``hop_event``. ``hop_done`` is a one-cycle pulse for every
+``hop_event``.
 
 Requests that meet
 ------------------
@@ -538,8 +544,9 @@ Requests that meet
        context is the live one, so a write applies to every dwell announced
        after the write.
    * - Two or more partitions requesting reference words
-     - Served round-robin, one word per cycle. The order is free; each
-       request is served within 8 cycles.
+     - Served round-robin. The order is free. Each request is served within
+       8 cycles while no configuration write to the reference SRAM is
+       waiting, since writes go first.
    * - Configuration write to a context word against prefetch or write-back
      - After the write, the SRAM and any bank that holds the context contain
        the written word, whatever the order. A write-back later in the same
