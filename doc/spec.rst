@@ -117,8 +117,13 @@ payload symbols only. Every dwell emits exactly ``N - H`` symbols of LLRs.
 
 At the start of each pass (header pass and replay) the FFE window and the DFE
 history are cleared, so the replay starts from the same window and history as
-the header pass. The NCO phase at the start of the replay is set back by the
-header length times the frequency term:
+the header pass. Replay symbol ``n`` sees exactly the samples of header symbol
+``n``. The payload is not a new pass. It continues the replay without a
+clear, so its first symbols see the replay's last decisions in the DFE
+history. With ``H`` 0 the payload starts from a cleared history.
+
+The NCO phase at the start of the replay is set back by the header length
+times the frequency term:
 
 ``phase = (phase - H * (freq >>> 8)) mod 65536``
 
@@ -159,7 +164,10 @@ and stores with the next symbol of the same dwell the number lost just before
 it (0 to 255, saturating). Losses not followed by a stored symbol of their
 dwell are added at the dwell's end. Each lost symbol is processed in its place
 as an erased symbol: both samples are zero, its phase error is 0, it makes no
-LMS update, and in the payload all its LLRs are 0.
+LMS update, and in the payload all its LLRs are 0. Otherwise it is processed
+like any symbol: its slot advances the NCO by the frequency term, and its
+decision (the reference point in the header passes, the slicer's point in the
+payload) enters the DFE history.
 
 Context memory
 ~~~~~~~~~~~~~~
@@ -280,7 +288,9 @@ of 15 gives a term of 0):
 
 ``phase_{n+1} = (phase_n + ((freq + (p >>> kp)) >>> 8)) mod 65536``
 
-using the updated ``freq``.
+using the updated ``freq``. The sum ``freq + (p >>> kp)`` is not saturated
+(25 bits). The loop updates in every slot of the stream, in the header pass,
+the replay and the payload.
 
 LMS
 ~~~
@@ -299,8 +309,11 @@ A step of 15 makes no update. The update from stream symbol ``m`` (counting
 every symbol of the header pass, the replay and the payload in order) is used
 from stream symbol ``m + 3`` on: the FFE output and feedback sum of stream
 symbol ``m`` use the taps with every update from stream symbols 0 to ``m - 3``.
-This is fixed by stream position, not by cycles. All updates of a dwell are
-committed before its write-back.
+This is fixed by stream position, not by cycles. Stream positions start at 0
+with the first symbol of each dwell. The updates are applied one stream
+symbol at a time in stream order, each with its own saturation. All updates
+of a dwell are committed before its write-back and before the next dwell's
+first symbol.
 
 Demapper
 ~~~~~~~~
