@@ -1,0 +1,598 @@
+module carrier_demod #(
+  parameter int FFE_TAPS = 6
+) (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+
+  input  logic        smp_valid,
+  input  logic [31:0] smp_data,
+  input  logic        smp_last,
+  input  logic [1:0]  smp_dwell,
+
+  input  logic        cfg_valid,
+  input  logic [10:0] cfg_addr,
+  input  logic [31:0] cfg_data,
+
+  input  logic        hop_load,
+  input  logic [5:0]  hop_ctx,
+  input  logic [1:0]  hop_mod,
+  input  logic        hop_event,
+  output logic        hop_done,
+
+  output logic        ref_req,
+  output logic [7:0]  ref_addr,
+  input  logic        ref_valid,
+  input  logic [31:0] ref_data,
+
+  output logic        llr_valid,
+  output logic [39:0] llr_data,
+  output logic        llr_first,
+  output logic        llr_last,
+  input  logic        llr_ready,
+
+  input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic [1:0]  scan_in,
+  output logic [1:0]  scan_out
+);
+
+  localparam int Lanes = (FFE_TAPS + 4) / 5;
+
+  logic clk;
+  logic rst_n;
+  logic test_enable;
+
+  assign clk = clk_core;
+  assign test_enable = scan_en;
+
+  reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_pin_n (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_n     (rst_n)
+  );
+
+  // chains are stitched after placement
+  logic unused_scan;
+
+  assign unused_scan = ^scan_in;
+  assign scan_out = 2'b00;
+
+  // port registers
+  logic        smp_valid_q;
+  logic [31:0] smp_data_q;
+  logic        smp_last_q;
+  logic [1:0]  smp_dwell_q;
+  logic        cfg_valid_q;
+  logic [10:0] cfg_addr_q;
+  logic [31:0] cfg_data_q;
+  logic        hop_load_q;
+  logic [5:0]  hop_ctx_q;
+  logic [1:0]  hop_mod_q;
+  logic        hop_event_q;
+  logic        smp_clk;
+  logic        cfg_clk;
+  logic        hop_clk;
+
+  clock_gate u_smp_gate (
+    .clk         (clk),
+    .enable      (smp_valid),
+    .test_enable (test_enable),
+    .gated_clk   (smp_clk)
+  );
+
+  clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (cfg_valid),
+    .test_enable (test_enable),
+    .gated_clk   (cfg_clk)
+  );
+
+  clock_gate u_hop_gate (
+    .clk         (clk),
+    .enable      (hop_load),
+    .test_enable (test_enable),
+    .gated_clk   (hop_clk)
+  );
+
+  always_ff @(posedge smp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_data_q <= 32'd0;
+      smp_last_q <= 1'b0;
+      smp_dwell_q <= 2'd0;
+    end else begin
+      smp_data_q <= smp_data;
+      smp_last_q <= smp_last;
+      smp_dwell_q <= smp_dwell;
+    end
+  end
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr_q <= 11'd0;
+      cfg_data_q <= 32'd0;
+    end else begin
+      cfg_addr_q <= cfg_addr;
+      cfg_data_q <= cfg_data;
+    end
+  end
+
+  always_ff @(posedge hop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_ctx_q <= 6'd0;
+      hop_mod_q <= 2'd0;
+    end else begin
+      hop_ctx_q <= hop_ctx;
+      hop_mod_q <= hop_mod;
+    end
+  end
+
+  logic hop_done_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_valid_q <= 1'b0;
+      cfg_valid_q <= 1'b0;
+      hop_load_q <= 1'b0;
+      hop_event_q <= 1'b0;
+      hop_done <= 1'b0;
+    end else begin
+      smp_valid_q <= smp_valid;
+      cfg_valid_q <= cfg_valid;
+      hop_load_q <= hop_load;
+      hop_event_q <= hop_event;
+      hop_done <= hop_done_next;
+    end
+  end
+
+  // carrier registers
+  logic [6:0] reg_hdr_len;
+  logic [3:0] reg_mu_ffe;
+  logic [3:0] reg_mu_dfe;
+  logic [3:0] reg_kp;
+  logic [3:0] reg_ki;
+  logic [3:0] reg_llr_shift;
+
+  carrier_regs u_regs (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cfg_valid (cfg_valid_q),
+    .cfg_addr  (cfg_addr_q),
+    .cfg_data  (cfg_data_q),
+    .hdr_len   (reg_hdr_len),
+    .mu_ffe    (reg_mu_ffe),
+    .mu_dfe    (reg_mu_dfe),
+    .kp        (reg_kp),
+    .ki        (reg_ki),
+    .llr_shift (reg_llr_shift)
+  );
+
+  // context memory and banks
+  logic                   dwell_busy;
+  logic                   dwell_start;
+  logic [1:0]             dwell_mod;
+  logic                   switch_ready;
+  logic [FFE_TAPS*24-1:0] live_ffe;
+  logic [95:0]            live_dfe;
+  logic [15:0]            live_phase;
+  logic [23:0]            live_freq;
+  logic [FFE_TAPS-1:0]    ffe_write;
+  logic [FFE_TAPS*24-1:0] ffe_data;
+  logic [3:0]             dfe_write;
+  logic [23:0]            dfe_data;
+  logic                   phase_write;
+  logic [15:0]            phase_data;
+  logic                   freq_write;
+  logic [23:0]            freq_data;
+  logic                   ref_load;
+  logic [5:0]             ref_load_ctx;
+  logic                   ref_swap;
+  logic                   ref_next_ready;
+  logic [127:0]           live_refs;
+
+  context_ctrl #(
+    .FFE_TAPS (FFE_TAPS)
+  ) u_context (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .hop_load       (hop_load_q),
+    .hop_ctx        (hop_ctx_q),
+    .hop_mod        (hop_mod_q),
+    .hop_event      (hop_event_q),
+    .hop_done       (hop_done_next),
+    .cfg_valid      (cfg_valid_q),
+    .cfg_addr       (cfg_addr_q),
+    .cfg_data       (cfg_data_q),
+    .dwell_busy     (dwell_busy),
+    .dwell_start    (dwell_start),
+    .dwell_mod      (dwell_mod),
+    .switch_ready   (switch_ready),
+    .live_ffe       (live_ffe),
+    .live_dfe       (live_dfe),
+    .live_phase     (live_phase),
+    .live_freq      (live_freq),
+    .ffe_write      (ffe_write),
+    .ffe_data       (ffe_data),
+    .dfe_write      (dfe_write),
+    .dfe_data       (dfe_data),
+    .phase_write    (phase_write),
+    .phase_data     (phase_data),
+    .freq_write     (freq_write),
+    .freq_data      (freq_data),
+    .ref_load       (ref_load),
+    .ref_load_ctx   (ref_load_ctx),
+    .ref_swap       (ref_swap),
+    .ref_next_ready (ref_next_ready)
+  );
+
+  ref_client u_refs (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .load        (ref_load),
+    .load_ctx    (ref_load_ctx),
+    .swap        (ref_swap),
+    .next_ready  (ref_next_ready),
+    .live_refs   (live_refs),
+    .ref_req     (ref_req),
+    .ref_addr    (ref_addr),
+    .ref_valid   (ref_valid),
+    .ref_data    (ref_data)
+  );
+
+  // sample buffer
+  logic        fetch_start;
+  logic        fetch_active;
+  logic [6:0]  hdr_len;
+  logic        item_valid;
+  logic [31:0] item_data;
+  logic        item_beyond;
+  logic        item_erased;
+  logic        item_pop;
+
+  smp_buffer #(
+    .FFE_TAPS (FFE_TAPS)
+  ) u_buffer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .smp_valid   (smp_valid_q),
+    .smp_data    (smp_data_q),
+    .smp_last    (smp_last_q),
+    .smp_dwell   (smp_dwell_q),
+    .hop_event   (hop_event_q),
+    .hop_load    (hop_load_q),
+    .hop_mod     (hop_mod_q),
+    .fetch_start (fetch_start),
+    .hdr_len      (hdr_len),
+    .fetch_active (fetch_active),
+    .item_valid  (item_valid),
+    .item_data   (item_data),
+    .item_beyond (item_beyond),
+    .item_erased (item_erased),
+    .item_pop    (item_pop)
+  );
+
+  // symbol slots
+  logic [1:0] live_mod;
+  logic [3:0] mu_ffe;
+  logic [3:0] mu_dfe;
+  logic [3:0] kp;
+  logic [3:0] ki;
+  logic [3:0] llr_shift;
+  logic       window_clear;
+  logic       shift_a;
+  logic       take_a;
+  logic       shift_b;
+  logic       take_b;
+  logic       sym_space;
+  logic       slot_active;
+  logic [4:0] phase_onehot;
+  logic [6:0] replay_length;
+  logic       adjust_multiply;
+  logic       adjust_phase;
+  logic       adjust_lookup;
+  logic       ahead_pass2;
+  logic [2:0] ahead_index;
+  logic       recur_valid;
+  logic       recur_erased;
+  logic       recur_header;
+  logic [1:0] recur_ref;
+  logic       behind_ffe_update;
+  logic       behind_dfe_update;
+  logic       behind_pass2;
+  logic [2:0] behind_index;
+  logic       behind_payload;
+  logic       behind_erased;
+  logic       behind_first;
+  logic       behind_last;
+
+  symbol_sequencer #(
+    .FFE_TAPS (FFE_TAPS)
+  ) u_sequencer (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_enable       (test_enable),
+    .dwell_start       (dwell_start),
+    .dwell_mod         (dwell_mod),
+    .reg_hdr_len       (reg_hdr_len),
+    .reg_mu_ffe        (reg_mu_ffe),
+    .reg_mu_dfe        (reg_mu_dfe),
+    .reg_kp            (reg_kp),
+    .reg_ki            (reg_ki),
+    .reg_llr_shift     (reg_llr_shift),
+    .dwell_busy        (dwell_busy),
+    .live_mod          (live_mod),
+    .hdr_len           (hdr_len),
+    .mu_ffe            (mu_ffe),
+    .mu_dfe            (mu_dfe),
+    .kp                (kp),
+    .ki                (ki),
+    .llr_shift         (llr_shift),
+    .fetch_start       (fetch_start),
+    .fetch_active      (fetch_active),
+    .item_valid        (item_valid),
+    .item_beyond       (item_beyond),
+    .item_erased       (item_erased),
+    .item_pop          (item_pop),
+    .window_clear      (window_clear),
+    .shift_a           (shift_a),
+    .take_a            (take_a),
+    .shift_b           (shift_b),
+    .take_b            (take_b),
+    .live_refs         (live_refs),
+    .sym_space         (sym_space),
+    .slot_active       (slot_active),
+    .phase_onehot      (phase_onehot),
+    .replay_length     (replay_length),
+    .adjust_multiply   (adjust_multiply),
+    .adjust_phase      (adjust_phase),
+    .adjust_lookup     (adjust_lookup),
+    .ahead_pass2       (ahead_pass2),
+    .ahead_index       (ahead_index),
+    .recur_valid       (recur_valid),
+    .recur_erased      (recur_erased),
+    .recur_header      (recur_header),
+    .recur_ref         (recur_ref),
+    .behind_ffe_update (behind_ffe_update),
+    .behind_dfe_update (behind_dfe_update),
+    .behind_pass2      (behind_pass2),
+    .behind_index      (behind_index),
+    .behind_payload    (behind_payload),
+    .behind_erased     (behind_erased),
+    .behind_first      (behind_first),
+    .behind_last       (behind_last)
+  );
+
+  // feedforward equalizer and its update lanes
+  logic [Lanes*24-1:0] ffe_lane_tap;
+  logic [Lanes*16-1:0] ffe_lane_sample;
+  logic [1:0]          ffe_lane_sign;
+  logic                ffe_lane_update;
+  logic [Lanes*24-1:0] ffe_lane_tap_new;
+  logic [1:0]          ffe_sign;
+  logic [23:0]         y;
+
+  ffe #(
+    .FFE_TAPS (FFE_TAPS)
+  ) u_ffe (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .slot_active   (slot_active),
+    .phase_onehot  (phase_onehot),
+    .window_clear  (window_clear),
+    .shift_a       (shift_a),
+    .take_a        (take_a),
+    .shift_b       (shift_b),
+    .take_b        (take_b),
+    .item_data     (item_data),
+    .ahead_pass2   (ahead_pass2),
+    .behind_pass2  (behind_pass2),
+    .behind_update (behind_ffe_update),
+    .error_sign    (ffe_sign),
+    .taps          (live_ffe),
+    .lane_tap      (ffe_lane_tap),
+    .lane_sample   (ffe_lane_sample),
+    .lane_sign     (ffe_lane_sign),
+    .lane_update   (ffe_lane_update),
+    .lane_tap_new  (ffe_lane_tap_new),
+    .tap_write     (ffe_write),
+    .tap_data      (ffe_data),
+    .y             (y)
+  );
+
+  // decision feedback
+  logic [19:0] decision;
+  logic [23:0] dfe_lane_tap;
+  logic [19:0] dfe_lane_decision;
+  logic        dfe_lane_update;
+  logic [23:0] dfe_lane_tap_new;
+  logic [23:0] feedback;
+
+  dfe u_dfe (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .slot_active   (slot_active),
+    .phase_onehot  (phase_onehot),
+    .decision      (decision),
+    .ahead_index   (ahead_index),
+    .behind_update (behind_dfe_update),
+    .behind_index  (behind_index),
+    .taps          (live_dfe),
+    .lane_tap      (dfe_lane_tap),
+    .lane_decision (dfe_lane_decision),
+    .lane_update   (dfe_lane_update),
+    .lane_tap_new  (dfe_lane_tap_new),
+    .tap_write     (dfe_write),
+    .tap_data      (dfe_data),
+    .feedback      (feedback)
+  );
+
+  // carrier loop
+  logic [17:0] phasor;
+  logic [23:0] z;
+  logic [23:0] q;
+  logic [25:0] error;
+  logic [11:0] phase_error;
+
+  derotator u_derotator (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (test_enable),
+    .rotate       (phase_onehot[0]),
+    .y            (y),
+    .phasor       (phasor),
+    .z            (z)
+  );
+
+  slicer u_slicer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (test_enable),
+    .slice        (phase_onehot[1]),
+    .error_load   (phase_onehot[2]),
+    .modulation   (live_mod),
+    .header       (recur_header),
+    .reference    (recur_ref),
+    .z            (z),
+    .feedback     (feedback),
+    .q            (q),
+    .decision     (decision),
+    .error        (error)
+  );
+
+  phase_detector u_phase_detector (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .detect        (phase_onehot[2]),
+    .symbol_valid  (recur_valid),
+    .symbol_erased (recur_erased),
+    .q             (q),
+    .decision      (decision),
+    .phase_error   (phase_error)
+  );
+
+  loop_filter u_loop_filter (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_enable     (test_enable),
+    .update          (phase_onehot[3]),
+    .symbol_valid    (recur_valid),
+    .phase_error     (phase_error),
+    .kp              (kp),
+    .ki              (ki),
+    .phase           (live_phase),
+    .freq            (live_freq),
+    .phase_write     (phase_write),
+    .phase_data      (phase_data),
+    .freq_write      (freq_write),
+    .freq_data       (freq_data),
+    .replay_length   (replay_length),
+    .adjust_multiply (adjust_multiply),
+    .adjust_phase    (adjust_phase)
+  );
+
+  nco u_nco (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .step          (phase_onehot[4]),
+    .adjust_lookup (adjust_lookup),
+    .angle         (live_phase[15:8]),
+    .phasor        (phasor)
+  );
+
+  // tap adaptation
+  lms #(
+    .FFE_TAPS (FFE_TAPS)
+  ) u_lms (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .dfe_sign_load (phase_onehot[2]),
+    .ffe_sign_load (phase_onehot[3]),
+    .mu_ffe        (mu_ffe),
+    .mu_dfe        (mu_dfe),
+    .error         (error),
+    .phasor        (phasor),
+    .ffe_sign      (ffe_sign),
+    .ffe_tap       (ffe_lane_tap),
+    .ffe_sample    (ffe_lane_sample),
+    .ffe_lane_sign (ffe_lane_sign),
+    .ffe_update    (ffe_lane_update),
+    .ffe_tap_new   (ffe_lane_tap_new),
+    .dfe_tap       (dfe_lane_tap),
+    .dfe_decision  (dfe_lane_decision),
+    .dfe_update    (dfe_lane_update),
+    .dfe_tap_new   (dfe_lane_tap_new)
+  );
+
+  // demapper and output
+  logic        sym_valid;
+  logic [19:0] sym_llr;
+  logic        sym_first;
+  logic        sym_last;
+
+  demapper u_demapper (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .slot_active    (slot_active),
+    .phase_onehot   (phase_onehot),
+    .modulation     (live_mod),
+    .llr_shift      (llr_shift),
+    .q              (q),
+    .symbol_payload (behind_payload),
+    .symbol_erased  (behind_erased),
+    .symbol_first   (behind_first),
+    .symbol_last    (behind_last),
+    .sym_valid      (sym_valid),
+    .sym_llr        (sym_llr),
+    .sym_first      (sym_first),
+    .sym_last       (sym_last)
+  );
+
+  llr_pack u_pack (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .sym_valid   (sym_valid),
+    .sym_llr     (sym_llr),
+    .sym_first   (sym_first),
+    .sym_last    (sym_last),
+    .sym_space   (sym_space),
+    .llr_valid   (llr_valid),
+    .llr_data    (llr_data),
+    .llr_first   (llr_first),
+    .llr_last    (llr_last),
+    .llr_ready   (llr_ready)
+  );
+
+  // a hop that finds the old dwell finished and the next banks ready is done within
+  // the partition's share of the switch budget; the counter feeds the check only
+  logic [4:0] hop_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_wait <= 5'd0;
+    end else if (hop_event && !dwell_busy && switch_ready) begin
+      hop_wait <= 5'd1;
+    end else if (hop_done) begin
+      hop_wait <= 5'd0;
+    end else if ((hop_wait != 5'd0) && (hop_wait != 5'd31)) begin
+      hop_wait <= hop_wait + 5'd1;
+    end
+  end
+
+  property hop_switch_bound;
+    @(posedge clk) disable iff (rst_n !== 1'b1) hop_wait <= 5'd17;
+  endproperty
+
+  assert property (hop_switch_bound)
+    else $error("hop_done later than 17 cycles after hop_event");
+
+endmodule

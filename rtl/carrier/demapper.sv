@@ -1,0 +1,331 @@
+module demapper (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        slot_active,
+  input  logic [4:0]  phase_onehot,
+  input  logic [1:0]  modulation,
+  input  logic [3:0]  llr_shift,
+  input  logic [23:0] q,
+
+  // symbol behind the recurrence, sent at phase 3
+  input  logic        symbol_payload,
+  input  logic        symbol_erased,
+  input  logic        symbol_first,
+  input  logic        symbol_last,
+  output logic        sym_valid,
+  output logic [19:0] sym_llr,
+  output logic        sym_first,
+  output logic        sym_last
+);
+
+  // scaled soft symbol at phase 2
+  logic [9:0]         round_i;
+  logic [9:0]         round_q;
+  logic [9:0]         soft_i;
+  logic [9:0]         soft_q;
+  logic               soft_clk;
+
+  assign round_i = 10'((13'(signed'(q[11:0])) + 13'sd4) >>> 3);
+  assign round_q = 10'((13'(signed'(q[23:12])) + 13'sd4) >>> 3);
+
+  clock_gate u_soft_gate (
+    .clk         (clk),
+    .enable      (phase_onehot[2]),
+    .test_enable (test_enable),
+    .gated_clk   (soft_clk)
+  );
+
+  always_ff @(posedge soft_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_i <= 10'd0;
+      soft_q <= 10'd0;
+    end else begin
+      soft_i <= round_i;
+      soft_q <= round_q;
+    end
+  end
+
+  // one bit a cycle: bit 0 at phase 3, 1 at phase 4, 2 at phase 0, 3 at phase 1
+  logic [1:0] bit_index;
+
+  always_comb begin
+    bit_index = 2'd0;
+    if (phase_onehot[4]) begin
+      bit_index = 2'd1;
+    end else if (phase_onehot[0]) begin
+      bit_index = 2'd2;
+    end else if (phase_onehot[1]) begin
+      bit_index = 2'd3;
+    end
+  end
+
+  // candidate metrics K + cI x + cQ y, the first four for bit value 0
+  logic         absolute_i;
+  logic         absolute_q;
+  logic         bit_present;
+  logic [151:0] candidates;
+
+  always_comb begin
+    absolute_i = 1'b0;
+    absolute_q = 1'b0;
+    bit_present = 1'b1;
+    candidates = '0;
+    case ({modulation, bit_index})
+      4'd0: begin
+        absolute_i = 1'b0;
+        absolute_q = 1'b0;
+        candidates = {
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1}
+        };
+      end
+      4'd1: begin
+        absolute_i = 1'b0;
+        absolute_q = 1'b0;
+        candidates = {
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1}
+        };
+      end
+      4'd4: begin
+        absolute_i = 1'b0;
+        absolute_q = 1'b0;
+        candidates = {
+          {11'd1024, 3'd0, 1'b0, 3'd5, 1'b0},
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
+          {11'd1024, 3'd0, 1'b0, 3'd5, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
+          {11'd1024, 3'd5, 1'b0, 3'd0, 1'b0},
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
+          {11'd1024, 3'd5, 1'b1, 3'd0, 1'b0}
+        };
+      end
+      4'd5: begin
+        absolute_i = 1'b0;
+        absolute_q = 1'b0;
+        candidates = {
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
+          {11'd1024, 3'd5, 1'b0, 3'd0, 1'b0},
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
+          {11'd1024, 3'd0, 1'b0, 3'd5, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
+          {11'd1024, 3'd0, 1'b0, 3'd5, 1'b0},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
+          {11'd1024, 3'd5, 1'b1, 3'd0, 1'b0}
+        };
+      end
+      4'd6: begin
+        absolute_i = 1'b0;
+        absolute_q = 1'b0;
+        candidates = {
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
+          {11'd1024, 3'd0, 1'b0, 3'd5, 1'b0},
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
+          {11'd1024, 3'd5, 1'b0, 3'd0, 1'b0},
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
+          {11'd1024, 3'd0, 1'b0, 3'd5, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
+          {11'd1024, 3'd5, 1'b1, 3'd0, 1'b0}
+        };
+      end
+      4'd8: begin
+        absolute_i = 1'b0;
+        absolute_q = 1'b1;
+        candidates = {
+          {11'd162, 3'd2, 1'b0, 3'd2, 1'b1},
+          {11'd1025, 3'd1, 1'b0, 3'd4, 1'b1},
+          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
+          {11'd1025, 3'd4, 1'b0, 3'd1, 1'b1},
+          {11'd162, 3'd2, 1'b1, 3'd2, 1'b1},
+          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
+          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b1}
+        };
+      end
+      4'd9: begin
+        absolute_i = 1'b1;
+        absolute_q = 1'b0;
+        candidates = {
+          {11'd162, 3'd2, 1'b1, 3'd2, 1'b0},
+          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b0},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
+          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b0},
+          {11'd162, 3'd2, 1'b1, 3'd2, 1'b1},
+          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
+          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b1}
+        };
+      end
+      4'd10: begin
+        absolute_i = 1'b1;
+        absolute_q = 1'b1;
+        candidates = {
+          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
+          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
+          {11'd162, 3'd2, 1'b1, 3'd2, 1'b1},
+          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b1},
+          {11'd162, 3'd2, 1'b1, 3'd2, 1'b1},
+          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b1}
+        };
+      end
+      4'd11: begin
+        absolute_i = 1'b1;
+        absolute_q = 1'b1;
+        candidates = {
+          {11'd162, 3'd2, 1'b1, 3'd2, 1'b1},
+          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b1},
+          {11'd162, 3'd2, 1'b1, 3'd2, 1'b1},
+          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
+          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b1},
+          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
+          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b1}
+        };
+      end
+      default: begin
+        bit_present = 1'b0;
+      end
+    endcase
+  end
+
+  logic signed [9:0]  operand_i;
+  logic signed [9:0]  operand_q;
+  logic signed [16:0] multiples_i [8];
+  logic signed [16:0] multiples_q [8];
+
+  assign operand_i = (absolute_i && soft_i[9]) ? -signed'(soft_i) : signed'(soft_i);
+  assign operand_q = (absolute_q && soft_q[9]) ? -signed'(soft_q) : signed'(soft_q);
+
+  always_comb begin
+    multiples_i[0] = 17'sd0;
+    multiples_i[1] = 17'(operand_i) <<< 4;
+    multiples_i[2] = (17'(operand_i) <<< 4) + (17'(operand_i) <<< 1);
+    multiples_i[3] = (17'(operand_i) <<< 5) + (17'(operand_i) <<< 4) - (17'(operand_i) <<< 1);
+    multiples_i[4] = (17'(operand_i) <<< 6) - (17'(operand_i) <<< 1);
+    multiples_i[5] = 17'(operand_i) <<< 6;
+    multiples_i[6] = 17'sd0;
+    multiples_i[7] = 17'sd0;
+    multiples_q[0] = 17'sd0;
+    multiples_q[1] = 17'(operand_q) <<< 4;
+    multiples_q[2] = (17'(operand_q) <<< 4) + (17'(operand_q) <<< 1);
+    multiples_q[3] = (17'(operand_q) <<< 5) + (17'(operand_q) <<< 4) - (17'(operand_q) <<< 1);
+    multiples_q[4] = (17'(operand_q) <<< 6) - (17'(operand_q) <<< 1);
+    multiples_q[5] = 17'(operand_q) <<< 6;
+    multiples_q[6] = 17'sd0;
+    multiples_q[7] = 17'sd0;
+  end
+
+  logic signed [17:0] metric [8];
+
+  for (genvar c = 0; c < 8; c++) begin : g_candidate
+    logic [18:0]        entry;
+    logic signed [17:0] term_i;
+    logic signed [17:0] term_q;
+
+    assign entry = candidates[19*c +: 19];
+    assign term_i = entry[4] ? -18'(multiples_i[entry[7:5]]) : 18'(multiples_i[entry[7:5]]);
+    assign term_q = entry[0] ? -18'(multiples_q[entry[3:1]]) : 18'(multiples_q[entry[3:1]]);
+    assign metric[c] = signed'({7'd0, entry[18:8]}) + term_i + term_q;
+  end
+
+  // pairwise minimum, then the least of each set and the difference
+  logic               pipe_clk;
+  logic signed [17:0] pair [4];
+  logic               pair_present;
+  logic signed [18:0] difference;
+  logic               difference_present;
+  logic signed [17:0] least_zero;
+  logic signed [17:0] least_one;
+
+  assign least_zero = (pair[1] < pair[0]) ? pair[1] : pair[0];
+  assign least_one = (pair[3] < pair[2]) ? pair[3] : pair[2];
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (slot_active),
+    .test_enable (test_enable),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        pair[p] <= 18'sd0;
+      end
+      pair_present <= 1'b0;
+      difference <= 19'sd0;
+      difference_present <= 1'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        pair[p] <= (metric[2*p+1] < metric[2*p]) ? metric[2*p+1] : metric[2*p];
+      end
+      pair_present <= bit_present;
+      difference <= 19'(least_one) - 19'(least_zero);
+      difference_present <= pair_present;
+    end
+  end
+
+  // shift and clamp, bits 0 to 2 kept until bit 3 is ready at phase 3
+  logic signed [18:0] shifted;
+  logic [4:0]         llr_now;
+  logic [4:0]         llr_bits [3];
+
+  assign shifted = difference >>> llr_shift;
+
+  always_comb begin
+    if (!difference_present) begin
+      llr_now = 5'd0;
+    end else if (shifted > 19'sd15) begin
+      llr_now = 5'd15;
+    end else if (shifted < -19'sd15) begin
+      llr_now = 5'h11;
+    end else begin
+      llr_now = shifted[4:0];
+    end
+  end
+
+  for (genvar b = 0; b < 3; b++) begin : g_bit
+    logic       bit_clk;
+    logic [4:0] llr;
+
+    clock_gate u_bit_gate (
+      .clk         (clk),
+      .enable      (phase_onehot[b]),
+      .test_enable (test_enable),
+      .gated_clk   (bit_clk)
+    );
+
+    always_ff @(posedge bit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        llr <= 5'd0;
+      end else begin
+        llr <= llr_now;
+      end
+    end
+
+    assign llr_bits[b] = llr;
+  end
+
+  // hand-over to the output packer
+  assign sym_valid = phase_onehot[3] && symbol_payload;
+  assign sym_llr = symbol_erased ? 20'd0 : {llr_now, llr_bits[2], llr_bits[1], llr_bits[0]};
+  assign sym_first = symbol_first;
+  assign sym_last = symbol_last;
+
+endmodule

@@ -1,0 +1,215 @@
+module dfe (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        slot_active,
+  input  logic [4:0]  phase_onehot,
+
+  // newest decision, written by the slicer at the end of phase 1
+  input  logic [19:0] decision,
+
+  // pass control
+  input  logic [2:0]  ahead_index,
+  input  logic        behind_update,
+  input  logic [2:0]  behind_index,
+
+  // live taps and the update lane
+  input  logic [95:0] taps,
+  output logic [23:0] lane_tap,
+  output logic [19:0] lane_decision,
+  output logic        lane_update,
+  input  logic [23:0] lane_tap_new,
+  output logic [3:0]  tap_write,
+  output logic [23:0] tap_data,
+
+  // feedback sum for the symbol in the recurrence
+  output logic [23:0] feedback
+);
+
+  // decision history, one to five symbols older than the newest
+  logic [19:0] history [1:5];
+  logic        history_clk;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (phase_onehot[1]),
+    .test_enable (test_enable),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int h = 1; h <= 5; h++) begin
+        history[h] <= 20'd0;
+      end
+    end else begin
+      history[1] <= decision;
+      for (int h = 2; h <= 5; h++) begin
+        history[h] <= history[h-1];
+      end
+    end
+  end
+
+  // pass control, taken before the pass starts at phase 4
+  logic       control_clk;
+  logic [2:0] product_index;
+  logic [2:0] update_index;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (phase_onehot[3]),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_index <= 3'd0;
+      update_index <= 3'd0;
+      lane_update <= 1'b0;
+    end else begin
+      product_index <= ahead_index;
+      update_index <= behind_index;
+      lane_update <= behind_update;
+    end
+  end
+
+  // issue order: tap 2 at phase 4, taps 3 and 4 at phases 0 and 1, tap 1 at phase 2
+  logic [2:0]  tap_number;
+  logic [19:0] product_operand;
+  logic [19:0] update_operand;
+  logic        issue_valid;
+
+  always_comb begin
+    tap_number = 3'd1;
+    product_operand = decision;
+    update_operand = history[3];
+    if (phase_onehot[4]) begin
+      tap_number = 3'd2;
+      product_operand = decision;
+      update_operand = history[3];
+    end else if (phase_onehot[0]) begin
+      tap_number = 3'd3;
+      product_operand = history[1];
+      update_operand = history[4];
+    end else if (phase_onehot[1]) begin
+      tap_number = 3'd4;
+      product_operand = history[2];
+      update_operand = history[5];
+    end
+  end
+
+  assign issue_valid = phase_onehot[4] || phase_onehot[0] || phase_onehot[1] || phase_onehot[2];
+
+  always_comb begin
+    lane_tap = taps[23:0];
+    for (int t = 1; t < 4; t++) begin
+      if (tap_number == 3'(t + 1)) begin
+        lane_tap = taps[24*t +: 24];
+      end
+    end
+  end
+
+  // decisions before the start of the pass count as zero
+  assign lane_decision = (update_index >= tap_number) ? update_operand : 20'd0;
+
+  for (genvar t = 0; t < 4; t++) begin : g_write
+    assign tap_write[t] = issue_valid && lane_update && (tap_number == 3'(t + 1));
+  end
+  assign tap_data = lane_tap_new;
+
+  // multiply-accumulate
+  logic        mac_clk;
+  logic [23:0] mac_tap;
+  logic [19:0] mac_decision;
+  logic [22:0] product_i;
+  logic [22:0] product_q;
+  logic [24:0] acc_i;
+  logic [24:0] acc_q;
+
+  logic signed [11:0] tap_i;
+  logic signed [11:0] tap_q;
+  logic signed [9:0]  decision_i;
+  logic signed [9:0]  decision_q;
+  logic signed [21:0] product_ii;
+  logic signed [21:0] product_qq;
+  logic signed [21:0] product_iq;
+  logic signed [21:0] product_qi;
+  logic signed [22:0] real_part;
+  logic signed [22:0] imag_part;
+
+  assign tap_i = mac_tap[11:0];
+  assign tap_q = mac_tap[23:12];
+  assign decision_i = mac_decision[9:0];
+  assign decision_q = mac_decision[19:10];
+  assign product_ii = tap_i * decision_i;
+  assign product_qq = tap_q * decision_q;
+  assign product_iq = tap_i * decision_q;
+  assign product_qi = tap_q * decision_i;
+  assign real_part = product_ii - product_qq;
+  assign imag_part = product_iq + product_qi;
+
+  clock_gate u_mac_gate (
+    .clk         (clk),
+    .enable      (slot_active),
+    .test_enable (test_enable),
+    .gated_clk   (mac_clk)
+  );
+
+  always_ff @(posedge mac_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_tap <= 24'd0;
+      mac_decision <= 20'd0;
+      product_i <= 23'd0;
+      product_q <= 23'd0;
+      acc_i <= 25'd0;
+      acc_q <= 25'd0;
+    end else begin
+      mac_tap <= issue_valid ? lane_tap_new : 24'd0;
+      mac_decision <= (issue_valid && (product_index >= tap_number)) ? product_operand : 20'd0;
+      product_i <= real_part;
+      product_q <= imag_part;
+      if (phase_onehot[1]) begin
+        acc_i <= {{2{product_i[22]}}, product_i};
+        acc_q <= {{2{product_q[22]}}, product_q};
+      end else begin
+        acc_i <= acc_i + {{2{product_i[22]}}, product_i};
+        acc_q <= acc_q + {{2{product_q[22]}}, product_q};
+      end
+    end
+  end
+
+  // rounding and saturation at phase 0
+  logic signed [24:0] round_i;
+  logic signed [24:0] round_q;
+  logic               output_clk;
+
+  assign round_i = (signed'(acc_i) + 25'sd512) >>> 10;
+  assign round_q = (signed'(acc_q) + 25'sd512) >>> 10;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (phase_onehot[0]),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feedback <= 24'd0;
+    end else begin
+      feedback <= {saturate(round_q), saturate(round_i)};
+    end
+  end
+
+  function automatic logic [11:0] saturate(input logic signed [24:0] value);
+    if (value > 25'sd2047) begin
+      return 12'h7FF;
+    end else if (value < -25'sd2048) begin
+      return 12'h800;
+    end else begin
+      return value[11:0];
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,301 @@
+module ffe #(
+  parameter int FFE_TAPS = 6
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_enable,
+  input  logic                      slot_active,
+  input  logic [4:0]                phase_onehot,
+
+  // sample windows
+  input  logic                      window_clear,
+  input  logic                      shift_a,
+  input  logic                      take_a,
+  input  logic                      shift_b,
+  input  logic                      take_b,
+  input  logic [31:0]               item_data,
+
+  // pass control
+  input  logic                      ahead_pass2,
+  input  logic                      behind_pass2,
+  input  logic                      behind_update,
+  input  logic [1:0]                error_sign,
+
+  // live taps and their update lanes
+  input  logic [FFE_TAPS*24-1:0]    taps,
+  output logic [(FFE_TAPS+4)/5*24-1:0] lane_tap,
+  output logic [(FFE_TAPS+4)/5*16-1:0] lane_sample,
+  output logic [1:0]                lane_sign,
+  output logic                      lane_update,
+  input  logic [(FFE_TAPS+4)/5*24-1:0] lane_tap_new,
+  output logic [FFE_TAPS-1:0]       tap_write,
+  output logic [FFE_TAPS*24-1:0]    tap_data,
+
+  // equalizer output for the symbol after the recurrence
+  output logic [23:0]               y
+);
+
+  localparam int Lanes = (FFE_TAPS + 4) / 5;
+  localparam int WindowSamples = FFE_TAPS + 6;
+  localparam int WindowSymbols = (WindowSamples + 1) / 2;
+  localparam int Slots = 5 * Lanes;
+
+  // sample windows of the header pass (a) and the replay with payload (b)
+  logic [31:0] window_a [WindowSymbols];
+  logic [31:0] window_b [WindowSymbols];
+  logic        window_a_clk;
+  logic        window_b_clk;
+
+  clock_gate u_window_a_gate (
+    .clk         (clk),
+    .enable      (shift_a || window_clear),
+    .test_enable (test_enable),
+    .gated_clk   (window_a_clk)
+  );
+
+  clock_gate u_window_b_gate (
+    .clk         (clk),
+    .enable      (shift_b || window_clear),
+    .test_enable (test_enable),
+    .gated_clk   (window_b_clk)
+  );
+
+  always_ff @(posedge window_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < WindowSymbols; s++) begin
+        window_a[s] <= 32'd0;
+      end
+    end else if (window_clear) begin
+      for (int s = 0; s < WindowSymbols; s++) begin
+        window_a[s] <= 32'd0;
+      end
+    end else begin
+      window_a[0] <= take_a ? item_data : 32'd0;
+      for (int s = 1; s < WindowSymbols; s++) begin
+        window_a[s] <= window_a[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge window_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < WindowSymbols; s++) begin
+        window_b[s] <= 32'd0;
+      end
+    end else if (window_clear) begin
+      for (int s = 0; s < WindowSymbols; s++) begin
+        window_b[s] <= 32'd0;
+      end
+    end else begin
+      window_b[0] <= take_b ? item_data : 32'd0;
+      for (int s = 1; s < WindowSymbols; s++) begin
+        window_b[s] <= window_b[s-1];
+      end
+    end
+  end
+
+  // sample i of a window, newest first; the second sample of a symbol is newer
+  logic [15:0] samples_a [WindowSymbols*2];
+  logic [15:0] samples_b [WindowSymbols*2];
+
+  for (genvar s = 0; s < WindowSymbols; s++) begin : g_samples
+    assign samples_a[2*s] = window_a[s][31:16];
+    assign samples_a[2*s+1] = window_a[s][15:0];
+    assign samples_b[2*s] = window_b[s][31:16];
+    assign samples_b[2*s+1] = window_b[s][15:0];
+  end
+
+  // pass control, taken when the pass starts at phase 2
+  logic       control_clk;
+  logic       select_ahead;
+  logic       select_behind;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (phase_onehot[1]),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_ahead <= 1'b0;
+      select_behind <= 1'b0;
+      lane_update <= 1'b0;
+      lane_sign <= 2'd0;
+    end else begin
+      select_ahead <= ahead_pass2;
+      select_behind <= behind_pass2;
+      lane_update <= behind_update;
+      lane_sign <= error_sign;
+    end
+  end
+
+  // issue slot of the pass: phases 2, 3, 4, 0, 1
+  logic [2:0] issue;
+
+  always_comb begin
+    issue = 3'd0;
+    if (phase_onehot[2]) begin
+      issue = 3'd0;
+    end else if (phase_onehot[3]) begin
+      issue = 3'd1;
+    end else if (phase_onehot[4]) begin
+      issue = 3'd2;
+    end else if (phase_onehot[0]) begin
+      issue = 3'd3;
+    end else if (phase_onehot[1]) begin
+      issue = 3'd4;
+    end
+  end
+
+  // operand selection, tap k = issue * Lanes + lane
+  logic [23:0] tap_slots [Slots];
+  logic [15:0] ahead_slots [Slots];
+  logic [15:0] behind_slots [Slots];
+
+  for (genvar k = 0; k < Slots; k++) begin : g_slots
+    if (k < FFE_TAPS) begin : g_used
+      assign tap_slots[k] = taps[24*k +: 24];
+      assign ahead_slots[k] = select_ahead ? samples_b[k] : samples_a[k];
+      assign behind_slots[k] = select_behind ? samples_b[k+6] : samples_a[k+6];
+    end else begin : g_unused
+      assign tap_slots[k] = 24'd0;
+      assign ahead_slots[k] = 16'd0;
+      assign behind_slots[k] = 16'd0;
+    end
+  end
+
+  logic [15:0] lane_ahead [Lanes];
+  logic        lane_used [Lanes];
+
+  for (genvar j = 0; j < Lanes; j++) begin : g_select
+    always_comb begin
+      lane_tap[24*j +: 24] = tap_slots[j];
+      lane_sample[16*j +: 16] = behind_slots[j];
+      lane_ahead[j] = ahead_slots[j];
+      for (int i = 1; i < 5; i++) begin
+        if (issue == 3'(i)) begin
+          lane_tap[24*j +: 24] = tap_slots[i*Lanes+j];
+          lane_sample[16*j +: 16] = behind_slots[i*Lanes+j];
+          lane_ahead[j] = ahead_slots[i*Lanes+j];
+        end
+      end
+    end
+    assign lane_used[j] = (int'(issue) * Lanes + j) < FFE_TAPS;
+  end
+
+  // tap write-back of the update
+  for (genvar k = 0; k < FFE_TAPS; k++) begin : g_write
+    assign tap_write[k] = slot_active && lane_update && (int'(issue) == k / Lanes);
+    assign tap_data[24*k +: 24] = lane_tap_new[24*(k % Lanes) +: 24];
+  end
+
+  // multiply-accumulate lanes
+  logic        lane_clk;
+  logic [23:0] mac_tap [Lanes];
+  logic [15:0] mac_sample [Lanes];
+  logic [20:0] product_i [Lanes];
+  logic [20:0] product_q [Lanes];
+  logic [23:0] acc_i [Lanes];
+  logic [23:0] acc_q [Lanes];
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (slot_active),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk)
+  );
+
+  for (genvar j = 0; j < Lanes; j++) begin : g_lane
+    logic signed [11:0] tap_i;
+    logic signed [11:0] tap_q;
+    logic signed [7:0]  sample_i;
+    logic signed [7:0]  sample_q;
+    logic signed [19:0] product_ii;
+    logic signed [19:0] product_qq;
+    logic signed [19:0] product_iq;
+    logic signed [19:0] product_qi;
+    logic signed [20:0] real_part;
+    logic signed [20:0] imag_part;
+
+    assign tap_i = mac_tap[j][11:0];
+    assign tap_q = mac_tap[j][23:12];
+    assign sample_i = mac_sample[j][7:0];
+    assign sample_q = mac_sample[j][15:8];
+    assign product_ii = tap_i * sample_i;
+    assign product_qq = tap_q * sample_q;
+    assign product_iq = tap_i * sample_q;
+    assign product_qi = tap_q * sample_i;
+    assign real_part = product_ii - product_qq;
+    assign imag_part = product_iq + product_qi;
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mac_tap[j] <= 24'd0;
+        mac_sample[j] <= 16'd0;
+        product_i[j] <= 21'd0;
+        product_q[j] <= 21'd0;
+        acc_i[j] <= 24'd0;
+        acc_q[j] <= 24'd0;
+      end else begin
+        mac_tap[j] <= lane_used[j] ? lane_tap_new[24*j +: 24] : 24'd0;
+        mac_sample[j] <= lane_used[j] ? lane_ahead[j] : 16'd0;
+        product_i[j] <= real_part;
+        product_q[j] <= imag_part;
+        if (phase_onehot[4]) begin
+          acc_i[j] <= {{3{product_i[j][20]}}, product_i[j]};
+          acc_q[j] <= {{3{product_q[j][20]}}, product_q[j]};
+        end else begin
+          acc_i[j] <= acc_i[j] + {{3{product_i[j][20]}}, product_i[j]};
+          acc_q[j] <= acc_q[j] + {{3{product_q[j][20]}}, product_q[j]};
+        end
+      end
+    end
+  end
+
+  // rounding and saturation at phase 4
+  logic signed [25:0] sum_i;
+  logic signed [25:0] sum_q;
+  logic [11:0]        y_i;
+  logic [11:0]        y_q;
+  logic               output_clk;
+
+  always_comb begin
+    sum_i = 26'sd128;
+    sum_q = 26'sd128;
+    for (int j = 0; j < Lanes; j++) begin
+      sum_i = sum_i + 26'(signed'(acc_i[j]));
+      sum_q = sum_q + 26'(signed'(acc_q[j]));
+    end
+  end
+
+  assign y_i = saturate(sum_i >>> 8);
+  assign y_q = saturate(sum_q >>> 8);
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (phase_onehot[4]),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y <= 24'd0;
+    end else begin
+      y <= {y_q, y_i};
+    end
+  end
+
+  function automatic logic [11:0] saturate(input logic signed [25:0] value);
+    if (value > 26'sd2047) begin
+      return 12'h7FF;
+    end else if (value < -26'sd2048) begin
+      return 12'h800;
+    end else begin
+      return value[11:0];
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,144 @@
+module lms #(
+  parameter int FFE_TAPS = 6
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          test_enable,
+  input  logic                          dfe_sign_load,
+  input  logic                          ffe_sign_load,
+  input  logic [3:0]                    mu_ffe,
+  input  logic [3:0]                    mu_dfe,
+
+  // error of the symbol in the recurrence and its phasor
+  input  logic [25:0]                   error,
+  input  logic [17:0]                   phasor,
+  output logic [1:0]                    ffe_sign,
+
+  // feedforward lanes
+  input  logic [(FFE_TAPS+4)/5*24-1:0]  ffe_tap,
+  input  logic [(FFE_TAPS+4)/5*16-1:0]  ffe_sample,
+  input  logic [1:0]                    ffe_lane_sign,
+  input  logic                          ffe_update,
+  output logic [(FFE_TAPS+4)/5*24-1:0]  ffe_tap_new,
+
+  // feedback lane
+  input  logic [23:0]                   dfe_tap,
+  input  logic [19:0]                   dfe_decision,
+  input  logic                          dfe_update,
+  output logic [23:0]                   dfe_tap_new
+);
+
+  localparam int Lanes = (FFE_TAPS + 4) / 5;
+
+  // back-rotated error sign at phase 3
+  logic signed [12:0] error_i;
+  logic signed [12:0] error_q;
+  logic signed [8:0]  cosine;
+  logic signed [8:0]  sine;
+  logic signed [21:0] product_ic;
+  logic signed [21:0] product_qs;
+  logic signed [21:0] product_qc;
+  logic signed [21:0] product_is;
+  logic signed [22:0] back_i;
+  logic signed [22:0] back_q;
+  logic               ffe_sign_clk;
+  logic               dfe_sign_clk;
+  logic [1:0]         dfe_sign;
+
+  assign error_i = error[12:0];
+  assign error_q = error[25:13];
+  assign cosine = phasor[8:0];
+  assign sine = phasor[17:9];
+  assign product_ic = error_i * cosine;
+  assign product_qs = error_q * sine;
+  assign product_qc = error_q * cosine;
+  assign product_is = error_i * sine;
+  assign back_i = product_ic - product_qs;
+  assign back_q = product_qc + product_is;
+
+  clock_gate u_ffe_sign_gate (
+    .clk         (clk),
+    .enable      (ffe_sign_load),
+    .test_enable (test_enable),
+    .gated_clk   (ffe_sign_clk)
+  );
+
+  always_ff @(posedge ffe_sign_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ffe_sign <= 2'd0;
+    end else begin
+      ffe_sign <= {back_q < 23'sd0, back_i < 23'sd0};
+    end
+  end
+
+  // the feedback sign is taken as the error register moves on to the next symbol
+  clock_gate u_dfe_sign_gate (
+    .clk         (clk),
+    .enable      (dfe_sign_load),
+    .test_enable (test_enable),
+    .gated_clk   (dfe_sign_clk)
+  );
+
+  always_ff @(posedge dfe_sign_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dfe_sign <= 2'd0;
+    end else begin
+      dfe_sign <= {error_q[12], error_i[12]};
+    end
+  end
+
+  // feedforward tap steps
+  for (genvar j = 0; j < Lanes; j++) begin : g_ffe_lane
+    logic signed [11:0] tap_i;
+    logic signed [11:0] tap_q;
+    logic signed [9:0]  sample_i;
+    logic signed [9:0]  sample_q;
+    logic signed [9:0]  term_i;
+    logic signed [9:0]  term_q;
+    logic signed [9:0]  step_i;
+    logic signed [9:0]  step_q;
+
+    assign tap_i = ffe_tap[24*j +: 12];
+    assign tap_q = ffe_tap[24*j+12 +: 12];
+    assign sample_i = 10'(signed'(ffe_sample[16*j +: 8]));
+    assign sample_q = 10'(signed'(ffe_sample[16*j+8 +: 8]));
+    assign term_i = (ffe_lane_sign[0] ? -sample_i : sample_i) + (ffe_lane_sign[1] ? -sample_q : sample_q);
+    assign term_q = (ffe_lane_sign[1] ? -sample_i : sample_i) - (ffe_lane_sign[0] ? -sample_q : sample_q);
+    assign step_i = term_i >>> mu_ffe;
+    assign step_q = term_q >>> mu_ffe;
+    assign ffe_tap_new[24*j +: 12] = ffe_update ? saturate(14'(tap_i) - 14'(step_i)) : tap_i;
+    assign ffe_tap_new[24*j+12 +: 12] = ffe_update ? saturate(14'(tap_q) - 14'(step_q)) : tap_q;
+  end
+
+  // feedback tap step
+  logic signed [11:0] feedback_i;
+  logic signed [11:0] feedback_q;
+  logic signed [10:0] decision_i;
+  logic signed [10:0] decision_q;
+  logic signed [10:0] product_i;
+  logic signed [10:0] product_q;
+  logic signed [10:0] feedback_step_i;
+  logic signed [10:0] feedback_step_q;
+
+  assign feedback_i = dfe_tap[11:0];
+  assign feedback_q = dfe_tap[23:12];
+  assign decision_i = 11'(signed'(dfe_decision[9:0]));
+  assign decision_q = 11'(signed'(dfe_decision[19:10]));
+  assign product_i = (dfe_sign[0] ? -decision_i : decision_i) + (dfe_sign[1] ? -decision_q : decision_q);
+  assign product_q = (dfe_sign[1] ? -decision_i : decision_i) - (dfe_sign[0] ? -decision_q : decision_q);
+  assign feedback_step_i = product_i >>> mu_dfe;
+  assign feedback_step_q = product_q >>> mu_dfe;
+  assign dfe_tap_new[11:0] = dfe_update ? saturate(14'(feedback_i) + 14'(feedback_step_i)) : feedback_i;
+  assign dfe_tap_new[23:12] = dfe_update ? saturate(14'(feedback_q) + 14'(feedback_step_q)) : feedback_q;
+
+  function automatic logic [11:0] saturate(input logic signed [13:0] value);
+    if (value > 14'sd2047) begin
+      return 12'h7FF;
+    end else if (value < -14'sd2048) begin
+      return 12'h800;
+    end else begin
+      return value[11:0];
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,380 @@
+module smp_buffer #(
+  parameter int FFE_TAPS = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+
+  // symbols and hops from the port registers
+  input  logic        smp_valid,
+  input  logic [31:0] smp_data,
+  input  logic        smp_last,
+  input  logic [1:0]  smp_dwell,
+  input  logic        hop_event,
+  input  logic        hop_load,
+  input  logic [1:0]  hop_mod,
+
+  // reading of the live dwell
+  input  logic        fetch_start,
+  input  logic [6:0]  hdr_len,
+  output logic        fetch_active,
+  output logic        item_valid,
+  output logic [31:0] item_data,
+  output logic        item_beyond,
+  output logic        item_erased,
+  input  logic        item_pop
+);
+
+  localparam int Lookahead = FFE_TAPS / 4;
+
+  // buffer word fields
+  localparam int LossLsb = 32;
+  localparam int TagLsb = 40;
+  localparam int LastBit = 42;
+  localparam int MarkerBit = 43;
+
+  logic [8:0] write_ptr;
+  logic [8:0] keep_ptr;
+  logic [8:0] occupancy;
+  logic       full;
+  logic       symbol_full;
+
+  // the last four entries are kept for end markers, so that a dwell can always be closed
+  assign occupancy = write_ptr - keep_ptr;
+  assign full = occupancy[8];
+  assign symbol_full = (occupancy >= 9'd252);
+
+  // dwell tracking on the write side
+  logic [1:0] hop_count;
+  logic       opened;
+  logic       current_idle;
+  logic       next_idle;
+  logic       current_closed;
+  logic [7:0] loss_count;
+  logic       marker_pending;
+  logic [7:0] marker_loss;
+  logic [1:0] marker_tag;
+
+  logic       symbol_ours;
+  logic       symbol_write;
+  logic       symbol_lost;
+  logic       marker_write;
+  logic       write_now;
+  logic [7:0] loss_next;
+  logic       close_by_hop;
+  logic       close_by_loss;
+
+  assign symbol_ours = smp_valid && opened && (smp_dwell == hop_count) && !current_idle && !current_closed;
+  assign symbol_write = symbol_ours && !symbol_full && !marker_pending;
+  assign symbol_lost = symbol_ours && !symbol_write;
+  assign marker_write = marker_pending && !full;
+  assign write_now = symbol_write || marker_write;
+
+  always_comb begin
+    loss_next = loss_count;
+    if (symbol_lost) begin
+      loss_next = (loss_count == 8'hFF) ? loss_count : loss_count + 8'd1;
+    end else if (symbol_write) begin
+      loss_next = 8'd0;
+    end
+  end
+
+  // a dwell not closed by its last symbol gets an end marker holding its trailing losses
+  assign close_by_hop = hop_event && opened && !current_idle && !current_closed;
+  assign close_by_loss = symbol_lost && smp_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_count <= 2'd0;
+      opened <= 1'b0;
+      current_idle <= 1'b1;
+      next_idle <= 1'b1;
+      current_closed <= 1'b0;
+      loss_count <= 8'd0;
+      marker_pending <= 1'b0;
+      marker_loss <= 8'd0;
+      marker_tag <= 2'd0;
+      write_ptr <= 9'd0;
+    end else begin
+      if (hop_load) begin
+        next_idle <= (hop_mod == 2'd3);
+      end
+
+      if (close_by_hop || close_by_loss) begin
+        marker_pending <= 1'b1;
+        marker_loss <= loss_next;
+        marker_tag <= hop_count;
+      end else if (marker_write) begin
+        marker_pending <= 1'b0;
+      end
+
+      if (hop_event) begin
+        hop_count <= hop_count + 2'd1;
+        opened <= 1'b1;
+        current_idle <= next_idle;
+        current_closed <= 1'b0;
+        loss_count <= 8'd0;
+      end else begin
+        loss_count <= loss_next;
+        if (smp_last && (symbol_write || symbol_lost)) begin
+          current_closed <= 1'b1;
+        end
+      end
+
+      if (write_now) begin
+        write_ptr <= write_ptr + 9'd1;
+      end
+    end
+  end
+
+  // reading: header pass items, then the replay and payload from the dwell start
+  logic       pass2;
+  logic       replay_pending;
+  logic [8:0] read_ptr;
+  logic [8:0] consume_ptr;
+  logic [8:0] start_ptr;
+  logic       in_flight;
+  logic [1:0] fifo_count;
+  logic       fifo_head;
+  logic       fifo_tail;
+  logic       current_valid;
+  logic [31:0] current_data;
+  logic [7:0] current_loss;
+  logic       current_last;
+  logic       current_marker;
+  logic [7:0] item_index;
+  logic [1:0] beyond_count;
+  logic       end_seen;
+
+  assign keep_ptr = replay_pending ? start_ptr : consume_ptr;
+
+  logic       within_preload;
+  logic       emit_ok;
+  logic       pass_done;
+  logic       flush;
+  logic       skip;
+  logic       out_free;
+  logic       produce;
+  logic       read_issue;
+  logic       load_current;
+  logic [7:0] header_limit;
+
+  assign within_preload = (item_index <= 8'(Lookahead));
+  assign header_limit = {1'b0, hdr_len} + 8'(Lookahead);
+  assign emit_ok = within_preload
+                   || (!(end_seen && (beyond_count >= 2'(Lookahead)))
+                       && (pass2 || (item_index < header_limit)));
+  assign pass_done = fetch_active && !emit_ok;
+  assign flush = pass_done && !in_flight;
+  assign skip = pass2 && within_preload;
+  assign out_free = !item_valid || item_pop;
+  assign produce = fetch_active && emit_ok && (skip || out_free)
+                   && (end_seen || (current_valid && (current_loss != 8'd0 || !current_marker)));
+  assign load_current = fetch_active && !pass_done && !current_valid && !end_seen && (fifo_count != 2'd0);
+  assign read_issue = fetch_active && !pass_done && !end_seen && (read_ptr != write_ptr)
+                      && ((2'(in_flight) + fifo_count) < 2'd2) && !write_now;
+
+  // buffer SRAM, writes first
+  logic [47:0] write_word;
+  logic [47:0] read_word;
+
+  always_comb begin
+    if (symbol_write) begin
+      write_word = {4'd0, 1'b0, smp_last, smp_dwell, loss_count, smp_data};
+    end else begin
+      write_word = {4'd0, 1'b1, 1'b1, marker_tag, marker_loss, 32'd0};
+    end
+  end
+
+  sram_256x48 u_buffer (
+    .clk    (clk),
+    .enable (write_now || read_issue),
+    .write  (write_now),
+    .addr   (write_now ? write_ptr[7:0] : read_ptr[7:0]),
+    .wdata  (write_word),
+    .rdata  (read_word)
+  );
+
+  // read data straight into a two-entry fifo
+  logic [43:0] fifo_words [2];
+
+  for (genvar e = 0; e < 2; e++) begin : g_fifo
+    logic        entry_clk;
+    logic [43:0] entry_word;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (in_flight && (fifo_tail == 1'(e))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_word <= 44'd0;
+      end else begin
+        entry_word <= read_word[43:0];
+      end
+    end
+
+    assign fifo_words[e] = entry_word;
+  end
+
+  logic [43:0] head_word;
+
+  assign head_word = fifo_words[fifo_head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_active <= 1'b0;
+      pass2 <= 1'b0;
+      replay_pending <= 1'b0;
+      read_ptr <= 9'd0;
+      consume_ptr <= 9'd0;
+      start_ptr <= 9'd0;
+      in_flight <= 1'b0;
+      fifo_count <= 2'd0;
+      fifo_head <= 1'b0;
+      fifo_tail <= 1'b0;
+      current_valid <= 1'b0;
+      item_index <= 8'd0;
+      beyond_count <= 2'd0;
+      end_seen <= 1'b0;
+    end else begin
+      in_flight <= read_issue;
+      if (read_issue) begin
+        read_ptr <= read_ptr + 9'd1;
+      end
+
+      if (fetch_start) begin
+        fetch_active <= 1'b1;
+        pass2 <= 1'b0;
+        replay_pending <= 1'b1;
+        start_ptr <= read_ptr;
+        item_index <= 8'd0;
+        beyond_count <= 2'd0;
+        end_seen <= 1'b0;
+        current_valid <= 1'b0;
+      end else if (flush) begin
+        // over-read words belong to later dwells and are read again
+        fifo_count <= 2'd0;
+        fifo_head <= 1'b0;
+        fifo_tail <= 1'b0;
+        current_valid <= 1'b0;
+        if (!pass2) begin
+          pass2 <= 1'b1;
+          replay_pending <= 1'b0;
+          read_ptr <= start_ptr;
+          consume_ptr <= start_ptr;
+          item_index <= 8'd0;
+          beyond_count <= 2'd0;
+          end_seen <= 1'b0;
+        end else begin
+          fetch_active <= 1'b0;
+          read_ptr <= consume_ptr;
+        end
+      end else begin
+        if (in_flight) begin
+          fifo_tail <= !fifo_tail;
+        end
+        if (load_current) begin
+          fifo_head <= !fifo_head;
+          consume_ptr <= consume_ptr + 9'd1;
+        end
+        fifo_count <= fifo_count + 2'(in_flight) - 2'(load_current);
+
+        if (load_current) begin
+          current_valid <= 1'b1;
+        end else if (current_valid && !end_seen && (current_loss == 8'd0)
+                     && (current_marker || produce)) begin
+          current_valid <= 1'b0;
+          if (current_last) begin
+            end_seen <= 1'b1;
+          end
+        end
+
+        if (produce) begin
+          if (item_index != 8'hFF) begin
+            item_index <= item_index + 8'd1;
+          end
+          if (end_seen && (beyond_count != 2'd3)) begin
+            beyond_count <= beyond_count + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // word being expanded into erasures and its symbol
+  logic current_clk;
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (load_current || (produce && !end_seen)),
+    .test_enable (test_enable),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_data <= 32'd0;
+      current_loss <= 8'd0;
+      current_last <= 1'b0;
+      current_marker <= 1'b0;
+    end else if (load_current) begin
+      current_data <= head_word[31:0];
+      current_loss <= head_word[LossLsb +: 8];
+      current_last <= head_word[LastBit];
+      current_marker <= head_word[MarkerBit];
+    end else if (current_loss != 8'd0) begin
+      current_loss <= current_loss - 8'd1;
+    end
+  end
+
+  // item register
+  logic item_clk;
+  logic item_load;
+
+  assign item_load = produce && !skip;
+
+  clock_gate u_item_gate (
+    .clk         (clk),
+    .enable      (item_load || fetch_start),
+    .test_enable (test_enable),
+    .gated_clk   (item_clk)
+  );
+
+  always_ff @(posedge item_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_data <= 32'd0;
+      item_beyond <= 1'b0;
+      item_erased <= 1'b0;
+    end else if (fetch_start) begin
+      item_data <= 32'd0;
+      item_beyond <= 1'b0;
+      item_erased <= 1'b0;
+    end else begin
+      item_data <= (end_seen || (current_loss != 8'd0)) ? 32'd0 : current_data;
+      item_beyond <= end_seen;
+      item_erased <= !end_seen && (current_loss != 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+    end else if (fetch_start) begin
+      item_valid <= 1'b0;
+    end else if (item_load) begin
+      item_valid <= 1'b1;
+    end else if (item_pop) begin
+      item_valid <= 1'b0;
+    end
+  end
+
+  // dwell number and spare bits are kept in the word but not needed to read it back
+  logic unused_bits;
+
+  assign unused_bits = ^{head_word[TagLsb +: 2], read_word[47:44]};
+
+endmodule
