@@ -1,0 +1,42 @@
+include = "signoff/numfor_demod.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/numfor_demod/1_synth.v"
+def = "build/numfor_demod/6_final.def"
+gds = "build/numfor_demod/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "carrier_demod"
+lef = "build/carrier_demod/6_final.lef"
+gds = "build/carrier_demod/6_final.gds"
+lib = { slow = "build/carrier_demod/6_final_slow.lib", typical = "build/carrier_demod/6_final_typ.lib", fast = "build/carrier_demod/6_final_fast.lib" }
+report = "build/signoff/carrier_demod/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/numfor_demod/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/numfor_demod/shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hop_strobe"]
+reason = "the strobe is captured on clk_ref and its level crosses into clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_ref_n"]
+reason = "each reset pin passes a three-stage synchronizer in its own clock domain"
