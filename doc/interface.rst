@@ -256,8 +256,11 @@ carriers.
 Carrier registers
 -----------------
 
-Each field is taken by the carrier at the start of each dwell. A write during
-a dwell applies from the next dwell on. All reset to 0 except where stated.
+Each field is taken by the carrier when the dwell's ``hop_event`` reaches it,
+and held for that dwell even when the dwell starts later because the previous
+one is still being processed. A write before a dwell's hop strobe therefore
+applies to that dwell, and a write after it to the next one. All reset to 0
+except where stated.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +564,7 @@ Requests that meet
        carriers is free; each carrier's order is kept and no beat is lost.
    * - Configuration write to a carrier register in use
      - The register changes at once; the carrier takes the new value at the
-       start of its next dwell.
+       next dwell's hop.
    * - Configuration write to the context staging register of another word
      - A low half followed by a low half of another word replaces the staged
        value. A high half commits with whatever low half is staged.
@@ -578,7 +581,8 @@ Resets
 
 Each clock domain has its own reset. The reset pins are synchronized in each
 level, and the synchronized reset both asserts and releases on the clock, so
-both clocks must run during reset.
+both clocks must run during reset. At power-up, hold both resets until
+``clk_ref`` has made at least four rising edges.
 
 .. list-table::
    :header-rows: 1
@@ -597,10 +601,14 @@ both clocks must run during reset.
        dropped. Beats sampled on the first three edges after the pin falls
        may or may not take effect. A beat sampled on the fourth edge after
        the pin rises is taken. After release the plan restarts at entry 0.
+       A strobe sampled by ``clk_ref`` at least 4 ``clk_core`` cycles before
+       the core leaves reset gives no hop.
    * - ``rst_ref_n``
      - 4 ``clk_ref`` cycles
-     - Clears the strobe capture registers only. A strobe during this reset,
-       or one that is high when it ends, gives no hop. Core logic continues;
+     - Clears the strobe capture registers only. They are in reset from the
+       third rising edge of ``clk_ref`` after the pin falls to the third
+       after it rises. A strobe sampled while they are in reset, or high on
+       the first edge after, gives no hop. Core logic continues;
        a lost hop is recovered by a ``PLAN_CTRL`` write.
 
 A reset of one domain alone never gives a spurious hop.
