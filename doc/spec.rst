@@ -112,6 +112,7 @@ stream of symbols for each dwell:
 2. the replay: symbols 0 to H-1 again, read from the buffer;
 3. the payload: symbols H to N-1, following the replay.
 
+``HDR_LEN`` values above 64 are reserved.
 With ``HDR_LEN`` 0 there is no header pass and no replay. LLRs are emitted for
 payload symbols only. Every dwell emits exactly ``N - H`` symbols of LLRs.
 
@@ -141,15 +142,28 @@ The top counts synchronized hop events and tags every symbol with the count
 modulo 4 (its dwell number). The partition opens dwell ``n`` at its ``n``-th
 ``hop_event`` and processes in it exactly the symbols tagged ``n mod 4``.
 Symbols that arrive before the first hop after reset, and symbols of a dwell
-whose modulation is idle, are dropped.
+whose modulation is idle, are dropped. A symbol tagged with the next dwell's
+number that arrives before that dwell's ``hop_event`` (inside the guard gap)
+is dropped as well, because no open dwell has its number. Dropped symbols are
+not counted as lost.
 
 A dwell's symbols end with the symbol that has the last flag. If that symbol
-is lost or the source omits the flag, the dwell's symbols end once the next
-``hop_event`` has arrived and no symbol of that number is left in the buffer.
-``hop_event`` travels with the distribution bus one cycle behind the symbols,
-so it never reaches a partition before a symbol tagged with the old number.
-FFE window samples beyond the dwell's last symbol read zero, so the last
-symbol never waits for the next dwell.
+is lost or the source omits the flag, the partition closes the dwell with an
+end marker, a buffer word written behind the dwell's symbols: at once for a
+lost last symbol, and at the next ``hop_event`` for a missing flag. The
+dwell's symbols end when the marker is read, and the marker carries the
+dwell's trailing losses (see Lost symbols). ``hop_event`` travels with the
+distribution bus one cycle behind the symbols, so it never reaches a partition
+before a symbol tagged with the old number. FFE window samples beyond the
+dwell's last symbol read zero, so the last symbol never waits for the next
+dwell.
+
+A dwell that has received no symbol, stored or lost, when its closing
+``hop_event`` arrives ends at that ``hop_event`` without a marker, provided
+that it is already the dwell in the datapath (every earlier dwell has
+switched). Its switch then keeps the bound of a finished dwell (Hop path). A
+dwell whose own switch still waits behind an earlier dwell is closed by its
+marker.
 
 The dwell switch happens at ``hop_event`` once the old dwell's last symbol
 has left the recurrence and its last LMS updates are committed. New symbols
@@ -162,12 +176,46 @@ Lost symbols
 A symbol that finds the buffer full is lost. The partition counts lost symbols
 and stores with the next symbol of the same dwell the number lost just before
 it (0 to 255, saturating). Losses not followed by a stored symbol of their
-dwell are added at the dwell's end. Each lost symbol is processed in its place
+dwell are carried by its end marker. Each lost symbol is processed in its place
 as an erased symbol: both samples are zero, its phase error is 0, it makes no
 LMS update, and in the payload all its LLRs are 0. Otherwise it is processed
 like any symbol: its slot advances the NCO by the frequency term, and its
 decision (the reference point in the header passes, the slicer's point in the
 payload) enters the DFE history.
+
+The buffer holds one 48-bit word for each stored symbol and each end marker:
+
+.. list-table:: Buffer word
+   :header-rows: 1
+
+   * - Bits
+     - Symbol
+     - End marker
+   * - 31:0
+     - Symbol beat as received
+     - 0
+   * - 39:32
+     - Symbols of the dwell lost just before this one
+     - Trailing losses of the dwell
+   * - 41:40
+     - Dwell number
+     - Dwell number
+   * - 42
+     - Last flag
+     - 1
+   * - 43
+     - 0
+     - 1
+   * - 47:44
+     - 0
+     - 0
+
+An entry is in use from its write until its last read, which for a header
+symbol is in the replay. A symbol is stored only while fewer than 252 of the
+256 entries are in use, and is lost otherwise. The last four entries are kept
+for end markers, so that a dwell can be closed also when symbols fill the
+buffer. A marker that finds every entry in use waits for a free one, and
+symbols that arrive while it waits are lost.
 
 Context memory
 ~~~~~~~~~~~~~~
@@ -195,8 +243,12 @@ four reference words of the live and the next dwell.
 * A switch waits until the next dwell's tap bank (when needed) and reference
   bank are valid.
 * A configuration write to a context word goes to the SRAM and to any bank
-  that holds that context. A configuration write has priority over prefetch
-  reads; a write-back has priority over both.
+  that holds that context. The commit of a context word goes to the SRAMs
+  ahead of a write-back or prefetch access, which waits one cycle, because
+  the configuration port has no back-pressure. The bank takes the word in the
+  same cycle, so the SRAM contents after the write-back are the same in
+  either order. A commit to the context being prefetched restarts the
+  prefetch.
 
 Taps of index ``FFE_TAPS`` to 11 and the reserved loop-state bits are written
 back as 0.

@@ -172,6 +172,7 @@ module carrier_demod #(
   logic                   dwell_start;
   logic [1:0]             dwell_mod;
   logic                   switch_ready;
+  logic                   dwell_current;
   logic [FFE_TAPS*24-1:0] live_ffe;
   logic [95:0]            live_dfe;
   logic [15:0]            live_phase;
@@ -208,6 +209,7 @@ module carrier_demod #(
     .dwell_start    (dwell_start),
     .dwell_mod      (dwell_mod),
     .switch_ready   (switch_ready),
+    .dwell_current  (dwell_current),
     .live_ffe       (live_ffe),
     .live_dfe       (live_dfe),
     .live_phase     (live_phase),
@@ -250,28 +252,33 @@ module carrier_demod #(
   logic        item_beyond;
   logic        item_erased;
   logic        item_pop;
+  logic        dwell_empty;
+  logic        dwell_cut;
 
   smp_buffer #(
-    .FFE_TAPS (FFE_TAPS)
+    .FFE_TAPS      (FFE_TAPS)
   ) u_buffer (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .smp_valid   (smp_valid_q),
-    .smp_data    (smp_data_q),
-    .smp_last    (smp_last_q),
-    .smp_dwell   (smp_dwell_q),
-    .hop_event   (hop_event_q),
-    .hop_load    (hop_load_q),
-    .hop_mod     (hop_mod_q),
-    .fetch_start (fetch_start),
-    .hdr_len      (hdr_len),
-    .fetch_active (fetch_active),
-    .item_valid  (item_valid),
-    .item_data   (item_data),
-    .item_beyond (item_beyond),
-    .item_erased (item_erased),
-    .item_pop    (item_pop)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .smp_valid     (smp_valid_q),
+    .smp_data      (smp_data_q),
+    .smp_last      (smp_last_q),
+    .smp_dwell     (smp_dwell_q),
+    .hop_event     (hop_event_q),
+    .hop_load      (hop_load_q),
+    .hop_mod       (hop_mod_q),
+    .dwell_current (dwell_current),
+    .dwell_empty   (dwell_empty),
+    .dwell_cut     (dwell_cut),
+    .fetch_start   (fetch_start),
+    .hdr_len       (hdr_len),
+    .fetch_active  (fetch_active),
+    .item_valid    (item_valid),
+    .item_data     (item_data),
+    .item_beyond   (item_beyond),
+    .item_erased   (item_erased),
+    .item_pop      (item_pop)
   );
 
   // symbol slots
@@ -316,6 +323,7 @@ module carrier_demod #(
     .test_enable       (test_enable),
     .dwell_start       (dwell_start),
     .dwell_mod         (dwell_mod),
+    .dwell_cut         (dwell_cut),
     .reg_hdr_len       (reg_hdr_len),
     .reg_mu_ffe        (reg_mu_ffe),
     .reg_mu_dfe        (reg_mu_dfe),
@@ -572,14 +580,17 @@ module carrier_demod #(
     .llr_ready   (llr_ready)
   );
 
-  // a hop that finds the old dwell finished and the next banks ready is done within
-  // the partition's share of the switch budget; the counter feeds the check only
+  // a hop that finds the old dwell finished or without symbols and the next banks ready is
+  // done within the partition's share of the switch budget; the counter feeds the check only
+  logic       hop_quick;
   logic [4:0] hop_wait;
+
+  assign hop_quick = hop_event && switch_ready && !fetch_start && (!dwell_busy || dwell_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_wait <= 5'd0;
-    end else if (hop_event && !dwell_busy && switch_ready) begin
+    end else if (hop_quick) begin
       hop_wait <= 5'd1;
     end else if (hop_done) begin
       hop_wait <= 5'd0;

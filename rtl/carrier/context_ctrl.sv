@@ -22,6 +22,7 @@ module context_ctrl #(
   output logic                    dwell_start,
   output logic [1:0]              dwell_mod,
   output logic                    switch_ready,
+  output logic                    dwell_current,
 
   // live bank
   output logic [FFE_TAPS*24-1:0]  live_ffe,
@@ -136,6 +137,7 @@ module context_ctrl #(
                       && !idle_loading && !writeback_active && !commit && !hop_load;
   assign same_ctx = (next_mod != IdleMod) && live_valid && (live_ctx == next_ctx);
   assign exchange = switch_now && !same_ctx;
+  assign dwell_current = (hop_pending == 2'd0);
   assign switch_ready = next_valid && tap_ready && ref_next_ready && !ref_load_pending
                         && !idle_loading && !writeback_active && (hop_pending == 2'd0);
 

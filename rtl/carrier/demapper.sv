@@ -19,15 +19,35 @@ module demapper (
   output logic        sym_last
 );
 
-  // scaled soft symbol at phase 2
-  logic [9:0]         round_i;
-  logic [9:0]         round_q;
-  logic [9:0]         soft_i;
-  logic [9:0]         soft_q;
+  // scaled soft symbol at phase 2, with the multiples that need an adder; (q + 4) >>> 3
+  // equals (q >>> 3) + q[2], so each multiple is one sum with a rounding row
+  logic signed [9:0]  coarse_i;
+  logic signed [9:0]  coarse_q;
+  logic               carry_i;
+  logic               carry_q;
+  logic signed [9:0]  round_i;
+  logic signed [9:0]  round_q;
+  logic signed [9:0]  soft_i;
+  logic signed [9:0]  soft_q;
+  logic signed [16:0] soft_18_i;
+  logic signed [16:0] soft_18_q;
+  logic signed [16:0] soft_46_i;
+  logic signed [16:0] soft_46_q;
+  logic signed [16:0] soft_62_i;
+  logic signed [16:0] soft_62_q;
   logic               soft_clk;
 
-  assign round_i = 10'((13'(signed'(q[11:0])) + 13'sd4) >>> 3);
-  assign round_q = 10'((13'(signed'(q[23:12])) + 13'sd4) >>> 3);
+  assign coarse_i = 10'(signed'(q[11:3]));
+  assign coarse_q = 10'(signed'(q[23:15]));
+  assign carry_i = q[2];
+  assign carry_q = q[14];
+  assign round_i = coarse_i + 10'(carry_i);
+  assign round_q = coarse_q + 10'(carry_q);
+
+  // bits below the rounding bit do not reach the soft symbol
+  logic unused_bits;
+
+  assign unused_bits = ^{q[13:12], q[1:0]};
 
   clock_gate u_soft_gate (
     .clk         (clk),
@@ -38,11 +58,25 @@ module demapper (
 
   always_ff @(posedge soft_clk or negedge rst_n) begin
     if (!rst_n) begin
-      soft_i <= 10'd0;
-      soft_q <= 10'd0;
+      soft_i <= 10'sd0;
+      soft_q <= 10'sd0;
+      soft_18_i <= 17'sd0;
+      soft_18_q <= 17'sd0;
+      soft_46_i <= 17'sd0;
+      soft_46_q <= 17'sd0;
+      soft_62_i <= 17'sd0;
+      soft_62_q <= 17'sd0;
     end else begin
       soft_i <= round_i;
       soft_q <= round_q;
+      soft_18_i <= (17'(coarse_i) <<< 4) + (17'(coarse_i) <<< 1) + (carry_i ? 17'sd18 : 17'sd0);
+      soft_18_q <= (17'(coarse_q) <<< 4) + (17'(coarse_q) <<< 1) + (carry_q ? 17'sd18 : 17'sd0);
+      soft_46_i <= (17'(coarse_i) <<< 5) + (17'(coarse_i) <<< 4) - (17'(coarse_i) <<< 1)
+                   + (carry_i ? 17'sd46 : 17'sd0);
+      soft_46_q <= (17'(coarse_q) <<< 5) + (17'(coarse_q) <<< 4) - (17'(coarse_q) <<< 1)
+                   + (carry_q ? 17'sd46 : 17'sd0);
+      soft_62_i <= (17'(coarse_i) <<< 6) - (17'(coarse_i) <<< 1) + (carry_i ? 17'sd62 : 17'sd0);
+      soft_62_q <= (17'(coarse_q) <<< 6) - (17'(coarse_q) <<< 1) + (carry_q ? 17'sd62 : 17'sd0);
     end
   end
 
@@ -204,29 +238,31 @@ module demapper (
     endcase
   end
 
-  logic signed [9:0]  operand_i;
-  logic signed [9:0]  operand_q;
+  // multiples of the soft symbol; the absolute value where a candidate asks for it is
+  // taken as a sign flip of the term
+  logic               flip_i;
+  logic               flip_q;
   logic signed [16:0] multiples_i [8];
   logic signed [16:0] multiples_q [8];
 
-  assign operand_i = (absolute_i && soft_i[9]) ? -signed'(soft_i) : signed'(soft_i);
-  assign operand_q = (absolute_q && soft_q[9]) ? -signed'(soft_q) : signed'(soft_q);
+  assign flip_i = absolute_i && soft_i[9];
+  assign flip_q = absolute_q && soft_q[9];
 
   always_comb begin
     multiples_i[0] = 17'sd0;
-    multiples_i[1] = 17'(operand_i) <<< 4;
-    multiples_i[2] = (17'(operand_i) <<< 4) + (17'(operand_i) <<< 1);
-    multiples_i[3] = (17'(operand_i) <<< 5) + (17'(operand_i) <<< 4) - (17'(operand_i) <<< 1);
-    multiples_i[4] = (17'(operand_i) <<< 6) - (17'(operand_i) <<< 1);
-    multiples_i[5] = 17'(operand_i) <<< 6;
+    multiples_i[1] = 17'(soft_i) <<< 4;
+    multiples_i[2] = soft_18_i;
+    multiples_i[3] = soft_46_i;
+    multiples_i[4] = soft_62_i;
+    multiples_i[5] = 17'(soft_i) <<< 6;
     multiples_i[6] = 17'sd0;
     multiples_i[7] = 17'sd0;
     multiples_q[0] = 17'sd0;
-    multiples_q[1] = 17'(operand_q) <<< 4;
-    multiples_q[2] = (17'(operand_q) <<< 4) + (17'(operand_q) <<< 1);
-    multiples_q[3] = (17'(operand_q) <<< 5) + (17'(operand_q) <<< 4) - (17'(operand_q) <<< 1);
-    multiples_q[4] = (17'(operand_q) <<< 6) - (17'(operand_q) <<< 1);
-    multiples_q[5] = 17'(operand_q) <<< 6;
+    multiples_q[1] = 17'(soft_q) <<< 4;
+    multiples_q[2] = soft_18_q;
+    multiples_q[3] = soft_46_q;
+    multiples_q[4] = soft_62_q;
+    multiples_q[5] = 17'(soft_q) <<< 6;
     multiples_q[6] = 17'sd0;
     multiples_q[7] = 17'sd0;
   end
@@ -239,8 +275,8 @@ module demapper (
     logic signed [17:0] term_q;
 
     assign entry = candidates[19*c +: 19];
-    assign term_i = entry[4] ? -18'(multiples_i[entry[7:5]]) : 18'(multiples_i[entry[7:5]]);
-    assign term_q = entry[0] ? -18'(multiples_q[entry[3:1]]) : 18'(multiples_q[entry[3:1]]);
+    assign term_i = (entry[4] ^ flip_i) ? -18'(multiples_i[entry[7:5]]) : 18'(multiples_i[entry[7:5]]);
+    assign term_q = (entry[0] ^ flip_q) ? -18'(multiples_q[entry[3:1]]) : 18'(multiples_q[entry[3:1]]);
     assign metric[c] = signed'({7'd0, entry[18:8]}) + term_i + term_q;
   end
 

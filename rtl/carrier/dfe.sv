@@ -50,10 +50,11 @@ module dfe (
     end
   end
 
-  // pass control, taken before the pass starts at phase 4
+  // pass control, taken before the pass starts at phase 4: which taps have a decision
+  // of the current pass, for the product and for the update
   logic       control_clk;
-  logic [2:0] product_index;
-  logic [2:0] update_index;
+  logic [3:0] product_reach;
+  logic [3:0] update_reach;
 
   clock_gate u_control_gate (
     .clk         (clk),
@@ -64,57 +65,51 @@ module dfe (
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_index <= 3'd0;
-      update_index <= 3'd0;
+      product_reach <= 4'd0;
+      update_reach <= 4'd0;
       lane_update <= 1'b0;
     end else begin
-      product_index <= ahead_index;
-      update_index <= behind_index;
+      for (int t = 0; t < 4; t++) begin
+        product_reach[t] <= ahead_index >= 3'(t + 1);
+        update_reach[t] <= behind_index >= 3'(t + 1);
+      end
       lane_update <= behind_update;
     end
   end
 
   // issue order: tap 2 at phase 4, taps 3 and 4 at phases 0 and 1, tap 1 at phase 2
-  logic [2:0]  tap_number;
+  logic [3:0]  tap_select;
   logic [19:0] product_operand;
   logic [19:0] update_operand;
   logic        issue_valid;
 
+  assign tap_select = {phase_onehot[1], phase_onehot[0], phase_onehot[4], phase_onehot[2]};
+  assign issue_valid = |tap_select;
+
   always_comb begin
-    tap_number = 3'd1;
     product_operand = decision;
     update_operand = history[3];
-    if (phase_onehot[4]) begin
-      tap_number = 3'd2;
-      product_operand = decision;
-      update_operand = history[3];
-    end else if (phase_onehot[0]) begin
-      tap_number = 3'd3;
+    if (phase_onehot[0]) begin
       product_operand = history[1];
       update_operand = history[4];
     end else if (phase_onehot[1]) begin
-      tap_number = 3'd4;
       product_operand = history[2];
       update_operand = history[5];
     end
   end
 
-  assign issue_valid = phase_onehot[4] || phase_onehot[0] || phase_onehot[1] || phase_onehot[2];
-
   always_comb begin
-    lane_tap = taps[23:0];
-    for (int t = 1; t < 4; t++) begin
-      if (tap_number == 3'(t + 1)) begin
-        lane_tap = taps[24*t +: 24];
-      end
+    lane_tap = 24'd0;
+    for (int t = 0; t < 4; t++) begin
+      lane_tap = lane_tap | ({24{tap_select[t]}} & taps[24*t +: 24]);
     end
   end
 
   // decisions before the start of the pass count as zero
-  assign lane_decision = (update_index >= tap_number) ? update_operand : 20'd0;
+  assign lane_decision = |(tap_select & update_reach) ? update_operand : 20'd0;
 
   for (genvar t = 0; t < 4; t++) begin : g_write
-    assign tap_write[t] = issue_valid && lane_update && (tap_number == 3'(t + 1));
+    assign tap_write[t] = lane_update && tap_select[t];
   end
   assign tap_data = lane_tap_new;
 
@@ -122,8 +117,10 @@ module dfe (
   logic        mac_clk;
   logic [23:0] mac_tap;
   logic [19:0] mac_decision;
-  logic [22:0] product_i;
-  logic [22:0] product_q;
+  logic [21:0] product_ii;
+  logic [21:0] product_qq;
+  logic [21:0] product_iq;
+  logic [21:0] product_qi;
   logic [24:0] acc_i;
   logic [24:0] acc_q;
 
@@ -131,23 +128,21 @@ module dfe (
   logic signed [11:0] tap_q;
   logic signed [9:0]  decision_i;
   logic signed [9:0]  decision_q;
-  logic signed [21:0] product_ii;
-  logic signed [21:0] product_qq;
-  logic signed [21:0] product_iq;
-  logic signed [21:0] product_qi;
-  logic signed [22:0] real_part;
-  logic signed [22:0] imag_part;
+  logic signed [24:0] real_part;
+  logic signed [24:0] imag_part;
+  logic signed [24:0] real_base;
+  logic signed [24:0] imag_base;
 
+  // the four real products are registered apart and the complex sums are formed in the
+  // accumulator, which starts from the rounding constant
   assign tap_i = mac_tap[11:0];
   assign tap_q = mac_tap[23:12];
   assign decision_i = mac_decision[9:0];
   assign decision_q = mac_decision[19:10];
-  assign product_ii = tap_i * decision_i;
-  assign product_qq = tap_q * decision_q;
-  assign product_iq = tap_i * decision_q;
-  assign product_qi = tap_q * decision_i;
-  assign real_part = product_ii - product_qq;
-  assign imag_part = product_iq + product_qi;
+  assign real_part = 25'(signed'(product_ii)) - 25'(signed'(product_qq));
+  assign imag_part = 25'(signed'(product_iq)) + 25'(signed'(product_qi));
+  assign real_base = phase_onehot[1] ? 25'sd512 : signed'(acc_i);
+  assign imag_base = phase_onehot[1] ? 25'sd512 : signed'(acc_q);
 
   clock_gate u_mac_gate (
     .clk         (clk),
@@ -160,32 +155,31 @@ module dfe (
     if (!rst_n) begin
       mac_tap <= 24'd0;
       mac_decision <= 20'd0;
-      product_i <= 23'd0;
-      product_q <= 23'd0;
+      product_ii <= 22'd0;
+      product_qq <= 22'd0;
+      product_iq <= 22'd0;
+      product_qi <= 22'd0;
       acc_i <= 25'd0;
       acc_q <= 25'd0;
     end else begin
       mac_tap <= issue_valid ? lane_tap_new : 24'd0;
-      mac_decision <= (issue_valid && (product_index >= tap_number)) ? product_operand : 20'd0;
-      product_i <= real_part;
-      product_q <= imag_part;
-      if (phase_onehot[1]) begin
-        acc_i <= {{2{product_i[22]}}, product_i};
-        acc_q <= {{2{product_q[22]}}, product_q};
-      end else begin
-        acc_i <= acc_i + {{2{product_i[22]}}, product_i};
-        acc_q <= acc_q + {{2{product_q[22]}}, product_q};
-      end
+      mac_decision <= |(tap_select & product_reach) ? product_operand : 20'd0;
+      product_ii <= tap_i * decision_i;
+      product_qq <= tap_q * decision_q;
+      product_iq <= tap_i * decision_q;
+      product_qi <= tap_q * decision_i;
+      acc_i <= real_base + real_part;
+      acc_q <= imag_base + imag_part;
     end
   end
 
-  // rounding and saturation at phase 0
-  logic signed [24:0] round_i;
-  logic signed [24:0] round_q;
+  // saturation at phase 0
+  logic signed [24:0] scaled_i;
+  logic signed [24:0] scaled_q;
   logic               output_clk;
 
-  assign round_i = (signed'(acc_i) + 25'sd512) >>> 10;
-  assign round_q = (signed'(acc_q) + 25'sd512) >>> 10;
+  assign scaled_i = signed'(acc_i) >>> 10;
+  assign scaled_q = signed'(acc_q) >>> 10;
 
   clock_gate u_output_gate (
     .clk         (clk),
@@ -198,7 +192,7 @@ module dfe (
     if (!rst_n) begin
       feedback <= 24'd0;
     end else begin
-      feedback <= {saturate(round_q), saturate(round_i)};
+      feedback <= {saturate(scaled_q), saturate(scaled_i)};
     end
   end
 

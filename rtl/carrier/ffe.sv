@@ -131,23 +131,10 @@ module ffe #(
     end
   end
 
-  // issue slot of the pass: phases 2, 3, 4, 0, 1
-  logic [2:0] issue;
+  // issue slot of the pass: phases 2, 3, 4, 0, 1, one-hot
+  logic [4:0] issue_select;
 
-  always_comb begin
-    issue = 3'd0;
-    if (phase_onehot[2]) begin
-      issue = 3'd0;
-    end else if (phase_onehot[3]) begin
-      issue = 3'd1;
-    end else if (phase_onehot[4]) begin
-      issue = 3'd2;
-    end else if (phase_onehot[0]) begin
-      issue = 3'd3;
-    end else if (phase_onehot[1]) begin
-      issue = 3'd4;
-    end
-  end
+  assign issue_select = {phase_onehot[1:0], phase_onehot[4:2]};
 
   // operand selection, tap k = issue * Lanes + lane
   logic [23:0] tap_slots [Slots];
@@ -166,39 +153,48 @@ module ffe #(
     end
   end
 
+  // the selects are one-hot within a slot and all zero between slots, when nothing reads
+  // the lanes
   logic [15:0] lane_ahead [Lanes];
   logic        lane_used [Lanes];
 
   for (genvar j = 0; j < Lanes; j++) begin : g_select
+    logic [4:0] used_slots;
+
     always_comb begin
-      lane_tap[24*j +: 24] = tap_slots[j];
-      lane_sample[16*j +: 16] = behind_slots[j];
-      lane_ahead[j] = ahead_slots[j];
-      for (int i = 1; i < 5; i++) begin
-        if (issue == 3'(i)) begin
-          lane_tap[24*j +: 24] = tap_slots[i*Lanes+j];
-          lane_sample[16*j +: 16] = behind_slots[i*Lanes+j];
-          lane_ahead[j] = ahead_slots[i*Lanes+j];
-        end
+      lane_tap[24*j +: 24] = 24'd0;
+      lane_sample[16*j +: 16] = 16'd0;
+      lane_ahead[j] = 16'd0;
+      for (int i = 0; i < 5; i++) begin
+        used_slots[i] = (i * Lanes + j) < FFE_TAPS;
+        lane_tap[24*j +: 24] = lane_tap[24*j +: 24] | ({24{issue_select[i]}} & tap_slots[i*Lanes+j]);
+        lane_sample[16*j +: 16] = lane_sample[16*j +: 16] | ({16{issue_select[i]}} & behind_slots[i*Lanes+j]);
+        lane_ahead[j] = lane_ahead[j] | ({16{issue_select[i]}} & ahead_slots[i*Lanes+j]);
       end
     end
-    assign lane_used[j] = (int'(issue) * Lanes + j) < FFE_TAPS;
+    assign lane_used[j] = |(issue_select & used_slots);
   end
 
   // tap write-back of the update
   for (genvar k = 0; k < FFE_TAPS; k++) begin : g_write
-    assign tap_write[k] = slot_active && lane_update && (int'(issue) == k / Lanes);
+    assign tap_write[k] = lane_update && issue_select[k / Lanes];
     assign tap_data[24*k +: 24] = lane_tap_new[24*(k % Lanes) +: 24];
   end
 
-  // multiply-accumulate lanes
+  // multiply-accumulate lanes; the four real products of each lane are registered apart,
+  // and one accumulator takes the complex sums of all lanes, starting from the rounding
+  // constant, so that the output needs only the saturation
   logic        lane_clk;
   logic [23:0] mac_tap [Lanes];
   logic [15:0] mac_sample [Lanes];
-  logic [20:0] product_i [Lanes];
-  logic [20:0] product_q [Lanes];
-  logic [23:0] acc_i [Lanes];
-  logic [23:0] acc_q [Lanes];
+  logic [19:0] product_ii [Lanes];
+  logic [19:0] product_qq [Lanes];
+  logic [19:0] product_iq [Lanes];
+  logic [19:0] product_qi [Lanes];
+  logic [25:0] lane_real [Lanes];
+  logic [25:0] lane_imag [Lanes];
+  logic [25:0] acc_i;
+  logic [25:0] acc_q;
 
   clock_gate u_lane_gate (
     .clk         (clk),
@@ -212,66 +208,62 @@ module ffe #(
     logic signed [11:0] tap_q;
     logic signed [7:0]  sample_i;
     logic signed [7:0]  sample_q;
-    logic signed [19:0] product_ii;
-    logic signed [19:0] product_qq;
-    logic signed [19:0] product_iq;
-    logic signed [19:0] product_qi;
-    logic signed [20:0] real_part;
-    logic signed [20:0] imag_part;
 
     assign tap_i = mac_tap[j][11:0];
     assign tap_q = mac_tap[j][23:12];
     assign sample_i = mac_sample[j][7:0];
     assign sample_q = mac_sample[j][15:8];
-    assign product_ii = tap_i * sample_i;
-    assign product_qq = tap_q * sample_q;
-    assign product_iq = tap_i * sample_q;
-    assign product_qi = tap_q * sample_i;
-    assign real_part = product_ii - product_qq;
-    assign imag_part = product_iq + product_qi;
+    assign lane_real[j] = 26'(signed'(product_ii[j])) - 26'(signed'(product_qq[j]));
+    assign lane_imag[j] = 26'(signed'(product_iq[j])) + 26'(signed'(product_qi[j]));
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
         mac_tap[j] <= 24'd0;
         mac_sample[j] <= 16'd0;
-        product_i[j] <= 21'd0;
-        product_q[j] <= 21'd0;
-        acc_i[j] <= 24'd0;
-        acc_q[j] <= 24'd0;
+        product_ii[j] <= 20'd0;
+        product_qq[j] <= 20'd0;
+        product_iq[j] <= 20'd0;
+        product_qi[j] <= 20'd0;
       end else begin
         mac_tap[j] <= lane_used[j] ? lane_tap_new[24*j +: 24] : 24'd0;
         mac_sample[j] <= lane_used[j] ? lane_ahead[j] : 16'd0;
-        product_i[j] <= real_part;
-        product_q[j] <= imag_part;
-        if (phase_onehot[4]) begin
-          acc_i[j] <= {{3{product_i[j][20]}}, product_i[j]};
-          acc_q[j] <= {{3{product_q[j][20]}}, product_q[j]};
-        end else begin
-          acc_i[j] <= acc_i[j] + {{3{product_i[j][20]}}, product_i[j]};
-          acc_q[j] <= acc_q[j] + {{3{product_q[j][20]}}, product_q[j]};
-        end
+        product_ii[j] <= tap_i * sample_i;
+        product_qq[j] <= tap_q * sample_q;
+        product_iq[j] <= tap_i * sample_q;
+        product_qi[j] <= tap_q * sample_i;
       end
     end
   end
 
-  // rounding and saturation at phase 4
-  logic signed [25:0] sum_i;
-  logic signed [25:0] sum_q;
-  logic [11:0]        y_i;
-  logic [11:0]        y_q;
-  logic               output_clk;
+  logic [25:0] acc_i_next;
+  logic [25:0] acc_q_next;
 
   always_comb begin
-    sum_i = 26'sd128;
-    sum_q = 26'sd128;
+    acc_i_next = phase_onehot[4] ? 26'd128 : acc_i;
+    acc_q_next = phase_onehot[4] ? 26'd128 : acc_q;
     for (int j = 0; j < Lanes; j++) begin
-      sum_i = sum_i + 26'(signed'(acc_i[j]));
-      sum_q = sum_q + 26'(signed'(acc_q[j]));
+      acc_i_next = acc_i_next + lane_real[j];
+      acc_q_next = acc_q_next + lane_imag[j];
     end
   end
 
-  assign y_i = saturate(sum_i >>> 8);
-  assign y_q = saturate(sum_q >>> 8);
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i <= 26'd0;
+      acc_q <= 26'd0;
+    end else begin
+      acc_i <= acc_i_next;
+      acc_q <= acc_q_next;
+    end
+  end
+
+  // saturation at phase 4
+  logic [11:0] y_i;
+  logic [11:0] y_q;
+  logic        output_clk;
+
+  assign y_i = saturate(signed'(acc_i) >>> 8);
+  assign y_q = saturate(signed'(acc_q) >>> 8);
 
   clock_gate u_output_gate (
     .clk         (clk),

@@ -17,45 +17,51 @@ module slicer (
   localparam int Qpsk = 0;
   localparam int Psk8 = 1;
 
-  // feedback subtraction
+  // feedback subtraction, formed both ways so that the magnitudes need no negation
   logic signed [12:0] difference_i;
   logic signed [12:0] difference_q;
+  logic signed [12:0] negated_i;
+  logic signed [12:0] negated_q;
   logic [11:0]        q_i;
   logic [11:0]        q_q;
 
   assign difference_i = 13'(signed'(z[11:0])) - 13'(signed'(feedback[11:0]));
   assign difference_q = 13'(signed'(z[23:12])) - 13'(signed'(feedback[23:12]));
+  assign negated_i = 13'(signed'(feedback[11:0])) - 13'(signed'(z[11:0]));
+  assign negated_q = 13'(signed'(feedback[23:12])) - 13'(signed'(z[23:12]));
   assign q_i = saturate(difference_i);
   assign q_q = saturate(difference_q);
 
-  // magnitudes and sector tests
+  // magnitudes of the saturated values, and the sector tests
   logic        negative_i;
   logic        negative_q;
   logic [11:0] magnitude_i;
   logic [11:0] magnitude_q;
-  logic [11:0] larger;
-  logic [11:0] smaller;
   logic [19:0] scaled_i;
   logic [19:0] scaled_q;
+  logic [12:0] radius_i;
+  logic [12:0] radius_q;
   logic        psk8_axis_i;
   logic        psk8_axis_q;
   logic        apsk_inner;
   logic        apsk_axis_i;
   logic        apsk_axis_q;
 
-  assign negative_i = q_i[11];
-  assign negative_q = q_q[11];
-  assign magnitude_i = negative_i ? 12'(13'd0 - {1'b1, q_i}) : q_i;
-  assign magnitude_q = negative_q ? 12'(13'd0 - {1'b1, q_q}) : q_q;
-  assign larger = (magnitude_i > magnitude_q) ? magnitude_i : magnitude_q;
-  assign smaller = (magnitude_i > magnitude_q) ? magnitude_q : magnitude_i;
+  assign negative_i = difference_i[12];
+  assign negative_q = difference_q[12];
+  assign magnitude_i = negative_i ? clip_negated(negated_i) : clip_difference(difference_i);
+  assign magnitude_q = negative_q ? clip_negated(negated_q) : clip_difference(difference_q);
   assign scaled_i = {magnitude_i, 8'd0};
   assign scaled_q = {magnitude_q, 8'd0};
   assign psk8_axis_i = scaled_q < 20'(magnitude_i) * 20'd106;
   assign psk8_axis_q = scaled_i < 20'(magnitude_q) * 20'd106;
-  assign apsk_inner = (larger + (smaller >> 1)) < 12'd186;
   assign apsk_axis_i = scaled_q < 20'(magnitude_i) * 20'd148;
   assign apsk_axis_q = scaled_i < 20'(magnitude_q) * 20'd148;
+
+  // inner ring: max(a, b) + min(a, b) / 2 below 186, both orders formed at once
+  assign radius_i = 13'(magnitude_i) + 13'(magnitude_q >> 1);
+  assign radius_q = 13'(magnitude_q) + 13'(magnitude_i >> 1);
+  assign apsk_inner = (magnitude_i > magnitude_q) ? (radius_i < 13'd186) : (radius_q < 13'd186);
 
   // decision point
   logic [8:0] point_i;
@@ -140,6 +146,14 @@ module slicer (
       error <= {error_q, error_i};
     end
   end
+
+  function automatic logic [11:0] clip_difference(input logic signed [12:0] value);
+    return (value > 13'sd2047) ? 12'd2047 : value[11:0];
+  endfunction
+
+  function automatic logic [11:0] clip_negated(input logic signed [12:0] value);
+    return (value > 13'sd2048) ? 12'd2048 : value[11:0];
+  endfunction
 
   function automatic logic [11:0] saturate(input logic signed [12:0] value);
     if (value > 13'sd2047) begin

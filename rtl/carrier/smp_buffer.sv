@@ -13,6 +13,9 @@ module smp_buffer #(
   input  logic        hop_event,
   input  logic        hop_load,
   input  logic [1:0]  hop_mod,
+  input  logic        dwell_current,
+  output logic        dwell_empty,
+  output logic        dwell_cut,
 
   // reading of the live dwell
   input  logic        fetch_start,
@@ -50,6 +53,7 @@ module smp_buffer #(
   logic       current_idle;
   logic       next_idle;
   logic       current_closed;
+  logic       symbol_seen;
   logic [7:0] loss_count;
   logic       marker_pending;
   logic [7:0] marker_loss;
@@ -63,6 +67,7 @@ module smp_buffer #(
   logic [7:0] loss_next;
   logic       close_by_hop;
   logic       close_by_loss;
+  logic       close_empty;
 
   assign symbol_ours = smp_valid && opened && (smp_dwell == hop_count) && !current_idle && !current_closed;
   assign symbol_write = symbol_ours && !symbol_full && !marker_pending;
@@ -83,6 +88,10 @@ module smp_buffer #(
   assign close_by_hop = hop_event && opened && !current_idle && !current_closed;
   assign close_by_loss = symbol_lost && smp_last;
 
+  // a live dwell that never saw a symbol ends at its hop without a marker
+  assign dwell_empty = opened && !current_idle && !current_closed && !symbol_seen && !symbol_ours;
+  assign close_empty = hop_event && dwell_empty && dwell_current;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_count <= 2'd0;
@@ -90,17 +99,21 @@ module smp_buffer #(
       current_idle <= 1'b1;
       next_idle <= 1'b1;
       current_closed <= 1'b0;
+      symbol_seen <= 1'b0;
       loss_count <= 8'd0;
       marker_pending <= 1'b0;
       marker_loss <= 8'd0;
       marker_tag <= 2'd0;
       write_ptr <= 9'd0;
+      dwell_cut <= 1'b0;
     end else begin
+      dwell_cut <= close_empty;
+
       if (hop_load) begin
         next_idle <= (hop_mod == 2'd3);
       end
 
-      if (close_by_hop || close_by_loss) begin
+      if ((close_by_hop && !close_empty) || close_by_loss) begin
         marker_pending <= 1'b1;
         marker_loss <= loss_next;
         marker_tag <= hop_count;
@@ -113,9 +126,13 @@ module smp_buffer #(
         opened <= 1'b1;
         current_idle <= next_idle;
         current_closed <= 1'b0;
+        symbol_seen <= 1'b0;
         loss_count <= 8'd0;
       end else begin
         loss_count <= loss_next;
+        if (symbol_ours) begin
+          symbol_seen <= 1'b1;
+        end
         if (smp_last && (symbol_write || symbol_lost)) begin
           current_closed <= 1'b1;
         end
@@ -255,6 +272,12 @@ module smp_buffer #(
         beyond_count <= 2'd0;
         end_seen <= 1'b0;
         current_valid <= 1'b0;
+      end else if (dwell_cut) begin
+        // nothing of the dwell was written, so nothing was read
+        fetch_active <= 1'b0;
+        replay_pending <= 1'b0;
+        read_ptr <= start_ptr;
+        consume_ptr <= start_ptr;
       end else if (flush) begin
         // over-read words belong to later dwells and are read again
         fifo_count <= 2'd0;

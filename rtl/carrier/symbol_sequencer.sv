@@ -8,6 +8,7 @@ module symbol_sequencer #(
   // dwell start from the context controller
   input  logic         dwell_start,
   input  logic [1:0]   dwell_mod,
+  input  logic         dwell_cut,
   input  logic [6:0]   reg_hdr_len,
   input  logic [3:0]   reg_mu_ffe,
   input  logic [3:0]   reg_mu_dfe,
@@ -138,6 +139,8 @@ module symbol_sequencer #(
     end else if (fetch_start) begin
       preload <= 1'b1;
       preload_count <= 2'd0;
+    end else if (dwell_cut) begin
+      preload <= 1'b0;
     end else if (preload_pop) begin
       preload_count <= preload_count + 2'd1;
       if (preload_count == 2'(Lookahead)) begin
@@ -152,19 +155,14 @@ module symbol_sequencer #(
   logic [Lookahead:0] beyond_b;
   logic [Lookahead:0] erased_b;
 
-  // slot state
-  logic [2:0] phase;
+  // slot state, the cycle of the slot held one-hot
   logic       slot_go;
   logic       slot_end;
   logic       adjust_busy;
   logic [1:0] adjust_step;
   logic       adjust_done;
 
-  assign slot_end = slot_active && (phase == 3'd4);
-
-  for (genvar p = 0; p < 5; p++) begin : g_phase
-    assign phase_onehot[p] = slot_active && (phase == 3'(p));
-  end
+  assign slot_end = phase_onehot[4];
 
   // stream position
   logic       pass2;
@@ -312,14 +310,13 @@ module symbol_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_active <= 1'b0;
-      phase <= 3'd0;
+      phase_onehot <= 5'd0;
     end else if (slot_go) begin
       slot_active <= 1'b1;
-      phase <= 3'd0;
-    end else if (slot_end) begin
-      slot_active <= 1'b0;
-    end else if (slot_active) begin
-      phase <= phase + 3'd1;
+      phase_onehot <= 5'd1;
+    end else begin
+      slot_active <= slot_active && !slot_end;
+      phase_onehot <= {phase_onehot[3:0], 1'b0};
     end
   end
 
@@ -426,6 +423,8 @@ module symbol_sequencer #(
       dwell_busy <= 1'b0;
     end else if (fetch_start) begin
       dwell_busy <= 1'b1;
+    end else if (dwell_cut) begin
+      dwell_busy <= 1'b0;
     end else if (drained && !slot_active && !adjust_busy && !fetch_active) begin
       dwell_busy <= 1'b0;
     end
