@@ -600,7 +600,7 @@ module carrier_demod #(
   end
 
   property hop_switch_bound;
-    @(posedge clk) disable iff (rst_n !== 1'b1) hop_wait <= 5'd17;
+    @(posedge clk) disable iff ((rst_core_n !== 1'b1) || (rst_n !== 1'b1)) hop_wait <= 5'd17;
   endproperty
 
   assert property (hop_switch_bound)

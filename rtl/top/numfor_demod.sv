@@ -451,7 +451,7 @@ module numfor_demod (
 
   // hop event toward every partition within five cycles
   for (genvar carrier = 0; carrier < 4; carrier++) begin : g_hop_check
-    hop_event_sent: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+    hop_event_sent: assert property (@(posedge clk_core) disable iff ((rst_core_n !== 1'b1) || (rst_n !== 1'b1))
       $past(hop_sync_event, 5) |-> part_hop_event[carrier] || $past(part_hop_event[carrier], 1) ||
         $past(part_hop_event[carrier], 2) || $past(part_hop_event[carrier], 3) ||
         $past(part_hop_event[carrier], 4));
