@@ -66,7 +66,9 @@ Carrier partition
    * - ``llr_pack``
      - Pairs two symbols into a 40-bit beat and holds the output FIFO.
    * - ``carrier_regs``
-     - Per-carrier registers, taken at each dwell start.
+     - Per-carrier registers. The context controller takes their values at
+       each ``hop_event`` and keeps them with the waiting hop, up to three
+       hops, until that dwell's switch.
 
 Symbol slot
 ~~~~~~~~~~~

@@ -167,10 +167,16 @@ module carrier_demod #(
     .llr_shift (reg_llr_shift)
   );
 
+  logic [26:0] reg_settings;
+
+  assign reg_settings = {reg_hdr_len, reg_mu_dfe, reg_mu_ffe, reg_ki, reg_kp, reg_llr_shift};
+
   // context memory and banks
   logic                   dwell_busy;
   logic                   dwell_start;
   logic [1:0]             dwell_mod;
+  logic                   dwell_switch;
+  logic [26:0]            dwell_settings;
   logic                   switch_ready;
   logic                   dwell_current;
   logic [FFE_TAPS*24-1:0] live_ffe;
@@ -201,6 +207,7 @@ module carrier_demod #(
     .hop_ctx        (hop_ctx_q),
     .hop_mod        (hop_mod_q),
     .hop_event      (hop_event_q),
+    .hop_settings   (reg_settings),
     .hop_done       (hop_done_next),
     .cfg_valid      (cfg_valid_q),
     .cfg_addr       (cfg_addr_q),
@@ -208,6 +215,8 @@ module carrier_demod #(
     .dwell_busy     (dwell_busy),
     .dwell_start    (dwell_start),
     .dwell_mod      (dwell_mod),
+    .dwell_switch   (dwell_switch),
+    .dwell_settings (dwell_settings),
     .switch_ready   (switch_ready),
     .dwell_current  (dwell_current),
     .live_ffe       (live_ffe),
@@ -324,12 +333,8 @@ module carrier_demod #(
     .dwell_start       (dwell_start),
     .dwell_mod         (dwell_mod),
     .dwell_cut         (dwell_cut),
-    .reg_hdr_len       (reg_hdr_len),
-    .reg_mu_ffe        (reg_mu_ffe),
-    .reg_mu_dfe        (reg_mu_dfe),
-    .reg_kp            (reg_kp),
-    .reg_ki            (reg_ki),
-    .reg_llr_shift     (reg_llr_shift),
+    .dwell_switch      (dwell_switch),
+    .dwell_settings    (dwell_settings),
     .dwell_busy        (dwell_busy),
     .live_mod          (live_mod),
     .hdr_len           (hdr_len),

@@ -10,6 +10,7 @@ module context_ctrl #(
   input  logic [5:0]              hop_ctx,
   input  logic [1:0]              hop_mod,
   input  logic                    hop_event,
+  input  logic [26:0]             hop_settings,
   output logic                    hop_done,
 
   // configuration writes
@@ -21,6 +22,8 @@ module context_ctrl #(
   input  logic                    dwell_busy,
   output logic                    dwell_start,
   output logic [1:0]              dwell_mod,
+  output logic                    dwell_switch,
+  output logic [26:0]             dwell_settings,
   output logic                    switch_ready,
   output logic                    dwell_current,
 
@@ -255,6 +258,47 @@ module context_ctrl #(
       fetch_word_2 <= fetch_word_1;
     end
   end
+
+  // the carrier registers are taken at each hop_event and wait with the hop, so a
+  // write after the hop never reaches a dwell whose switch is still deferred
+  logic [26:0] settings_queue [3];
+  logic        settings_push;
+  logic [1:0]  settings_slot;
+
+  assign settings_push = hop_event && (switch_now || (hop_pending != 2'd3));
+  assign settings_slot = switch_now ? hop_pending - 2'd1 : hop_pending;
+
+  for (genvar e = 0; e < 3; e++) begin : g_settings
+    logic        entry_push;
+    logic        entry_shift;
+    logic        entry_clk;
+    logic [26:0] entry;
+
+    assign entry_push = settings_push && (settings_slot == 2'(e));
+    assign entry_shift = switch_now && (e < 2);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_push || entry_shift),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= 27'd0;
+      end else if (entry_push) begin
+        entry <= hop_settings;
+      end else begin
+        entry <= settings_queue[(e < 2) ? e + 1 : e];
+      end
+    end
+
+    assign settings_queue[e] = entry;
+  end
+
+  assign dwell_switch = switch_now;
+  assign dwell_settings = settings_queue[0];
 
   // context SRAMs: words 0 to 3 in the low one, 4 to 7 in the high one
   logic [63:0] low_rdata;

@@ -9,12 +9,8 @@ module symbol_sequencer #(
   input  logic         dwell_start,
   input  logic [1:0]   dwell_mod,
   input  logic         dwell_cut,
-  input  logic [6:0]   reg_hdr_len,
-  input  logic [3:0]   reg_mu_ffe,
-  input  logic [3:0]   reg_mu_dfe,
-  input  logic [3:0]   reg_kp,
-  input  logic [3:0]   reg_ki,
-  input  logic [3:0]   reg_llr_shift,
+  input  logic         dwell_switch,
+  input  logic [26:0]  dwell_settings,
   output logic         dwell_busy,
 
   // settings of the live dwell
@@ -92,8 +88,30 @@ module symbol_sequencer #(
   localparam int InfoReplay = 11;
   localparam int InfoWidth = 12;
 
-  // dwell settings, taken at the dwell start
+  // the registers taken at the dwell's hop load at its switch, while the datapath
+  // is idle, and the modulation loads at the dwell start
+  logic switch_clk;
   logic start_clk;
+
+  clock_gate u_switch_gate (
+    .clk         (clk),
+    .enable      (dwell_switch),
+    .test_enable (test_enable),
+    .gated_clk   (switch_clk)
+  );
+
+  always_ff @(posedge switch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_len <= 7'd0;
+      mu_dfe <= 4'd15;
+      mu_ffe <= 4'd15;
+      ki <= 4'd15;
+      kp <= 4'd15;
+      llr_shift <= 4'd0;
+    end else begin
+      {hdr_len, mu_dfe, mu_ffe, ki, kp, llr_shift} <= dwell_settings;
+    end
+  end
 
   clock_gate u_start_gate (
     .clk         (clk),
@@ -105,20 +123,8 @@ module symbol_sequencer #(
   always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       live_mod <= 2'd3;
-      hdr_len <= 7'd0;
-      mu_ffe <= 4'd15;
-      mu_dfe <= 4'd15;
-      kp <= 4'd15;
-      ki <= 4'd15;
-      llr_shift <= 4'd0;
     end else begin
       live_mod <= dwell_mod;
-      hdr_len <= reg_hdr_len;
-      mu_ffe <= reg_mu_ffe;
-      mu_dfe <= reg_mu_dfe;
-      kp <= reg_kp;
-      ki <= reg_ki;
-      llr_shift <= reg_llr_shift;
     end
   end
 
