@@ -545,7 +545,10 @@ Requests that meet
      - The write goes first and the read follows, so it returns the new word.
        Reference words are fetched for every announced dwell, also when its
        context is the live one, so a write applies to every dwell announced
-       after the write.
+       after the write. A dwell announced again by ``PLAN_CTRL`` fetches its
+       words within 64 cycles of that write; a reference SRAM write in those
+       64 cycles may or may not reach it, so write the reference SRAM before
+       ``PLAN_CTRL`` or at least 64 cycles after it.
    * - Two or more partitions requesting reference words
      - Served round-robin. The order is free. Each request is served within
        8 cycles while no configuration write to the reference SRAM is

@@ -3,6 +3,8 @@
 module numfor_demod_tb;
 
   localparam int MaxDwells = 512;
+  // cycles after a PLAN_CTRL write before the reference SRAM may be written again
+  localparam int PlanSettle = 64;
   localparam int MaxConfig = 16384;
   localparam int MaxSymbols = 32768;
   localparam int MaxBeats = 16384;
@@ -903,7 +905,11 @@ module numfor_demod_tb;
       wait_all_out();
       idle(50 + gap_delay);
       if (collision_hooks) restore_poisoned();
-      if (k == replan_gap) queue_write(0, {16'd0, 8'(shadow_position), 8'(shadow_plan_length - 1)});
+      if (k == replan_gap) begin
+        queue_write(0, {16'd0, 8'(shadow_position), 8'(shadow_plan_length - 1)});
+        send_queue();
+        idle(PlanSettle);
+      end
       push_gap(k);
       send_queue();
     end
@@ -1374,6 +1380,7 @@ module numfor_demod_tb;
     wait_strobe_done();
     queue_write(0, shadow_plan_ctrl);
     send_queue();
+    idle(PlanSettle);
     next_dwell = 0;
     while (next_dwell < dwell_count) play_dwell();
     end_pass(1);
@@ -1602,6 +1609,7 @@ module numfor_demod_tb;
       if (outcome == HopEmpty || ((d == 5 || d == 7) && !skip_restart)) begin
         queue_write(0, {16'd0, 8'(shadow_position), 8'(shadow_plan_length - 1)});
         send_queue();
+        idle(PlanSettle);
       end
       if (k > 0) begin
         push_gap(k);
