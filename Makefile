@@ -5,10 +5,23 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 TECH_LEF := $(PDK)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(PDK)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-CELL_SLOW_LIB := $(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_GDS := $(PDK)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 sram_lef = $(PDK)/sg13g2_sram/lef/$(1).lef
-sram_slow_lib = $(PDK)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+sram_gds = $(PDK)/sg13g2_sram/gds/$(1).gds
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# corners: the cells' and the SRAMs' Liberty names
+CORNERS := slow typ fast
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+cell_lib = $(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib
+sram_lib = $(PDK)/sg13g2_sram/lib/$(1)_$(SRAM_CORNER_$(2)).lib
+CELL_SLOW_LIB := $(call cell_lib,slow)
+sram_slow_lib = $(call sram_lib,$(1),slow)
 
 include tools/tools.mk
 
@@ -26,15 +39,23 @@ BLACKBOXES_numfor_demod := $(PARTITION)
 MACROS_carrier_demod := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 MACROS_numfor_demod := RM_IHPSG13_1P_256x32_c2_bm_bist
 
-# the top places the partition by its own views, written from the partition's placement
-PARTITION_VIEWS := $(BUILD)/$(PARTITION)/3_place.lef $(BUILD)/$(PARTITION)/3_place_slow.lib
+# The top places and routes against the partition's views, written from its routed database.
+# VIEW_STAGE=3_place lets the top start from the placed partition.
+VIEW_STAGE ?= 6_final
+PARTITION_LEF := $(BUILD)/$(PARTITION)/$(VIEW_STAGE).lef
+partition_lib = $(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).lib
+PARTITION_VIEWS := $(PARTITION_LEF) $(foreach c,$(CORNERS),$(call partition_lib,$(c)))
+PARTITION_GDS := $(BUILD)/$(PARTITION)/6_final.gds
 LAYOUT_LEFS_carrier_demod := $(foreach m,$(MACROS_carrier_demod),$(call sram_lef,$(m)))
-LAYOUT_LEFS_numfor_demod := $(foreach m,$(MACROS_numfor_demod),$(call sram_lef,$(m))) $(BUILD)/$(PARTITION)/3_place.lef
-LAYOUT_LIBS_carrier_demod := $(CELL_SLOW_LIB) $(foreach m,$(MACROS_carrier_demod),$(call sram_slow_lib,$(m)))
-LAYOUT_LIBS_numfor_demod := $(CELL_SLOW_LIB) $(foreach m,$(MACROS_numfor_demod),$(call sram_slow_lib,$(m))) $(BUILD)/$(PARTITION)/3_place_slow.lib
+LAYOUT_LEFS_numfor_demod := $(foreach m,$(MACROS_numfor_demod),$(call sram_lef,$(m))) $(PARTITION_LEF)
+layout_libs_carrier_demod = $(call cell_lib,$(1)) $(foreach m,$(MACROS_carrier_demod),$(call sram_lib,$(m),$(1)))
+layout_libs_numfor_demod = $(call cell_lib,$(1)) $(foreach m,$(MACROS_numfor_demod),$(call sram_lib,$(m),$(1))) $(call partition_lib,$(1))
+LAYOUT_GDS_carrier_demod := $(CELL_GDS) $(foreach m,$(MACROS_carrier_demod),$(call sram_gds,$(m)))
+LAYOUT_GDS_numfor_demod := $(CELL_GDS) $(foreach m,$(MACROS_numfor_demod),$(call sram_gds,$(m))) $(PARTITION_GDS)
 VIEW_INPUTS_numfor_demod := $(PARTITION_VIEWS)
+GDS_INPUTS_numfor_demod := $(PARTITION_GDS)
 
-FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
+FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl $(LAYOUT_HOOKS)
 
 # A stamp holds the hashes of a stage's inputs and its settings. A stage runs when its stamp
 # differs from the copy kept at its last good run, so it follows content and never dates.
@@ -52,13 +73,30 @@ endef
 
 layout_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow THREADS=$(THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-	MACRO_LEFS="$(LAYOUT_LEFS_$(1))" SLOW_LIBS="$(LAYOUT_LIBS_$(1))" \
-	SDC=constraints/$(1)/func.sdc DONT_USE="$(DONT_USE)"
+	MACRO_LEFS="$(LAYOUT_LEFS_$(1))" SLOW_LIBS="$(call layout_libs_$(1),slow)" \
+	FAST_LIBS="$(call layout_libs_$(1),fast)" TYP_LIBS="$(call layout_libs_$(1),typ)" \
+	SDC=constraints/$(1)/func.sdc DONT_USE="$(DONT_USE)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 synth_env = DESIGN=$(1) STAGE_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 	SLOW_LIBS="$(CELL_SLOW_LIB) $(foreach m,$(MACROS_$(1)),$(call sram_slow_lib,$(m)))" \
 	TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" BLACKBOXES="$(BLACKBOXES_$(1))" \
 	RTL_FILES="$(RTL_$(1))" SDC=constraints/$(1)/func.sdc
+
+# $(1) level, $(2) stage, $(3) the stage it starts from, $(4) script, $(5) the level's own scripts
+define layout_stage
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(3).odb $(FLOW_LIB) $$(VIEW_INPUTS_$(1)) $(4) flow/$(1)/setup.tcl $(5) constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp FORCE
+	$$(call run_stage,$$<,$$@,$$(call layout_env,$(1)) $$(call LAYOUT_RUN,$(4),$(BUILD)/$(1)/$(2).log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; })
+	@cat $(BUILD)/$(1)/$(2).corners.rpt
+endef
+
+# the final DEF streamed with the cells' and macros' layouts; the technology's LEF paths count
+# from the DEF's folder
+stream_gds = klayout -zz -r flow/lib/stream.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	-rd def_file=$(BUILD)/$(1)/6_final.def -rd out=$(BUILD)/$(1)/6_final.gds \
+	-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(LAYOUT_LEFS_$(1)))" -rd gds="$(abspath $(LAYOUT_GDS_$(1)))"
 
 define level_rules
 $(BUILD)/$(1)/1_synth.stamp: FORCE
@@ -80,10 +118,20 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call layout_env,$(1)) $$(call LAYOUT_RUN,flow/lib/place.tcl,$(BUILD)/$(1)/3_place.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/3_place.log; exit 1; })
 	@cat $(BUILD)/$(1)/3_place.wns.rpt $(BUILD)/$(1)/3_place.tns.rpt $(BUILD)/$(1)/3_place.hold.rpt
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-equivalence
+$(BUILD)/$(1)/6_final.gds.stamp: $(BUILD)/$(1)/6_final.odb $$(GDS_INPUTS_$(1)) FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/6_final.def flow/lib/stream.py $$(GDS_INPUTS_$(1)),)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.gds.stamp FORCE
+	$$(call run_stage,$$<,$$@,$$(call stream_gds,$(1)) > $(BUILD)/$(1)/6_final.gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/6_final.gds.log; exit 1; })
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-equivalence $(1)-cts $(1)-route $(1)-final $(1)-gds
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
+$(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-route: $(BUILD)/$(1)/5_route.odb
+$(1)-final: $(BUILD)/$(1)/6_final.odb
+$(1)-gds: $(BUILD)/$(1)/6_final.gds
 $(1)-check: $(BUILD)/$(1)/3_place.odb
 	DESIGN=$(1) DEF=$(BUILD)/$(1)/3_place.def FLOW_DIR=flow TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	  MACRO_LEFS="$(LAYOUT_LEFS_$(1))" openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/$(1)/check_floorplan.log 2>&1; \
@@ -92,6 +140,9 @@ $(1)-check: $(BUILD)/$(1)/3_place.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),4_cts,3_place,flow/lib/cts.tcl,flow/$(level)/tree.tcl)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),5_route,4_cts,flow/lib/route.tcl,)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),6_final,5_route,flow/lib/final.tcl,)))
 
 # the last flow netlist of the partition against its RTL
 LAST_NETLIST := $(BUILD)/$(PARTITION)/3_place.v
@@ -99,19 +150,54 @@ LAST_NETLIST := $(BUILD)/$(PARTITION)/3_place.v
 $(PARTITION)-equivalence: $(BUILD)/$(PARTITION)/3_place.odb
 	$(call EQUIV_CHECK,$(PARTITION),$(LAST_NETLIST),$(BUILD)/$(PARTITION)/1_synth.stages,$(BUILD)/$(PARTITION)/equivalence,$(CELL_SLOW_LIB) $(foreach m,$(MACROS_$(PARTITION)),$(call sram_slow_lib,$(m))),$(RTL_$(PARTITION)))
 
-# partition views for the top
-$(BUILD)/$(PARTITION)/views.stamp: $(BUILD)/$(PARTITION)/3_place.odb FORCE
-	$(call write_stamp,$@,$(BUILD)/$(PARTITION)/3_place.odb flow/lib/views.tcl $(FLOW_LIB) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/clock.tcl constraints/$(PARTITION)/func.sdc tools/tools.mk,$(THREADS))
+# partition views for the top, each corner in a session of its own
+define view_rules
+$(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).stamp: $(BUILD)/$(PARTITION)/$(VIEW_STAGE).odb FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(PARTITION)/$(VIEW_STAGE).odb flow/lib/views.tcl $(FLOW_LIB) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/clock.tcl constraints/$(PARTITION)/func.sdc tools/tools.mk,$(1))
 
-$(PARTITION_VIEWS) &: $(BUILD)/$(PARTITION)/views.stamp FORCE
-	$(call run_stage,$<,$(firstword $(PARTITION_VIEWS)),$(call layout_env,$(PARTITION)) $(call LAYOUT_RUN,flow/lib/views.tcl,$(BUILD)/$(PARTITION)/views.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(PARTITION)/views.log; exit 1; })
+$(call partition_lib,$(1)): $(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).stamp FORCE
+	$$(call run_stage,$$<,$$@,$$(call layout_env,$(PARTITION)) CORNER=$(1) VIEW_STAGE=$(VIEW_STAGE) $$(call LAYOUT_RUN,flow/lib/views.tcl,$(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).log; exit 1; })
+endef
 
-.PHONY: synth floorplan place check views equivalence
+$(foreach c,$(CORNERS),$(eval $(call view_rules,$(c))))
+
+# the abstract comes with the slow view
+$(PARTITION_LEF): $(call partition_lib,slow)
+
+# Pictures for the documents: each level's GDS drawn by KLayout and cut to a small palette, and the
+# partition's congestion at global route drawn from the router's guides.
+draw_layout = klayout -zz -r flow/lib/picture.py -rd gds=$(BUILD)/$(1)/6_final.gds -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
+	-rd out=$(BUILD)/$(1)/picture.png -rd width=$(2) -rd height=$(3) > $(BUILD)/$(1)/picture.log 2>&1 && \
+	convert $(BUILD)/$(1)/picture.png -strip -colors 48 -set comment "drawn by flow/lib/picture.py from 6_final.gds" PNG8:$(4)
+draw_congestion = python3 flow/lib/congestion.py $(BUILD)/$(1)/5_route_global.def $(BUILD)/$(1)/5_route.guide \
+	$(TECH_LEF) $(LAYOUT_LEFS_$(1)) --width $(2) --out $(3)
+
+IMAGES := doc/images
+PICTURES := $(IMAGES)/$(PARTITION).png $(IMAGES)/$(PARTITION)_congestion.png $(IMAGES)/$(TOP).png
+
+$(IMAGES)/$(PARTITION).png: $(BUILD)/$(PARTITION)/6_final.gds flow/lib/picture.py
+	@mkdir -p $(IMAGES)
+	$(call draw_layout,$(PARTITION),800,620,$@)
+
+$(IMAGES)/$(TOP).png: $(BUILD)/$(TOP)/6_final.gds flow/lib/picture.py
+	@mkdir -p $(IMAGES)
+	$(call draw_layout,$(TOP),1600,400,$@)
+
+$(IMAGES)/$(PARTITION)_congestion.png: $(BUILD)/$(PARTITION)/5_route.odb flow/lib/congestion.py
+	@mkdir -p $(IMAGES)
+	$(call draw_congestion,$(PARTITION),800,$@)
+
+.PHONY: synth floorplan place cts route final gds check views equivalence pictures
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
+cts: $(foreach level,$(LEVELS),$(level)-cts)
+route: $(foreach level,$(LEVELS),$(level)-route)
+final: $(foreach level,$(LEVELS),$(level)-final)
+gds: $(foreach level,$(LEVELS),$(level)-gds)
 check: $(foreach level,$(LEVELS),$(level)-check)
 views: $(PARTITION_VIEWS)
+pictures: $(PICTURES)
 equivalence: $(PARTITION)-equivalence
 
 .PHONY: FORCE

@@ -50,11 +50,16 @@ set_input_delay {*}$core -max 5.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min $budget_min [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 5.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min $budget_min [get_ports {scan_out[*]}]
+# The chains carry data only while shifting, with scan enable high, and the shift mode times them
+# at its own period. Here no register takes its scan input, so these paths have no setup.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # The reset pin is asynchronous and only the first stage of its synchronizer samples it. It must
 # still arrive within one core period to act on a known edge, and the top's wire from its own pin
-# takes most of that period.
-set_input_delay {*}$core 0.0 [get_ports rst_core_n]
+# takes most of that period. Its delay counts from the clock's edge at the pin, not from the tree,
+# because the bound below leaves the clock's latency out.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 # the pin's wire inside the partition, to the synchronizer
 set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_core_n]
 # hold is the synchronizer's to resolve

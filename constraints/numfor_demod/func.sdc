@@ -39,11 +39,17 @@ set_input_delay {*}$core -max 1.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# The chains carry data only while shifting, with scan enable high, and the shift mode times them
+# at its own period. Here no register takes its scan input, so these paths have no setup.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # The reset pins are asynchronous and only the first stages of their synchronizers sample them, in
 # the partitions too. Each reset must still arrive within one core period to act on a known edge.
-set_input_delay {*}$core 0.0 [get_ports rst_core_n]
-set_input_delay {*}$ref 0.0 [get_ports rst_ref_n]
+# Their delays count from the clocks' edges at the pins, not from the trees, because the bounds
+# below leave the clocks' latency out.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_ref 0.0 [get_ports rst_ref_n]
 # the core reset's wire to the synchronizers of the top and of the farthest partition
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_core_n]
 # hold is the synchronizers' to resolve

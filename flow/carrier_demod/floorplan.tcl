@@ -1,6 +1,5 @@
-# outline, whole rows and sites inside
-initialize_floorplan -die_area {0 0 1280 970} -core_area {2.4 3.78 1279.2 967.68} -site CoreSite
-source $env(PLATFORM_DIR)/make_tracks.tcl
+initialize_outline $die_width $die_height
+make_cell_tracks
 lassign [core_box] core_left core_bottom core_right core_top
 
 # buffer SRAM at the south-west corner, pins facing north
@@ -22,10 +21,26 @@ place_macro -macro_name [$lower getName] -location [list $context_left $lower_bo
 set halo 10.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# The sliver between the context SRAMs and the east edge holds two upright tracks, too few for
+# the nets that would take it, so it is closed and the upper SRAM's nets leave by the west mouth.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sliver [lmap value [list [expr {$context_left + $context_width}] [expr {$lower_bottom - $halo}] \
+  [microns [[$block getDieArea] xMax]] [microns [[$block getDieArea] yMax]]] { expr {int(round($value * $dbu))} }]
+foreach layer {Metal2 Metal4} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$sliver
+}
+
 # The upper SRAM's nets leave by the channel's west mouth, so cells are kept out of the channel.
 set channel_bottom [expr {$lower_bottom + $context_height + $halo}]
 set channel_top [expr {$upper_bottom - $halo}]
 create_blockage -region [list [expr {$context_left - $halo}] $channel_bottom $core_right $channel_top] -soft
+
+# Those nets turn south along the lower SRAM's west side and meet the lower SRAM's own nets at its
+# south-west corner, so the cells there are thinned out.
+set approach 80.0
+create_blockage -region [list [expr {$context_left - $halo - $approach}] [expr {$lower_bottom - $halo - $approach}] \
+  [expr {$context_left - $halo}] $channel_top] -max_density $approach_density
 
 # pins: data flows from the south edge to the north edge
 set buffer_right [expr {$core_left + $buffer_width + 2 * $halo}]

@@ -4,16 +4,34 @@ set block_dir $env(FLOW_DIR)/$design
 
 set_thread_count $env(THREADS)
 source $block_dir/setup.tcl
+source $env(LAYOUT_HOOKS)
 
-proc read_views {} {
+proc read_views {{corner slow}} {
   global env
   read_lef $env(TECH_LEF)
   read_lef $env(CELL_LEF)
   foreach lef $env(MACRO_LEFS) {
     read_lef $lef
   }
-  foreach lib $env(SLOW_LIBS) {
+  foreach lib $env([string toupper $corner]_LIBS) {
     read_liberty $lib
+  }
+  set_dont_use $env(DONT_USE)
+}
+
+# slow and fast corners in one session, for the tree, repair and routing
+proc read_views_at_corners {} {
+  global env
+  define_corners slow fast
+  read_lef $env(TECH_LEF)
+  read_lef $env(CELL_LEF)
+  foreach lef $env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  foreach corner {slow fast} {
+    foreach lib $env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
   }
   set_dont_use $env(DONT_USE)
 }
@@ -113,6 +131,113 @@ proc report_stage {name} {
   close $out
 }
 
+# setup and hold at each corner
+proc report_corners {name} {
+  global results
+  set out [open $results/$name.corners.rpt w]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      set tns 0.0
+      foreach path $paths {
+        set tns [expr {$tns + [get_property $path slack]}]
+      }
+      set worst 1e6
+      foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      puts $out [format "%-5s %-5s worst %8.3f  tns %10.3f  failing %d" $corner \
+        [expr {$side eq "max" ? "setup" : "hold"}] $worst $tns [llength $paths]]
+    }
+  }
+  close $out
+  puts [read [set in [open $results/$name.corners.rpt]]][close $in]
+}
+
+# Insertion delay and skew of each clock, and the clock's arrival at the registers, late at the
+# slow corner and early at the fast one, over all registers and over those that meet ports. The
+# clock tree report also counts clock gates and macros, which the registers' spread leaves out.
+proc report_tree {name} {
+  global results
+  report_clock_latency -digits 3 > $results/$name.latency.rpt
+  report_clock_skew -digits 3 > $results/$name.skew.rpt
+  report_clock_skew -hold -digits 3 >> $results/$name.skew.rpt
+
+  set at_ports [port_registers]
+  set out [open $results/$name.registers.rpt w]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+      set all {}
+      set ported {}
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        set time [get_property $pin $property]
+        lappend all $time
+        if {[dict exists $at_ports [$inst getName]]} {
+          lappend ported $time
+        }
+      }
+      if {![llength $all]} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+      puts $out [format "%-8s %-5s registers %5d  min %6.3f  mean %6.3f  max %6.3f  spread %6.3f" $clock_name $corner \
+        [llength $all] [tcl::mathfunc::min {*}$all] $mean [tcl::mathfunc::max {*}$all] \
+        [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+      if {[llength $ported]} {
+        puts $out [format "%-8s %-5s at ports  %5d  min %6.3f  max %6.3f  farthest from the mean %6.3f" $clock_name $corner \
+          [llength $ported] [tcl::mathfunc::min {*}$ported] [tcl::mathfunc::max {*}$ported] \
+          [expr {max([tcl::mathfunc::max {*}$ported] - $mean, $mean - [tcl::mathfunc::min {*}$ported])}]]
+      }
+    }
+  }
+  close $out
+}
+
+# Registers that a signal port reaches through buffers, inverters and delay cells alone, as a
+# dict of names.
+# Clock, scan enable and test mode ports reach every register and mark none.
+proc port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(clk_|scan_en$|scan_mode$)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*dfrbp* $master]} {
+          dict set found [$inst getName] 1
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+          foreach term [$inst getITerms] {
+            if {($forward ? [$term isOutputSignal] : [$term isInputSignal]) && [$term getNet] ne "NULL"} {
+              lappend nets [$term getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc instances_of {master_pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -181,6 +306,149 @@ proc require_macros_placed {} {
       }
     }
   }
+}
+
+
+# Each SRAM output is captured by a register with no logic in front. Where the SRAM's pin edge
+# faces another SRAM across a channel that is kept free of cells, global placement would take
+# those registers out of the channel, so they are placed in the rows just outside the halo, under
+# their pins, and stay there through global placement. Registers that do not fit in the first
+# row go to the next one.
+proc place_sram_captures {halo {reach 120.0}} {
+  set block [ord::get_db_block]
+  lassign [core_box] core_left core_bottom
+  set row 3.78
+  set site 0.48
+  set placed {}
+  set row_orients {}
+  foreach core_row [$block getRows] {
+    dict set row_orients [expr {int(round(([microns [lindex [$core_row getOrigin] 1]] - $core_bottom) / $row))}] [$core_row getOrient]
+  }
+  set srams [instances_of RM_IHPSG13_*]
+  foreach sram $srams {
+    set box [$sram getBBox]
+    set pins_north [expr {[$sram getOrient] eq "MX"}]
+    set front_low [expr {$pins_north ? [microns [$box yMax]] : [microns [$box yMin]] - $reach}]
+    set front_high [expr {$front_low + $reach}]
+    set faced 0
+    foreach other $srams {
+      set them [$other getBBox]
+      if {$other ne $sram && [microns [$them yMin]] < $front_high && [microns [$them yMax]] > $front_low
+          && [$them xMin] < [$box xMax] && [$them xMax] > [$box xMin]} {
+        set faced 1
+      }
+    }
+    if {!$faced} {
+      continue
+    }
+    set captures {}
+    foreach iterm [$sram getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [is_scan_flop [$load getInst]]} {
+          lappend captures [list [microns $pin_x] [$load getInst]]
+        }
+      }
+    }
+    set next_free {}
+    foreach capture [lsort -real -index 0 $captures] {
+      lassign $capture pin_x flop
+      set width [microns [[$flop getMaster] getWidth]]
+      set x [on_sites [expr {$pin_x - $width / 2}]]
+      for {set line 0} {[llength $next_free] > $line && [lindex $next_free $line] > $x} {incr line} {}
+      if {$line == [llength $next_free]} {
+        lappend next_free $x
+      }
+      if {$pins_north} {
+        set y [expr {$core_bottom + (ceil(([microns [$box yMax]] + $halo - $core_bottom) / $row - 1e-6) + $line) * $row}]
+      } else {
+        set y [expr {$core_bottom + (floor(([microns [$box yMin]] - $halo - $core_bottom) / $row + 1e-6) - 1 - $line) * $row}]
+      }
+      $flop setOrient [dict get $row_orients [expr {int(round(($y - $core_bottom) / $row))}]]
+      $flop setLocation [expr {int(round($x * [$block getDbUnitsPerMicron]))}] [expr {int(round($y * [$block getDbUnitsPerMicron]))}]
+      $flop setPlacementStatus FIRM
+      lset next_free $line [expr {$x + $width + $site}]
+      lappend placed $flop
+    }
+  }
+  puts "floorplan: [llength $placed] SRAM output registers placed at their pins"
+  return $placed
+}
+
+# Die and core: the core starts one row and five sites in and holds whole rows and sites.
+proc initialize_outline {width height} {
+  set site 0.48
+  set row 3.78
+  set left [expr {5 * $site}]
+  set bottom $row
+  set right [expr {$left + floor(($width - $left - 0.8) / $site + 1e-6) * $site}]
+  set top [expr {$bottom + floor(($height - $bottom - 2.3) / $row + 1e-6) * $row}]
+  initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $left $bottom $right $top] -site CoreSite
+}
+
+# Tracks on the cells' grid, 0.48 um across and 0.42 um up, which the platform's tracks miss.
+proc make_cell_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# An antenna diode on the pin's net, placed beside the pin. A hardened block's abstract states no
+# antenna values, so wires that cross its edge are protected by diodes on both sides of it.
+proc diode_beside {iterm_or_bterm name} {
+  set block [ord::get_db_block]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+  if {[$iterm_or_bterm getTypeName] eq "dbBTerm"} {
+    set box [$iterm_or_bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [$iterm_or_bterm getAvgXY] found x y
+  }
+  lassign [core_box] left bottom right top
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {max(int($left * $dbu), min(int($right * $dbu) - [[$diode getMaster] getWidth], $x))}]
+  set y [expr {max(int($bottom * $dbu), min(int($top * $dbu) - [[$diode getMaster] getHeight], $y))}]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm_or_bterm getNet]
+  return $diode
+}
+
+# a diode at each input port of a partition, on the net that enters from the top
+proc protect_inputs {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && [$bterm getSigType] ni {POWER GROUND}} {
+      diode_beside $bterm "port_diode_[incr count]"
+    }
+  }
+  global_connect
+  puts "antenna: $count diodes at the input ports"
+}
+
+# a diode beside each gate that a partition drives at the top
+proc protect_partition_loads {partition} {
+  set count 0
+  foreach inst [instances_of $partition] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          diode_beside $load "partition_diode_[incr count]"
+        }
+      }
+    }
+  }
+  global_connect
+  puts "antenna: $count diodes beside the gates that the partitions drive"
 }
 
 # the nearest site edge at or left of x

@@ -11,6 +11,7 @@ require_macros_placed
 
 # The scan flops go in ahead of the grid, because swapping masters on a built grid fails here.
 insert_scan_flops
+place_sram_captures $halo
 
 source $block_dir/grid.tcl
 require_supplies_connected

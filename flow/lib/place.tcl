@@ -10,14 +10,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # a first placement gives the chains their order
 global_placement -skip_io -density $place_density
 stitch_scan_chains $scan_chains
+
+# Registers without a reset hold their reset pin high from one tie cell in the netlist. Each
+# gets a tie cell of its own beside it, before timed placement would build a buffer tree for
+# that constant.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
 require_constrained
 buffer_ports
+if {$partition_level} {
+  protect_inputs
+}
 
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 
-# the scan enable is held by case analysis, and -case_ports still gives it a buffer tree
-repair_design -case_ports
+# the SRAM output registers may move again to legal places beside their pins
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The scan enable is held by case analysis, and still gets a buffer tree.
+repair_design {*}[case_port_option]
 detailed_placement
 improve_placement
 estimate_parasitics -placement
