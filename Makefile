@@ -3,10 +3,11 @@ BUILD := build
 PDK := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-TECH_LEF := $(PDK)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF := $(PDK)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# the flow platform's LEF views, which sign-off reads too
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CELL_GDS := $(PDK)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-sram_lef = $(PDK)/sg13g2_sram/lef/$(1).lef
+sram_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef) $(PDK)/sg13g2_sram/lef/$(1).lef)
 sram_gds = $(PDK)/sg13g2_sram/gds/$(1).gds
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
@@ -100,13 +101,13 @@ stream_gds = klayout -zz -r flow/lib/stream.py -rd tech=$(PLATFORM_DIR)/sg13g2.l
 
 define level_rules
 $(BUILD)/$(1)/1_synth.stamp: FORCE
-	$$(call write_stamp,$$@,$$(RTL_$(1)) tools/synth.tcl tools/tools.mk constraints/$(1)/func.sdc,$$(THREADS) $$(DONT_USE) $$(BLACKBOXES_$(1)))
+	$$(call write_stamp,$$@,$$(RTL_$(1)) $(TECH_LEF) tools/synth.tcl tools/tools.mk constraints/$(1)/func.sdc,$$(THREADS) $$(DONT_USE) $$(BLACKBOXES_$(1)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp FORCE
 	$$(call run_stage,$$<,$$@,rm -rf $(BUILD)/$(1)/1_synth.stages && $$(call synth_env,$(1)) $$(call SYNTH_RUN,$(BUILD)/$(1)/1_synth) > $(BUILD)/$(1)/1_synth.log 2>&1 && $$(call SYNTH_SUMMARY,$(BUILD)/$(1)/1_synth) || { tail -20 $(BUILD)/$(1)/1_synth.log; exit 1; })
 
 $(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $(FLOW_LIB) $$(VIEW_INPUTS_$(1)) FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/1_synth.v $(FLOW_LIB) $$(VIEW_INPUTS_$(1)) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/1_synth.v $(TECH_LEF) $(CELL_LEF) $$(LAYOUT_LEFS_$(1)) $(FLOW_LIB) $$(VIEW_INPUTS_$(1)) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call layout_env,$(1)) $$(call LAYOUT_RUN,flow/lib/floorplan.tcl,$(BUILD)/$(1)/2_floorplan.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/2_floorplan.log; exit 1; })
