@@ -205,3 +205,74 @@ equivalence: $(PARTITION)-equivalence
 FORCE:
 
 .DELETE_ON_ERROR:
+
+# Model and test cases
+.PHONY: model-test cases
+model-test:
+	python3 -m pytest -q model/tests
+
+cases:
+	python3 model/gen_cases.py
+
+# Sign-off runs, each into a folder of its own
+SIGNOFF_JOBS ?= 8
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(2) $(3)
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks
+ci: model-test ci-function ci-flow ci-early ci-checks
+	@echo "ci: every step passed"
+
+ci-function:
+	$(call signoff_run,$(PARTITION),ci_$(PARTITION)_function,--only lock,design,bench,mutants)
+	$(call signoff_run,$(TOP),ci_$(TOP)_function,--only lock,design,bench,mutants)
+
+# the partition through placement and its netlist against the RTL; the top placed on the placed
+# partition's views, for its floorplan check
+ci-flow:
+	$(MAKE) VIEW_STAGE=3_place $(PARTITION)-check $(PARTITION)-equivalence $(TOP)-check
+
+ci-early: ci-flow
+	$(call signoff_run,$(PARTITION),ci_$(PARTITION)_early,--early $(BUILD)/$(PARTITION)/3_place.def)
+	$(call signoff_run,$(TOP),ci_$(TOP)_early,--early $(BUILD)/$(TOP)/1_synth.v)
+
+ci-checks: ci-flow
+	python3 scripts/reset_xcheck.py
+	python3 scripts/hop_latency.py
+	python3 scripts/clock_gating_share.py $(BUILD)/$(PARTITION)/1_synth.v
+	python3 scripts/clock_gating_share.py $(BUILD)/$(TOP)/1_synth.v $(BUILD)/$(PARTITION)/1_synth.v
+	python3 scripts/scan_shift.py $(BUILD)/$(PARTITION)/3_place.v
+	python3 scripts/scan_shift.py $(BUILD)/$(TOP)/3_place.v $(BUILD)/$(PARTITION)/3_place.v
+
+# Everything from a clean checkout to GDS, then sign-off of each level and the project's own checks.
+# It runs outside CI.
+.PHONY: signoff own-checks
+signoff: gds views
+	$(call signoff_run,$(PARTITION),$(PARTITION),)
+	$(call signoff_run,$(TOP),$(TOP),)
+	$(MAKE) own-checks
+
+own-checks: gds
+	$(MAKE) check
+	python3 scripts/reset_xcheck.py
+	python3 scripts/reset_xcheck.py --netlist $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(PARTITION)/6_final.v
+	python3 scripts/hop_latency.py
+	python3 scripts/clock_gating_share.py $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(PARTITION)/6_final.v
+	python3 scripts/scan_shift.py $(BUILD)/$(PARTITION)/6_final.v
+	python3 scripts/scan_shift.py $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(PARTITION)/6_final.v
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: gds views
+	@mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $(BUILD)/$$level/6_final.def $(HANDOFF)/$$level.def; \
+	  cp constraints/$$level/func.sdc $(HANDOFF)/$${level}_func.sdc; \
+	  cp constraints/$$level/shift.sdc $(HANDOFF)/$${level}_shift.sdc; \
+	done
+	cp $(PARTITION_LEF) $(HANDOFF)/$(PARTITION).lef
+	for c in $(CORNERS); do cp $(call partition_lib,$$c) $(HANDOFF)/$(PARTITION)_$$c.lib; done
+	cp $(BUILD)/$(PARTITION)/6_final.spef $(HANDOFF)/$(PARTITION).spef
+	cp $(BUILD)/$(TOP)/6_final.spef $(HANDOFF)/$(TOP).spef

@@ -428,7 +428,9 @@ sends ``hop_event`` down the bus. It then reads the next plan entry and sends
 the scheduler announces entry 0.
 
 The dwell switch, from the synchronized hop event to the new context in use
-with the old one written back, is budgeted for the farthest partition:
+with the old one written back, is budgeted for the farthest partition
+(``u_carrier0`` and ``u_carrier3``, whose bus stages are the last of each
+branch):
 
 .. list-table::
    :header-rows: 1
@@ -437,14 +439,24 @@ with the old one written back, is budgeted for the farthest partition:
      - Cycles
    * - Hop scheduler register
      - 1
-   * - Bus along the south strip, one register at each partition
-     - 4
-   * - Partition input register and bank exchange
+   * - Relay from the scheduler at the west end to the bus head at the middle
+     - 1
+   * - Bus head
+     - 1
+   * - Bus stages of the inner and then the outer partition
      - 2
-   * - Write-back of four words to both context SRAMs
-     - 5
+   * - Partition input register, bank exchange and write-back of four words
+       to both context SRAMs, to ``hop_done``
+     - 8
    * - Total, against a limit of 22
-     - 12
+     - 13
+
+The partition's part is checked against a share of 17 cycles, and the top's
+against 5, by assertions in the RTL on every hop at which the old dwell's
+symbols are finished (which the guard gap ensures for a source that keeps the
+interface rules) or the old dwell received none. The worst switch measured
+on the workload is 14 cycles, for the first hop after reset (Record of runs,
+first full pass).
 
 The bound holds for a hop at which the old dwell's symbols are finished,
 which the guard gap ensures for a source that keeps the interface rules. An
@@ -516,6 +528,27 @@ Partition ports are registered inside the partition and driven by registers
 next to its pins in the top, and long top wires are registered at least
 every 1.4 mm.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Each exception in the constraints has its reason beside it. Those that touch
+paths inside one clock rest on the following.
+
+* ``scan_in`` and ``scan_out`` are not timed for setup in ``func``. A scan
+  register takes its scan input only while ``scan_en`` is 1, and in
+  functional operation ``scan_en`` is held at 0 (interface manual), which the
+  constraints also state by case analysis and which every bench run drives.
+  The ``shift`` mode times these paths at its own period. Hold stays checked
+  in both modes.
+* ``rst_core_n`` and ``rst_ref_n`` are bounded by a maximum delay to their
+  synchronizers and have no hold check, because the synchronizer resolves the
+  pin's timing and the bench tests each reset at every phase of the strobe
+  crossing.
+* The strobe level crosses from ``clk_ref`` to ``clk_core`` only through the
+  two-flop synchronizer, with a maximum delay of 5 ns and no hold check. The
+  only path from ``clk_core`` to ``clk_ref`` is the scan chain through the
+  lockup latch, used in ``shift`` alone.
+
 Power
 ~~~~~
 
@@ -531,21 +564,38 @@ channels, a south strip carries the sample bus and the top's logic, and a
 north strip carries the LLR merge. Samples enter on the south edge, LLRs leave
 on the north edge, and clocks, strobe, resets and scan are on the west edge.
 
-.. list-table:: First estimate, derived again at RTL freeze
+The plan's first estimate (16,000 cells of about 385,000 um2 per partition,
+a 1,280 x 970 um partition and a 5,320 x 1,330 um die) placed the partition
+at 59% utilization, so the outline was derived again from the first routed
+partition:
+
+.. list-table:: Outline derivation
    :header-rows: 1
 
    * - Quantity
-     - Estimate
-   * - Partition cells after scan, tree and repair
-     - 16,000, about 385,000 um2
+     - Value
+   * - Partition cells after scan, tree and repair (31,600 instances)
+     - 473,400 um2
    * - Partition macros (256x48 and two 256x64)
      - 257,200 um2
    * - Partition core at 52%
-     - 1.24 mm2, about 1,280 x 970 um
-   * - South strip, north strip, end margins
-     - 220 um, 140 um, 60 um west and 20 um east
+     - 1.405 mm2
+   * - Partition width less height, from the 4:1 die below
+     - 310 um
+   * - Partition die
+     - 1,360 x 1,050 um (core 1,356.5 x 1,043.3 um, 51.6%)
+   * - South strip, north strip, end margins, channels
+     - 220 um, 140 um, 60 um west and 20 um east, 40 um
    * - Top die, 4:1
-     - 5,320 x 1,330 um
+     - 5,640 x 1,410 um (60 + 4 x 1,360 + 3 x 40 + 20 by 220 + 1,050 + 140)
+
+The die is an exact 4:1 rectangle when ``4 Wp + 200 = 4 (Hp + 360)``, so the
+partition's width exceeds its height by 310 um. The partition's cell count is
+1.7 times the plan's estimate because the FFE, DFE, demapper and tap banks
+are larger than assumed; ``FFE_TAPS`` is 6, the smallest accepted value,
+which moves the count least (27,600 cells at synthesis, against 28,600 at 8
+taps and 32,900 at 12). The top's own logic is 4,650 cells against an
+estimate of 12,000. The outline is fixed at RTL freeze.
 
 In each partition the buffer SRAM sits at the south-west corner with its pins
 facing north. The two context SRAMs are stacked at the north-east corner with

@@ -23,3 +23,41 @@ sdc = ["constraints/carrier_demod/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/carrier_demod/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+reason = "the reset pin passes a three-stage synchronizer that asserts and releases on clk_core"
+
+# Port budgets of the partition, from the top's registers next to its pins: a top register's
+# clock-to-output and the wire to the pin take at most 1.5 ns of the period, and the same holds
+# for the path from an output pin to the top's register.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -40,3 +40,55 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_ref_n"]
 reason = "each reset pin passes a three-stage synchronizer in its own clock domain"
+
+# The strobe is sampled by clk_ref; the source's own register and wire take at most 30 ns of
+# its 100 ns period.
+[[timing.port]]
+name = "hop_strobe"
+input_ns = [0.0, 30.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# the functional ports keep their budgets while shifting
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "llr_ready"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
