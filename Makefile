@@ -216,6 +216,7 @@ cases:
 
 # Sign-off runs, each into a folder of its own
 SIGNOFF_JOBS ?= 8
+FUNCTION_CHECKS := lock,design,bench,mutants
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(2) $(3)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks
@@ -223,8 +224,8 @@ ci: model-test ci-function ci-flow ci-early ci-checks
 	@echo "ci: every step passed"
 
 ci-function:
-	$(call signoff_run,$(PARTITION),ci_$(PARTITION)_function,--only lock,design,bench,mutants)
-	$(call signoff_run,$(TOP),ci_$(TOP)_function,--only lock,design,bench,mutants)
+	$(call signoff_run,$(PARTITION),ci_$(PARTITION)_function,--only $(FUNCTION_CHECKS))
+	$(call signoff_run,$(TOP),ci_$(TOP)_function,--only $(FUNCTION_CHECKS))
 
 # the partition through placement and its netlist against the RTL; the top placed on the placed
 # partition's views, for its floorplan check

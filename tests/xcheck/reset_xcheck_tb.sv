@@ -64,8 +64,10 @@ module reset_xcheck_tb;
 
   always @(posedge clk_core) cycle <= cycle + 1;
 
-  // control outputs, at the top and at the partitions' ports
-  localparam int Signals = 15;
+  // control outputs, at the top and at the partitions' ports. scan_out is left out: it carries
+  // chain data, which is defined only in test mode, and in a netlist the chains end on registers
+  // that have no reset
+  localparam int Signals = 14;
   string names [Signals];
   logic [9:0] values [Signals];
   int unknown_samples [Signals];
@@ -75,30 +77,28 @@ module reset_xcheck_tb;
   initial begin
     names[0] = "llr_valid";
     names[1] = "llr_tag";
-    names[2] = "scan_out";
     for (int c = 0; c < 4; c++) begin
-      names[3 + 3 * c] = $sformatf("u_carrier%0d.llr_valid", c);
-      names[4 + 3 * c] = $sformatf("u_carrier%0d.hop_done", c);
-      names[5 + 3 * c] = $sformatf("u_carrier%0d.ref_req", c);
+      names[2 + 3 * c] = $sformatf("u_carrier%0d.llr_valid", c);
+      names[3 + 3 * c] = $sformatf("u_carrier%0d.hop_done", c);
+      names[4 + 3 * c] = $sformatf("u_carrier%0d.ref_req", c);
     end
   end
 
   always_comb begin
     values[0] = 10'(llr_valid);
     values[1] = 10'(llr_tag);
-    values[2] = scan_out;
-    values[3] = 10'(dut.u_carrier0.llr_valid);
-    values[4] = 10'(dut.u_carrier0.hop_done);
-    values[5] = 10'(dut.u_carrier0.ref_req);
-    values[6] = 10'(dut.u_carrier1.llr_valid);
-    values[7] = 10'(dut.u_carrier1.hop_done);
-    values[8] = 10'(dut.u_carrier1.ref_req);
-    values[9] = 10'(dut.u_carrier2.llr_valid);
-    values[10] = 10'(dut.u_carrier2.hop_done);
-    values[11] = 10'(dut.u_carrier2.ref_req);
-    values[12] = 10'(dut.u_carrier3.llr_valid);
-    values[13] = 10'(dut.u_carrier3.hop_done);
-    values[14] = 10'(dut.u_carrier3.ref_req);
+    values[2] = 10'(dut.u_carrier0.llr_valid);
+    values[3] = 10'(dut.u_carrier0.hop_done);
+    values[4] = 10'(dut.u_carrier0.ref_req);
+    values[5] = 10'(dut.u_carrier1.llr_valid);
+    values[6] = 10'(dut.u_carrier1.hop_done);
+    values[7] = 10'(dut.u_carrier1.ref_req);
+    values[8] = 10'(dut.u_carrier2.llr_valid);
+    values[9] = 10'(dut.u_carrier2.hop_done);
+    values[10] = 10'(dut.u_carrier2.ref_req);
+    values[11] = 10'(dut.u_carrier3.llr_valid);
+    values[12] = 10'(dut.u_carrier3.hop_done);
+    values[13] = 10'(dut.u_carrier3.ref_req);
   end
 
   // the core is in reset from the third clk_core edge after the pin falls
@@ -127,9 +127,9 @@ module reset_xcheck_tb;
 
   always @(posedge clk_core) begin
     for (int c = 0; c < 4; c++) begin
-      if (values[4 + 3 * c][0] === 1'b1) hop_done_count[c]++;
-      if (values[5 + 3 * c][0] === 1'b1 && ref_req_was[c] !== 1'b1) ref_request_count[c]++;
-      ref_req_was[c] <= values[5 + 3 * c][0];
+      if (values[3 + 3 * c][0] === 1'b1) hop_done_count[c]++;
+      if (values[4 + 3 * c][0] === 1'b1 && ref_req_was[c] !== 1'b1) ref_request_count[c]++;
+      ref_req_was[c] <= values[4 + 3 * c][0];
     end
     if (llr_valid === 1'b1 && llr_ready === 1'b1) llr_beats++;
   end
