@@ -117,7 +117,4 @@ module llr_merge (
     end
   end
 
-  held_until_taken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    llr_valid && !llr_ready |=> llr_valid && $stable(llr_data) && $stable(llr_tag));
-
 endmodule

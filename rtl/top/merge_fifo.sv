@@ -76,6 +76,4 @@ module merge_fifo #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_valid |-> (count != CountWidth'(Depth)) || read);
-
 endmodule

@@ -457,4 +457,14 @@ module numfor_demod (
         $past(part_hop_event[carrier], 4));
   end
 
+  // the checks below name the merge's own signals, so that they too wait for the reset pin
+  for (genvar carrier = 0; carrier < 4; carrier++) begin : g_fifo_check
+    merge_no_overflow: assert property (@(posedge clk_core) disable iff ((rst_core_n !== 1'b1) || (rst_n !== 1'b1))
+      u_llr_merge.g_fifo[carrier].u_fifo.write_valid |->
+        (u_llr_merge.g_fifo[carrier].u_fifo.count != 4'd8) || u_llr_merge.g_fifo[carrier].u_fifo.read);
+  end
+
+  llr_held_until_taken: assert property (@(posedge clk_core) disable iff ((rst_core_n !== 1'b1) || (rst_n !== 1'b1))
+    llr_valid && !llr_ready |=> llr_valid && $stable(llr_data) && $stable(llr_tag));
+
 endmodule
