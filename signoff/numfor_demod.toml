@@ -1,5 +1,7 @@
 include = "signoff/numfor_demod.limits.toml"
 design = "design.json"
+# the top is about six times the partition's area, so every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/numfor_demod/1_synth.v"
@@ -40,6 +42,16 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_ref_n"]
 reason = "each reset pin passes a three-stage synchronizer in its own clock domain"
+
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+# the reset pins are asynchronous; their delays count from the clock's edge at the pin
+[[timing.port]]
+name = "rst_*"
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
 
 # The strobe is sampled by clk_ref; the source's own register and wire take at most 30 ns of
 # its 100 ns period.
@@ -92,3 +104,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# as at a release, since the top holds over 10,000 cells; the partition runs the extra rules too
+[decks]
+extra_rules = false

@@ -25,8 +25,19 @@ set ref [at_mean_arrival clk_ref]
 # scan chains, a quarter of the shift period on each side for the tester
 set_input_delay {*}$core -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 10.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+# chain 0 ends on the clk_ref registers behind the lockup latch, so its output follows clk_ref
+set_output_delay {*}$ref -max 10.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$ref -min 0.0 [get_ports {scan_out[0]}]
+
+# In shift every register takes its scan input, so the synchronizer's functional input from
+# clk_ref carries nothing; the chain crosses between the clocks only from clk_core to clk_ref,
+# through the lockup latch.
+# bound only, as shifting never uses this path
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_core]
+# no hold, for the same reason
+set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
 
 # functional ports keep the budgets of functional operation
 set_input_delay {*}$core -max 3.4 [get_ports {smp_data[*] smp_valid smp_tag[*]}]

@@ -21,7 +21,7 @@ proc clock_net {name} {
 
 # buffer driving a new net, fed from the given net
 proc drive {name x y from} {
-  set inst [clock_buffer $name $x $y]
+  set inst [clock_buffer ${name}_driver $x $y]
   [$inst findITerm A] connect $from
   set net [clock_net $name]
   [$inst findITerm X] connect $net
