@@ -34,14 +34,32 @@ sdc = ["constraints/numfor_demod/shift.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hop_strobe"]
+from = ["u_hop_sync.strobe_level"]
 reason = "the strobe is captured on clk_ref and its level crosses into clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_carrier*.rst_core_n"]
+reason = "each partition synchronizes the core reset itself, and its own sign-off checks that synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_ref_n"]
 reason = "each reset pin passes a three-stage synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+reason = "scan inputs carry data only while shifting; in functional operation scan_en is 0 and no register takes them"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "the lockup latch between the clk_core and clk_ref parts of scan chain 0"
 
 [[timing.port]]
 name = "clk_*"

@@ -37,8 +37,11 @@ set_input_delay {*}$ref -min 0.0 [get_ports hop_strobe]
 # west edge: scan, driven and sampled by the tester at 1.0 ns from the pins
 set_input_delay {*}$core -max 1.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 1.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 1.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+# chain 0 ends on the clk_ref registers behind the lockup latch, so its output follows clk_ref
+set_output_delay {*}$ref -max 1.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$ref -min 0.0 [get_ports {scan_out[0]}]
 # The chains carry data only while shifting, with scan enable high, and the shift mode times them
 # at its own period. Here no register takes its scan input, so these paths have no setup.
 set_false_path -setup -from [get_ports {scan_in[*]}]
