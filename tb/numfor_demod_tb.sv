@@ -182,6 +182,11 @@ module numfor_demod_tb;
   bit hold_scheduled;
   real hold_sample_ns;
   real last_carrier_ns;
+  int late_carrier;
+  bit unflagged [4];
+  int unflag_every;
+  int unflag_dwells;
+  int unflagged_ends;
   bit inject_reserved;
   bit inject_orphans;
   int inject_percent;
@@ -638,6 +643,11 @@ module numfor_demod_tb;
     if (credit[c] < 0.999999) return 0;
     if (sent_cycle[c] == cycle) return 0;
     if (c == hold_carrier && remaining[c] == 1) return sample_ns >= hold_sample_ns - Eps;
+    if (c == late_carrier) begin
+      for (int other = 0; other < 4; other++)
+        if (remaining[other] > remaining[c] + 1) return 0;
+      late_carrier = -1;
+    end
     if (strobe_active && sample_ns < strobe_ns) return 0;
     return 1;
   endfunction
@@ -702,7 +712,7 @@ module numfor_demod_tb;
       smp_data <= 32'd0;
     end else if (pick >= 0) begin
       smp_valid <= 1'b1;
-      smp_tag <= (remaining[pick] == 1) ? 4'(4 + pick) : 4'(pick);
+      smp_tag <= (remaining[pick] == 1 && !unflagged[pick]) ? 4'(4 + pick) : 4'(pick);
       smp_data <= symbols[pick][symbol_next[pick]];
       drive_kind = DriveSymbol;
       drive_pick = pick;
@@ -789,6 +799,22 @@ module numfor_demod_tb;
     return remaining[0] + remaining[1] + remaining[2] + remaining[3];
   endfunction
 
+  // some dwells end without the last flag, so that the next hop closes them; carrier 0 is always one of them
+  function automatic void pick_unflagged(int k);
+    int pattern;
+    for (int c = 0; c < 4; c++) unflagged[c] = 0;
+    if (unflag_every <= 0 || k + 1 >= dwell_count || needs_wait(k + 1)) return;
+    unflag_dwells++;
+    if (unflag_dwells % unflag_every != 0) return;
+    pattern = (unflag_dwells / unflag_every) % 8;
+    for (int c = 0; c < 4; c++) begin
+      unflagged[c] = (((pattern << 1) | 1) >> c) & 1;
+      if (unflagged[c] && remaining[c] > 0) unflagged_ends++;
+    end
+    if (verbose) $display("%0.1f ns: dwell %0d ends without the last flag on carriers %b%b%b%b", $realtime, k, unflagged[3],
+                          unflagged[2], unflagged[1], unflagged[0]);
+  endfunction
+
   task automatic stream_dwell_body(int k);
     int most;
     int holder;
@@ -806,6 +832,7 @@ module numfor_demod_tb;
       dwell_sent[c] = 0;
     end
     lead = (hops_done * 3) % 4;
+    pick_unflagged(k);
     holder = -1;
     if (tight_gaps && k + 1 < dwell_count && !needs_wait(k + 1))
       for (int i = 0; i < 4; i++)
@@ -861,6 +888,7 @@ module numfor_demod_tb;
       tick();
     end
     hold_carrier = -1;
+    for (int c = 0; c < 4; c++) unflagged[c] = 0;
     send_queue();
 
     if (measure_rate)
@@ -1306,26 +1334,36 @@ module numfor_demod_tb;
   endtask
 
   task automatic test_dwell_length();
+    unflag_every = 2;
     load_case("min_dwell");
     play_case();
     core_reset(8);
     load_case("short_dwell");
     play_case();
+    play_queued(2, 2, 0);
     core_reset(8);
     load_case("min_dwell");
     stall_symbols = 90;
     stall_gaps = '{2, 9, 24, 64, 150, 5};
     repeat (4) play_case();
     stall_symbols = 0;
+    play_queued(1, -1, 1);
+    unflag_every = 0;
+    $display("dwell ends without the last flag %0d", unflagged_ends);
+    if (unflagged_ends == 0) fail("no dwell ended without its last flag");
   endtask
 
   task automatic test_hop_phase();
     load_case(case_name == "" ? "odd_payload" : case_name);
     tight_gaps = 1;
+    unflag_every = 3;
     phase_target = 0;
     for (int b = 0; b < 8; b++) phase_hits[b] = 0;
     while (hops_done < 32) play_case();
     tight_gaps = 0;
+    unflag_every = 0;
+    $display("dwell ends without the last flag %0d", unflagged_ends);
+    if (unflagged_ends == 0) fail("no dwell ended without its last flag");
     phase_target = -1;
     $display("closest carrier beats to a strobe: %0.2f cycles before, %0.2f cycles after", closest_before, closest_after);
     $display("strobe phase against clk_core in eighths of a cycle: %0d %0d %0d %0d %0d %0d %0d %0d", phase_hits[0],
@@ -1386,6 +1424,50 @@ module numfor_demod_tb;
     end_pass(1);
   endtask
 
+  // dwells without symbols at the least strobe spacing, so that three hops wait behind the dwell before them
+  task automatic queued_hops(int count);
+    int ref_index;
+    for (int i = 0; i < count; i++) begin
+      if (i == 0) ref_index = first_edge_after(last_carrier_ns + 66.0 * period);
+      else ref_index = last_strobe + 4;
+      schedule_strobe(ref_index, HopEmpty, -1);
+      wait_strobe_done();
+    end
+  endtask
+
+  // the dwell before the hops keeps its backlog by a late carrier or by a held sink
+  task automatic play_queued(int leading, int late, bit hold);
+    start_pass(Gap0Normal);
+    while (next_dwell < leading) begin
+      if (next_dwell == leading - 1) late_carrier = late;
+      if (next_dwell == leading - 1 && hold) begin
+        fork
+          begin
+            wait (symbols_left() > 0);
+            wait (symbols_left() < 150);
+            stall_active = 1;
+            stall_release_ns = 0.0;
+          end
+        join_none
+      end
+      play_dwell();
+      late_carrier = -1;
+    end
+    queued_hops(3);
+    if (hold) begin
+      idle(300);
+      stall_release_ns = $realtime;
+    end
+    $display("three hops wait behind dwell %0d, %s", leading - 1, hold ? "sink held" : $sformatf("carrier %0d late", late));
+    wait_all_out();
+    idle(100);
+    queue_write(0, {16'd0, 8'(leading), 8'(shadow_plan_length - 1)});
+    send_queue();
+    idle(PlanSettle);
+    while (next_dwell < dwell_count) play_dwell();
+    end_pass(1);
+  endtask
+
   task automatic test_contexts();
     load_case(case_name == "" ? "contexts" : case_name);
     play_case();
@@ -1395,6 +1477,7 @@ module numfor_demod_tb;
     replay_with_hop(1, -3);
     replay_with_hop(2, 4);
     replay_with_hop(3, 12);
+    replay_with_hop(2, -6);
     ready_mode = ReadyAlways;
   endtask
 
@@ -1688,6 +1771,11 @@ module numfor_demod_tb;
     hold_scheduled = 0;
     hold_sample_ns = 0.0;
     last_carrier_ns = -1.0e6;
+    for (int c = 0; c < 4; c++) unflagged[c] = 0;
+    late_carrier = -1;
+    unflag_every = 0;
+    unflag_dwells = 0;
+    unflagged_ends = 0;
     inject_reserved = 0;
     inject_orphans = 0;
     inject_percent = 0;
