@@ -154,8 +154,8 @@ Rules for the source:
   header length (the minimum dwell). A shorter one is processed correctly,
   but its backlog delays the next dwell's start and may overflow the buffer.
 * At most three hops may wait behind a dwell that is still being processed.
-  A fourth waiting hop gives wrong LLRs for the dwells concerned, until a
-  ``PLAN_CTRL`` write and the next dwell with symbols.
+  A fourth waiting hop is outside the design's limits, and the LLRs of the
+  dwells concerned are not specified.
 
 The guard gap makes the dwell boundary the same in every partition whatever
 the phase of the strobe synchronizer, and lets the last symbol of the old
