@@ -361,6 +361,41 @@ def case_config(ffe_taps):
     return builder
 
 
+def case_defaults(ffe_taps):
+    builder = CaseBuilder(ffe_taps, seed=107)
+    hdr_lens = [8, 12, 10, 16]
+    # each carrier's contexts differ in bit 3 alone, the second with other taps and phase
+    pairs = [(9, 1), (13, 5), (25, 17), (57, 49)]
+    entries = []
+    for dwell in range(2):
+        contexts = [pairs[carrier][dwell] for carrier in range(CARRIERS)]
+        modulations = [modulation_cycle(dwell, carrier) for carrier in range(CARRIERS)]
+        entries.append((contexts, modulations))
+    builder.write_references(sorted({ctx for pair in pairs for ctx in pair}))
+    for carrier, (first, second) in enumerate(pairs):
+        builder.write_context(carrier, first)
+        context = Context.initial(ffe_taps)
+        context.ffe[0] = (96, -48)
+        context.dfe[1] = (-40, 24)
+        context.phase = 0x1800 * (carrier + 1)
+        builder.write_context(carrier, second, context)
+
+    # MU is left at its reset value 0, a step shift of 0 for both the FFE and the DFE
+    for carrier in range(CARRIERS):
+        builder.write(packets.carrier_register(carrier, packets.HDR_LEN), [hdr_lens[carrier]])
+        builder.write(packets.carrier_register(carrier, packets.LOOP), [LOOP, LLR_SHIFT[carrier]])
+
+    # the plan lives at entries 64 and 65, so that the entry address has bit 6 set
+    base = 64
+    words = [packets.plan_entry(contexts, modulations) for contexts, modulations in entries]
+    builder.write(packets.PLAN_BASE + base, words)
+    builder.write(packets.PLAN_CTRL, [packets.plan_ctrl(base + len(entries), base)])
+
+    for dwell in range(2):
+        builder.dwell([h + builder.source.integer(4 * h, 5 * h) for h in hdr_lens])
+    return builder
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "min_dwell": case_min_dwell,
@@ -368,6 +403,7 @@ CASE_BUILDERS = {
     "odd_payload": case_odd_payload,
     "contexts": case_contexts,
     "config": case_config,
+    "defaults": case_defaults,
 }
 
 CASE_TEXT = {
@@ -387,6 +423,9 @@ CASE_TEXT = {
     "config": "Two short dwells whose gap-0 configuration contains a stray data beat, a 256-beat packet, "
               "context words in two-beat packets after a replaced staging value, packets closed early by "
               "a header, extra data beats, writes to unmapped addresses, and a ``PLAN_CTRL`` write (length 5, restart 1) replaced by the final one.",
+    "defaults": "Two short dwells that leave ``MU`` at its reset value 0, on plan entries 64 and 65 "
+                "(``PLAN_CTRL`` length 66, restart 64). Each carrier's two contexts differ in bit 3 alone and "
+                "hold different taps and phase. The testbench plays it after core resets.",
 }
 
 

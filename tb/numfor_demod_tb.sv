@@ -1638,6 +1638,8 @@ module numfor_demod_tb;
     ready_mode = ReadyAlways;
 
     // a core reset in every cycle of the strobe crossing; no hop may follow, so stray symbols are dropped
+    // the case played after each reset counts its hops from that reset and leaves MU at its reset value
+    load_case("defaults");
     for (int d = -6; d <= 10; d++) begin
       ref_index = first_edge_after($realtime + 30.0 * period);
       first_core_edge = cycle + int'($floor((ref_time(ref_index) - $realtime) / period + 0.5));
@@ -1647,8 +1649,10 @@ module numfor_demod_tb;
       wait_strobe_done();
       idle(12);
       stray_symbols();
-      idle(600);
+      idle(100);
+      play_case();
     end
+    load_case(case_name == "" ? "contexts" : case_name);
     play_case(Gap0RegistersFirst, 2);
   endtask
 
@@ -1721,6 +1725,11 @@ module numfor_demod_tb;
     core_reset(8, 1);
     while (ref_edge < ref_fall_edge + 10) tick();
     play_case(Gap0RegistersFirst);
+
+    // core reset alone, MU left at 0
+    core_reset(8);
+    load_case("defaults");
+    play_case();
   endtask
 
   task automatic init_state();
