@@ -260,6 +260,12 @@ own-checks: gds
 	python3 scripts/clock_gating_share.py $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(PARTITION)/6_final.v
 	python3 scripts/scan_shift.py $(BUILD)/$(PARTITION)/6_final.v
 	python3 scripts/scan_shift.py $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(PARTITION)/6_final.v
+	$(MAKE) em
+
+# the grid's current density against the technology LEF's DC limits, from sign-off's current reports
+.PHONY: em
+em:
+	python3 scripts/check_em.py $(BUILD)/signoff/$(PARTITION) $(BUILD)/signoff/$(TOP) $(TECH_LEF)
 
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
