@@ -74,3 +74,42 @@ own technology LEF, whose TopVia1 generate rule is named differently from the
 flow platform's LEF that sign-off reads. The flow now reads the platform's
 views, and both levels were rebuilt from synthesis (same slacks at the
 partition, +0.962 ns instead of +1.013 ns at the top).
+
+Sign-off
+--------
+
+The partition's first whole run passed 24 checks, DRC and LVS among them,
+and failed four, all in the configuration rather than the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Report line
+     - Fix
+   * - equiv, rtl
+     - ``3264 of 3292 registers' next states differ from the synthesised
+       netlist``
+     - Scan, inserted after synthesis, is declared with ``scan_en`` and
+       ``scan_mode`` held at 0
+   * - crossings
+     - ``rst_core_n (asynchronous) to u_reset_sync.stages[0]`` with no entry
+     - The reset synchronizer is declared for ``func``
+   * - sdc
+     - ``no [[timing.port]] gives input_ns`` for the partition's ports
+     - The partition's own port budgets (1.5 ns on each side) are stated
+
+The second whole run gave SIGNOFF PASS (``runs/excerpts/carrier_demod_signoff.txt``):
+setup slack +0.966 ns at the slow corner, hold +0.095 ns at the fast corner,
+98.96% of lines and 98.01% of branches covered, every mutant bar met, static
+IR drop 0.062%, no DRC marker (the extra rules included), LVS clean.
+
+The top's first whole run could not read its netlist: each buffer of the
+clock trunk had the name of the net it drives. It also failed hold in
+``shift`` at ``scan_out[0]`` (-1.72 ns), whose last register is clocked by
+``clk_ref`` while the output was timed against ``clk_core``, and at the
+synchronizer's functional input from ``clk_ref`` (-1.42 ns), which shifting
+never uses. The buffers were renamed, ``scan_out[0]`` is now timed against
+``clk_ref``, the unused path is bounded without a hold check, and the
+strobe synchronizer, the partitions' own reset synchronizers, the scan inputs
+and the lockup latch are declared.

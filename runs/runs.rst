@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one build of both levels from committed files. Slacks are the
+worst setup slack at the slow corner and the worst hold slack, from the
+flow's own extraction unless marked as the sign-off command's. Area is the
+level's cell area without macros. The sign-off figures of each level are
+recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
+``runs/excerpts/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - ``carrier_demod``
+     - placement
+     - +0.612
+     - 0
+     - +0.092
+     - not routed
+     - not routed
+     - 397,700
+     - First synthesis and trial placement
+   * - 1
+     - ``numfor_demod``
+     - placement
+     - +1.373
+     - 0
+     - +0.049
+     - not routed
+     - not routed
+     - own cells only
+     - First synthesis and trial placement
+   * - 2
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.966 (sign-off)
+     - 0
+     - +0.095 (sign-off, fast)
+     - 0
+     - 0
+     - 473,415
+     - First full pass
+   * - 2
+     - ``numfor_demod``
+     - GDS
+     - +0.962
+     - 0
+     - +0.164
+     - 0
+     - 0
+     - own cells only
+     - First full pass
