@@ -250,7 +250,7 @@ ci-checks: ci-flow
 signoff: gds views
 	$(call signoff_run,$(PARTITION),$(PARTITION),)
 	$(call signoff_run,$(TOP),$(TOP),)
-	$(MAKE) own-checks
+	$(MAKE) own-checks flat-timing
 
 own-checks: gds
 	$(MAKE) check
@@ -261,6 +261,11 @@ own-checks: gds
 	python3 scripts/scan_shift.py $(BUILD)/$(PARTITION)/6_final.v
 	python3 scripts/scan_shift.py $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(PARTITION)/6_final.v
 	$(MAKE) em
+
+# flat timing of the top with its partition copies, on both levels' sign-off outputs
+.PHONY: flat-timing
+flat-timing:
+	python3 scripts/flat_timing.py --top $(BUILD)/signoff/$(TOP) --partition $(BUILD)/signoff/$(PARTITION) --out $(BUILD)/flat
 
 # the grid's current density against the technology LEF's DC limits, from sign-off's current reports
 .PHONY: em

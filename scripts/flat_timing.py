@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+MODES = ("func", "shift")
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+parser = argparse.ArgumentParser(
+    description="Times the top with its partition copies flat, in every mode at the slow and fast corners.")
+parser.add_argument("--top", default="build/signoff/numfor_demod",
+                    help="the top's sign-off folder, with layout/final.v and parasitics/CORNER.spef")
+parser.add_argument("--partition", default="build/signoff/carrier_demod",
+                    help="the partition's sign-off folder")
+parser.add_argument("--flow", action="store_true",
+                    help="time the flow's 6_final.v and 6_final.spef of both levels instead, at nominal RC")
+parser.add_argument("--sdc-dir", default="constraints/numfor_demod", help="folder with MODE.sdc")
+parser.add_argument("--out", default="build/flat", help="logs and reports")
+parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
+parser.add_argument("--timeout", type=float, default=1800.0, help="seconds for each session")
+options = parser.parse_args()
+
+
+def sources(corner):
+    if options.flow:
+        top = ROOT / "build/numfor_demod"
+        partition = ROOT / "build/carrier_demod"
+        return {"TOP_NETLIST": top / "6_final.v", "TOP_SPEF": top / "6_final.spef",
+                "PARTITION_NETLIST": partition / "6_final.v", "PARTITION_SPEF": partition / "6_final.spef"}
+    top = ROOT / options.top
+    partition = ROOT / options.partition
+    return {"TOP_NETLIST": top / "layout/final.v", "TOP_SPEF": top / f"parasitics/{CORNERS[corner]}.spef",
+            "PARTITION_NETLIST": partition / "layout/final.v",
+            "PARTITION_SPEF": partition / f"parasitics/{CORNERS[corner]}.spef"}
+
+
+def run(mode, corner):
+    out = ROOT / options.out
+    environment = dict(os.environ, MODE=mode, CORNER=corner, REPORTS=str(out),
+                       SDC=str(ROOT / options.sdc_dir / f"{mode}.sdc"))
+    environment.update({name: str(path) for name, path in sources(corner).items()})
+    log = out / f"{mode}_{corner}.log"
+    command = ["sta", "-no_splash", "-no_init", "-threads", "1", "-exit", str(ROOT / "scripts/flat_timing.tcl")]
+    start = time.monotonic()
+    try:
+        with open(log, "w") as stream:
+            status = subprocess.run(command, cwd=ROOT, env=environment, stdout=stream,
+                                    stderr=subprocess.STDOUT, timeout=options.timeout).returncode
+    except subprocess.TimeoutExpired:
+        status = "timed out"
+    text = log.read_text(errors="replace")
+    result = re.findall(r"^result (\S+) (\S+) (.*)$", text, re.M)
+    failures = re.findall(r"^FAIL: (.*)$", text, re.M)
+    return {"mode": mode, "corner": corner, "status": status, "seconds": time.monotonic() - start,
+            "result": result[-1] if result else None, "failures": failures, "log": log}
+
+
+(ROOT / options.out).mkdir(parents=True, exist_ok=True)
+runs = [(mode, corner) for mode in MODES for corner in CORNERS]
+with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+    done = list(pool.map(lambda pair: run(*pair), runs))
+
+print(f"{'mode':6} {'corner':6} {'setup':>9} {'hold':>9} {'cross setup':>12} {'cross hold':>11} "
+      f"{'unconstrained':>13} {'time':>6}  status")
+failed = 0
+for session in done:
+    fields = {}
+    if session["result"] and session["result"][:2] == (session["mode"], session["corner"]):
+        words = session["result"][2].split()
+        fields = dict(zip(words[0:-1:2], words[1:-1:2]))
+        fields["verdict"] = words[-1]
+    good = session["status"] == 0 and fields.get("verdict") == "PASS" and not session["failures"]
+    failed += not good
+    print(f"{session['mode']:6} {session['corner']:6} {fields.get('setup', '-'):>9} {fields.get('hold', '-'):>9} "
+          f"{fields.get('crossing_setup', '-'):>12} {fields.get('crossing_hold', '-'):>11} "
+          f"{fields.get('unconstrained', '-'):>13} {session['seconds']:5.0f}s  {'PASS' if good else 'FAIL'}")
+    for failure in session["failures"]:
+        print(f"  {failure}")
+    if not good and not session["failures"]:
+        print(f"  exit status {session['status']}, see {session['log']}")
+
+print("flat timing: " + ("PASS" if not failed else f"FAIL in {failed} of {len(runs)} sessions"))
+sys.exit(1 if failed else 0)
