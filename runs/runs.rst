@@ -53,10 +53,10 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - First full pass
    * - 2
      - ``numfor_demod``
-     - GDS
-     - +0.962
+     - GDS, sign-off up to DRC
+     - +0.970 (sign-off)
      - 0
-     - +0.164
+     - +0.070 (sign-off, fast)
      - 0
      - 0
      - own cells only
