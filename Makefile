@@ -165,6 +165,26 @@ $(foreach c,$(CORNERS),$(eval $(call view_rules,$(c))))
 # the abstract comes with the slow view
 $(PARTITION_LEF): $(call partition_lib,slow)
 
+# the top's own views for chip integration, likewise one corner in each session
+top_lib = $(BUILD)/$(TOP)/6_final_$(1).lib
+TOP_LEF := $(BUILD)/$(TOP)/6_final.lef
+TOP_VIEWS := $(TOP_LEF) $(foreach c,$(CORNERS),$(call top_lib,$(c)))
+
+define top_view_rules
+$(BUILD)/$(TOP)/6_final_$(1).stamp: $(BUILD)/$(TOP)/6_final.odb FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(TOP)/6_final.odb flow/lib/views.tcl $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl constraints/$(TOP)/func.sdc tools/tools.mk,$(1))
+
+$(call top_lib,$(1)): $(BUILD)/$(TOP)/6_final_$(1).stamp FORCE
+	$$(call run_stage,$$<,$$@,$$(call layout_env,$(TOP)) CORNER=$(1) VIEW_STAGE=6_final $$(call LAYOUT_RUN,flow/lib/views.tcl,$(BUILD)/$(TOP)/6_final_$(1).log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(TOP)/6_final_$(1).log; exit 1; })
+endef
+
+$(foreach c,$(CORNERS),$(eval $(call top_view_rules,$(c))))
+
+$(TOP_LEF): $(call top_lib,slow)
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
 # Pictures for the documents: each level's GDS drawn by KLayout and cut to a small palette, and the
 # partition's congestion at global route drawn from the router's guides.
 draw_layout = klayout -zz -r flow/lib/picture.py -rd gds=$(BUILD)/$(1)/6_final.gds -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
@@ -275,7 +295,7 @@ em:
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: gds views
+handoff: gds views top-views
 	@mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
@@ -285,6 +305,8 @@ handoff: gds views
 	  cp constraints/$$level/shift.sdc $(HANDOFF)/$${level}_shift.sdc; \
 	done
 	cp $(PARTITION_LEF) $(HANDOFF)/$(PARTITION).lef
+	cp $(TOP_LEF) $(HANDOFF)/$(TOP).lef
 	for c in $(CORNERS); do cp $(call partition_lib,$$c) $(HANDOFF)/$(PARTITION)_$$c.lib; done
+	for c in $(CORNERS); do cp $(call top_lib,$$c) $(HANDOFF)/$(TOP)_$$c.lib; done
 	cp $(BUILD)/$(PARTITION)/6_final.spef $(HANDOFF)/$(PARTITION).spef
 	cp $(BUILD)/$(TOP)/6_final.spef $(HANDOFF)/$(TOP).spef

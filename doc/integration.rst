@@ -24,10 +24,10 @@ Hand-off views
      - ``numfor_demod.v``, ``numfor_demod.def`` (partitions as instances)
    * - LEF abstract
      - ``carrier_demod.lef``
-     - not yet written
+     - ``numfor_demod.lef``
    * - Liberty, one file per corner
      - ``carrier_demod_{slow,typ,fast}.lib``
-     - not yet written
+     - ``numfor_demod_{slow,typ,fast}.lib``
    * - Parasitics
      - ``carrier_demod.spef``
      - ``numfor_demod.spef``
@@ -36,8 +36,10 @@ Hand-off views
      - ``numfor_demod_{func,shift}.sdc``
 
 The corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The partition's Liberty views are written one corner per
-session from constraints without the driving cell of the slow library. The
+``fast_1p32V_m40C``. The Liberty views of both levels are written one corner
+per session from constraints without the driving cell of the slow library.
+They leave out the path exceptions that name a ``-through`` or ``-to`` point,
+so they may be slightly pessimistic at those paths. The
 parasitics are extracted with the flow's nominal rules; sign-off extracts its
 own at each corner.
 
