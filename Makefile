@@ -236,7 +236,7 @@ cases:
 
 # Sign-off runs, each into a folder of its own
 SIGNOFF_JOBS ?= 8
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(2) $(3)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks

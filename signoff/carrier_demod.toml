@@ -61,3 +61,17 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The outline fixed at RTL freeze: the die is never grown, and the core stays within the 52%
+# utilization that sized it.
+[[goal]]
+figure = "die_width_um"
+max = 1360.0
+
+[[goal]]
+figure = "die_height_um"
+max = 1050.0
+
+[[goal]]
+figure = "utilisation_pct"
+max = 52.0

@@ -126,3 +126,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # as at a release, since the top holds over 10,000 cells; the partition runs the extra rules too
 [decks]
 extra_rules = false
+
+# The outline fixed at RTL freeze, an exact 4:1 rectangle that is never grown
+[[goal]]
+figure = "die_width_um"
+max = 5640.0
+
+[[goal]]
+figure = "die_height_um"
+max = 1410.0
