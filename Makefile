@@ -226,10 +226,92 @@ FORCE:
 
 .DELETE_ON_ERROR:
 
+# Late kit update: drive-1 and-or and or-and cells and the two slowest delay cells banned, and
+# Metal1 to Metal5 capacitance 10% higher, built from the installed kit into $(KIT)
+KIT := $(BUILD)/kit
+KIT_SOURCES := $(foreach c,$(CORNERS),$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(c)).lib) $(TECH_LEF) \
+	$(PLATFORM_DIR)/setRC.tcl $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KIT_SCRIPTS := scripts/kit.py scripts/kit_update.py scripts/kit_check.py
+
+$(BUILD)/kit.stamp: FORCE
+	$(call write_stamp,$@,$(KIT_SCRIPTS) $(KIT_SOURCES),)
+
+$(KIT)/banned.txt: $(BUILD)/kit.stamp FORCE
+	$(call run_stage,$<,$@,python3 scripts/kit_update.py --out $(KIT) > $(BUILD)/kit.log 2>&1 && python3 scripts/kit_check.py $(KIT) >> $(BUILD)/kit.log 2>&1 || { tail -20 $(BUILD)/kit.log; exit 1; })
+
+.PHONY: kit
+kit: $(KIT)/banned.txt
+
+# The ECO of each level starts from its frozen routed database, which make rebuilds from the frozen
+# RTL and scripts, and writes its results as the final stage of $(BUILD)/LEVEL_eco. The top's ECO
+# places the partition's ECO views.
+ECO_PARTITION := $(BUILD)/$(PARTITION)_eco
+ECO_PARTITION_LEF := $(ECO_PARTITION)/6_final.lef
+eco_partition_lib = $(ECO_PARTITION)/6_final_$(1).lib
+ECO_PARTITION_VIEWS := $(ECO_PARTITION_LEF) $(foreach c,$(CORNERS),$(call eco_partition_lib,$(c)))
+kit_cell_lib = $(KIT)/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib
+ECO_LEFS_carrier_demod := $(LAYOUT_LEFS_carrier_demod)
+ECO_LEFS_numfor_demod := $(foreach m,$(MACROS_numfor_demod),$(call sram_lef,$(m))) $(ECO_PARTITION_LEF)
+eco_libs_carrier_demod = $(call kit_cell_lib,$(1)) $(foreach m,$(MACROS_carrier_demod),$(call sram_lib,$(m),$(1)))
+eco_libs_numfor_demod = $(call kit_cell_lib,$(1)) $(foreach m,$(MACROS_numfor_demod),$(call sram_lib,$(m),$(1))) $(call eco_partition_lib,$(1))
+ECO_GDS_carrier_demod := $(LAYOUT_GDS_carrier_demod)
+ECO_GDS_numfor_demod := $(CELL_GDS) $(foreach m,$(MACROS_numfor_demod),$(call sram_gds,$(m))) $(ECO_PARTITION)/6_final.gds
+ECO_INPUTS_carrier_demod :=
+ECO_INPUTS_numfor_demod := $(ECO_PARTITION_VIEWS)
+
+eco_env = $(call layout_env,$(1)) RESULTS=$(BUILD)/$(1)_eco FROZEN=$(BUILD)/$(1) PLATFORM_DIR=$(KIT) \
+	TECH_LEF=$(KIT)/sg13g2_tech.lef MACRO_LEFS="$(ECO_LEFS_$(1))" SLOW_LIBS="$(call eco_libs_$(1),slow)" \
+	FAST_LIBS="$(call eco_libs_$(1),fast)" TYP_LIBS="$(call eco_libs_$(1),typ)" \
+	EXTRACTION_RULES=$(KIT)/IHP_rcx_patterns.rules BANNED_CELLS="$$(cat $(KIT)/banned.txt)" \
+	DONT_USE="$(DONT_USE) $$(cat $(KIT)/banned.txt)"
+
+stream_eco_gds = klayout -zz -r flow/lib/stream.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	-rd def_file=$(BUILD)/$(1)_eco/6_final.def -rd out=$(BUILD)/$(1)_eco/6_final.gds \
+	-rd lefs="$(abspath $(KIT)/sg13g2_tech.lef $(CELL_LEF) $(ECO_LEFS_$(1)))" -rd gds="$(abspath $(ECO_GDS_$(1)))"
+
+define eco_rules
+$(BUILD)/$(1)_eco/6_final.stamp: $(BUILD)/$(1)/6_final.odb $(KIT)/banned.txt $$(ECO_INPUTS_$(1)) FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/6_final.def $(KIT)/kit_update.txt $(FLOW_LIB) $$(ECO_INPUTS_$(1)) flow/lib/eco.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
+
+$(BUILD)/$(1)_eco/6_final.odb: $(BUILD)/$(1)_eco/6_final.stamp FORCE
+	$$(call run_stage,$$<,$$@,$$(call eco_env,$(1)) $$(call LAYOUT_RUN,flow/lib/eco.tcl,$(BUILD)/$(1)_eco/6_final.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)_eco/6_final.log; exit 1; })
+	@cat $(BUILD)/$(1)_eco/7_eco_frozen.corners.rpt $(BUILD)/$(1)_eco/6_final.corners.rpt
+
+$(BUILD)/$(1)_eco/6_final.gds.stamp: $(BUILD)/$(1)_eco/6_final.odb $$(ECO_INPUTS_$(1)) FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)_eco/6_final.def flow/lib/stream.py $$(filter %.gds,$$(ECO_GDS_$(1))),)
+
+$(BUILD)/$(1)_eco/6_final.gds: $(BUILD)/$(1)_eco/6_final.gds.stamp FORCE
+	$$(call run_stage,$$<,$$@,$$(call stream_eco_gds,$(1)) > $(BUILD)/$(1)_eco/6_final.gds.log 2>&1 || { tail -20 $(BUILD)/$(1)_eco/6_final.gds.log; exit 1; })
+
+$(BUILD)/$(1)_eco/6_final_%.stamp: $(BUILD)/$(1)_eco/6_final.odb FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)_eco/6_final.odb flow/lib/views.tcl $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc tools/tools.mk,$$*)
+
+$(BUILD)/$(1)_eco/6_final_%.lib: $(BUILD)/$(1)_eco/6_final_%.stamp FORCE
+	$$(call run_stage,$$<,$$@,$$(call eco_env,$(1)) CORNER=$$* VIEW_STAGE=6_final $$(call LAYOUT_RUN,flow/lib/views.tcl,$(BUILD)/$(1)_eco/6_final_$$*.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)_eco/6_final_$$*.log; exit 1; })
+
+$(BUILD)/$(1)_eco/6_final.lef: $(BUILD)/$(1)_eco/6_final_slow.lib
+
+.PHONY: $(1)-eco
+$(1)-eco: $(BUILD)/$(1)_eco/6_final.gds $(foreach c,$(CORNERS),$(BUILD)/$(1)_eco/6_final_$(c).lib)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+.SECONDARY: $(foreach level,$(LEVELS),$(foreach c,$(CORNERS),$(BUILD)/$(level)_eco/6_final_$(c).stamp))
+
+# no banned cell in either ECO netlist, and under 4% of each level's placed instances changed
+# beyond the banned cells' replacements
+.PHONY: eco eco-checks
+eco: $(foreach level,$(LEVELS),$(level)-eco)
+
+eco-checks: eco
+	python3 scripts/kit_check.py $(KIT)
+	python3 scripts/banned_cells.py --kit $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/6_final.v)
+	$(foreach level,$(LEVELS),python3 scripts/eco_changes.py --frozen $(BUILD)/$(level)/6_final.def --eco $(BUILD)/$(level)_eco/6_final.def --limit 4.0 &&) true
+
 # Model and test cases
 .PHONY: model-test cases
 model-test:
-	python3 -m pytest -q model/tests
+	python3 -m pytest -q model/tests tests/kit
 
 cases:
 	python3 model/gen_cases.py
