@@ -595,7 +595,20 @@ partition's width exceeds its height by 310 um. The partition's cell count is
 are larger than assumed; ``FFE_TAPS`` is 6, the smallest accepted value,
 which moves the count least (27,600 cells at synthesis, against 28,600 at 8
 taps and 32,900 at 12). The top's own logic is 4,650 cells against an
-estimate of 12,000. The outline is fixed at RTL freeze.
+estimate of 12,000.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 8b4b250, after the first pass of both levels
+to GDS and a whole sign-off run of each. The outline above is fixed from then
+on and is never grown: the partition die is 1,360 x 1,050 um and the top die
+5,640 x 1,410 um, and both stand as goals in the sign-off configurations
+together with the partition's 52% utilization. An RTL change after the
+freeze needs a reason from a report, a review or a failing test, which the
+change names, and the coverage check runs in CI. The late kit update is
+taken as an ECO on the frozen databases, which make rebuilds from the frozen
+RTL and scripts.
 
 In each partition the buffer SRAM sits at the south-west corner with its pins
 facing north. The two context SRAMs are stacked at the north-east corner with
