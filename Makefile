@@ -349,35 +349,54 @@ ci-checks: ci-flow
 # Everything from a clean checkout to GDS, then sign-off of each level and the project's own checks.
 # It runs outside CI.
 .PHONY: signoff own-checks
-signoff: gds views
-	$(call signoff_run,$(PARTITION),$(PARTITION),)
-	$(call signoff_run,$(TOP),$(TOP),)
+# The frozen levels and their ECOs are signed off in two chains, which 'make -j2 signoff' runs side
+# by side; in each, the top follows its partition, whose report it reads.
+.PHONY: signoff-frozen signoff-eco signoff-$(PARTITION) signoff-$(PARTITION)_eco
+signoff: signoff-frozen signoff-eco
 	$(MAKE) own-checks flat-timing
+	$(MAKE) own-checks flat-timing VARIANT=_eco
+	$(MAKE) eco-checks
 
-own-checks: gds
+signoff-$(PARTITION): gds views
+	$(call signoff_run,$(PARTITION),$(PARTITION),)
+
+signoff-frozen: signoff-$(PARTITION) top-views
+	$(call signoff_run,$(TOP),$(TOP),)
+
+signoff-$(PARTITION)_eco: eco
+	$(call signoff_run,$(PARTITION)_eco,$(PARTITION)_eco,)
+
+signoff-eco: signoff-$(PARTITION)_eco
+	$(call signoff_run,$(TOP)_eco,$(TOP)_eco,)
+
+# The project's own checks on the frozen levels, or with VARIANT=_eco on the ECO's
+VARIANT :=
+own-checks:
 	$(MAKE) check
 	python3 scripts/reset_xcheck.py
-	python3 scripts/reset_xcheck.py --netlist $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(PARTITION)/6_final.v
+	python3 scripts/reset_xcheck.py --netlist $(BUILD)/$(TOP)$(VARIANT)/6_final.v $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
 	python3 scripts/hop_latency.py
-	python3 scripts/clock_gating_share.py $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(PARTITION)/6_final.v
-	python3 scripts/scan_shift.py $(BUILD)/$(PARTITION)/6_final.v
-	python3 scripts/scan_shift.py $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(PARTITION)/6_final.v
+	python3 scripts/clock_gating_share.py $(BUILD)/$(TOP)$(VARIANT)/6_final.v $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
+	python3 scripts/scan_shift.py $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
+	python3 scripts/scan_shift.py $(BUILD)/$(TOP)$(VARIANT)/6_final.v $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
 	$(MAKE) em
 
 # flat timing of the top with its partition copies, on both levels' sign-off outputs
+FLAT_CELL_LIBS := $(if $(VARIANT),$(KIT),$(PLATFORM_DIR)/lib)
 .PHONY: flat-timing
 flat-timing:
-	python3 scripts/flat_timing.py --top $(BUILD)/signoff/$(TOP) --partition $(BUILD)/signoff/$(PARTITION) --out $(BUILD)/flat
+	python3 scripts/flat_timing.py --top $(BUILD)/signoff/$(TOP)$(VARIANT) --partition $(BUILD)/signoff/$(PARTITION)$(VARIANT) \
+	  --cell-libs $(FLAT_CELL_LIBS) --out $(BUILD)/flat$(VARIANT)
 
 # the grid's current density against the technology LEF's DC limits, from sign-off's current reports
 .PHONY: em
 em:
-	python3 scripts/check_em.py $(BUILD)/signoff/$(PARTITION) $(BUILD)/signoff/$(TOP) $(TECH_LEF)
+	python3 scripts/check_em.py $(BUILD)/signoff/$(PARTITION)$(VARIANT) $(BUILD)/signoff/$(TOP)$(VARIANT) $(TECH_LEF)
 
-# Hand-off views of both levels
+# Hand-off views of both levels, frozen and after the ECO
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: gds views top-views
+handoff: gds views top-views eco
 	@mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
@@ -392,3 +411,10 @@ handoff: gds views top-views
 	for c in $(CORNERS); do cp $(call top_lib,$$c) $(HANDOFF)/$(TOP)_$$c.lib; done
 	cp $(BUILD)/$(PARTITION)/6_final.spef $(HANDOFF)/$(PARTITION).spef
 	cp $(BUILD)/$(TOP)/6_final.spef $(HANDOFF)/$(TOP).spef
+	@mkdir -p $(HANDOFF)/eco
+	for level in $(LEVELS); do \
+	  for kind in gds v def spef lef; do cp $(BUILD)/$${level}_eco/6_final.$$kind $(HANDOFF)/eco/$$level.$$kind; done; \
+	  for c in $(CORNERS); do cp $(BUILD)/$${level}_eco/6_final_$$c.lib $(HANDOFF)/eco/$${level}_$$c.lib; done; \
+	  cp constraints/$$level/func.sdc $(HANDOFF)/eco/$${level}_func.sdc; \
+	  cp constraints/$$level/shift.sdc $(HANDOFF)/eco/$${level}_shift.sdc; \
+	done

@@ -20,6 +20,9 @@ parser.add_argument("--partition", default="build/signoff/carrier_demod",
                     help="the partition's sign-off folder")
 parser.add_argument("--flow", action="store_true",
                     help="time the flow's 6_final.v and 6_final.spef of both levels instead, at nominal RC")
+parser.add_argument("--cell-libs", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lib"),
+                    help="folder of the cells' Liberty, sg13g2_stdcell_CORNER.lib (default: the flow platform's, "
+                    "which sign-off reads)")
 parser.add_argument("--sdc-dir", default="constraints/numfor_demod", help="folder with MODE.sdc")
 parser.add_argument("--out", default="build/flat", help="logs and reports")
 parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
@@ -42,7 +45,7 @@ def sources(corner):
 
 def run(mode, corner):
     out = ROOT / options.out
-    environment = dict(os.environ, MODE=mode, CORNER=corner, REPORTS=str(out),
+    environment = dict(os.environ, MODE=mode, CORNER=corner, REPORTS=str(out), CELL_LIB_DIR=str(ROOT / options.cell_libs),
                        SDC=str(ROOT / options.sdc_dir / f"{mode}.sdc"))
     environment.update({name: str(path) for name, path in sources(corner).items()})
     log = out / f"{mode}_{corner}.log"

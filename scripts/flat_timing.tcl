@@ -27,7 +27,7 @@ if {![dict exists $cell_corners $corner]} {
   fail "unknown corner, only slow and fast"
 }
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
+set libraries [list $env(CELL_LIB_DIR)/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
 foreach size {256x32 256x48 256x64} {
   lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_[dict get $sram_corners $corner].lib
 }
