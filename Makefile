@@ -338,7 +338,7 @@ ci-early: ci-flow
 	$(call signoff_run,$(PARTITION),ci_$(PARTITION)_early,--early $(BUILD)/$(PARTITION)/3_place.def)
 	$(call signoff_run,$(TOP),ci_$(TOP)_early,--early $(BUILD)/$(TOP)/1_synth.v)
 
-ci-checks: ci-flow
+ci-checks: ci-flow kit
 	python3 scripts/reset_xcheck.py
 	python3 scripts/hop_latency.py
 	python3 scripts/clock_gating_share.py $(BUILD)/$(PARTITION)/1_synth.v
