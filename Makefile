@@ -320,6 +320,8 @@ cases:
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(2) $(3)
+# RECORD=--record writes each level's figures into runs/signoff.csv in place of comparing them
+RECORD :=
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks
 ci: model-test ci-function ci-flow ci-early ci-checks
@@ -358,16 +360,16 @@ signoff: signoff-frozen signoff-eco
 	$(MAKE) eco-checks
 
 signoff-$(PARTITION): gds views
-	$(call signoff_run,$(PARTITION),$(PARTITION),)
+	$(call signoff_run,$(PARTITION),$(PARTITION),$(RECORD))
 
 signoff-frozen: signoff-$(PARTITION) top-views
-	$(call signoff_run,$(TOP),$(TOP),)
+	$(call signoff_run,$(TOP),$(TOP),$(RECORD))
 
 signoff-$(PARTITION)_eco: eco
-	$(call signoff_run,$(PARTITION)_eco,$(PARTITION)_eco,)
+	$(call signoff_run,$(PARTITION)_eco,$(PARTITION)_eco,$(RECORD))
 
 signoff-eco: signoff-$(PARTITION)_eco
-	$(call signoff_run,$(TOP)_eco,$(TOP)_eco,)
+	$(call signoff_run,$(TOP)_eco,$(TOP)_eco,$(RECORD))
 
 # The project's own checks on the frozen levels, or with VARIANT=_eco on the ECO's
 VARIANT :=
