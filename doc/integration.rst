@@ -43,6 +43,13 @@ so they may be slightly pessimistic at those paths. The
 parasitics are extracted with the flow's nominal rules; sign-off extracts its
 own at each corner.
 
+After the late kit update (Numfor-DEMOD specification, Late kit update) the
+same views of both levels, taken through the ECO, are written into
+``build/handoff/eco/`` under the same names. They are timed with the updated
+kit, whose banned cells they no longer hold. Chip integration must read them
+with the updated technology LEF and Liberty (``build/kit``), which
+``make kit`` builds from the installed kit.
+
 Placement
 ---------
 

@@ -628,3 +628,68 @@ Partition signals use Metal1 to Metal5, with a grid of Metal1 rails, Metal5
 straps and TopMetal1 straps and supply pins on TopMetal1. Metal5 straps cross
 the SRAMs' Metal4 supply pins. Top signals use up to TopMetal1, only in the
 strips and channels, with a grid on TopMetal1 and TopMetal2.
+
+Late kit update
+---------------
+
+After both levels had passed sign-off, the kit owner banned the drive-1
+and-or and or-and cells with their inverting forms and the two slowest delay
+cells, and raised the unit capacitance of Metal1 to Metal5 by 10% in both the
+router's RC values and the extraction rules. TopMetal1 and TopMetal2 are
+unchanged. The update is built at build time from the installed kit and flow
+platform by ``scripts/kit_update.py`` into ``build/kit``, and checked against
+them by ``scripts/kit_check.py``.
+
+.. list-table:: Update
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - Banned logic cells
+     - ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``,
+       ``sg13g2_a221oi_1``, ``sg13g2_o21ai_1``, marked ``dont_use`` in each
+       corner's Liberty
+   * - Banned delay cells
+     - ``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1``, chosen from the
+       slow corner's delays at the middle of the table (0.585, 0.673 and
+       0.995 ns for sd1, sd2 and sd3)
+   * - Capacitance
+     - Metal1 to Metal5 area and edge capacitance in the technology LEF, the
+       layer and wire values of the RC settings, and the coupling and
+       fringe columns of the Metal 1 to Metal 5 extraction tables, each
+       times 1.1
+
+The update is taken as an ECO on the frozen routed database of each level,
+which make rebuilds from the frozen RTL and scripts. The ECO needs no RTL or
+testbench change. The frozen layout is read as DEF with the updated LEF, so
+the database takes the new layers, and every banned instance is replaced:
+
+.. list-table:: Replacements
+   :header-rows: 1
+
+   * - Banned cell
+     - Replacement
+   * - ``a21o_1``, ``a21oi_1``
+     - the drive-2 cell of the same function, in place
+   * - ``o21ai_1``
+     - ``or2_1`` of A1 and A2, into ``nand2_1`` with B1
+   * - ``a22oi_1``
+     - ``and2_1`` of B1 and B2, into ``a21oi_2`` with A1 and A2
+   * - ``a221oi_1``
+     - ``a21o_2`` of B1, B2 and C1, into ``a21oi_2`` with A1 and A2
+   * - ``dlygate4sd2_1``
+     - ``dlygate4sd1_1`` and ``buf_1`` in series
+   * - ``dlygate4sd3_1``
+     - three ``dlygate4sd1_1`` in series
+
+The pair of an ``a22oi_1`` or ``a221oi_1`` with the lower setup slack is
+taken as its A pair, which stays on the direct path. Every other cell is
+locked while the new cells are legalized, only the new cells may then be
+resized for setup, and only the nets that they touch are routed again. The
+top's ECO places the partition's ECO views. Each level's ECO is signed off by
+its own configuration (``signoff/carrier_demod_eco.toml``,
+``signoff/numfor_demod_eco.toml``), with the same limits, the updated kit,
+and a frozen table that keeps ports, pins, pin order, outline and the clock
+tree. ``scripts/banned_cells.py`` shows that no banned cell is left in either
+netlist, and ``scripts/eco_changes.py`` counts the instances changed beyond
+the replacements against 4% of each level's placed instances.
