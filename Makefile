@@ -420,3 +420,14 @@ handoff: gds views top-views eco
 	  cp constraints/$$level/func.sdc $(HANDOFF)/eco/$${level}_func.sdc; \
 	  cp constraints/$$level/shift.sdc $(HANDOFF)/eco/$${level}_shift.sdc; \
 	done
+
+# Short excerpts of the four sign-off runs for runs/excerpts, from their reports
+EXCERPT_FIGURES := setup_slack_ns hold_slack_ns utilisation_pct power_mw ir_drop_pct
+SIGNOFF_NAMES := $(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco
+.PHONY: excerpts
+excerpts:
+	@mkdir -p runs/excerpts
+	$(foreach name,$(SIGNOFF_NAMES),python3 scripts/signoff_excerpt.py $(BUILD)/signoff/$(name)/report.json \
+	  --title "Excerpt of the whole sign-off run of $(name), from make signoff on a clean checkout" \
+	  --figures $(EXCERPT_FIGURES) $(if $(findstring _eco,$(name)),cells_added cells_removed cells_resized cells_moved nets_rerouted) \
+	  > runs/excerpts/$(name)_signoff.txt &&) true
