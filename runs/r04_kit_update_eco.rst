@@ -3,7 +3,7 @@ Late kit update by ECO
 
 The update (Numfor-DEMOD specification, Late kit update) was built from the
 installed kit by ``make kit`` and taken as an ECO on the frozen routed
-databases of run 3, first the partition and then the top on the partition's
+databases of runs 2 and 3, first the partition and then the top on the partition's
 ECO views. The figures below are from ``make -j2 signoff`` on a clean
 checkout, except where the flow's own extraction is named.
 
@@ -74,10 +74,10 @@ fast corner's least load, and the hold slack came back.
      - +0.095 ns
      - +0.099 ns
    * - ``numfor_demod``
-     - TOP_SETUP_FROZEN
-     - TOP_SETUP_ECO
-     - TOP_HOLD_FROZEN
-     - TOP_HOLD_ECO
+     - +0.970 ns
+     - +0.392 ns
+     - +0.070 ns
+     - +0.071 ns
 
 Of the partition's setup loss, 0.10 ns comes from the higher wire
 capacitance alone (the frozen layout under the updated kit, flow
@@ -105,7 +105,7 @@ Changes
      - 0
    * - Nets routed again (sign-off frozen check)
      - 30,304
-     - TOP_NETS
+     - not read (the run had not ended)
    * - Banned cells left (``scripts/banned_cells.py``)
      - 0
      - 0
@@ -126,3 +126,20 @@ equivalent below ``and2_1`` and ``a21oi_2`` or two ``nand2_1`` and an
 ``and2_1``, both 23.6 um2. Recovering 86,000 um2 elsewhere would change far
 more than 4% of the other cells, and the outline may not grow. The miss is
 listed in ``signoff/pending`` and left open.
+
+Sign-off
+--------
+
+``carrier_demod_eco`` ended SIGNOFF OPEN: 29 checks passed, frozen among
+them, and the one open item is the utilization goal above
+(``runs/excerpts/carrier_demod_eco_signoff.txt``). The top's ECO,
+``numfor_demod_eco``, passed every check up to DRC, frozen, slack, corners,
+LVS, IR drop and mutants among them; its slacks in the table above are read
+from the command's timing reports of that run. Its DRC is described in the
+record of run 3, since the top's frozen and ECO layouts share the same cause.
+Flat timing across the hierarchy on the ECO netlists and the sign-off
+parasitics, with the updated kit's Liberty, passed in both modes (+0.376 ns
+setup at the slow corner, +0.076 ns hold at the fast corner).
+``scripts/banned_cells.py`` found no banned cell in either ECO netlist, and
+the scan shift, reset, clock-gating (92.6%) and current-density checks pass
+on the ECO netlists.

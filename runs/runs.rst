@@ -61,3 +61,43 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - First full pass
+   * - 3
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.966 (sign-off)
+     - 0
+     - +0.095 (sign-off, fast)
+     - 0
+     - 0
+     - 473,415
+     - Sign-off from a clean checkout
+   * - 3
+     - ``numfor_demod``
+     - GDS, sign-off up to DRC; DRC unfinished, 12 false markers
+     - +0.970 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Sign-off from a clean checkout
+   * - 4
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF OPEN (utilization)
+     - +0.376 (sign-off)
+     - 0
+     - +0.099 (sign-off, fast)
+     - 0
+     - 0
+     - 559,414
+     - Late kit update by ECO
+   * - 4
+     - ``numfor_demod`` ECO
+     - GDS, sign-off up to DRC; DRC unfinished, 11 false markers
+     - +0.392 (sign-off)
+     - 0
+     - +0.071 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Late kit update by ECO
