@@ -10,57 +10,69 @@ the top, `numfor_demod`.
 
 ![numfor_demod layout](doc/images/numfor_demod.png)
 
-**Status: not signed off.** `carrier_demod` passes the sign-off command
-whole (SIGNOFF PASS). `numfor_demod` passes every check of its whole run but
-DRC, which had not finished when this was written, and the checks that come
-after it (levels, goals, record). The late kit update is not built.
+**Status: not signed off.** The RTL is frozen (commit 8b4b250) and the
+outline is fixed at 1,360 x 1,050 um for the partition and 5,640 x 1,410 um
+for the top (specification, Floorplan and RTL freeze). `make signoff` on a
+clean checkout gave SIGNOFF PASS for `carrier_demod`. `numfor_demod` passed
+every check but DRC, whose extra rules had not finished after four hours;
+their finished parts gave 12 minimum-area markers that lie on fragments of
+partition shapes in the command's checked layout, not in the GDS (run 3).
+The late kit update is taken by ECO on both levels: no banned cell is left,
+0.04% of the partition's and none of the top's other cells changed, and
+timing is met, but the partition's utilization rose to 57.7% against the
+52% target (run 4).
 
 ## Targets and results
 
-Figures come from run 2 of `runs/runs.rst`, with the partition's layout built
-at commit d6a707a and the top's at commit 86090e1: the sign-off command's
-whole runs of both levels and the project's own scripts (named in the last
-column).
+Figures come from runs 3 and 4 of `runs/runs.rst`: `make -j2 signoff` on a
+clean checkout at commit c49f795, with the sign-off command's whole runs of
+the four configurations and the project's own scripts (named in the last
+column). The top's slacks are read from the command's timing reports of runs
+whose DRC had not ended.
 
-| Target (the specification's) | Partition `carrier_demod` | Top `numfor_demod` | Source |
-| --- | --- | --- | --- |
-| 133 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns setup uncertainty | +0.966 ns setup slack | +0.970 ns | sign-off slack |
-| Hold at fast, 50 ps uncertainty | +0.095 ns | +0.070 ns | sign-off slack |
-| Modes func and shift, 25 MHz shift | both timed, met | both timed, met | sign-off slack |
-| Reference clock 10 MHz, asynchronous, strobe only | no `clk_ref` | one synchronizer, listed | sign-off crossings |
-| Sample input 3.4 ns, LLR output 3.0 ns, ready input 3.0 ns | own budgets of 1.5 ns | met | sign-off sdc, slack |
-| Full scan, clock gating throughout | 2 chains | 10 chains, 15,795 registers, all shifted intact; 92.6% behind a gate | `scripts/scan_shift.py`, `scripts/clock_gating_share.py` |
-| Outline 4:1, partitions in one row, channels at most 40 um | 1,360 x 1,050 um | 5,640 x 1,410 um, 40 um channels | `scripts/check_floorplan.tcl` |
-| Partition utilization 52% | 51.6% | | `scripts/check_floorplan.tcl` |
-| Edges: samples south, LLRs north, clocks, strobe and scan west | met | met | `scripts/check_floorplan.tcl` |
-| Signal layers | Metal1 to Metal5 | up to TopMetal1 | sign-off routing |
-| Static IR drop, 1.5% per level | 0.062% | 0.07% | sign-off ir |
-| Grid within the DC electromigration limits | 0.24 of the limit at worst | 0.13 of the limit at worst | `scripts/check_em.py` |
-| Throughput, 20 Msym/s per carrier with every LLR correct | 20.25 Msym/s offered and sustained | | bench workload |
-| Dwell switch at most 22 cycles | | 14 cycles (worst of 6 hops) | `scripts/hop_latency.py` |
-| No control output unknown after reset | | met on RTL and routed netlists | `scripts/reset_xcheck.py` |
-| Cells, estimate 16,000 a partition and 12,000 at the top | 27,726 at synthesis, `FFE_TAPS` = 6 | 4,647 own cells at synthesis | sign-off size |
-| DRC and LVS | clean, extra rules included | LVS clean; DRC not finished (see below) | sign-off drc, lvs |
-| Flat timing across the hierarchy, func and shift, slow and fast | | +0.718 ns setup, +0.051 ns hold | `scripts/flat_timing.py` |
-| Late kit update by ECO | not started | not started | |
+| Target (the specification's) | Partition | Top | Partition after ECO | Top after ECO | Source |
+| --- | --- | --- | --- | --- | --- |
+| 133 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns setup uncertainty | +0.966 ns | +0.970 ns | +0.376 ns | +0.392 ns | sign-off slack |
+| Hold at fast, 50 ps uncertainty | +0.095 ns | +0.070 ns | +0.099 ns | +0.071 ns | sign-off slack |
+| Modes func and shift, 25 MHz shift | met | met | met | met | sign-off slack |
+| Reference clock 10 MHz, asynchronous, strobe only | no `clk_ref` | one synchronizer | no `clk_ref` | one synchronizer | sign-off crossings |
+| Sample input 3.4 ns, LLR output 3.0 ns, ready input 3.0 ns | own budgets of 1.5 ns | met | own budgets | met | sign-off sdc, slack |
+| Full scan, clock gating throughout | 2 chains | 10 chains intact; 92.6% behind a gate | 2 chains | 10 chains intact; 92.6% | `scripts/scan_shift.py`, `scripts/clock_gating_share.py` |
+| Outline 4:1, partitions in one row, channels at most 40 um | 1,360 x 1,050 um | 5,640 x 1,410 um | unchanged | unchanged | sign-off goals, frozen |
+| Partition utilization 52% | 51.6% | | **57.7%, missed** | | sign-off goals |
+| Edges: samples south, LLRs north, clocks, strobe and scan west | met | met | unchanged | unchanged | `scripts/check_floorplan.tcl`, sign-off frozen |
+| Signal layers | Metal1 to Metal5 | up to TopMetal1 | same | same | sign-off routing |
+| Static IR drop, 1.5% per level | 0.062% | 0.07% | 0.068% | met | sign-off ir |
+| Grid within the DC electromigration limits | 0.24 of the limit | | 0.31 of the limit, both levels | | `scripts/check_em.py` |
+| Throughput, 20 Msym/s per carrier | 20.25 Msym/s | | 20.25 Msym/s | | bench workload |
+| Dwell switch at most 22 cycles | | 14 cycles | | RTL unchanged | `scripts/hop_latency.py` |
+| No control output unknown after reset | | met, RTL and netlists | | met | `scripts/reset_xcheck.py` |
+| Cells, estimate 16,000 and 12,000 | 27,726 at synthesis, `FFE_TAPS` = 6 | 4,647 own | 38,831 placed | | sign-off size |
+| DRC and LVS | clean | LVS clean; DRC unfinished, 12 false markers | clean | LVS clean; DRC unfinished, 11 false markers | sign-off drc, lvs; `scripts/min_area.py` |
+| Flat timing across the hierarchy | | +0.966 ns, +0.073 ns | | +0.376 ns, +0.076 ns | `scripts/flat_timing.py` |
+| No banned cell after the kit update | | | none | none | `scripts/banned_cells.py` |
+| Under 4% of placed cells changed beyond the replacements | | | 0.041% | 0% | `scripts/eco_changes.py` |
 
 ## What is open
 
-- The late kit update and its ECO are not built.
-- The top's whole sign-off run: every check passed up to DRC, whose
-  single-threaded extra rules on the merged 5,640 x 1,410 um GDS had run for
-  over 40 minutes without a result; the levels, goals and record checks
-  follow it.
+- The top's DRC at both stages: two parts of the kit's extra rules run on one
+  core each over the merged top and had not ended after four hours, so the
+  tops' verdicts and their last checks are unknown. The finished parts gave
+  minimum-area markers (M2.d, M4.d) on partition via pads and shapes that
+  the command's checked layout holds without the wires they sit on. The
+  merged GDS meets both rules (`scripts/min_area.py`). They stand in
+  `signoff/pending` as faults of the command.
+- The partition's utilization after the ECO is 57.7% against 52%: the ban
+  takes the small and-or cells that synthesis used 9,268 times, and their
+  smallest allowed replacements hold 86,000 um2 more in an outline that may
+  not grow. Listed in `signoff/pending`.
 - The partition is 1.7 times the estimated cell count at the smallest
   accepted `FFE_TAPS`; nothing was cut or added to reach a size.
 - The flow times with the kit's Liberty and sign-off with the flow
-  platform's older copy; the flat-timing script, on the kit's, reads about
-  0.25 ns less setup slack than sign-off.
-- `make signoff` has not yet been run end to end from a clean checkout; the
-  figures above come from the stages run one by one.
+  platform's copy, which reads about 0.25 ns more setup slack; the ECO and
+  flat timing use the platform's.
 - The partition's two context SRAMs are clocked about 0.65 ns before its
   registers, and one top clock buffer drives nothing; both pass timing.
-- The RTL is not frozen, so coverage is not yet part of CI.
 
 ## Documents
 
@@ -87,10 +99,11 @@ The PDK is IHP SG13G2 as installed in `$PDK_ROOT`, with the flow platform in
 | Command | Does |
 | --- | --- |
 | `bash .ci/run` | The test command: installs what CI needs, then `make ci` |
-| `make ci` | Model tests; `signoff run --only lock,design,bench,mutants` at both levels; the partition through placement with its equivalence check; the top placed on the placed partition's views; `signoff run --early` at both levels; the floorplan, scan, reset, clock-gating and dwell-switch checks |
+| `make ci` | Model and kit-check tests; `signoff run --only lock,design,bench,mutants,coverage` at both levels; the partition through placement with its equivalence check; the top placed on the placed partition's views; `signoff run --early` at both levels; the updated kit; the floorplan, scan, reset, clock-gating and dwell-switch checks |
 | `make gds views` | Both levels from synthesis to GDS, and the partition's views |
-| `make signoff` | Everything from a clean checkout to GDS, whole sign-off of both levels, and the project's own checks |
-| `make handoff` | GDS, netlists, DEF, LEF, Liberty, SPEF and SDC into `build/handoff/` |
+| `make kit eco` | The late kit update, built from the installed kit, and the ECO of both frozen levels |
+| `make -j2 signoff` | Everything from a clean checkout to GDS, ECOs included, whole sign-off of the four configurations in two chains, and the project's own checks (`RECORD=--record` writes the run record) |
+| `make handoff` | GDS, netlists, DEF, LEF, Liberty, SPEF and SDC of both levels, frozen and ECO, into `build/handoff/` |
 | `make cases` | Regenerates `tests/cases/` from the model |
 
 `build/` may be a link to a folder with room (runs write several GB).
