@@ -143,7 +143,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),4_cts,3_place,flow/lib/cts.tcl,flow/$(level)/tree.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),5_route,4_cts,flow/lib/route.tcl,)))
-$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),6_final,5_route,flow/lib/final.tcl,)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),6_final,5_route,flow/lib/final.tcl,flow/lib/fill.tcl)))
 
 # the last flow netlist of the partition against its RTL
 LAST_NETLIST := $(BUILD)/$(PARTITION)/3_place.v
@@ -271,7 +271,7 @@ stream_eco_gds = klayout -zz -r flow/lib/stream.py -rd tech=$(PLATFORM_DIR)/sg13
 
 define eco_rules
 $(BUILD)/$(1)_eco/6_final.stamp: $(BUILD)/$(1)/6_final.odb $(KIT)/banned.txt $$(ECO_INPUTS_$(1)) FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/6_final.def $(KIT)/kit_update.txt $(FLOW_LIB) $$(ECO_INPUTS_$(1)) flow/lib/eco.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/6_final.def $(KIT)/kit_update.txt $(FLOW_LIB) $$(ECO_INPUTS_$(1)) flow/lib/eco.tcl flow/lib/fill.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
 
 $(BUILD)/$(1)_eco/6_final.odb: $(BUILD)/$(1)_eco/6_final.stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call eco_env,$(1)) $$(call LAYOUT_RUN,flow/lib/eco.tcl,$(BUILD)/$(1)_eco/6_final.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)_eco/6_final.log; exit 1; })

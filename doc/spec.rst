@@ -629,6 +629,22 @@ straps and TopMetal1 straps and supply pins on TopMetal1. Metal5 straps cross
 the SRAMs' Metal4 supply pins. Top signals use up to TopMetal1, only in the
 strips and channels, with a grid on TopMetal1 and TopMetal2.
 
+Fill cells alone close the rows, since the kit's decap cells break rule M1.b
+beside some wires. The partition's rows are filled whole. The top's strips
+are rows of up to 5,640 um in which its logic takes a small share of the
+length, so the top keeps fill only where it holds logic: the die is cut into
+columns of 20 sites (9.6 um), aligned in every row, and the fill of each
+column that holds no other cell in a row is left out of that row
+(``flow/lib/fill.tcl``, at the final stage and after the ECO). Every cell of
+the kit carries its own well and substrate ties, so an empty stretch of row
+needs no fill. With the columns aligned, the wells of two abutting rows end
+at the same x or run on past it, so no NWell notch below the 0.62 um of rule
+NW.b is left; a ``fill_2`` across a column edge gives way to the ``fill_1``
+on the kept side. Filled whole, the top held about 448,600 fill cells, and two
+parts of the kit's DRC deck (its front-end and latch-up rules, which run
+flat on one thread) had not ended after more than four hours on it; the
+final stage now keeps about 30,000 of them.
+
 Late kit update
 ---------------
 

@@ -185,8 +185,9 @@ report_corners 7_eco_sized
 detailed_route -output_drc $results/7_eco_drc.rpt -verbose 1
 check_antennas -report_file $results/7_eco_antennas.rpt
 
-# fill and outputs of the ECO, named as the flow's final stage
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+# fill as at the flow's final stage, and outputs of the ECO, named as that stage
+source $env(FLOW_DIR)/lib/fill.tcl
+place_fill [expr {$partition_level ? 0 : 20}]
 global_connect
 require_legal_placement
 require_supplies_connected

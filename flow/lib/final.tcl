@@ -7,8 +7,10 @@ read_constraints $env(SDC)
 set_propagated_clock [all_clocks]
 source $env(PLATFORM_DIR)/setRC.tcl
 
-# Fill cells alone close the rows, because the kit's decap cells break rule M1.b beside some wires.
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+# The partition fills its rows whole; the top only columns of 20 sites (9.6 um) that hold logic
+# (fill.tcl).
+source $env(FLOW_DIR)/lib/fill.tcl
+place_fill [expr {$partition_level ? 0 : 20}]
 global_connect
 require_legal_placement
 require_supplies_connected
