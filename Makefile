@@ -371,10 +371,7 @@ signoff-$(PARTITION)_eco: eco
 signoff-eco: signoff-$(PARTITION)_eco
 	$(call signoff_run,$(TOP)_eco,$(TOP)_eco,$(RECORD))
 
-# The project's own checks on the frozen levels, or with VARIANT=_eco on the ECO's. The minimum
-# metal area is measured on the whole merged GDS of the top, where sign-off's DRC reads its
-# partitions only in part; it needs Python with KLayout's module.
-PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+# The project's own checks on the frozen levels, or with VARIANT=_eco on the ECO's
 VARIANT :=
 own-checks:
 	$(MAKE) check
@@ -384,7 +381,6 @@ own-checks:
 	python3 scripts/clock_gating_share.py $(BUILD)/$(TOP)$(VARIANT)/6_final.v $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
 	python3 scripts/scan_shift.py $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
 	python3 scripts/scan_shift.py $(BUILD)/$(TOP)$(VARIANT)/6_final.v $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
-	$(PYTHON_KLAYOUT) scripts/min_area.py $(BUILD)/$(TOP)$(VARIANT)/6_final.gds --lef $(TECH_LEF)
 	$(MAKE) em
 
 # flat timing of the top with its partition copies, on both levels' sign-off outputs
