@@ -60,6 +60,14 @@ LLR pins on the north edge, and clocks, resets, strobe and scan on the west
 edge. Signals use Metal1 to TopMetal1 inside the block, and chip routing over
 the block may use TopMetal2 only where the block's grid leaves room.
 
+The block's GDS holds fill cells, and no metal or Activ fill shapes. The
+partitions' rows are filled whole; in the top's strips and channels fill
+cells stand only in the 9.6 um columns of a row that hold logic, so the rest
+of the strips is empty of front-end layers. The kit's density rules were not
+run on the block (sign-off notes that density was not checked): density fill
+is left to the chip's own fill step, which may cover the block's empty
+stretches.
+
 Power
 -----
 

@@ -101,3 +101,43 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Late kit update by ECO
+   * - 5
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.966 (sign-off)
+     - 0
+     - +0.095 (sign-off, fast)
+     - 0
+     - 0
+     - 473,415
+     - Top fill and the whole sign-off of both levels
+   * - 5
+     - ``numfor_demod``
+     - GDS, SIGNOFF PASS
+     - +0.970 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Top fill and the whole sign-off of both levels
+   * - 5
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF OPEN (utilization)
+     - +0.376 (sign-off)
+     - 0
+     - +0.099 (sign-off, fast)
+     - 0
+     - 0
+     - 559,414
+     - Top fill and the whole sign-off of both levels
+   * - 5
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF OPEN (levels: the partition's ECO)
+     - +0.392 (sign-off)
+     - 0
+     - +0.071 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Top fill and the whole sign-off of both levels

@@ -10,25 +10,23 @@ the top, `numfor_demod`.
 
 ![numfor_demod layout](doc/images/numfor_demod.png)
 
-**Status: not signed off.** The RTL is frozen (commit 8b4b250) and the
-outline is fixed at 1,360 x 1,050 um for the partition and 5,640 x 1,410 um
-for the top (specification, Floorplan and RTL freeze). `make signoff` on a
-clean checkout gave SIGNOFF PASS for `carrier_demod`. `numfor_demod` passed
-every check but DRC, whose extra rules had not finished after four hours;
-their finished parts gave 12 minimum-area markers that lie on fragments of
-partition shapes in the command's checked layout, not in the GDS (run 3).
-The late kit update is taken by ECO on both levels: no banned cell is left,
-0.04% of the partition's and none of the top's other cells changed, and
-timing is met, but the partition's utilization rose to 57.7% against the
-52% target (run 4).
+**Status: the frozen levels are signed off; the late kit update's ECO is
+open on the partition's utilization.** The RTL is frozen (commit 8b4b250) and
+the outline is fixed at 1,360 x 1,050 um for the partition and
+5,640 x 1,410 um for the top (specification, Floorplan and RTL freeze).
+`make -j2 signoff` on a clean checkout gave SIGNOFF PASS for both
+`carrier_demod` and `numfor_demod` (run 5). The late kit update is taken by
+ECO on both levels: no banned cell is left, 0.04% of the partition's and none
+of the top's other cells changed, and timing, DRC and LVS pass, but the
+partition's utilization rose to 57.7% against the 52% target, so
+`carrier_demod_eco` is SIGNOFF OPEN on that goal, and `numfor_demod_eco`,
+whose other 30 checks passed, is open on its partition's level (runs 4 and 5).
 
 ## Targets and results
 
-Figures come from runs 3 and 4 of `runs/runs.rst`: `make -j2 signoff` on a
-clean checkout at commit c49f795, with the sign-off command's whole runs of
-the four configurations and the project's own scripts (named in the last
-column). The top's slacks are read from the command's timing reports of runs
-whose DRC had not ended.
+Figures come from run 5 of `runs/runs.rst`: `make -j2 signoff` on a clean
+checkout, with the sign-off command's whole runs of the four configurations
+and the project's own scripts (named in the last column).
 
 | Target (the specification's) | Partition | Top | Partition after ECO | Top after ECO | Source |
 | --- | --- | --- | --- | --- | --- |
@@ -42,30 +40,24 @@ whose DRC had not ended.
 | Partition utilization 52% | 51.6% | | **57.7%, missed** | | sign-off goals |
 | Edges: samples south, LLRs north, clocks, strobe and scan west | met | met | unchanged | unchanged | `scripts/check_floorplan.tcl`, sign-off frozen |
 | Signal layers | Metal1 to Metal5 | up to TopMetal1 | same | same | sign-off routing |
-| Static IR drop, 1.5% per level | 0.062% | 0.07% | 0.068% | met | sign-off ir |
+| Static IR drop, 1.5% per level | 0.062% | 0.075% | 0.068% | 0.078% | sign-off ir |
 | Grid within the DC electromigration limits | 0.24 of the limit | | 0.31 of the limit, both levels | | `scripts/check_em.py` |
 | Throughput, 20 Msym/s per carrier | 20.25 Msym/s | | 20.25 Msym/s | | bench workload |
 | Dwell switch at most 22 cycles | | 14 cycles | | RTL unchanged | `scripts/hop_latency.py` |
 | No control output unknown after reset | | met, RTL and netlists | | met | `scripts/reset_xcheck.py` |
 | Cells, estimate 16,000 and 12,000 | 27,726 at synthesis, `FFE_TAPS` = 6 | 4,647 own | 38,831 placed | | sign-off size |
-| DRC and LVS | clean | LVS clean; DRC unfinished, 12 false markers | clean | LVS clean; DRC unfinished, 11 false markers | sign-off drc, lvs; `scripts/min_area.py` |
+| DRC and LVS | clean | clean | clean | clean | sign-off drc, lvs |
 | Flat timing across the hierarchy | | +0.966 ns, +0.073 ns | | +0.376 ns, +0.076 ns | `scripts/flat_timing.py` |
 | No banned cell after the kit update | | | none | none | `scripts/banned_cells.py` |
 | Under 4% of placed cells changed beyond the replacements | | | 0.041% | 0% | `scripts/eco_changes.py` |
 
 ## What is open
 
-- The top's DRC at both stages: two parts of the kit's extra rules run on one
-  core each over the merged top and had not ended after four hours, so the
-  tops' verdicts and their last checks are unknown. The finished parts gave
-  minimum-area markers (M2.d, M4.d) on partition via pads and shapes that
-  the command's checked layout holds without the wires they sit on. The
-  merged GDS meets both rules (`scripts/min_area.py`). They stand in
-  `signoff/pending` as faults of the command.
 - The partition's utilization after the ECO is 57.7% against 52%: the ban
   takes the small and-or cells that synthesis used 9,268 times, and their
   smallest allowed replacements hold 86,000 um2 more in an outline that may
-  not grow. Listed in `signoff/pending`.
+  not grow. Listed in `signoff/pending`; the ECO's top is open only through
+  this row at its partition's level.
 - The partition is 1.7 times the estimated cell count at the smallest
   accepted `FFE_TAPS`; nothing was cut or added to reach a size.
 - The flow times with the kit's Liberty and sign-off with the flow
