@@ -640,10 +640,11 @@ the kit carries its own well and substrate ties, so an empty stretch of row
 needs no fill. With the columns aligned, the wells of two abutting rows end
 at the same x or run on past it, so no NWell notch below the 0.62 um of rule
 NW.b is left; a ``fill_2`` across a column edge gives way to the ``fill_1``
-on the kept side. Filled whole, the top held about 448,600 fill cells, and two
+on the kept side. Filled whole, the top held 448,571 fill cells, and two
 parts of the kit's DRC deck (its front-end and latch-up rules, which run
-flat on one thread) had not ended after more than four hours on it; the
-final stage now keeps about 30,000 of them.
+flat on one thread) had not ended after more than four hours on it (run 3
+of the run records); the final stage now keeps 29,856 of them, and the
+sign-off command's DRC of the top takes about eight minutes (run 5).
 
 Late kit update
 ---------------

@@ -58,6 +58,9 @@ and the project's own scripts (named in the last column).
   smallest allowed replacements hold 86,000 um2 more in an outline that may
   not grow. Listed in `signoff/pending`; the ECO's top is open only through
   this row at its partition's level.
+- The kit's density rules were not run at either level (the sign-off
+  command notes that density was not checked), and the GDS holds no metal or
+  Activ fill shapes: density fill is left to the chip (`doc/integration.rst`).
 - The partition is 1.7 times the estimated cell count at the smallest
   accepted `FFE_TAPS`; nothing was cut or added to reach a size.
 - The flow times with the kit's Liberty and sign-off with the flow
