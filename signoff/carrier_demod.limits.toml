@@ -35,3 +35,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# outline fixed at RTL freeze: 1,360 x 1,050 um, sized at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1428000.0

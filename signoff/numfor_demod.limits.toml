@@ -66,3 +66,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_carrier_msps"
 min = 20.0
+
+# outline fixed at RTL freeze: 5,640 x 1,410 um, 4:1, partitions in one row
+[[goal]]
+figure = "die_area_um2"
+max = 7952400.0
