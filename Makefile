@@ -19,7 +19,10 @@ CELL_CORNER_fast := fast_1p32V_m40C
 SRAM_CORNER_slow := slow_1p08V_125C
 SRAM_CORNER_typ := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
-cell_lib = $(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib
+# Every timing step reads the cells' Liberty from the flow platform, as sign-off does. The kit's
+# SRAM Liberty equals the copy that sign-off makes of the platform's, whose capacitance limit is
+# written as a string.
+cell_lib = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib
 sram_lib = $(PDK)/sg13g2_sram/lib/$(1)_$(SRAM_CORNER_$(2)).lib
 CELL_SLOW_LIB := $(call cell_lib,slow)
 sram_slow_lib = $(call sram_lib,$(1),slow)
@@ -51,6 +54,8 @@ LAYOUT_LEFS_carrier_demod := $(foreach m,$(MACROS_carrier_demod),$(call sram_lef
 LAYOUT_LEFS_numfor_demod := $(foreach m,$(MACROS_numfor_demod),$(call sram_lef,$(m))) $(PARTITION_LEF)
 layout_libs_carrier_demod = $(call cell_lib,$(1)) $(foreach m,$(MACROS_carrier_demod),$(call sram_lib,$(m),$(1)))
 layout_libs_numfor_demod = $(call cell_lib,$(1)) $(foreach m,$(MACROS_numfor_demod),$(call sram_lib,$(m),$(1))) $(call partition_lib,$(1))
+LAYOUT_LIBS_carrier_demod := $(foreach c,$(CORNERS),$(call layout_libs_carrier_demod,$(c)))
+LAYOUT_LIBS_numfor_demod := $(foreach c,$(CORNERS),$(call layout_libs_numfor_demod,$(c)))
 LAYOUT_GDS_carrier_demod := $(CELL_GDS) $(foreach m,$(MACROS_carrier_demod),$(call sram_gds,$(m)))
 LAYOUT_GDS_numfor_demod := $(CELL_GDS) $(foreach m,$(MACROS_numfor_demod),$(call sram_gds,$(m))) $(PARTITION_GDS)
 VIEW_INPUTS_numfor_demod := $(PARTITION_VIEWS)
@@ -86,7 +91,7 @@ synth_env = DESIGN=$(1) STAGE_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 # $(1) level, $(2) stage, $(3) the stage it starts from, $(4) script, $(5) the level's own scripts
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(3).odb $(FLOW_LIB) $$(VIEW_INPUTS_$(1)) $(4) flow/$(1)/setup.tcl $(5) constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(3).odb $(FLOW_LIB) $$(LAYOUT_LIBS_$(1)) $(4) flow/$(1)/setup.tcl $(5) constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call layout_env,$(1)) $$(call LAYOUT_RUN,$(4),$(BUILD)/$(1)/$(2).log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; })
@@ -101,19 +106,19 @@ stream_gds = klayout -zz -r flow/lib/stream.py -rd tech=$(PLATFORM_DIR)/sg13g2.l
 
 define level_rules
 $(BUILD)/$(1)/1_synth.stamp: FORCE
-	$$(call write_stamp,$$@,$$(RTL_$(1)) $(TECH_LEF) tools/synth.tcl tools/tools.mk constraints/$(1)/func.sdc,$$(THREADS) $$(DONT_USE) $$(BLACKBOXES_$(1)))
+	$$(call write_stamp,$$@,$$(RTL_$(1)) $(TECH_LEF) $(CELL_SLOW_LIB) $$(foreach m,$$(MACROS_$(1)),$$(call sram_slow_lib,$$(m))) tools/synth.tcl tools/tools.mk constraints/$(1)/func.sdc,$$(THREADS) $$(DONT_USE) $$(BLACKBOXES_$(1)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp FORCE
 	$$(call run_stage,$$<,$$@,rm -rf $(BUILD)/$(1)/1_synth.stages && $$(call synth_env,$(1)) $$(call SYNTH_RUN,$(BUILD)/$(1)/1_synth) > $(BUILD)/$(1)/1_synth.log 2>&1 && $$(call SYNTH_SUMMARY,$(BUILD)/$(1)/1_synth) || { tail -20 $(BUILD)/$(1)/1_synth.log; exit 1; })
 
 $(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $(FLOW_LIB) $$(VIEW_INPUTS_$(1)) FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/1_synth.v $(TECH_LEF) $(CELL_LEF) $$(LAYOUT_LEFS_$(1)) $(FLOW_LIB) $$(VIEW_INPUTS_$(1)) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/1_synth.v $(TECH_LEF) $(CELL_LEF) $$(LAYOUT_LEFS_$(1)) $(FLOW_LIB) $$(LAYOUT_LIBS_$(1)) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call layout_env,$(1)) $$(call LAYOUT_RUN,flow/lib/floorplan.tcl,$(BUILD)/$(1)/2_floorplan.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/2_floorplan.log; exit 1; })
 
 $(BUILD)/$(1)/3_place.stamp: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB) $$(VIEW_INPUTS_$(1)) flow/lib/place.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB) $$(LAYOUT_LIBS_$(1)) flow/lib/place.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call layout_env,$(1)) $$(call LAYOUT_RUN,flow/lib/place.tcl,$(BUILD)/$(1)/3_place.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/3_place.log; exit 1; })
@@ -154,7 +159,7 @@ $(PARTITION)-equivalence: $(BUILD)/$(PARTITION)/3_place.odb
 # partition views for the top, each corner in a session of its own
 define view_rules
 $(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).stamp: $(BUILD)/$(PARTITION)/$(VIEW_STAGE).odb FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(PARTITION)/$(VIEW_STAGE).odb flow/lib/views.tcl $(FLOW_LIB) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/clock.tcl constraints/$(PARTITION)/func.sdc tools/tools.mk,$(1))
+	$$(call write_stamp,$$@,$(BUILD)/$(PARTITION)/$(VIEW_STAGE).odb flow/lib/views.tcl $(FLOW_LIB) $$(call layout_libs_$(PARTITION),$(1)) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/clock.tcl constraints/$(PARTITION)/func.sdc tools/tools.mk,$(1))
 
 $(call partition_lib,$(1)): $(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call layout_env,$(PARTITION)) CORNER=$(1) VIEW_STAGE=$(VIEW_STAGE) $$(call LAYOUT_RUN,flow/lib/views.tcl,$(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).log; exit 1; })
@@ -172,7 +177,7 @@ TOP_VIEWS := $(TOP_LEF) $(foreach c,$(CORNERS),$(call top_lib,$(c)))
 
 define top_view_rules
 $(BUILD)/$(TOP)/6_final_$(1).stamp: $(BUILD)/$(TOP)/6_final.odb FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(TOP)/6_final.odb flow/lib/views.tcl $(FLOW_LIB) flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl constraints/$(TOP)/func.sdc tools/tools.mk,$(1))
+	$$(call write_stamp,$$@,$(BUILD)/$(TOP)/6_final.odb flow/lib/views.tcl $(FLOW_LIB) $$(call layout_libs_$(TOP),$(1)) flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl constraints/$(TOP)/func.sdc tools/tools.mk,$(1))
 
 $(call top_lib,$(1)): $(BUILD)/$(TOP)/6_final_$(1).stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call layout_env,$(TOP)) CORNER=$(1) VIEW_STAGE=6_final $$(call LAYOUT_RUN,flow/lib/views.tcl,$(BUILD)/$(TOP)/6_final_$(1).log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(TOP)/6_final_$(1).log; exit 1; })
