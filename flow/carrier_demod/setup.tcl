@@ -32,12 +32,11 @@ set setup_margin 0.05
 set hold_margin 0.08
 set routed_hold_margin 0.05
 
-# The SRAMs take their clock this far ahead of the registers' mean, at the slow corner, from a
-# branch within reach with a driver of this drive or more, through a buffer whose stage and wire
-# are reckoned at these values.
+# The SRAMs take their clock this far ahead of the registers' mean at the slow corner (the
+# specification's clocking section derives it), through a chain of these buffers, each reckoned
+# at this stage delay and reaching this far, and this delay for each micron of wire.
+set sram_clock_lead 0.5
 set sram_clock_buffer sg13g2_buf_8
-set sram_clock_drive 8
-set sram_clock_lead 0.2
+set sram_clock_stage 0.15
 set sram_clock_reach 300.0
-set sram_clock_stage 0.2
 set sram_clock_wire 0.0005

@@ -155,8 +155,9 @@ proc report_corners {name} {
 }
 
 # Insertion delay and skew of each clock, and the clock's arrival at the registers, late at the
-# slow corner and early at the fast one, over all registers and over those that meet ports. The
-# clock tree report also counts clock gates and macros, which the registers' spread leaves out.
+# slow corner and early at the fast one, over all registers and over those that meet ports, and at
+# each macro's clock pin. The clock tree report also counts clock gates and macros, which the
+# registers' spread leaves out.
 proc report_tree {name} {
   global results
   report_clock_latency -digits 3 > $results/$name.latency.rpt
@@ -170,9 +171,11 @@ proc report_tree {name} {
     foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
       set all {}
       set ported {}
+      set macros {}
       foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
         if {[[$inst getMaster] isBlock]} {
+          lappend macros [list [$inst getName] [get_property $pin $property]]
           continue
         }
         set time [get_property $pin $property]
@@ -192,6 +195,10 @@ proc report_tree {name} {
         puts $out [format "%-8s %-5s at ports  %5d  min %6.3f  max %6.3f  farthest from the mean %6.3f" $clock_name $corner \
           [llength $ported] [tcl::mathfunc::min {*}$ported] [tcl::mathfunc::max {*}$ported] \
           [expr {max([tcl::mathfunc::max {*}$ported] - $mean, $mean - [tcl::mathfunc::min {*}$ported])}]]
+      }
+      foreach macro [lsort -index 0 $macros] {
+        lassign $macro name time
+        puts $out [format "%-8s %-5s macro     %s  at %6.3f  ahead of the mean by %6.3f" $clock_name $corner $name $time [expr {$mean - $time}]]
       }
     }
   }

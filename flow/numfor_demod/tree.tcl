@@ -75,29 +75,33 @@ foreach side {west east} inner {1 2} outer {0 3} {
 }
 
 # From each tap a branch runs north through the channel on the partition's west side, to a buffer
-# beside the partition's clock pin and on to one in the north strip. The top's sinks in the south
-# strip hang on the tap, those in the north strip on the branch's end there.
+# beside the partition's clock pin and, where the region has sinks in the north strip, on to one
+# there. The top's sinks in the south strip hang on the tap, those in the north strip on the
+# branch's end there.
 set north_y [expr {$south_strip + $partition_height + 30.0}]
 set channel_nets {}
-set north_nets {}
+set channel_xs {}
 foreach inst $partitions index {0 1 2 3} {
   set channel_x [expr {[microns [[$inst getBBox] xMin]] - min($channel, $west_margin) / 2}]
   set pin [$inst findITerm clk_core]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set branch [drive clock_channel_$index $channel_x [microns $pin_y] [dict get $taps $index]]
-  lappend channel_nets $branch
-  lappend north_nets [drive clock_north_$index $channel_x $north_y $branch]
+  lappend channel_nets [drive clock_channel_$index $channel_x [microns $pin_y] [dict get $taps $index]]
+  lappend channel_xs $channel_x
   lappend sinks $pin
   $pin disconnect
 }
 
+set north_nets {}
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
   set region [region_of [microns $x]]
   if {[[[$iterm getInst] getMaster] getName] eq $partition} {
     $iterm connect [lindex $channel_nets $region]
   } elseif {[microns $y] > $north_y - 30.0} {
-    $iterm connect [lindex $north_nets $region]
+    if {![dict exists $north_nets $region]} {
+      dict set north_nets $region [drive clock_north_$region [lindex $channel_xs $region] $north_y [lindex $channel_nets $region]]
+    }
+    $iterm connect [dict get $north_nets $region]
   } else {
     $iterm connect [dict get $taps $region]
   }
