@@ -190,26 +190,43 @@ $(TOP_LEF): $(call top_lib,slow)
 .PHONY: top-views
 top-views: $(TOP_VIEWS)
 
-# Pictures for the documents: each level's GDS drawn by KLayout and cut to a small palette, and the
-# partition's congestion at global route drawn from the router's guides.
-draw_layout = klayout -zz -r flow/lib/picture.py -rd gds=$(BUILD)/$(1)/6_final.gds -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
-	-rd out=$(BUILD)/$(1)/picture.png -rd width=$(2) -rd height=$(3) > $(BUILD)/$(1)/picture.log 2>&1 && \
-	convert $(BUILD)/$(1)/picture.png -strip -colors 48 -set comment "drawn by flow/lib/picture.py from 6_final.gds" PNG8:$(4)
+# Pictures for the documents: each level's floorplan and power grid drawn from its final DEF, and
+# the partition's congestion at global route drawn from the router's guides. PICTURE_RUN names the
+# run in every picture, for example PICTURE_RUN="run 7, make signoff at commit 1a2b3c4".
+PICTURE_RUN ?= make pictures at commit $(shell git rev-parse --short HEAD 2>/dev/null)
+PICTURE_SCRIPTS := flow/lib/picture.py flow/lib/layout_draw.py
+PICTURE_LEFS_carrier_demod := $(CELL_LEF) $(LAYOUT_LEFS_carrier_demod)
+PICTURE_LEFS_numfor_demod := $(CELL_LEF) $(LAYOUT_LEFS_numfor_demod) $(LAYOUT_LEFS_carrier_demod)
+PICTURE_WIDTH_carrier_demod := 800
+PICTURE_WIDTH_numfor_demod := 1600
+draw_picture = python3 flow/lib/picture.py $(BUILD)/$(1)/6_final.def --lef $(PICTURE_LEFS_$(1)) --view $(2) \
+	--width $(PICTURE_WIDTH_$(1)) --title "$(PICTURE_RUN)" --out $(3) $(4)
 draw_congestion = python3 flow/lib/congestion.py $(BUILD)/$(1)/5_route_global.def $(BUILD)/$(1)/5_route.guide \
-	$(TECH_LEF) $(LAYOUT_LEFS_$(1)) --width $(2) --out $(3)
+	$(TECH_LEF) $(LAYOUT_LEFS_$(1)) --width $(2) --title "$(PICTURE_RUN)" --out $(3)
 
 IMAGES := doc/images
-PICTURES := $(IMAGES)/$(PARTITION).png $(IMAGES)/$(PARTITION)_congestion.png $(IMAGES)/$(TOP).png
+PICTURES := $(foreach level,$(LEVELS),$(IMAGES)/$(level).png $(IMAGES)/$(level)_grid.png) \
+	$(IMAGES)/$(PARTITION)_congestion.png
 
-$(IMAGES)/$(PARTITION).png: $(BUILD)/$(PARTITION)/6_final.gds flow/lib/picture.py
+$(IMAGES)/$(PARTITION).png: $(BUILD)/$(PARTITION)/6_final.odb $(PICTURE_LEFS_$(PARTITION)) $(PICTURE_SCRIPTS)
 	@mkdir -p $(IMAGES)
-	$(call draw_layout,$(PARTITION),800,620,$@)
+	$(call draw_picture,$(PARTITION),floorplan,$@)
 
-$(IMAGES)/$(TOP).png: $(BUILD)/$(TOP)/6_final.gds flow/lib/picture.py
+$(IMAGES)/$(PARTITION)_grid.png: $(BUILD)/$(PARTITION)/6_final.odb $(PICTURE_LEFS_$(PARTITION)) $(PICTURE_SCRIPTS)
 	@mkdir -p $(IMAGES)
-	$(call draw_layout,$(TOP),1600,400,$@)
+	$(call draw_picture,$(PARTITION),grid,$@)
 
-$(IMAGES)/$(PARTITION)_congestion.png: $(BUILD)/$(PARTITION)/5_route.odb flow/lib/congestion.py
+$(IMAGES)/$(TOP).png: $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(PARTITION)/6_final.odb $(PICTURE_LEFS_$(TOP)) \
+		$(PICTURE_SCRIPTS)
+	@mkdir -p $(IMAGES)
+	$(call draw_picture,$(TOP),floorplan,$@,--block $(PARTITION)=$(BUILD)/$(PARTITION)/6_final.def)
+
+$(IMAGES)/$(TOP)_grid.png: $(BUILD)/$(TOP)/6_final.odb $(PICTURE_LEFS_$(TOP)) $(PICTURE_SCRIPTS)
+	@mkdir -p $(IMAGES)
+	$(call draw_picture,$(TOP),grid,$@)
+
+$(IMAGES)/$(PARTITION)_congestion.png: $(BUILD)/$(PARTITION)/5_route.odb $(LAYOUT_LEFS_$(PARTITION)) \
+		flow/lib/congestion.py flow/lib/layout_draw.py
 	@mkdir -p $(IMAGES)
 	$(call draw_congestion,$(PARTITION),800,$@)
 
@@ -435,7 +452,7 @@ $(UNITS)/%/1_synth.v: FORCE
 
 .PHONY: unit-size worst-paths
 unit-size: $(foreach level,$(LEVELS),$(UNITS)/$(level)/1_synth.v $(BUILD)/$(level)/1_synth.v)
-	python3 scripts/unit_size.py --blackbox $(PARTITION) --out $(UNITS)/unit_size.rst \
+	python3 scripts/unit_size.py --blackbox $(PARTITION) --out doc/unit_size.rst \
 	  $(foreach level,$(LEVELS),$(UNITS)/$(level)/1_synth.v=$(BUILD)/$(level)/1_synth.v)
 
 # the twenty worst setup paths at the slow corner and hold paths at the fast one of each sign-off

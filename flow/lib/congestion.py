@@ -5,15 +5,15 @@ of the tracks that the flow's layer adjustments leave, less the share that a mac
 cover on each layer. Colours run from blue (empty) over green and yellow to red (full); magenta marks
 demand over capacity.
 
-    python3 congestion.py DEF GUIDES TECH_LEF MACRO_LEF... --out PNG [--width 800]
+    python3 congestion.py DEF GUIDES TECH_LEF MACRO_LEF... --title TEXT --out PNG [--width 800]
 """
 
 import argparse
 import re
-import struct
-import zlib
 
 import numpy as np
+
+from layout_draw import Canvas
 
 GCELL_UM = 7.2
 ADJUSTMENT = {"Metal2": 0.65, "Metal3": 0.5, "Metal4": 0.15, "Metal5": 0.15, "TopMetal1": 0.15}
@@ -66,12 +66,13 @@ def read_def(path, views):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    macros = []
-    for master, x, y in re.findall(r"- \S+ (\S+).*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", components):
+    macros, names = [], []
+    for name, master, x, y in re.findall(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", components):
         if master in views:
             width, height = views[master]["size"]
             macros.append((float(x) / units, float(y) / units, width, height, views[master]["blocked"]))
-    return units, die, macros
+            names.append(name)
+    return units, die, macros, names
 
 
 def read_guides(path, units):
@@ -127,30 +128,57 @@ def heat_map(die, macros, segments, pitches):
     return share
 
 
+STOPS = np.array([0.0, 0.4, 0.7, 0.9, 1.0])
+PALETTE = np.array([[40, 60, 170], [40, 170, 90], [220, 220, 40], [230, 120, 30], [200, 30, 30]])
+OVER = [220, 40, 220]
+BLOCKED = [30, 30, 30]
+
+
 def colours(share):
-    stops = np.array([0.0, 0.4, 0.7, 0.9, 1.0])
-    palette = np.array([[40, 60, 170], [40, 170, 90], [220, 220, 40], [230, 120, 30], [200, 30, 30]])
     image = np.zeros(share.shape + (3,))
     for channel in range(3):
-        image[..., channel] = np.interp(np.nan_to_num(share, nan=0.0), stops, palette[:, channel])
-    image[share > 1.0] = [220, 40, 220]
-    image[np.isnan(share)] = [30, 30, 30]
-    return image.astype(np.uint8)
+        image[..., channel] = np.interp(np.nan_to_num(share, nan=0.0), STOPS, PALETTE[:, channel])
+    image[share > 1.0] = OVER
+    image[np.isnan(share)] = BLOCKED
+    return image
 
 
-def write_png(path, image):
-    height, width, _ = image.shape
-    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+def draw(share, die, macros, names, title, width, out, inputs):
+    canvas = Canvas(die, width, left=12, right=12, top=30, bottom=58)
+    rows, columns = canvas.span(*die)
+    pixel_x = (np.arange(columns.start, columns.stop) + 0.5 - canvas.left) / canvas.scale + die[0]
+    pixel_y = die[3] - (np.arange(rows.start, rows.stop) + 0.5 - canvas.top) / canvas.scale
+    gcell_x = np.clip((pixel_x // GCELL_UM).astype(int), 0, share.shape[1] - 1)
+    gcell_y = np.clip((pixel_y // GCELL_UM).astype(int), 0, share.shape[0] - 1)
+    canvas.pixels[rows, columns] = colours(share)[gcell_y[:, None], gcell_x[None, :]]
 
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+    # macros outlined, so the channels between them show
+    for (x, y, macro_width, macro_height, _), name in zip(macros, names):
+        box = (x, y, x + macro_width, y + macro_height)
+        canvas.frame(box, "#ffffff", 2)
+        label = [part for part in name.replace("\\", "").split(".") if part != "u_macro"][-1]
+        canvas.text(canvas.px(x + macro_width / 2), canvas.py(y + macro_height / 2) + 5, label, 12, "#ffffff",
+                    "middle", bold=True)
+    canvas.frame(die, "#ffffff", 1)
+    canvas.text(10, 19, title, 13, "#202020", bold=True)
 
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        out.write(chunk(b"tEXt", b"Comment\x00drawn by flow/lib/congestion.py from the global route guides"))
-        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        out.write(chunk(b"IEND", b""))
+    # colour scale
+    top = canvas.py(die[1]) + 14
+    left, length = 20, 300
+    for step in range(length):
+        share_here = step / (length - 1)
+        colour = [np.interp(share_here, STOPS, PALETTE[:, channel]) for channel in range(3)]
+        canvas.pixels[int(top):int(top) + 12, left + step] = colour
+    for share_here in (0.0, 0.2, 0.4, 0.6, 0.8, 1.0):
+        column = left + share_here * (length - 1)
+        canvas.fill_pixels(slice(int(top) + 12, int(top) + 16), slice(int(column), int(column) + 1), "#202020")
+        canvas.text(column, top + 28, f"{share_here:.0%}", 11, "#202020", "middle")
+    canvas.text(left + length + 34, top + 11, "of the tracks used per gcell edge", 11, "#202020")
+    for offset, colour, text in ((0, OVER, "over capacity"), (110, BLOCKED, "no tracks")):
+        column = left + length + 34 + offset
+        canvas.pixels[int(top) + 18:int(top) + 30, column:column + 16] = colour
+        canvas.text(column + 21, top + 28, text, 11, "#202020")
+    canvas.save(out, f"drawn by flow/lib/congestion.py from {inputs}")
 
 
 def main():
@@ -161,13 +189,14 @@ def main():
     parser.add_argument("macro_lefs", nargs="*")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--title", required=True, help="the run that the picture shows")
     args = parser.parse_args()
 
-    units, die, macros = read_def(args.def_file, macro_views(args.macro_lefs))
+    units, die, macros, names = read_def(args.def_file, macro_views(args.macro_lefs))
     share = heat_map(die, macros, read_guides(args.guides, units), layer_pitches(args.tech_lef))
-    scale = max(1, int(round(args.width / share.shape[1])))
-    image = colours(share[::-1]).repeat(scale, axis=0).repeat(scale, axis=1)
-    write_png(args.out, image)
+    design = re.search(r"^DESIGN (\S+)", open(args.def_file).read(4096), re.MULTILINE).group(1)
+    title = f"{design} global route congestion ({GCELL_UM} um gcells), {args.title}"
+    draw(share, die, macros, names, title, args.width, args.out, f"{args.def_file} {args.guides}")
     finite = share[np.isfinite(share)]
     print(f"congestion: {share.shape[1]} x {share.shape[0]} gcells, {int(np.sum(share > 1.0))} over capacity, "
           f"busiest {finite.max():.0%}")
