@@ -493,6 +493,59 @@ registers behind a gate. SRAMs, clock gates, synchronizers and reset
 synchronizers stand behind wrappers. SRAM BIST inputs are tied off,
 ``A_DLY`` is tied to 1 and ``A_BM`` is tied high.
 
+Clock trees
+~~~~~~~~~~~
+
+The trees of both levels are built for a skew of at most 0.15 ns and a slew
+of at most 0.22 ns at the slow corner, with no more than eight loads on a
+clock net. At the top, a trunk of buffers runs along the south strip from the
+west clock pin to the middle of the die, splits east and west, and ends in
+one tap for each partition, every tap three stages behind the split. From
+each tap a branch runs north through the channel west of its partition to a
+buffer beside the partition's clock pin. The top's own registers hang on the
+tap of their region in the south strip, or on a buffer at the branch's north
+end where the region has registers in the north strip. The tree builder
+grows the trees below these buffers and counts each partition's own clock
+latency from its timing view, so the top's registers are clocked about when
+the partitions' registers are.
+
+The partition's SRAM clock pins are taken off the clock net while its tree is
+built and are driven afterwards by branches of their own: a chain of buffers
+from a net of the tree that no clock gate drives, to a buffer beside the pin.
+The chain's length is fitted by measurement, so that each SRAM is clocked
+0.5 ns ahead of the mean arrival at the registers at the slow corner, within
+half the skew target. The lead follows from the SRAM's read path and input
+hold, with the library figures below.
+
+.. list-table:: SRAM clock lead
+   :header-rows: 1
+
+   * - Path
+     - Corner
+     - Budget
+   * - Read: clock to ``A_DOUT`` 5.55 ns, wire 0.25 ns, capture register
+       setup 0.37 ns, clock uncertainty 0.22 ns
+     - slow
+     - 6.39 ns of the 7.518 ns period, so the slack is 1.13 ns plus the lead
+   * - Input hold: hold of ``A_ADDR`` up to 0.41 ns and clock uncertainty
+       0.05 ns, against a register's clock to output of 0.19 ns and a
+       shortest path of 0.10 ns
+     - fast
+     - the pin must be clocked at least 0.17 ns ahead of the registers
+   * - Tree delay at the fast corner against the slow corner
+     - both
+     - 0.39 (register mean 0.52 ns against 1.35 ns), so 0.17 ns at the fast
+       corner is 0.44 ns at the slow corner
+   * - Input setup: a setup of the SRAM inputs of up to 0.85 ns, and the
+       longest write path of 5.6 ns
+     - slow
+     - loses the lead, about 2 ns of slack remain
+
+The lead is rounded up to 0.5 ns. The read path gains it and the SRAM inputs'
+hold gains about 0.2 ns of it at the fast corner, while the write paths, which
+have the most slack of the three, lose it. The SRAMs of the top sit on its
+tree like registers, with no lead.
+
 Sizes and margins
 -----------------
 
@@ -516,8 +569,10 @@ Memory timing
 ~~~~~~~~~~~~~
 
 Every SRAM output is captured by a register with no logic in front, because
-a read takes about 5.2 ns of the 7.518 ns period at the slow corner. SRAM
-input hold reaches 1.2 ns at the slow corner and is repaired in the flow.
+a read takes about 5.5 ns of the 7.518 ns period at the slow corner. SRAM
+input hold reaches 1.05 ns at the slow corner and 0.41 ns at the fast
+corner. The partition's SRAMs are clocked ahead of its registers for both
+(Clock trees), and the flow repairs what hold remains.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -590,12 +645,56 @@ partition:
      - 5,640 x 1,410 um (60 + 4 x 1,360 + 3 x 40 + 20 by 220 + 1,050 + 140)
 
 The die is an exact 4:1 rectangle when ``4 Wp + 200 = 4 (Hp + 360)``, so the
-partition's width exceeds its height by 310 um. The partition's cell count is
-1.7 times the plan's estimate because the FFE, DFE, demapper and tap banks
-are larger than assumed; ``FFE_TAPS`` is 6, the smallest accepted value,
-which moves the count least (27,600 cells at synthesis, against 28,600 at 8
-taps and 32,900 at 12). The top's own logic is 4,650 cells against an
-estimate of 12,000.
+partition's width exceeds its height by 310 um.
+
+Planned size
+~~~~~~~~~~~~
+
+The partition synthesizes to 27,576 cells (649,700 um2 with its SRAMs),
+1.7 times the plan's estimate of 16,000 cells, and the top's own logic to
+4,650 cells against an estimate of 12,000. ``FFE_TAPS`` is 6, the smallest
+accepted value, which moves the count least (about 28,600 cells at 8 taps
+and 32,900 at 12). Nothing is padded or left out to meet the estimates.
+
+The tables below give each unit's cells and area at synthesis, with
+registers, combinational cells, clock gates and SRAMs apart. They come from a
+second synthesis that keeps every module border (``make unit-size``), so
+each cell stays in the module that holds it in the RTL. That run has about
+3% more cells and 1% more area than the flat synthesis that the layout
+takes, and each table ends with both totals. A derivative can be sized from
+these rows.
+
+The units that exceed the plan are large for these reasons:
+
+* ``u_context`` holds the two 256x64 context SRAMs (73% of its area) and,
+  as registers, the live and idle tap banks of 280 bits each (six
+  feedforward and four feedback taps of 24 bits, 16 bits of phase and
+  24 bits of frequency), with the staging words and the settings entries:
+  855 registers.
+* ``u_ffe`` issues six taps over the five cycles of a symbol, so it has
+  two lanes of four 12 x 8 bit multipliers with wide operand selection,
+  and holds the header and replay sample windows (384 registers). Up to 10
+  taps keep two lanes and add 64 window registers for every two taps, and
+  11 or 12 taps need a third lane. Each tap also adds 48 registers to the
+  context banks.
+* ``u_demapper`` forms eight 18-bit candidate metrics in one stage, each a
+  sum of two selected and sign-flipped multiples of the soft symbol,
+  followed by pairwise minima and their difference.
+* ``u_dfe`` has four 12 x 10 bit multipliers with 22-bit product
+  registers, two 25-bit accumulators and a five-deep history of 20-bit
+  decisions.
+* ``u_lms`` is combinational: four 13 x 9 bit multipliers rotate the error
+  back by the phasor, and the sign-LMS steps saturate 12-bit taps for two
+  feedforward lanes and one feedback tap.
+* ``u_derotator`` has four 12 x 9 bit multipliers and two 22-bit sums.
+* ``u_refs`` keeps the reference words in registers.
+* At the top, ``u_llr_merge`` holds four FIFOs of eight 42-bit entries as
+  registers (1,344 of its 1,484), and ``u_smp_distribute`` 420 pipeline
+  registers that carry samples, configuration and reference words to the
+  partitions. The plan's estimate for the top assumed more logic around
+  the scheduler and reference server, which are small beside their SRAMs.
+
+.. include:: unit_size.rst
 
 RTL freeze
 ~~~~~~~~~~
