@@ -293,7 +293,7 @@ stream_eco_gds = klayout -zz -r flow/lib/stream.py -rd tech=$(PLATFORM_DIR)/sg13
 
 define eco_rules
 $(BUILD)/$(1)_eco/6_final.stamp: $(BUILD)/$(1)/6_final.odb $(KIT)/banned.txt $$(ECO_INPUTS_$(1)) FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/6_final.def $(KIT)/kit_update.txt $(FLOW_LIB) $$(ECO_INPUTS_$(1)) flow/lib/eco.tcl flow/lib/fill.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/6_final.def $(KIT)/kit_update.txt $(FLOW_LIB) $$(ECO_INPUTS_$(1)) flow/lib/eco.tcl flow/lib/fill.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
 
 $(BUILD)/$(1)_eco/6_final.odb: $(BUILD)/$(1)_eco/6_final.stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call eco_env,$(1)) $$(call LAYOUT_RUN,flow/lib/eco.tcl,$(BUILD)/$(1)_eco/6_final.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)_eco/6_final.log; exit 1; })
@@ -329,6 +329,14 @@ eco-checks: eco
 	python3 scripts/kit_check.py $(KIT)
 	python3 scripts/banned_cells.py --kit $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/6_final.v)
 	$(foreach level,$(LEVELS),python3 scripts/eco_changes.py --frozen $(BUILD)/$(level)/6_final.def --eco $(BUILD)/$(level)_eco/6_final.def --limit 4.0 &&) true
+
+# the lowest utilization that any allowed replacement of the banned cells can reach in the frozen
+# partition, with 4% of its placed instances changed
+.PHONY: eco-bound
+eco-bound: kit $(BUILD)/$(PARTITION)/6_final.odb
+	python3 scripts/eco_bound.py --def $(BUILD)/$(PARTITION)/6_final.def --netlist $(BUILD)/$(PARTITION)/6_final.v \
+	  --liberty $(call kit_cell_lib,slow) --kit $(KIT) --lef $(CELL_LEF) $(foreach lef,$(LAYOUT_LEFS_$(PARTITION)),--lef $(lef)) \
+	  --limit 4.0 --goal 52.0 > $(BUILD)/eco_bound.txt; status=$$?; cat $(BUILD)/eco_bound.txt; exit $$status
 
 # Model and test cases
 .PHONY: model-test cases

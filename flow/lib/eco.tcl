@@ -1,4 +1,5 @@
 source $env(FLOW_DIR)/lib/common.tcl
+source $block_dir/eco.tcl
 
 set frozen $env(FROZEN)
 set eco_setup_margin 0.3
@@ -40,6 +41,36 @@ set replacements {
   sg13g2_dlygate4sd2_1 {parts {{sg13g2_dlygate4sd1_1 {A A X n1}} {sg13g2_buf_1 {A n1 X X}}}}
   sg13g2_dlygate4sd3_1 {parts {{sg13g2_dlygate4sd1_1 {A A X n1}} {sg13g2_dlygate4sd1_1 {A n1 X n2}} {sg13g2_dlygate4sd1_1 {A n2 X X}}}}
 }
+
+# In context, the replacement takes in an inverter that only its banned cell drives or that drives
+# only the banned cell, and builds the combined function. A pin named ~Y is the absorbed output
+# inverter's output, ~A1 the input of the inverter in front of A1. The rules are tried in order, and
+# the first whose inverters are all there is taken.
+if {$eco_replacement eq "in_context"} {
+  dict set replacements sg13g2_a221oi_1 {parts {{sg13g2_and2_1 {A A1 B A2 X n1}} {sg13g2_and2_1 {A B1 B B2 X n2}} {sg13g2_nor3_1 {A n1 B n2 C C1 Y Y}}}}
+}
+set context_replacements {
+  sg13g2_a22oi_1  {Y}     {{sg13g2_nand2_1 {A A1 B A2 Y n1}} {sg13g2_nand2_1 {A B1 B B2 Y n2}} {sg13g2_nand2_1 {A n1 B n2 Y ~Y}}}
+  sg13g2_a22oi_1  {A1}    {{sg13g2_nor2b_1 {A ~A1 B_N A2 Y n1}} {sg13g2_a21oi_2 {A1 B1 A2 B2 B1 n1 Y Y}}}
+  sg13g2_a22oi_1  {A2}    {{sg13g2_nor2b_1 {A ~A2 B_N A1 Y n1}} {sg13g2_a21oi_2 {A1 B1 A2 B2 B1 n1 Y Y}}}
+  sg13g2_a22oi_1  {B1}    {{sg13g2_nor2b_1 {A ~B1 B_N B2 Y n1}} {sg13g2_a21oi_2 {A1 A1 A2 A2 B1 n1 Y Y}}}
+  sg13g2_a22oi_1  {B2}    {{sg13g2_nor2b_1 {A ~B2 B_N B1 Y n1}} {sg13g2_a21oi_2 {A1 A1 A2 A2 B1 n1 Y Y}}}
+  sg13g2_o21ai_1  {A1 A2} {{sg13g2_nand2_1 {A ~A1 B ~A2 Y n1}} {sg13g2_nand2_1 {A n1 B B1 Y Y}}}
+  sg13g2_o21ai_1  {Y}     {{sg13g2_nor2_1 {A A1 B A2 Y n1}} {sg13g2_nor2b_1 {A n1 B_N B1 Y ~Y}}}
+  sg13g2_o21ai_1  {A1}    {{sg13g2_nand2b_1 {A_N A2 B ~A1 Y n1}} {sg13g2_nand2_1 {A n1 B B1 Y Y}}}
+  sg13g2_o21ai_1  {A2}    {{sg13g2_nand2b_1 {A_N A1 B ~A2 Y n1}} {sg13g2_nand2_1 {A n1 B B1 Y Y}}}
+  sg13g2_o21ai_1  {B1}    {{sg13g2_nor2_1 {A A1 B A2 Y n1}} {sg13g2_or2_1 {A n1 B ~B1 X Y}}}
+  sg13g2_a21oi_1  {Y}     {{sg13g2_a21o_2 {A1 A1 A2 A2 B1 B1 X ~Y}}}
+  sg13g2_a21oi_1  {A1}    {{sg13g2_nor2b_1 {A ~A1 B_N A2 Y n1}} {sg13g2_nor2_1 {A n1 B B1 Y Y}}}
+  sg13g2_a21oi_1  {A2}    {{sg13g2_nor2b_1 {A ~A2 B_N A1 Y n1}} {sg13g2_nor2_1 {A n1 B B1 Y Y}}}
+  sg13g2_a21oi_1  {B1}    {{sg13g2_nand2_1 {A A1 B A2 Y n1}} {sg13g2_and2_1 {A n1 B ~B1 X Y}}}
+  sg13g2_a21o_1   {X}     {{sg13g2_a21oi_2 {A1 A1 A2 A2 B1 B1 Y ~X}}}
+  sg13g2_a221oi_1 {Y}     {{sg13g2_nand2_1 {A A1 B A2 Y n1}} {sg13g2_a21oi_2 {A1 B1 A2 B2 B1 C1 Y n2}} {sg13g2_nand2_1 {A n1 B n2 Y ~Y}}}
+  sg13g2_a221oi_1 {A1}    {{sg13g2_nor2b_1 {A ~A1 B_N A2 Y n1}} {sg13g2_and2_1 {A B1 B B2 X n2}} {sg13g2_nor3_1 {A n1 B n2 C C1 Y Y}}}
+  sg13g2_a221oi_1 {A2}    {{sg13g2_nor2b_1 {A ~A2 B_N A1 Y n1}} {sg13g2_and2_1 {A B1 B B2 X n2}} {sg13g2_nor3_1 {A n1 B n2 C C1 Y Y}}}
+  sg13g2_a221oi_1 {B1}    {{sg13g2_and2_1 {A A1 B A2 X n1}} {sg13g2_nor2b_1 {A ~B1 B_N B2 Y n2}} {sg13g2_nor3_1 {A n1 B n2 C C1 Y Y}}}
+  sg13g2_a221oi_1 {B2}    {{sg13g2_and2_1 {A A1 B A2 X n1}} {sg13g2_nor2b_1 {A ~B2 B_N B1 Y n2}} {sg13g2_nor3_1 {A n1 B n2 C C1 Y Y}}}
+}
 set banned [split $env(BANNED_CELLS)]
 foreach master $banned {
   if {![dict exists $replacements $master]} {
@@ -68,44 +99,122 @@ proc critical_pair_first {inst master} {
 remove_fillers
 global_route -start_incremental
 
+# An inverter that a group can take in: the only load of the output, or the only driver of an input
+# net that feeds nothing else. Only inv_1 is taken, because the group's last part has drive 1 and a
+# larger inverter stood there for a long wire or a macro pin.
+proc absorbable_inverter {iterm absorbed} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    set inst [$other getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_inv_1" || [$inst isDoNotTouch]
+        || [dict exists $absorbed [$inst getName]]} {
+      return NULL
+    }
+    if {[$iterm isOutputSignal] ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+      return NULL
+    }
+    foreach term [$inst getITerms] {
+      if {[$term getSigType] ni {POWER GROUND} && [$term getNet] ne "NULL" && [llength [[$term getNet] getBTerms]]} {
+        return NULL
+      }
+    }
+    return $inst
+  }
+  return NULL
+}
+
+# the first context rule of the master whose inverters are all there, as {pins parts inverters}
+proc context_rule {inst absorbed} {
+  global context_replacements
+  set master [[$inst getMaster] getName]
+  foreach {rule_master pins parts} $context_replacements {
+    if {$rule_master ne $master} {
+      continue
+    }
+    set inverters {}
+    foreach pin $pins {
+      set inverter [absorbable_inverter [$inst findITerm $pin] $absorbed]
+      if {$inverter eq "NULL" || $inverter in [dict values $inverters]} {
+        break
+      }
+      dict set inverters $pin $inverter
+    }
+    if {[dict size $inverters] == [llength $pins]} {
+      return [list $pins $parts $inverters]
+    }
+  }
+  return {}
+}
+
 set changed {}
 set touched {}
+set absorbed {}
 set count 0
 set log [open $results/7_eco_replacements.txt w]
-foreach inst [lsort -command compare_names [$block getInsts]] {
+set banned_names [lmap inst [lsort -command compare_names [$block getInsts]] {
+  expr {[[$inst getMaster] getName] in $banned ? [$inst getName] : [continue]}
+}]
+foreach inst_name $banned_names {
+  set inst [$block findInst $inst_name]
   set master [[$inst getMaster] getName]
-  if {$master ni $banned} {
-    continue
-  }
   set rule [dict get $replacements $master]
-  set pin_map [critical_pair_first $inst $master]
+  set context {}
+  if {$eco_replacement eq "in_context"} {
+    set context [context_rule $inst $absorbed]
+  }
+  set pin_map {}
+  if {![llength $context]} {
+    set pin_map [critical_pair_first $inst $master]
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
       dict set touched [[$iterm getNet] getName] 1
     }
   }
-  if {[lindex $rule 0] eq "resize"} {
+  if {![llength $context] && [lindex $rule 0] eq "resize"} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $rule 1]]
     dict set changed [$inst getName] 1
     puts $log "[$inst getName] $master -> [lindex $rule 1]"
     continue
   }
 
-  # old pins' nets, and new inner nets
+  # old pins' nets, the far nets of absorbed inverters, and new inner nets
   incr count
   set nets {}
   foreach iterm [$inst getITerms] {
     dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
   }
+  set parts [lindex $rule 1]
+  set dead_nets {}
+  if {[llength $context]} {
+    lassign $context pins parts inverters
+    dict for {pin inverter} $inverters {
+      set near [dict get $nets $pin]
+      set far [expr {[$inst findITerm $pin] eq "NULL" || ![[$inst findITerm $pin] isOutputSignal] ? "A" : "Y"}]
+      set far_net [[$inverter findITerm $far] getNet]
+      dict set nets ~$pin $far_net
+      dict set touched [$far_net getName] 1
+      lappend dead_nets $near
+      dict set absorbed [$inverter getName] 1
+      puts $log "[$inverter getName] [[$inverter getMaster] getName] -> absorbed by [$inst getName]"
+      odb::dbInst_destroy $inverter
+    }
+  }
   lassign [$inst getLocation] x y
   set names {}
   set part_index 0
-  foreach part [lindex $rule 1] {
-    lassign $part part_master pins
+  foreach part $parts {
+    lassign $part part_master part_pins
     incr part_index
     set name eco_replace_${count}_$part_index
     set new [odb::dbInst_create $block [[ord::get_db] findMaster $part_master] $name]
-    foreach {pin source} $pins {
+    foreach {pin source} $part_pins {
       if {[dict exists $pin_map $source]} {
         set source [dict get $pin_map $source]
       }
@@ -126,10 +235,14 @@ foreach inst [lsort -command compare_names [$block getInsts]] {
   }
   puts $log "[$inst getName] $master -> [join $names { }]"
   odb::dbInst_destroy $inst
+  foreach net $dead_nets {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
 }
 close $log
 global_connect
-puts "eco: [dict size $changed] cells placed or resized for the banned cells, $count cells decomposed, [dict size $touched] nets touched"
+puts "eco: [dict size $changed] cells placed or resized for the banned cells, $count cells decomposed, [dict size $absorbed] inverters absorbed, [dict size $touched] nets touched"
 
 # Only the new and resized cells are legalized: every other cell is locked in its place.
 proc legalize_changed {changed} {
@@ -181,6 +294,146 @@ require_legal_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners 7_eco_sized
+
+# Area recovery. Repair buffers of the frozen layout that the new slack no longer needs are removed,
+# and then frozen cells are sized down, within the changes that the replacement left of the
+# specification's 4%. A share of the limit is kept for the cells that legalization shifts.
+if {$eco_area_recovery} {
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]] && [$inst isPlaced]} {
+      incr placed
+    }
+  }
+  set frozen_placed [expr {$placed - [dict size $changed] + [llength $banned_names] + [dict size $absorbed]}]
+  set recovery_left [expr {int($frozen_placed * $eco_change_share / 100.0) - [dict size $absorbed]}]
+  puts "eco: $frozen_placed frozen instances, $recovery_left changes left for area recovery"
+
+  # Buffers off the clock tree, the ports and the scan chains, whose output keeps this much setup
+  # slack at the slow corner and hold slack at the fast one, largest first. Only a buffer between
+  # few pins that lie close together is taken, because its driver then takes the load at once.
+  proc removable_buffers {changed setup_floor hold_floor max_fanout max_span} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] || [dict exists $changed [$inst getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] eq "CLOCK" || [$input getSigType] eq "CLOCK"
+          || [llength [$input getBTerms]] || [llength [$output getBTerms]]} {
+        continue
+      }
+      if {[llength [$output getITerms]] > $max_fanout + 1 || [llength [$input getITerms]] > $max_fanout + 1} {
+        continue
+      }
+      set kept 0
+      set xs {}
+      set ys {}
+      foreach iterm [concat [$input getITerms] [$output getITerms]] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] in {SCD SCE CLK GATE} || [[$load getMaster] isBlock]} {
+          set kept 1
+        }
+        lappend xs [[$load getBBox] xMin]
+        lappend ys [[$load getBBox] yMin]
+      }
+      set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      if {$kept || $span > $max_span} {
+        continue
+      }
+      set pin [get_pins [string map {\[ \\[ \] \\]} [$inst getName]]/X]
+      if {[get_property $pin slack_max] < $setup_floor || [get_property $pin slack_min] < $hold_floor} {
+        continue
+      }
+      lappend found [list [$inst getName] [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]]
+    }
+    return [lmap entry [lsort -integer -decreasing -index 1 $found] { lindex $entry 0 }]
+  }
+
+  global_route -start_incremental
+  set buffers [lrange [removable_buffers $changed $eco_recovery_setup_floor $eco_recovery_hold_floor \
+    $eco_recovery_fanout $eco_recovery_span] 0 [expr {$recovery_left - 1}]]
+  set recovered_nets {}
+  foreach name $buffers {
+    set inst [$block findInst $name]
+    foreach pin {A X} {
+      lappend recovered_nets [[[$inst findITerm $pin] getNet] getName]
+    }
+  }
+  # an empty list would take out every buffer of the design
+  if {[llength $buffers]} {
+    remove_buffers {*}[lmap name $buffers { string map {\[ \\[ \] \\]} $name }]
+  }
+  puts "eco: [llength $buffers] repair buffers removed"
+  set recovery_left [expr {$recovery_left - [llength $buffers]}]
+
+  # Downsizing: the replacement parts are free, and of the frozen cells only the candidates with the
+  # most area to give and this much setup slack may change.
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $changed [$inst getName]] || [$inst isDoNotTouch] || [$master isBlock]
+        || [regexp {^sg13g2_(fill|tie|antenna|s?lgcp|dlygate|buf)} [$master getName]] || ![regexp {_([248]|16)$} [$master getName]]} {
+      continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin [get_pins [string map {\[ \\[ \] \\]} [$inst getName]]/[[$output getMTerm] getName]]
+    if {[get_property $pin slack_max] < $eco_recovery_setup_floor} {
+      continue
+    }
+    lappend candidates [list $inst [expr {[$master getWidth] * [$master getHeight]}]]
+  }
+  set sizable {}
+  foreach entry [lrange [lsort -integer -decreasing -index 1 $candidates] 0 [expr {$recovery_left - 1}]] {
+    dict set sizable [[lindex $entry 0] getName] [[[lindex $entry 0] getMaster] getName]
+  }
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && ![dict exists $sizable [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  repair_timing -recover_power 100 -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  set resized 0
+  dict for {name master} $sizable {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: area recovery removed $name, which only sizing may change"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+      dict set changed $name 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend recovered_nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  puts "eco: $resized frozen cells sized down"
+
+  legalize_changed $changed
+  require_legal_placement
+  foreach name [lsort -unique $recovered_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_corners 7_eco_recovered
+}
 
 detailed_route -output_drc $results/7_eco_drc.rpt -verbose 1
 check_antennas -report_file $results/7_eco_antennas.rpt
