@@ -110,7 +110,7 @@ proc build_chain {name pin net driver stages} {
     set fraction [expr {double($stage) / $stages}]
     lassign [clear_of_macros [microns [expr {$start_x + $fraction * ($end_x - $start_x)}]] \
       [microns [expr {$start_y + $fraction * ($end_y - $start_y)}]]] x y
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_$stage]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_driver_$stage]
     $inst setLocation [expr {int(round([on_sites $x] * $dbu))}] [expr {int(round($y * $dbu))}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $feed
