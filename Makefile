@@ -431,31 +431,86 @@ flat-timing:
 em:
 	python3 scripts/check_em.py $(BUILD)/signoff/$(PARTITION)$(VARIANT) $(BUILD)/signoff/$(TOP)$(VARIANT) $(TECH_LEF)
 
-# Hand-off views of both levels, frozen and after the ECO
+# Hand-off views of both levels, frozen and after the ECO, in $(HANDOFF)/VARIANT/LEVEL. The
+# netlists, each corner's parasitics and each mode's constraints are written from the level's final
+# layout; GDS, DEF, LEF and Liberty are copies of what the flow and the ECO wrote.
 HANDOFF := $(BUILD)/handoff
+MODES := func shift
+handoff_views = $(1).gds $(1).def $(1).lef $(1).v $(1)_lvs.v $(foreach c,$(CORNERS),$(1)_$(c).lib $(1)_$(c).spef) \
+	$(foreach m,$(MODES),$(1)_$(m).sdc)
+FROZEN_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Sign-off extracts with OpenROAD's extractor from the final DEF, and so do the hand-off parasitics.
+HANDOFF_EXTRACT = openroad -threads $(THREADS) -no_splash -exit -log $(1) flow/lib/handoff.tcl
+
+# $(1) level, $(2) variant, $(3) the level's results, $(4) its environment, $(5) its macro LEFs,
+# $(6) its slow Liberty, $(7) technology LEF, $(8) extraction rules
+define handoff_rules
+$(3)/handoff_copies.stamp: $(3)/6_final.gds $(3)/6_final.lef $(foreach c,$(CORNERS),$(3)/6_final_$(c).lib) FORCE
+	$$(call write_stamp,$$@,$(3)/6_final.gds $(3)/6_final.def $(3)/6_final.lef $(foreach c,$(CORNERS),$(3)/6_final_$(c).lib),)
+
+$(HANDOFF)/$(2)/$(1)/$(1).gds: $(3)/handoff_copies.stamp FORCE
+	$$(call run_stage,$$<,$$@,mkdir -p $(HANDOFF)/$(2)/$(1) && cp $(3)/6_final.gds $$@ && cp $(3)/6_final.def $(HANDOFF)/$(2)/$(1)/$(1).def && \
+	  cp $(3)/6_final.lef $(HANDOFF)/$(2)/$(1)/$(1).lef $(foreach c,$(CORNERS),&& cp $(3)/6_final_$(c).lib $(HANDOFF)/$(2)/$(1)/$(1)_$(c).lib))
+
+$(3)/handoff_netlists.stamp: $(3)/6_final.odb $(6) FORCE
+	$$(call write_stamp,$$@,$(3)/6_final.odb flow/lib/handoff.tcl $(FLOW_LIB) $(6) flow/$(1)/setup.tcl tools/tools.mk,$$(THREADS))
+
+$(HANDOFF)/$(2)/$(1)/$(1).v: $(3)/handoff_netlists.stamp FORCE
+	$$(call run_stage,$$<,$$@,$$(call $(4),$(1)) HANDOFF_DIR=$(HANDOFF)/$(2)/$(1) HANDOFF_STEP=netlists \
+	  $$(call LAYOUT_RUN,flow/lib/handoff.tcl,$(3)/handoff_netlists.log) > /dev/null 2>&1 || { tail -20 $(3)/handoff_netlists.log; exit 1; })
+	@grep -h '^handoff:' $(3)/handoff_netlists.log
+
+$(3)/handoff_parasitics.stamp: $(3)/6_final.odb $(5) FORCE
+	$$(call write_stamp,$$@,$(3)/6_final.def $(7) $(CELL_LEF) $(5) $(8) flow/lib/handoff.tcl $(FLOW_LIB) flow/$(1)/setup.tcl,$$(THREADS))
+
+$(HANDOFF)/$(2)/$(1)/$(1)_slow.spef: $(3)/handoff_parasitics.stamp FORCE
+	$$(call run_stage,$$<,$$@,$$(call $(4),$(1)) TECH_LEF=$(7) EXTRACTION_RULES=$(8) HANDOFF_DIR=$(HANDOFF)/$(2)/$(1) HANDOFF_STEP=parasitics \
+	  $$(call HANDOFF_EXTRACT,$(3)/handoff_parasitics.log) > /dev/null 2>&1 || { tail -20 $(3)/handoff_parasitics.log; exit 1; })
+	@grep -h '^handoff:' $(3)/handoff_parasitics.log
+
+# each mode's constraints checked against the netlist and written, then read back alone
+$(3)/handoff_%.stamp: $(HANDOFF)/$(2)/$(1)/$(1).v $(HANDOFF)/$(2)/$(1)/$(1)_slow.spef FORCE
+	$$(call write_stamp,$$@,$(HANDOFF)/$(2)/$(1)/$(1).v $(HANDOFF)/$(2)/$(1)/$(1)_slow.spef constraints/$(1)/$$*.sdc /opt/signoff/sdc.tcl \
+	  $(6) flow/lib/handoff.tcl $(FLOW_LIB) flow/$(1)/setup.tcl tools/tools.mk,$$*)
+
+$(HANDOFF)/$(2)/$(1)/$(1)_%.sdc: $(3)/handoff_%.stamp FORCE
+	$$(call run_stage,$$<,$$@,for step in constraints recheck; do \
+	  $$(call $(4),$(1)) HANDOFF_DIR=$(HANDOFF)/$(2)/$(1) HANDOFF_STEP=$$$$step MODE=$$* MODE_SDC=constraints/$(1)/$$*.sdc \
+	  $$(call LAYOUT_RUN,flow/lib/handoff.tcl,$(3)/handoff_$$*_$$$$step.log) > /dev/null 2>&1 || { tail -20 $(3)/handoff_$$*_$$$$step.log; exit 1; }; done)
+	@grep -h -E '^handoff:|^worst slack' $(3)/handoff_$$*_constraints.log $(3)/handoff_$$*_recheck.log
+
+HANDOFF_TARGETS += $(HANDOFF)/$(2)/$(1)/$(1).gds $(HANDOFF)/$(2)/$(1)/$(1).v $(HANDOFF)/$(2)/$(1)/$(1)_slow.spef \
+	$(foreach m,$(MODES),$(HANDOFF)/$(2)/$(1)/$(1)_$(m).sdc)
+HANDOFF_FILES += $(addprefix $(HANDOFF)/$(2)/$(1)/,$(call handoff_views,$(1)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level),frozen,$(BUILD)/$(level),layout_env,$(LAYOUT_LEFS_$(level)),$(call layout_libs_$(level),slow),$(TECH_LEF),$(FROZEN_RULES))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level),eco,$(BUILD)/$(level)_eco,eco_env,$(ECO_LEFS_$(level)),$(call eco_libs_$(level),slow),$(KIT)/sg13g2_tech.lef,$(KIT)/IHP_rcx_patterns.rules)))
+.SECONDARY: $(foreach level,$(LEVELS),$(foreach m,$(MODES),$(BUILD)/$(level)/handoff_$(m).stamp $(BUILD)/$(level)_eco/handoff_$(m).stamp))
+
 .PHONY: handoff
-handoff: gds views top-views eco
-	@mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/6_final.def $(HANDOFF)/$$level.def; \
-	  cp constraints/$$level/func.sdc $(HANDOFF)/$${level}_func.sdc; \
-	  cp constraints/$$level/shift.sdc $(HANDOFF)/$${level}_shift.sdc; \
-	done
-	cp $(PARTITION_LEF) $(HANDOFF)/$(PARTITION).lef
-	cp $(TOP_LEF) $(HANDOFF)/$(TOP).lef
-	for c in $(CORNERS); do cp $(call partition_lib,$$c) $(HANDOFF)/$(PARTITION)_$$c.lib; done
-	for c in $(CORNERS); do cp $(call top_lib,$$c) $(HANDOFF)/$(TOP)_$$c.lib; done
-	cp $(BUILD)/$(PARTITION)/6_final.spef $(HANDOFF)/$(PARTITION).spef
-	cp $(BUILD)/$(TOP)/6_final.spef $(HANDOFF)/$(TOP).spef
-	@mkdir -p $(HANDOFF)/eco
-	for level in $(LEVELS); do \
-	  for kind in gds v def spef lef; do cp $(BUILD)/$${level}_eco/6_final.$$kind $(HANDOFF)/eco/$$level.$$kind; done; \
-	  for c in $(CORNERS); do cp $(BUILD)/$${level}_eco/6_final_$$c.lib $(HANDOFF)/eco/$${level}_$$c.lib; done; \
-	  cp constraints/$$level/func.sdc $(HANDOFF)/eco/$${level}_func.sdc; \
-	  cp constraints/$$level/shift.sdc $(HANDOFF)/eco/$${level}_shift.sdc; \
-	done
+handoff: $(HANDOFF_TARGETS)
+	@missing=0; for view in $(HANDOFF_FILES); do \
+	  if [ ! -s $$view ]; then echo "handoff: missing $$view"; missing=1; fi; done; \
+	  [ $$missing = 0 ] && echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF)"
+
+# cells and area by unit, from a synthesis that keeps every module border
+UNITS := $(BUILD)/units
+
+$(UNITS)/%/1_synth.v: FORCE
+	@mkdir -p $(dir $@)
+	@$(call synth_env,$*) STAGE_DIR=$(UNITS)/$* $(call SYNTH_UNITS_RUN,$(UNITS)/$*/1_synth) > $(UNITS)/$*/1_synth.log 2>&1 && $(call SYNTH_SUMMARY,$(UNITS)/$*/1_synth) || { tail -20 $(UNITS)/$*/1_synth.log; exit 1; }
+
+.PHONY: unit-size worst-paths
+unit-size: $(foreach level,$(LEVELS),$(UNITS)/$(level)/1_synth.v $(BUILD)/$(level)/1_synth.v)
+	python3 scripts/unit_size.py --blackbox $(PARTITION) --out $(UNITS)/unit_size.rst \
+	  $(foreach level,$(LEVELS),$(UNITS)/$(level)/1_synth.v=$(BUILD)/$(level)/1_synth.v)
+
+# the twenty worst setup paths at the slow corner and hold paths at the fast one of each sign-off
+# run, by unit and cause
+worst-paths:
+	python3 scripts/worst_paths.py $(foreach name,$(SIGNOFF_NAMES),$(BUILD)/signoff/$(name)) --out $(BUILD)/worst_paths.rst
 
 # cells and area by unit, from a synthesis that keeps every module border
 UNITS := $(BUILD)/units
