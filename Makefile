@@ -495,6 +495,18 @@ handoff: $(HANDOFF_TARGETS)
 	  if [ ! -s $$view ]; then echo "handoff: missing $$view"; missing=1; fi; done; \
 	  [ $$missing = 0 ] && echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF)"
 
+# clock insertion delay and skew of each level and variant at each corner, on the hand-off parasitics
+CLOCK_REPORTS := $(BUILD)/clock
+.PHONY: clock-report
+clock-report: handoff
+	@mkdir -p $(CLOCK_REPORTS)
+	$(foreach level,$(LEVELS),$(foreach c,$(CORNERS),\
+	  $(call layout_env,$(level)) CORNER=$(c) SPEF=$(HANDOFF)/frozen/$(level)/$(level)_$(c).spef REPORT=$(CLOCK_REPORTS)/frozen_$(level)_$(c).rpt \
+	    $(call LAYOUT_RUN,scripts/clock_report.tcl,$(CLOCK_REPORTS)/frozen_$(level)_$(c).log) > /dev/null 2>&1 && \
+	  $(call eco_env,$(level)) CORNER=$(c) SPEF=$(HANDOFF)/eco/$(level)/$(level)_$(c).spef REPORT=$(CLOCK_REPORTS)/eco_$(level)_$(c).rpt \
+	    $(call LAYOUT_RUN,scripts/clock_report.tcl,$(CLOCK_REPORTS)/eco_$(level)_$(c).log) > /dev/null 2>&1 &&)) true
+	cat $(CLOCK_REPORTS)/*.rpt
+
 # cells and area by unit, from a synthesis that keeps every module border
 UNITS := $(BUILD)/units
 
