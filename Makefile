@@ -507,6 +507,11 @@ clock-report: handoff
 	    $(call LAYOUT_RUN,scripts/clock_report.tcl,$(CLOCK_REPORTS)/eco_$(level)_$(c).log) > /dev/null 2>&1 &&)) true
 	cat $(CLOCK_REPORTS)/*.rpt
 
+# the top's signal pins by edge, for the integration notes
+.PHONY: pin-table
+pin-table: $(BUILD)/$(TOP)/6_final.odb
+	python3 scripts/pin_table.py $(BUILD)/$(TOP)/6_final.def --title "numfor_demod signal pins" --out doc/pins.rst
+
 # cells and area by unit, from a synthesis that keeps every module border
 UNITS := $(BUILD)/units
 

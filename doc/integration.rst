@@ -4,113 +4,329 @@ Integration notes
 Numfor-DEMOD is delivered as one hardened block, ``numfor_demod``, that
 contains four placed copies of the hardened partition ``carrier_demod``. The
 chip sees only the top's ports (Numfor-DEMOD interface, Top-level ports).
+Figures below come from run 6 of the run records, the databases of
+``make -j2 signoff`` on a clean checkout, unless another run is named.
+
+Variants
+--------
+
+Two variants of the block are delivered. The frozen variant was signed off
+with the kit as installed. The ECO variant takes the late kit update
+(Numfor-DEMOD specification, Late kit update): it holds none of the banned
+cells and is timed with the updated kit's Liberty, technology LEF and
+extraction rules, which ``make kit`` builds into ``build/kit`` from the
+installed kit. A chip built with the updated kit must use the ECO variant,
+read with ``build/kit``; the frozen variant belongs to the kit as installed.
+Both have the same outline, pins, pin order and clock tree. The ECO variant
+is not signed off: its partition misses the 52% utilization target (What is
+open, below).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``:
+``make handoff`` writes the views of both levels, frozen and after the ECO,
+into ``build/handoff/<variant>/<level>/``, where the variant is ``frozen`` or
+``eco`` and the level is ``carrier_demod`` or ``numfor_demod``. Every file is
+named after its level. GDS, DEF, LEF and Liberty are copies of what the flow
+and the ECO wrote. The netlists, the parasitics and the constraints are
+written from the level's final layout by ``flow/lib/handoff.tcl``. The target
+fails when any view of the table below is missing or empty. Every row holds
+for both levels and both variants, with the differences named in it. The
+last column names what read the view in run 6 (``make -j2 signoff`` and
+``make handoff`` on a clean checkout) and the release runs.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Partition
-     - Top
+     - Files
+     - Corner or mode
+     - Written by
+     - Read by
    * - GDS
-     - ``carrier_demod.gds``
-     - ``numfor_demod.gds`` (partitions and SRAMs merged)
-   * - Netlist and DEF
-     - ``carrier_demod.v``, ``carrier_demod.def``
-     - ``numfor_demod.v``, ``numfor_demod.def`` (partitions as instances)
+     - ``<level>.gds``
+     -
+     - ``<level>-gds``, ``<level>-eco``
+     - The sign-off run of each level (DRC, LVS). The top's run also reads
+       the partition's GDS.
+   * - DEF
+     - ``<level>.def``
+     -
+     - ``<level>-final``, ``<level>-eco``
+     - The sign-off run of each level, as its layout (placement, routing,
+       grid, IR drop, parasitics, timing, and the netlists that the run
+       writes for itself). Each ECO run also reads the frozen DEF, to compare.
    * - LEF abstract
-     - ``carrier_demod.lef``
-     - ``numfor_demod.lef``
-   * - Liberty, one file per corner
-     - ``carrier_demod_{slow,typ,fast}.lib``
-     - ``numfor_demod_{slow,typ,fast}.lib``
+     - ``<level>.lef``
+     -
+     - ``views``, ``top-views``, ``<level>-eco``
+     - The partition's: the top's layout and the top's sign-off run. The
+       top's: nothing.
+   * - Liberty
+     - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+     - ``views``, ``top-views``, ``<level>-eco``
+     - The partition's: the top's layout and the top's sign-off run, one
+       corner per timing session. The top's: nothing.
+   * - Netlist for simulation and timing
+     - ``<level>.v``
+     -
+     - ``handoff``
+     - The constraint check of ``make handoff``. No sign-off check: sign-off
+       writes its own netlist from the DEF.
+   * - Netlist for LVS
+     - ``<level>_lvs.v``
+     -
+     - ``handoff``
+     - Nothing. Sign-off's LVS compares the GDS with a netlist that it writes
+       from the DEF.
    * - Parasitics
-     - ``carrier_demod.spef``
-     - ``numfor_demod.spef``
+     - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
+     - maximum, nominal and minimum RC
+     - ``handoff``
+     - The slow file: the constraint check of ``make handoff``. Otherwise
+       nothing: sign-off extracts its own in the same way.
    * - Constraints
-     - ``carrier_demod_{func,shift}.sdc``
-     - ``numfor_demod_{func,shift}.sdc``
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - ``func``, ``shift``
+     - ``handoff``
+     - Read back by the constraint check of ``make handoff``. Sign-off reads
+       ``constraints/<level>/<mode>.sdc``, from which these are written.
 
-The corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The Liberty views of both levels are written one corner
-per session from constraints without the driving cell of the slow library.
-They leave out the path exceptions that name a ``-through`` or ``-to`` point,
-so they may be slightly pessimistic at those paths. The
-parasitics are extracted with the flow's nominal rules; sign-off extracts its
-own at each corner.
+The netlist for simulation and timing leaves out the cells without a signal
+pin, whose LEF class is ``CORE SPACER`` (``sg13g2_fill_*`` and
+``sg13g2_decap_*``), as the sign-off command's own netlist does. The antenna
+diodes stay, because the parasitics hold their pins. The kit has no well-tap
+or end-cap cells. The netlist for LVS keeps every cell and names the supply
+pins.
+
+The parasitics are extracted with the kit's rules
+(``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``, and
+``build/kit/IHP_rcx_patterns.rules`` after the ECO) in the way sign-off
+extracts them. These rules hold a nominal model only, so the maximum and
+minimum RC corners take its capacitance times 1.12 and 0.88, with resistance
+unchanged. The slow corner is timed with the maximum RC and the fast corner
+with the minimum.
+
+The constraints are the project's SDC of each mode, read against the netlist
+for simulation with the slow corner's parasitics and written out by the
+timer. Every object query of the source must match in that netlist, pattern
+by pattern, and the written file must then read back in the same way. The port
+budgets name the register whose clock arrival is nearest the mean at the slow
+corner as their reference pin, so the written files need no helper script.
+Comments and the reasons for exceptions are not carried over, and are kept in
+``constraints/``. The Liberty views of both levels are written one corner per
+session from the functional constraints without the slow library's driving
+cell, and leave out the path exceptions that name a ``-through`` or ``-to``
+point, so they may be slightly pessimistic at those paths.
 
 After the late kit update (Numfor-DEMOD specification, Late kit update) the
-same views of both levels, taken through the ECO, are written into
-``build/handoff/eco/`` under the same names. They are timed with the updated
-kit, whose banned cells they no longer hold. Chip integration must read them
-with the updated technology LEF and Liberty (``build/kit``), which
-``make kit`` builds from the installed kit.
+``eco`` views hold none of the banned cells and are timed with the updated
+kit. Chip integration must read them with the updated technology LEF and
+Liberty in ``build/kit``, which ``make kit`` builds from the installed kit.
 
 Placement
 ---------
 
-The block is a 4:1 rectangle (Numfor-DEMOD specification, Floorplan) placed
-with its south edge toward the channelizer and its north edge toward the FEC
-decoder, unrotated. Sample and configuration pins are on the south edge,
-LLR pins on the north edge, and clocks, resets, strobe and scan on the west
-edge. Signals use Metal1 to TopMetal1 inside the block, and chip routing over
-the block may use TopMetal2 only where the block's grid leaves room.
+The block is a 4:1 rectangle of 5,640 x 1,410 um (Numfor-DEMOD
+specification, Floorplan), placed unrotated (orientation N) with its south
+edge toward the channelizer and its north edge toward the FEC decoder. The
+four partitions stand in one row, 1,360 x 1,050 um each, between a south
+strip of 220 um and a north strip of 140 um. Signals use Metal1 to TopMetal1
+inside the block. Chip routing may cross the block only on TopMetal2, between
+the block's supply straps.
 
-The block's GDS holds fill cells, and no metal or Activ fill shapes. The
-partitions' rows are filled whole; in the top's strips and channels fill
-cells stand only in the 9.6 um columns of a row that hold logic, so the rest
-of the strips is empty of front-end layers. The kit's density rules were not
-run on the block (sign-off notes that density was not checked): density fill
-is left to the chip's own fill step, which may cover the block's empty
-stretches.
+Sample, configuration and reference pins are on the south edge, LLR pins on
+the north edge, and clocks, resets, strobe and scan on the west edge. The
+pins are 0.2 x 0.72 um on Metal4 (south and north) or 0.72 x 0.2 um on
+Metal3 or Metal5 (west), on the routing grid:
+
+.. include:: pins.rst
 
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS`` at 1.2 V nominal. The block's grid ends
-in TopMetal2 straps, which are its supply pins. The static IR-drop limit of 3%
-is shared as 1.5% inside the partitions and 1.5% in the top's grid, measured
-from the TopMetal2 pins, so the chip grid must deliver the supply at those
-pins with its own drop budgeted separately.
+The supplies are ``VDD`` and ``VSS`` at 1.2 V nominal. The block's supply
+pins are its TopMetal2 straps: horizontal, 4 um wide, running the whole width
+of the die from x = 2.4 to 5,639.0 um, every 75.6 um for each net: 19
+``VSS`` straps centred from y = 23.78 to 1,384.58 um, and 18 ``VDD`` straps
+37.8 um above each of the first 18. The chip's grid joins them in TopMetal2 at the
+block's west and east edges, or by straps of its own on TopMetal2 over them.
+The static IR-drop limit of 3% is shared as 1.5% inside the partitions and
+1.5% in the top's grid, measured from the TopMetal2 pins, so the chip grid
+must deliver the supply at those pins with its own drop budgeted separately.
+Run 6 gives 0.062% and 0.075% (frozen) and 0.068% and 0.078% (ECO).
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk_core`` (133 MHz) and ``clk_ref`` (10 MHz) are asynchronous to each
-other. Both must run while a reset is applied, because the reset
-synchronizers assert and release on their clocks. At power-up, hold both
-resets until ``clk_ref`` has made at least four rising edges. Minimum reset
-lengths and effects are in the interface manual (Resets).
+other. Each clock pin drives one tree, which reaches the partitions' clock
+pins ahead of the top's registers by the partitions' own insertion delay.
+The table gives the clock's arrival at the registers, from the pin, at each
+corner (``make clock-report``, on the hand-off parasitics of run 6; slow
+with the maximum RC, fast with the minimum). Skew is the spread between the
+earliest and latest register of the level, and the port registers are those
+next to the block's signal pins.
+
+.. list-table:: Clock insertion delay and skew (ns)
+   :header-rows: 1
+
+   * - Clock and registers
+     - Variant
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``, top registers, mean (min to max)
+     - frozen
+     - 3.261 (3.007 to 3.577)
+     - 2.103 (1.975 to 2.249)
+     - 1.441 (1.379 to 1.498)
+   * - ``clk_core``, top registers, mean (min to max)
+     - ECO
+     - 3.388 (3.120 to 3.726)
+     - 2.183 (2.046 to 2.338)
+     - 1.493 (1.420 to 1.552)
+   * - ``clk_core``, port registers, min to max
+     - frozen
+     - 3.180 to 3.420
+     - 2.068 to 2.171
+     - 1.418 to 1.471
+   * - ``clk_core``, port registers, min to max
+     - ECO
+     - 3.306 to 3.547
+     - 2.147 to 2.248
+     - 1.468 to 1.528
+   * - ``clk_core``, partition clock pins, min to max
+     - frozen
+     - 1.748 to 1.944
+     - 1.165 to 1.290
+     - 0.833 to 0.916
+   * - ``clk_core``, partition clock pins, min to max
+     - ECO
+     - 1.816 to 2.011
+     - 1.210 to 1.334
+     - 0.865 to 0.946
+   * - ``clk_core`` inside a partition, from its pin, mean (min to max)
+     - frozen
+     - 1.439 (1.291 to 1.566)
+     - 0.897 (0.814 to 1.004)
+     - 0.582 (0.526 to 0.678)
+   * - ``clk_core`` inside a partition, from its pin, mean (min to max)
+     - ECO
+     - 1.488 (1.337 to 1.615)
+     - 0.926 (0.842 to 1.038)
+     - 0.598 (0.542 to 0.701)
+   * - ``clk_core``, skew of the top's registers
+     - frozen, ECO
+     - 0.570, 0.606
+     - 0.274, 0.292
+     - 0.119, 0.132
+   * - ``clk_core``, skew inside a partition
+     - frozen, ECO
+     - 0.275, 0.277
+     - 0.190, 0.197
+     - 0.152, 0.159
+   * - ``clk_ref``, registers, mean (min to max)
+     - frozen
+     - 0.722 (0.711 to 0.729)
+     - 0.456 (0.447 to 0.460)
+     - 0.303 (0.297 to 0.306)
+   * - ``clk_ref``, registers, mean (min to max)
+     - ECO
+     - 0.754 (0.741 to 0.761)
+     - 0.476 (0.467 to 0.481)
+     - 0.315 (0.308 to 0.318)
+
+The partition's SRAMs are clocked ahead of its registers on purpose
+(specification, Clock trees): 0.43 to 0.58 ns at the slow corner and 0.17 to
+0.24 ns at the fast corner in run 6. The top's SRAMs sit on its tree like
+registers.
 
 Port timing
 -----------
 
-The budgets are the specification's: ``smp_*`` inputs arrive at most 3.4 ns
-after ``clk_core`` at the block's registers, ``llr_ready`` at most 3.0 ns,
-and the ``llr_*`` outputs need at most 3.0 ns outside the block. Inputs are
-driven by the equivalent of ``sg13g2_buf_4`` and outputs see 10 fF. All these
-ports are registered next to the pins.
+The port budgets are those of the sign-off constraints
+(``constraints/numfor_demod/func.sdc``). Each external delay counts from the
+clock at the block's registers, taken at the register whose arrival is
+nearest the mean at the slow corner, so the chip must add the block's
+insertion delay above to its own clock arrival at the pins.
 
-``hop_strobe`` is sampled by ``clk_ref``. ``rst_core_n`` and ``rst_ref_n`` are
-asynchronous inputs.
+.. list-table:: Port budgets in func
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``smp_data``, ``smp_valid``, ``smp_tag`` (inputs)
+     - ``clk_core``
+     - arrive at most 3.4 ns after the clock, hold 0 ns
+   * - ``llr_ready`` (input)
+     - ``clk_core``
+     - arrives at most 3.0 ns after the clock, hold 0 ns
+   * - ``llr_data``, ``llr_tag``, ``llr_valid`` (outputs)
+     - ``clk_core``
+     - need at most 3.0 ns outside, hold 0 ns
+   * - ``hop_strobe`` (input)
+     - ``clk_ref``
+     - arrives at most 30 ns after the clock, and passes a synchronizer
+   * - ``rst_core_n``, ``rst_ref_n`` (inputs)
+     - none
+     - asynchronous; at most 7.0 ns of wire to the synchronizers, no hold
+   * - ``scan_in`` (inputs), ``scan_out`` (outputs)
+     - ``clk_core``, ``scan_out[0]`` on ``clk_ref``
+     - 1.0 ns at the tester's pins, timed in shift only
+
+Inputs are driven by the equivalent of ``sg13g2_buf_4`` and outputs see
+10 fF. The sample and LLR ports are registered next to the pins.
+``scan_en`` and ``scan_mode`` are held at 0 in functional operation.
+
+Reset
+-----
+
+Both clocks must run while a reset is applied, because the reset
+synchronizers assert and release on their clocks. At power-up, hold both
+resets low until ``clk_ref`` has made at least four rising edges. After
+that, ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and
+``rst_ref_n`` for at least 4 ``clk_ref`` cycles; each may then be released
+alone. The core leaves reset on the third rising edge of ``clk_core`` after
+its pin rises, and a sample beat is taken from the fourth (Numfor-DEMOD
+interface, Resets).
 
 Test
 ----
 
 Every register is on one of ten scan chains (``scan_in[9:0]`` to
-``scan_out[9:0]``): chains 0 and 1 hold the top's registers, chains 2 to 9
-the partitions' (two each, west to east). In shift mode ``scan_en`` and
-``scan_mode`` are 1 and both clocks run at 25 MHz. The few ``clk_ref``
-registers sit at the end of chain 0 behind a lockup latch. SRAM BIST inputs
-are tied off.
+``scan_out[9:0]``). Chains 0 and 1 hold the top's registers, 1,316 and 1,311
+long, and chains 2 to 9 the partitions', two in each partition from west to
+east, 1,646 long each. The ``clk_ref`` registers sit at the end of chain 0
+behind a lockup latch, so chain 0 ends on ``clk_ref``. In shift mode
+``scan_en`` and ``scan_mode`` are 1, both clocks run in phase at 25 MHz,
+clock gates are transparent through their test enable, and the resets follow
+their pins, which must be held high. SRAM BIST inputs are tied off. The chain
+lengths and shift come from ``scripts/scan_shift.py`` on the final netlists
+of run 6.
 
-Bring-up
---------
+Fill and density
+----------------
 
-After reset, write the plan, the reference SRAM, each carrier's registers and
-the contexts that the plan uses, then ``PLAN_CTRL``, before the first hop
-strobe (Numfor-DEMOD interface, Address map).
+The block's GDS holds fill cells, and no metal or Activ fill shapes. The
+partitions' rows are filled whole; in the top's strips and channels fill
+cells stand only in the 9.6 um columns of a row that hold logic, so the rest
+of the strips is empty of front-end layers. The kit's density rules were not
+run on the block (the sign-off command notes that density was not checked),
+so density fill and its check are left to the chip, whose fill step may
+cover the block's empty stretches.
+
+What is open
+------------
+
+* The ECO variant's partition holds 57.12% utilization against the 52%
+  target (run 6), so the ECO variant is not signed off. No allowed
+  replacement of the banned cells within the 4% change limit can go below
+  56.48% in the frozen outline (``make eco-bound``).
+* Density was not checked at either level.
+* The hand-off constraints lose the comments and the reasons for
+  exceptions, which stay in ``constraints/``, and their port budgets name
+  one reference register chosen at the slow corner, where sign-off chooses
+  one for each corner.
