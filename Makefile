@@ -156,10 +156,13 @@ LAST_NETLIST := $(BUILD)/$(PARTITION)/3_place.v
 $(PARTITION)-equivalence: $(BUILD)/$(PARTITION)/3_place.odb
 	$(call EQUIV_CHECK,$(PARTITION),$(LAST_NETLIST),$(BUILD)/$(PARTITION)/1_synth.stages,$(BUILD)/$(PARTITION)/equivalence,$(CELL_SLOW_LIB) $(foreach m,$(MACROS_$(PARTITION)),$(call sram_slow_lib,$(m))),$(RTL_$(PARTITION)))
 
-# partition views for the top, each corner in a session of its own
+# partition views for the top, each corner in a session of its own, on that corner's parasitics
+# once the partition is routed
+VIEW_RC := $(if $(filter 6_final,$(VIEW_STAGE)),$(BUILD)/$(PARTITION)/rc/$(PARTITION)_slow.spef)
+
 define view_rules
-$(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).stamp: $(BUILD)/$(PARTITION)/$(VIEW_STAGE).odb FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(PARTITION)/$(VIEW_STAGE).odb flow/lib/views.tcl $(FLOW_LIB) $$(call layout_libs_$(PARTITION),$(1)) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/clock.tcl constraints/$(PARTITION)/func.sdc tools/tools.mk,$(1))
+$(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).stamp: $(BUILD)/$(PARTITION)/$(VIEW_STAGE).odb $$(VIEW_RC) FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(PARTITION)/$(VIEW_STAGE).odb $$(VIEW_RC:_slow.spef=_$(1).spef) flow/lib/views.tcl $(FLOW_LIB) $$(call layout_libs_$(PARTITION),$(1)) flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/clock.tcl constraints/$(PARTITION)/func.sdc tools/tools.mk,$(1))
 
 $(call partition_lib,$(1)): $(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call layout_env,$(PARTITION)) CORNER=$(1) VIEW_STAGE=$(VIEW_STAGE) $$(call LAYOUT_RUN,flow/lib/views.tcl,$(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(PARTITION)/$(VIEW_STAGE)_$(1).log; exit 1; })
@@ -176,8 +179,8 @@ TOP_LEF := $(BUILD)/$(TOP)/6_final.lef
 TOP_VIEWS := $(TOP_LEF) $(foreach c,$(CORNERS),$(call top_lib,$(c)))
 
 define top_view_rules
-$(BUILD)/$(TOP)/6_final_$(1).stamp: $(BUILD)/$(TOP)/6_final.odb FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(TOP)/6_final.odb flow/lib/views.tcl $(FLOW_LIB) $$(call layout_libs_$(TOP),$(1)) flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl constraints/$(TOP)/func.sdc tools/tools.mk,$(1))
+$(BUILD)/$(TOP)/6_final_$(1).stamp: $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(TOP)/rc/$(TOP)_slow.spef FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(TOP)/rc/$(TOP)_$(1).spef flow/lib/views.tcl $(FLOW_LIB) $$(call layout_libs_$(TOP),$(1)) flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl constraints/$(TOP)/func.sdc tools/tools.mk,$(1))
 
 $(call top_lib,$(1)): $(BUILD)/$(TOP)/6_final_$(1).stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call layout_env,$(TOP)) CORNER=$(1) VIEW_STAGE=6_final $$(call LAYOUT_RUN,flow/lib/views.tcl,$(BUILD)/$(TOP)/6_final_$(1).log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(TOP)/6_final_$(1).log; exit 1; })
@@ -305,8 +308,8 @@ $(BUILD)/$(1)_eco/6_final.gds.stamp: $(BUILD)/$(1)_eco/6_final.odb $$(ECO_INPUTS
 $(BUILD)/$(1)_eco/6_final.gds: $(BUILD)/$(1)_eco/6_final.gds.stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call stream_eco_gds,$(1)) > $(BUILD)/$(1)_eco/6_final.gds.log 2>&1 || { tail -20 $(BUILD)/$(1)_eco/6_final.gds.log; exit 1; })
 
-$(BUILD)/$(1)_eco/6_final_%.stamp: $(BUILD)/$(1)_eco/6_final.odb FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)_eco/6_final.odb flow/lib/views.tcl $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc tools/tools.mk,$$*)
+$(BUILD)/$(1)_eco/6_final_%.stamp: $(BUILD)/$(1)_eco/6_final.odb $(BUILD)/$(1)_eco/rc/$(1)_slow.spef FORCE
+	$$(call write_stamp,$$@,$(BUILD)/$(1)_eco/6_final.odb $(BUILD)/$(1)_eco/rc/$(1)_$$*.spef flow/lib/views.tcl $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc tools/tools.mk,$$*)
 
 $(BUILD)/$(1)_eco/6_final_%.lib: $(BUILD)/$(1)_eco/6_final_%.stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call eco_env,$(1)) CORNER=$$* VIEW_STAGE=6_final $$(call LAYOUT_RUN,flow/lib/views.tcl,$(BUILD)/$(1)_eco/6_final_$$*.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)_eco/6_final_$$*.log; exit 1; })
@@ -319,6 +322,36 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 .SECONDARY: $(foreach level,$(LEVELS),$(foreach c,$(CORNERS),$(BUILD)/$(level)_eco/6_final_$(c).stamp))
+
+# Each final layout extracted at each corner as sign-off extracts it, from the kit's nominal rules
+# with capacitance times 1.12 at the slow corner and 0.88 at the fast one, and timed on those
+# parasitics. The views of the final layouts read them too.
+RC_EXTRACT = openroad -threads $(THREADS) -no_splash -exit -log $(1) flow/lib/handoff.tcl
+FROZEN_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# $(1) level, $(2) its results, $(3) its environment, $(4) its macro LEFs, $(5) technology LEF,
+# $(6) extraction rules
+define rc_rules
+$(2)/rc.stamp: $(2)/6_final.odb FORCE
+	$$(call write_stamp,$$@,$(2)/6_final.def $(5) $(CELL_LEF) $(4) $(6) flow/lib/handoff.tcl $(FLOW_LIB),$$(THREADS))
+
+$(2)/rc/$(1)_slow.spef: $(2)/rc.stamp FORCE
+	$$(call run_stage,$$<,$$@,$$(call $(3),$(1)) TECH_LEF=$(5) EXTRACTION_RULES=$(6) HANDOFF_DIR=$(2)/rc HANDOFF_STEP=parasitics \
+	  $$(call RC_EXTRACT,$(2)/rc.log) > /dev/null 2>&1 || { tail -20 $(2)/rc.log; exit 1; })
+
+$(2)/6_final_rc.stamp: $(2)/rc/$(1)_slow.spef FORCE
+	$$(call write_stamp,$$@,$(2)/6_final.odb $(foreach c,slow fast,$(2)/rc/$(1)_$(c).spef) flow/lib/corners.tcl $(FLOW_LIB) flow/$(1)/setup.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS))
+
+$(2)/6_final_rc.corners.rpt: $(2)/6_final_rc.stamp FORCE
+	$$(call run_stage,$$<,$$@,$$(call $(3),$(1)) $$(call LAYOUT_RUN,flow/lib/corners.tcl,$(2)/6_final_rc.log) > /dev/null 2>&1 || { tail -20 $(2)/6_final_rc.log; exit 1; })
+	@cat $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level),$(BUILD)/$(level),layout_env,$(LAYOUT_LEFS_$(level)),$(TECH_LEF),$(FROZEN_RULES))))
+$(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level),$(BUILD)/$(level)_eco,eco_env,$(ECO_LEFS_$(level)),$(KIT)/sg13g2_tech.lef,$(KIT)/IHP_rcx_patterns.rules)))
+
+.PHONY: rc-corners
+rc-corners: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final_rc.corners.rpt $(BUILD)/$(level)_eco/6_final_rc.corners.rpt)
 
 # no banned cell in either ECO netlist, and under 4% of each level's placed instances changed
 # beyond the banned cells' replacements
@@ -387,13 +420,13 @@ ci-checks: ci-flow kit
 signoff: signoff-frozen signoff-eco
 	$(MAKE) own-checks flat-timing
 	$(MAKE) own-checks flat-timing VARIANT=_eco
-	$(MAKE) eco-checks correlation
+	$(MAKE) eco-checks rc-corners correlation
 
 # the flow's extracted slack against sign-off's, within 2% of the period
 .PHONY: correlation
 correlation:
 	python3 scripts/slack_correlation.py --out $(BUILD)/correlation.rst \
-	  $(foreach name,$(SIGNOFF_NAMES),$(name)=$(BUILD)/$(name)/6_final.corners.rpt,$(BUILD)/signoff/$(name)/report.json)
+	  $(foreach name,$(SIGNOFF_NAMES),$(name)=$(BUILD)/$(name)/6_final_rc.corners.rpt,$(BUILD)/signoff/$(name)/report.json)
 
 signoff-$(PARTITION): gds views
 	$(call signoff_run,$(PARTITION),$(PARTITION),$(RECORD))
@@ -438,8 +471,6 @@ HANDOFF := $(BUILD)/handoff
 MODES := func shift
 handoff_views = $(1).gds $(1).def $(1).lef $(1).v $(1)_lvs.v $(foreach c,$(CORNERS),$(1)_$(c).lib $(1)_$(c).spef) \
 	$(foreach m,$(MODES),$(1)_$(m).sdc)
-FROZEN_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
 # Sign-off extracts with OpenROAD's extractor from the final DEF, and so do the hand-off parasitics.
 HANDOFF_EXTRACT = openroad -threads $(THREADS) -no_splash -exit -log $(1) flow/lib/handoff.tcl
 

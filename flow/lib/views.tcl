@@ -10,7 +10,12 @@ read_db $results/$stage.odb
 # The views leave out the boundary's driving cells, whose delay the top would count a second time.
 proc set_driving_cell {args} {}
 source $env(PLATFORM_DIR)/setRC.tcl
-if {[file exists $results/$stage.spef]} {
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+  read_constraints $env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $results/rc/${design}_$corner.spef
+} elseif {[file exists $results/$stage.spef]} {
   set ::clock_tree_built 1
   read_constraints $env(SDC)
   set_propagated_clock [all_clocks]
