@@ -552,23 +552,6 @@ $(UNITS)/%/1_synth.v: FORCE
 
 .PHONY: unit-size worst-paths
 unit-size: $(foreach level,$(LEVELS),$(UNITS)/$(level)/1_synth.v $(BUILD)/$(level)/1_synth.v)
-	python3 scripts/unit_size.py --blackbox $(PARTITION) --out $(UNITS)/unit_size.rst \
-	  $(foreach level,$(LEVELS),$(UNITS)/$(level)/1_synth.v=$(BUILD)/$(level)/1_synth.v)
-
-# the twenty worst setup paths at the slow corner and hold paths at the fast one of each sign-off
-# run, by unit and cause
-worst-paths:
-	python3 scripts/worst_paths.py $(foreach name,$(SIGNOFF_NAMES),$(BUILD)/signoff/$(name)) --out $(BUILD)/worst_paths.rst
-
-# cells and area by unit, from a synthesis that keeps every module border
-UNITS := $(BUILD)/units
-
-$(UNITS)/%/1_synth.v: FORCE
-	@mkdir -p $(dir $@)
-	@$(call synth_env,$*) STAGE_DIR=$(UNITS)/$* $(call SYNTH_UNITS_RUN,$(UNITS)/$*/1_synth) > $(UNITS)/$*/1_synth.log 2>&1 && $(call SYNTH_SUMMARY,$(UNITS)/$*/1_synth) || { tail -20 $(UNITS)/$*/1_synth.log; exit 1; }
-
-.PHONY: unit-size worst-paths
-unit-size: $(foreach level,$(LEVELS),$(UNITS)/$(level)/1_synth.v $(BUILD)/$(level)/1_synth.v)
 	python3 scripts/unit_size.py --blackbox $(PARTITION) --out doc/unit_size.rst \
 	  $(foreach level,$(LEVELS),$(UNITS)/$(level)/1_synth.v=$(BUILD)/$(level)/1_synth.v)
 

@@ -583,6 +583,21 @@ Partition ports are registered inside the partition and driven by registers
 next to its pins in the top, and long top wires are registered at least
 every 1.4 mm.
 
+Timing views
+~~~~~~~~~~~~
+
+Every timing step of the flow reads the views that sign-off reads: the flow
+platform's cell Liberty at each corner, the kit's SRAM Liberty, and after the
+late kit update the generated kit. The final layouts are extracted at each
+corner as sign-off extracts them, from the kit's nominal rules with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, and
+the final reports and the Liberty views of both levels are timed on those
+parasitics. Only the repair during routing cannot follow: the router's
+repair on extracted parasitics takes one rules file for both corners, so it
+works on the nominal rules, and the final reports show what sign-off sees.
+The flow's final slack and sign-off's agree within 2% of the period at both
+levels, frozen and after the ECO (run 7 of the run records).
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
