@@ -420,11 +420,11 @@ ci-checks: ci-flow kit
 signoff: signoff-frozen signoff-eco
 	$(MAKE) own-checks flat-timing
 	$(MAKE) own-checks flat-timing VARIANT=_eco
-	$(MAKE) eco-checks rc-corners correlation
+	$(MAKE) eco-checks correlation
 
 # the flow's extracted slack against sign-off's, within 2% of the period
 .PHONY: correlation
-correlation:
+correlation: rc-corners
 	python3 scripts/slack_correlation.py --out $(BUILD)/correlation.rst \
 	  $(foreach name,$(SIGNOFF_NAMES),$(name)=$(BUILD)/$(name)/6_final_rc.corners.rpt,$(BUILD)/signoff/$(name)/report.json)
 
