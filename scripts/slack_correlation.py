@@ -5,7 +5,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser(
-    description="Compare the flow's extracted slack with sign-off's, setup at the slow corner and hold at the fast one in func.")
+    description="Compare the flow's extracted slack with sign-off's, setup checks at the slow corner and hold checks at the fast one in func.")
 parser.add_argument("pairs", nargs="+", metavar="NAME=CORNERS.rpt,REPORT.json",
                     help="a configuration, the flow's corners report of its final stage and its sign-off report")
 parser.add_argument("--share", type=float, default=2.0, help="largest gap, in percent of the period")
@@ -41,14 +41,18 @@ def signoff_slack(path):
         period = float(report["figures"]["period_ns"])
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise CorrelationError(f"{path}: no slack check or period ({error})")
+    # the flow's worst slack counts every check of its kind, so sign-off's is taken over the same
     found = {}
+    kinds = {"setup": ("setup", "recovery", "output_setup"), "hold": ("hold", "removal", "output_hold")}
+    corners = {"setup": "slow_", "hold": "fast_"}
     for item in items:
-        for name, key in (("setup/func/slow_", "setup"), ("hold/func/fast_", "hold")):
-            if item["name"].startswith(name):
+        check, _, rest = item["name"].partition("/")
+        for key, checks in kinds.items():
+            if check in checks and rest.startswith(f"func/{corners[key]}"):
                 match = re.match(r"(-?[0-9.]+) ns", item["text"])
                 if not match:
                     raise CorrelationError(f"{path}: cannot read '{item['text']}'")
-                found[key] = float(match.group(1))
+                found[key] = min(found.get(key, 1e9), float(match.group(1)))
     if set(found) != {"setup", "hold"}:
         raise CorrelationError(f"{path}: setup at slow or hold at fast in func is missing")
     return found["setup"], found["hold"], period
