@@ -4,7 +4,7 @@ Integration notes
 Numfor-DEMOD is delivered as one hardened block, ``numfor_demod``, that
 contains four placed copies of the hardened partition ``carrier_demod``. The
 chip sees only the top's ports (Numfor-DEMOD interface, Top-level ports).
-Figures below come from run 6 of the run records, the databases of
+Figures below come from run 7 of the run records, the databases of
 ``make -j2 signoff`` on a clean checkout, unless another run is named.
 
 Variants
@@ -32,8 +32,8 @@ and the ECO wrote. The netlists, the parasitics and the constraints are
 written from the level's final layout by ``flow/lib/handoff.tcl``. The target
 fails when any view of the table below is missing or empty. Every row holds
 for both levels and both variants, with the differences named in it. The
-last column names what read the view in run 6 (``make -j2 signoff`` and
-``make handoff`` on a clean checkout) and the release runs.
+last column names what read the view in run 7 (``make -j2 signoff`` and
+``make handoff`` on a clean checkout) and the release runs (run 8).
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,8 @@ block's west and east edges, or by straps of its own on TopMetal2 over them.
 The static IR-drop limit of 3% is shared as 1.5% inside the partitions and
 1.5% in the top's grid, measured from the TopMetal2 pins, so the chip grid
 must deliver the supply at those pins with its own drop budgeted separately.
-Run 6 gives 0.062% and 0.075% (frozen) and 0.068% and 0.078% (ECO).
+Run 7 gives 0.062% in the partition and 0.072% in the top (frozen), and
+0.062% and 0.075% after the ECO.
 
 Clocks
 ------
@@ -164,7 +165,7 @@ Clocks
 other. Each clock pin drives one tree, which reaches the partitions' clock
 pins ahead of the top's registers by the partitions' own insertion delay.
 The table gives the clock's arrival at the registers, from the pin, at each
-corner (``make clock-report``, on the hand-off parasitics of run 6; slow
+corner (``make clock-report``, on the hand-off parasitics of run 7; slow
 with the maximum RC, fast with the minimum). Skew is the spread between the
 earliest and latest register of the level, and the port registers are those
 next to the block's signal pins.
@@ -179,34 +180,34 @@ next to the block's signal pins.
      - Fast
    * - ``clk_core``, top registers, mean (min to max)
      - frozen
-     - 3.261 (3.007 to 3.577)
-     - 2.103 (1.975 to 2.249)
-     - 1.441 (1.379 to 1.498)
+     - 3.437 (3.120 to 3.734)
+     - 2.200 (2.014 to 2.352)
+     - 1.497 (1.388 to 1.556)
    * - ``clk_core``, top registers, mean (min to max)
      - ECO
-     - 3.388 (3.120 to 3.726)
-     - 2.183 (2.046 to 2.338)
-     - 1.493 (1.420 to 1.552)
+     - 3.560 (3.226 to 3.888)
+     - 2.277 (2.081 to 2.444)
+     - 1.546 (1.431 to 1.613)
    * - ``clk_core``, port registers, min to max
      - frozen
-     - 3.180 to 3.420
-     - 2.068 to 2.171
-     - 1.418 to 1.471
+     - 3.267 to 3.623
+     - 2.103 to 2.280
+     - 1.438 to 1.520
    * - ``clk_core``, port registers, min to max
      - ECO
-     - 3.306 to 3.547
-     - 2.147 to 2.248
-     - 1.468 to 1.528
+     - 3.379 to 3.763
+     - 2.174 to 2.365
+     - 1.484 to 1.573
    * - ``clk_core``, partition clock pins, min to max
      - frozen
-     - 1.748 to 1.944
-     - 1.165 to 1.290
-     - 0.833 to 0.916
+     - 1.889 to 2.006
+     - 1.239 to 1.326
+     - 0.876 to 0.942
    * - ``clk_core``, partition clock pins, min to max
      - ECO
-     - 1.816 to 2.011
-     - 1.210 to 1.334
-     - 0.865 to 0.946
+     - 1.950 to 2.075
+     - 1.279 to 1.372
+     - 0.903 to 0.971
    * - ``clk_core`` inside a partition, from its pin, mean (min to max)
      - frozen
      - 1.439 (1.291 to 1.566)
@@ -217,11 +218,31 @@ next to the block's signal pins.
      - 1.488 (1.337 to 1.615)
      - 0.926 (0.842 to 1.038)
      - 0.598 (0.542 to 0.701)
+   * - ``clk_core`` inside a partition, port registers, min to max
+     - frozen
+     - 1.291 to 1.479
+     - 0.814 to 0.928
+     - 0.527 to 0.606
+   * - ``clk_core`` inside a partition, port registers, min to max
+     - ECO
+     - 1.337 to 1.523
+     - 0.842 to 0.955
+     - 0.542 to 0.621
+   * - ``clk_core`` inside a partition, SRAM clock pins ahead of the registers' mean
+     - frozen
+     - 0.433 to 0.576
+     - 0.266 to 0.367
+     - 0.168 to 0.241
+   * - ``clk_core`` inside a partition, SRAM clock pins ahead of the registers' mean
+     - ECO
+     - 0.448 to 0.602
+     - 0.274 to 0.381
+     - 0.171 to 0.250
    * - ``clk_core``, skew of the top's registers
      - frozen, ECO
-     - 0.570, 0.606
-     - 0.274, 0.292
-     - 0.119, 0.132
+     - 0.614, 0.663
+     - 0.338, 0.362
+     - 0.169, 0.182
    * - ``clk_core``, skew inside a partition
      - frozen, ECO
      - 0.275, 0.277
@@ -229,18 +250,18 @@ next to the block's signal pins.
      - 0.152, 0.159
    * - ``clk_ref``, registers, mean (min to max)
      - frozen
-     - 0.722 (0.711 to 0.729)
-     - 0.456 (0.447 to 0.460)
-     - 0.303 (0.297 to 0.306)
+     - 0.339 (0.339 to 0.341)
+     - 0.212 (0.211 to 0.212)
+     - 0.135 (0.135 to 0.136)
    * - ``clk_ref``, registers, mean (min to max)
      - ECO
-     - 0.754 (0.741 to 0.761)
-     - 0.476 (0.467 to 0.481)
-     - 0.315 (0.308 to 0.318)
+     - 0.358 (0.357 to 0.359)
+     - 0.222 (0.221 to 0.223)
+     - 0.142 (0.142 to 0.143)
 
 The partition's SRAMs are clocked ahead of its registers on purpose
 (specification, Clock trees): 0.43 to 0.58 ns at the slow corner and 0.17 to
-0.24 ns at the fast corner in run 6. The top's SRAMs sit on its tree like
+0.24 ns at the fast corner in run 7. The top's SRAMs sit on its tree like
 registers.
 
 Port timing
@@ -305,7 +326,7 @@ behind a lockup latch, so chain 0 ends on ``clk_ref``. In shift mode
 clock gates are transparent through their test enable, and the resets follow
 their pins, which must be held high. SRAM BIST inputs are tied off. The chain
 lengths and shift come from ``scripts/scan_shift.py`` on the final netlists
-of run 6.
+of run 7.
 
 Fill and density
 ----------------
@@ -322,7 +343,7 @@ What is open
 ------------
 
 * The ECO variant's partition holds 57.12% utilization against the 52%
-  target (run 6), so the ECO variant is not signed off. No allowed
+  target (run 7), so the ECO variant is not signed off. No allowed
   replacement of the banned cells within the 4% change limit can go below
   56.48% in the frozen outline (``make eco-bound``).
 * Density was not checked at either level.

@@ -534,17 +534,23 @@ hold, with the library figures below.
      - the pin must be clocked at least 0.17 ns ahead of the registers
    * - Tree delay at the fast corner against the slow corner
      - both
-     - 0.39 (register mean 0.52 ns against 1.35 ns), so 0.17 ns at the fast
-       corner is 0.44 ns at the slow corner
-   * - Input setup: a setup of the SRAM inputs of up to 0.85 ns, and the
-       longest write path of 5.6 ns
+     - about 0.4 (register mean 0.58 ns against 1.44 ns), so 0.17 ns at the
+       fast corner is about 0.44 ns at the slow corner
+   * - Input setup: a setup of the SRAM inputs of up to 0.85 ns, and write
+       paths of up to 5.6 ns
      - slow
-     - loses the lead, about 2 ns of slack remain
+     - loses the lead
 
 The lead is rounded up to 0.5 ns. The read path gains it and the SRAM inputs'
 hold gains about 0.2 ns of it at the fast corner, while the write paths, which
-have the most slack of the three, lose it. The SRAMs of the top sit on its
+had the most slack of the three, lose it. The SRAMs of the top sit on its
 tree like registers, with no lead.
+
+In the routed partition of run 7 the SRAMs are clocked 0.43 to 0.58 ns ahead
+of the registers' mean at the slow corner and 0.17 to 0.24 ns at the fast
+corner, on the parasitics that sign-off extracts. The worst read path then
+has 1.58 ns of slack at the slow corner, the worst write path 1.23 ns, and
+the SRAM inputs' hold 0.12 ns at the fast corner.
 
 Sizes and margins
 -----------------
@@ -737,6 +743,21 @@ south strip beside the strobe synchronizer. The sample pins, ingress,
 configuration decoder, reference server and reference SRAM sit at the middle
 of the south strip, and the LLR pins and the merge at the middle of the north
 strip.
+
+.. figure:: images/carrier_demod.png
+
+   The partition's final placement by unit, with its SRAMs and pins (run 7).
+
+.. figure:: images/numfor_demod.png
+
+   The top, with the four partitions, its strips and its SRAMs (run 7).
+
+.. figure:: images/carrier_demod_congestion.png
+
+   The partition's routing congestion at global route (run 7).
+
+The supply grids of both levels are drawn apart in
+``images/carrier_demod_grid.png`` and ``images/numfor_demod_grid.png``.
 
 Partition signals use Metal1 to Metal5, with a grid of Metal1 rails, Metal5
 straps and TopMetal1 straps and supply pins on TopMetal1. Metal5 straps cross

@@ -141,3 +141,83 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Top fill and the whole sign-off of both levels
+   * - 6
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.758 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0
+     - 0
+     - 469,730
+     - Views, SRAM clock lead and ECO methods, and a correlation gap
+   * - 6
+     - ``numfor_demod``
+     - GDS, SIGNOFF PASS
+     - +1.492 (sign-off)
+     - 0
+     - +0.076 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Views, SRAM clock lead and ECO methods, and a correlation gap
+   * - 6
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF OPEN (utilization)
+     - +0.198 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 0
+     - 0
+     - 551,166
+     - Views, SRAM clock lead and ECO methods, and a correlation gap
+   * - 6
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF OPEN (levels); correlation check failed
+     - +0.953 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Views, SRAM clock lead and ECO methods, and a correlation gap
+   * - 7
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.758 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0
+     - 0
+     - 469,730
+     - Closure: per-corner parasitics, SRAM clock lead, ECO methods and the whole sign-off
+   * - 7
+     - ``numfor_demod``
+     - GDS, SIGNOFF PASS
+     - +1.274 (sign-off)
+     - 0
+     - +0.058 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Closure: per-corner parasitics, SRAM clock lead, ECO methods and the whole sign-off
+   * - 7
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF OPEN (utilization)
+     - +0.198 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 0
+     - 0
+     - 551,166
+     - Closure: per-corner parasitics, SRAM clock lead, ECO methods and the whole sign-off
+   * - 7
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF OPEN (levels: the partition's ECO)
+     - +1.110 (sign-off)
+     - 0
+     - +0.065 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Closure: per-corner parasitics, SRAM clock lead, ECO methods and the whole sign-off
