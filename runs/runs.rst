@@ -221,3 +221,43 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Closure: per-corner parasitics, SRAM clock lead, ECO methods and the whole sign-off
+   * - 8
+     - ``carrier_demod``
+     - release bars, SIGNOFF PASS
+     - +0.758 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0
+     - 0
+     - databases of run 7
+     - Release 1.0
+   * - 8
+     - ``numfor_demod``
+     - release bars, SIGNOFF PASS
+     - +1.274 (sign-off)
+     - 0
+     - +0.058 (sign-off, fast)
+     - 0
+     - 0
+     - databases of run 7
+     - Release 1.0
+   * - 8
+     - ``carrier_demod`` ECO
+     - release bars, SIGNOFF FAIL (utilization)
+     - +0.198 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 0
+     - 0
+     - databases of run 7
+     - Release 1.0
+   * - 8
+     - ``numfor_demod`` ECO
+     - release bars, SIGNOFF FAIL (levels)
+     - +1.110 (sign-off)
+     - 0
+     - +0.065 (sign-off, fast)
+     - 0
+     - 0
+     - databases of run 7
+     - Release 1.0

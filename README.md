@@ -20,8 +20,8 @@ databases.
 
 | Configuration | Status |
 | --- | --- |
-| `carrier_demod` | Signed off: SIGNOFF PASS, and PASS at the release bars |
-| `numfor_demod` | Signed off: SIGNOFF PASS, and PASS at the release bars |
+| `carrier_demod` | Signed off: SIGNOFF PASS (run 7), and SIGNOFF PASS at the release bars (run 8) |
+| `numfor_demod` | Signed off: SIGNOFF PASS (run 7), and SIGNOFF PASS at the release bars (run 8) |
 | `carrier_demod_eco` | Not signed off: SIGNOFF OPEN on its utilization goal alone (57.12% against 52%, listed in `signoff/pending`); the release run fails on that goal alone |
 | `numfor_demod_eco` | Not signed off: SIGNOFF OPEN on its partition's level alone, since its partition's ECO is open; every other check passed; the release run fails on that level alone |
 
@@ -103,8 +103,13 @@ Open:
 - The flow's constraint check during layout counts a query as unmatched only
   when it matches nothing at all; the per-pattern check runs on the
   hand-off netlists.
-- Mutant survivors and further limits are listed in the specification and
-  `doc/interface.rst`.
+- The top's mutants are killed at 86.7% (85% of the control mutants) and
+  the partition's at 100% (90%), above the sign-off bars (run 7). The
+  survivors are lost resets of registers that are flushed during reset,
+  registers that are written before every read, and choices that change only
+  the dwell switch's latency.
+- A fourth hop waiting behind three is outside the design's limits
+  (`doc/interface.rst`).
 
 ## Documents
 
