@@ -113,7 +113,7 @@ for simulation with the slow corner's parasitics and written out by the
 timer. Every object query of the source must match in that netlist, pattern
 by pattern, and the written file must then read back in the same way. The port
 budgets name the register whose clock arrival is nearest the mean at the slow
-corner as their reference pin, so the written files need no helper script.
+corner as their reference pin, so the written files stand alone.
 Comments and the reasons for exceptions are not carried over, and are kept in
 ``constraints/``. The Liberty views of both levels are written one corner per
 session from the functional constraints without the slow library's driving
