@@ -22,7 +22,7 @@ databases.
 | --- | --- |
 | `carrier_demod` | Signed off: SIGNOFF PASS (run 7), and SIGNOFF PASS at the release bars (run 8) |
 | `numfor_demod` | Signed off: SIGNOFF PASS (run 7), and SIGNOFF PASS at the release bars (run 8) |
-| `carrier_demod_eco` | Not signed off: SIGNOFF OPEN on its utilization goal alone (57.12% against 52%, listed in `signoff/pending`); the release run fails on that goal alone |
+| `carrier_demod_eco` | Not signed off: SIGNOFF OPEN on its utilization goal alone (57.12% against 52%, listed in `tb/pending`); the release run fails on that goal alone |
 | `numfor_demod_eco` | Not signed off: SIGNOFF OPEN on its partition's level alone, since its partition's ECO is open; every other check passed; the release run fails on that level alone |
 
 The frozen variant of the block is the one signed off for the kit as
@@ -89,7 +89,7 @@ Open:
 - The partition's utilization after the ECO is 57.12% against 52%. Three
   ECO methods were taken (57.47%, 57.15%, 57.12%), and no allowed
   replacement of the banned cells with 4% of the placed instances changed
-  can go below 56.48% (`make eco-bound`). Listed in `signoff/pending`; the
+  can go below 56.48% (`make eco-bound`). Listed in `tb/pending`; the
   ECO's top is open only through this row at its partition's level.
 - The kit's density rules were not run at either level (the sign-off
   command notes that density was not checked), and the GDS holds no metal or
