@@ -845,3 +845,143 @@ and a frozen table that keeps ports, pins, pin order, outline and the clock
 tree. ``scripts/banned_cells.py`` shows that no banned cell is left in either
 netlist, and ``scripts/eco_changes.py`` counts the instances changed beyond
 the replacements against 4% of each level's placed instances.
+
+Area recovery
+-------------
+
+Release 1.0 takes the kit update as an ECO on a partition that fills 51.40%
+of its core, and no allowed ECO on that database meets the 52% target
+(bound 56.48%, run 7). Release 1.1 recovers area in the partition's RTL and
+flow, freezes it again in the same outline and takes the ECO on the new
+databases. The top's RTL does not change.
+
+Budget
+~~~~~~
+
+The core of 1,415,190 um2 holds at 52% 735,900 um2 of cells and macros. The
+three SRAMs take 257,211 um2, so at most 478,700 um2 of standard cells may
+stand after the ECO, and 464,500 um2 at 51%, which leaves the ECO's own
+repair some room. Run 7's frozen partition placed 469,730 um2 of standard
+cells, and its ECO added 81,400 um2 (17%), almost all of it in the
+replacements of 9,363 banned cells. A replacement costs the ECO 12.7 um2 for
+an ``a22oi_1``, 7.3 um2 for an ``o21ai_1`` and 5.4 um2 for an ``a21oi_1``
+(``make eco-bound``). The frozen partition therefore has to come to about
+400,000 um2, or to fewer banned cells in proportion. A register costs about
+66 um2 placed (the scan flip-flop, 63.5 um2, and its share of the clock
+tree), and an ``a22oi_1`` 10.8 um2 frozen and 12.7 um2 more after the ECO.
+
+.. list-table:: Run 7's partition by kind of cell (placed, standard cells)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+   * - Scan flip-flops
+     - 3,292
+     - 209,213
+   * - Logic
+     - 21,202
+     - 209,817
+   * - Buffers and inverters of synthesis and repair
+     - 6,134
+     - 40,922
+   * - Clock tree and clock gates
+     - 749
+     - 9,065
+   * - Tie cells (480 of them on the reset pins of registers without a reset)
+     - 647
+     - 4,696
+
+Changes
+~~~~~~~
+
+Each candidate was checked against the RTL and the synthesis report of each
+unit. The function, the ports, ``FFE_TAPS`` and the names that the
+specification's limits use do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Expected saving
+   * - ``u_lms``
+     - The back-rotated error is used only for its two signs, once a symbol.
+       Two multipliers, shared over c3 and c4, form the real part's sign at
+       the end of c3 and the imaginary part's at the end of c4, in place of
+       four multipliers in c3. Both operands hold symbol ``n``'s values in
+       c3 and c4 (error from the end of c2, phasor from the end of the last
+       c4), and the FFE reads the signs at the end of the next c1.
+     - two 13 x 9 multipliers, about 10,000 um2 and 400 banned cells
+   * - ``u_ffe``
+     - Each lane registers its real and imaginary sums in place of its four
+       real products.
+     - about 76 registers
+   * - ``u_ffe``, ``u_sequencer``
+     - One sample window in place of the header and replay windows, if the
+       slots at the header-to-replay boundary can wait for the last header
+       update without a change of results
+     - 192 registers and the window select of every operand
+   * - ``u_dfe``
+     - The multiply-accumulate registers its complex sums in place of four
+       products.
+     - about 42 registers
+   * - Flow
+     - The 480 registers without a reset take their reset level from one
+       tie cell through the buffer tree that repair builds, in place of one
+       tie cell each.
+     - about 3,000 um2
+
+Candidates left as they are:
+
+* ``u_demapper`` already forms one label bit a cycle over four of the five
+  cycles. Its eight candidate metrics serve one bit, so halving them would
+  need eight cycles a symbol.
+* ``u_refs`` keeps two banks of four reference words, because the next
+  dwell's words arrive while the live dwell's header pass and replay still
+  read theirs. The partition has no spare SRAM port for them.
+* ``u_context`` exchanges its two tap banks in one cycle at the dwell
+  switch. With one bank the switch would write the old context back and read
+  the new one in series, which adds at least nine cycles to the measured 14
+  and breaks the partition's share of 17 cycles.
+* The buffer trees of the scan enable (599 buffers) and of the reset (504)
+  follow from the Liberty fanout limit of 8 and stay.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+The recurrence keeps its five cycles, so one symbol per slot and 26.6 Msym/s
+stay, and the dwell switch is not touched. Only work outside the
+recurrence moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Recurrence (unchanged)
+     - LMS back-rotation
+     - FFE and DFE multiply-accumulate
+   * - c0
+     - derotation
+     - idle
+     - products and their complex sums, registered each cycle
+   * - c1
+     - feedback subtraction, slicing
+     - idle
+     - as c0
+   * - c2
+     - phase detection, error registered
+     - idle
+     - as c0
+   * - c3
+     - loop filter
+     - real part: eI C - eQ S, sign registered
+     - as c0
+   * - c4
+     - NCO lookup, phasor registered
+     - imaginary part: eQ C + eI S, sign registered
+     - as c0; FFE output saturated
+
+Results and their timing at the units' outputs are the same as before, so
+the LLR stream, back-pressure, the header replay and the behaviour under
+reset do not change.
