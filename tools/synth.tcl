@@ -25,7 +25,9 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $env(SDC)
 
-synthesize -stages $out/1_synth.stages
+# Area is the goal beside the clock. The routed partition has met the clock with about 0.7 ns
+# more than the synthesis estimate leaves, and the high effort keeps the better of two builds.
+synthesize -effort high -goal area -stages $out/1_synth.stages
 write_netlist $out/1_synth.v
 
 report_cell_usage > $out/1_synth.cells.rpt
