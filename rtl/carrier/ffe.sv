@@ -181,16 +181,14 @@ module ffe #(
     assign tap_data[24*k +: 24] = lane_tap_new[24*(k % Lanes) +: 24];
   end
 
-  // multiply-accumulate lanes; the four real products of each lane are registered apart,
-  // and one accumulator takes the complex sums of all lanes, starting from the rounding
-  // constant, so that the output needs only the saturation
+  // multiply-accumulate lanes; each lane registers its complex product, and one accumulator
+  // takes the products of all lanes, starting from the rounding constant, so that the output
+  // needs only the saturation
   logic        lane_clk;
   logic [23:0] mac_tap [Lanes];
   logic [15:0] mac_sample [Lanes];
-  logic [19:0] product_ii [Lanes];
-  logic [19:0] product_qq [Lanes];
-  logic [19:0] product_iq [Lanes];
-  logic [19:0] product_qi [Lanes];
+  logic [19:0] product_real [Lanes];
+  logic [20:0] product_imag [Lanes];
   logic [25:0] lane_real [Lanes];
   logic [25:0] lane_imag [Lanes];
   logic [25:0] acc_i;
@@ -208,29 +206,35 @@ module ffe #(
     logic signed [11:0] tap_q;
     logic signed [7:0]  sample_i;
     logic signed [7:0]  sample_q;
+    logic signed [19:0] product_ii;
+    logic signed [19:0] product_qq;
+    logic signed [19:0] product_iq;
+    logic signed [19:0] product_qi;
 
     assign tap_i = mac_tap[j][11:0];
     assign tap_q = mac_tap[j][23:12];
     assign sample_i = mac_sample[j][7:0];
     assign sample_q = mac_sample[j][15:8];
-    assign lane_real[j] = 26'(signed'(product_ii[j])) - 26'(signed'(product_qq[j]));
-    assign lane_imag[j] = 26'(signed'(product_iq[j])) + 26'(signed'(product_qi[j]));
+    assign product_ii = tap_i * sample_i;
+    assign product_qq = tap_q * sample_q;
+    assign product_iq = tap_i * sample_q;
+    assign product_qi = tap_q * sample_i;
+    assign lane_real[j] = 26'(signed'(product_real[j]));
+    assign lane_imag[j] = 26'(signed'(product_imag[j]));
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
         mac_tap[j] <= 24'd0;
         mac_sample[j] <= 16'd0;
-        product_ii[j] <= 20'd0;
-        product_qq[j] <= 20'd0;
-        product_iq[j] <= 20'd0;
-        product_qi[j] <= 20'd0;
+        product_real[j] <= 20'd0;
+        product_imag[j] <= 21'd0;
       end else begin
         mac_tap[j] <= lane_used[j] ? lane_tap_new[24*j +: 24] : 24'd0;
         mac_sample[j] <= lane_used[j] ? lane_ahead[j] : 16'd0;
-        product_ii[j] <= tap_i * sample_i;
-        product_qq[j] <= tap_q * sample_q;
-        product_iq[j] <= tap_i * sample_q;
-        product_qi[j] <= tap_q * sample_i;
+        // ii - qq stays within +-522,240 and fits 20 bits; iq + qi reaches 2^19 with taps and
+        // samples at their negative limits
+        product_real[j] <= product_ii - product_qq;
+        product_imag[j] <= 21'(product_iq) + 21'(product_qi);
       end
     end
   end
