@@ -298,10 +298,9 @@ module carrier_demod #(
   logic [3:0] ki;
   logic [3:0] llr_shift;
   logic       window_clear;
-  logic       shift_a;
-  logic       take_a;
-  logic       shift_b;
-  logic       take_b;
+  logic       window_shift;
+  logic       window_take;
+  logic       preload_take;
   logic       sym_space;
   logic       slot_active;
   logic [4:0] phase_onehot;
@@ -309,15 +308,14 @@ module carrier_demod #(
   logic       adjust_multiply;
   logic       adjust_phase;
   logic       adjust_lookup;
-  logic       ahead_pass2;
   logic [2:0] ahead_index;
+  logic [3:0] replay_first;
   logic       recur_valid;
   logic       recur_erased;
   logic       recur_header;
   logic [1:0] recur_ref;
   logic       behind_ffe_update;
   logic       behind_dfe_update;
-  logic       behind_pass2;
   logic [2:0] behind_index;
   logic       behind_payload;
   logic       behind_erased;
@@ -350,10 +348,9 @@ module carrier_demod #(
     .item_erased       (item_erased),
     .item_pop          (item_pop),
     .window_clear      (window_clear),
-    .shift_a           (shift_a),
-    .take_a            (take_a),
-    .shift_b           (shift_b),
-    .take_b            (take_b),
+    .window_shift      (window_shift),
+    .window_take       (window_take),
+    .preload_take      (preload_take),
     .live_refs         (live_refs),
     .sym_space         (sym_space),
     .slot_active       (slot_active),
@@ -362,15 +359,14 @@ module carrier_demod #(
     .adjust_multiply   (adjust_multiply),
     .adjust_phase      (adjust_phase),
     .adjust_lookup     (adjust_lookup),
-    .ahead_pass2       (ahead_pass2),
     .ahead_index       (ahead_index),
+    .replay_first      (replay_first),
     .recur_valid       (recur_valid),
     .recur_erased      (recur_erased),
     .recur_header      (recur_header),
     .recur_ref         (recur_ref),
     .behind_ffe_update (behind_ffe_update),
     .behind_dfe_update (behind_dfe_update),
-    .behind_pass2      (behind_pass2),
     .behind_index      (behind_index),
     .behind_payload    (behind_payload),
     .behind_erased     (behind_erased),
@@ -396,13 +392,11 @@ module carrier_demod #(
     .slot_active   (slot_active),
     .phase_onehot  (phase_onehot),
     .window_clear  (window_clear),
-    .shift_a       (shift_a),
-    .take_a        (take_a),
-    .shift_b       (shift_b),
-    .take_b        (take_b),
+    .window_shift  (window_shift),
+    .window_take   (window_take),
+    .preload_take  (preload_take),
     .item_data     (item_data),
-    .ahead_pass2   (ahead_pass2),
-    .behind_pass2  (behind_pass2),
+    .replay_first  (replay_first),
     .behind_update (behind_ffe_update),
     .error_sign    (ffe_sign),
     .taps          (live_ffe),

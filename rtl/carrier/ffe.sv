@@ -7,17 +7,15 @@ module ffe #(
   input  logic                      slot_active,
   input  logic [4:0]                phase_onehot,
 
-  // sample windows
+  // sample window
   input  logic                      window_clear,
-  input  logic                      shift_a,
-  input  logic                      take_a,
-  input  logic                      shift_b,
-  input  logic                      take_b,
+  input  logic                      window_shift,
+  input  logic                      window_take,
+  input  logic                      preload_take,
   input  logic [31:0]               item_data,
 
-  // pass control
-  input  logic                      ahead_pass2,
-  input  logic                      behind_pass2,
+  // pass control; where the first replay symbol is: ahead, next, in the recurrence, behind
+  input  logic [3:0]                replay_first,
   input  logic                      behind_update,
   input  logic [1:0]                error_sign,
 
@@ -36,79 +34,106 @@ module ffe #(
 );
 
   localparam int Lanes = (FFE_TAPS + 4) / 5;
-  localparam int WindowSamples = FFE_TAPS + 6;
+  localparam int Lookahead = FFE_TAPS / 4;
+  localparam int Behind = 3;
+  localparam int WindowSamples = FFE_TAPS + 2 * Behind;
   localparam int WindowSymbols = (WindowSamples + 1) / 2;
   localparam int Slots = 5 * Lanes;
 
-  // sample windows of the header pass (a) and the replay with payload (b)
-  logic [31:0] window_a [WindowSymbols];
-  logic [31:0] window_b [WindowSymbols];
-  logic        window_a_clk;
-  logic        window_b_clk;
+  // sample window, newest symbol first, and a copy of the preload
+  logic [31:0] window [WindowSymbols];
+  logic [31:0] preload [Lookahead+1];
+  logic        window_clk;
+  logic        preload_clk;
+  logic        recall;
+  logic        restore;
 
-  clock_gate u_window_a_gate (
+  assign recall = replay_first[0];
+  assign restore = replay_first[Behind];
+
+  clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (shift_a || window_clear),
+    .enable      (window_shift || window_clear),
     .test_enable (test_enable),
-    .gated_clk   (window_a_clk)
+    .gated_clk   (window_clk)
   );
 
-  clock_gate u_window_b_gate (
-    .clk         (clk),
-    .enable      (shift_b || window_clear),
-    .test_enable (test_enable),
-    .gated_clk   (window_b_clk)
-  );
+  // preload symbols for the positions behind the first replay symbol
+  logic [31:0] refill [WindowSymbols];
 
-  always_ff @(posedge window_a_clk or negedge rst_n) begin
+  for (genvar s = 0; s < WindowSymbols; s++) begin : g_refill
+    if ((s > Behind) && (s - Behind <= Lookahead)) begin : g_preload
+      assign refill[s] = preload[s-Behind];
+    end else begin : g_zero
+      assign refill[s] = 32'd0;
+    end
+  end
+
+  // the buffer does not serve the preload again in the replay, so the first replay shift takes
+  // the newest preload symbol from the copy, and the shift that moves the first replay symbol
+  // behind the recurrence puts the older ones back; until then the oldest positions keep the
+  // header's last symbols for the updates behind
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < WindowSymbols; s++) begin
-        window_a[s] <= 32'd0;
+        window[s] <= 32'd0;
       end
     end else if (window_clear) begin
       for (int s = 0; s < WindowSymbols; s++) begin
-        window_a[s] <= 32'd0;
+        window[s] <= 32'd0;
       end
     end else begin
-      window_a[0] <= take_a ? item_data : 32'd0;
+      if (window_take) begin
+        window[0] <= item_data;
+      end else if (recall) begin
+        window[0] <= preload[0];
+      end else begin
+        window[0] <= 32'd0;
+      end
       for (int s = 1; s < WindowSymbols; s++) begin
-        window_a[s] <= window_a[s-1];
+        window[s] <= (restore && (s > Behind)) ? refill[s] : window[s-1];
       end
     end
   end
 
-  always_ff @(posedge window_b_clk or negedge rst_n) begin
+  // preload copy
+  clock_gate u_preload_gate (
+    .clk         (clk),
+    .enable      (preload_take),
+    .test_enable (test_enable),
+    .gated_clk   (preload_clk)
+  );
+
+  always_ff @(posedge preload_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < WindowSymbols; s++) begin
-        window_b[s] <= 32'd0;
-      end
-    end else if (window_clear) begin
-      for (int s = 0; s < WindowSymbols; s++) begin
-        window_b[s] <= 32'd0;
+      for (int s = 0; s <= Lookahead; s++) begin
+        preload[s] <= 32'd0;
       end
     end else begin
-      window_b[0] <= take_b ? item_data : 32'd0;
-      for (int s = 1; s < WindowSymbols; s++) begin
-        window_b[s] <= window_b[s-1];
+      preload[0] <= item_data;
+      for (int s = 1; s <= Lookahead; s++) begin
+        preload[s] <= preload[s-1];
       end
     end
   end
 
-  // sample i of a window, newest first; the second sample of a symbol is newer
-  logic [15:0] samples_a [WindowSymbols*2];
-  logic [15:0] samples_b [WindowSymbols*2];
+  // sample i, newest first; the second sample of a symbol is newer
+  logic [15:0] samples [WindowSymbols*2];
+  logic [15:0] preload_samples [(Lookahead+1)*2];
 
   for (genvar s = 0; s < WindowSymbols; s++) begin : g_samples
-    assign samples_a[2*s] = window_a[s][31:16];
-    assign samples_a[2*s+1] = window_a[s][15:0];
-    assign samples_b[2*s] = window_b[s][31:16];
-    assign samples_b[2*s+1] = window_b[s][15:0];
+    assign samples[2*s] = window[s][31:16];
+    assign samples[2*s+1] = window[s][15:0];
+  end
+
+  for (genvar s = 0; s <= Lookahead; s++) begin : g_preload_samples
+    assign preload_samples[2*s] = preload[s][31:16];
+    assign preload_samples[2*s+1] = preload[s][15:0];
   end
 
   // pass control, taken when the pass starts at phase 2
-  logic       control_clk;
-  logic       select_ahead;
-  logic       select_behind;
+  logic              control_clk;
+  logic [Behind-1:0] ahead_replay;
 
   clock_gate u_control_gate (
     .clk         (clk),
@@ -119,13 +144,11 @@ module ffe #(
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_ahead <= 1'b0;
-      select_behind <= 1'b0;
+      ahead_replay <= '0;
       lane_update <= 1'b0;
       lane_sign <= 2'd0;
     end else begin
-      select_ahead <= ahead_pass2;
-      select_behind <= behind_pass2;
+      ahead_replay <= replay_first[Behind-1:0];
       lane_update <= behind_update;
       lane_sign <= error_sign;
     end
@@ -136,7 +159,9 @@ module ffe #(
 
   assign issue_select = {phase_onehot[1:0], phase_onehot[4:2]};
 
-  // operand selection, tap k = issue * Lanes + lane
+  // operand selection, tap k = issue * Lanes + lane; while one of the first replay symbols is
+  // ahead, its samples that the window has not reached yet come from the preload copy or are
+  // zero
   logic [23:0] tap_slots [Slots];
   logic [15:0] ahead_slots [Slots];
   logic [15:0] behind_slots [Slots];
@@ -144,8 +169,29 @@ module ffe #(
   for (genvar k = 0; k < Slots; k++) begin : g_slots
     if (k < FFE_TAPS) begin : g_used
       assign tap_slots[k] = taps[24*k +: 24];
-      assign ahead_slots[k] = select_ahead ? samples_b[k] : samples_a[k];
-      assign behind_slots[k] = select_behind ? samples_b[k+6] : samples_a[k+6];
+      assign behind_slots[k] = samples[k+2*Behind];
+
+      // sample k while replay symbol n is ahead
+      logic [15:0] replay_sample [Behind];
+
+      for (genvar n = 0; n < Behind; n++) begin : g_replay
+        if (k / 2 <= n) begin : g_window
+          assign replay_sample[n] = samples[k];
+        end else if (k / 2 - n <= Lookahead) begin : g_preload
+          assign replay_sample[n] = preload_samples[k-2*n];
+        end else begin : g_zero
+          assign replay_sample[n] = 16'd0;
+        end
+      end
+
+      always_comb begin
+        ahead_slots[k] = samples[k];
+        for (int n = 0; n < Behind; n++) begin
+          if (ahead_replay[n]) begin
+            ahead_slots[k] = replay_sample[n];
+          end
+        end
+      end
     end else begin : g_unused
       assign tap_slots[k] = 24'd0;
       assign ahead_slots[k] = 16'd0;

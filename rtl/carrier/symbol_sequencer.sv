@@ -32,10 +32,9 @@ module symbol_sequencer #(
 
   // window control
   output logic         window_clear,
-  output logic         shift_a,
-  output logic         take_a,
-  output logic         shift_b,
-  output logic         take_b,
+  output logic         window_shift,
+  output logic         window_take,
+  output logic         preload_take,
 
   // reference symbols of the live dwell
   input  logic [127:0] live_refs,
@@ -54,8 +53,8 @@ module symbol_sequencer #(
   output logic         adjust_lookup,
 
   // symbol of the engine pass (two ahead of the recurrence)
-  output logic         ahead_pass2,
   output logic [2:0]   ahead_index,
+  output logic [3:0]   replay_first,
 
   // symbol in the recurrence
   output logic         recur_valid,
@@ -66,7 +65,6 @@ module symbol_sequencer #(
   // symbol one behind the recurrence
   output logic         behind_ffe_update,
   output logic         behind_dfe_update,
-  output logic         behind_pass2,
   output logic [2:0]   behind_index,
   output logic         behind_payload,
   output logic         behind_erased,
@@ -79,14 +77,13 @@ module symbol_sequencer #(
   // symbol record fields
   localparam int InfoValid = 0;
   localparam int InfoErased = 1;
-  localparam int InfoPass2 = 2;
-  localparam int InfoIndex = 3;
-  localparam int InfoPayload = 6;
-  localparam int InfoFirst = 7;
-  localparam int InfoLast = 8;
-  localparam int InfoRef = 9;
-  localparam int InfoReplay = 11;
-  localparam int InfoWidth = 12;
+  localparam int InfoIndex = 2;
+  localparam int InfoPayload = 5;
+  localparam int InfoFirst = 6;
+  localparam int InfoLast = 7;
+  localparam int InfoRef = 8;
+  localparam int InfoReplay = 10;
+  localparam int InfoWidth = 11;
 
   // the registers taken at the dwell's hop load at its switch, while the datapath
   // is idle, and the modulation loads at the dwell start
@@ -255,7 +252,9 @@ module symbol_sequencer #(
       new_take_a = !first_of_pass;
       new_index = index + 8'd1;
     end else if (!pass2) begin
-      // replay starts, or the payload when there is no header
+      // replay starts, or the payload when there is no header; without a header the window
+      // already holds the preload and stays
+      new_shift_a = (index != 8'd0);
       new_pass2 = 1'b1;
       new_header_count = index[6:0];
       new_index = 8'd1;
@@ -288,7 +287,6 @@ module symbol_sequencer #(
     info_new = '0;
     info_new[InfoValid] = new_valid;
     info_new[InfoErased] = new_erased;
-    info_new[InfoPass2] = new_pass2;
     info_new[InfoIndex +: 3] = (symbol_index > 8'd7) ? 3'd7 : symbol_index[2:0];
     info_new[InfoPayload] = new_valid && new_payload;
     info_new[InfoFirst] = new_first;
@@ -436,8 +434,13 @@ module symbol_sequencer #(
     end
   end
 
-  // window shifts: preload fills both windows, slots shift at the end of phase 1
+  // window shifts: the preload fills the window, slots shift at the end of phase 1; the
+  // flags keep a header window (a) and a replay window (b)
   logic slot_shift;
+  logic shift_a;
+  logic take_a;
+  logic shift_b;
+  logic take_b;
 
   assign slot_shift = phase_onehot[1];
   assign item_pop = preload_pop || (slot_shift && need_item_q);
@@ -445,6 +448,9 @@ module symbol_sequencer #(
   assign take_a = preload_pop || take_a_q;
   assign shift_b = preload_pop || (slot_shift && shift_b_q);
   assign take_b = preload_pop || take_b_q;
+  assign window_shift = shift_a;
+  assign window_take = take_a || take_b;
+  assign preload_take = preload_pop;
 
   logic flags_a_clk;
   logic flags_b_clk;
@@ -490,8 +496,9 @@ module symbol_sequencer #(
   end
 
   // record fields for the datapath
-  assign ahead_pass2 = info_ahead[InfoPass2];
   assign ahead_index = info_ahead[InfoIndex +: 3];
+  assign replay_first = {info_behind[InfoReplay], info_recur[InfoReplay], info_next[InfoReplay],
+                         info_ahead[InfoReplay]};
 
   assign recur_valid = info_recur[InfoValid];
   assign recur_erased = info_recur[InfoErased];
@@ -500,7 +507,6 @@ module symbol_sequencer #(
 
   assign behind_ffe_update = info_behind[InfoValid] && !info_behind[InfoErased] && (mu_ffe != 4'd15);
   assign behind_dfe_update = info_behind[InfoValid] && !info_behind[InfoErased] && (mu_dfe != 4'd15);
-  assign behind_pass2 = info_behind[InfoPass2];
   assign behind_index = info_behind[InfoIndex +: 3];
   assign behind_payload = info_behind[InfoPayload];
   assign behind_erased = info_behind[InfoErased];
