@@ -30,17 +30,17 @@ module lms #(
 
   localparam int Lanes = (FFE_TAPS + 4) / 5;
 
-  // back-rotated error sign at phase 3
+  // back-rotated error signs, the real part at phase 3 and the imaginary part at phase 4
   logic signed [12:0] error_i;
   logic signed [12:0] error_q;
   logic signed [8:0]  cosine;
   logic signed [8:0]  sine;
-  logic signed [21:0] product_ic;
-  logic signed [21:0] product_qs;
-  logic signed [21:0] product_qc;
-  logic signed [21:0] product_is;
-  logic signed [22:0] back_i;
-  logic signed [22:0] back_q;
+  logic signed [12:0] cosine_operand;
+  logic signed [12:0] sine_operand;
+  logic signed [21:0] cosine_product;
+  logic signed [21:0] sine_product;
+  logic signed [22:0] back;
+  logic               imag_load;
   logic               ffe_sign_clk;
   logic               dfe_sign_clk;
   logic [1:0]         dfe_sign;
@@ -49,25 +49,34 @@ module lms #(
   assign error_q = error[25:13];
   assign cosine = phasor[8:0];
   assign sine = phasor[17:9];
-  assign product_ic = error_i * cosine;
-  assign product_qs = error_q * sine;
-  assign product_qc = error_q * cosine;
-  assign product_is = error_i * sine;
-  assign back_i = product_ic - product_qs;
-  assign back_q = product_qc + product_is;
+  assign cosine_operand = ffe_sign_load ? error_i : error_q;
+  assign sine_operand = ffe_sign_load ? error_q : error_i;
+  assign cosine_product = cosine_operand * cosine;
+  assign sine_product = sine_operand * sine;
+  assign back = ffe_sign_load ? cosine_product - sine_product : cosine_product + sine_product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      imag_load <= 1'b0;
+    end else begin
+      imag_load <= ffe_sign_load;
+    end
+  end
 
   clock_gate u_ffe_sign_gate (
     .clk         (clk),
-    .enable      (ffe_sign_load),
+    .enable      (ffe_sign_load || imag_load),
     .test_enable (test_enable),
     .gated_clk   (ffe_sign_clk)
   );
 
+  // The real sign enters at bit 1 and moves to bit 0 as the imaginary sign enters. The pair
+  // is complete from phase 0 and is read by the feedforward lanes at phase 1 of the next slot.
   always_ff @(posedge ffe_sign_clk or negedge rst_n) begin
     if (!rst_n) begin
       ffe_sign <= 2'd0;
     end else begin
-      ffe_sign <= {back_q < 23'sd0, back_i < 23'sd0};
+      ffe_sign <= {back < 23'sd0, ffe_sign[1]};
     end
   end
 
