@@ -96,12 +96,21 @@ module lms #(
     end
   end
 
-  // feedforward tap steps
+  // feedforward tap steps, each component the sum or the difference of the two inputs,
+  // negated by its own sign
+  logic ffe_signs_differ;
+
+  assign ffe_signs_differ = ffe_lane_sign[0] ^ ffe_lane_sign[1];
+
   for (genvar j = 0; j < Lanes; j++) begin : g_ffe_lane
     logic signed [11:0] tap_i;
     logic signed [11:0] tap_q;
     logic signed [9:0]  sample_i;
     logic signed [9:0]  sample_q;
+    logic signed [9:0]  sum;
+    logic signed [9:0]  difference;
+    logic signed [9:0]  base_i;
+    logic signed [9:0]  base_q;
     logic signed [9:0]  term_i;
     logic signed [9:0]  term_q;
     logic signed [9:0]  step_i;
@@ -111,8 +120,12 @@ module lms #(
     assign tap_q = ffe_tap[24*j+12 +: 12];
     assign sample_i = 10'(signed'(ffe_sample[16*j +: 8]));
     assign sample_q = 10'(signed'(ffe_sample[16*j+8 +: 8]));
-    assign term_i = (ffe_lane_sign[0] ? -sample_i : sample_i) + (ffe_lane_sign[1] ? -sample_q : sample_q);
-    assign term_q = (ffe_lane_sign[1] ? -sample_i : sample_i) - (ffe_lane_sign[0] ? -sample_q : sample_q);
+    assign sum = sample_i + sample_q;
+    assign difference = sample_i - sample_q;
+    assign base_i = ffe_signs_differ ? difference : sum;
+    assign base_q = ffe_signs_differ ? sum : difference;
+    assign term_i = ffe_lane_sign[0] ? -base_i : base_i;
+    assign term_q = ffe_lane_sign[1] ? -base_q : base_q;
     assign step_i = term_i >>> mu_ffe;
     assign step_q = term_q >>> mu_ffe;
     assign ffe_tap_new[24*j +: 12] = ffe_update ? saturate(14'(tap_i) - 14'(step_i)) : tap_i;
@@ -124,6 +137,11 @@ module lms #(
   logic signed [11:0] feedback_q;
   logic signed [10:0] decision_i;
   logic signed [10:0] decision_q;
+  logic               dfe_signs_differ;
+  logic signed [10:0] decision_sum;
+  logic signed [10:0] decision_difference;
+  logic signed [10:0] decision_base_i;
+  logic signed [10:0] decision_base_q;
   logic signed [10:0] product_i;
   logic signed [10:0] product_q;
   logic signed [10:0] feedback_step_i;
@@ -133,8 +151,13 @@ module lms #(
   assign feedback_q = dfe_tap[23:12];
   assign decision_i = 11'(signed'(dfe_decision[9:0]));
   assign decision_q = 11'(signed'(dfe_decision[19:10]));
-  assign product_i = (dfe_sign[0] ? -decision_i : decision_i) + (dfe_sign[1] ? -decision_q : decision_q);
-  assign product_q = (dfe_sign[1] ? -decision_i : decision_i) - (dfe_sign[0] ? -decision_q : decision_q);
+  assign decision_sum = decision_i + decision_q;
+  assign decision_difference = decision_i - decision_q;
+  assign dfe_signs_differ = dfe_sign[0] ^ dfe_sign[1];
+  assign decision_base_i = dfe_signs_differ ? decision_difference : decision_sum;
+  assign decision_base_q = dfe_signs_differ ? decision_sum : decision_difference;
+  assign product_i = dfe_sign[0] ? -decision_base_i : decision_base_i;
+  assign product_q = dfe_sign[1] ? -decision_base_q : decision_base_q;
   assign feedback_step_i = product_i >>> mu_dfe;
   assign feedback_step_q = product_q >>> mu_dfe;
   assign dfe_tap_new[11:0] = dfe_update ? saturate(14'(feedback_i) + 14'(feedback_step_i)) : feedback_i;
