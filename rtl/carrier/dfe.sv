@@ -117,10 +117,8 @@ module dfe (
   logic        mac_clk;
   logic [23:0] mac_tap;
   logic [19:0] mac_decision;
-  logic [21:0] product_ii;
-  logic [21:0] product_qq;
-  logic [21:0] product_iq;
-  logic [21:0] product_qi;
+  logic [22:0] product_i;
+  logic [22:0] product_q;
   logic [24:0] acc_i;
   logic [24:0] acc_q;
 
@@ -128,19 +126,19 @@ module dfe (
   logic signed [11:0] tap_q;
   logic signed [9:0]  decision_i;
   logic signed [9:0]  decision_q;
-  logic signed [24:0] real_part;
-  logic signed [24:0] imag_part;
+  logic signed [22:0] real_part;
+  logic signed [22:0] imag_part;
   logic signed [24:0] real_base;
   logic signed [24:0] imag_base;
 
-  // the four real products are registered apart and the complex sums are formed in the
-  // accumulator, which starts from the rounding constant
+  // the complex product is registered as its two sums, and the accumulator starts from the
+  // rounding constant
   assign tap_i = mac_tap[11:0];
   assign tap_q = mac_tap[23:12];
   assign decision_i = mac_decision[9:0];
   assign decision_q = mac_decision[19:10];
-  assign real_part = 25'(signed'(product_ii)) - 25'(signed'(product_qq));
-  assign imag_part = 25'(signed'(product_iq)) + 25'(signed'(product_qi));
+  assign real_part = tap_i * decision_i - tap_q * decision_q;
+  assign imag_part = tap_i * decision_q + tap_q * decision_i;
   assign real_base = phase_onehot[1] ? 25'sd512 : signed'(acc_i);
   assign imag_base = phase_onehot[1] ? 25'sd512 : signed'(acc_q);
 
@@ -155,21 +153,17 @@ module dfe (
     if (!rst_n) begin
       mac_tap <= 24'd0;
       mac_decision <= 20'd0;
-      product_ii <= 22'd0;
-      product_qq <= 22'd0;
-      product_iq <= 22'd0;
-      product_qi <= 22'd0;
+      product_i <= 23'd0;
+      product_q <= 23'd0;
       acc_i <= 25'd0;
       acc_q <= 25'd0;
     end else begin
       mac_tap <= issue_valid ? lane_tap_new : 24'd0;
       mac_decision <= |(tap_select & product_reach) ? product_operand : 20'd0;
-      product_ii <= tap_i * decision_i;
-      product_qq <= tap_q * decision_q;
-      product_iq <= tap_i * decision_q;
-      product_qi <= tap_q * decision_i;
-      acc_i <= real_base + real_part;
-      acc_q <= imag_base + imag_part;
+      product_i <= real_part;
+      product_q <= imag_part;
+      acc_i <= real_base + 25'(signed'(product_i));
+      acc_q <= imag_base + 25'(signed'(product_q));
     end
   end
 
