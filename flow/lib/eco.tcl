@@ -295,6 +295,46 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners 7_eco_sized
 
+# Where a path still misses the rescue margin, frozen cells may be sized too. Each one that changes
+# counts against the specification's 4% and leaves that much less for area recovery.
+set rescued_nets {}
+set rescued 0
+if {$eco_setup_rescue && [sta::worst_slack -max] < $eco_rescue_margin} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -sequence size -setup_margin $eco_rescue_margin
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $changed $name] || ![dict exists $masters $name]} {
+      continue
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr rescued
+      dict set changed $name 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend rescued_nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  legalize_changed $changed
+  require_legal_placement
+  foreach name [lsort -unique $rescued_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_corners 7_eco_rescued
+}
+puts "eco: $rescued frozen cells sized for setup"
+
 # Area recovery. Repair buffers of the frozen layout that the new slack no longer needs are removed,
 # and then frozen cells are sized down, within the changes that the replacement left of the
 # specification's 4%. A share of the limit is kept for the cells that legalization shifts.
@@ -305,8 +345,8 @@ if {$eco_area_recovery} {
       incr placed
     }
   }
-  set frozen_placed [expr {$placed - [dict size $changed] + [llength $banned_names] + [dict size $absorbed]}]
-  set recovery_left [expr {int($frozen_placed * $eco_change_share / 100.0) - [dict size $absorbed]}]
+  set frozen_placed [expr {$placed - [dict size $changed] + $rescued + [llength $banned_names] + [dict size $absorbed]}]
+  set recovery_left [expr {int($frozen_placed * $eco_change_share / 100.0) - [dict size $absorbed] - $rescued}]
   puts "eco: $frozen_placed frozen instances, $recovery_left changes left for area recovery"
 
   # Buffers off the clock tree, the ports and the scan chains, whose output keeps this much setup
