@@ -11,6 +11,12 @@ proc case_port_option {} {
   return -case_ports
 }
 
+# Before detailed routing, repair_timing sizes cells of passing paths too, for area (RSZ-9969), and
+# moves their neighbours; this keeps it to the cells of failing paths.
+proc failing_paths_option {} {
+  return -few_cells
+}
+
 # Repair on extracted parasitics, routed and extracted again after each round. Ends that meet the
 # hold margin are left as they are.
 proc repair_extracted_timing {rules setup_margin hold_margin drc_report} {
