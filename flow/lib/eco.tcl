@@ -304,8 +304,9 @@ if {$eco_setup_rescue && [sta::worst_slack -max] < $eco_rescue_margin} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  # Only cells of the failing paths are sized.
   global_route -start_incremental
-  repair_timing -setup -sequence size -setup_margin $eco_rescue_margin
+  repair_timing -setup -sequence size {*}[failing_paths_option] -setup_margin $eco_rescue_margin
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $changed $name] || ![dict exists $masters $name]} {
