@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by readers who had no part
-in it and were given only the requirements and the plan. Each row gives a
+The plan was reviewed twice before design work, and its area recovery for
+release 1.1 once more before that change, each time by a reader who had no
+part in it and was given only the requirements and the plan. Each row gives a
 failing case that they worked through, its severity, the fix now in the
 specification, and the bench run or script that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -175,3 +176,94 @@ Second review
        pair of banks; a write applies to every dwell announced after it.
      - ``contexts`` (same context, new references in a gap),
        ``collisions``
+
+Area recovery review
+--------------------
+
+The reader was given the requirements and the specification with its area
+recovery plan, and worked the symbol recurrence, a dwell switch in
+mid-symbol, the header replay, LLR back-pressure, each reset in mid-traffic
+and the budget through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - One sample window with the slots waiting at the header-to-replay
+       boundary. With ``HDR_LEN`` 4, replay symbol 0 must use the taps with
+       the updates of header symbols 0 and 1 only, while the updates of
+       header symbols 2 and 3 still need the header's samples. Waiting
+       would apply them first and change every later LLR. Both sets of
+       samples (14 for six taps) do not fit one 12-sample window.
+     - high
+     - No wait. The single window keeps shifting through the dwell, so the
+       header's last symbols stay in its older half for the updates behind
+       the recurrence, and the two preload symbols are kept in a copy
+       (64 registers) that feeds the first replay slots. Slots, stream
+       positions and throughput are unchanged.
+     - every bench run, ``workload`` (``carrier_msps`` 20.25),
+       ``dwell_length``, ``odd_payload``; a lock-step comparison with the
+       release 1.0 units through the twelve runs, outside the repository
+   * - A2
+     - The FFE reads the error signs at the end of the next slot's c1. If
+       the slot phases ran on while a slot waits, or idle c3 and c4 cycles
+       reloaded the signs, an update would use another symbol's phasor or
+       arrive after the taps were read.
+     - high
+     - Stated in the slot schedule: a started slot runs c0 to c4 without a
+       stop, waits fall between slots with no phase active, and the sign
+       registers load only in c3 and c4 of a running slot. An update is
+       applied only for a symbol behind the recurrence that is valid and
+       not erased, as in release 1.0.
+     - ``backpressure`` (random stalls), ``dwell_length``, ``reset_core``,
+       ``loss``
+   * - A3
+     - The imaginary sign is right only while the phasor changes exactly at
+       the end of c4 and the error at the end of c2. Moving the NCO lookup
+       to c3 to mend a recurrence path would give wrong signs silently.
+     - medium
+     - The slot schedule makes both load points a constraint on any move of
+       work inside the recurrence.
+     - every bench run (a wrong sign changes taps and LLRs)
+   * - A4
+     - The planned savings total about 38,000 um2 after the ECO, against
+       72,400 um2 needed for 52%.
+     - high
+     - Savings totalled in the plan and measured at layout; further units
+       taken (demapper, context capture, DFE history); where 52% is still
+       missed the open item keeps the best figure and the new bound.
+     - ``make eco-bound``; the release 1.1 record
+   * - A5
+     - The table of run 7's cells by kind summed to 473,713 um2 against
+       469,730 um2 in the text.
+     - low
+     - The tie cells were counted twice; the table now sums to 469,729 um2.
+     - the specification's budget
+   * - A6
+     - The buffer peak of 112 entries assumed that no header entry is freed
+       before the replay ends, and the stall time counted 144 free entries
+       against a store limit of 252.
+     - low
+     - The peak is about 65 entries, bounded by 112; 140 entries stay free
+       (7.0 us of stall); only payload slots wait for output room.
+     - ``backpressure``, ``dwell_length``
+   * - A7
+     - "Timing at the units' outputs is the same" is false for the LMS,
+       whose imaginary sign now loads at the end of c4.
+     - low
+     - The plan claims equality at the tap registers and the LLR stream,
+       and states that the last update of a dwell commits as before.
+     - every bench run; RTL switch assertions; ``scripts/hop_latency.py``
+   * - A8
+     - The slot table showed products in c4 and the FFE output saturated in
+       c4 without saying which products that output holds.
+     - low
+     - The slot schedule gives each unit's issue cycles and the cycle whose
+       result it uses.
+     - the specification's slot schedule

@@ -560,16 +560,20 @@ Buffer
 
 The buffer holds the header until the replay has read it, plus the payload
 that arrives meanwhile. With a 64-symbol header at 20 Msym/s the header pass
-ends about 64 symbols after the header started (3.2 us), and the replay takes
-64 slots at 26.6 Msym/s (2.4 us), during which about 48 more symbols arrive,
-so the peak is about 64 + 48 = 112 of 256 entries. The backlog then drains
-at 6.6 Msym/s, which takes about 970 cycles (7.3 us, about 146 symbol times).
-A dwell therefore finishes before its hop only if its payload is at least
-four header lengths (the minimum dwell).
+ends about 64 symbols after the header started (3.2 us). The replay then
+frees the header's entries at 26.6 Msym/s while about 48 payload symbols
+arrive at 20 Msym/s, so the use peaks at about 65 entries as the replay
+starts, and stays below 112 (64 + 48) even if no entry were freed before
+the replay ends. The backlog of about 48 symbols then drains at 6.6 Msym/s,
+which takes about 970 cycles (7.3 us, about 146 symbol times). A dwell
+therefore finishes before its hop only if its payload is at least four
+header lengths (the minimum dwell).
 
-LLR back-pressure stops the slots. At 20 Msym/s the 144 free entries left at
-the peak last 7.2 us of stall. A stall that ends too late in a dwell leaves
-a backlog that delays the next dwell's switch but gives exact LLRs.
+LLR back-pressure stops payload slots only. Slots of the header pass and
+the replay never wait for room in the output FIFO. At 20 Msym/s the 140
+entries that stay free below the store limit of 252 even at 112 in use last
+7.0 us of stall. A stall that ends too late in a dwell leaves a backlog that
+delays the next dwell's switch but gives exact LLRs.
 
 Memory timing
 ~~~~~~~~~~~~~
@@ -879,18 +883,21 @@ tree), and an ``a22oi_1`` 10.8 um2 frozen and 12.7 um2 more after the ECO.
    * - Scan flip-flops
      - 3,292
      - 209,213
-   * - Logic
+   * - Logic, with 647 tie cells (4,696 um2)
      - 21,202
      - 209,817
    * - Buffers and inverters of synthesis and repair
      - 6,134
-     - 40,922
+     - 40,921
    * - Clock tree and clock gates
      - 749
      - 9,065
-   * - Tie cells (480 of them on the reset pins of registers without a reset)
-     - 647
-     - 4,696
+   * - Antenna diodes
+     - 131
+     - 713
+   * - All
+     - 31,508
+     - 469,729
 
 Changes
 ~~~~~~~
@@ -951,8 +958,9 @@ Slot schedule
 ~~~~~~~~~~~~~
 
 The recurrence keeps its five cycles, so one symbol per slot and 26.6 Msym/s
-stay, and the dwell switch is not touched. Only work outside the
-recurrence moves:
+stay. A started slot runs c0 to c4 without a stop, and waits fall between
+slots, when no cycle of the slot is active. Only work outside the recurrence
+moves:
 
 .. list-table::
    :header-rows: 1
@@ -960,28 +968,52 @@ recurrence moves:
    * - Cycle
      - Recurrence (unchanged)
      - LMS back-rotation
-     - FFE and DFE multiply-accumulate
+     - FFE (six taps)
+     - DFE
    * - c0
      - derotation
-     - idle
-     - products and their complex sums, registered each cycle
+     - none
+     - product of taps 4 and 5 registered, product of taps 2 and 3 added
+     - tap 3 issued, feedback saturated and registered
    * - c1
      - feedback subtraction, slicing
-     - idle
-     - as c0
+     - none
+     - product of taps 4 and 5 added
+     - tap 4 issued; accumulator starts from 512
    * - c2
      - phase detection, error registered
-     - idle
-     - as c0
+     - none
+     - taps 0 and 1 issued
+     - tap 1 issued
    * - c3
      - loop filter
-     - real part: eI C - eQ S, sign registered
-     - as c0
+     - real part ``eI C - eQ S``, its sign registered
+     - taps 2 and 3 issued, product of taps 0 and 1 registered
+     - none
    * - c4
      - NCO lookup, phasor registered
-     - imaginary part: eQ C + eI S, sign registered
-     - as c0; FFE output saturated
+     - imaginary part ``eQ C + eI S``, its sign registered
+     - taps 4 and 5 issued, product of taps 2 and 3 registered; the
+       accumulator starts from 128 with the product of taps 0 and 1; the
+       output of the symbol issued in the previous slot saturated and
+       registered
+     - tap 2 issued
 
-Results and their timing at the units' outputs are the same as before, so
-the LLR stream, back-pressure, the header replay and the behaviour under
-reset do not change.
+Each FFE lane registers its complex product the cycle after the issue, in
+place of four real products, and the accumulator adds it the cycle after
+that. The DFE registers its complex sums likewise. The LMS reads the error
+register, loaded at the end of c2, and the phasor register, loaded at the
+end of c4, in c3 and c4 of a running slot, when both hold symbol ``n``'s
+values. Both load points are therefore fixed: a move of work inside the
+recurrence must keep them, or move the LMS's reads with them. The FFE takes
+both signs at the end of the next slot's c1, as before, and applies the
+update only for a valid symbol that is not erased, so the last update of a
+dwell commits as in release 1.0 and the dwell switch is unchanged.
+
+The FFE keeps one sample window, which shifts through the whole dwell. At
+the start of the replay the header's last symbols stay in the window's older
+half, where the updates behind the recurrence still find them, and the two
+preload symbols of the replay come from a copy taken in the header pass,
+because the buffer serves them only once. No slot waits for this. Tap
+registers, LLRs, back-pressure, the header replay and the behaviour under
+reset are the same as in release 1.0, cycle for cycle at the ports.
