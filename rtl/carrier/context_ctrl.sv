@@ -100,8 +100,7 @@ module context_ctrl #(
   logic [2:0] prefetch_word;
   logic       fetch_valid_1;
   logic [1:0] fetch_word_1;
-  logic       fetch_valid_2;
-  logic [1:0] fetch_word_2;
+  logic       fetch_last;
   logic       ref_load_pending;
 
   logic tap_ready;
@@ -117,6 +116,7 @@ module context_ctrl #(
   logic prefetch_issue;
   logic prefetch_cancel;
   logic prefetch_last;
+  logic fill;
   logic writeback_go;
   logic writeback_last;
 
@@ -148,7 +148,13 @@ module context_ctrl #(
                           && !announce && !switch_now;
   assign prefetch_cancel = announce || hit_loading;
   assign prefetch_issue = idle_loading && (prefetch_word != 3'd4) && !commit && !prefetch_cancel;
-  assign prefetch_last = fetch_valid_2 && (fetch_word_2 == 2'd3) && !prefetch_cancel;
+  assign prefetch_last = fetch_last && !prefetch_cancel;
+
+  // the idle bank takes each word straight from the SRAM outputs, a cycle before the prefetch
+  // counts it, so a prefetch cancelled in that cycle leaves one word in a bank that is not valid,
+  // and such a bank is never written back or used by a dwell with symbols
+  assign fill = fetch_valid_1 && !prefetch_cancel;
+
   assign writeback_go = writeback_active && !commit;
   assign writeback_last = writeback_go && (writeback_word == 2'd3);
 
@@ -173,8 +179,7 @@ module context_ctrl #(
       prefetch_word <= 3'd0;
       fetch_valid_1 <= 1'b0;
       fetch_word_1 <= 2'd0;
-      fetch_valid_2 <= 1'b0;
-      fetch_word_2 <= 2'd0;
+      fetch_last <= 1'b0;
       ref_load_pending <= 1'b0;
       dwell_start <= 1'b0;
       dwell_mod <= IdleMod;
@@ -254,8 +259,7 @@ module context_ctrl #(
       // prefetch read pipeline
       fetch_valid_1 <= prefetch_issue;
       fetch_word_1 <= prefetch_word[1:0];
-      fetch_valid_2 <= fetch_valid_1 && !prefetch_cancel;
-      fetch_word_2 <= fetch_word_1;
+      fetch_last <= fill && (fetch_word_1 == 2'd3);
     end
   end
 
@@ -369,36 +373,11 @@ module context_ctrl #(
     .rdata  (high_rdata)
   );
 
-  // read data straight into the capture registers
-  logic        capture_clk;
-  logic [63:0] capture_low;
-  logic [63:0] capture_high;
-
-  clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (fetch_valid_1),
-    .test_enable (test_enable),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_low <= 64'd0;
-      capture_high <= 64'd0;
-    end else begin
-      capture_low <= low_rdata;
-      capture_high <= high_rdata;
-    end
-  end
-
   // banks
   logic [FFE_TAPS*24-1:0] idle_ffe;
   logic [95:0]            idle_dfe;
   logic [15:0]            idle_phase;
   logic [23:0]            idle_freq;
-  logic                   fill;
-
-  assign fill = fetch_valid_2 && !prefetch_cancel;
 
   context_bank #(
     .FFE_TAPS (FFE_TAPS)
@@ -443,11 +422,11 @@ module context_ctrl #(
     .other_phase  (live_phase),
     .other_freq   (live_freq),
     .word_a_write (fill || hit_idle),
-    .word_a_index (fill ? {1'b0, fetch_word_2} : commit_index),
-    .word_a_data  (fill ? capture_low : commit_data),
+    .word_a_index (fill ? {1'b0, fetch_word_1} : commit_index),
+    .word_a_data  (fill ? low_rdata : commit_data),
     .word_b_write (fill),
-    .word_b_index ({1'b1, fetch_word_2}),
-    .word_b_data  (capture_high),
+    .word_b_index ({1'b1, fetch_word_1}),
+    .word_b_data  (high_rdata),
     .ffe_write    ('0),
     .ffe_data     ('0),
     .dfe_write    (4'd0),
