@@ -379,6 +379,11 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
+# the context controller alone, with configuration commits swept across a prefetch
+.PHONY: context-bench
+context-bench:
+	python3 tests/context/context_bench.py
+
 # Sign-off runs, each into a folder of its own
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
