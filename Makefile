@@ -409,6 +409,7 @@ ci-early: ci-flow
 	$(call signoff_run,$(TOP),ci_$(TOP)_early,--early $(BUILD)/$(TOP)/1_synth.v)
 
 ci-checks: ci-flow kit
+	$(MAKE) context-bench
 	python3 scripts/reset_xcheck.py
 	python3 scripts/hop_latency.py
 	python3 scripts/clock_gating_share.py $(BUILD)/$(PARTITION)/1_synth.v
@@ -449,6 +450,7 @@ signoff-eco: signoff-$(PARTITION)_eco
 VARIANT :=
 own-checks:
 	$(MAKE) check
+	$(MAKE) context-bench
 	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py --netlist $(BUILD)/$(TOP)$(VARIANT)/6_final.v $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
 	python3 scripts/hop_latency.py
