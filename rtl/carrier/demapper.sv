@@ -19,30 +19,15 @@ module demapper (
   output logic        sym_last
 );
 
-  // scaled soft symbol at phase 2, with the multiples that need an adder; (q + 4) >>> 3
-  // equals (q >>> 3) + q[2], so each multiple is one sum with a rounding row
-  logic signed [9:0]  coarse_i;
-  logic signed [9:0]  coarse_q;
-  logic               carry_i;
-  logic               carry_q;
-  logic signed [9:0]  round_i;
-  logic signed [9:0]  round_q;
-  logic signed [9:0]  soft_i;
-  logic signed [9:0]  soft_q;
-  logic signed [16:0] soft_18_i;
-  logic signed [16:0] soft_18_q;
-  logic signed [16:0] soft_46_i;
-  logic signed [16:0] soft_46_q;
-  logic signed [16:0] soft_62_i;
-  logic signed [16:0] soft_62_q;
-  logic               soft_clk;
+  // scaled soft symbol at phase 2, (q + 4) >>> 3 per component
+  logic signed [9:0] round_i;
+  logic signed [9:0] round_q;
+  logic signed [9:0] soft_i;
+  logic signed [9:0] soft_q;
+  logic              soft_clk;
 
-  assign coarse_i = 10'(signed'(q[11:3]));
-  assign coarse_q = 10'(signed'(q[23:15]));
-  assign carry_i = q[2];
-  assign carry_q = q[14];
-  assign round_i = coarse_i + 10'(carry_i);
-  assign round_q = coarse_q + 10'(carry_q);
+  assign round_i = 10'(signed'(q[11:3])) + 10'(q[2]);
+  assign round_q = 10'(signed'(q[23:15])) + 10'(q[14]);
 
   // bits below the rounding bit do not reach the soft symbol
   logic unused_bits;
@@ -60,23 +45,9 @@ module demapper (
     if (!rst_n) begin
       soft_i <= 10'sd0;
       soft_q <= 10'sd0;
-      soft_18_i <= 17'sd0;
-      soft_18_q <= 17'sd0;
-      soft_46_i <= 17'sd0;
-      soft_46_q <= 17'sd0;
-      soft_62_i <= 17'sd0;
-      soft_62_q <= 17'sd0;
     end else begin
       soft_i <= round_i;
       soft_q <= round_q;
-      soft_18_i <= (17'(coarse_i) <<< 4) + (17'(coarse_i) <<< 1) + (carry_i ? 17'sd18 : 17'sd0);
-      soft_18_q <= (17'(coarse_q) <<< 4) + (17'(coarse_q) <<< 1) + (carry_q ? 17'sd18 : 17'sd0);
-      soft_46_i <= (17'(coarse_i) <<< 5) + (17'(coarse_i) <<< 4) - (17'(coarse_i) <<< 1)
-                   + (carry_i ? 17'sd46 : 17'sd0);
-      soft_46_q <= (17'(coarse_q) <<< 5) + (17'(coarse_q) <<< 4) - (17'(coarse_q) <<< 1)
-                   + (carry_q ? 17'sd46 : 17'sd0);
-      soft_62_i <= (17'(coarse_i) <<< 6) - (17'(coarse_i) <<< 1) + (carry_i ? 17'sd62 : 17'sd0);
-      soft_62_q <= (17'(coarse_q) <<< 6) - (17'(coarse_q) <<< 1) + (carry_q ? 17'sd62 : 17'sd0);
     end
   end
 
@@ -238,56 +209,61 @@ module demapper (
     endcase
   end
 
-  // multiples of the soft symbol; the absolute value where a candidate asks for it is
-  // taken as a sign flip of the term
+  // multiples of the soft symbol, formed in the cycle that uses them; the absolute value
+  // where a candidate asks for it is taken as a sign flip of the term. The soft symbol lies
+  // within +-256, so the metrics fit 16 bits and their differences 17.
   logic               flip_i;
   logic               flip_q;
-  logic signed [16:0] multiples_i [8];
-  logic signed [16:0] multiples_q [8];
+  logic signed [15:0] wide_i;
+  logic signed [15:0] wide_q;
+  logic signed [15:0] multiples_i [8];
+  logic signed [15:0] multiples_q [8];
 
   assign flip_i = absolute_i && soft_i[9];
   assign flip_q = absolute_q && soft_q[9];
+  assign wide_i = 16'(soft_i);
+  assign wide_q = 16'(soft_q);
 
   always_comb begin
-    multiples_i[0] = 17'sd0;
-    multiples_i[1] = 17'(soft_i) <<< 4;
-    multiples_i[2] = soft_18_i;
-    multiples_i[3] = soft_46_i;
-    multiples_i[4] = soft_62_i;
-    multiples_i[5] = 17'(soft_i) <<< 6;
-    multiples_i[6] = 17'sd0;
-    multiples_i[7] = 17'sd0;
-    multiples_q[0] = 17'sd0;
-    multiples_q[1] = 17'(soft_q) <<< 4;
-    multiples_q[2] = soft_18_q;
-    multiples_q[3] = soft_46_q;
-    multiples_q[4] = soft_62_q;
-    multiples_q[5] = 17'(soft_q) <<< 6;
-    multiples_q[6] = 17'sd0;
-    multiples_q[7] = 17'sd0;
+    multiples_i[0] = 16'sd0;
+    multiples_i[1] = wide_i <<< 4;
+    multiples_i[2] = (wide_i <<< 4) + (wide_i <<< 1);
+    multiples_i[3] = (wide_i <<< 5) + (wide_i <<< 4) - (wide_i <<< 1);
+    multiples_i[4] = (wide_i <<< 6) - (wide_i <<< 1);
+    multiples_i[5] = wide_i <<< 6;
+    multiples_i[6] = 16'sd0;
+    multiples_i[7] = 16'sd0;
+    multiples_q[0] = 16'sd0;
+    multiples_q[1] = wide_q <<< 4;
+    multiples_q[2] = (wide_q <<< 4) + (wide_q <<< 1);
+    multiples_q[3] = (wide_q <<< 5) + (wide_q <<< 4) - (wide_q <<< 1);
+    multiples_q[4] = (wide_q <<< 6) - (wide_q <<< 1);
+    multiples_q[5] = wide_q <<< 6;
+    multiples_q[6] = 16'sd0;
+    multiples_q[7] = 16'sd0;
   end
 
-  logic signed [17:0] metric [8];
+  logic signed [15:0] metric [8];
 
   for (genvar c = 0; c < 8; c++) begin : g_candidate
     logic [18:0]        entry;
-    logic signed [17:0] term_i;
-    logic signed [17:0] term_q;
+    logic signed [15:0] term_i;
+    logic signed [15:0] term_q;
 
     assign entry = candidates[19*c +: 19];
-    assign term_i = (entry[4] ^ flip_i) ? -18'(multiples_i[entry[7:5]]) : 18'(multiples_i[entry[7:5]]);
-    assign term_q = (entry[0] ^ flip_q) ? -18'(multiples_q[entry[3:1]]) : 18'(multiples_q[entry[3:1]]);
-    assign metric[c] = signed'({7'd0, entry[18:8]}) + term_i + term_q;
+    assign term_i = (entry[4] ^ flip_i) ? -multiples_i[entry[7:5]] : multiples_i[entry[7:5]];
+    assign term_q = (entry[0] ^ flip_q) ? -multiples_q[entry[3:1]] : multiples_q[entry[3:1]];
+    assign metric[c] = signed'({5'd0, entry[18:8]}) + term_i + term_q;
   end
 
   // pairwise minimum, then the least of each set and the difference
   logic               pipe_clk;
-  logic signed [17:0] pair [4];
+  logic signed [15:0] pair [4];
   logic               pair_present;
-  logic signed [18:0] difference;
+  logic signed [16:0] difference;
   logic               difference_present;
-  logic signed [17:0] least_zero;
-  logic signed [17:0] least_one;
+  logic signed [15:0] least_zero;
+  logic signed [15:0] least_one;
 
   assign least_zero = (pair[1] < pair[0]) ? pair[1] : pair[0];
   assign least_one = (pair[3] < pair[2]) ? pair[3] : pair[2];
@@ -302,23 +278,23 @@ module demapper (
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
-        pair[p] <= 18'sd0;
+        pair[p] <= 16'sd0;
       end
       pair_present <= 1'b0;
-      difference <= 19'sd0;
+      difference <= 17'sd0;
       difference_present <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         pair[p] <= (metric[2*p+1] < metric[2*p]) ? metric[2*p+1] : metric[2*p];
       end
       pair_present <= bit_present;
-      difference <= 19'(least_one) - 19'(least_zero);
+      difference <= 17'(least_one) - 17'(least_zero);
       difference_present <= pair_present;
     end
   end
 
   // shift and clamp, bits 0 to 2 kept until bit 3 is ready at phase 3
-  logic signed [18:0] shifted;
+  logic signed [16:0] shifted;
   logic [4:0]         llr_now;
   logic [4:0]         llr_bits [3];
 
@@ -327,9 +303,9 @@ module demapper (
   always_comb begin
     if (!difference_present) begin
       llr_now = 5'd0;
-    end else if (shifted > 19'sd15) begin
+    end else if (shifted > 17'sd15) begin
       llr_now = 5'd15;
-    end else if (shifted < -19'sd15) begin
+    end else if (shifted < -17'sd15) begin
       llr_now = 5'h11;
     end else begin
       llr_now = shifted[4:0];
