@@ -65,142 +65,165 @@ module demapper (
     end
   end
 
-  // candidate metrics K + cI x + cQ y, the first four for bit value 0
-  logic         absolute_i;
-  logic         absolute_q;
-  logic         bit_present;
-  logic [151:0] candidates;
+  // candidate metrics K + cI x + cQ y, for bit value 1 and then for 0, each set with two
+  // diagonal points (cI = cQ, 18 or 46) and two others (cI and cQ of 0, 16, 62 or 64);
+  // diagonal entry: K, 46, minus on I, minus on Q, present
+  // other entry: K, multiple of I, minus on I, multiple of Q, minus on Q, present
+  logic        absolute_i;
+  logic        absolute_q;
+  logic        bit_present;
+  logic [59:0] diagonals;
+  logic [71:0] others;
 
   always_comb begin
     absolute_i = 1'b0;
     absolute_q = 1'b0;
     bit_present = 1'b1;
-    candidates = '0;
+    diagonals = '0;
+    others = '0;
     case ({modulation, bit_index})
       4'd0: begin
         absolute_i = 1'b0;
         absolute_q = 1'b0;
-        candidates = {
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1}
+        diagonals = {
+          {11'd1058, 1'b1, 1'b0, 1'b0, 1'b1},
+          {11'd1058, 1'b1, 1'b0, 1'b1, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b0, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b1, 1'b1}
+        };
+        others = {
+          {11'd0, 2'd0, 1'b0, 2'd0, 1'b0, 1'b0},
+          {11'd0, 2'd0, 1'b0, 2'd0, 1'b0, 1'b0},
+          {11'd0, 2'd0, 1'b0, 2'd0, 1'b0, 1'b0},
+          {11'd0, 2'd0, 1'b0, 2'd0, 1'b0, 1'b0}
         };
       end
       4'd1: begin
         absolute_i = 1'b0;
         absolute_q = 1'b0;
-        candidates = {
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1}
+        diagonals = {
+          {11'd1058, 1'b1, 1'b0, 1'b0, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b0, 1'b1},
+          {11'd1058, 1'b1, 1'b0, 1'b1, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b1, 1'b1}
+        };
+        others = {
+          {11'd0, 2'd0, 1'b0, 2'd0, 1'b0, 1'b0},
+          {11'd0, 2'd0, 1'b0, 2'd0, 1'b0, 1'b0},
+          {11'd0, 2'd0, 1'b0, 2'd0, 1'b0, 1'b0},
+          {11'd0, 2'd0, 1'b0, 2'd0, 1'b0, 1'b0}
         };
       end
       4'd4: begin
         absolute_i = 1'b0;
         absolute_q = 1'b0;
-        candidates = {
-          {11'd1024, 3'd0, 1'b0, 3'd5, 1'b0},
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
-          {11'd1024, 3'd0, 1'b0, 3'd5, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
-          {11'd1024, 3'd5, 1'b0, 3'd0, 1'b0},
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
-          {11'd1024, 3'd5, 1'b1, 3'd0, 1'b0}
+        diagonals = {
+          {11'd1058, 1'b1, 1'b0, 1'b0, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b1, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b0, 1'b1},
+          {11'd1058, 1'b1, 1'b0, 1'b1, 1'b1}
+        };
+        others = {
+          {11'd1024, 2'd0, 1'b0, 2'd3, 1'b0, 1'b1},
+          {11'd1024, 2'd0, 1'b0, 2'd3, 1'b1, 1'b1},
+          {11'd1024, 2'd3, 1'b0, 2'd0, 1'b0, 1'b1},
+          {11'd1024, 2'd3, 1'b1, 2'd0, 1'b0, 1'b1}
         };
       end
       4'd5: begin
         absolute_i = 1'b0;
         absolute_q = 1'b0;
-        candidates = {
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
-          {11'd1024, 3'd5, 1'b0, 3'd0, 1'b0},
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
-          {11'd1024, 3'd0, 1'b0, 3'd5, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
-          {11'd1024, 3'd0, 1'b0, 3'd5, 1'b0},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
-          {11'd1024, 3'd5, 1'b1, 3'd0, 1'b0}
+        diagonals = {
+          {11'd1058, 1'b1, 1'b0, 1'b0, 1'b1},
+          {11'd1058, 1'b1, 1'b0, 1'b1, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b0, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b1, 1'b1}
+        };
+        others = {
+          {11'd1024, 2'd0, 1'b0, 2'd3, 1'b1, 1'b1},
+          {11'd1024, 2'd3, 1'b0, 2'd0, 1'b0, 1'b1},
+          {11'd1024, 2'd0, 1'b0, 2'd3, 1'b0, 1'b1},
+          {11'd1024, 2'd3, 1'b1, 2'd0, 1'b0, 1'b1}
         };
       end
       4'd6: begin
         absolute_i = 1'b0;
         absolute_q = 1'b0;
-        candidates = {
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
-          {11'd1024, 3'd0, 1'b0, 3'd5, 1'b0},
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b0},
-          {11'd1024, 3'd5, 1'b0, 3'd0, 1'b0},
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
-          {11'd1024, 3'd0, 1'b0, 3'd5, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
-          {11'd1024, 3'd5, 1'b1, 3'd0, 1'b0}
+        diagonals = {
+          {11'd1058, 1'b1, 1'b1, 1'b0, 1'b1},
+          {11'd1058, 1'b1, 1'b0, 1'b0, 1'b1},
+          {11'd1058, 1'b1, 1'b0, 1'b1, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b1, 1'b1}
+        };
+        others = {
+          {11'd1024, 2'd0, 1'b0, 2'd3, 1'b0, 1'b1},
+          {11'd1024, 2'd3, 1'b0, 2'd0, 1'b0, 1'b1},
+          {11'd1024, 2'd0, 1'b0, 2'd3, 1'b1, 1'b1},
+          {11'd1024, 2'd3, 1'b1, 2'd0, 1'b0, 1'b1}
         };
       end
       4'd8: begin
         absolute_i = 1'b0;
         absolute_q = 1'b1;
-        candidates = {
-          {11'd162, 3'd2, 1'b0, 3'd2, 1'b1},
-          {11'd1025, 3'd1, 1'b0, 3'd4, 1'b1},
-          {11'd1058, 3'd3, 1'b0, 3'd3, 1'b1},
-          {11'd1025, 3'd4, 1'b0, 3'd1, 1'b1},
-          {11'd162, 3'd2, 1'b1, 3'd2, 1'b1},
-          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
-          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b1}
+        diagonals = {
+          {11'd162, 1'b0, 1'b0, 1'b1, 1'b1},
+          {11'd1058, 1'b1, 1'b0, 1'b1, 1'b1},
+          {11'd162, 1'b0, 1'b1, 1'b1, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b1, 1'b1}
+        };
+        others = {
+          {11'd1025, 2'd1, 1'b0, 2'd2, 1'b1, 1'b1},
+          {11'd1025, 2'd2, 1'b0, 2'd1, 1'b1, 1'b1},
+          {11'd1025, 2'd1, 1'b1, 2'd2, 1'b1, 1'b1},
+          {11'd1025, 2'd2, 1'b1, 2'd1, 1'b1, 1'b1}
         };
       end
       4'd9: begin
         absolute_i = 1'b1;
         absolute_q = 1'b0;
-        candidates = {
-          {11'd162, 3'd2, 1'b1, 3'd2, 1'b0},
-          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b0},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b0},
-          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b0},
-          {11'd162, 3'd2, 1'b1, 3'd2, 1'b1},
-          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
-          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b1}
+        diagonals = {
+          {11'd162, 1'b0, 1'b1, 1'b0, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b0, 1'b1},
+          {11'd162, 1'b0, 1'b1, 1'b1, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b1, 1'b1}
+        };
+        others = {
+          {11'd1025, 2'd1, 1'b1, 2'd2, 1'b0, 1'b1},
+          {11'd1025, 2'd2, 1'b1, 2'd1, 1'b0, 1'b1},
+          {11'd1025, 2'd1, 1'b1, 2'd2, 1'b1, 1'b1},
+          {11'd1025, 2'd2, 1'b1, 2'd1, 1'b1, 1'b1}
         };
       end
       4'd10: begin
         absolute_i = 1'b1;
         absolute_q = 1'b1;
-        candidates = {
-          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
-          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
-          {11'd162, 3'd2, 1'b1, 3'd2, 1'b1},
-          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b1},
-          {11'd162, 3'd2, 1'b1, 3'd2, 1'b1},
-          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b1}
+        diagonals = {
+          {11'd1058, 1'b1, 1'b1, 1'b1, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b1, 1'b1},
+          {11'd162, 1'b0, 1'b1, 1'b1, 1'b1},
+          {11'd0, 1'b0, 1'b0, 1'b0, 1'b0}
+        };
+        others = {
+          {11'd1025, 2'd1, 1'b1, 2'd2, 1'b1, 1'b1},
+          {11'd0, 2'd0, 1'b0, 2'd0, 1'b0, 1'b0},
+          {11'd0, 2'd0, 1'b0, 2'd0, 1'b0, 1'b0},
+          {11'd1025, 2'd2, 1'b1, 2'd1, 1'b1, 1'b1}
         };
       end
       4'd11: begin
         absolute_i = 1'b1;
         absolute_q = 1'b1;
-        candidates = {
-          {11'd162, 3'd2, 1'b1, 3'd2, 1'b1},
-          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b1},
-          {11'd162, 3'd2, 1'b1, 3'd2, 1'b1},
-          {11'd1025, 3'd1, 1'b1, 3'd4, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
-          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b1},
-          {11'd1058, 3'd3, 1'b1, 3'd3, 1'b1},
-          {11'd1025, 3'd4, 1'b1, 3'd1, 1'b1}
+        diagonals = {
+          {11'd162, 1'b0, 1'b1, 1'b1, 1'b1},
+          {11'd0, 1'b0, 1'b0, 1'b0, 1'b0},
+          {11'd1058, 1'b1, 1'b1, 1'b1, 1'b1},
+          {11'd1058, 1'b1, 1'b1, 1'b1, 1'b1}
+        };
+        others = {
+          {11'd1025, 2'd1, 1'b1, 2'd2, 1'b1, 1'b1},
+          {11'd0, 2'd0, 1'b0, 2'd0, 1'b0, 1'b0},
+          {11'd0, 2'd0, 1'b0, 2'd0, 1'b0, 1'b0},
+          {11'd1025, 2'd2, 1'b1, 2'd1, 1'b1, 1'b1}
         };
       end
       default: begin
@@ -209,51 +232,87 @@ module demapper (
     endcase
   end
 
-  // multiples of the soft symbol, formed in the cycle that uses them; the absolute value
-  // where a candidate asks for it is taken as a sign flip of the term. The soft symbol lies
-  // within +-256, so the metrics fit 16 bits and their differences 17.
+  // The absolute value where a candidate asks for it is taken as a sign flip of the term.
+  // A diagonal point takes its term from the sum or the difference of the two components.
+  // The soft symbol lies within +-256, so the metrics fit 16 bits and their differences 17.
   logic               flip_i;
   logic               flip_q;
   logic signed [15:0] wide_i;
   logic signed [15:0] wide_q;
-  logic signed [15:0] multiples_i [8];
-  logic signed [15:0] multiples_q [8];
+  logic signed [10:0] soft_sum;
+  logic signed [10:0] soft_difference;
+  logic signed [15:0] wide_sum;
+  logic signed [15:0] wide_difference;
+  logic signed [15:0] sum_18;
+  logic signed [15:0] sum_46;
+  logic signed [15:0] difference_18;
+  logic signed [15:0] difference_46;
+  logic signed [15:0] multiples_i [4];
+  logic signed [15:0] multiples_q [4];
 
   assign flip_i = absolute_i && soft_i[9];
   assign flip_q = absolute_q && soft_q[9];
   assign wide_i = 16'(soft_i);
   assign wide_q = 16'(soft_q);
+  assign soft_sum = 11'(soft_i) + 11'(soft_q);
+  assign soft_difference = 11'(soft_i) - 11'(soft_q);
+  assign wide_sum = 16'(soft_sum);
+  assign wide_difference = 16'(soft_difference);
+  assign sum_18 = (wide_sum <<< 4) + (wide_sum <<< 1);
+  assign sum_46 = (wide_sum <<< 5) + (wide_sum <<< 4) - (wide_sum <<< 1);
+  assign difference_18 = (wide_difference <<< 4) + (wide_difference <<< 1);
+  assign difference_46 = (wide_difference <<< 5) + (wide_difference <<< 4)
+                         - (wide_difference <<< 1);
 
   always_comb begin
     multiples_i[0] = 16'sd0;
     multiples_i[1] = wide_i <<< 4;
-    multiples_i[2] = (wide_i <<< 4) + (wide_i <<< 1);
-    multiples_i[3] = (wide_i <<< 5) + (wide_i <<< 4) - (wide_i <<< 1);
-    multiples_i[4] = (wide_i <<< 6) - (wide_i <<< 1);
-    multiples_i[5] = wide_i <<< 6;
-    multiples_i[6] = 16'sd0;
-    multiples_i[7] = 16'sd0;
+    multiples_i[2] = (wide_i <<< 6) - (wide_i <<< 1);
+    multiples_i[3] = wide_i <<< 6;
     multiples_q[0] = 16'sd0;
     multiples_q[1] = wide_q <<< 4;
-    multiples_q[2] = (wide_q <<< 4) + (wide_q <<< 1);
-    multiples_q[3] = (wide_q <<< 5) + (wide_q <<< 4) - (wide_q <<< 1);
-    multiples_q[4] = (wide_q <<< 6) - (wide_q <<< 1);
-    multiples_q[5] = wide_q <<< 6;
-    multiples_q[6] = 16'sd0;
-    multiples_q[7] = 16'sd0;
+    multiples_q[2] = (wide_q <<< 6) - (wide_q <<< 1);
+    multiples_q[3] = wide_q <<< 6;
   end
 
+  // An absent candidate takes the largest metric, which no present one reaches, so it is
+  // left out of its minimum. Metrics 7 to 4 are for bit value 1.
   logic signed [15:0] metric [8];
 
-  for (genvar c = 0; c < 8; c++) begin : g_candidate
-    logic [18:0]        entry;
-    logic signed [15:0] term_i;
-    logic signed [15:0] term_q;
+  for (genvar s = 0; s < 2; s++) begin : g_set
+    for (genvar k = 0; k < 2; k++) begin : g_diagonal
+      logic [14:0]        entry;
+      logic               minus_i;
+      logic               minus_q;
+      logic signed [15:0] magnitude;
+      logic signed [15:0] term;
 
-    assign entry = candidates[19*c +: 19];
-    assign term_i = (entry[4] ^ flip_i) ? -multiples_i[entry[7:5]] : multiples_i[entry[7:5]];
-    assign term_q = (entry[0] ^ flip_q) ? -multiples_q[entry[3:1]] : multiples_q[entry[3:1]];
-    assign metric[c] = signed'({5'd0, entry[18:8]}) + term_i + term_q;
+      assign entry = diagonals[15*(2*s+k) +: 15];
+      assign minus_i = entry[2] ^ flip_i;
+      assign minus_q = entry[1] ^ flip_q;
+
+      always_comb begin
+        if (minus_i ^ minus_q) begin
+          magnitude = entry[3] ? difference_46 : difference_18;
+        end else begin
+          magnitude = entry[3] ? sum_46 : sum_18;
+        end
+      end
+
+      assign term = minus_i ? -magnitude : magnitude;
+      assign metric[4*s+2+k] = entry[0] ? signed'({5'd0, entry[14:4]}) + term : 16'sd32767;
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_other
+      logic [17:0]        entry;
+      logic signed [15:0] term_i;
+      logic signed [15:0] term_q;
+
+      assign entry = others[18*(2*s+k) +: 18];
+      assign term_i = (entry[4] ^ flip_i) ? -multiples_i[entry[6:5]] : multiples_i[entry[6:5]];
+      assign term_q = (entry[1] ^ flip_q) ? -multiples_q[entry[3:2]] : multiples_q[entry[3:2]];
+      assign metric[4*s+k] = entry[0] ? signed'({5'd0, entry[17:7]}) + term_i + term_q : 16'sd32767;
+    end
   end
 
   // pairwise minimum, then the least of each set and the difference
