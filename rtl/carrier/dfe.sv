@@ -26,9 +26,24 @@ module dfe (
   output logic [23:0] feedback
 );
 
+  // decision codes: the two quadrant signs in bits 1:0 and the point's shape in bits 4:2; the
+  // shapes are the union over the modulations, so a code never needs the modulation it was
+  // decided in, and code 0 is the zero decision held from reset
+  localparam logic [2:0] Zero = 3'd0;
+  localparam logic [2:0] Diagonal = 3'd1;
+  localparam logic [2:0] AxisI = 3'd2;
+  localparam logic [2:0] AxisQ = 3'd3;
+  localparam logic [2:0] Inner = 3'd4;
+  localparam logic [2:0] NearI = 3'd5;
+  localparam logic [2:0] NearQ = 3'd6;
+
+  logic [4:0] decision_code;
+
+  assign decision_code = encode(decision);
+
   // decision history, one to five symbols older than the newest
-  logic [19:0] history [1:5];
-  logic        history_clk;
+  logic [4:0] history [1:5];
+  logic       history_clk;
 
   clock_gate u_history_gate (
     .clk         (clk),
@@ -40,10 +55,10 @@ module dfe (
   always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int h = 1; h <= 5; h++) begin
-        history[h] <= 20'd0;
+        history[h] <= 5'd0;
       end
     end else begin
-      history[1] <= decision;
+      history[1] <= decision_code;
       for (int h = 2; h <= 5; h++) begin
         history[h] <= history[h-1];
       end
@@ -79,15 +94,15 @@ module dfe (
 
   // issue order: tap 2 at phase 4, taps 3 and 4 at phases 0 and 1, tap 1 at phase 2
   logic [3:0]  tap_select;
-  logic [19:0] product_operand;
-  logic [19:0] update_operand;
+  logic [4:0]  product_operand;
+  logic [4:0]  update_operand;
   logic        issue_valid;
 
   assign tap_select = {phase_onehot[1], phase_onehot[0], phase_onehot[4], phase_onehot[2]};
   assign issue_valid = |tap_select;
 
   always_comb begin
-    product_operand = decision;
+    product_operand = decision_code;
     update_operand = history[3];
     if (phase_onehot[0]) begin
       product_operand = history[1];
@@ -106,7 +121,7 @@ module dfe (
   end
 
   // decisions before the start of the pass count as zero
-  assign lane_decision = |(tap_select & update_reach) ? update_operand : 20'd0;
+  assign lane_decision = decode(|(tap_select & update_reach) ? update_operand : 5'd0);
 
   for (genvar t = 0; t < 4; t++) begin : g_write
     assign tap_write[t] = lane_update && tap_select[t];
@@ -116,7 +131,8 @@ module dfe (
   // multiply-accumulate
   logic        mac_clk;
   logic [23:0] mac_tap;
-  logic [19:0] mac_decision;
+  logic [4:0]  mac_decision;
+  logic [19:0] mac_point;
   logic [22:0] product_i;
   logic [22:0] product_q;
   logic [24:0] acc_i;
@@ -135,8 +151,9 @@ module dfe (
   // rounding constant
   assign tap_i = mac_tap[11:0];
   assign tap_q = mac_tap[23:12];
-  assign decision_i = mac_decision[9:0];
-  assign decision_q = mac_decision[19:10];
+  assign mac_point = decode(mac_decision);
+  assign decision_i = mac_point[9:0];
+  assign decision_q = mac_point[19:10];
   assign real_part = tap_i * decision_i - tap_q * decision_q;
   assign imag_part = tap_i * decision_q + tap_q * decision_i;
   assign real_base = phase_onehot[1] ? 25'sd512 : signed'(acc_i);
@@ -152,14 +169,14 @@ module dfe (
   always_ff @(posedge mac_clk or negedge rst_n) begin
     if (!rst_n) begin
       mac_tap <= 24'd0;
-      mac_decision <= 20'd0;
+      mac_decision <= 5'd0;
       product_i <= 23'd0;
       product_q <= 23'd0;
       acc_i <= 25'd0;
       acc_q <= 25'd0;
     end else begin
       mac_tap <= issue_valid ? lane_tap_new : 24'd0;
-      mac_decision <= |(tap_select & product_reach) ? product_operand : 20'd0;
+      mac_decision <= |(tap_select & product_reach) ? product_operand : 5'd0;
       product_i <= real_part;
       product_q <= imag_part;
       acc_i <= real_base + 25'(signed'(product_i));
@@ -198,6 +215,40 @@ module dfe (
     end else begin
       return value[11:0];
     end
+  endfunction
+
+  // the decision register holds only constellation points or zero, and the I component
+  // alone tells the shapes apart except on the Q axis, where Q is 0 or +-256
+  function automatic logic [4:0] encode(input logic [19:0] point);
+    logic [2:0] shape;
+    case (point[9:0])
+      10'(181), 10'(-181): shape = Diagonal;
+      10'(256), 10'(-256): shape = AxisI;
+      10'(68), 10'(-68): shape = Inner;
+      10'(247), 10'(-247): shape = NearI;
+      10'(66), 10'(-66): shape = NearQ;
+      default: shape = point[18] ? AxisQ : Zero;
+    endcase
+    return {shape, point[19], point[9]};
+  endfunction
+
+  function automatic logic [19:0] decode(input logic [4:0] code);
+    logic [8:0] magnitude_i;
+    logic [8:0] magnitude_q;
+    logic [9:0] value_i;
+    logic [9:0] value_q;
+    case (code[4:2])
+      Diagonal: {magnitude_q, magnitude_i} = {9'd181, 9'd181};
+      AxisI: {magnitude_q, magnitude_i} = {9'd0, 9'd256};
+      AxisQ: {magnitude_q, magnitude_i} = {9'd256, 9'd0};
+      Inner: {magnitude_q, magnitude_i} = {9'd68, 9'd68};
+      NearI: {magnitude_q, magnitude_i} = {9'd66, 9'd247};
+      NearQ: {magnitude_q, magnitude_i} = {9'd247, 9'd66};
+      default: {magnitude_q, magnitude_i} = 18'd0;
+    endcase
+    value_i = code[0] ? 10'(-signed'({1'b0, magnitude_i})) : {1'b0, magnitude_i};
+    value_q = code[1] ? 10'(-signed'({1'b0, magnitude_q})) : {1'b0, magnitude_q};
+    return {value_q, value_i};
   endfunction
 
 endmodule
