@@ -14,7 +14,9 @@ module llr_pack (
   input  logic        llr_ready
 );
 
-  localparam int Depth = 4;
+  // two beats are enough because the sequencer checks sym_space at the start of every payload
+  // slot, and that slot's own symbol is the only one that reaches the packer before the next check
+  localparam int Depth = 2;
   localparam logic [19:0] AbsentSymbol = {4{5'b10000}};
 
   // pairing
@@ -105,6 +107,9 @@ module llr_pack (
       end
     end
   end
+
+  pack_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    push |-> (fifo_count != Depth[$clog2(Depth):0]));
 
   // output port, sent only after llr_ready was sampled high
   logic output_clk;
