@@ -15,4 +15,4 @@ set eco_recovery_span 40.0
 # frozen cells may be sized where a path misses this setup slack at the slow corner after the
 # replacements are sized (0 turns it off)
 set eco_setup_rescue 1
-set eco_rescue_margin 0.1
+set eco_rescue_margin 0.2
