@@ -579,7 +579,10 @@ Memory timing
 ~~~~~~~~~~~~~
 
 Every SRAM output is captured by a register with no logic in front, because
-a read takes about 5.5 ns of the 7.518 ns period at the slow corner. SRAM
+a read takes about 5.5 ns of the 7.518 ns period at the slow corner. The
+context SRAMs are the exception: their words go through the idle tap bank's
+input selection into the bank's registers, which the SRAM clock lead pays
+for. SRAM
 input hold reaches 1.05 ns at the slow corner and 0.41 ns at the fast
 corner. The partition's SRAMs are clocked ahead of its registers for both
 (Clock trees), and the flow repairs what hold remains.
@@ -675,11 +678,12 @@ partition's width exceeds its height by 310 um.
 Planned size
 ~~~~~~~~~~~~
 
-The partition synthesizes to 27,576 cells (649,700 um2 with its SRAMs),
-1.7 times the plan's estimate of 16,000 cells, and the top's own logic to
-4,650 cells against an estimate of 12,000. ``FFE_TAPS`` is 6, the smallest
-accepted value, which moves the count least (about 28,600 cells at 8 taps
-and 32,900 at 12). Nothing is padded or left out to meet the estimates.
+The partition synthesizes to 23,453 cells (584,400 um2 with its SRAMs) in
+release 1.1, 1.5 times the plan's estimate of 16,000 cells (release 1.0:
+27,576 cells, 1.7 times), and the top's own logic to 4,613 cells
+against an estimate of 12,000. ``FFE_TAPS`` is 6, the smallest accepted
+value. In release 1.0 it moved the count least (about 28,600 cells at 8 taps
+and 32,900 at 12); release 1.1 was not synthesized at other tap counts. Nothing is padded or left out to meet the estimates.
 
 The tables below give each unit's cells and area at synthesis, with
 registers, combinational cells, clock gates and SRAMs apart. They come from a
@@ -691,26 +695,23 @@ these rows.
 
 The units that exceed the plan are large for these reasons:
 
-* ``u_context`` holds the two 256x64 context SRAMs (73% of its area) and,
+* ``u_context`` holds the two 256x64 context SRAMs (75% of its area) and,
   as registers, the live and idle tap banks of 280 bits each (six
   feedforward and four feedback taps of 24 bits, 16 bits of phase and
-  24 bits of frequency), with the staging words and the settings entries:
-  855 registers.
+  24 bits of frequency), with the staging word and the settings entries:
+  741 registers.
 * ``u_ffe`` issues six taps over the five cycles of a symbol, so it has
   two lanes of four 12 x 8 bit multipliers with wide operand selection,
-  and holds the header and replay sample windows (384 registers). Up to 10
-  taps keep two lanes and add 64 window registers for every two taps, and
-  11 or 12 taps need a third lane. Each tap also adds 48 registers to the
-  context banks.
-* ``u_demapper`` forms eight 18-bit candidate metrics in one stage, each a
-  sum of two selected and sign-flipped multiples of the soft symbol,
-  followed by pairwise minima and their difference.
-* ``u_dfe`` has four 12 x 10 bit multipliers with 22-bit product
-  registers, two 25-bit accumulators and a five-deep history of 20-bit
-  decisions.
-* ``u_lms`` is combinational: four 13 x 9 bit multipliers rotate the error
-  back by the phasor, and the sign-LMS steps saturate 12-bit taps for two
-  feedforward lanes and one feedback tap.
+  one sample window of six symbols and a copy of the two preload symbols
+  (256 registers). Up to 10 taps keep two lanes, and 11 or 12 taps need a
+  third lane. Each tap also adds 48 registers to the context banks.
+* ``u_dfe`` has four 12 x 10 bit multipliers, registered complex sums, two
+  25-bit accumulators and a five-deep history of 5-bit point codes.
+* ``u_lms`` is mostly combinational: two 13 x 9 bit multipliers rotate the
+  error back by the phasor over two cycles, and the sign-LMS steps
+  saturate 12-bit taps for two feedforward lanes and one feedback tap.
+* ``u_demapper`` forms eight candidate metrics for one label bit a cycle,
+  from the soft symbol and four shared sums of its components.
 * ``u_derotator`` has four 12 x 9 bit multipliers and two 22-bit sums.
 * ``u_refs`` keeps the reference words in registers.
 * At the top, ``u_llr_merge`` holds four FIFOs of eight 42-bit entries as
@@ -733,6 +734,12 @@ freeze needs a reason from a report, a review or a failing test, which the
 change names, and the coverage check runs in CI. The late kit update is
 taken as an ECO on the frozen databases, which make rebuilds from the frozen
 RTL and scripts.
+
+Release 1.1 freezes the partition's RTL again as of commit 3cb168c, with
+run 7's ECO bound as the reason: no allowed ECO on the release 1.0 partition
+could go below 56.48% utilization (Area recovery). The outline, edges and
+pins are those of release 1.0, and the top's RTL is unchanged. Release 1.0
+still builds from its own commit.
 
 In each partition the buffer SRAM sits at the south-west corner with its pins
 facing north. The two context SRAMs are stacked at the north-east corner with
@@ -904,46 +911,77 @@ Changes
 
 Each candidate was checked against the RTL and the synthesis report of each
 unit. The function, the ports, ``FFE_TAPS`` and the names that the
-specification's limits use do not change.
+specification's limits use do not change. The savings below are at
+synthesis, from ``make unit-size`` on the release 1.0 and 1.1 RTL. They
+include the change of the synthesis goal, which applies to every unit.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Change
-     - Expected saving
+     - Registers
+     - Area (um2)
    * - ``u_lms``
-     - The back-rotated error is used only for its two signs, once a symbol.
-       Two multipliers, shared over c3 and c4, form the real part's sign at
-       the end of c3 and the imaginary part's at the end of c4, in place of
-       four multipliers in c3. Both operands hold symbol ``n``'s values in
-       c3 and c4 (error from the end of c2, phasor from the end of the last
-       c4), and the FFE reads the signs at the end of the next c1.
-     - two 13 x 9 multipliers, about 10,000 um2 and 400 banned cells
+     - The back-rotated error is used only for its two signs, once a
+       symbol. Two multipliers, shared over c3 and c4, form the real
+       part's sign at the end of c3 and the imaginary part's at the end of
+       c4, in place of four multipliers in c3. The tap steps negate the sum
+       and difference of the two inputs in place of four terms.
+     - 4 to 5
+     - 35,843 to 25,440
    * - ``u_ffe``
-     - Each lane registers its real and imaginary sums in place of its four
-       real products.
-     - about 76 registers
-   * - ``u_ffe``, ``u_sequencer``
-     - One sample window in place of the header and replay windows, if the
-       slots at the header-to-replay boundary can wait for the last header
-       update without a change of results
-     - 192 registers and the window select of every operand
+     - Each lane registers its complex product in place of four real
+       products. One sample window, which shifts through the whole dwell,
+       with a copy of the two preload symbols, in place of the header and
+       replay windows (Slot schedule).
+     - 705 to 500
+     - 81,261 to 66,351
+   * - ``u_demapper``
+     - The multiples of the soft symbol are formed in the cycle that uses
+       them in place of being registered. The diagonal candidates take
+       their terms from four shared sums of the components, and the 16-bit
+       metrics and minima replace 18-bit ones, since the soft symbol stays
+       within 256.
+     - 230 to 118
+     - 43,764 to 26,374
    * - ``u_dfe``
      - The multiply-accumulate registers its complex sums in place of four
-       products.
-     - about 42 registers
-   * - Flow
-     - The 480 registers without a reset take their reset level from one
-       tie cell through the buffer tree that repair builds, in place of one
-       tie cell each.
-     - about 3,000 um2
+       products. The decision history and the product operand hold 5-bit
+       point codes (sign bits and one of seven shapes, which cover every
+       point of every modulation and zero), decoded at the multipliers and
+       at the update lane.
+     - 315 to 183
+     - 41,220 to 31,366
+   * - ``u_context``
+     - The idle tap bank takes prefetch words straight from the context
+       SRAMs, one cycle earlier, in place of a capture register stage.
+       Reads, arbitration with configuration commits, the restart on a
+       commit and the valid bit keep their cycles.
+     - 855 to 741
+     - 254,438 to 248,878
+   * - ``u_pack``
+     - An output FIFO of two beats in place of four. At most one beat can
+       reach the packer after the last slot that saw room, so two never
+       overflow, and an assertion checks it.
+     - 241 to 154
+     - 14,391 to 9,397
+   * - Synthesis
+     - High effort with area as the goal beside the clock
+     - none
+     - about 1% of the logic
+   * - ECO
+     - Frozen cells on paths that still miss 0.2 ns of setup after the
+       replacements are sized may be sized too, within the 4%.
+     - none
+     - none
+
+The partition's flat synthesis falls from 27,576 cells, 3,292 registers and
+649,707 um2 to 23,453 cells, 2,641 registers and 584,353 um2, and its
+banned-family cells from 9,222 to 8,457.
 
 Candidates left as they are:
 
-* ``u_demapper`` already forms one label bit a cycle over four of the five
-  cycles. Its eight candidate metrics serve one bit, so halving them would
-  need eight cycles a symbol.
 * ``u_refs`` keeps two banks of four reference words, because the next
   dwell's words arrive while the live dwell's header pass and replay still
   read theirs. The partition has no spare SRAM port for them.
@@ -951,8 +989,11 @@ Candidates left as they are:
   switch. With one bank the switch would write the old context back and read
   the new one in series, which adds at least nine cycles to the measured 14
   and breaks the partition's share of 17 cycles.
-* The buffer trees of the scan enable (599 buffers) and of the reset (504)
-  follow from the Liberty fanout limit of 8 and stay.
+* Three complex multipliers in place of four in an FFE lane came out larger
+  at synthesis (pre-adders of 13 and 9 bits), and were not taken.
+* The buffer trees of the scan enable and of the reset follow from the
+  Liberty fanout limit of 8 and stay. The tie cells stay too: the router's
+  repair places one beside each tied pin whatever the flow asks.
 
 Slot schedule
 ~~~~~~~~~~~~~
