@@ -24,6 +24,12 @@ gds = "build/carrier_demod/6_final.gds"
 lib = { slow = "build/carrier_demod/6_final_slow.lib", typical = "build/carrier_demod/6_final_typ.lib", fast = "build/carrier_demod/6_final_fast.lib" }
 report = "build/signoff/carrier_demod/report.json"
 
+# core and reference resets in mid-traffic, with the four carriers fed the same symbols
+[[extra_bench]]
+top = "numfor_demod_reset_tb"
+files = ["tests/top/numfor_demod_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/numfor_demod/func.sdc"]
