@@ -112,13 +112,21 @@ module numfor_demod_reset_tb;
     end
   end
 
-  // long stalls, so that every merge FIFO fills and its pointers wrap
+  // Long stalls of varied length. A partition then sends its beats in pairs,
+  // and the odd dwells before the stalled ones move the pairs across the
+  // merge FIFO entries.
+  int unsigned ready_left;
+
   always @(negedge clk_core) begin
-    ready_step++;
     if (!backpressure) begin
       llr_ready <= 1'b1;
+      ready_left <= 0;
+    end else if (ready_left != 0) begin
+      ready_left <= ready_left - 1;
     end else begin
-      llr_ready <= ((ready_step % 53) < 4);
+      ready_step = ready_step * 1103515245 + 12345 + seed;
+      llr_ready <= !llr_ready;
+      ready_left <= llr_ready ? 20 + (ready_step >> 16) % 50 : (ready_step >> 16) % 4;
     end
   end
 
@@ -342,7 +350,7 @@ module numfor_demod_reset_tb;
     expect_beats("symbols after the core reset, before any hop", 0);
 
     // the plan restarts at entry 0 with one entry
-    dwell("first dwell after the core reset", 12, 1'b1, 1'b0);
+    dwell("first dwell after the core reset", 10, 1'b1, 1'b0);
     dwell("second dwell after the core reset", 12, 1'b1, 1'b1);
 
     // shortest core reset, released in mid-traffic, and PLAN_CTRL written on
@@ -364,7 +372,7 @@ module numfor_demod_reset_tb;
     drain();
     expect_beats("the dwell cut by the shortest core reset", 0);
     dwell("restart entry 1 after the core reset", 12, 1'b0, 1'b0);
-    dwell("entry 0 after the restart entry", 16, 1'b1, 1'b1);
+    dwell("entry 0 after the restart entry", 14, 1'b1, 1'b0);
 
     // back to a plan of one active entry
     write_word(16'h0000, 32'h0000_0000);
