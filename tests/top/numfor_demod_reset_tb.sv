@@ -58,11 +58,9 @@ module numfor_demod_reset_tb;
   // clocks
   initial begin
     period = 7.518;
-    if ($value$plusargs("period_ns=%f", period)) begin
-    end
+    void'($value$plusargs("period_ns=%f", period));
     seed = 1;
-    if ($value$plusargs("seed=%d", seed)) begin
-    end
+    void'($value$plusargs("seed=%d", seed));
     clk_core = 1'b0;
     clk_ref = 1'b0;
     fork
