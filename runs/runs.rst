@@ -261,3 +261,123 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - databases of run 7
      - Release 1.0
+   * - 9
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.360 (sign-off)
+     - 0
+     - +0.059 (sign-off, fast)
+     - 0
+     - 0
+     - 393,142
+     - Release 1.1: area recovery and the kit update's ECO again
+   * - 9
+     - ``numfor_demod``
+     - GDS, SIGNOFF FAIL (mutants)
+     - +1.135 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.1: area recovery and the kit update's ECO again
+   * - 9
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.131 (sign-off)
+     - 0
+     - +0.060 (sign-off, fast)
+     - 0
+     - 0
+     - 467,072
+     - Release 1.1: area recovery and the kit update's ECO again
+   * - 9
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF FAIL (mutants)
+     - +0.795 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.1: area recovery and the kit update's ECO again
+   * - 9
+     - ``carrier_demod``
+     - release bars, SIGNOFF PASS
+     - +0.360 (sign-off)
+     - 0
+     - +0.059 (sign-off, fast)
+     - 0
+     - 0
+     - databases of run 9
+     - Release 1.1: area recovery and the kit update's ECO again
+   * - 9
+     - ``numfor_demod``
+     - release bars, SIGNOFF FAIL (mutants)
+     - +1.135 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast)
+     - 0
+     - 0
+     - databases of run 9
+     - Release 1.1: area recovery and the kit update's ECO again
+   * - 9
+     - ``carrier_demod`` ECO
+     - release bars, SIGNOFF PASS
+     - +0.131 (sign-off)
+     - 0
+     - +0.060 (sign-off, fast)
+     - 0
+     - 0
+     - databases of run 9
+     - Release 1.1: area recovery and the kit update's ECO again
+   * - 9
+     - ``numfor_demod`` ECO
+     - release bars, SIGNOFF FAIL (mutants)
+     - +0.795 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 0
+     - 0
+     - databases of run 9
+     - Release 1.1: area recovery and the kit update's ECO again
+   * - 10
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.360 (sign-off)
+     - 0
+     - +0.059 (sign-off, fast)
+     - 0
+     - 0
+     - 393,142
+     - Release 1.1: area recovery and the kit update's ECO again
+   * - 10
+     - ``numfor_demod``
+     - GDS, SIGNOFF OPEN (mutants)
+     - +1.135 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.1: area recovery and the kit update's ECO again
+   * - 10
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.131 (sign-off)
+     - 0
+     - +0.060 (sign-off, fast)
+     - 0
+     - 0
+     - 467,072
+     - Release 1.1: area recovery and the kit update's ECO again
+   * - 10
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF OPEN (mutants)
+     - +0.795 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.1: area recovery and the kit update's ECO again
