@@ -4,8 +4,9 @@ Integration notes
 Numfor-DEMOD is delivered as one hardened block, ``numfor_demod``, that
 contains four placed copies of the hardened partition ``carrier_demod``. The
 chip sees only the top's ports (Numfor-DEMOD interface, Top-level ports).
-Figures below come from run 7 of the run records, the databases of
-``make -j2 signoff`` on a clean checkout, unless another run is named.
+Figures below come from run 10 of the run records (release 1.1), the
+databases of ``make -j2 signoff`` on a clean checkout, unless another run is
+named.
 
 Variants
 --------
@@ -17,9 +18,11 @@ cells and is timed with the updated kit's Liberty, technology LEF and
 extraction rules, which ``make kit`` builds into ``build/kit`` from the
 installed kit. A chip built with the updated kit must use the ECO variant,
 read with ``build/kit``; the frozen variant belongs to the kit as installed.
-Both have the same outline, pins, pin order and clock tree. The ECO variant
-is not signed off: its partition misses the 52% utilization target (What is
-open, below).
+Both have the same outline, pins, pin order and clock tree. In both
+variants the partition is signed off and the top is not: the top misses the
+sign-off command's mutant bar by one mutant (What is open, below). Release
+1.0's top passed that bar, and its ECO partition missed the utilization
+target; release 1.1's partition meets it at 51.18%.
 
 Hand-off views
 --------------
@@ -32,8 +35,9 @@ and the ECO wrote. The netlists, the parasitics and the constraints are
 written from the level's final layout by ``flow/lib/handoff.tcl``. The target
 fails when any view of the table below is missing or empty. Every row holds
 for both levels and both variants, with the differences named in it. The
-last column names what read the view in run 7 (``make -j2 signoff`` and
-``make handoff`` on a clean checkout) and the release runs (run 8).
+last column names what read the view in run 10 (``make -j2 signoff`` and
+``make handoff`` on a clean checkout) and the release runs on the same
+databases (run 9).
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +159,8 @@ block's west and east edges, or by straps of its own on TopMetal2 over them.
 The static IR-drop limit of 3% is shared as 1.5% inside the partitions and
 1.5% in the top's grid, measured from the TopMetal2 pins, so the chip grid
 must deliver the supply at those pins with its own drop budgeted separately.
-Run 7 gives 0.062% in the partition and 0.072% in the top (frozen), and
-0.062% and 0.075% after the ECO.
+Run 10 gives 0.064% in the partition and 0.072% in the top (frozen), and
+0.067% and 0.078% after the ECO.
 
 Clocks
 ------
@@ -165,7 +169,7 @@ Clocks
 other. Each clock pin drives one tree, which reaches the partitions' clock
 pins ahead of the top's registers by the partitions' own insertion delay.
 The table gives the clock's arrival at the registers, from the pin, at each
-corner (``make clock-report``, on the hand-off parasitics of run 7; slow
+corner (``make clock-report``, on the hand-off parasitics of run 10; slow
 with the maximum RC, fast with the minimum). Skew is the spread between the
 earliest and latest register of the level, and the port registers are those
 next to the block's signal pins.
@@ -180,88 +184,88 @@ next to the block's signal pins.
      - Fast
    * - ``clk_core``, top registers, mean (min to max)
      - frozen
-     - 3.437 (3.120 to 3.734)
-     - 2.200 (2.014 to 2.352)
-     - 1.497 (1.388 to 1.556)
+     - 3.399 (3.077 to 3.711)
+     - 2.186 (2.003 to 2.315)
+     - 1.493 (1.388 to 1.537)
    * - ``clk_core``, top registers, mean (min to max)
      - ECO
-     - 3.560 (3.226 to 3.888)
-     - 2.277 (2.081 to 2.444)
-     - 1.546 (1.431 to 1.613)
+     - 3.523 (3.169 to 3.859)
+     - 2.264 (2.063 to 2.403)
+     - 1.543 (1.428 to 1.590)
    * - ``clk_core``, port registers, min to max
      - frozen
-     - 3.267 to 3.623
-     - 2.103 to 2.280
-     - 1.438 to 1.520
+     - 3.249 to 3.555
+     - 2.121 to 2.227
+     - 1.451 to 1.505
    * - ``clk_core``, port registers, min to max
      - ECO
-     - 3.379 to 3.763
-     - 2.174 to 2.365
-     - 1.484 to 1.573
+     - 3.383 to 3.713
+     - 2.206 to 2.322
+     - 1.502 to 1.555
    * - ``clk_core``, partition clock pins, min to max
      - frozen
-     - 1.889 to 2.006
-     - 1.239 to 1.326
-     - 0.876 to 0.942
+     - 1.901 to 1.949
+     - 1.259 to 1.287
+     - 0.895 to 0.911
    * - ``clk_core``, partition clock pins, min to max
      - ECO
-     - 1.950 to 2.075
-     - 1.279 to 1.372
-     - 0.903 to 0.971
+     - 1.965 to 2.011
+     - 1.302 to 1.328
+     - 0.924 to 0.939
    * - ``clk_core`` inside a partition, from its pin, mean (min to max)
      - frozen
-     - 1.439 (1.291 to 1.566)
-     - 0.897 (0.814 to 1.004)
-     - 0.582 (0.526 to 0.678)
+     - 1.460 (1.307 to 1.546)
+     - 0.909 (0.811 to 0.955)
+     - 0.592 (0.531 to 0.628)
    * - ``clk_core`` inside a partition, from its pin, mean (min to max)
      - ECO
-     - 1.488 (1.337 to 1.615)
-     - 0.926 (0.842 to 1.038)
-     - 0.598 (0.542 to 0.701)
+     - 1.522 (1.362 to 1.626)
+     - 0.945 (0.845 to 0.994)
+     - 0.615 (0.551 to 0.649)
    * - ``clk_core`` inside a partition, port registers, min to max
      - frozen
-     - 1.291 to 1.479
-     - 0.814 to 0.928
-     - 0.527 to 0.606
+     - 1.307 to 1.496
+     - 0.812 to 0.938
+     - 0.531 to 0.628
    * - ``clk_core`` inside a partition, port registers, min to max
      - ECO
-     - 1.337 to 1.523
-     - 0.842 to 0.955
-     - 0.542 to 0.621
+     - 1.362 to 1.558
+     - 0.845 to 0.974
+     - 0.552 to 0.649
    * - ``clk_core`` inside a partition, SRAM clock pins ahead of the registers' mean
      - frozen
-     - 0.433 to 0.576
-     - 0.266 to 0.367
-     - 0.168 to 0.241
+     - 0.501 to 0.522
+     - 0.309 to 0.337
+     - 0.197 to 0.234
    * - ``clk_core`` inside a partition, SRAM clock pins ahead of the registers' mean
      - ECO
-     - 0.448 to 0.602
-     - 0.274 to 0.381
-     - 0.171 to 0.250
+     - 0.521 to 0.536
+     - 0.321 to 0.344
+     - 0.203 to 0.240
    * - ``clk_core``, skew of the top's registers
      - frozen, ECO
-     - 0.614, 0.663
-     - 0.338, 0.362
-     - 0.169, 0.182
+     - 0.635, 0.690
+     - 0.312, 0.340
+     - 0.149, 0.163
    * - ``clk_core``, skew inside a partition
      - frozen, ECO
-     - 0.275, 0.277
-     - 0.190, 0.197
-     - 0.152, 0.159
+     - 0.240, 0.265
+     - 0.144, 0.149
+     - 0.098, 0.098
    * - ``clk_ref``, registers, mean (min to max)
      - frozen
-     - 0.339 (0.339 to 0.341)
-     - 0.212 (0.211 to 0.212)
-     - 0.135 (0.135 to 0.136)
+     - 0.897 (0.788 to 0.928)
+     - 0.593 (0.516 to 0.614)
+     - 0.417 (0.358 to 0.432)
    * - ``clk_ref``, registers, mean (min to max)
      - ECO
-     - 0.358 (0.357 to 0.359)
-     - 0.222 (0.221 to 0.223)
-     - 0.142 (0.142 to 0.143)
+     - 0.930 (0.811 to 0.965)
+     - 0.608 (0.523 to 0.630)
+     - 0.432 (0.369 to 0.448)
 
 The partition's SRAMs are clocked ahead of its registers on purpose
-(specification, Clock trees): 0.43 to 0.58 ns at the slow corner and 0.17 to
-0.24 ns at the fast corner in run 7. The top's SRAMs sit on its tree like
+(specification, Clock trees): 0.50 to 0.54 ns at the slow corner and 0.20 to
+0.24 ns at the fast corner in run 10, both variants. The top's SRAMs sit on its tree like
 registers.
 
 Port timing
@@ -318,15 +322,15 @@ Test
 ----
 
 Every register is on one of ten scan chains (``scan_in[9:0]`` to
-``scan_out[9:0]``). Chains 0 and 1 hold the top's registers, 1,316 and 1,311
+``scan_out[9:0]``). Chains 0 and 1 hold the top's registers, 1,317 and 1,311
 long, and chains 2 to 9 the partitions', two in each partition from west to
-east, 1,646 long each. The ``clk_ref`` registers sit at the end of chain 0
+east, 1,320 and 1,321 long. The ``clk_ref`` registers sit at the end of chain 0
 behind a lockup latch, so chain 0 ends on ``clk_ref``. In shift mode
 ``scan_en`` and ``scan_mode`` are 1, both clocks run in phase at 25 MHz,
 clock gates are transparent through their test enable, and the resets follow
 their pins, which must be held high. SRAM BIST inputs are tied off. The chain
 lengths and shift come from ``scripts/scan_shift.py`` on the final netlists
-of run 7.
+of run 10.
 
 Fill and density
 ----------------
@@ -342,10 +346,10 @@ cover the block's empty stretches.
 What is open
 ------------
 
-* The ECO variant's partition holds 57.12% utilization against the 52%
-  target (run 7), so the ECO variant is not signed off. No allowed
-  replacement of the banned cells within the 4% change limit can go below
-  56.48% in the frozen outline (``make eco-bound``).
+* The top's mutant bar, at both variants: 25 of 30 mutants drawn over the
+  whole top are caught, against 26. No port can show the five survivors
+  (README, What is open). The block's function is not in question, but the
+  top is not signed off by the command.
 * Density was not checked at either level.
 * The hand-off constraints lose the comments and the reasons for
   exceptions, which stay in ``constraints/``, and their port budgets name

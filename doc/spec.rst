@@ -546,11 +546,12 @@ hold gains about 0.2 ns of it at the fast corner, while the write paths, which
 had the most slack of the three, lose it. The SRAMs of the top sit on its
 tree like registers, with no lead.
 
-In the routed partition of run 7 the SRAMs are clocked 0.43 to 0.58 ns ahead
-of the registers' mean at the slow corner and 0.17 to 0.24 ns at the fast
-corner, on the parasitics that sign-off extracts. The worst read path then
-has 1.58 ns of slack at the slow corner, the worst write path 1.23 ns, and
-the SRAM inputs' hold 0.12 ns at the fast corner.
+In the routed partition of run 10 (release 1.1) the SRAMs are clocked 0.50 to
+0.52 ns ahead of the registers' mean at the slow corner and 0.20 to 0.23 ns at
+the fast corner, on the parasitics that sign-off extracts. In run 7 (release
+1.0) they were 0.43 to 0.58 ns and 0.17 to 0.24 ns ahead. In run 7 the worst
+read path had 1.58 ns of slack at the slow corner, the worst write path 1.23
+ns, and the SRAM inputs' hold 0.12 ns at the fast corner.
 
 Sizes and margins
 -----------------
@@ -609,7 +610,7 @@ parasitics. Only the repair during routing cannot follow: the router's
 repair on extracted parasitics takes one rules file for both corners, so it
 works on the nominal rules, and the final reports show what sign-off sees.
 The flow's final slack and sign-off's agree within 2% of the period at both
-levels, frozen and after the ECO (run 7 of the run records).
+levels, frozen and after the ECO (runs 7 and 10 of the run records).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -757,15 +758,15 @@ strip.
 
 .. figure:: images/carrier_demod.png
 
-   The partition's final placement by unit, with its SRAMs and pins (run 7).
+   The partition's final placement by unit, with its SRAMs and pins (run 10).
 
 .. figure:: images/numfor_demod.png
 
-   The top, with the four partitions, its strips and its SRAMs (run 7).
+   The top, with the four partitions, its strips and its SRAMs (run 10).
 
 .. figure:: images/carrier_demod_congestion.png
 
-   The partition's routing congestion at global route (run 7).
+   The partition's routing congestion at global route (run 10).
 
 The supply grids of both levels are drawn apart in
 ``images/carrier_demod_grid.png`` and ``images/numfor_demod_grid.png``.
