@@ -81,7 +81,7 @@
    "+test=packets",
    "+test=odd_payload",
    "+test=loss",
-   "+test=backpressure +seed=3",
+   "+test=backpressure +seed=6",
    "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
    "+test=reset_ref"
   ]
