@@ -384,6 +384,11 @@ cases:
 context-bench:
 	python3 tests/context/context_bench.py
 
+# a top survivor that the command's proof left undecided, proved equal in its own module
+.PHONY: survivor-proof
+survivor-proof:
+	python3 tests/mutants/lms_back.py
+
 # Sign-off runs, each into a folder of its own
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
@@ -410,6 +415,7 @@ ci-early: ci-flow
 
 ci-checks: ci-flow kit
 	$(MAKE) context-bench
+	$(MAKE) survivor-proof
 	python3 scripts/reset_xcheck.py
 	python3 scripts/hop_latency.py
 	python3 scripts/clock_gating_share.py $(BUILD)/$(PARTITION)/1_synth.v
@@ -451,6 +457,7 @@ VARIANT :=
 own-checks:
 	$(MAKE) check
 	$(MAKE) context-bench
+	$(MAKE) survivor-proof
 	python3 scripts/reset_xcheck.py
 	python3 scripts/reset_xcheck.py --netlist $(BUILD)/$(TOP)$(VARIANT)/6_final.v $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
 	python3 scripts/hop_latency.py
