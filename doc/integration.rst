@@ -346,10 +346,11 @@ cover the block's empty stretches.
 What is open
 ------------
 
-* The top's mutant bar, at both variants: 25 of 30 mutants drawn over the
-  whole top are caught, against 26. No port can show the five survivors
-  (README, What is open). The block's function is not in question, but the
-  top is not signed off by the command.
+* The top's mutant bar, at both variants: the locked bench catches 25 of 30
+  mutants drawn over the whole top, against 26. No port can show the five
+  survivors, and the sign-off command's proof stops undecided on each
+  (README, What is closed and what is open). The top is not signed off by
+  the command.
 * Density was not checked at either level.
 * The hand-off constraints lose the comments and the reasons for
   exceptions, which stay in ``constraints/``, and their port budgets name

@@ -381,3 +381,43 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Release 1.1: area recovery and the kit update's ECO again
+   * - 11
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.360 (sign-off)
+     - 0
+     - +0.059 (sign-off, fast)
+     - 0
+     - 0
+     - 393,142
+     - Release 1.1: the top's mutant bar with the locked bench
+   * - 11
+     - ``numfor_demod``
+     - GDS, SIGNOFF OPEN (mutants)
+     - +1.135 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.1: the top's mutant bar with the locked bench
+   * - 11
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.131 (sign-off)
+     - 0
+     - +0.060 (sign-off, fast)
+     - 0
+     - 0
+     - 467,072
+     - Release 1.1: the top's mutant bar with the locked bench
+   * - 11
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF OPEN (mutants)
+     - +0.795 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.1: the top's mutant bar with the locked bench

@@ -13,36 +13,39 @@ the top, `numfor_demod`.
 ## Release 1.1
 
 Release 1.1 recovers area in the partition, so that the late kit update's
-ECO fits the frozen outline. Its figures come from commit bbfb6e6: run 10 of
+ECO fits the frozen outline. Its figures come from commit aacae44: run 11 of
 `runs/runs.rst` was `make -j2 signoff RECORD=--record` on a clean checkout of
 it, which rebuilt both levels and both ECOs from the frozen RTL (RTL freeze
-1.1, commit 3cb168c), and the release runs were `signoff run --release` on
-the databases of run 9, which run 10 rebuilt byte for byte (record
-`runs/r09_area_recovery.rst`).
+1.1, commit 3cb168c) byte for byte as runs 9 and 10 did (records
+`runs/r09_area_recovery.rst` and `runs/r11_top_mutants.rst`). The release
+runs (`signoff run --release`) of the partition were made on run 9's
+databases, and those of the top on run 11's.
 
 | Configuration | Status |
 | --- | --- |
-| `carrier_demod` | Signed off: SIGNOFF PASS (run 10), and SIGNOFF PASS at the release bars |
-| `numfor_demod` | Not signed off: SIGNOFF OPEN on the mutant bar alone (run 10, listed in `tb/pending`); the release run fails on that check alone |
-| `carrier_demod_eco` | Signed off: SIGNOFF PASS (run 10), and SIGNOFF PASS at the release bars |
-| `numfor_demod_eco` | Not signed off: SIGNOFF OPEN on the mutant bar alone (run 10, listed in `tb/pending`); the release run fails on that check alone |
+| `carrier_demod` | Signed off: SIGNOFF PASS (runs 10 and 11), and SIGNOFF PASS at the release bars |
+| `numfor_demod` | Not signed off: SIGNOFF OPEN on the mutant bar alone (run 11, listed in `tb/pending`); the release run fails on that check alone |
+| `carrier_demod_eco` | Signed off: SIGNOFF PASS (runs 10 and 11), and SIGNOFF PASS at the release bars |
+| `numfor_demod_eco` | Not signed off: SIGNOFF OPEN on the mutant bar alone (run 11, listed in `tb/pending`); the release run fails on that check alone |
 
 Both partition variants are signed off, the ECO variant at 51.18%
 utilization against 52% (57.12% in release 1.0). Both top variants meet
 every target and pass every check but the mutant bar, which the partition's
-new RTL moved: 25 of 30 mutants drawn over the whole top are caught, against
-26, and no port can show the five survivors (`tb/pending`).
+new RTL moved: the locked bench catches 25 of 30 mutants drawn over the whole
+top, against 26. No port can show the five survivors, and the sign-off
+command's proof, whose time limit its patience setting does not raise, left
+them undecided (`tb/pending`).
 
 Release 1.0 is commit 5ff66a6, from which it still builds with
 `make -j2 signoff`. Tried from a clean checkout, that reproduced every figure
 of its README and took 104 minutes on a 15-core, 47 GB machine; release
-1.1's run 10 took 57 minutes on the same kind of machine, its own checks
-included.
+1.1's runs 10 and 11 took 57 and 61 minutes on the same kind of machine, the
+project's own checks included.
 
 ## Targets and results
 
-Sign-off figures are the command's whole runs of run 10; the last column names
-the check or the project's own script.
+Sign-off figures are the command's whole runs of run 11, equal to run 10's;
+the last column names the check or the project's own script.
 
 | Target (the specification's) | Partition | Top | Partition after ECO | Top after ECO | Source |
 | --- | --- | --- | --- | --- | --- |
@@ -67,7 +70,7 @@ the check or the project's own script.
 | No banned cell after the kit update | | | none | none | `scripts/banned_cells.py` |
 | Under 4% of placed cells changed beyond the replacements | | | 3.17% | 0.39% | `scripts/eco_changes.py` |
 | Flow slack within 2% of the period of sign-off's | within 0.011 ns setup and hold at all four | | | | `scripts/slack_correlation.py` |
-| Mutants caught, 26 of 30 and 14 of 20 in control logic | 30 of 30, 17 of 20 | **25 of 30, missed**; 17 of 20 | as frozen | as frozen | sign-off mutants |
+| Mutants caught, 26 of 30 and 14 of 20 in control logic | 30 of 30, 17 of 20 | **25 of 30, missed**, by the locked bench alone; 17 of 20 | as frozen | as frozen | sign-off mutants |
 
 ## Clock trees
 
@@ -97,15 +100,18 @@ period; the hand-off views are built by `make handoff` (manifest in
 
 Open:
 
-- The top's mutant bar, at both variants: 25 of 30 caught with the top
-  reset bench (`tests/top/`), 24 with the locked bench alone, against 26.
-  The five survivors are a bit below the sign of the LMS's imaginary sum,
-  whose sign alone is read, a phase error overwritten before every read,
-  and three top registers without their reset that differ only while every
-  register behind them is in reset. Listed in `tb/pending`. Extra benches
-  do not count at the release bars, so both top variants fail there on this
-  check alone. The locked bench would need a check that can see these
-  registers, and none can at the ports.
+- The top's mutant bar, at both variants: 25 of 30 caught by the locked
+  bench alone, against 26 (24 in run 10, before its `backpressure` run
+  moved from seed 3 to seed 6). The top reset bench (`tests/top/`) adds
+  none. The five survivors are a bit below the sign of the LMS's imaginary
+  sum, whose sign alone is read, a phase error overwritten before every
+  read, and three top registers without their reset that differ only while
+  every register behind them is in reset. The sign-off command stops its
+  proof of each at a fixed limit of 20 CPU seconds, which its patience
+  setting does not raise, so the rows in `tb/pending` start with `tool:`.
+  `make survivor-proof` stands in for the first survivor and proves it
+  equal to the RTL in its module. Both top variants fail the release bars
+  on this check alone.
 - The kit's density rules were not run at either level (the sign-off
   command notes that density was not checked), and the GDS holds no metal or
   Activ fill shapes: density fill is left to the chip (`doc/integration.rst`).
@@ -123,9 +129,14 @@ Open:
   dwell makes redundant, the packer's half-beat load on a dwell's last
   symbol, which nothing reads, and a waiting-hop limit that the bench never
   reaches.
-- The packer's overflow assertion is disabled only by the partition's own
-  synchronized reset, so a run from a random start state can trip it before
-  the reset has acted; no sign-off run tripped it.
+- RTL simulation from some random start states fails the locked bench (7
+  of 60 tried). The reset synchronizer's output can start low, so the
+  simulator sees no falling edge, and registers behind a shut clock gate
+  keep their start values, which the asynchronous reset clears by level in
+  silicon. One start gave wrong LLRs in a first dwell; at the others the
+  packer's overflow assertion fired before the synchronizer had asserted.
+  The gate-level netlists pass from the starts tried, and no sign-off run
+  uses these starts (`runs/r11_top_mutants.rst`).
 - A fault of the context controller that the locked bench does not catch
   (a prefetch word taken after a restart) is caught by `make context-bench`,
   which runs in CI.
@@ -157,12 +168,13 @@ as installed in `$PDK_ROOT`, with the flow platform in `$FLOW_HOME`.
 | Command | Does |
 | --- | --- |
 | `bash .ci/run` | The test command: installs what CI needs, then `make ci` |
-| `make ci` | Model and kit-check tests; `signoff run --only lock,design,bench,mutants,coverage` at both levels; the partition through placement with its equivalence check; the top placed on the placed partition's views; `signoff run --early` at both levels; the updated kit; the floorplan, scan, reset, clock-gating and dwell-switch checks |
+| `make ci` | Model and kit-check tests; `signoff run --only lock,design,bench,mutants,coverage` at both levels; the partition through placement with its equivalence check; the top placed on the placed partition's views; `signoff run --early` at both levels; the updated kit; the floorplan, scan, reset, clock-gating and dwell-switch checks; the context bench and the survivor proof |
 | `make gds views top-views` | Both levels from synthesis to GDS, with their Liberty views and abstracts |
 | `make kit eco` | The late kit update, built from the installed kit, and the ECO of both frozen levels |
-| `make -j2 signoff` | Everything from a clean checkout to GDS, ECOs included, whole sign-off of the four configurations in two chains, and the project's own checks (`RECORD=--record` writes the figures into `runs/signoff.csv`); 57 minutes for release 1.1 on a 15-core, 47 GB machine |
+| `make -j2 signoff` | Everything from a clean checkout to GDS, ECOs included, whole sign-off of the four configurations in two chains, and the project's own checks (`RECORD=--record` writes the figures into `runs/signoff.csv`); 57 to 61 minutes for release 1.1 on a 15-core, 47 GB machine |
 | `make handoff` | The hand-off views of both levels, frozen and ECO, into `build/handoff/` |
 | `make context-bench` | The context controller's own bench (commits across a prefetch), also in CI |
+| `make survivor-proof` | Proves a top mutant survivor equal to the RTL in its module, where the sign-off command's proof stops undecided; also in CI |
 | `make clock-report`, `make eco-bound`, `make unit-size`, `make worst-paths`, `make pin-table`, `make pictures` | The figures and tables of the documents |
 | `make cases` | Regenerates `tests/cases/` from the model |
 
