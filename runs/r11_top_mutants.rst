@@ -92,13 +92,15 @@ What failed or went unchecked
   7 of 60 random starts tried on the RTL (Verilator seeds 21, 22, 25, 36,
   41, 54 and 59, with random reset values) the locked bench fails. At seed
   21 a stale entry of the context controller's settings queue reaches
-  carrier 0's first dwell, which gives wrong LLRs from its beat 20; at the
-  others the packer's overflow assertion fires in the first two cycles,
-  before the synchronizer has asserted. The command's mutant build, with no
-  mutant active, fails from two of 30 starts (seeds 8 and 19, a wrong LLR in
-  a first dwell), not traced further. The gate-level builds of the
-  synthesized and final top netlists pass from every start tried (seeds 4,
-  5, 8, 19 and 21 of the ``contexts`` run), and so does that run in the
-  four-state simulator from an unknown start. No sign-off run uses these
-  starts.
+  carrier 0's first dwell, which gives wrong LLRs from its beat 20, and the
+  same start passes once the partitions' synchronizers are forced to start
+  high for 1 ps, so that their outputs fall (in a copy of the bench outside
+  the repository); at the others the packer's overflow assertion fires in
+  the first two cycles, before the synchronizer has asserted. The command's
+  mutant build, with no mutant active, fails from two of 30 starts (seeds 8
+  and 19, a wrong LLR in a first dwell), not traced further. The gate-level
+  builds of the synthesized and final top netlists pass from every start
+  tried (seeds 4, 5, 8, 19 and 21 of the ``contexts`` run), and so does that
+  run in the four-state simulator from an unknown start. No sign-off run
+  uses these starts.
 * Everything listed for runs 9 and 10 that is not closed here stays open.
