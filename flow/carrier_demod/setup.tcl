@@ -40,3 +40,22 @@ set sram_clock_buffer sg13g2_buf_8
 set sram_clock_stage 0.15
 set sram_clock_reach 300.0
 set sram_clock_wire 0.0005
+
+# Spare cells: one cluster in each region of a 4 x 4 grid over the core that holds logic, about
+# 340 x 260 um, so that no placed cell is more than 300 um (x plus y) from a cluster. The
+# specification's spare plan derives the mix and the reach.
+set spare_columns 4
+set spare_rows 4
+set spare_clock clk_core
+set spare_min_cells 200
+set spare_mix {
+  sg13g2_inv_2 2
+  sg13g2_nand2_2 2
+  sg13g2_nor2_2 2
+  sg13g2_and2_2 3
+  sg13g2_or2_2 1
+  sg13g2_a21oi_2 1
+  sg13g2_mux2_2 1
+  sg13g2_xor2_1 1
+  sg13g2_sdfrbpq_1 1
+}

@@ -5,6 +5,7 @@ set block_dir $env(FLOW_DIR)/$design
 set_thread_count $env(THREADS)
 source $block_dir/setup.tcl
 source $env(LAYOUT_HOOKS)
+source $env(FLOW_DIR)/lib/spares.tcl
 
 proc read_views {{corner slow}} {
   global env

@@ -12,6 +12,7 @@ source $block_dir/tree.tcl
 # The clock gates are the RTL's own, with their test enable, so no repair may size, copy or move
 # them. The tree builder copies none of them either.
 set_dont_touch [get_cells * -filter "ref_name =~ sg13g2_slgcp_*"]
+protect_spares
 report_tree 4_cts_tree
 
 # Port budgets count from the mean arrival at the registers, so the constraints are read again

@@ -12,6 +12,7 @@ read_constraints $env(SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [get_cells * -filter "ref_name =~ sg13g2_slgcp_*"]
+protect_spares 1
 set block [ord::get_db_block]
 
 # supply pins of new cells, as the grid scripts join them

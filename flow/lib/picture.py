@@ -40,6 +40,8 @@ CLOCK_TREE = re.compile(r"clkbuf|clkload|sram_clock")
 UNIT_COLOURS = ["#1f77b4", "#ff7f0e", "#d62728", "#17becf", "#2ca02c", "#ffd92f", "#9467bd", "#f781bf",
                 "#8c564b", "#a6d854", "#393b79", "#e6ab02"]
 CLOCK_COLOUR = "#808080"
+SPARE_COLOUR = "#e6007e"
+SPARE = re.compile(r"^(spare_\d+)_")
 PIN_COLOURS = {"llr": "#1b5e9c", "smp": "#b5450b", "cfg": "#2e7d32", "hop": "#7b1fa2", "ref": "#a0182e",
                "scan": "#00838f", "clk": "#6d4c41", "rst": "#c62828"}
 OTHER_PIN_COLOURS = ["#455a64", "#827717", "#ad1457"]
@@ -291,6 +293,23 @@ def draw_stripes(canvas, design, layers, alpha):
             canvas.fill(box, layers[layer], alpha[layer])
 
 
+def draw_spares(canvas, components, masters, x=0.0, y=0.0):
+    """Each cluster of spare cells as a square of its own colour, at least 7 pixels wide."""
+    clusters = defaultdict(list)
+    for name, (master, cell_x, cell_y, orientation) in components.items():
+        match = SPARE.match(name)
+        if match and master in masters:
+            clusters[match.group(1)].append(placed_box(master, x + cell_x, y + cell_y, orientation, masters))
+    side = 7.0 / (canvas.px(1000.0) - canvas.px(0.0)) * 1000.0
+    for boxes in clusters.values():
+        centre_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+        centre_y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+        square = (centre_x - side / 2, centre_y - side / 2, centre_x + side / 2, centre_y + side / 2)
+        canvas.fill(square, SPARE_COLOUR)
+        canvas.frame(square, EDGE_COLOUR, 1)
+    return len(clusters)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -327,7 +346,8 @@ def main():
 
     if args.view == "floorplan":
         entries = [(colours[index], label) for index, (label, _) in enumerate(table)]
-        entries += [(CLOCK_COLOUR, "clock tree and other buffers"), (STRAP_COLOUR, "TopMetal straps")]
+        entries += [(CLOCK_COLOUR, "clock tree and other buffers"), (SPARE_COLOUR, "spare cell cluster"),
+                    (STRAP_COLOUR, "TopMetal straps")]
     else:
         present = {layer for _, layer, shape, *_ in design["stripes"] if shape in GRID_SHAPES}
         entries = [(colour, layer) for layer, colour in GRID_COLOURS.items() if layer in present]
@@ -361,6 +381,7 @@ def main():
                                 "#c4c8d0")
             if master in blocks:
                 draw_block_pins(canvas, blocks[master], x, y)
+                draw_spares(canvas, inner["components"], masters, x, y)
             centre_x = canvas.px((box[0] + box[2]) / 2)
             centre_y = canvas.py((box[1] + box[3]) / 2)
             canvas.text(centre_x, centre_y, name, 15, EDGE_COLOUR, "middle", bold=True)
@@ -369,6 +390,7 @@ def main():
 
     if args.view == "floorplan":
         draw_macros(canvas, sram, masters, unit_of_name, colours)
+        draw_spares(canvas, design["components"], masters)
     else:
         for master, x, y, orientation in sram.values():
             canvas.frame(placed_box(master, x, y, orientation, masters), EDGE_COLOUR, 1)

@@ -24,6 +24,10 @@ if {$partition_level} {
 }
 
 global_placement -timing_driven -incremental -density $place_density
+
+# spare cells among the placed logic, before repair and legalization
+place_spares
+protect_spares
 estimate_parasitics -placement
 
 # the SRAM output registers may move again to legal places beside their pins

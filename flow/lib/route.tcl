@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 source $env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [get_cells * -filter "ref_name =~ sg13g2_slgcp_*"]
+protect_spares
 
 if {!$partition_level} {
   protect_partition_loads $partition

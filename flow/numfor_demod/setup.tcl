@@ -33,3 +33,22 @@ set clock_max_slew 0.22
 set setup_margin 0.05
 set hold_margin 0.08
 set routed_hold_margin 0.05
+
+# Spare cells: the top's logic lies in the strips, the west margin and the channels, so the die is
+# cut into 12 columns of 470 um and 3 rows, and only regions that hold the top's own logic get a
+# cluster. The mix is the partition's.
+set spare_columns 12
+set spare_rows 3
+set spare_clock clk_core
+set spare_min_cells 100
+set spare_mix {
+  sg13g2_inv_2 2
+  sg13g2_nand2_2 2
+  sg13g2_nor2_2 2
+  sg13g2_and2_2 3
+  sg13g2_or2_2 1
+  sg13g2_a21oi_2 1
+  sg13g2_mux2_2 1
+  sg13g2_xor2_1 1
+  sg13g2_sdfrbpq_1 1
+}
