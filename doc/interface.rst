@@ -358,7 +358,21 @@ Each LLR is a 5-bit value from -15 to +15. A positive value means that the bit
 is more likely 0. Bits that the modulation lacks (bit 2 and 3 for QPSK, bit 3
 for 8PSK) are 0. A symbol that was lost to a full buffer has every LLR 0 (an
 erasure). When a dwell's payload is odd, the second symbol of its last beat is
-absent and each of its four fields is 10000 (-16), which no LLR takes.
+absent, and its four fields hold a value that depends on the variant.
+
+.. list-table:: Absent symbol
+   :header-rows: 1
+
+   * - Variant
+     - Each field
+   * - Frozen and kit-update ECO (``carrier_demod``, ``carrier_demod_eco``)
+     - 10000 (-16), which no LLR takes
+   * - LLR fix (``carrier_demod_fix``)
+     - 00000, as in an erasure
+
+The FEC decoder clamps every field to -15 to +15 before it reads ``llr_tag``,
+so it would take 10000 as a confident value. The fix variant sends zeros for
+this reason. Every other bit, tag and handshake is the same in all variants.
 
 ``llr_tag[1:0]`` is the carrier, ``llr_tag[2]`` marks a dwell's first beat and
 ``llr_tag[3]`` its last. A dwell of one or two payload symbols gives a single

@@ -1,0 +1,220 @@
+source $env(FLOW_DIR)/lib/common.tcl
+
+# A metal-only fix on the routed kit-update database. Each gate of the patch (FIX_PATCH, written by
+# scripts/fix_patch.py from the patched RTL's synthesis) takes the nearest unused spare of its
+# family, the changed loads move to its output, and only the touched nets are routed again. No
+# cell is added, removed, moved or resized, so the base layers stay as they are.
+read_views_at_corners
+read_db $env(START)/6_final.odb
+set ::clock_tree_built 1
+read_constraints $env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $env(FIX_PATCH)
+
+# every cell's master, place and orientation before the fix
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc family_of {master} {
+  regsub {_[0-9]+$} $master {} family
+  return $family
+}
+
+# a spare whose inputs are all on its cluster's tie nets and whose output drives nothing
+proc unused_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "CLK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$net ne "NULL"} {
+        return 0
+      }
+    } elseif {$net eq "NULL" || ![regexp {^spare_[0-9]+_(low|high)$} [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc net_centre {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# where each gate's loads and inputs lie
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [unused_spare $inst]} {
+    lappend spares $inst
+  }
+}
+set taken {}
+set touched {}
+set gate_net {}
+set gate_inst {}
+set log [open $results/7_fix.txt w]
+foreach gate $fix_gates {
+  lassign $gate name family pins output
+  set points {}
+  foreach load $fix_loads {
+    lassign $load load_inst load_pin load_gate
+    if {$load_gate eq $name} {
+      lappend points [[$block findInst $load_inst] getLocation]
+    }
+  }
+  foreach {pin source} $pins {
+    if {[lindex $source 0] eq "net"} {
+      set net [$block findNet [lindex $source 1]]
+      if {$net eq "NULL"} {
+        error "fix: gate $name reads [lindex $source 1], which the database does not hold"
+      }
+      set centre [net_centre $net]
+      if {[llength $centre]} {
+        lappend points $centre
+      }
+    }
+  }
+  if {![llength $points]} {
+    error "fix: gate $name has no load or input to place it by"
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+
+  # the nearest unused spare of the family
+  set best ""
+  set best_distance 0
+  foreach inst $spares {
+    if {[family_of [[$inst getMaster] getName]] ne $family || [dict exists $taken [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "fix: no unused spare of family $family is left for gate $name"
+  }
+  dict set taken [$best getName] 1
+  dict set gate_inst $name $best
+
+  # the spare and its tie nets are held against repair; the hold is lifted for the rewiring only
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+  set net [odb::dbNet_create $block $name]
+  [$best findITerm $output] connect $net
+  dict set gate_net $name $net
+  dict set touched [$net getName] 1
+  puts $log [format "%s %s on %s (%s), %.1f um (x plus y) from the centre of its pins" $name $family \
+    [$best getName] [[$best getMaster] getName] [microns $best_distance]]
+}
+
+# gate inputs: routed nets, other patch gates, or the cluster's tie nets
+foreach gate $fix_gates {
+  lassign $gate name family pins output
+  set inst [dict get $gate_inst $name]
+  regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster
+  foreach {pin source} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "fix: [$inst getName] has no pin $pin"
+    }
+    dict set touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+    lassign $source kind value
+    switch $kind {
+      net { set net [$block findNet $value] }
+      patch { set net [dict get $gate_net $value] }
+      const { set net [$block findNet [expr {$value ? "${cluster}_high" : "${cluster}_low"}]] }
+      default { error "fix: gate $name pin $pin has an unknown source $source" }
+    }
+    $iterm connect $net
+    dict set touched [$net getName] 1
+    puts $log "  [$inst getName]/$pin <- [$net getName]"
+  }
+}
+
+dict for {name inst} $gate_inst {
+  $inst setDoNotTouch 1
+}
+
+# changed loads move to the patch gates' outputs
+foreach load $fix_loads {
+  lassign $load load_inst load_pin load_gate
+  set inst [$block findInst $load_inst]
+  if {$inst eq "NULL"} {
+    error "fix: no instance $load_inst in the database"
+  }
+  set iterm [$inst findITerm $load_pin]
+  set old [$iterm getNet]
+  dict set touched [$old getName] 1
+  $iterm disconnect
+  $iterm connect [dict get $gate_net $load_gate]
+  puts $log "  $load_inst/$load_pin: [$old getName] -> fix_$load_gate"
+}
+close $log
+
+# only the touched nets are routed again
+global_route -start_incremental
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $results/7_fix_drc.rpt -verbose 1
+puts "fix: [llength $fix_gates] gates on spares, [llength $fix_loads] loads moved, [dict size $touched] nets routed again"
+
+# nothing below the first metal may change
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed "added $name"
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed "changed $name"
+  }
+}
+if {[llength $changed] || [llength [$block getInsts]] != [dict size $before]} {
+  error "fix: cells changed, which a metal-only fix may not do: [lrange $changed 0 9]"
+}
+
+global_connect
+require_legal_placement
+require_supplies_connected
+check_routing $results/6_final_drc.rpt
+check_antennas -report_file $results/6_final_antennas.rpt
+write_verilog $results/6_final.v
+save_stage 6_final
+
+extract_parasitics -ext_model_file $env(EXTRACTION_RULES)
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+require_constrained
+report_tree 6_final_clock
+report_corners 6_final
+report_stage 6_final
