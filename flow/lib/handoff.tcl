@@ -115,7 +115,8 @@ if {$step eq "parasitics"} {
 
 # Constraints read against the hand-off netlist at the slow corner with its parasitics. The port
 # budgets then take their reference register from the routed clock tree, and the constraints are
-# written with those registers' pins by name, for tools that lack the sign-off helper.
+# written with those registers' pins by name, for tools that lack the sign-off command's SDC
+# procedures (at_mean_arrival in /opt/signoff/sdc.tcl).
 set mode $env(MODE)
 read_views slow
 read_verilog $out/$design.v
