@@ -267,3 +267,83 @@ and the budget through it.
      - The slot schedule gives each unit's issue cycles and the cycle whose
        result it uses.
      - the specification's slot schedule
+
+Spare cells and the LLR fix
+---------------------------
+
+The spare plan and the metal-only fix of the LLR port (specification, Spare
+cells and LLR fix) were reviewed by a reader who had no part in them, given
+only the requirements, the change asked for and the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One tie-low cell drives 29 spare inputs, against the Liberty's
+       default fanout of eight, and the tie nets are held against repair.
+     - high
+     - None in release 1.2: sign-off's fanout check passes constant nets,
+       and splitting the ties over four cells changes the frozen layout.
+       Listed in the specification for the next frozen layout.
+     - sign-off electrical (run 12); open
+   * - S2
+     - The text gave 3,200 um2 of spares and about 8,400 um2 of room, but
+       the frozen step is 0.43 points and the room left 7,200 um2.
+     - medium
+     - The layout around the spares is placed again; the text now gives
+       the measured steps and room.
+     - sign-off goals, run 12
+   * - S3
+     - A used spare flip-flop adds a load to scan-enable and reset trees
+       built to the fanout limit, and a metal-only fix cannot add a
+       buffer. Unused spare flip-flops are on no chain.
+     - medium
+     - None in release 1.2; the plan states the stitching and the scan
+       checks fail on a used spare left off the chains. Putting spare
+       flip-flops on the chains and trees at placement is left for the
+       next frozen layout.
+     - ``scripts/scan_shift.py``, ``scripts/check_floorplan.tcl`` (a bad
+       netlist with a used spare fails); open
+   * - S4
+     - The channel between the context SRAMs holds buffers up to about
+       480 um from the nearest cluster, against the claimed 300 um.
+     - medium
+     - The reach now names the channel and its cost.
+     - the specification's reach
+   * - S5
+     - The 0.4 ns cost holds for AND spares only; an XOR spare 300 um
+       away costs about 0.8 ns.
+     - low
+     - Costs by kind of spare; a fix is timed on its own netlist.
+     - sign-off slack of ``carrier_demod_fix``
+   * - S6
+     - "Two clusters within 120 um of the packer" cannot hold at the
+       grid's spacing.
+     - low
+     - The text gives the measured distances of run 12 (68 to 133 um).
+     - ``build/carrier_demod_fix/7_fix.txt``
+   * - S7
+     - The fix may add no cell, so no antenna diode can be added after its
+       routing.
+     - low
+     - Sign-off's antenna check runs on the fixed layout and passed.
+     - sign-off antenna of ``carrier_demod_fix``
+   * - S8
+     - The plan did not say whether the replaced gates keep their inputs,
+       nor the loads on ``half_valid`` and its complement.
+     - low
+     - The old gates keep their inputs; the loads are given, and the patch
+       script keeps every net within eight loads.
+     - sign-off electrical of ``carrier_demod_fix``
+
+Cases that held: the cluster area from the LEF (228.6 um2), no spare in the
+kit update's banned list, the wire resistance, the 100 um reach, the top's
+grid, the changed bits of the LLR beat (bits 24, 29, 34 and 39 of both FIFO
+entries are the complete set), the one-symbol, two-symbol, erased and
+back-pressured beats, and equivalence and LVS with unused spares.

@@ -6,7 +6,8 @@ contains four placed copies of the hardened partition ``carrier_demod``. The
 chip sees only the top's ports (Numfor-DEMOD interface, Top-level ports).
 Figures below come from run 10 of the run records (release 1.1), the
 databases of ``make -j2 signoff`` on a clean checkout, unless another run is
-named.
+named. The sections on spare cells and on the fix variant come from run 12
+(release 1.2), whose layouts hold spare cells and so differ from run 10's.
 
 Variants
 --------
@@ -23,6 +24,49 @@ variants the partition is signed off and the top is not: the top misses the
 sign-off command's mutant bar by one mutant (What is open, below). Release
 1.0's top passed that bar, and its ECO partition missed the utilization
 target; release 1.1's partition meets it at 51.18%.
+
+Release 1.2 adds a third variant, ``fix``, a metal-only fix on the ECO
+variant's layouts (Spare cells and metal-only fixes, below). It sends each
+field of an odd payload's absent symbol as 00000 in place of 10000
+(Numfor-DEMOD interface, LLR port); every other bit, tag and handshake is
+that of the ECO variant. Its partition differs from the ECO's in metal only,
+and the top's own layout is the ECO's, with the fixed partition placed in
+it. A chip that takes the fix reads it with ``build/kit`` too.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Both levels hold clusters of 16 spare cells (Numfor-DEMOD specification,
+Spare cells), 14 in each partition and 16 in the top's strips. Their names
+are ``spare_NN_KIND_I``, with tie nets ``spare_NN_low`` and
+``spare_NN_high``; the floorplan picture marks each cluster. Unused spares
+have every input tied, open outputs, and no path that timing sees, and the
+spare flip-flops are clocked by ``clk_core`` and stand on no scan chain.
+
+.. list-table:: Spare clusters of run 12 (cluster centre, um)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+   * - ``carrier_demod``
+     - 14, at the centroids of the regions of a 4 x 4 grid that hold at
+       least 200 cells, from (250, 185) at the south-west to (1,089, 125)
+       at the south-east and (311, 896) and (411, 885) next to the LLR
+       packer; ``build/carrier_demod/3_place.log`` lists them
+   * - ``numfor_demod``
+     - 16, nine in the south strip from x = 255 to 4,455 um and seven in
+       the north strip from x = 1,295 to 3,870 um; ``build/numfor_demod/3_place.log``
+       lists them
+
+A functional change is taken in metal as the LLR fix was: the change stands
+as a patch in ``eco/``, ``make fix-sources`` applies it to a copy of the
+sources, the copy's partition is synthesized, ``scripts/fix_patch.py``
+finds the gates that turn the routed netlist into the new function, and
+``flow/lib/fix.tcl`` takes them on the nearest unused spares and routes only
+the nets that it touched. The stage stops if any cell was added, removed,
+moved or resized. The LLR fix took four ``and2_2`` and one ``inv_2`` of
+clusters 13 and 14 and moved eight register inputs of ``u_pack``; sign-off
+counts no cell changed and 17 nets routed again (run 12).
 
 Hand-off views
 --------------
@@ -345,6 +389,14 @@ cover the block's empty stretches.
 
 What is open
 ------------
+
+* Release 1.2 (run 12): the top's fix variant stops at the sign-off
+  command's frozen check, which takes the unchanged top layout as a
+  configuration error, and the top's ECO variant had no whole sign-off run
+  in run 12. The hand-off views of release 1.2 were not written
+  (``make handoff`` was not run on run 12's databases), so the views of
+  run 10 describe layouts without spares. Each spare tie cell drives 29
+  inputs, over the Liberty's default fanout of eight.
 
 * The top's mutant bar, at both variants: the locked bench catches 25 of 30
   mutants drawn over the whole top, against 26. No port can show the five

@@ -1059,3 +1059,219 @@ preload symbols of the replay come from a copy taken in the header pass,
 because the buffer serves them only once. No slot waits for this. Tap
 registers, LLRs, back-pressure, the header replay and the behaviour under
 reset are the same as in release 1.0, cycle for cycle at the ports.
+
+Spare cells
+-----------
+
+Release 1.2 places spare cells in both levels before their layouts are
+frozen, so that a functional change found after the base layers are made can
+be taken in metal alone. The spares are placed by ``flow/lib/spares.tcl`` in
+the placement stage, after timed global placement and before repair and
+legalization. The core is cut into a grid of regions, and each region that
+holds enough placed standard cells gets one cluster at the centroid of those
+cells. A cluster therefore stands among the logic that it may have to mend,
+and none stands over an SRAM or, at the top, over a partition.
+
+.. list-table:: Spare grid
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Region
+     - Least cells for a cluster
+     - Clusters
+   * - ``carrier_demod``
+     - 4 x 4 over the core
+     - about 340 x 260 um
+     - 200
+     - 14
+   * - ``numfor_demod``
+     - 12 x 3 over the core
+     - about 470 x 470 um
+     - 100
+     - 16 (9 in the south strip, 7 in the north strip)
+
+Mix
+~~~
+
+The mix follows the fixes that a late change most often needs. A condition
+with an inverted or missing term takes an inverter and a two-input gate, or
+an and-or. A changed constant in a word changes one gate for each bit that
+differs, so a cluster holds three AND gates, which reach every bit of a
+5-bit field from two clusters. A new state bit takes a flip-flop, a
+multiplexer for its load enable, and an XOR for a toggle or a compare. Every
+cell comes from a family that the kit update keeps: the and-or is the
+drive-2 ``a21oi_2``, and no delay cell is used.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``sg13g2_inv_2``
+     - 2
+     - 14.5
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 21.8
+   * - ``sg13g2_nor2_2``
+     - 2
+     - 21.8
+   * - ``sg13g2_and2_2``
+     - 3
+     - 32.7
+   * - ``sg13g2_or2_2``
+     - 1
+     - 10.9
+   * - ``sg13g2_a21oi_2``
+     - 1
+     - 14.5
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 20.0
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.5
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.5
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - 14.5
+   * - All
+     - 16
+     - 228.6
+
+Every input of an unused spare is tied to its cluster's tie-low cell, except
+the flip-flop's reset, which is tied to the tie-high cell, and the
+flip-flop's clock. Outputs are left open. Spare gates, tie cells and tie
+nets are marked ``dont_touch`` from the placement stage on, in the tree,
+routing and kit-update stages too, so that no repair sizes, buffers or
+removes them. The flip-flops stay free while the tree is built, because a
+``dont_touch`` register stops the tree builder, and have no timed path that
+repair could act on. Cells are named ``spare_NN_KIND_I`` and the tie nets
+``spare_NN_low`` and ``spare_NN_high``.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop's clock pin joins ``clk_core`` before the tree is built,
+so the tree drives it like any other ungated register and a fix needs no new
+clock wire. Its data, scan data and scan enable are tied low. A fix that
+uses one moves its D and Q to the new logic, and moves its reset to the
+level's synchronized core reset where the new bit must clear with the rest.
+It also stitches the flip-flop into the nearest chain in the same metal
+change: its scan enable joins the nearest branch of the scan-enable tree,
+its scan input takes the output of the chain register before the insertion
+point, and that register's successor takes its output. Full scan then still
+holds, with that chain one register longer. Unused spare flip-flops are on no
+chain. ``scripts/scan_shift.py`` and ``scripts/check_floorplan.tcl`` accept
+a register off the chains only in the unused form (every input tied as
+above and the output open), and fail on a used one that is not stitched. The
+spare flip-flops count as ungated registers in the gating share.
+
+Reach
+~~~~~
+
+A spare that mends a path adds the wire to it and back. At the slow corner
+a drive-2 AND gate adds about 2.2 ns per pF of load, and a drive-1 gate
+about twice that. With the kit update's 0.19 fF/um on Metal2 to Metal5, a
+spare 100 um (x plus y) from the centre of its pins adds about 0.05 ns on
+its output and up to 0.08 ns on the net that feeds it, and the wire's own
+RC is small below 500 um. In the partition's 4 x 4 grid no placed cell is
+more than about 300 um (x plus y) from a cluster, which costs up to 0.4 ns.
+These costs hold for the AND, OR and multiplexer spares. A NOR or and-or
+spare adds about twice as much, and the XOR four times, so a fix is timed on
+its own netlist at sign-off parasitics and takes a spare closer to the path,
+or a cell of the path's own cone that the fix frees, where the slack is
+short. Regions that hold few cells get no cluster: the channel between the
+context SRAMs is up to about 480 um from the nearest cluster, so a fix
+there costs up to 0.65 ns. In run 12 the LLR fix took spares of two clusters
+68 to 133 um (x plus y) from the centres of their pins.
+
+Area
+~~~~
+
+The spares enter the frozen layout, so the partition's 52% after the kit
+update counts them. Run 10 left 11,600 um2 of room under 52% after the ECO
+(51.18% of the 1,415,190 um2 core). The partition's 14 clusters take
+3,200 um2 (0.23% of the core). The layout around them is placed, repaired
+and routed again, so the frozen partition grew by 0.43 points and its ECO by
+0.31 points in all, and 7,200 um2 of room is left under 52% after the ECO
+(run 12). The top's 16 clusters take 3,660 um2; the top has no utilization
+target.
+
+Each cluster ties 29 inputs to one tie-low cell. Sign-off's fanout check
+passes these constant nets, but they are over the Liberty's default fanout of
+eight, which the specification's limits otherwise follow. Splitting them over
+four tie-low cells of eight loads each would add 22 um2 a cluster, and is
+left for the next frozen layout (Design review).
+
+.. list-table:: Partition utilization
+   :header-rows: 1
+
+   * - Layout
+     - Release 1.1 (run 10)
+     - Release 1.2
+   * - Frozen
+     - 45.96%
+     - 46.39%
+   * - After the kit update
+     - 51.18%
+     - 51.49%
+   * - After the LLR fix
+     -
+     - 51.49% (no cell added)
+
+The figures of release 1.2 are sign-off's, from run 12.
+
+LLR fix
+-------
+
+At integration with the FEC decoder, the absent second symbol of an odd
+payload's last beat must be sent as 00000 in each field in place of 10000,
+since the decoder clamps every field to -15 to +15 before it reads
+``llr_tag`` (Interface, LLR port). The change is taken as a metal-only fix on
+the kit-update databases. The frozen and kit-update configurations keep
+10000.
+
+The RTL change is one constant in ``llr_pack``. It stands with the model,
+bench and case changes as patches in ``eco/llr_absent_zero``, which make
+applies to a copy of the sources in ``build/fix/src``. The patched
+partition is synthesized as the frozen one was. ``scripts/fix_patch.py``
+compares that netlist with the routed kit-update netlist by random
+simulation of every register input, macro input and output port, with every
+register, macro output and input port as a free variable, and finds eight
+register inputs changed: bits 24, 29, 34 and 39 of both entries of the
+packer's output FIFO, the sign bits of the absent symbol's four fields. Each
+was ``half_valid ? llr : 1`` and becomes ``half_valid ? llr : 0``.
+
+.. list-table:: The fix in the routed partition
+   :header-rows: 1
+
+   * - Before
+     - After
+   * - ``nand2b_1`` ``_27211_`` and ``or2_1`` ``_27216_``, ``_27221_``,
+       ``_27226_`` drive the D pins of ``u_pack.g_entry[0..1].beat[24]``,
+       ``[29]``, ``[34]`` and ``[39]``
+     - four spare ``and2_2`` take the same field bit and ``half_valid``
+       and drive those D pins; the four old gates are left in place with
+       no load
+   * - ``half_valid`` reaches the gates through ``u_pack.half_valid`` and
+       two repair buffers, two of them at eight loads and one at seven
+     - one AND takes the copy at seven loads, which then has eight; a spare
+       ``inv_2`` on the complement of ``half_valid`` (``_06279_``) feeds the
+       other three, so that no net passes eight loads. The old gates keep
+       their inputs, so that none floats.
+
+``flow/lib/fix.tcl`` takes each gate of the patch on the nearest unused
+spare of its family, moves the changed loads to it, and routes only the
+nets that it touched. It stops if any cell was added, removed, moved or
+resized, so Metal1 and above may change and nothing below does. The fix is
+proved equal to the patched RTL by the sign-off command's equivalence
+checks in ``carrier_demod_fix``: the fixed netlist against the patched
+synthesis, register by register, and against the patched RTL. The patch
+script's own check, on fresh random patterns, is not a proof. The top's
+layout and netlist are its ECO's; its fix configuration places the fixed
+partition's views and layout.

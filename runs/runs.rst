@@ -421,3 +421,63 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Release 1.1: the top's mutant bar with the locked bench
+   * - 12
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.353 (sign-off)
+     - 0
+     - +0.065 (sign-off, fast)
+     - 0
+     - 0
+     - 399,351
+     - Release 1.2: spare cells and the metal-only LLR fix
+   * - 12
+     - ``numfor_demod``
+     - GDS, SIGNOFF OPEN (mutants)
+     - +1.081 (sign-off)
+     - 0
+     - +0.069 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.2: spare cells and the metal-only LLR fix
+   * - 12
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.171 (sign-off)
+     - 0
+     - +0.066 (sign-off, fast)
+     - 0
+     - 0
+     - 471,485
+     - Release 1.2: spare cells and the metal-only LLR fix
+   * - 12
+     - ``numfor_demod`` ECO
+     - GDS, not signed off in this run
+     - not run
+     - 0
+     - not run
+     - 0
+     - 0
+     - own cells only
+     - Release 1.2: spare cells and the metal-only LLR fix
+   * - 12
+     - ``carrier_demod`` fix
+     - GDS, SIGNOFF PASS
+     - +0.171 (sign-off)
+     - 0
+     - +0.066 (sign-off, fast)
+     - 0
+     - 0
+     - 471,485
+     - Release 1.2: spare cells and the metal-only LLR fix
+   * - 12
+     - ``numfor_demod`` fix
+     - GDS, SIGNOFF FAIL (frozen)
+     - +0.783 (sign-off)
+     - 0
+     - +0.068 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.2: spare cells and the metal-only LLR fix

@@ -10,42 +10,38 @@ the top, `numfor_demod`.
 
 ![numfor_demod floorplan](doc/images/numfor_demod.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 recovers area in the partition, so that the late kit update's
-ECO fits the frozen outline. Its figures come from commit aacae44: run 11 of
-`runs/runs.rst` was `make -j2 signoff RECORD=--record` on a clean checkout of
-it, which rebuilt both levels and both ECOs from the frozen RTL (RTL freeze
-1.1, commit 3cb168c) byte for byte as runs 9 and 10 did (records
-`runs/r09_area_recovery.rst` and `runs/r11_top_mutants.rst`). The release
-runs (`signoff run --release`) of the partition were made on run 9's
-databases, and those of the top on run 11's.
+Release 1.2 puts spare cells into both levels (14 clusters of 16 cells in
+each partition, 16 in the top) and takes a first metal-only fix on them: the
+absent symbol of an odd payload's last beat is sent as 00000 in each field
+in place of 10000 (`doc/interface.rst`, LLR port). Its figures come from
+commit f7a88f1: run 12 of `runs/runs.rst` was `make -j2 signoff
+RECORD=--record` on a clean checkout of it, on a 15-core, 47 GB machine,
+which rebuilt every level, the kit update's ECO and the fix, and stopped
+after 73 minutes when the top's fix configuration failed
+(`runs/r12_spares_fix.rst`). The frozen RTL is unchanged (RTL freeze 1.1);
+the fix's RTL, model, bench and cases are patches in `eco/`.
 
-| Configuration | Status |
+| Configuration | Status (run 12) |
 | --- | --- |
-| `carrier_demod` | Signed off: SIGNOFF PASS (runs 10 and 11), and SIGNOFF PASS at the release bars |
-| `numfor_demod` | Not signed off: SIGNOFF OPEN on the mutant bar alone (run 11, listed in `tb/pending`); the release run fails on that check alone |
-| `carrier_demod_eco` | Signed off: SIGNOFF PASS (runs 10 and 11), and SIGNOFF PASS at the release bars |
-| `numfor_demod_eco` | Not signed off: SIGNOFF OPEN on the mutant bar alone (run 11, listed in `tb/pending`); the release run fails on that check alone |
+| `carrier_demod` | Signed off: SIGNOFF PASS, and SIGNOFF PASS at the release bars |
+| `numfor_demod` | Not signed off: SIGNOFF OPEN on the mutant bar alone (25 of 30, `tb/pending`) |
+| `carrier_demod_eco` | Signed off: SIGNOFF PASS, 51.49% utilization; release run not made |
+| `numfor_demod_eco` | Not signed off: no whole run in run 12 (a run on its databases was started after it); run 11 was OPEN on mutants alone |
+| `carrier_demod_fix` | Signed off: SIGNOFF PASS, no cell added, removed, moved or resized, 17 nets rerouted; release run not made |
+| `numfor_demod_fix` | Not signed off: SIGNOFF FAIL on the frozen check, which takes the unchanged top layout as a configuration error (`tool:` row in `tb/pending`), and OPEN on mutants |
 
-Both partition variants are signed off, the ECO variant at 51.18%
-utilization against 52% (57.12% in release 1.0). Both top variants meet
-every target and pass every check but the mutant bar, which the partition's
-new RTL moved: the locked bench catches 25 of 30 mutants drawn over the whole
-top, against 26. No port can show the five survivors, and the sign-off
-command's proof, whose time limit its patience setting does not raise, left
-them undecided (`tb/pending`).
-
-Release 1.0 is commit 5ff66a6, from which it still builds with
-`make -j2 signoff`. Tried from a clean checkout, that reproduced every figure
-of its README and took 104 minutes on a 15-core, 47 GB machine; release
-1.1's runs 10 and 11 took 57 and 61 minutes on the same kind of machine, the
-project's own checks included.
+The project's own checks were not run as a whole on run 12's databases, and
+`make handoff` was not run, so the hand-off views and most figures below are
+still those of release 1.1 (run 10) on layouts without spares. Release 1.1
+is commit aacae44, from which it still builds; its run 11 took 61 minutes.
 
 ## Targets and results
 
-Sign-off figures are the command's whole runs of run 11, equal to run 10's;
-the last column names the check or the project's own script.
+Sign-off figures are the command's whole runs of run 11 (release 1.1),
+equal to run 10's; run 12's partition figures are in its record. The last
+column names the check or the project's own script.
 
 | Target (the specification's) | Partition | Top | Partition after ECO | Top after ECO | Source |
 | --- | --- | --- | --- | --- | --- |
@@ -100,7 +96,15 @@ period; the hand-off views are built by `make handoff` (manifest in
 
 Open:
 
-- The top's mutant bar, at both variants: 25 of 30 caught by the locked
+- Release 1.2: the top's fix configuration fails the sign-off command's
+  frozen check on its unchanged layout (`tool:` row), the top's ECO had no
+  whole run in run 12, and the own checks, the hand-off views and the
+  release runs of the new databases were not made, but for the partition's
+  frozen release run. Each spare cluster's tie-low cell drives 29 inputs,
+  over the Liberty's default fanout of eight, and used spare flip-flops
+  would load full scan-enable and reset trees (`doc/design_review.rst`,
+  rows S1 and S3).
+- The top's mutant bar, at all three variants: 25 of 30 caught by the locked
   bench alone, against 26 (24 in run 10, before its `backpressure` run
   moved from seed 3 to seed 6). The top reset bench (`tests/top/`) adds
   none. The five survivors are a bit below the sign of the LMS's imaginary
@@ -109,9 +113,10 @@ Open:
   every register behind them is in reset. The sign-off command stops its
   proof of each at a fixed limit of 20 CPU seconds, which its patience
   setting does not raise, so the rows in `tb/pending` start with `tool:`.
-  `make survivor-proof` stands in for the first survivor and proves it
-  equal to the RTL in its module. Both top variants fail the release bars
-  on this check alone.
+  `make survivor-proof` stands in for all five: it proves each equal to the
+  RTL where its outputs are read, the lost resets from any reset sequence
+  with scan enable low, and a bad input of each must fail. The top
+  variants fail the release bars on this check.
 - The kit's density rules were not run at either level (the sign-off
   command notes that density was not checked), and the GDS holds no metal or
   Activ fill shapes: density fill is left to the chip (`doc/integration.rst`).
@@ -174,7 +179,8 @@ as installed in `$PDK_ROOT`, with the flow platform in `$FLOW_HOME`.
 | `make -j2 signoff` | Everything from a clean checkout to GDS, ECOs included, whole sign-off of the four configurations in two chains, and the project's own checks (`RECORD=--record` writes the figures into `runs/signoff.csv`); 57 to 61 minutes for release 1.1 on a 15-core, 47 GB machine |
 | `make handoff` | The hand-off views of both levels, frozen and ECO, into `build/handoff/` |
 | `make context-bench` | The context controller's own bench (commits across a prefetch), also in CI |
-| `make survivor-proof` | Proves a top mutant survivor equal to the RTL in its module, where the sign-off command's proof stops undecided; also in CI |
+| `make survivor-proof` | Proves the five survivors of the top's mutant draw equal to the RTL where their outputs are read, where the sign-off command's proof stops undecided; also in CI |
+| `make fix` | The metal-only LLR fix on spares of the ECO databases (patches in `eco/`) |
 | `make clock-report`, `make eco-bound`, `make unit-size`, `make worst-paths`, `make pin-table`, `make pictures` | The figures and tables of the documents |
 | `make cases` | Regenerates `tests/cases/` from the model |
 
