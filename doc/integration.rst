@@ -392,8 +392,7 @@ What is open
 
 * Release 1.2 (run 12): the top's fix variant stops at the sign-off
   command's frozen check, which takes the unchanged top layout as a
-  configuration error, and the top's ECO variant had no whole sign-off run
-  in run 12. The hand-off views of release 1.2 were not written
+  configuration error. The hand-off views of release 1.2 were not written
   (``make handoff`` was not run on run 12's databases), so the views of
   run 10 describe layouts without spares. Each spare tie cell drives 29
   inputs, over the Liberty's default fanout of eight.

@@ -111,8 +111,11 @@ partition leaves it, and the command takes that as a configuration error.
 It stands in ``tb/pending`` as a ``tool:`` row. Every other check of it
 passed but the mutant bar (25 of 30, as at the other tops).
 
-Not run in run 12: the top's ECO configuration (a separate run on run 12's
-databases was started after it), the project's own checks as a whole
+The top's ECO configuration was then run alone on run 12's databases, with
+``--record``: SIGNOFF OPEN on the mutant bar alone (25 of 30), +0.783 and
++0.068 ns.
+
+Not run in run 12: the project's own checks as a whole
 (the scan, gating and four-state checks were run on the fix netlists by
 hand and passed: 90.8% of 13,263 registers behind a gate, chains intact,
 XCHECK PASS), ``make handoff``, and the release runs, except that of

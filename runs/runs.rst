@@ -453,10 +453,10 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - Release 1.2: spare cells and the metal-only LLR fix
    * - 12
      - ``numfor_demod`` ECO
-     - GDS, not signed off in this run
-     - not run
+     - GDS, SIGNOFF OPEN (mutants), run after make stopped
+     - +0.783 (sign-off)
      - 0
-     - not run
+     - +0.068 (sign-off, fast)
      - 0
      - 0
      - own cells only

@@ -56,19 +56,19 @@ numfor_demod,synth_cells,4607
 numfor_demod,timed_endpoints,12133
 numfor_demod,wire_length_um,1.43422e+06
 numfor_demod_eco,bench_carrier_msps,20.25
-numfor_demod_eco,cell_area_um2,233611
+numfor_demod_eco,cell_area_um2,237597
 numfor_demod_eco,core_area_um2,7.90471e+06
 numfor_demod_eco,die_area_um2,7.9524e+06
 numfor_demod_eco,excepted_endpoints,42
 numfor_demod_eco,exceptions,15
-numfor_demod_eco,hold_slack_ns,0.072626
+numfor_demod_eco,hold_slack_ns,0.068115
 numfor_demod_eco,max_delays_ns,32
 numfor_demod_eco,period_ns,7.518
-numfor_demod_eco,power_mw,74.1215
-numfor_demod_eco,setup_slack_ns,0.795101
+numfor_demod_eco,power_mw,74.3588
+numfor_demod_eco,setup_slack_ns,0.782891
 numfor_demod_eco,synth_cells,4607
 numfor_demod_eco,timed_endpoints,12133
-numfor_demod_eco,wire_length_um,1.44531e+06
+numfor_demod_eco,wire_length_um,1.45407e+06
 numfor_demod_fix,bench_carrier_msps,20.25
 numfor_demod_fix,cell_area_um2,237597
 numfor_demod_fix,core_area_um2,7.90471e+06

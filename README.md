@@ -28,7 +28,7 @@ the fix's RTL, model, bench and cases are patches in `eco/`.
 | `carrier_demod` | Signed off: SIGNOFF PASS, and SIGNOFF PASS at the release bars |
 | `numfor_demod` | Not signed off: SIGNOFF OPEN on the mutant bar alone (25 of 30, `tb/pending`) |
 | `carrier_demod_eco` | Signed off: SIGNOFF PASS, 51.49% utilization; release run not made |
-| `numfor_demod_eco` | Not signed off: no whole run in run 12 (a run on its databases was started after it); run 11 was OPEN on mutants alone |
+| `numfor_demod_eco` | Not signed off: SIGNOFF OPEN on the mutant bar alone (25 of 30), in a whole run on run 12's databases made after it stopped |
 | `carrier_demod_fix` | Signed off: SIGNOFF PASS, no cell added, removed, moved or resized, 17 nets rerouted; release run not made |
 | `numfor_demod_fix` | Not signed off: SIGNOFF FAIL on the frozen check, which takes the unchanged top layout as a configuration error (`tool:` row in `tb/pending`), and OPEN on mutants |
 
@@ -97,8 +97,7 @@ period; the hand-off views are built by `make handoff` (manifest in
 Open:
 
 - Release 1.2: the top's fix configuration fails the sign-off command's
-  frozen check on its unchanged layout (`tool:` row), the top's ECO had no
-  whole run in run 12, and the own checks, the hand-off views and the
+  frozen check on its unchanged layout (`tool:` row), and the own checks, the hand-off views and the
   release runs of the new databases were not made, but for the partition's
   frozen release run. Each spare cluster's tie-low cell drives 29 inputs,
   over the Liberty's default fanout of eight, and used spare flip-flops
