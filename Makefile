@@ -439,6 +439,8 @@ eco-checks: eco fix
 	python3 scripts/kit_check.py $(KIT)
 	python3 scripts/banned_cells.py --kit $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/6_final.v $(BUILD)/$(level)_fix/6_final.v)
 	$(foreach level,$(LEVELS),python3 scripts/eco_changes.py --frozen $(BUILD)/$(level)/6_final.def --eco $(BUILD)/$(level)_eco/6_final.def --limit 4.0 &&) true
+	python3 scripts/top_fix_frozen.py --start-def $(BUILD)/$(TOP)_eco/6_final.def --fix-def $(BUILD)/$(TOP)_fix/6_final.def \
+	  --start-lef $(BUILD)/$(PARTITION)_eco/6_final.lef --fix-lef $(FIX_PARTITION_LEF) --macro $(PARTITION)
 
 # the lowest utilization that any allowed replacement of the banned cells can reach in the frozen
 # partition, with 4% of its placed instances changed
@@ -470,6 +472,8 @@ survivor-proof:
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(2) $(3)
+# in the sign-off chains, a failing run is reported at the end by the verdict summary
+signoff_chain = $(call signoff_run,$(1),$(1),$(2)) || echo "signoff: $(1) not signed off, read at the end"
 # RECORD=--record writes each level's figures into runs/signoff.csv in place of comparing them
 RECORD :=
 
@@ -507,11 +511,15 @@ ci-checks: ci-flow kit
 # 'make -j2 signoff' runs two side by side; in each, the top follows its partition, whose report
 # it reads.
 .PHONY: signoff-frozen signoff-eco signoff-fix signoff-$(PARTITION) signoff-$(PARTITION)_eco signoff-$(PARTITION)_fix
+# A configuration that fails does not stop the others: each chain goes on, and the verdicts are
+# read from the reports at the end, where any configuration that is not signed off or open fails
+# the target.
 signoff: signoff-frozen signoff-eco signoff-fix
 	$(MAKE) own-checks flat-timing
 	$(MAKE) own-checks flat-timing VARIANT=_eco
 	$(MAKE) own-checks flat-timing VARIANT=_fix
 	$(MAKE) eco-checks correlation
+	python3 scripts/signoff_verdicts.py $(foreach name,$(SIGNOFF_NAMES),$(BUILD)/signoff/$(name)/report.json)
 
 # the flow's extracted slack against sign-off's, within 2% of the period
 .PHONY: correlation
@@ -520,22 +528,22 @@ correlation: rc-corners
 	  $(foreach name,$(SIGNOFF_NAMES),$(name)=$(BUILD)/$(name)/6_final_rc.corners.rpt,$(BUILD)/signoff/$(name)/report.json)
 
 signoff-$(PARTITION): gds views
-	$(call signoff_run,$(PARTITION),$(PARTITION),$(RECORD))
+	$(call signoff_chain,$(PARTITION),$(RECORD))
 
 signoff-frozen: signoff-$(PARTITION) top-views
-	$(call signoff_run,$(TOP),$(TOP),$(RECORD))
+	$(call signoff_chain,$(TOP),$(RECORD))
 
 signoff-$(PARTITION)_eco: eco
-	$(call signoff_run,$(PARTITION)_eco,$(PARTITION)_eco,$(RECORD))
+	$(call signoff_chain,$(PARTITION)_eco,$(RECORD))
 
 signoff-eco: signoff-$(PARTITION)_eco
-	$(call signoff_run,$(TOP)_eco,$(TOP)_eco,$(RECORD))
+	$(call signoff_chain,$(TOP)_eco,$(RECORD))
 
 signoff-$(PARTITION)_fix: $(PARTITION)-fix fix-sources
-	$(call signoff_run,$(PARTITION)_fix,$(PARTITION)_fix,$(RECORD))
+	$(call signoff_chain,$(PARTITION)_fix,$(RECORD))
 
 signoff-fix: signoff-$(PARTITION)_fix $(TOP)-fix
-	$(call signoff_run,$(TOP)_fix,$(TOP)_fix,$(RECORD))
+	$(call signoff_chain,$(TOP)_fix,$(RECORD))
 
 # The project's own checks on the frozen levels, or with VARIANT=_eco on the ECO's
 VARIANT :=

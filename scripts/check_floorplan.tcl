@@ -334,51 +334,14 @@ proc clock_of {inst} {
   return ""
 }
 
-# An unused spare register stays off the chains: every input tied low but its clock and its reset,
-# which is tied inactive, and its output unloaded. Once a fix uses it, it must be stitched.
-proc tied_to {iterm master} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set drivers [lmap driver [$net getITerms] { expr {[$driver isOutputSignal] ? $driver : [continue]} }]
-  if {[llength $drivers] != 1} {
-    return 0
-  }
-  expr {[[[[lindex $drivers 0] getInst] getMaster] getName] eq $master}
-}
-
-proc unused_spare {inst} {
-  if {![string match spare_* [$inst getName]]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $pin eq "CLK"} {
-      continue
-    }
-    if {$pin eq "RESET_B"} {
-      set ok [tied_to $iterm sg13g2_tiehi]
-    } elseif {[$iterm isOutputSignal]} {
-      set ok [expr {[$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] == 1}]
-    } else {
-      set ok [tied_to $iterm sg13g2_tielo]
-    }
-    if {!$ok} {
-      return 0
-    }
-  }
-  return 1
-}
-
+# spare registers are stitched at placement like every other register, used or not
 set scan_flops {}
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    if {[unused_spare $inst]} {
+    lappend scan_flops [$inst getName]
+    if {[string match spare_* [$inst getName]]} {
       incr spare_flops
-    } else {
-      lappend scan_flops [$inst getName]
     }
   }
 }
@@ -388,7 +351,7 @@ foreach inst [$block getInsts] {
     incr plain_flops
   }
 }
-result [expr {$plain_flops == 0}] "all registers scan" "[llength $scan_flops] scan registers, $plain_flops without scan, $spare_flops unused spares"
+result [expr {$plain_flops == 0}] "all registers scan" "[llength $scan_flops] scan registers, $plain_flops without scan, $spare_flops of them spares"
 
 set chains [expr {[dict get $target own_chains] + ([dict exists $target partition_chains] ? [dict get $target partition_chains] : 0)}]
 set seen [dict create]

@@ -106,36 +106,18 @@ for chain in range(CHAINS[top]):
     chains.append(Chain(registers, latches, inverted, end, problem))
 
 
-def tied_by(net, master):
-    drivers = design.drivers.get(net, [])
-    return len(drivers) == 1 and design.cells[drivers[0][0]][1] == master
+def is_spare(index):
+    return re.match(r"spare_\d+_", re.split(r"[./]", design.cells[index][0])[-1].lstrip("\\")) is not None
 
 
-# An unused spare register stands outside the chains, with its data, scan data, scan enable and
-# clock enable tied low and its reset tied inactive. Once a fix uses it, it must be stitched.
-def unused_spare(index):
-    name, cell, connections = design.cells[index]
-    if not re.match(r"spare_\d+_", re.split(r"[./]", name)[-1].lstrip("\\")):
-        return False
-    for pin in connections:
-        direction = library[cell][pin]
-        if pin == "RESET_B":
-            if not tied_by(design.pin_net(index, pin), "sg13g2_tiehi"):
-                return False
-        elif pin == "Q":
-            if design.loads.get(design.pin_net(index, pin)):
-                return False
-        elif direction == "input" and pin != "CLK" and not tied_by(design.pin_net(index, pin), "sg13g2_tielo"):
-            return False
-    return True
-
-
+# Spare registers are stitched at placement like every other register, used or not.
 all_registers = [index for index, (_, cell, _) in enumerate(design.cells) if netlist.REGISTER_CELL.match(cell)]
-spares = [index for index in all_registers if index not in on_chain and unused_spare(index)]
-off_chain = [design.cells[index][0] for index in all_registers if index not in on_chain and index not in spares]
+spares = [index for index in all_registers if is_spare(index)]
+off_chain = [design.cells[index][0] for index in all_registers if index not in on_chain]
 
 failures = []
-print(f"{top}: {len(all_registers)} registers, {CHAINS[top]} chains, {len(spares)} unused spare registers outside them")
+print(f"{top}: {len(all_registers)} registers, {CHAINS[top]} chains, "
+      f"{len(spares)} spare registers of which {sum(index in on_chain for index in spares)} on a chain")
 for chain, traced in enumerate(chains):
     if traced.problem:
         failures.append(f"chain {chain} {traced.problem}")

@@ -48,6 +48,7 @@ set spare_columns 4
 set spare_rows 4
 set spare_clock clk_core
 set spare_min_cells 200
+set spare_tie_loads 8
 set spare_mix {
   sg13g2_inv_2 2
   sg13g2_nand2_2 2

@@ -25,7 +25,8 @@ proc family_of {master} {
   return $family
 }
 
-# a spare whose inputs are all on its cluster's tie nets and whose output drives nothing
+# A spare gate whose inputs are all on its cluster's tie nets and whose output drives nothing.
+# Spare flip-flops are on the chains and reset tree, and are not taken by this stage.
 proc unused_spare {inst} {
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -37,11 +38,26 @@ proc unused_spare {inst} {
       if {$net ne "NULL"} {
         return 0
       }
-    } elseif {$net eq "NULL" || ![regexp {^spare_[0-9]+_(low|high)$} [$net getName]]} {
+    } elseif {$net eq "NULL" || ![regexp {^spare_[0-9]+_(low|high)(_[0-9]+)?$} [$net getName]]} {
       return 0
     }
   }
   return 1
+}
+
+# the cluster's tie-high net, or its tie-low net with the fewest loads
+proc constant_net {block cluster value} {
+  if {$value} {
+    return [$block findNet ${cluster}_high]
+  }
+  set best "NULL"
+  foreach net [$block getNets] {
+    if {[regexp "^${cluster}_low(_\[0-9\]+)?\$" [$net getName]]
+        && ($best eq "NULL" || [llength [$net getITerms]] < [llength [$best getITerms]])} {
+      set best $net
+    }
+  }
+  return $best
 }
 
 proc net_centre {net} {
@@ -148,7 +164,7 @@ foreach gate $fix_gates {
     switch $kind {
       net { set net [$block findNet $value] }
       patch { set net [dict get $gate_net $value] }
-      const { set net [$block findNet [expr {$value ? "${cluster}_high" : "${cluster}_low"}]] }
+      const { set net [constant_net $block $cluster $value] }
       default { error "fix: gate $name pin $pin has an unknown source $source" }
     }
     $iterm connect $net

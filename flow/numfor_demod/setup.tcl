@@ -41,6 +41,7 @@ set spare_columns 12
 set spare_rows 3
 set spare_clock clk_core
 set spare_min_cells 100
+set spare_tie_loads 8
 set spare_mix {
   sg13g2_inv_2 2
   sg13g2_nand2_2 2
