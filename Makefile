@@ -511,15 +511,22 @@ ci-checks: ci-flow kit
 # 'make -j2 signoff' runs two side by side; in each, the top follows its partition, whose report
 # it reads.
 .PHONY: signoff-frozen signoff-eco signoff-fix signoff-$(PARTITION) signoff-$(PARTITION)_eco signoff-$(PARTITION)_fix
-# A configuration that fails does not stop the others: each chain goes on, and the verdicts are
-# read from the reports at the end, where any configuration that is not signed off or open fails
-# the target.
+# A configuration or a check that fails does not stop the others: each chain goes on, every check
+# runs, and the verdicts are read from the reports at the end. The target fails if any check failed
+# or any configuration is not signed off or open.
 signoff: signoff-frozen signoff-eco signoff-fix
-	$(MAKE) own-checks flat-timing
-	$(MAKE) own-checks flat-timing VARIANT=_eco
-	$(MAKE) own-checks flat-timing VARIANT=_fix
-	$(MAKE) eco-checks correlation
-	python3 scripts/signoff_verdicts.py $(foreach name,$(SIGNOFF_NAMES),$(BUILD)/signoff/$(name)/report.json)
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) own-checks VARIANT=_eco || status=1; \
+	$(MAKE) flat-timing VARIANT=_eco || status=1; \
+	$(MAKE) own-checks VARIANT=_fix || status=1; \
+	$(MAKE) flat-timing VARIANT=_fix || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) correlation || status=1; \
+	python3 scripts/signoff_verdicts.py $(foreach name,$(SIGNOFF_NAMES),$(BUILD)/signoff/$(name)/report.json) || status=1; \
+	[ $$status = 0 ] || echo "signoff: a check above failed or a configuration is not signed off"; \
+	exit $$status
 
 # the flow's extracted slack against sign-off's, within 2% of the period
 .PHONY: correlation
