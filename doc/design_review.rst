@@ -288,28 +288,31 @@ only the requirements, the change asked for and the changed specification.
      - One tie-low cell drives 29 spare inputs, against the Liberty's
        default fanout of eight, and the tie nets are held against repair.
      - high
-     - None in release 1.2: sign-off's fanout check passes constant nets,
-       and splitting the ties over four cells changes the frozen layout.
-       Listed in the specification for the next frozen layout.
-     - sign-off electrical (run 12); open
+     - Each cluster's 27 tied inputs now share four tie-low cells of at
+       most eight loads each (``spare_tie_loads`` in each level's setup),
+       made by the placement stage as the inputs need them; the frozen
+       layouts were built again with them.
+     - the load count of the ``spare_NN_low*`` nets in the routed netlists
+       (run 13: at most 8); sign-off electrical of run 13
    * - S2
      - The text gave 3,200 um2 of spares and about 8,400 um2 of room, but
        the frozen step is 0.43 points and the room left 7,200 um2.
      - medium
      - The layout around the spares is placed again; the text now gives
        the measured steps and room.
-     - sign-off goals, run 12
+     - sign-off goals, runs 12 and 13
    * - S3
      - A used spare flip-flop adds a load to scan-enable and reset trees
        built to the fanout limit, and a metal-only fix cannot add a
        buffer. Unused spare flip-flops are on no chain.
      - medium
-     - None in release 1.2; the plan states the stitching and the scan
-       checks fail on a used spare left off the chains. Putting spare
-       flip-flops on the chains and trees at placement is left for the
-       next frozen layout.
-     - ``scripts/scan_shift.py``, ``scripts/check_floorplan.tcl`` (a bad
-       netlist with a used spare fails); open
+     - The placement stage stitches each spare flip-flop into the nearest
+       chain and hangs it on the nearest branches of the scan-enable and
+       core reset trees before repair builds them, so a used spare adds no
+       load to a tree, and full scan includes every spare, used or not.
+     - ``scripts/scan_shift.py`` and ``scripts/check_floorplan.tcl`` (every
+       register on a chain, spares too; the shift simulation of run 13);
+       sign-off electrical and equivalence of run 13
    * - S4
      - The channel between the context SRAMs holds buffers up to about
        480 um from the nearest cluster, against the claimed 300 um.
@@ -326,7 +329,7 @@ only the requirements, the change asked for and the changed specification.
      - "Two clusters within 120 um of the packer" cannot hold at the
        grid's spacing.
      - low
-     - The text gives the measured distances of run 12 (68 to 133 um).
+     - The text gives the measured distances (run 13: 73 to 130 um).
      - ``build/carrier_demod_fix/7_fix.txt``
    * - S7
      - The fix may add no cell, so no antenna diode can be added after its

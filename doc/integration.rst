@@ -4,10 +4,10 @@ Integration notes
 Numfor-DEMOD is delivered as one hardened block, ``numfor_demod``, that
 contains four placed copies of the hardened partition ``carrier_demod``. The
 chip sees only the top's ports (Numfor-DEMOD interface, Top-level ports).
-Figures below come from run 10 of the run records (release 1.1), the
-databases of ``make -j2 signoff`` on a clean checkout, unless another run is
-named. The sections on spare cells and on the fix variant come from run 12
-(release 1.2), whose layouts hold spare cells and so differ from run 10's.
+Figures below come from run 13 of the run records (release 1.2), the
+databases of ``make -j2 signoff`` on a clean checkout of commit 0ad4a5f, and
+``make handoff`` and ``make clock-report`` on them, unless another run is
+named.
 
 Variants
 --------
@@ -23,7 +23,8 @@ Both have the same outline, pins, pin order and clock tree. In both
 variants the partition is signed off and the top is not: the top misses the
 sign-off command's mutant bar by one mutant (What is open, below). Release
 1.0's top passed that bar, and its ECO partition missed the utilization
-target; release 1.1's partition meets it at 51.18%.
+target; release 1.1's partition met it at 51.18%, and release 1.2's, with
+spares, at 51.53%.
 
 Release 1.2 adds a third variant, ``fix``, a metal-only fix on the ECO
 variant's layouts (Spare cells and metal-only fixes, below). It sends each
@@ -36,14 +37,18 @@ it. A chip that takes the fix reads it with ``build/kit`` too.
 Spare cells and metal-only fixes
 --------------------------------
 
-Both levels hold clusters of 16 spare cells (Numfor-DEMOD specification,
+Both levels hold clusters of 19 spare cells (Numfor-DEMOD specification,
 Spare cells), 14 in each partition and 16 in the top's strips. Their names
-are ``spare_NN_KIND_I``, with tie nets ``spare_NN_low`` and
-``spare_NN_high``; the floorplan picture marks each cluster. Unused spares
-have every input tied, open outputs, and no path that timing sees, and the
-spare flip-flops are clocked by ``clk_core`` and stand on no scan chain.
+are ``spare_NN_KIND_I``, with tie-low nets ``spare_NN_low`` and
+``spare_NN_low_2`` to ``_4`` (at most eight loads each) and the tie-high net
+``spare_NN_high``; the floorplan picture marks each cluster. Unused spare
+gates have every input tied, open outputs, and no path that timing sees.
+Each spare flip-flop (``spare_NN_sdfrbpq_1``) is clocked by ``clk_core``,
+reset by the level's core reset tree, on the scan-enable tree, and stitched
+into a chain, with only its data tied low; the chain lengths of
+``make check`` and the shift simulation count it.
 
-.. list-table:: Spare clusters of run 12 (cluster centre, um)
+.. list-table:: Spare clusters of run 13 (cluster centre, um)
    :header-rows: 1
 
    * - Level
@@ -54,8 +59,8 @@ spare flip-flops are clocked by ``clk_core`` and stand on no scan chain.
        at the south-east and (311, 896) and (411, 885) next to the LLR
        packer; ``build/carrier_demod/3_place.log`` lists them
    * - ``numfor_demod``
-     - 16, nine in the south strip from x = 255 to 4,455 um and seven in
-       the north strip from x = 1,295 to 3,870 um; ``build/numfor_demod/3_place.log``
+     - 16, nine in the south strip from x = 255 to 4,444 um and seven in
+       the north strip from x = 1,292 to 3,871 um; ``build/numfor_demod/3_place.log``
        lists them
 
 A functional change is taken in metal as the LLR fix was: the change stands
@@ -66,22 +71,26 @@ finds the gates that turn the routed netlist into the new function, and
 the nets that it touched. The stage stops if any cell was added, removed,
 moved or resized. The LLR fix took four ``and2_2`` and one ``inv_2`` of
 clusters 13 and 14 and moved eight register inputs of ``u_pack``; sign-off
-counts no cell changed and 17 nets routed again (run 12).
+counts no cell changed and 19 nets routed again (run 13). The fix stage
+takes spare gates only: a fix that needs a new state bit would rewire a
+spare flip-flop's D and Q, which the stage does not yet do.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels, frozen and after the ECO,
-into ``build/handoff/<variant>/<level>/``, where the variant is ``frozen`` or
-``eco`` and the level is ``carrier_demod`` or ``numfor_demod``. Every file is
+``make handoff`` writes the views of both levels, frozen, after the ECO and
+after the LLR fix, into ``build/handoff/<variant>/<level>/``, where the
+variant is ``frozen``, ``eco`` or ``fix`` and the level is ``carrier_demod``
+or ``numfor_demod``. Every file is
 named after its level. GDS, DEF, LEF and Liberty are copies of what the flow
 and the ECO wrote. The netlists, the parasitics and the constraints are
 written from the level's final layout by ``flow/lib/handoff.tcl``. The target
 fails when any view of the table below is missing or empty. Every row holds
-for both levels and both variants, with the differences named in it. The
-last column names what read the view in run 10 (``make -j2 signoff`` and
+for both levels and every variant, with the differences named in it. The
+last column names what read the view in run 13 (``make -j2 signoff`` and
 ``make handoff`` on a clean checkout) and the release runs on the same
-databases (run 9).
+databases. The fix variant's top views are those of its ECO, but for the
+partition's views that its Liberty and GDS take.
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +212,8 @@ block's west and east edges, or by straps of its own on TopMetal2 over them.
 The static IR-drop limit of 3% is shared as 1.5% inside the partitions and
 1.5% in the top's grid, measured from the TopMetal2 pins, so the chip grid
 must deliver the supply at those pins with its own drop budgeted separately.
-Run 10 gives 0.064% in the partition and 0.072% in the top (frozen), and
-0.067% and 0.078% after the ECO.
+Run 13 gives 0.074% in the partition and 0.068% in the top (frozen), and
+0.076% and 0.070% after the ECO and the fix.
 
 Clocks
 ------
@@ -213,7 +222,7 @@ Clocks
 other. Each clock pin drives one tree, which reaches the partitions' clock
 pins ahead of the top's registers by the partitions' own insertion delay.
 The table gives the clock's arrival at the registers, from the pin, at each
-corner (``make clock-report``, on the hand-off parasitics of run 10; slow
+corner (``make clock-report``, on the hand-off parasitics of run 13; slow
 with the maximum RC, fast with the minimum). Skew is the spread between the
 earliest and latest register of the level, and the port registers are those
 next to the block's signal pins.
@@ -228,88 +237,88 @@ next to the block's signal pins.
      - Fast
    * - ``clk_core``, top registers, mean (min to max)
      - frozen
-     - 3.399 (3.077 to 3.711)
-     - 2.186 (2.003 to 2.315)
-     - 1.493 (1.388 to 1.537)
+     - 3.551 (3.262 to 3.861)
+     - 2.283 (2.113 to 2.430)
+     - 1.561 (1.454 to 1.618)
    * - ``clk_core``, top registers, mean (min to max)
      - ECO
-     - 3.523 (3.169 to 3.859)
-     - 2.264 (2.063 to 2.403)
-     - 1.543 (1.428 to 1.590)
+     - 3.674 (3.360 to 4.016)
+     - 2.360 (2.177 to 2.525)
+     - 1.611 (1.497 to 1.676)
    * - ``clk_core``, port registers, min to max
      - frozen
-     - 3.249 to 3.555
-     - 2.121 to 2.227
-     - 1.451 to 1.505
+     - 3.432 to 3.688
+     - 2.222 to 2.331
+     - 1.466 to 1.577
    * - ``clk_core``, port registers, min to max
      - ECO
-     - 3.383 to 3.713
-     - 2.206 to 2.322
-     - 1.502 to 1.555
+     - 3.541 to 3.821
+     - 2.306 to 2.414
+     - 1.522 to 1.631
    * - ``clk_core``, partition clock pins, min to max
      - frozen
-     - 1.901 to 1.949
-     - 1.259 to 1.287
-     - 0.895 to 0.911
+     - 1.878 to 1.938
+     - 1.252 to 1.295
+     - 0.898 to 0.930
    * - ``clk_core``, partition clock pins, min to max
      - ECO
-     - 1.965 to 2.011
-     - 1.302 to 1.328
-     - 0.924 to 0.939
+     - 1.943 to 2.008
+     - 1.295 to 1.341
+     - 0.927 to 0.962
    * - ``clk_core`` inside a partition, from its pin, mean (min to max)
      - frozen
-     - 1.460 (1.307 to 1.546)
-     - 0.909 (0.811 to 0.955)
-     - 0.592 (0.531 to 0.628)
+     - 1.450 (1.322 to 1.561)
+     - 0.904 (0.824 to 0.963)
+     - 0.594 (0.536 to 0.637)
    * - ``clk_core`` inside a partition, from its pin, mean (min to max)
      - ECO
-     - 1.522 (1.362 to 1.626)
-     - 0.945 (0.845 to 0.994)
-     - 0.615 (0.551 to 0.649)
+     - 1.513 (1.381 to 1.638)
+     - 0.940 (0.860 to 1.010)
+     - 0.618 (0.562 to 0.656)
    * - ``clk_core`` inside a partition, port registers, min to max
      - frozen
-     - 1.307 to 1.496
-     - 0.812 to 0.938
-     - 0.531 to 0.628
+     - 1.333 to 1.491
+     - 0.828 to 0.941
+     - 0.536 to 0.631
    * - ``clk_core`` inside a partition, port registers, min to max
      - ECO
-     - 1.362 to 1.558
-     - 0.845 to 0.974
-     - 0.552 to 0.649
+     - 1.396 to 1.553
+     - 0.864 to 0.971
+     - 0.562 to 0.651
    * - ``clk_core`` inside a partition, SRAM clock pins ahead of the registers' mean
      - frozen
-     - 0.501 to 0.522
-     - 0.309 to 0.337
-     - 0.197 to 0.234
+     - 0.516 to 0.630
+     - 0.330 to 0.399
+     - 0.219 to 0.267
    * - ``clk_core`` inside a partition, SRAM clock pins ahead of the registers' mean
      - ECO
-     - 0.521 to 0.536
-     - 0.321 to 0.344
-     - 0.203 to 0.240
+     - 0.551 to 0.655
+     - 0.350 to 0.413
+     - 0.233 to 0.276
    * - ``clk_core``, skew of the top's registers
      - frozen, ECO
-     - 0.635, 0.690
-     - 0.312, 0.340
-     - 0.149, 0.163
+     - 0.599, 0.657
+     - 0.317, 0.348
+     - 0.164, 0.179
    * - ``clk_core``, skew inside a partition
      - frozen, ECO
-     - 0.240, 0.265
-     - 0.144, 0.149
-     - 0.098, 0.098
+     - 0.239, 0.258
+     - 0.139, 0.150
+     - 0.101, 0.094
    * - ``clk_ref``, registers, mean (min to max)
      - frozen
-     - 0.897 (0.788 to 0.928)
-     - 0.593 (0.516 to 0.614)
-     - 0.417 (0.358 to 0.432)
+     - 1.181 (1.179 to 1.186)
+     - 0.797 (0.793 to 0.811)
+     - 0.574 (0.569 to 0.591)
    * - ``clk_ref``, registers, mean (min to max)
      - ECO
-     - 0.930 (0.811 to 0.965)
-     - 0.608 (0.523 to 0.630)
-     - 0.432 (0.369 to 0.448)
+     - 1.239 (1.237 to 1.246)
+     - 0.835 (0.831 to 0.851)
+     - 0.602 (0.597 to 0.621)
 
 The partition's SRAMs are clocked ahead of its registers on purpose
-(specification, Clock trees): 0.50 to 0.54 ns at the slow corner and 0.20 to
-0.24 ns at the fast corner in run 10, both variants. The top's SRAMs sit on its tree like
+(specification, Clock trees): 0.52 to 0.66 ns at the slow corner and 0.22 to
+0.28 ns at the fast corner in run 13, both variants. The top's SRAMs sit on its tree like
 registers.
 
 Port timing
@@ -365,16 +374,16 @@ interface, Resets).
 Test
 ----
 
-Every register is on one of ten scan chains (``scan_in[9:0]`` to
-``scan_out[9:0]``). Chains 0 and 1 hold the top's registers, 1,317 and 1,311
-long, and chains 2 to 9 the partitions', two in each partition from west to
-east, 1,320 and 1,321 long. The ``clk_ref`` registers sit at the end of chain 0
+Every register, the spare flip-flops too, is on one of ten scan chains
+(``scan_in[9:0]`` to ``scan_out[9:0]``). Chains 0 and 1 hold the top's
+registers, 1,326 and 1,317 long, and chains 2 to 9 the partitions', two in
+each partition from west to east, 1,327 and 1,328 long. The ``clk_ref`` registers sit at the end of chain 0
 behind a lockup latch, so chain 0 ends on ``clk_ref``. In shift mode
 ``scan_en`` and ``scan_mode`` are 1, both clocks run in phase at 25 MHz,
 clock gates are transparent through their test enable, and the resets follow
 their pins, which must be held high. SRAM BIST inputs are tied off. The chain
 lengths and shift come from ``scripts/scan_shift.py`` on the final netlists
-of run 10.
+of run 13, all three variants.
 
 Fill and density
 ----------------
@@ -390,14 +399,14 @@ cover the block's empty stretches.
 What is open
 ------------
 
-* Release 1.2 (run 12): the top's fix variant stops at the sign-off
+* Release 1.2 (run 13): the top's fix variant is open on the sign-off
   command's frozen check, which takes the unchanged top layout as a
-  configuration error. The hand-off views of release 1.2 were not written
-  (``make handoff`` was not run on run 12's databases), so the views of
-  run 10 describe layouts without spares. Each spare tie cell drives 29
-  inputs, over the Liberty's default fanout of eight.
+  configuration error (``scripts/top_fix_frozen.py`` stands in). The flat
+  timing across the hierarchy crashed in the static timer on every session,
+  so no flat figure of release 1.2 exists; each top's sign-off timing on its
+  partition's views passed.
 
-* The top's mutant bar, at both variants: the locked bench catches 25 of 30
+* The top's mutant bar, at all three variants: the locked bench catches 25 of 30
   mutants drawn over the whole top, against 26. No port can show the five
   survivors, and the sign-off command's proof stops undecided on each
   (README, What is closed and what is open). The top is not signed off by

@@ -546,9 +546,10 @@ hold gains about 0.2 ns of it at the fast corner, while the write paths, which
 had the most slack of the three, lose it. The SRAMs of the top sit on its
 tree like registers, with no lead.
 
-In the routed partition of run 10 (release 1.1) the SRAMs are clocked 0.50 to
-0.52 ns ahead of the registers' mean at the slow corner and 0.20 to 0.23 ns at
-the fast corner, on the parasitics that sign-off extracts. In run 7 (release
+In the routed partition of run 13 (release 1.2) the SRAMs are clocked 0.52 to
+0.63 ns ahead of the registers' mean at the slow corner and 0.22 to 0.27 ns at
+the fast corner, on the parasitics that sign-off extracts; in run 10
+(release 1.1) they were 0.50 to 0.52 ns and 0.20 to 0.23 ns ahead. In run 7 (release
 1.0) they were 0.43 to 0.58 ns and 0.17 to 0.24 ns ahead. In run 7 the worst
 read path had 1.58 ns of slack at the slow corner, the worst write path 1.23
 ns, and the SRAM inputs' hold 0.12 ns at the fast corner.
@@ -758,15 +759,15 @@ strip.
 
 .. figure:: images/carrier_demod.png
 
-   The partition's final placement by unit, with its SRAMs and pins (run 10).
+   The partition's final placement by unit, with its SRAMs, pins and spare clusters (run 13).
 
 .. figure:: images/numfor_demod.png
 
-   The top, with the four partitions, its strips and its SRAMs (run 10).
+   The top, with the four partitions, its strips, its SRAMs and its spare clusters (run 13).
 
 .. figure:: images/carrier_demod_congestion.png
 
-   The partition's routing congestion at global route (run 10).
+   The partition's routing congestion at global route (run 13).
 
 The supply grids of both levels are drawn apart in
 ``images/carrier_demod_grid.png`` and ``images/numfor_demod_grid.png``.
@@ -1136,40 +1137,55 @@ drive-2 ``a21oi_2``, and no delay cell is used.
    * - ``sg13g2_sdfrbpq_1``
      - 1
      - 63.5
-   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
-     - 1 each
-     - 14.5
+   * - ``sg13g2_tiehi``
+     - 1
+     - 7.3
+   * - ``sg13g2_tielo``
+     - 4
+     - 29.0
    * - All
-     - 16
-     - 228.6
+     - 19
+     - 250.4
 
-Every input of an unused spare is tied to its cluster's tie-low cell, except
-the flip-flop's reset, which is tied to the tie-high cell, and the
-flip-flop's clock. Outputs are left open. Spare gates, tie cells and tie
-nets are marked ``dont_touch`` from the placement stage on, in the tree,
-routing and kit-update stages too, so that no repair sizes, buffers or
-removes them. The flip-flops stay free while the tree is built, because a
-``dont_touch`` register stops the tree builder, and have no timed path that
-repair could act on. Cells are named ``spare_NN_KIND_I`` and the tie nets
-``spare_NN_low`` and ``spare_NN_high``.
+Every gate input of an unused spare is tied low, and so is the flip-flop's
+data. The 27 tied inputs of a cluster share four tie-low cells, of at most
+eight loads each, which is the Liberty's default fanout that the
+specification's limits follow; the tie-high cell drives nothing and stands by
+for a fix that needs a constant one. Outputs are left open, except the
+flip-flop's, which is on its chain. Spare gates, tie cells and tie nets are
+marked ``dont_touch`` from the placement stage on, in the tree, routing and
+kit-update stages too, so that no repair sizes, buffers or removes them. The
+flip-flops stay free while the tree is built, because a ``dont_touch``
+register stops the tree builder. Cells are named ``spare_NN_KIND_I``, the
+tie-low cells ``spare_NN_tielo``, ``spare_NN_tielo_2`` to ``_4`` with nets
+``spare_NN_low`` and ``spare_NN_low_2`` to ``_4``, and the tie-high net
+``spare_NN_high``.
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
 
-A spare flip-flop's clock pin joins ``clk_core`` before the tree is built,
-so the tree drives it like any other ungated register and a fix needs no new
-clock wire. Its data, scan data and scan enable are tied low. A fix that
-uses one moves its D and Q to the new logic, and moves its reset to the
-level's synchronized core reset where the new bit must clear with the rest.
-It also stitches the flip-flop into the nearest chain in the same metal
-change: its scan enable joins the nearest branch of the scan-enable tree,
-its scan input takes the output of the chain register before the insertion
-point, and that register's successor takes its output. Full scan then still
-holds, with that chain one register longer. Unused spare flip-flops are on no
-chain. ``scripts/scan_shift.py`` and ``scripts/check_floorplan.tcl`` accept
-a register off the chains only in the unused form (every input tied as
-above and the output open), and fail on a used one that is not stitched. The
-spare flip-flops count as ungated registers in the gating share.
+A spare flip-flop is connected to every tree at placement, so that using it
+adds no load to a tree that is built to the fanout limit, and a metal-only
+change cannot add a buffer. Its clock pin joins ``clk_core`` before the tree
+is built, so the tree drives it like any other ungated register. It is
+stitched into the nearest chain just before the nearest register of that
+chain on ``clk_core`` that is not a later synchronizer stage: its scan input
+takes that register's old scan input, and that register's scan input takes
+its output, over a net named ``scan_link_spare_NN_sdfrbpq_1``. Its scan
+enable joins that register's branch of the scan-enable tree, and its reset
+the branch of the nearest register whose reset comes from the level's
+synchronized core reset. Repair then builds both trees with the spares on
+them, within eight loads a branch. Only its data is tied low.
+
+Full scan therefore holds with every spare flip-flop, used or unused: an
+unused one shifts like any other register and captures 0. A fix that uses
+one moves only its D to the new logic and adds its Q's new loads; its clock,
+reset, scan enable and chain stay. ``scripts/scan_shift.py`` and
+``scripts/check_floorplan.tcl`` want every register on a chain, spares too,
+and fail on one that is not. The spare flip-flops count as ungated registers
+in the gating share. The fix stage (LLR fix) takes spare gates only; a fix
+that needs a new state bit would rewire a spare flip-flop's D and Q by the
+same stage, which is not yet written for registers.
 
 Reach
 ~~~~~
@@ -1187,8 +1203,8 @@ its own netlist at sign-off parasitics and takes a spare closer to the path,
 or a cell of the path's own cone that the fix frees, where the slack is
 short. Regions that hold few cells get no cluster: the channel between the
 context SRAMs is up to about 480 um from the nearest cluster, so a fix
-there costs up to 0.65 ns. In run 12 the LLR fix took spares of two clusters
-68 to 133 um (x plus y) from the centres of their pins.
+there costs up to 0.65 ns. In run 13 the LLR fix took spares of two clusters
+73 to 130 um (x plus y) from the centres of their pins.
 
 Area
 ~~~~
@@ -1196,35 +1212,35 @@ Area
 The spares enter the frozen layout, so the partition's 52% after the kit
 update counts them. Run 10 left 11,600 um2 of room under 52% after the ECO
 (51.18% of the 1,415,190 um2 core). The partition's 14 clusters take
-3,200 um2 (0.23% of the core). The layout around them is placed, repaired
-and routed again, so the frozen partition grew by 0.43 points and its ECO by
-0.31 points in all, and 7,200 um2 of room is left under 52% after the ECO
-(run 12). The top's 16 clusters take 3,660 um2; the top has no utilization
-target.
-
-Each cluster ties 29 inputs to one tie-low cell. Sign-off's fanout check
-passes these constant nets, but they are over the Liberty's default fanout of
-eight, which the specification's limits otherwise follow. Splitting them over
-four tie-low cells of eight loads each would add 22 um2 a cluster, and is
-left for the next frozen layout (Design review).
+3,506 um2 (0.25% of the core); the top's 16 clusters take 4,006 um2, and the
+top has no utilization target. The layout around them is placed, repaired
+and routed again, so the whole step is larger than the clusters alone: in
+run 12, with clusters of 228.6 um2 and one tie-low cell each, the frozen
+partition grew by 0.43 points and its ECO by 0.31 points, and 7,200 um2 of
+room was left under 52% after the ECO. Run 13's figures, with the four
+tie-low cells and the stitched flip-flops, are in the table.
 
 .. list-table:: Partition utilization
    :header-rows: 1
 
    * - Layout
      - Release 1.1 (run 10)
-     - Release 1.2
+     - Run 12 (one tie-low cell a cluster)
+     - Release 1.2 (run 13)
    * - Frozen
      - 45.96%
      - 46.39%
+     - 46.33%
    * - After the kit update
      - 51.18%
      - 51.49%
+     - 51.53%
    * - After the LLR fix
      -
      - 51.49% (no cell added)
+     - 51.53% (no cell added)
 
-The figures of release 1.2 are sign-off's, from run 12.
+The figures are sign-off's, from the runs named.
 
 LLR fix
 -------

@@ -481,3 +481,63 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Release 1.2: spare cells and the metal-only LLR fix
+   * - 13
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS, and PASS at the release bars
+     - +0.683 (sign-off)
+     - 0
+     - +0.053 (sign-off, fast)
+     - 0
+     - 0
+     - 398,448
+     - Release 1.2 retaken: spares on the trees and chains
+   * - 13
+     - ``numfor_demod``
+     - GDS, SIGNOFF OPEN (mutants)
+     - +1.102 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.2 retaken: spares on the trees and chains
+   * - 13
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF PASS, and PASS at the release bars
+     - +0.159 (sign-off)
+     - 0
+     - +0.055 (sign-off, fast)
+     - 0
+     - 0
+     - 472,005
+     - Release 1.2 retaken: spares on the trees and chains
+   * - 13
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF OPEN (mutants)
+     - +0.704 (sign-off)
+     - 0
+     - +0.072 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.2 retaken: spares on the trees and chains
+   * - 13
+     - ``carrier_demod`` fix
+     - GDS, SIGNOFF PASS, and PASS at the release bars
+     - +0.159 (sign-off)
+     - 0
+     - +0.055 (sign-off, fast)
+     - 0
+     - 0
+     - 472,005
+     - Release 1.2 retaken: spares on the trees and chains
+   * - 13
+     - ``numfor_demod`` fix
+     - GDS, SIGNOFF OPEN (mutants, frozen)
+     - +0.704 (sign-off)
+     - 0
+     - +0.072 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.2 retaken: spares on the trees and chains

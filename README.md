@@ -12,99 +12,111 @@ the top, `numfor_demod`.
 
 ## Release 1.2
 
-Release 1.2 puts spare cells into both levels (14 clusters of 16 cells in
+Release 1.2 puts spare cells into both levels (14 clusters of 19 cells in
 each partition, 16 in the top) and takes a first metal-only fix on them: the
 absent symbol of an odd payload's last beat is sent as 00000 in each field
 in place of 10000 (`doc/interface.rst`, LLR port). Its figures come from
-commit f7a88f1: run 12 of `runs/runs.rst` was `make -j2 signoff
+commit 0ad4a5f: run 13 of `runs/runs.rst` was `make -j2 signoff
 RECORD=--record` on a clean checkout of it, on a 15-core, 47 GB machine,
-which rebuilt every level, the kit update's ECO and the fix, and stopped
-after 73 minutes when the top's fix configuration failed
-(`runs/r12_spares_fix.rst`). The frozen RTL is unchanged (RTL freeze 1.1);
-the fix's RTL, model, bench and cases are patches in `eco/`.
+with sign-off 1.6d. It rebuilt every level, the kit update's ECO and the
+fix, and signed off all six configurations in 89 minutes; the target then
+failed in the project's own checks, on the flat timing's crash (below), and
+the remaining own checks were run by hand on the same databases
+(`runs/r13_spares_retaken.rst`). The frozen RTL is unchanged (RTL freeze
+1.1); the fix's RTL, model, bench and cases are patches in `eco/`.
 
-| Configuration | Status (run 12) |
+| Configuration | Status (run 13) |
 | --- | --- |
 | `carrier_demod` | Signed off: SIGNOFF PASS, and SIGNOFF PASS at the release bars |
-| `numfor_demod` | Not signed off: SIGNOFF OPEN on the mutant bar alone (25 of 30, `tb/pending`) |
-| `carrier_demod_eco` | Signed off: SIGNOFF PASS, 51.49% utilization; release run not made |
-| `numfor_demod_eco` | Not signed off: SIGNOFF OPEN on the mutant bar alone (25 of 30), in a whole run on run 12's databases made after it stopped |
-| `carrier_demod_fix` | Signed off: SIGNOFF PASS, no cell added, removed, moved or resized, 17 nets rerouted; release run not made |
-| `numfor_demod_fix` | Not signed off: SIGNOFF FAIL on the frozen check, which takes the unchanged top layout as a configuration error (`tool:` row in `tb/pending`), and OPEN on mutants |
+| `numfor_demod` | Not signed off: SIGNOFF OPEN on the mutant bar alone (25 of 30, `tb/pending`); FAIL at the release bars on it |
+| `carrier_demod_eco` | Signed off: SIGNOFF PASS, 51.53% utilization; SIGNOFF PASS at the release bars |
+| `numfor_demod_eco` | Not signed off: SIGNOFF OPEN on the mutant bar alone (25 of 30); FAIL at the release bars on it |
+| `carrier_demod_fix` | Signed off: SIGNOFF PASS, no cell added, removed, moved or resized, 19 nets rerouted; SIGNOFF PASS at the release bars |
+| `numfor_demod_fix` | Not signed off: SIGNOFF OPEN on the mutant bar and on the frozen check, which takes the unchanged top layout as a configuration error (`tool:` rows in `tb/pending`; `scripts/top_fix_frozen.py` stands in); FAIL at the release bars on both |
 
-The project's own checks were not run as a whole on run 12's databases, and
-`make handoff` was not run, so the hand-off views and most figures below are
-still those of release 1.1 (run 10) on layouts without spares. Release 1.1
-is commit aacae44, from which it still builds; its run 11 took 61 minutes.
+Release 1.1 is commit aacae44, from which it still builds; its run 11 took
+61 minutes.
 
 ## Targets and results
 
-Sign-off figures are the command's whole runs of run 11 (release 1.1),
-equal to run 10's; run 12's partition figures are in its record. The last
-column names the check or the project's own script.
+Sign-off figures are the command's whole runs of run 13 (release 1.2); the
+fix variant's are in `runs/r13_spares_retaken.rst`. The last column names
+the check or the project's own script, run on run 13's databases.
 
 | Target (the specification's) | Partition | Top | Partition after ECO | Top after ECO | Source |
 | --- | --- | --- | --- | --- | --- |
-| 133 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns setup uncertainty | +0.360 ns | +1.135 ns | +0.131 ns | +0.795 ns | sign-off slack |
-| Hold at fast, 50 ps uncertainty | +0.059 ns | +0.075 ns | +0.060 ns | +0.073 ns | sign-off slack |
+| 133 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns setup uncertainty | +0.683 ns | +1.102 ns | +0.159 ns | +0.704 ns | sign-off slack |
+| Hold at fast, 50 ps uncertainty | +0.053 ns | +0.073 ns | +0.055 ns | +0.072 ns | sign-off slack |
 | Modes func and shift, 25 MHz shift | met | met | met | met | sign-off slack |
 | Reference clock 10 MHz, asynchronous, strobe only | no `clk_ref` | one synchronizer | no `clk_ref` | one synchronizer | sign-off crossings |
 | Sample input 3.4 ns, LLR output 3.0 ns, ready input 3.0 ns | own budgets of 1.5 ns | met | own budgets | met | sign-off sdc, slack |
-| Full scan, clock gating throughout | 2 chains | 10 chains intact; 91.3% behind a gate | 2 chains | 10 chains intact; 91.3% | `scripts/scan_shift.py`, `scripts/clock_gating_share.py` |
+| Full scan, clock gating throughout | 2 chains, spares on them | 10 chains intact; 90.8% behind a gate | 2 chains | 10 chains intact; 90.8% | `scripts/scan_shift.py`, `scripts/clock_gating_share.py` |
 | Outline 4:1, partitions in one row, channels at most 40 um | 1,360 x 1,050 um | 5,640 x 1,410 um | unchanged | unchanged | sign-off goals, frozen |
-| Partition utilization 52% | 45.96% | | 51.18% | | sign-off goals |
+| Partition utilization 52% | 46.33% | | 51.53% | | sign-off goals |
 | Edges: samples south, LLRs north, clocks, strobe and scan west | met | met | unchanged | unchanged | `scripts/check_floorplan.tcl`, sign-off frozen |
 | Signal layers | Metal1 to Metal5 | up to TopMetal1 | same | same | sign-off routing |
-| Static IR drop, 1.5% per level | 0.064% | 0.072% | 0.067% | 0.078% | sign-off ir |
-| Grid within the DC electromigration limits | 0.19 of the limit, both levels | | 0.20 of the limit, both levels | | `scripts/check_em.py` |
+| Static IR drop, 1.5% per level | 0.074% | 0.068% | 0.076% | 0.070% | sign-off ir |
+| Grid within the DC electromigration limits | 0.23 of the limit, both levels | | 0.23 of the limit, both levels | | `scripts/check_em.py` |
 | Throughput, 20 Msym/s per carrier | 20.25 Msym/s | | 20.25 Msym/s | | bench workload |
 | Dwell switch at most 22 cycles | | 14 cycles | | RTL unchanged | `scripts/hop_latency.py` |
 | No control output unknown after reset | | met, RTL and netlists | | met | `scripts/reset_xcheck.py` |
-| Cells, estimate 16,000 and 12,000 | 23,450 at synthesis, `FFE_TAPS` = 6 | 4,607 own | 31,611 placed | | synthesis, sign-off size |
+| Cells, estimate 16,000 and 12,000 | 23,450 at synthesis, `FFE_TAPS` = 6 | 4,607 own | 33,951 placed | | synthesis, sign-off size |
 | DRC and LVS | clean | clean | clean | clean | sign-off drc, lvs |
-| Flat timing across the hierarchy | | +0.360 ns, +0.071 ns | | +0.131 ns, +0.073 ns | `scripts/flat_timing.py` |
+| Flat timing across the hierarchy | | **not measured**: the timer crashes | | **not measured** | `scripts/flat_timing.py` |
 | No banned cell after the kit update | | | none | none | `scripts/banned_cells.py` |
-| Under 4% of placed cells changed beyond the replacements | | | 3.17% | 0.39% | `scripts/eco_changes.py` |
-| Flow slack within 2% of the period of sign-off's | within 0.011 ns setup and hold at all four | | | | `scripts/slack_correlation.py` |
+| Under 4% of placed cells changed beyond the replacements | | | 2.90% | 0.36% | `scripts/eco_changes.py` |
+| Flow slack within 2% of the period of sign-off's | within 0.74% of the period at every configuration | | | | `scripts/slack_correlation.py` |
 | Mutants caught, 26 of 30 and 14 of 20 in control logic | 30 of 30, 17 of 20 | **25 of 30, missed**, by the locked bench alone; 17 of 20 | as frozen | as frozen | sign-off mutants |
 
 ## Clock trees
 
-The project's own figures from run 10 (`make clock-report`, on the parasitics
+The project's own figures from run 13 (`make clock-report`, on the parasitics
 that sign-off extracts), in ns from the clock pin, frozen variant; the ECO's
-are within 0.15 ns of these and are given in `doc/integration.rst`.
+are given in `doc/integration.rst`, and the fix variant's equal the ECO's.
 
 | Level and sinks | Slow | Typical | Fast |
 | --- | --- | --- | --- |
-| `clk_core`, top registers, mean (min to max) | 3.399 (3.077 to 3.711) | 2.186 (2.003 to 2.315) | 1.493 (1.388 to 1.537) |
-| `clk_core`, port registers, min to max | 3.249 to 3.555 | 2.121 to 2.227 | 1.451 to 1.505 |
-| `clk_core`, partition clock pins, min to max | 1.901 to 1.949 | 1.259 to 1.287 | 0.895 to 0.911 |
-| `clk_core` inside a partition, from its pin, mean (min to max) | 1.460 (1.307 to 1.546) | 0.909 (0.811 to 0.955) | 0.592 (0.531 to 0.628) |
-| `clk_core` inside a partition, port registers, min to max | 1.307 to 1.496 | 0.812 to 0.938 | 0.531 to 0.628 |
-| `clk_core` inside a partition, SRAM clock pins ahead of the registers' mean | 0.501 to 0.522 | 0.309 to 0.337 | 0.197 to 0.234 |
-| `clk_core`, skew of the top's registers (frozen, ECO) | 0.635, 0.690 | 0.312, 0.340 | 0.149, 0.163 |
-| `clk_core`, skew inside a partition (frozen, ECO) | 0.240, 0.265 | 0.144, 0.149 | 0.098, 0.098 |
-| `clk_ref`, registers, mean (min to max) | 0.897 (0.788 to 0.928) | 0.593 (0.516 to 0.614) | 0.417 (0.358 to 0.432) |
+| `clk_core`, top registers, mean (min to max) | 3.551 (3.262 to 3.861) | 2.283 (2.113 to 2.430) | 1.561 (1.454 to 1.618) |
+| `clk_core`, port registers, min to max | 3.432 to 3.688 | 2.222 to 2.331 | 1.466 to 1.577 |
+| `clk_core`, partition clock pins, min to max | 1.878 to 1.938 | 1.252 to 1.295 | 0.898 to 0.930 |
+| `clk_core` inside a partition, from its pin, mean (min to max) | 1.450 (1.322 to 1.561) | 0.904 (0.824 to 0.963) | 0.594 (0.536 to 0.637) |
+| `clk_core` inside a partition, port registers, min to max | 1.333 to 1.491 | 0.828 to 0.941 | 0.536 to 0.631 |
+| `clk_core` inside a partition, SRAM clock pins ahead of the registers' mean | 0.516 to 0.630 | 0.330 to 0.399 | 0.219 to 0.267 |
+| `clk_core`, skew of the top's registers (frozen, ECO) | 0.599, 0.657 | 0.317, 0.348 | 0.164, 0.179 |
+| `clk_core`, skew inside a partition (frozen, ECO) | 0.239, 0.258 | 0.139, 0.150 | 0.101, 0.094 |
+| `clk_ref`, registers, mean (min to max) | 1.181 (1.179 to 1.186) | 0.797 (0.793 to 0.811) | 0.574 (0.569 to 0.591) |
 
 ## What is closed and what is open
 
-Closed: both partition variants are signed off, the kit update's ECO
-included (51.18% utilization, bound 50.49% by `make eco-bound`); the flow
-reads the views that sign-off reads and agrees with it within 2% of the
-period; the hand-off views are built by `make handoff` (manifest in
+Closed: all three partition configurations are signed off (frozen, kit
+update's ECO at 51.53% utilization, and the metal-only LLR fix), and each
+passed at the release bars; the flow reads the views that sign-off reads
+and agrees with it within 2% of the period; the spare plan's review rows are
+fixed (tie-low cells of at most eight loads; spare flip-flops on the chains
+and trees, `doc/design_review.rst`); the hand-off views of all three
+variants are built by `make handoff` (78 views, manifest in
 `doc/integration.rst`).
 
 Open:
 
-- Release 1.2: the top's fix configuration fails the sign-off command's
-  frozen check on its unchanged layout (`tool:` row), and the own checks, the hand-off views and the
-  release runs of the new databases were not made, but for the partition's
-  frozen release run. Each spare cluster's tie-low cell drives 29 inputs,
-  over the Liberty's default fanout of eight, and used spare flip-flops
-  would load full scan-enable and reset trees (`doc/design_review.rst`,
-  rows S1 and S3).
+- The flat timing across the hierarchy (`make flat-timing`) was not
+  measured for release 1.2: the static timer (`sta` 3.1.0) crashes with a
+  segmentation fault while it reads the partition's parasitics into the
+  fourth copy once the constraints are read, in every session of all three
+  variants, so the check fails. The same script and binary pass on release
+  1.1's databases, which hold no spares; the sign-off command's `levels`
+  check, which times each top on its partition's views, passed
+  (`runs/r13_spares_retaken.rst`).
+- The top's fix configuration: the sign-off command's frozen check stops
+  with "frozen.start is the final layout itself" on the unchanged top
+  layout, in run 12 and again with 1.6d; it stands open as a `tool:` row,
+  and `scripts/top_fix_frozen.py` (in `make eco-checks`) stands in: the
+  top's fix DEF equals its ECO's, and the fixed partition's abstract keeps
+  every pin and the outline.
+- The fix stage takes spare gates only; a fix that needs a new state bit
+  would rewire a spare flip-flop's D and Q, which it does not yet do.
 - The top's mutant bar, at all three variants: 25 of 30 caught by the locked
-  bench alone, against 26 (24 in run 10, before its `backpressure` run
+  bench alone, against 26, again with sign-off 1.6d (24 in run 10, before its `backpressure` run
   moved from seed 3 to seed 6). The top reset bench (`tests/top/`) adds
   none. The five survivors are a bit below the sign of the LMS's imaginary
   sum, whose sign alone is read, a phase error overwritten before every
@@ -115,7 +127,7 @@ Open:
   `make survivor-proof` stands in for all five: it proves each equal to the
   RTL where its outputs are read, the lost resets from any reset sequence
   with scan enable low, and a bad input of each must fail. The top
-  variants fail the release bars on this check.
+  variants fail the release bars on this check (run 13).
 - The kit's density rules were not run at either level (the sign-off
   command notes that density was not checked), and the GDS holds no metal or
   Activ fill shapes: density fill is left to the chip (`doc/integration.rst`).
@@ -175,8 +187,8 @@ as installed in `$PDK_ROOT`, with the flow platform in `$FLOW_HOME`.
 | `make ci` | Model and kit-check tests; `signoff run --only lock,design,bench,mutants,coverage` at both levels; the partition through placement with its equivalence check; the top placed on the placed partition's views; `signoff run --early` at both levels; the updated kit; the floorplan, scan, reset, clock-gating and dwell-switch checks; the context bench and the survivor proof |
 | `make gds views top-views` | Both levels from synthesis to GDS, with their Liberty views and abstracts |
 | `make kit eco` | The late kit update, built from the installed kit, and the ECO of both frozen levels |
-| `make -j2 signoff` | Everything from a clean checkout to GDS, ECOs included, whole sign-off of the four configurations in two chains, and the project's own checks (`RECORD=--record` writes the figures into `runs/signoff.csv`); 57 to 61 minutes for release 1.1 on a 15-core, 47 GB machine |
-| `make handoff` | The hand-off views of both levels, frozen and ECO, into `build/handoff/` |
+| `make -j2 signoff` | Everything from a clean checkout to GDS, ECOs and the fix included, whole sign-off of the six configurations in three chains, two at a time, then the project's own checks and the verdicts; a failing configuration or check does not stop the rest, and fails the target at the end (`RECORD=--record` writes the figures into `runs/signoff.csv`); 89 minutes to the end of sign-off for release 1.2 (run 13) on a 15-core, 47 GB machine |
+| `make handoff` | The hand-off views of both levels, frozen, ECO and fix, into `build/handoff/` |
 | `make context-bench` | The context controller's own bench (commits across a prefetch), also in CI |
 | `make survivor-proof` | Proves the five survivors of the top's mutant draw equal to the RTL where their outputs are read, where the sign-off command's proof stops undecided; also in CI |
 | `make fix` | The metal-only LLR fix on spares of the ECO databases (patches in `eco/`) |
