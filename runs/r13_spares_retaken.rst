@@ -205,8 +205,12 @@ The flat timing (``make flat-timing``) crashed in all four sessions of each
 variant, with a segmentation fault of the static timer (``sta`` 3.1.0) in
 ``read_spef -path u_carrier3`` of the partition's parasitics, once the
 constraints are read. The same script and binary pass on the databases of
-run 11, which hold no spares, so the crash follows the new layouts; moving
-the first read, reversing the order of the copies, or four threads did not
-avoid it. No flat timing figure of release 1.2 exists; the sign-off
+run 11, which hold no spares, so the crash follows the new layouts. None
+of these avoided it: reading the parasitics once only, after or before the
+constraints (before them, the crash moves into the timing that the
+constraints' clock-arrival procedure starts), reversing the order of the
+copies, four threads, the partition's parasitics without the spare nets,
+dropping the timing graph before the second read, and the layout tool's
+hierarchical link (which linked one copy only). No flat timing figure of release 1.2 exists; the sign-off
 command's ``levels`` check, which times the top on the partition's views,
 passed at all three tops.
