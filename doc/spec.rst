@@ -1242,6 +1242,146 @@ tie-low cells and the stitched flip-flops, are in the table.
 
 The figures are sign-off's, from the runs named.
 
+Power at the workload
+---------------------
+
+Sign-off measures power on the testbench's sustained workload (the bench's
+``workload`` test on the ``workload`` case), simulated on the final netlist
+without cell delays, at the typical corner (1.2 V, 25 C) with its extracted
+parasitics and ``clk_core`` at 7.518 ns. Glitches are not counted. The
+workload runs all four carriers at once over six dwells. Each carrier runs
+QPSK, 8PSK and 16APSK twice on three contexts of its own, with headers of
+64, 48, 32 and 40 symbols and payloads of four to six header lengths, at
+20.25 Msym/s a carrier. It sends 6,782 symbol beats and 123.1 us long
+(16,374 core cycles). The partition's figure is that of ``u_carrier0`` in
+this run, and the top's counts each partition copy at the partition's own
+figure. The figures below are fixed to this workload and period, so that
+releases compare.
+
+Breakdown
+~~~~~~~~~
+
+Release 1.2 (run 13) drew 15.30 mW in the frozen partition and 17.13 mW
+after the kit update, and 66.92 and 74.45 mW in the top. The tables by class
+and by unit are generated from run 13's reports by
+``scripts/power_breakdown.py`` (Power tables).
+
+Most of the partition's power is clock power in registers. A register of
+``sg13g2_sdfrbpq_1`` draws about 5.6 uW at the typical corner from its clock
+pin alone when it is clocked every cycle, whether its data changes or not,
+and 2,655 registers drew 6.20 mW. Of these, 300 were clocked every cycle
+although their data changed in fewer than one cycle in fifty (the control
+registers of the context controller, reference client, buffer, configuration
+registers and sequencer, 1.05 mW), and 422 were clocked in all five slots of
+a symbol by the datapath's pipeline gates although three to four of the slots
+carry work (FFE, DFE and demapper, 2.89 mW). The SRAMs drew 1.69 mW, almost
+all in the buffer SRAM, which is enabled only in cycles with an access
+(30%: a write for each sample beat and a read for each symbol). The clock
+tree drew 1.96 mW and the combinational logic 5.21 mW.
+
+The kit update adds 1.83 mW to the partition. Its replacements of the banned
+and-or cells (8,457 of them in release 1.1) by pairs of simple gates switch
+more capacitance, and Metal1 to Metal5 carry 10% more of it.
+
+At the top's own logic (5.73 mW in run 13) the clock tree drew about 2 mW,
+because its trunk and branches span the die to the four partitions' clock
+pins, and 176 ungated control registers of the LLR merge, sample
+distribution, hop scheduler, reference server and configuration decoder
+drew 0.97 mW.
+
+Recovery plan
+~~~~~~~~~~~~~
+
+The targets are 10% below run 13 at every configuration, on the same
+workload and period: the partition at most 13.77 mW frozen and 15.41 mW
+after the kit update and the fix, and the top at most 60.2 mW frozen and
+67.0 mW after the kit update and the fix. They stand as goals on
+``power_mw`` in each sign-off configuration. Because the top counts four
+copies, the partition must come down by more than 10%, about 1.6 mW frozen
+and 1.9 mW after the kit update, unless the top's own logic comes down too.
+
+Each change puts registers that hold their value behind a clock gate whose
+enable is true in every cycle in which any of them can change. No cycle,
+slot or SRAM access moves, and every register holds the value that it had
+before in every cycle in which it is read. The throughput, the five-cycle
+recurrence and the dwell switch do not change.
+
+.. list-table:: Recovery plan (savings at the typical corner on the workload)
+   :header-rows: 1
+
+   * - Cause
+     - Change
+     - Expected saving
+     - Area
+     - Timing
+   * - FFE lanes: with six taps on two lanes, each lane holds a tap in three
+       of the five slots, and its operand and product registers loaded zero
+       in the other two (214 registers, 1.45 mW)
+     - Operand registers load only in a slot with a tap, product registers
+       one slot later, from a valid flag for each lane, and the accumulator
+       takes a lane's product only while its flag is set
+     - 0.6 mW in the registers and more in the multipliers, whose inputs no
+       longer return to zero
+     - five clock gates, four flags and masks of 52 bits, about 700 um2
+     - one AND level on the accumulator's inputs
+   * - DFE: the multiply-accumulate (125 registers) loads in all five slots
+       and has four taps
+     - Operands load in the four issue slots, products skip phase 4 and the
+       accumulator phase 0, where it added zero
+     - 0.2 mW
+     - two clock gates, about 60 um2
+     - none
+   * - Demapper: 81 pipeline registers load in all five slots, although a
+       modulation has two to four label bits and phase 2 repeats bit 0
+     - Pair minima and their difference load only for a present bit outside
+       phase 2; the present flags still load every slot
+     - 0.2 mW
+     - two clock gates, about 60 um2
+     - none
+   * - Context controller and reference client: 93 control registers
+       clocked every cycle, changed only around hop events, fetches and
+       write-backs
+     - clock gates enabled by those events and the controller's busy flags
+     - 0.45 mW
+     - a few gates and their enables, under 400 um2
+     - the enable paths into the gates' latches
+   * - Buffer, configuration registers and sequencer: 125 control registers
+       clocked every cycle (pointers, counters, markers and settings)
+     - clock gates enabled by the write, read, hand-over and configuration
+       strobes
+     - 0.6 mW
+     - under 500 um2
+     - the enable paths into the gates' latches
+   * - Top's own control registers (176)
+     - the same, by the merge's pushes and pops, the distribution's beats,
+       the scheduler's reads and configuration writes
+     - 0.8 mW at the top
+     - under 600 um2 of the top
+     - the enable paths into the gates' latches
+
+The partition should then draw about 13.1 mW frozen and 14.9 mW after the kit
+update, and the top about 57 mW and 65 mW. The area cost, about 1,700 um2,
+is 0.12 points of the partition's core against the 6,600 um2 left under 52%
+after the kit update in run 13. A register behind a gate is as fast as
+before, and a gate's enable must arrive one latch setup before the clock's
+rising edge, so the enables use the signals that the registers' own next
+state already uses.
+
+Left as they are:
+
+* The buffer SRAM is enabled only for an access. A bypass of the SRAM for
+  payload symbols that the datapath takes at once would save up to about
+  1.4 mW, but it changes the buffer's access schedule and the header
+  replay, so it is not part of this release.
+* The clock tree is built to the skew target of 0.15 ns and the fanout limit
+  of eight, and its root and trunk buffers carry the whole partition. Fewer
+  ungated registers lighten the tree's leaves without a change to it.
+* The spare flip-flops (14 in each partition, 16 at the top) stay on the
+  ungated clock, so that a fix that uses one needs no gate (about 0.08 mW in
+  each partition).
+* The kit update's replacements are made as before, since the ECO must
+  stay under 4% of changed instances beyond them.
+
 LLR fix
 -------
 
