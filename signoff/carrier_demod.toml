@@ -75,3 +75,9 @@ max = 1050.0
 [[goal]]
 figure = "utilisation_pct"
 max = 52.0
+
+# The specification's power target on the workload at the typical corner, 10% below release
+# 1.2 (Power at the workload).
+[[goal]]
+figure = "power_mw"
+max = 13.77

@@ -77,6 +77,12 @@ max = 1050.0
 figure = "utilisation_pct"
 max = 52.0
 
+# The specification's power target on the workload at the typical corner, 10% below release
+# 1.2 (Power at the workload).
+[[goal]]
+figure = "power_mw"
+max = 15.41
+
 [frozen]
 start = "build/carrier_demod/6_final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]

@@ -141,3 +141,9 @@ max = 5640.0
 [[goal]]
 figure = "die_height_um"
 max = 1410.0
+
+# The specification's power target on the workload at the typical corner, 10% below release
+# 1.2 (Power at the workload).
+[[goal]]
+figure = "power_mw"
+max = 60.2

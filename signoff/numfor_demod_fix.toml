@@ -144,6 +144,12 @@ max = 5640.0
 figure = "die_height_um"
 max = 1410.0
 
+# The specification's power target on the workload at the typical corner, 10% below release
+# 1.2 (Power at the workload).
+[[goal]]
+figure = "power_mw"
+max = 67.0
+
 [frozen]
 start = "build/numfor_demod_eco/6_final.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
