@@ -224,7 +224,7 @@ def table(caption, header, rows):
 def level_text(level, levels):
     report, figures, run, classes = level["report"], level["report"]["figures"], level["run"], level["classes"]
     title = f"{report['name']} ({report['top']})"
-    text = [title, "-" * len(title), "", f"Sign-off run {level['folder']}, verdict {report['verdict']}.", *level["moved"]]
+    text = [title, "~" * len(title), "", f"Sign-off run {level['folder']}, verdict {report['verdict']}.", *level["moved"]]
     text += [f"The report notes that {note}." for note in level["notes"]] + [""]
     rows = [(name[:-3].replace("_", " "), f"{figures[name]:.3f} mW") for name in FIGURES]
     rows += [("workload", f"{run[0]}, {figures['workload_ns'] / 1e3:.1f} us"), ("mode and corner", f"{run[1]}, {run[2]}")]
@@ -267,7 +267,7 @@ def change_text(before, after):
              for unit in sorted(set(first) | set(second), key=lambda unit: -sum(first[unit][:4]))]
     names = [before["report"]["name"], after["report"]["name"]]
     title = f"{names[0]} to {names[1]}"
-    return "\n".join([title, "-" * len(title), "", table(
+    return "\n".join([title, "~" * len(title), "", table(
         "Power before and after in mW", ["Class or unit", *names, "Change"],
         [(name, f"{old:.3f}", f"{new:.3f}", f"{round(new - old, 3) + 0.0:+.3f}") for name, old, new in rows])])
 
