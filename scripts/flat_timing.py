@@ -25,7 +25,7 @@ parser.add_argument("--cell-libs", default=os.path.expandvars("$FLOW_HOME/platfo
                     "which sign-off reads)")
 parser.add_argument("--sdc-dir", default="constraints/numfor_demod", help="folder with MODE.sdc")
 parser.add_argument("--out", default="build/flat", help="logs and reports")
-parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
+parser.add_argument("--jobs", type=int, default=4, help="sessions at once, one thread each")
 parser.add_argument("--timeout", type=float, default=1800.0, help="seconds for each session")
 options = parser.parse_args()
 
@@ -60,8 +60,38 @@ def run(mode, corner):
     text = log.read_text(errors="replace")
     result = re.findall(r"^result (\S+) (\S+) (.*)$", text, re.M)
     failures = re.findall(r"^FAIL: (.*)$", text, re.M)
+    copies = re.findall(rf"^flat {mode} {corner}: \d+ instances, partitions (.*)$", text, re.M)
+    crossings = {}
+    for copy, check, slack, startpoint, endpoint in re.findall(
+            rf"^crossing {mode} {corner} (\S+) (setup|hold) (\S+) (\S+) (\S+)$", text, re.M):
+        crossings[copy, check] = (slack, startpoint, endpoint)
     return {"mode": mode, "corner": corner, "status": status, "seconds": time.monotonic() - start,
-            "result": result[-1] if result else None, "failures": failures, "log": log}
+            "result": result[-1] if result else None, "failures": failures, "log": log,
+            "copies": copies[-1].split() if copies else [], "crossings": crossings}
+
+
+def problems(session, fields):
+    found = []
+    status = session["status"]
+    if status == "timed out":
+        found.append(f"timed out after {options.timeout:.0f} s")
+    elif status < 0:
+        found.append(f"sta ended by signal {-status}")
+    elif status != 0 and not session["failures"]:
+        found.append(f"sta exit status {status}")
+    if found or session["failures"]:
+        return session["failures"] + [f"flat {session['mode']} {session['corner']}: {text}" for text in found]
+    if not fields:
+        found.append("no result line")
+    elif fields.get("verdict") != "PASS":
+        found.append(f"verdict {fields.get('verdict')}")
+    if not session["copies"]:
+        found.append("no partition copies named")
+    for copy in session["copies"]:
+        for check in ("setup", "hold"):
+            if session["crossings"].get((copy, check), ("none",))[0] == "none":
+                found.append(f"no {check} path through the ports of {copy}")
+    return [f"flat {session['mode']} {session['corner']}: {text}" for text in found]
 
 
 (ROOT / options.out).mkdir(parents=True, exist_ok=True)
@@ -69,8 +99,9 @@ runs = [(mode, corner) for mode in MODES for corner in CORNERS]
 with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
     done = list(pool.map(lambda pair: run(*pair), runs))
 
-print(f"{'mode':6} {'corner':6} {'setup':>9} {'hold':>9} {'cross setup':>12} {'cross hold':>11} "
-      f"{'unconstrained':>13} {'time':>6}  status")
+lines = [f"{'mode':6} {'corner':6} {'setup':>9} {'hold':>9} {'cross setup':>12} {'cross hold':>11} "
+         f"{'unconstrained':>13} {'time':>6}  status"]
+paths = [f"{'mode':6} {'corner':6} {'copy':10} {'check':5} {'slack':>9}  path"]
 failed = 0
 for session in done:
     fields = {}
@@ -78,15 +109,20 @@ for session in done:
         words = session["result"][2].split()
         fields = dict(zip(words[0:-1:2], words[1:-1:2]))
         fields["verdict"] = words[-1]
-    good = session["status"] == 0 and fields.get("verdict") == "PASS" and not session["failures"]
-    failed += not good
-    print(f"{session['mode']:6} {session['corner']:6} {fields.get('setup', '-'):>9} {fields.get('hold', '-'):>9} "
-          f"{fields.get('crossing_setup', '-'):>12} {fields.get('crossing_hold', '-'):>11} "
-          f"{fields.get('unconstrained', '-'):>13} {session['seconds']:5.0f}s  {'PASS' if good else 'FAIL'}")
-    for failure in session["failures"]:
-        print(f"  {failure}")
-    if not good and not session["failures"]:
-        print(f"  exit status {session['status']}, see {session['log']}")
+    faults = problems(session, fields)
+    failed += bool(faults)
+    lines.append(f"{session['mode']:6} {session['corner']:6} {fields.get('setup', '-'):>9} {fields.get('hold', '-'):>9} "
+                 f"{fields.get('crossing_setup', '-'):>12} {fields.get('crossing_hold', '-'):>11} "
+                 f"{fields.get('unconstrained', '-'):>13} {session['seconds']:5.0f}s  {'FAIL' if faults else 'PASS'}")
+    lines.extend(f"FAIL: {fault}, see {session['log']}" for fault in faults)
+    for (copy, check), (slack, startpoint, endpoint) in sorted(session["crossings"].items()):
+        paths.append(f"{session['mode']:6} {session['corner']:6} {copy:10} {check:5} {slack:>9}  {startpoint} to {endpoint}")
 
-print("flat timing: " + ("PASS" if not failed else f"FAIL in {failed} of {len(runs)} sessions"))
+lines.append("")
+lines.extend(paths)
+lines.append("")
+lines.append("flat timing: " + ("PASS" if not failed else f"FAIL in {failed} of {len(runs)} sessions"))
+text = "\n".join(lines) + "\n"
+(ROOT / options.out / "results.txt").write_text(text)
+print(text, end="")
 sys.exit(1 if failed else 0)

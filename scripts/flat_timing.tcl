@@ -83,18 +83,28 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_parasitics
 
-# Drivers without parasitics are allowed only where nothing loads them (unused SRAM outputs).
+# Drivers without parasitics are allowed only where nothing loads them: unused SRAM outputs, spare
+# tie-high nets, and spare gate outputs that have no net. For a pin without a net get_nets gives the
+# handle NULL, which crashes net_load_pins, so that case is tested first.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set section ""
 set missing {}
+set unconnected 0
+set unloaded 0
 foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
     set section [expr {$partial eq "" ? "none" : "partial"}]
   } elseif {[regexp {^\s+(\S+)} $line -> name] && $section ne ""} {
     set pin [get_pins -quiet $name]
-    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
-    if {$section eq "partial" || $net eq "" || [llength [sta::net_load_pins $net]]} {
+    set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : ""}]
+    if {$section eq "partial" || [llength $pin] != 1} {
       lappend missing $name
+    } elseif {$net eq "" || $net eq "NULL"} {
+      incr unconnected
+    } elseif {[llength [sta::net_load_pins $net]]} {
+      lappend missing $name
+    } else {
+      incr unloaded
     }
   }
 }
@@ -104,6 +114,7 @@ if {$section eq ""} {
 if {[llength $missing]} {
   fail "[llength $missing] loaded drivers lack parasitics, first [lrange $missing 0 4]"
 }
+puts "flat $mode $corner: drivers without parasitics: $unconnected unconnected, $unloaded without loads"
 
 # Path ends last only until the next search, so each is kept as its slack and end points.
 proc worst {side args} {
@@ -144,7 +155,9 @@ foreach copy $copies {
   set ports [get_pins [get_full_name $copy]/*]
   foreach side {max min} {
     set path [worst $side -through $ports]
-    puts "flat $mode $corner: [get_full_name $copy] [dict get {max setup min hold} $side] [describe $path]"
+    set check [dict get {max setup min hold} $side]
+    puts "flat $mode $corner: [get_full_name $copy] $check [describe $path]"
+    puts "crossing $mode $corner [get_full_name $copy] $check [slack $path] [join [lrange [concat $path - -] 1 2]]"
     set kept [dict get $crossing $side]
     if {[llength $path] && (![llength $kept] || [lindex $path 0] < [lindex $kept 0])} {
       dict set crossing $side $path
