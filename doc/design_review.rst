@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice before design work, and its area recovery for
-release 1.1 once more before that change, each time by a reader who had no
+release 1.1, its spare cells and its power recovery for release 1.3 once
+more before each change, each time by a reader who had no
 part in it and was given only the requirements and the plan. Each row gives a
 failing case that they worked through, its severity, the fix now in the
 specification, and the bench run or script that covers it. Bench runs are
@@ -350,3 +351,102 @@ kit update's banned list, the wire resistance, the 100 um reach, the top's
 grid, the changed bits of the LLR beat (bits 24, 29, 34 and 39 of both FIFO
 entries are the complete set), the one-symbol, two-symbol, erased and
 back-pressured beats, and equivalence and LVS with unused spares.
+
+Power recovery
+--------------
+
+The recovery plan of release 1.3 (specification, Power at the workload) was
+reviewed by a reader who had no part in it, given only the requirements, the
+interface manual and the changed specification. The first four rows concern
+enables listed as events, which the plan now derives from each register's
+next state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A dwell whose last symbol leaves the recurrence after its
+       ``hop_event`` switches in a cycle with no hop event, fetch or
+       write-back, so a controller gated by those events never exchanges
+       the banks. A context word committed while the controller is idle,
+       and the clearing of the one-cycle ``hop_done``, fall outside them
+       too.
+     - high
+     - Each enable covers every cycle in which a register of its group
+       changes, from its next state, and the changed control modules are
+       proved equal to release 1.2 register by register.
+     - ``tests/gating/gating_proof.py``; ``dwell_length``, ``hop_phase``,
+       ``contexts``, ``make context-bench``
+   * - P2
+     - Under an LLR stall of more than 7 us the buffer fills, and each new
+       symbol is lost with no write or read, so a loss counter gated by the
+       write, read and hand-over strobes stops. An end marker due at a
+       ``hop_event`` in the guard gap has no strobe either.
+     - high
+     - The write gate opens on every symbol of the carrier, stored or lost,
+       and on ``hop_event``; the dwell gate on the hop, marker and loss
+       events.
+     - ``tests/gating/gating_proof.py``; ``loss``, ``backpressure``,
+       ``odd_payload``
+   * - P3
+     - A hop in the guard gap with no configuration or LLR traffic, the
+       scheduler's first read after a core reset, and a partition's
+       reference request are not among the top's listed events.
+     - high
+     - The scheduler's and server's gates open on any write, hop, read in
+       progress or request, and on any strobe still high.
+     - ``tests/gating/gating_proof.py``; ``hop_phase``, ``reset_core``,
+       ``contexts``
+   * - P4
+     - A registered ``llr_ready`` and the FIFOs' room flags must change with
+       no push or pop when the sink resumes, and a bus valid bit or a
+       one-cycle pulse must clear with no beat.
+     - high
+     - The FIFO pointer gates open on a write, a read, or a room flag that
+       lags its count, and the bus stages' strobe gates open whenever a
+       strobe input differs from its register; ``llr_valid``,
+       ``skid_valid`` and the distribution's head hop pulses stay ungated.
+     - ``tests/gating/gating_proof.py``; ``backpressure``, ``packets``
+   * - P5
+     - The plan gave 1.05 mW for 218 control registers, which drew
+       1.18 mW, and its margin after the kit update rested on an
+       unmeasured saving in the multipliers.
+     - medium
+     - The figures are corrected, and each change was measured at
+       placement and sign-off (Record of runs, run 14).
+     - sign-off power of every configuration, goals on ``power_mw``
+   * - P6
+     - The DFE's three stages have three idle phases, so two gates cannot
+       serve them.
+     - low
+     - Three gates, one a stage.
+     - ``dwell_length``, ``contexts`` (feedback sums in every LLR)
+   * - P7
+     - The FFE and DFE operands are read by the multipliers in idle slots
+       and now hold the last taps, so "every register holds its value"
+       was false for them.
+     - low
+     - The specification says which registers keep their values in every
+       cycle (control) and which only where they are captured or added
+       (datapath).
+     - every bench run (LLRs compared with the reference model)
+   * - P8
+     - The plan changed the RTL of both levels without a new freeze and
+       without taking the ECO and fix again.
+     - low
+     - RTL freeze 1.3 for both levels; spares, ECO and fix are taken again
+       by their scripts on the new frozen databases.
+     - sign-off of all six configurations (run 14)
+
+Cases that held: the dwell switch bound (no cycle is added), the header
+replay for headers of 1, 2 and 64 symbols, stale FFE products with and
+without gaps between slots, the first slot after reset, ``FFE_TAPS`` from 6
+to 12, the DFE's held tap-1 product, the demapper's present flags, the
+datapath's waits under back-pressure, scan shift and capture through the new
+gates, each reset alone, the area, and the targets' arithmetic.
