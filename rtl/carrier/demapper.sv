@@ -327,6 +327,15 @@ module demapper (
   assign least_zero = (pair[1] < pair[0]) ? pair[1] : pair[0];
   assign least_one = (pair[3] < pair[2]) ? pair[3] : pair[2];
 
+  // Each stage loads only for a bit that the modulation has, and holds otherwise, since a
+  // missing bit's LLR is forced to zero from its present flag. Phase 2 repeats bit 0, whose
+  // result nothing takes, so it counts as missing.
+  logic bit_slot;
+  logic metric_clk;
+  logic difference_clk;
+
+  assign bit_slot = bit_present && !phase_onehot[2];
+
   clock_gate u_pipe_gate (
     .clk         (clk),
     .enable      (slot_active),
@@ -336,19 +345,45 @@ module demapper (
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
+      pair_present <= 1'b0;
+      difference_present <= 1'b0;
+    end else begin
+      pair_present <= bit_slot;
+      difference_present <= pair_present;
+    end
+  end
+
+  clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (slot_active && bit_slot),
+    .test_enable (test_enable),
+    .gated_clk   (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
         pair[p] <= 16'sd0;
       end
-      pair_present <= 1'b0;
-      difference <= 17'sd0;
-      difference_present <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         pair[p] <= (metric[2*p+1] < metric[2*p]) ? metric[2*p+1] : metric[2*p];
       end
-      pair_present <= bit_present;
+    end
+  end
+
+  clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (slot_active && pair_present),
+    .test_enable (test_enable),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference <= 17'sd0;
+    end else begin
       difference <= 17'(least_one) - 17'(least_zero);
-      difference_present <= pair_present;
     end
   end
 

@@ -129,7 +129,6 @@ module dfe (
   assign tap_data = lane_tap_new;
 
   // multiply-accumulate
-  logic        mac_clk;
   logic [23:0] mac_tap;
   logic [4:0]  mac_decision;
   logic [19:0] mac_point;
@@ -159,26 +158,59 @@ module dfe (
   assign real_base = phase_onehot[1] ? 25'sd512 : signed'(acc_i);
   assign imag_base = phase_onehot[1] ? 25'sd512 : signed'(acc_q);
 
-  clock_gate u_mac_gate (
+  // The operands load in the four issue slots, the products one slot later and the
+  // accumulator one slot after that. Each stage holds through its idle slot, and the
+  // accumulator, which then would add a stale product, is not clocked at phase 0.
+  logic issue_clk;
+  logic product_clk;
+  logic acc_clk;
+
+  clock_gate u_issue_gate (
     .clk         (clk),
-    .enable      (slot_active),
+    .enable      (slot_active && issue_valid),
     .test_enable (test_enable),
-    .gated_clk   (mac_clk)
+    .gated_clk   (issue_clk)
   );
 
-  always_ff @(posedge mac_clk or negedge rst_n) begin
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       mac_tap <= 24'd0;
       mac_decision <= 5'd0;
+    end else begin
+      mac_tap <= lane_tap_new;
+      mac_decision <= |(tap_select & product_reach) ? product_operand : 5'd0;
+    end
+  end
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (slot_active && !phase_onehot[4]),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_i <= 23'd0;
       product_q <= 23'd0;
+    end else begin
+      product_i <= real_part;
+      product_q <= imag_part;
+    end
+  end
+
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (slot_active && !phase_onehot[0]),
+    .test_enable (test_enable),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
       acc_i <= 25'd0;
       acc_q <= 25'd0;
     end else begin
-      mac_tap <= issue_valid ? lane_tap_new : 24'd0;
-      mac_decision <= |(tap_select & product_reach) ? product_operand : 5'd0;
-      product_i <= real_part;
-      product_q <= imag_part;
       acc_i <= real_base + 25'(signed'(product_i));
       acc_q <= imag_base + 25'(signed'(product_q));
     end

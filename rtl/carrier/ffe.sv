@@ -229,16 +229,22 @@ module ffe #(
 
   // multiply-accumulate lanes; each lane registers its complex product, and one accumulator
   // takes the products of all lanes, starting from the rounding constant, so that the output
-  // needs only the saturation
-  logic        lane_clk;
-  logic [23:0] mac_tap [Lanes];
-  logic [15:0] mac_sample [Lanes];
-  logic [19:0] product_real [Lanes];
-  logic [20:0] product_imag [Lanes];
-  logic [25:0] lane_real [Lanes];
-  logic [25:0] lane_imag [Lanes];
-  logic [25:0] acc_i;
-  logic [25:0] acc_q;
+  // needs only the saturation. A lane's operand and product registers load only in the slots
+  // that hold a tap, and the accumulator reads a product only while its slot is valid.
+  logic [Lanes-1:0] mac_valid;
+  logic [Lanes-1:0] product_valid;
+  logic [Lanes-1:0] issue_clk;
+  logic [Lanes-1:0] product_clk;
+  logic [23:0]      mac_tap [Lanes];
+  logic [15:0]      mac_sample [Lanes];
+  logic [19:0]      product_real [Lanes];
+  logic [20:0]      product_imag [Lanes];
+  logic [25:0]      lane_real [Lanes];
+  logic [25:0]      lane_imag [Lanes];
+  logic             lane_clk;
+  logic             acc_clk;
+  logic [25:0]      acc_i;
+  logic [25:0]      acc_q;
 
   clock_gate u_lane_gate (
     .clk         (clk),
@@ -246,6 +252,19 @@ module ffe #(
     .test_enable (test_enable),
     .gated_clk   (lane_clk)
   );
+
+  // slot valid flags of both lane stages
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_valid <= '0;
+      product_valid <= '0;
+    end else begin
+      for (int j = 0; j < Lanes; j++) begin
+        mac_valid[j] <= lane_used[j];
+      end
+      product_valid <= mac_valid;
+    end
+  end
 
   for (genvar j = 0; j < Lanes; j++) begin : g_lane
     logic signed [11:0] tap_i;
@@ -265,18 +284,38 @@ module ffe #(
     assign product_qq = tap_q * sample_q;
     assign product_iq = tap_i * sample_q;
     assign product_qi = tap_q * sample_i;
-    assign lane_real[j] = 26'(signed'(product_real[j]));
-    assign lane_imag[j] = 26'(signed'(product_imag[j]));
+    assign lane_real[j] = product_valid[j] ? 26'(signed'(product_real[j])) : 26'd0;
+    assign lane_imag[j] = product_valid[j] ? 26'(signed'(product_imag[j])) : 26'd0;
 
-    always_ff @(posedge lane_clk or negedge rst_n) begin
+    clock_gate u_issue_gate (
+      .clk         (clk),
+      .enable      (slot_active && lane_used[j]),
+      .test_enable (test_enable),
+      .gated_clk   (issue_clk[j])
+    );
+
+    always_ff @(posedge issue_clk[j] or negedge rst_n) begin
       if (!rst_n) begin
         mac_tap[j] <= 24'd0;
         mac_sample[j] <= 16'd0;
+      end else begin
+        mac_tap[j] <= lane_tap_new[24*j +: 24];
+        mac_sample[j] <= lane_ahead[j];
+      end
+    end
+
+    clock_gate u_product_gate (
+      .clk         (clk),
+      .enable      (slot_active && mac_valid[j]),
+      .test_enable (test_enable),
+      .gated_clk   (product_clk[j])
+    );
+
+    always_ff @(posedge product_clk[j] or negedge rst_n) begin
+      if (!rst_n) begin
         product_real[j] <= 20'd0;
         product_imag[j] <= 21'd0;
       end else begin
-        mac_tap[j] <= lane_used[j] ? lane_tap_new[24*j +: 24] : 24'd0;
-        mac_sample[j] <= lane_used[j] ? lane_ahead[j] : 16'd0;
         // ii - qq stays within +-522,240 and fits 20 bits; iq + qi reaches 2^19 with taps and
         // samples at their negative limits
         product_real[j] <= product_ii - product_qq;
@@ -297,7 +336,15 @@ module ffe #(
     end
   end
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  // the first slot of a pass always holds tap 0, so the restart at phase 4 is never skipped
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (slot_active && (|product_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_i <= 26'd0;
       acc_q <= 26'd0;
