@@ -154,17 +154,18 @@ module carrier_demod #(
   logic [3:0] reg_llr_shift;
 
   carrier_regs u_regs (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .cfg_valid (cfg_valid_q),
-    .cfg_addr  (cfg_addr_q),
-    .cfg_data  (cfg_data_q),
-    .hdr_len   (reg_hdr_len),
-    .mu_ffe    (reg_mu_ffe),
-    .mu_dfe    (reg_mu_dfe),
-    .kp        (reg_kp),
-    .ki        (reg_ki),
-    .llr_shift (reg_llr_shift)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .cfg_valid   (cfg_valid_q),
+    .cfg_addr    (cfg_addr_q),
+    .cfg_data    (cfg_data_q),
+    .hdr_len     (reg_hdr_len),
+    .mu_ffe      (reg_mu_ffe),
+    .mu_dfe      (reg_mu_dfe),
+    .kp          (reg_kp),
+    .ki          (reg_ki),
+    .llr_shift   (reg_llr_shift)
   );
 
   logic [26:0] reg_settings;

@@ -1,6 +1,7 @@
 module carrier_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        cfg_valid,
   input  logic [10:0] cfg_addr,
   input  logic [31:0] cfg_data,
@@ -30,7 +31,16 @@ module carrier_regs (
   assign write_llr_shift = register_write && (cfg_addr[1:0] == 2'd3);
 
   // registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic register_clk;
+
+  clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (register_write),
+    .test_enable (test_enable),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       hdr_len <= 7'd0;
       mu_ffe <= 4'd0;

@@ -92,39 +92,24 @@ module smp_buffer #(
   assign dwell_empty = opened && !current_idle && !current_closed && !symbol_seen && !symbol_ours;
   assign close_empty = hop_event && dwell_empty && dwell_current;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // symbol writes
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (symbol_ours || marker_write || hop_event),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hop_count <= 2'd0;
-      opened <= 1'b0;
-      current_idle <= 1'b1;
-      next_idle <= 1'b1;
       current_closed <= 1'b0;
       symbol_seen <= 1'b0;
       loss_count <= 8'd0;
-      marker_pending <= 1'b0;
-      marker_loss <= 8'd0;
-      marker_tag <= 2'd0;
       write_ptr <= 9'd0;
-      dwell_cut <= 1'b0;
     end else begin
-      dwell_cut <= close_empty;
-
-      if (hop_load) begin
-        next_idle <= (hop_mod == 2'd3);
-      end
-
-      if ((close_by_hop && !close_empty) || close_by_loss) begin
-        marker_pending <= 1'b1;
-        marker_loss <= loss_next;
-        marker_tag <= hop_count;
-      end else if (marker_write) begin
-        marker_pending <= 1'b0;
-      end
-
       if (hop_event) begin
-        hop_count <= hop_count + 2'd1;
-        opened <= 1'b1;
-        current_idle <= next_idle;
         current_closed <= 1'b0;
         symbol_seen <= 1'b0;
         loss_count <= 8'd0;
@@ -174,6 +159,7 @@ module smp_buffer #(
   logic       produce;
   logic       read_issue;
   logic       load_current;
+  logic       current_done;
   logic [7:0] header_limit;
 
   assign within_preload = (item_index <= 8'(Lookahead));
@@ -187,6 +173,8 @@ module smp_buffer #(
   assign out_free = !item_valid || item_pop;
   assign produce = fetch_active && emit_ok && (skip || out_free)
                    && (end_seen || (current_valid && (current_loss != 8'd0 || !current_marker)));
+  assign current_done = current_valid && !end_seen && (current_loss == 8'd0)
+                        && (current_marker || produce);
   assign load_current = fetch_active && !pass_done && !current_valid && !end_seen && (fifo_count != 2'd0);
   assign read_issue = fetch_active && !pass_done && !end_seen && (read_ptr != write_ptr)
                       && ((2'(in_flight) + fifo_count) < 2'd2) && !write_now;
@@ -241,88 +229,199 @@ module smp_buffer #(
 
   assign head_word = fifo_words[fifo_head];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // dwell events: hops, end markers, fetch start, cut and pass end
+  logic dwell_clk;
+  logic dwell_enable;
+
+  assign dwell_enable = hop_event || hop_load || close_by_loss || marker_write
+                        || dwell_cut || fetch_start || flush;
+
+  clock_gate u_dwell_gate (
+    .clk         (clk),
+    .enable      (dwell_enable),
+    .test_enable (test_enable),
+    .gated_clk   (dwell_clk)
+  );
+
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_count <= 2'd0;
+      opened <= 1'b0;
+      current_idle <= 1'b1;
+      next_idle <= 1'b1;
+      marker_pending <= 1'b0;
+      marker_loss <= 8'd0;
+      marker_tag <= 2'd0;
+      dwell_cut <= 1'b0;
+    end else begin
+      dwell_cut <= close_empty;
+
+      if (hop_load) begin
+        next_idle <= (hop_mod == 2'd3);
+      end
+
+      if ((close_by_hop && !close_empty) || close_by_loss) begin
+        marker_pending <= 1'b1;
+        marker_loss <= loss_next;
+        marker_tag <= hop_count;
+      end else if (marker_write) begin
+        marker_pending <= 1'b0;
+      end
+
+      if (hop_event) begin
+        hop_count <= hop_count + 2'd1;
+        opened <= 1'b1;
+        current_idle <= next_idle;
+      end
+    end
+  end
+
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
       pass2 <= 1'b0;
       replay_pending <= 1'b0;
-      read_ptr <= 9'd0;
-      consume_ptr <= 9'd0;
       start_ptr <= 9'd0;
+    end else if (fetch_start) begin
+      fetch_active <= 1'b1;
+      pass2 <= 1'b0;
+      replay_pending <= 1'b1;
+      start_ptr <= read_ptr;
+    end else if (dwell_cut) begin
+      fetch_active <= 1'b0;
+      replay_pending <= 1'b0;
+    end else if (flush) begin
+      if (!pass2) begin
+        pass2 <= 1'b1;
+        replay_pending <= 1'b0;
+      end else begin
+        fetch_active <= 1'b0;
+      end
+    end
+  end
+
+  // buffer reads and fifo occupancy
+  logic read_clk;
+  logic read_enable;
+
+  assign read_enable = read_issue || in_flight || load_current || dwell_cut || flush;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr <= 9'd0;
       in_flight <= 1'b0;
       fifo_count <= 2'd0;
-      fifo_head <= 1'b0;
       fifo_tail <= 1'b0;
-      current_valid <= 1'b0;
-      item_index <= 8'd0;
-      beyond_count <= 2'd0;
-      end_seen <= 1'b0;
     end else begin
       in_flight <= read_issue;
       if (read_issue) begin
         read_ptr <= read_ptr + 9'd1;
       end
 
-      if (fetch_start) begin
-        fetch_active <= 1'b1;
-        pass2 <= 1'b0;
-        replay_pending <= 1'b1;
-        start_ptr <= read_ptr;
-        item_index <= 8'd0;
-        beyond_count <= 2'd0;
-        end_seen <= 1'b0;
-        current_valid <= 1'b0;
-      end else if (dwell_cut) begin
-        // nothing of the dwell was written, so nothing was read
-        fetch_active <= 1'b0;
-        replay_pending <= 1'b0;
-        read_ptr <= start_ptr;
-        consume_ptr <= start_ptr;
-      end else if (flush) begin
-        // over-read words belong to later dwells and are read again
-        fifo_count <= 2'd0;
-        fifo_head <= 1'b0;
-        fifo_tail <= 1'b0;
-        current_valid <= 1'b0;
-        if (!pass2) begin
-          pass2 <= 1'b1;
-          replay_pending <= 1'b0;
+      if (!fetch_start) begin
+        if (dwell_cut) begin
+          // nothing of the dwell was written, so nothing was read
           read_ptr <= start_ptr;
-          consume_ptr <= start_ptr;
+        end else if (flush) begin
+          // over-read words belong to later dwells and are read again
+          fifo_count <= 2'd0;
+          fifo_tail <= 1'b0;
+          if (!pass2) begin
+            read_ptr <= start_ptr;
+          end else begin
+            read_ptr <= consume_ptr;
+          end
+        end else begin
+          if (in_flight) begin
+            fifo_tail <= !fifo_tail;
+          end
+          fifo_count <= fifo_count + 2'(in_flight) - 2'(load_current);
+        end
+      end
+    end
+  end
+
+  // words taken from the fifo
+  logic consume_clk;
+  logic consume_enable;
+
+  assign consume_enable = load_current || current_done || fetch_start || dwell_cut || flush;
+
+  clock_gate u_consume_gate (
+    .clk         (clk),
+    .enable      (consume_enable),
+    .test_enable (test_enable),
+    .gated_clk   (consume_clk)
+  );
+
+  always_ff @(posedge consume_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      consume_ptr <= 9'd0;
+      fifo_head <= 1'b0;
+      current_valid <= 1'b0;
+      end_seen <= 1'b0;
+    end else if (fetch_start) begin
+      end_seen <= 1'b0;
+      current_valid <= 1'b0;
+    end else if (dwell_cut) begin
+      consume_ptr <= start_ptr;
+    end else if (flush) begin
+      fifo_head <= 1'b0;
+      current_valid <= 1'b0;
+      if (!pass2) begin
+        consume_ptr <= start_ptr;
+        end_seen <= 1'b0;
+      end
+    end else begin
+      if (load_current) begin
+        fifo_head <= !fifo_head;
+        consume_ptr <= consume_ptr + 9'd1;
+        current_valid <= 1'b1;
+      end else if (current_done) begin
+        current_valid <= 1'b0;
+        if (current_last) begin
+          end_seen <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // item hand-over
+  logic handover_clk;
+
+  clock_gate u_handover_gate (
+    .clk         (clk),
+    .enable      (produce || item_pop || fetch_start || flush),
+    .test_enable (test_enable),
+    .gated_clk   (handover_clk)
+  );
+
+  always_ff @(posedge handover_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_index <= 8'd0;
+      beyond_count <= 2'd0;
+    end else if (fetch_start) begin
+      item_index <= 8'd0;
+      beyond_count <= 2'd0;
+    end else if (!dwell_cut) begin
+      if (flush) begin
+        if (!pass2) begin
           item_index <= 8'd0;
           beyond_count <= 2'd0;
-          end_seen <= 1'b0;
-        end else begin
-          fetch_active <= 1'b0;
-          read_ptr <= consume_ptr;
         end
-      end else begin
-        if (in_flight) begin
-          fifo_tail <= !fifo_tail;
+      end else if (produce) begin
+        if (item_index != 8'hFF) begin
+          item_index <= item_index + 8'd1;
         end
-        if (load_current) begin
-          fifo_head <= !fifo_head;
-          consume_ptr <= consume_ptr + 9'd1;
-        end
-        fifo_count <= fifo_count + 2'(in_flight) - 2'(load_current);
-
-        if (load_current) begin
-          current_valid <= 1'b1;
-        end else if (current_valid && !end_seen && (current_loss == 8'd0)
-                     && (current_marker || produce)) begin
-          current_valid <= 1'b0;
-          if (current_last) begin
-            end_seen <= 1'b1;
-          end
-        end
-
-        if (produce) begin
-          if (item_index != 8'hFF) begin
-            item_index <= item_index + 8'd1;
-          end
-          if (end_seen && (beyond_count != 2'd3)) begin
-            beyond_count <= beyond_count + 2'd1;
-          end
+        if (end_seen && (beyond_count != 2'd3)) begin
+          beyond_count <= beyond_count + 2'd1;
         end
       end
     end
@@ -383,7 +482,7 @@ module smp_buffer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge handover_clk or negedge rst_n) begin
     if (!rst_n) begin
       item_valid <= 1'b0;
     end else if (fetch_start) begin

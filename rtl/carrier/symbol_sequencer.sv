@@ -135,23 +135,6 @@ module symbol_sequencer #(
   assign preload_pop = preload && item_valid;
   assign window_clear = fetch_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      preload <= 1'b0;
-      preload_count <= 2'd0;
-    end else if (fetch_start) begin
-      preload <= 1'b1;
-      preload_count <= 2'd0;
-    end else if (dwell_cut) begin
-      preload <= 1'b0;
-    end else if (preload_pop) begin
-      preload_count <= preload_count + 2'd1;
-      if (preload_count == 2'(Lookahead)) begin
-        preload <= 1'b0;
-      end
-    end
-  end
-
   // window flags, newest symbol at position 0
   logic [Lookahead:0] beyond_a;
   logic [Lookahead:0] erased_a;
@@ -329,7 +312,52 @@ module symbol_sequencer #(
 
   assign adjust_go = slot_ready && adjust_needed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // dwell, preload and replay control
+  logic dwell_end;
+  logic control_clk;
+  logic control_enable;
+
+  assign dwell_end = drained && !slot_active && !adjust_busy && !fetch_active;
+  assign control_enable = fetch_start || dwell_cut || preload_pop || (dwell_busy && dwell_end)
+                          || adjust_go || adjust_busy || (slot_go && adjust_done);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_busy <= 1'b0;
+    end else if (fetch_start) begin
+      dwell_busy <= 1'b1;
+    end else if (dwell_cut) begin
+      dwell_busy <= 1'b0;
+    end else if (dwell_end) begin
+      dwell_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preload <= 1'b0;
+      preload_count <= 2'd0;
+    end else if (fetch_start) begin
+      preload <= 1'b1;
+      preload_count <= 2'd0;
+    end else if (dwell_cut) begin
+      preload <= 1'b0;
+    end else if (preload_pop) begin
+      preload_count <= preload_count + 2'd1;
+      if (preload_count == 2'(Lookahead)) begin
+        preload <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       adjust_busy <= 1'b0;
       adjust_step <= 2'd0;
@@ -418,19 +446,6 @@ module symbol_sequencer #(
       take_a_q <= new_take_a;
       shift_b_q <= new_shift_b;
       take_b_q <= new_take_b;
-    end
-  end
-
-  // dwell in progress
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dwell_busy <= 1'b0;
-    end else if (fetch_start) begin
-      dwell_busy <= 1'b1;
-    end else if (dwell_cut) begin
-      dwell_busy <= 1'b0;
-    end else if (drained && !slot_active && !adjust_busy && !fetch_active) begin
-      dwell_busy <= 1'b0;
     end
   end
 
