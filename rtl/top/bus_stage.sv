@@ -29,7 +29,20 @@ module bus_stage #(
 );
 
   // strobes
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic strobe_change;
+  logic strobe_clk;
+
+  assign strobe_change = {sym_valid_in, cfg_valid_in, hop_event_in, hop_load_in, ref_valid_in}
+                         != {sym_valid_out, cfg_valid_out, hop_event_out, hop_load_out, ref_valid_out};
+
+  clock_gate u_strobe_gate (
+    .clk         (clk),
+    .enable      (strobe_change),
+    .test_enable (test_enable),
+    .gated_clk   (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_valid_out <= '0;
       cfg_valid_out <= '0;

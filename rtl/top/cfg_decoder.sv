@@ -28,6 +28,20 @@ module cfg_decoder (
   // count of 0 gives 256 beats
   assign word_taken = cfg_word && packet_open;
 
+  // framing and strobe clock, on while a packet word arrives or a strobe
+  // is still high
+  logic strobe_busy;
+  logic strobe_clk;
+
+  assign strobe_busy = cfg_header || word_taken || (|carrier_write) || plan_ctrl_write || plan_write || ref_write;
+
+  clock_gate u_strobe_gate (
+    .clk         (clk),
+    .enable      (strobe_busy),
+    .test_enable (test_enable),
+    .gated_clk   (strobe_clk)
+  );
+
   clock_gate u_packet_gate (
     .clk         (clk),
     .enable      (cfg_header || word_taken),
@@ -45,7 +59,7 @@ module cfg_decoder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_open <= 1'b0;
     end else if (cfg_header) begin
@@ -91,7 +105,7 @@ module cfg_decoder (
     table_addr <= packet_addr[7:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_write <= 4'd0;
       plan_ctrl_write <= 1'b0;

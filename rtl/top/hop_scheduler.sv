@@ -27,6 +27,8 @@ module hop_scheduler (
   logic       announce_sent;
   logic       advance;
   logic       issue_read;
+  logic       sram_enable;
+  logic       sram_write;
 
   // the announced entry counts as sent once its load has left, so a hop
   // that overtakes the read keeps the entry for the dwell after it
@@ -37,7 +39,22 @@ module hop_scheduler (
   // configuration writes take the port first
   assign issue_read = read_pending && !plan_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // scheduler state, clocked while a write, a hop or a plan read is in
+  // flight. every register here keeps its value while all of these are low
+  logic state_busy;
+  logic state_clk;
+
+  assign state_busy = plan_ctrl_write || plan_write || hop_sync_event || read_pending || sram_enable || sram_write
+                      || read_issued || read_active || load_waiting || hop_event || hop_load;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_busy),
+    .test_enable (test_enable),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_last <= 8'd0;
       announce_entry <= 8'd0;
@@ -59,8 +76,6 @@ module hop_scheduler (
   end
 
   // plan memory port
-  logic        sram_enable;
-  logic        sram_write;
   logic [7:0]  sram_addr;
   logic [31:0] sram_wdata;
   logic [31:0] sram_rdata;
@@ -89,7 +104,7 @@ module hop_scheduler (
     sram_wdata <= write_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
@@ -128,7 +143,7 @@ module hop_scheduler (
 
   // a load that would leave together with a hop event waits one cycle, so
   // no partition sees both at once
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_event <= 1'b0;
       hop_load <= 1'b0;

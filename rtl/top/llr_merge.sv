@@ -65,14 +65,6 @@ module llr_merge (
     fifo_read[grant_index] = take;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_grant <= 2'd0;
-    end else if (take) begin
-      last_grant <= grant_index;
-    end
-  end
-
   // skid buffer at the pins, so the merge sees only the registered skid
   // state and never llr_ready itself
   logic        output_free;
@@ -92,6 +84,15 @@ module llr_merge (
     skid_beat <= take_beat;
   end
 
+  // the round-robin pointer moves only with a take, so it shares the skid clock
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_grant <= 2'd0;
+    end else begin
+      last_grant <= grant_index;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_valid <= 1'b0;
@@ -104,16 +105,27 @@ module llr_merge (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // output beat
+  logic output_load;
+  logic output_clk;
+
+  assign output_load = output_free && (skid_valid || take);
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_tag <= 4'd0;
       llr_data <= 40'd0;
-    end else if (output_free) begin
-      if (skid_valid) begin
-        {llr_tag, llr_data} <= skid_beat;
-      end else if (take) begin
-        {llr_tag, llr_data} <= take_beat;
-      end
+    end else if (skid_valid) begin
+      {llr_tag, llr_data} <= skid_beat;
+    end else begin
+      {llr_tag, llr_data} <= take_beat;
     end
   end
 

@@ -42,9 +42,28 @@ module merge_fifo #(
 
   assign read_beat = beats[read_index];
 
+  // pointer clock
+  logic room;
+  logic pointer_change;
+  logic pointer_clk;
+
+  assign room = (CountWidth'(Depth) - count) >= CountWidth'(Threshold);
+
+  // not_empty equals (count != 0) from reset on, so it needs no term of its
+  // own. ready follows count one cycle late, so its mismatch keeps the clock
+  // on for that cycle
+  assign pointer_change = write_valid || read || (ready != room);
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_change),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clk)
+  );
+
   // pointers, with the empty flag kept in a register of its own because it
   // leads the merge choice
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
       read_index <= '0;
@@ -68,11 +87,11 @@ module merge_fifo #(
 
   // permission to send, raised while the beats that can still arrive over
   // the registered round trip fit
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= (CountWidth'(Depth) - count) >= CountWidth'(Threshold);
+      ready <= room;
     end
   end
 

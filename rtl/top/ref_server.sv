@@ -13,6 +13,10 @@ module ref_server (
 
   // request selection
   logic [3:0] served;
+  logic       sram_enable;
+  logic       sram_write;
+  logic [3:0] read_issued;
+  logic [3:0] read_active;
   logic [3:0] eligible;
   logic [1:0] last_grant;
   logic [1:0] grant_index;
@@ -44,7 +48,22 @@ module ref_server (
     grant_select[grant_index] = issue_read;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // server state, clocked while a request, a write or a read is in flight.
+  // every register here keeps its value while all of these are low
+  logic state_busy;
+  logic state_clk;
+
+  assign state_busy = ref_write || (|ref_req) || (|served) || sram_enable || sram_write || (|read_issued)
+                      || (|read_active) || (|ref_valid);
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_busy),
+    .test_enable (test_enable),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       served <= 4'd0;
       last_grant <= 2'd0;
@@ -57,13 +76,9 @@ module ref_server (
   end
 
   // reference memory port
-  logic        sram_enable;
-  logic        sram_write;
   logic [7:0]  sram_addr;
   logic [31:0] sram_wdata;
   logic [31:0] sram_rdata;
-  logic [3:0]  read_issued;
-  logic [3:0]  read_active;
   logic        address_clk;
   logic        wdata_clk;
 
@@ -89,7 +104,7 @@ module ref_server (
     sram_wdata <= write_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
@@ -126,7 +141,7 @@ module ref_server (
     ref_data <= sram_rdata;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_valid <= 4'd0;
     end else begin
