@@ -158,7 +158,21 @@ module context_ctrl #(
   assign writeback_go = writeback_active && !commit;
   assign writeback_last = writeback_go && (writeback_word == 2'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // announcement and switch state
+  logic switch_state_enable;
+  logic switch_state_clk;
+
+  assign switch_state_enable = hop_event || hop_load || switch_now || ref_load_pending
+                               || dwell_start || hop_done || writeback_active;
+
+  clock_gate u_switch_state_gate (
+    .clk         (clk),
+    .enable      (switch_state_enable),
+    .test_enable (test_enable),
+    .gated_clk   (switch_state_clk)
+  );
+
+  always_ff @(posedge switch_state_clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_pending <= 2'd0;
       next_valid <= 1'b0;
@@ -169,17 +183,6 @@ module context_ctrl #(
         queue_ctx[e] <= 6'd0;
         queue_mod[e] <= IdleMod;
       end
-      live_valid <= 1'b0;
-      live_ctx <= 6'd0;
-      idle_valid <= 1'b0;
-      idle_ctx <= 6'd0;
-      idle_loading <= 1'b0;
-      writeback_active <= 1'b0;
-      writeback_word <= 2'd0;
-      prefetch_word <= 3'd0;
-      fetch_valid_1 <= 1'b0;
-      fetch_word_1 <= 2'd0;
-      fetch_last <= 1'b0;
       ref_load_pending <= 1'b0;
       dwell_start <= 1'b0;
       dwell_mod <= IdleMod;
@@ -224,7 +227,39 @@ module context_ctrl #(
         dwell_mod <= next_mod;
       end
       hop_done <= (switch_now && !(exchange && live_valid)) || writeback_last;
+    end
+  end
 
+  // bank roles and prefetch
+  logic bank_enable;
+  logic bank_clk;
+
+  // fetch_word_1 takes prefetch_word a cycle late, which needs no term of its own because
+  // every branch that moves prefetch_word leaves idle_loading set for that cycle
+  assign bank_enable = switch_now || writeback_active || prefetch_start || announce
+                       || idle_loading || fetch_valid_1 || fetch_last;
+
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (test_enable),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_valid <= 1'b0;
+      live_ctx <= 6'd0;
+      idle_valid <= 1'b0;
+      idle_ctx <= 6'd0;
+      idle_loading <= 1'b0;
+      writeback_active <= 1'b0;
+      writeback_word <= 2'd0;
+      prefetch_word <= 3'd0;
+      fetch_valid_1 <= 1'b0;
+      fetch_word_1 <= 2'd0;
+      fetch_last <= 1'b0;
+    end else begin
       // bank roles
       if (exchange) begin
         live_valid <= idle_valid;

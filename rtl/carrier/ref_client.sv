@@ -29,14 +29,6 @@ module ref_client (
     ref_data_q <= ref_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ref_valid_q <= 1'b0;
-    end else begin
-      ref_valid_q <= ref_valid;
-    end
-  end
-
   // fetch control
   logic       fetch_active;
   logic [5:0] fetch_ctx;
@@ -47,6 +39,25 @@ module ref_client (
   logic       request_done;
   logic       restart;
   logic       word_write;
+  logic       fetch_enable;
+  logic       fetch_clk;
+
+  assign fetch_enable = load || swap || fetch_active || ref_req || ref_valid || ref_valid_q;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_enable),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_valid_q <= 1'b0;
+    end else begin
+      ref_valid_q <= ref_valid;
+    end
+  end
 
   assign request_done = ref_req && ref_valid_q;
 
@@ -57,7 +68,7 @@ module ref_client (
   // the reply to a request opened before a restart is dropped
   assign word_write = request_done && !discard && !restart;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
       fetch_ctx <= 6'd0;
