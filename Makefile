@@ -468,6 +468,11 @@ context-bench:
 survivor-proof:
 	python3 tests/mutants/survivors.py
 
+# the clock-gated control modules against release 1.2, register by register
+.PHONY: gating-proof
+gating-proof:
+	python3 tests/gating/gating_proof.py
+
 # Sign-off runs, each into a folder of its own
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
@@ -497,6 +502,7 @@ ci-early: ci-flow
 ci-checks: ci-flow kit
 	$(MAKE) context-bench
 	$(MAKE) survivor-proof
+	$(MAKE) gating-proof
 	python3 scripts/reset_xcheck.py
 	python3 scripts/hop_latency.py
 	python3 scripts/clock_gating_share.py $(BUILD)/$(PARTITION)/1_synth.v
