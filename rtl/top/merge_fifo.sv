@@ -49,10 +49,9 @@ module merge_fifo #(
 
   assign room = (CountWidth'(Depth) - count) >= CountWidth'(Threshold);
 
-  // not_empty equals (count != 0) from reset on, so it needs no term of its
-  // own. ready follows count one cycle late, so its mismatch keeps the clock
-  // on for that cycle
-  assign pointer_change = write_valid || read || (ready != room);
+  // ready and not_empty follow count one cycle late, so a mismatch keeps the
+  // clock on for that cycle
+  assign pointer_change = write_valid || read || (ready != room) || (not_empty != (count != '0));
 
   clock_gate u_pointer_gate (
     .clk         (clk),
