@@ -130,7 +130,6 @@ module dfe (
 
   // multiply-accumulate
   logic [23:0] mac_tap;
-  logic [4:0]  mac_decision;
   logic [19:0] mac_point;
   logic [22:0] product_i;
   logic [22:0] product_q;
@@ -150,7 +149,6 @@ module dfe (
   // rounding constant
   assign tap_i = mac_tap[11:0];
   assign tap_q = mac_tap[23:12];
-  assign mac_point = decode(mac_decision);
   assign decision_i = mac_point[9:0];
   assign decision_q = mac_point[19:10];
   assign real_part = tap_i * decision_i - tap_q * decision_q;
@@ -175,10 +173,10 @@ module dfe (
   always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       mac_tap <= 24'd0;
-      mac_decision <= 5'd0;
+      mac_point <= 20'd0;
     end else begin
       mac_tap <= lane_tap_new;
-      mac_decision <= |(tap_select & product_reach) ? product_operand : 5'd0;
+      mac_point <= decode(|(tap_select & product_reach) ? product_operand : 5'd0);
     end
   end
 
