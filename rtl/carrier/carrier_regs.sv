@@ -33,9 +33,11 @@ module carrier_regs (
   // registers
   logic register_clk;
 
+  // The gates below are open in reset, so that their registers are also cleared on the
+  // clock when a simulation starts with the reset already low.
   clock_gate u_register_gate (
     .clk         (clk),
-    .enable      (register_write),
+    .enable      (register_write || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (register_clk)
   );

@@ -165,9 +165,11 @@ module context_ctrl #(
   assign switch_state_enable = hop_event || hop_load || switch_now || ref_load_pending
                                || dwell_start || hop_done || writeback_active;
 
+  // The gates below are open in reset, so that their registers are also cleared on the
+  // clock when a simulation starts with the reset already low.
   clock_gate u_switch_state_gate (
     .clk         (clk),
-    .enable      (switch_state_enable),
+    .enable      (switch_state_enable || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (switch_state_clk)
   );
@@ -241,7 +243,7 @@ module context_ctrl #(
 
   clock_gate u_bank_gate (
     .clk         (clk),
-    .enable      (bank_enable),
+    .enable      (bank_enable || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (bank_clk)
   );

@@ -44,9 +44,11 @@ module ref_client (
 
   assign fetch_enable = load || swap || fetch_active || ref_req || ref_valid || ref_valid_q;
 
+  // The gates below are open in reset, so that their registers are also cleared on the
+  // clock when a simulation starts with the reset already low.
   clock_gate u_fetch_gate (
     .clk         (clk),
-    .enable      (fetch_enable),
+    .enable      (fetch_enable || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (fetch_clk)
   );

@@ -95,9 +95,11 @@ module smp_buffer #(
   // symbol writes
   logic write_clk;
 
+  // The gates below are open in reset, so that their registers are also cleared on the
+  // clock when a simulation starts with the reset already low.
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (symbol_ours || marker_write || hop_event),
+    .enable      (symbol_ours || marker_write || hop_event || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
   );
@@ -238,7 +240,7 @@ module smp_buffer #(
 
   clock_gate u_dwell_gate (
     .clk         (clk),
-    .enable      (dwell_enable),
+    .enable      (dwell_enable || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (dwell_clk)
   );
@@ -308,7 +310,7 @@ module smp_buffer #(
 
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_enable),
+    .enable      (read_enable || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (read_clk)
   );
@@ -356,7 +358,7 @@ module smp_buffer #(
 
   clock_gate u_consume_gate (
     .clk         (clk),
-    .enable      (consume_enable),
+    .enable      (consume_enable || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (consume_clk)
   );
@@ -398,7 +400,7 @@ module smp_buffer #(
 
   clock_gate u_handover_gate (
     .clk         (clk),
-    .enable      (produce || item_pop || fetch_start || flush),
+    .enable      (produce || item_pop || fetch_start || flush || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (handover_clk)
   );

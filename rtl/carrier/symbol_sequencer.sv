@@ -321,9 +321,11 @@ module symbol_sequencer #(
   assign control_enable = fetch_start || dwell_cut || preload_pop || (dwell_busy && dwell_end)
                           || adjust_go || adjust_busy || (slot_go && adjust_done);
 
+  // The gates below are open in reset, so that their registers are also cleared on the
+  // clock when a simulation starts with the reset already low.
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (control_enable),
+    .enable      (control_enable || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (control_clk)
   );

@@ -35,9 +35,11 @@ module bus_stage #(
   assign strobe_change = {sym_valid_in, cfg_valid_in, hop_event_in, hop_load_in, ref_valid_in}
                          != {sym_valid_out, cfg_valid_out, hop_event_out, hop_load_out, ref_valid_out};
 
+  // The gates below are open in reset, so that their registers are also cleared on the
+  // clock when a simulation starts with the reset already low.
   clock_gate u_strobe_gate (
     .clk         (clk),
-    .enable      (strobe_change),
+    .enable      (strobe_change || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (strobe_clk)
   );

@@ -35,9 +35,11 @@ module cfg_decoder (
 
   assign strobe_busy = cfg_header || word_taken || (|carrier_write) || plan_ctrl_write || plan_write || ref_write;
 
+  // The gates below are open in reset, so that their registers are also cleared on the
+  // clock when a simulation starts with the reset already low.
   clock_gate u_strobe_gate (
     .clk         (clk),
-    .enable      (strobe_busy),
+    .enable      (strobe_busy || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (strobe_clk)
   );

@@ -47,9 +47,11 @@ module hop_scheduler (
   assign state_busy = plan_ctrl_write || plan_write || hop_sync_event || read_pending || sram_enable || sram_write
                       || read_issued || read_active || load_waiting || hop_event || hop_load;
 
+  // The gates below are open in reset, so that their registers are also cleared on the
+  // clock when a simulation starts with the reset already low.
   clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (state_busy),
+    .enable      (state_busy || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (state_clk)
   );

@@ -111,9 +111,11 @@ module llr_merge (
 
   assign output_load = output_free && (skid_valid || take);
 
+  // The gates below are open in reset, so that their registers are also cleared on the
+  // clock when a simulation starts with the reset already low.
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (output_load || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (output_clk)
   );

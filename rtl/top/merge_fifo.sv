@@ -53,9 +53,11 @@ module merge_fifo #(
   // clock on for that cycle
   assign pointer_change = write_valid || read || (ready != room) || (not_empty != (count != '0));
 
+  // The gates below are open in reset, so that their registers are also cleared on the
+  // clock when a simulation starts with the reset already low.
   clock_gate u_pointer_gate (
     .clk         (clk),
-    .enable      (pointer_change),
+    .enable      (pointer_change || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (pointer_clk)
   );

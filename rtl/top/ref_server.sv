@@ -56,9 +56,11 @@ module ref_server (
   assign state_busy = ref_write || (|ref_req) || (|served) || sram_enable || sram_write || (|read_issued)
                       || (|read_active) || (|ref_valid);
 
+  // The gates below are open in reset, so that their registers are also cleared on the
+  // clock when a simulation starts with the reset already low.
   clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (state_busy),
+    .enable      (state_busy || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (state_clk)
   );
