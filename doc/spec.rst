@@ -743,6 +743,19 @@ could go below 56.48% utilization (Area recovery). The outline, edges and
 pins are those of release 1.0, and the top's RTL is unchanged. Release 1.0
 still builds from its own commit.
 
+Release 1.3 freezes the RTL of both levels again as of commit 7bb995e, with
+the power breakdown of run 13 and the plan's review as its reasons (Power at
+the workload). The outline, edges and pins do not change. Besides the clock
+gates of the plan, two changes came from the first layouts of the gated RTL.
+The DFE's product operand holds the decoded point (20 bits) in place of its
+5-bit code, because decode and multiply in one cycle had become the
+partition's worst path after the kit update's replacements (-0.565 ns at the
+flow's last report). The control gates added for power are open while the
+core reset is low, because a simulation that starts with the reset already
+low would otherwise keep random values in registers that the gates hold
+(the top's mutant run from a random start did, in a loss counter). In silicon
+the asynchronous reset clears them by level in either case.
+
 In each partition the buffer SRAM sits at the south-west corner with its pins
 facing north. The two context SRAMs are stacked at the north-east corner with
 their pins facing south and a channel of about 100 um between them, because

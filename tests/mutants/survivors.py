@@ -24,24 +24,25 @@ PHASE_PATH = ["common/clock_gate.sv", "carrier/phase_detector.sv", "carrier/loop
 SEQUENCER = ["common/clock_gate.sv", "carrier/symbol_sequencer.sv"]
 LMS_ALONE = ["common/clock_gate.sv", "carrier/lms.sv"]
 
-# survivor number in the command's draw, its change, the view whose ports are compared and the expected verdict
+# survivor number in the command's draw, its change, the view whose ports are compared and the expected verdict;
+# the draw of release 1.3 no longer holds release 1.2's survivors 0 and 9, named 1.2-0 and 1.2-9, whose proofs stay
 CASES = [
-    ("0", "u_hop_scheduler.read_active is never reset", "hop_relay_view", HOP_RELAY,
+    ("1.2-0", "u_hop_scheduler.read_active is never reset", "hop_relay_view", HOP_RELAY,
      ("reset", "u_hop_scheduler.read_active"), "SUCCESS"),
-    ("0", "bad input: u_hop_scheduler.read_issued is never reset", "hop_relay_view", HOP_RELAY,
+    ("1.2-0", "bad input: u_hop_scheduler.read_issued is never reset", "hop_relay_view", HOP_RELAY,
      ("reset", "u_hop_scheduler.read_issued"), "FAIL"),
-    ("2", "bit 15 of 'cosine_product + sine_product' inverted", "lms", LMS_ALONE, ("sum", 15), "SUCCESS"),
-    ("2", "bad input: bit 22 of 'cosine_product + sine_product' inverted", "lms", LMS_ALONE, ("sum", 22), "FAIL"),
-    ("9", "u_smp_distribute.u_stage2.hop_event_out is never reset", "hop_bus_view", HOP_BUS,
+    ("0", "bit 15 of 'cosine_product + sine_product' inverted", "lms", LMS_ALONE, ("sum", 15), "SUCCESS"),
+    ("0", "bad input: bit 22 of 'cosine_product + sine_product' inverted", "lms", LMS_ALONE, ("sum", 22), "FAIL"),
+    ("1.2-9", "u_smp_distribute.u_stage2.hop_event_out is never reset", "hop_bus_view", HOP_BUS,
      ("reset", "u_smp_distribute.u_stage2.hop_event_out"), "SUCCESS"),
-    ("9", "bad input: u_smp_distribute.u_stage2.hop_event_out inverted", "hop_bus_view", HOP_BUS,
+    ("1.2-9", "bad input: u_smp_distribute.u_stage2.hop_event_out inverted", "hop_bus_view", HOP_BUS,
      ("invert", "u_smp_distribute.u_stage2.hop_event_out"), "FAIL"),
-    ("19", "detect slot before every loop update", "sequencer_check", SEQUENCER, None, "SUCCESS"),
-    ("19", "bad input: u_sequencer.phase_onehot inverted", "sequencer_check", SEQUENCER,
+    ("20", "detect slot before every loop update", "sequencer_check", SEQUENCER, None, "SUCCESS"),
+    ("20", "bad input: u_sequencer.phase_onehot inverted", "sequencer_check", SEQUENCER,
      ("invert", "u_sequencer.phase_onehot"), "FAIL"),
-    ("19", "u_phase_detector.phase_error is never reset", "phase_path_view", PHASE_PATH,
+    ("20", "u_phase_detector.phase_error is never reset", "phase_path_view", PHASE_PATH,
      ("reset", "u_phase_detector.phase_error"), "SUCCESS"),
-    ("19", "bad input: u_phase_detector.phase_error inverted", "phase_path_view", PHASE_PATH,
+    ("20", "bad input: u_phase_detector.phase_error inverted", "phase_path_view", PHASE_PATH,
      ("invert", "u_phase_detector.phase_error"), "FAIL"),
     ("30", "u_smp_distribute.head_hop_load is never reset", "hop_bus_view", HOP_BUS,
      ("reset", "u_smp_distribute.head_hop_load"), "SUCCESS"),
