@@ -351,13 +351,15 @@ stream_fix_gds = klayout -zz -r flow/lib/stream.py -rd tech=$(PLATFORM_DIR)/sg13
 # with no net over the eight loads that sign-off allows
 FIX_PATCH := $(FIX_PARTITION)/fix_patch.tcl
 FIX_MAX_FANOUT := 8
+# the patch takes gates of the spares' families only, from the partition's spare mix
+FIX_FAMILIES := $(shell sed -n '/^set spare_mix {/,/^}/p' flow/$(PARTITION)/setup.tcl | grep -o 'sg13g2_[a-z0-9]*_[0-9]*' | grep -v sdfrbpq | sed 's/_[0-9]*$$//')
 
 $(FIX_PARTITION)/fix_patch.stamp: $(BUILD)/$(PARTITION)_eco/6_final.odb $(FIX_PARTITION)/1_synth.v FORCE
-	$(call write_stamp,$@,$(BUILD)/$(PARTITION)_eco/6_final.v $(FIX_PARTITION)/1_synth.v $(CELL_SLOW_LIB) scripts/fix_patch.py scripts/netlist.py scripts/kit.py,$(FIX_MAX_FANOUT))
+	$(call write_stamp,$@,$(BUILD)/$(PARTITION)_eco/6_final.v $(FIX_PARTITION)/1_synth.v $(CELL_SLOW_LIB) scripts/fix_patch.py scripts/netlist.py scripts/kit.py flow/$(PARTITION)/setup.tcl,$(FIX_MAX_FANOUT) $(FIX_FAMILIES))
 
 $(FIX_PATCH): $(FIX_PARTITION)/fix_patch.stamp FORCE
 	$(call run_stage,$<,$@,python3 scripts/fix_patch.py --routed $(BUILD)/$(PARTITION)_eco/6_final.v --patched $(FIX_PARTITION)/1_synth.v \
-	  --liberty $(CELL_SLOW_LIB) --max-fanout $(FIX_MAX_FANOUT) --out $@ > $(FIX_PARTITION)/fix_patch.log 2>&1 || { tail -20 $(FIX_PARTITION)/fix_patch.log; rm -f $@; exit 1; })
+	  --liberty $(CELL_SLOW_LIB) --max-fanout $(FIX_MAX_FANOUT) --families "$(FIX_FAMILIES)" --out $@ > $(FIX_PARTITION)/fix_patch.log 2>&1 || { tail -20 $(FIX_PARTITION)/fix_patch.log; rm -f $@; exit 1; })
 	@cat $(FIX_PARTITION)/fix_patch.log
 
 $(FIX_PARTITION)/6_final.stamp: $(FIX_PATCH) FORCE

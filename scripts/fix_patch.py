@@ -2,6 +2,7 @@
 import argparse
 import collections
 import hashlib
+import itertools
 import os
 import re
 import sys
@@ -629,8 +630,9 @@ def scan_enable_roots(circuit, values):
 # patch extraction
 
 class Patch:
-    def __init__(self, routed, patched, routed_values, patched_values, models, mask, limit, max_fanout):
+    def __init__(self, routed, patched, routed_values, patched_values, models, mask, limit, max_fanout, families):
         self.max_fanout = max_fanout
+        self.families = set(families)
         self.added = collections.Counter()
         self.routed = routed
         self.patched = patched
@@ -791,9 +793,67 @@ class Patch:
         inputs = []
         for pin in variables:
             inputs.append((pin, self.realize(pins.get(pin, 0), False, f"{trail} <- {name}/{pin}")))
-        gate = self.new_name()
-        self.gates.append((gate, cell, inputs, output_pin))
+        if self.families and family(cell) not in self.families:
+            gate = self.recast(function, variables, inputs, pins, f"{trail} <- {name} ({cell})")
+        else:
+            gate = self.new_name()
+            self.gates.append((gate, cell, inputs, output_pin))
         self.made[(index, output_pin)] = gate
+        return ("patch", gate)
+
+    def recast(self, function, variables, inputs, pins, trail):
+        # a cell outside the spare families becomes one spare cell of the same inputs, some of them
+        # inverted, with the fewest inverters
+        count = len(variables)
+        table = [function(1, *[(row >> bit) & 1 for bit in range(count)]) for row in range(1 << count)]
+        best = None
+        for name in sorted(self.models):
+            model = self.models[name]
+            if family(name) not in self.families or model.kind != "logic" or len(model.outputs()) != 1:
+                continue
+            output = model.outputs()[0]
+            candidate, order = model.functions[output]
+            if len(order) != count:
+                continue
+            for permutation in itertools.permutations(range(count)):
+                for flips in range(1 << count):
+                    cost = bin(flips).count("1")
+                    if best is not None and cost >= best[0]:
+                        continue
+                    if all(candidate(1, *[((row >> permutation[slot]) & 1) ^ ((flips >> slot) & 1)
+                                          for slot in range(count)]) == table[row]
+                           for row in range(1 << count)):
+                        best = (cost, name, order, permutation, flips, output)
+        if best is None:
+            raise PatchError(f"{trail}: no cell of the families {' '.join(sorted(self.families))} gives its function")
+        _, name, order, permutation, flips, output = best
+        connected = []
+        for slot, pin in enumerate(order):
+            source_pin, operand = inputs[permutation[slot]]
+            if (flips >> slot) & 1:
+                operand = self.complement(operand, self.patched_values[pins.get(source_pin, 0)])
+            connected.append((pin, operand))
+        gate = self.new_name()
+        self.gates.append((gate, name, connected, output))
+        return gate
+
+    def complement(self, operand, value):
+        # a routed copy of the complement, an inverter already made, or a new inverter
+        if operand[0] == "const":
+            return ("const", 1 - operand[1])
+        candidates = self.index.get(value ^ self.mask)
+        chosen = self.choose(candidates) if candidates else None
+        if chosen is not None:
+            self.used_nets.add(chosen)
+            return ("net", self.routed.names[chosen])
+        if operand[0] == "net":
+            source = self.routed.ids[operand[1]]
+            if source not in self.inverters:
+                self.inverters[source] = self.single_input_gate(source, True)
+            return ("patch", self.inverters[source])
+        cell, input_pin, output_pin = self.single_input_cell(True)
+        gate = self.new_name()
+        self.gates.append((gate, cell, [(input_pin, operand)], output_pin))
         return ("patch", gate)
 
 
@@ -917,6 +977,7 @@ def main():
                         help="output port left out of the comparison (default scan_out)")
     parser.add_argument("--words", type=int, default=16, help="64-bit words of random patterns")
     parser.add_argument("--max-gates", type=int, default=32)
+    parser.add_argument("--families", help="cell families that the patch may use, the spares' (all when left out)")
     parser.add_argument("--max-fanout", type=int, required=True, help="loads that a routed net may have after the patch")
     options = parser.parse_args()
     started = time.time()
@@ -982,7 +1043,7 @@ def main():
 
     # patch
     patch = Patch(routed, patched, routed_values, patched_values, models, signatures.mask, options.max_gates,
-                  options.max_fanout)
+                  options.max_fanout, options.families.split() if options.families else [])
     loads = []
     failed = []
     for key in changed:
