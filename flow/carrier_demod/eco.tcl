@@ -7,10 +7,14 @@ set eco_area_recovery 1
 # that a buffer or cell must keep to be removed or sized down, and the most loads and the widest
 # spread (um, x plus y) of a buffer that is removed
 set eco_change_share 3.6
-set eco_recovery_setup_floor 0.6
+set eco_recovery_setup_floor 0.45
 set eco_recovery_hold_floor 0.15
-set eco_recovery_fanout 2
-set eco_recovery_span 40.0
+set eco_recovery_fanout 4
+set eco_recovery_span 80.0
+
+# setup slack at the slow corner that downsizing in the area recovery keeps on every path; the
+# flow reads about 0.1 ns better than sign-off after the kit update
+set eco_recovery_margin 0.2
 
 # frozen cells may be sized where a path misses this setup slack at the slow corner after the
 # replacements are sized (0 turns it off)

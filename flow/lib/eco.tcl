@@ -413,10 +413,43 @@ if {$eco_area_recovery} {
 
   # Downsizing: the replacement parts are free, and of the frozen cells only the candidates with the
   # most area to give and this much setup slack may change.
+  # Cells between an SRAM output and the next register keep their size, because the flow reads
+  # those read paths about 0.2 ns better than sign-off.
+  set read_cone {}
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend frontier [$iterm getNet]
+        }
+      }
+    }
+  }
+  while {[llength $frontier]} {
+    set following {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $read_cone [$inst getName]]
+            || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+          continue
+        }
+        dict set read_cone [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend following [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $following
+  }
+
   set candidates {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[dict exists $changed [$inst getName]] || [$inst isDoNotTouch] || [$master isBlock]
+    if {[dict exists $changed [$inst getName]] || [$inst isDoNotTouch] || [$master isBlock] || [dict exists $read_cone [$inst getName]]
         || [regexp {^sg13g2_(fill|tie|antenna|s?lgcp|dlygate|buf)} [$master getName]] || ![regexp {_([248]|16)$} [$master getName]]} {
       continue
     }
@@ -441,7 +474,7 @@ if {$eco_area_recovery} {
       lappend kept $inst
     }
   }
-  repair_timing -recover_power 100 -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffering \
+  repair_timing -recover_power 100 -setup_margin $eco_recovery_margin -skip_pin_swap -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning
   foreach inst $kept {
     $inst setDoNotTouch 0

@@ -11,6 +11,7 @@ set eco_recovery_setup_floor 0.6
 set eco_recovery_hold_floor 0.15
 set eco_recovery_fanout 2
 set eco_recovery_span 40.0
+set eco_recovery_margin 0.3
 
 # frozen cells may be sized where a path misses this setup slack at the slow corner after the
 # replacements are sized (0 turns it off)
