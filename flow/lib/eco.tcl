@@ -389,9 +389,26 @@ if {$eco_area_recovery} {
       if {[get_property $pin slack_max] < $setup_floor || [get_property $pin slack_min] < $hold_floor} {
         continue
       }
-      lappend found [list [$inst getName] [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]]
+      lappend found [list [$inst getName] [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}] \
+        [$input getName] [expr {[llength [$input getITerms]] - 1}] [expr {[llength [$output getITerms]] - 1}]]
     }
-    return [lmap entry [lsort -integer -decreasing -index 1 $found] { lindex $entry 0 }]
+    # The driver takes the loads of every buffer removed from its net, so its loads are counted
+    # net by net and kept within the Liberty fanout limit of eight.
+    set loads {}
+    set taken {}
+    foreach entry [lsort -integer -decreasing -index 1 $found] {
+      lassign $entry name area net count moved
+      if {![dict exists $loads $net]} {
+        dict set loads $net $count
+      }
+      set after [expr {[dict get $loads $net] - 1 + $moved}]
+      if {$after > 8} {
+        continue
+      }
+      dict set loads $net $after
+      lappend taken $name
+    }
+    return $taken
   }
 
   global_route -start_incremental
