@@ -7,7 +7,10 @@ chip sees only the top's ports (Numfor-DEMOD interface, Top-level ports).
 Figures below come from run 13 of the run records (release 1.2), the
 databases of ``make -j2 signoff`` on a clean checkout of commit 0ad4a5f, and
 ``make handoff`` and ``make clock-report`` on them, unless another run is
-named.
+named. Release 1.3's power, supply current, IR drop, variants and open items
+are run 14's (commit 1ecfe6a), and ``make handoff`` wrote its 78 views from
+run 14's databases; its clock figures and the other tables were not taken
+again.
 
 Variants
 --------
@@ -19,12 +22,11 @@ cells and is timed with the updated kit's Liberty, technology LEF and
 extraction rules, which ``make kit`` builds into ``build/kit`` from the
 installed kit. A chip built with the updated kit must use the ECO variant,
 read with ``build/kit``; the frozen variant belongs to the kit as installed.
-Both have the same outline, pins, pin order and clock tree. In both
-variants the partition is signed off and the top is not: the top misses the
-sign-off command's mutant bar by one mutant (What is open, below). Release
-1.0's top passed that bar, and its ECO partition missed the utilization
-target; release 1.1's partition met it at 51.18%, and release 1.2's, with
-spares, at 51.53%.
+Both have the same outline, pins, pin order and clock tree. In release 1.3
+(run 14) the partition is signed off in every variant, at 51.97% after the
+kit update, and the top is not: it fails the sign-off command's electrical
+check on one scan-enable net (What is open, below). Release 1.2's top
+missed the mutant bar, which release 1.3 meets (27 of 30).
 
 Release 1.2 adds a third variant, ``fix``, a metal-only fix on the ECO
 variant's layouts (Spare cells and metal-only fixes, below). It sends each
@@ -212,8 +214,52 @@ block's west and east edges, or by straps of its own on TopMetal2 over them.
 The static IR-drop limit of 3% is shared as 1.5% inside the partitions and
 1.5% in the top's grid, measured from the TopMetal2 pins, so the chip grid
 must deliver the supply at those pins with its own drop budgeted separately.
-Run 13 gives 0.074% in the partition and 0.068% in the top (frozen), and
-0.076% and 0.070% after the ECO and the fix.
+Run 14 gives 0.058% in the partition and 0.113% in the top (frozen), and
+0.066% and 0.119% after the ECO and the fix.
+
+The power below is sign-off's, on the testbench's sustained workload (all
+four carriers at 20.25 Msym/s over six dwells of QPSK, 8PSK and 16APSK,
+16,374 core cycles), at the typical corner (1.2 V, 25 C), with ``clk_core``
+at 7.518 ns and the parasitics that sign-off extracts. Glitches are not
+counted. The current is the power divided by 1.2 V: the top's figure is what
+the chip's grid must deliver at the top's TopMetal2 straps, and includes the
+four partitions, each of which draws its own figure through the top's grid
+at its TopMetal1 pins. The SRAMs' part (about 1.7 mW in each partition and
+0.12 mW in the top) rests on the SRAM Liberty's typical view alone and is an
+estimate. A workload with more traffic, or a slower or hotter corner, draws
+more.
+
+.. list-table:: Power and supply current (run 14)
+   :header-rows: 1
+
+   * - Level and variant
+     - Power (mW)
+     - Current at 1.2 V (mA)
+     - Release 1.2 (run 13, mW)
+   * - ``carrier_demod``, frozen
+     - 13.15
+     - 10.96
+     - 15.30
+   * - ``carrier_demod``, ECO
+     - 14.77
+     - 12.31
+     - 17.13
+   * - ``carrier_demod``, fix
+     - 14.78
+     - 12.31
+     - 17.13
+   * - ``numfor_demod``, frozen, four partitions included
+     - 57.37
+     - 47.81
+     - 66.92
+   * - ``numfor_demod``, ECO
+     - 64.09
+     - 53.41
+     - 74.45
+   * - ``numfor_demod``, fix
+     - 64.10
+     - 53.42
+     - 74.46
 
 Clocks
 ------
@@ -399,18 +445,19 @@ cover the block's empty stretches.
 What is open
 ------------
 
-* Release 1.2 (run 13): the top's fix variant is open on the sign-off
-  command's frozen check, which takes the unchanged top layout as a
-  configuration error (``scripts/top_fix_frozen.py`` stands in). The flat
-  timing across the hierarchy crashed in the static timer on every session,
-  so no flat figure of release 1.2 exists; each top's sign-off timing on its
-  partition's views passed.
-
-* The top's mutant bar, at all three variants: the locked bench catches 25 of 30
-  mutants drawn over the whole top, against 26. No port can show the five
-  survivors, and the sign-off command's proof stops undecided on each
-  (README, What is closed and what is open). The top is not signed off by
-  the command.
+* Release 1.3 (run 14): the three tops fail sign-off's electrical check at
+  the slow corner, on one scan-enable branch driven by ``rebuffer3169``
+  (2.71 to 2.75 ns of slew at seven pins, against 2.507 ns). The scan enable
+  is held by case analysis in the functional constraints, so the net carries
+  no functional timing, but the slew limit holds in every mode. The top's
+  fix variant is also open on the sign-off command's frozen check, which
+  takes the unchanged top layout as a configuration error
+  (``scripts/top_fix_frozen.py`` stands in).
+* The partition's ECO changes 4.03% of its placed instances beyond the
+  replacements (run 14), over the target of under 4%, because its area
+  recovery takes a share of 3.6% and legalization moves more cells.
+* The clock figures above are release 1.2's (run 13). The release runs of
+  release 1.3 were not completed before it landed.
 * Density was not checked at either level.
 * The hand-off constraints lose the comments and the reasons for
   exceptions, which stay in ``constraints/``, and their port budgets name

@@ -214,3 +214,7 @@ dropping the timing graph before the second read, and the layout tool's
 hierarchical link (which linked one copy only). No flat timing figure of release 1.2 exists; the sign-off
 command's ``levels`` check, which times the top on the partition's views,
 passed at all three tops.
+
+The cause was found in release 1.3: the crash is in the script's own check
+of drivers without parasitics, on the spare gates' unconnected outputs, and
+not in the read of the parasitics (``runs/r14_power_recovery.rst``).

@@ -541,3 +541,63 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Release 1.2 retaken: spares on the trees and chains
+   * - 14
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.600 (sign-off)
+     - 0
+     - +0.066 (sign-off, fast)
+     - 0
+     - 0
+     - 405,676
+     - Release 1.3: power recovery and the flat timing restored
+   * - 14
+     - ``numfor_demod``
+     - GDS, SIGNOFF FAIL (electrical)
+     - +1.390 (sign-off)
+     - 0
+     - +0.064 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.3: power recovery and the flat timing restored
+   * - 14
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.046 (sign-off)
+     - 0
+     - +0.068 (sign-off, fast)
+     - 0
+     - 0
+     - 478,254
+     - Release 1.3: power recovery and the flat timing restored
+   * - 14
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF FAIL (electrical)
+     - +1.176 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.3: power recovery and the flat timing restored
+   * - 14
+     - ``carrier_demod`` fix
+     - GDS, SIGNOFF PASS
+     - +0.046 (sign-off)
+     - 0
+     - +0.068 (sign-off, fast)
+     - 0
+     - 0
+     - 478,254
+     - Release 1.3: power recovery and the flat timing restored
+   * - 14
+     - ``numfor_demod`` fix
+     - GDS, SIGNOFF FAIL (electrical; frozen open as a tool: row)
+     - +1.176 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.3: power recovery and the flat timing restored

@@ -10,69 +10,74 @@ the top, `numfor_demod`.
 
 ![numfor_demod floorplan](doc/images/numfor_demod.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 puts spare cells into both levels (14 clusters of 19 cells in
-each partition, 16 in the top) and takes a first metal-only fix on them: the
-absent symbol of an odd payload's last beat is sent as 00000 in each field
-in place of 10000 (`doc/interface.rst`, LLR port). Its figures come from
-commit 0ad4a5f: run 13 of `runs/runs.rst` was `make -j2 signoff
-RECORD=--record` on a clean checkout of it, on a 15-core, 47 GB machine,
-with sign-off 1.6d. It rebuilt every level, the kit update's ECO and the
-fix, and signed off all six configurations in 89 minutes; the target then
-failed in the project's own checks, on the flat timing's crash (below), and
-the remaining own checks were run by hand on the same databases
-(`runs/r13_spares_retaken.rst`). The frozen RTL is unchanged (RTL freeze
-1.1); the fix's RTL, model, bench and cases are patches in `eco/`.
+Release 1.3 takes the block's power down at the testbench's sustained
+workload by clock gates on registers that hold their value (specification,
+Power at the workload), and restores the flat timing across the hierarchy.
+RTL freeze 1.3 covers both levels; the spares, the kit update's ECO and the
+metal-only LLR fix of release 1.2 are taken again on the new frozen layouts
+by their scripts. Its figures come from commit 1ecfe6a: run 14 of
+`runs/runs.rst` was `make -j3 SIGNOFF_JOBS=5 signoff RECORD=--record` on a
+clean checkout of it, on a 15-core, 47 GB machine, with sign-off 1.6d
+(three chains at once with five jobs each in place of `-j2` and eight,
+to fit the time left). The six sign-offs ended 57 minutes after
+the start, builds included, and the own checks 17 minutes later in the
+same target, which then failed: the three tops are not signed off, and the
+partition ECO's count of changed instances is over its target. Every other
+own check passed, the flat timing at all three variants included.
 
-| Configuration | Status (run 13) |
-| --- | --- |
-| `carrier_demod` | Signed off: SIGNOFF PASS, and SIGNOFF PASS at the release bars |
-| `numfor_demod` | Not signed off: SIGNOFF OPEN on the mutant bar alone (25 of 30, `tb/pending`); FAIL at the release bars on it |
-| `carrier_demod_eco` | Signed off: SIGNOFF PASS, 51.53% utilization; SIGNOFF PASS at the release bars |
-| `numfor_demod_eco` | Not signed off: SIGNOFF OPEN on the mutant bar alone (25 of 30); FAIL at the release bars on it |
-| `carrier_demod_fix` | Signed off: SIGNOFF PASS, no cell added, removed, moved or resized, 19 nets rerouted; SIGNOFF PASS at the release bars |
-| `numfor_demod_fix` | Not signed off: SIGNOFF OPEN on the mutant bar and on the frozen check, which takes the unchanged top layout as a configuration error (`tool:` rows in `tb/pending`; `scripts/top_fix_frozen.py` stands in); FAIL at the release bars on both |
+| Configuration | Status (run 14) | Power, workload, typical corner |
+| --- | --- | --- |
+| `carrier_demod` | Signed off: SIGNOFF PASS, 46.84% utilization | 13.15 mW (target 13.77; 15.30 in release 1.2) |
+| `numfor_demod` | Not signed off: SIGNOFF FAIL on electrical alone, 7 pins of one scan-enable net over the slew limit at the slow corner (below) | 57.37 mW with four partitions (target 60.2; 66.92) |
+| `carrier_demod_eco` | SIGNOFF PASS, 51.97% utilization; the project's own count of instances changed beyond the replacements is 4.03%, **over the 4% target** (below) | 14.77 mW (target 15.41; 17.13) |
+| `numfor_demod_eco` | Not signed off: SIGNOFF FAIL on electrical alone, the same net | 64.09 mW (target 67.0; 74.45) |
+| `carrier_demod_fix` | SIGNOFF PASS, no cell added, removed, moved or resized, 18 nets rerouted; its layout is the ECO's, with the same 4.03% | 14.78 mW (target 15.41; 17.13) |
+| `numfor_demod_fix` | Not signed off: SIGNOFF FAIL on electrical, and the frozen check open on its `tool:` row | 64.10 mW (target 67.0; 74.46) |
 
-Release 1.1 is commit aacae44, from which it still builds; its run 11 took
-61 minutes.
+`make handoff` wrote the 78 views of the three variants from run 14's
+databases; the release runs were not completed before the release landed
+(What is closed and what is open). Release 1.2 is commit 0ad4a5f, from
+which it still builds; its run 13 took 89 minutes with `make -j2 signoff`. Release 1.1 is commit aacae44.
 
 ## Targets and results
 
-Sign-off figures are the command's whole runs of run 13 (release 1.2); the
-fix variant's are in `runs/r13_spares_retaken.rst`. The last column names
-the check or the project's own script, run on run 13's databases.
+Sign-off figures are the command's whole runs of run 14 (release 1.3). The
+last column names the check or the project's own script, run by `make
+signoff` on run 14's databases.
 
 | Target (the specification's) | Partition | Top | Partition after ECO | Top after ECO | Source |
 | --- | --- | --- | --- | --- | --- |
-| 133 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns setup uncertainty | +0.683 ns | +1.102 ns | +0.159 ns | +0.704 ns | sign-off slack |
-| Hold at fast, 50 ps uncertainty | +0.053 ns | +0.073 ns | +0.055 ns | +0.072 ns | sign-off slack |
+| 133 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns setup uncertainty | +0.600 ns | +1.390 ns | +0.046 ns | +1.176 ns | sign-off slack |
+| Hold at fast, 50 ps uncertainty | +0.066 ns | +0.064 ns | +0.068 ns | +0.070 ns | sign-off slack |
 | Modes func and shift, 25 MHz shift | met | met | met | met | sign-off slack |
+| Slew, capacitance and fanout | met | **missed**: 7 pins of one scan-enable net over the slew limit | met | **missed**: 7 pins of one scan-enable net over the slew limit | sign-off electrical |
+| Power on the workload, at most 13.77 / 60.2 / 15.41 / 67.0 mW | 13.15 mW (15.30 in release 1.2) | 57.37 mW (66.92) | 14.77 mW (17.13) | 64.09 mW (74.45) | sign-off power, goals |
+| Supply current at 1.2 V | 10.96 mA | 47.81 mA, four partitions included | 12.31 mA | 53.41 mA | power / 1.2 V |
 | Reference clock 10 MHz, asynchronous, strobe only | no `clk_ref` | one synchronizer | no `clk_ref` | one synchronizer | sign-off crossings |
 | Sample input 3.4 ns, LLR output 3.0 ns, ready input 3.0 ns | own budgets of 1.5 ns | met | own budgets | met | sign-off sdc, slack |
-| Full scan, clock gating throughout | 2 chains, spares on them | 10 chains intact; 90.8% behind a gate | 2 chains | 10 chains intact; 90.8% | `scripts/scan_shift.py`, `scripts/clock_gating_share.py` |
+| Full scan, clock gating throughout | 2 chains, spares on them | 10 chains intact; 98.5% behind a gate | 2 chains | 10 chains intact | `scripts/scan_shift.py`, `scripts/clock_gating_share.py` |
 | Outline 4:1, partitions in one row, channels at most 40 um | 1,360 x 1,050 um | 5,640 x 1,410 um | unchanged | unchanged | sign-off goals, frozen |
-| Partition utilization 52% | 46.33% | | 51.53% | | sign-off goals |
+| Partition utilization 52% | 46.84% | | 51.97% | | sign-off goals |
 | Edges: samples south, LLRs north, clocks, strobe and scan west | met | met | unchanged | unchanged | `scripts/check_floorplan.tcl`, sign-off frozen |
 | Signal layers | Metal1 to Metal5 | up to TopMetal1 | same | same | sign-off routing |
-| Static IR drop, 1.5% per level | 0.074% | 0.068% | 0.076% | 0.070% | sign-off ir |
-| Grid within the DC electromigration limits | 0.23 of the limit, both levels | | 0.23 of the limit, both levels | | `scripts/check_em.py` |
+| Static IR drop, 1.5% per level | 0.058% | 0.113% | 0.066% | 0.119% | sign-off ir |
 | Throughput, 20 Msym/s per carrier | 20.25 Msym/s | | 20.25 Msym/s | | bench workload |
-| Dwell switch at most 22 cycles | | 14 cycles | | RTL unchanged | `scripts/hop_latency.py` |
-| No control output unknown after reset | | met, RTL and netlists | | met | `scripts/reset_xcheck.py` |
-| Cells, estimate 16,000 and 12,000 | 23,450 at synthesis, `FFE_TAPS` = 6 | 4,607 own | 33,951 placed | | synthesis, sign-off size |
+| Dwell switch at most 22 cycles | | 14 cycles | | | `scripts/hop_latency.py` |
+| Flat timing across the hierarchy, setup and hold, func and shift | | met: setup +0.600 ns, hold +0.064 ns; through the copies' ports +1.703 / +0.109 ns | | met: setup +0.046 ns, hold +0.070 ns (fix the same); through the ports +1.240 / +0.112 ns | `scripts/flat_timing.py` |
 | DRC and LVS | clean | clean | clean | clean | sign-off drc, lvs |
-| Flat timing across the hierarchy | | **not measured**: the timer crashes | | **not measured** | `scripts/flat_timing.py` |
 | No banned cell after the kit update | | | none | none | `scripts/banned_cells.py` |
-| Under 4% of placed cells changed beyond the replacements | | | 2.90% | 0.36% | `scripts/eco_changes.py` |
-| Flow slack within 2% of the period of sign-off's | within 0.74% of the period at every configuration | | | | `scripts/slack_correlation.py` |
-| Mutants caught, 26 of 30 and 14 of 20 in control logic | 30 of 30, 17 of 20 | **25 of 30, missed**, by the locked bench alone; 17 of 20 | as frozen | as frozen | sign-off mutants |
+| Under 4% of placed cells changed beyond the replacements | | | **4.03%, missed** (1,133 instances, 9 over) | 0.77% | `scripts/eco_changes.py` |
+| Mutants caught, 26 of 30 and 14 of 20 in control logic | 30 of 30, 16 of 20 | 27 of 30, 18 of 20 | as frozen | 27 of 30, 18 of 20 | sign-off mutants |
+| Changed control modules equal to release 1.2, register by register | 6 modules proved | 6 modules proved (8 parameter sets) | | | `tests/gating/gating_proof.py` |
 
 ## Clock trees
 
-The project's own figures from run 13 (`make clock-report`, on the parasitics
-that sign-off extracts), in ns from the clock pin, frozen variant; the ECO's
-are given in `doc/integration.rst`, and the fix variant's equal the ECO's.
+The project's own figures from run 13 (release 1.2; `make clock-report`, on
+the parasitics that sign-off extracts), in ns from the clock pin, frozen
+variant; the ECO's are given in `doc/integration.rst`, and the fix variant's
+equal the ECO's. Release 1.3's figures were not taken into the documents.
 
 | Level and sinks | Slow | Typical | Fast |
 | --- | --- | --- | --- |
@@ -88,46 +93,51 @@ are given in `doc/integration.rst`, and the fix variant's equal the ECO's.
 
 ## What is closed and what is open
 
-Closed: all three partition configurations are signed off (frozen, kit
-update's ECO at 51.53% utilization, and the metal-only LLR fix), and each
-passed at the release bars; the flow reads the views that sign-off reads
-and agrees with it within 2% of the period; the spare plan's review rows are
-fixed (tie-low cells of at most eight loads; spare flip-flops on the chains
-and trees, `doc/design_review.rst`); the hand-off views of all three
-variants are built by `make handoff` (78 views, manifest in
-`doc/integration.rst`).
+Closed in release 1.3: the power targets are met at all six
+configurations, 13.7 to 14.3% below release 1.2 (13.15 mW for the frozen
+partition, 14.77 mW after the kit update, 57.37 and 64.09 mW for the tops);
+the partition's three configurations pass sign-off; the recovery plan and its review are in the
+specification and `doc/design_review.rst`, and every changed control module
+is proved equal to release 1.2 register by register; the flat timing runs
+again (the crash was the script's own check on the spare gates' unconnected
+outputs, `runs/r14_power_recovery.rst`); the top's mutant bar is met by the
+new draw; the LLR fix and the spares were taken again by their scripts.
 
 Open:
 
-- The flat timing across the hierarchy (`make flat-timing`) was not
-  measured for release 1.2: the static timer (`sta` 3.1.0) crashes with a
-  segmentation fault while it reads the partition's parasitics into the
-  fourth copy once the constraints are read, in every session of all three
-  variants, so the check fails. The same script and binary pass on release
-  1.1's databases, which hold no spares; the sign-off command's `levels`
-  check, which times each top on its partition's views, passed
-  (`runs/r13_spares_retaken.rst`).
+- The three tops fail sign-off's electrical check on one net: the
+  scan-enable branch driven by `rebuffer3169` (a drive-1 buffer that timing
+  repair added) reaches 2.71 to 2.75 ns of slew at the slow corner against
+  the limit of 2.507 ns, at seven pins (the clock gate
+  `u_smp_distribute.u_stage3.u_plan_gate`, two registers and the next
+  buffers). Every other check of the tops passes, the mutant bar included
+  (27 of 30). The likely cause, not yet tried, is that the design repair
+  after global routing (`flow/lib/route.tcl`) leaves nets under case analysis
+  alone, because it is not given the case-ports option that placement's
+  repair takes, and the scan enable is
+  held by case analysis in the functional constraints; release 1.3's new
+  clock gates put more load on that branch. The fix, to give that repair the
+  same option, changes the layouts of both levels and needs a whole run
+  again; it was not made before this release landed. The rows stand in
+  `tb/pending`.
+- The partition's ECO changed 4.03% of its placed instances beyond the
+  replacements (1,133 of 28,115: 546 removed, 301 resized, 286 moved),
+  against the target of under 4%, so `make eco-checks` failed in run 14.
+  The area recovery that brings the partition under 52% after the kit
+  update takes its changes from a share of 3.6%, and the legalization
+  around the new cells moves more. A share of 3.5% is the next step (a
+  trial on run 14's frozen layout is in `runs/r14_power_recovery.rst`); it
+  needs a whole run again.
+- The release runs (`signoff run --release`) were started on the
+  partition's three configurations after run 14 and had not ended when the
+  release landed; the tops' were not started, since their normal runs fail.
+  The clock figures below and in `doc/integration.rst` are release 1.2's.
 - The top's fix configuration: the sign-off command's frozen check stops
-  with "frozen.start is the final layout itself" on the unchanged top
-  layout, in run 12 and again with 1.6d; it stands open as a `tool:` row,
-  and `scripts/top_fix_frozen.py` (in `make eco-checks`) stands in: the
-  top's fix DEF equals its ECO's, and the fixed partition's abstract keeps
-  every pin and the outline.
+  with "frozen.start is the final layout itself" on the unchanged top layout,
+  again with 1.6d in run 14; it stands open as a `tool:` row, and
+  `scripts/top_fix_frozen.py` (in `make eco-checks`) stands in.
 - The fix stage takes spare gates only; a fix that needs a new state bit
   would rewire a spare flip-flop's D and Q, which it does not yet do.
-- The top's mutant bar, at all three variants: 25 of 30 caught by the locked
-  bench alone, against 26, again with sign-off 1.6d (24 in run 10, before its `backpressure` run
-  moved from seed 3 to seed 6). The top reset bench (`tests/top/`) adds
-  none. The five survivors are a bit below the sign of the LMS's imaginary
-  sum, whose sign alone is read, a phase error overwritten before every
-  read, and three top registers without their reset that differ only while
-  every register behind them is in reset. The sign-off command stops its
-  proof of each at a fixed limit of 20 CPU seconds, which its patience
-  setting does not raise, so the rows in `tb/pending` start with `tool:`.
-  `make survivor-proof` stands in for all five: it proves each equal to the
-  RTL where its outputs are read, the lost resets from any reset sequence
-  with scan enable low, and a bad input of each must fail. The top
-  variants fail the release bars on this check (run 13).
 - The kit's density rules were not run at either level (the sign-off
   command notes that density was not checked), and the GDS holds no metal or
   Activ fill shapes: density fill is left to the chip (`doc/integration.rst`).
@@ -140,19 +150,22 @@ Open:
 - The flow's constraint check during layout counts a query as unmatched only
   when it matches nothing at all; the per-pattern check runs on the
   hand-off netlists.
-- The partition's mutants: 30 of 30 caught, 17 of 20 in control logic. The
+- The partition's mutants: 30 of 30 caught, 16 of 20 in control logic. The
   control survivors are the FFE window clear, which the drain of every
-  dwell makes redundant, the packer's half-beat load on a dwell's last
-  symbol, which nothing reads, and a waiting-hop limit that the bench never
-  reaches.
-- RTL simulation from some random start states fails the locked bench (7
-  of 60 tried). The reset synchronizer's output can start low, so the
-  simulator sees no falling edge, and registers behind a shut clock gate
-  keep their start values, which the asynchronous reset clears by level in
-  silicon. One start gave wrong LLRs in a first dwell; at the others the
-  packer's overflow assertion fired before the synchronizer had asserted.
-  The gate-level netlists pass from the starts tried, and no sign-off run
-  uses these starts (`runs/r11_top_mutants.rst`).
+  dwell makes redundant, a reference valid flag without its reset, a
+  waiting-hop limit that the bench never reaches, and the buffer's
+  current-item load forced on, which the locked bench does not tell apart.
+  The top's draw leaves three survivors (an LMS sum bit of which only the
+  sign is read, a phase error and a held hop announcement without their
+  resets), which `make survivor-proof` proves equal where their outputs are
+  read.
+- The gating proof covers the control modules only. The FFE, DFE and
+  demapper hold stale values in idle slots by design and equal release 1.2
+  only at their outputs under the slot protocol, which the bench covers;
+  the proof holds scan mode off.
+- RTL simulation from some random start states fails the locked bench, as
+  in release 1.2 (`runs/r11_top_mutants.rst`); the control gates added in
+  release 1.3 are open in reset, so that they add no such start.
 - A fault of the context controller that the locked bench does not catch
   (a prefetch word taken after a restart) is caught by `make context-bench`,
   which runs in CI.
@@ -184,12 +197,15 @@ as installed in `$PDK_ROOT`, with the flow platform in `$FLOW_HOME`.
 | Command | Does |
 | --- | --- |
 | `bash .ci/run` | The test command: installs what CI needs, then `make ci` |
-| `make ci` | Model and kit-check tests; `signoff run --only lock,design,bench,mutants,coverage` at both levels; the partition through placement with its equivalence check; the top placed on the placed partition's views; `signoff run --early` at both levels; the updated kit; the floorplan, scan, reset, clock-gating and dwell-switch checks; the context bench and the survivor proof |
+| `make ci` | Model and kit-check tests; `signoff run --only lock,design,bench,mutants,coverage` at both levels; the partition through placement with its equivalence check; the top placed on the placed partition's views; `signoff run --early` at both levels; the updated kit; the floorplan, scan, reset, clock-gating and dwell-switch checks; the context bench, the survivor proof and the gating proof |
 | `make gds views top-views` | Both levels from synthesis to GDS, with their Liberty views and abstracts |
 | `make kit eco` | The late kit update, built from the installed kit, and the ECO of both frozen levels |
-| `make -j2 signoff` | Everything from a clean checkout to GDS, ECOs and the fix included, whole sign-off of the six configurations in three chains, two at a time, then the project's own checks and the verdicts; a failing configuration or check does not stop the rest, and fails the target at the end (`RECORD=--record` writes the figures into `runs/signoff.csv`); 89 minutes to the end of sign-off for release 1.2 (run 13) on a 15-core, 47 GB machine |
+| `make -j2 signoff` | Everything from a clean checkout to GDS, ECOs and the fix included, whole sign-off of the six configurations in three chains, two at a time, then the project's own checks and the verdicts; a failing configuration or check does not stop the rest, and fails the target at the end (`RECORD=--record` writes the figures into `runs/signoff.csv`); 89 minutes to the end of sign-off for release 1.2 (run 13) on a 15-core, 47 GB machine, and 57 minutes for release 1.3 (run 14) with `-j3 SIGNOFF_JOBS=5` |
 | `make handoff` | The hand-off views of both levels, frozen, ECO and fix, into `build/handoff/` |
 | `make context-bench` | The context controller's own bench (commits across a prefetch), also in CI |
+| `make gating-proof` | Proves each control module changed since release 1.2 equal to its release 1.2 version, register by register (`tests/gating/`); also in CI |
+| `make flat-timing` | Times the top with its four partition copies flat, in both modes at the slow and fast corners (`VARIANT=_eco` or `_fix` for the others) |
+| `python3 scripts/power_breakdown.py FOLDER...` | Power tables by class and unit from sign-off run folders (the specification's power tables) |
 | `make survivor-proof` | Proves the five survivors of the top's mutant draw equal to the RTL where their outputs are read, where the sign-off command's proof stops undecided; also in CI |
 | `make fix` | The metal-only LLR fix on spares of the ECO databases (patches in `eco/`) |
 | `make clock-report`, `make eco-bound`, `make unit-size`, `make worst-paths`, `make pin-table`, `make pictures` | The figures and tables of the documents |
