@@ -6,7 +6,7 @@ set eco_area_recovery 1
 # share of the frozen placed instances, in percent, that the ECO's own changes may take, the slack
 # that a buffer or cell must keep to be removed or sized down, and the most loads and the widest
 # spread (um, x plus y) of a buffer that is removed
-set eco_change_share 3.6
+set eco_change_share 3.5
 set eco_recovery_setup_floor 0.45
 set eco_recovery_hold_floor 0.15
 set eco_recovery_fanout 4
