@@ -455,7 +455,9 @@ What is open
   (``scripts/top_fix_frozen.py`` stands in).
 * The partition's ECO changes 4.03% of its placed instances beyond the
   replacements (run 14), over the target of under 4%, because its area
-  recovery takes a share of 3.6% and legalization moves more cells.
+  recovery takes a share of 3.6% and legalization moves more cells. The
+  share is now 3.5%, which a trial on run 14's frozen layout took to 3.973%
+  at 51.97%; the whole sign-off of that ECO was not run.
 * The clock figures above are release 1.2's (run 13). The release runs of
   release 1.3 were not completed before it landed.
 * Density was not checked at either level.

@@ -1271,7 +1271,9 @@ read paths about 0.2 ns better than sign-off.
 In run 14 the ECO reached 51.97% at +0.046 ns, but changed 4.03% of the
 frozen placed instances beyond the replacements, over the target of under
 4%, because legalization around the new cells moves more than the share
-that the recovery counts.
+that the recovery counts. The share is now 3.5%, which on run 14's frozen
+layout gave 3.973% at 51.97% (sign-off's placement, electrical and slack
+checks only).
 
 Power at the workload
 ---------------------

@@ -303,4 +303,14 @@ reports say FAIL where a run now says OPEN).
 
 Not run on release 1.3's databases before it landed: the release runs of
 the tops (their normal runs fail), ``make clock-report``, and the pictures.
-@@RELHAND@@
+The partition ECO's 4.030% of changed instances failed ``make eco-checks``
+(the top's ECO changed 0.774%, and ``scripts/top_fix_frozen.py`` passed when
+run by hand, since make stopped the recipe at the first failure). After the
+run the change share of the partition's ECO went from 3.6% to 3.5%. On run
+14's frozen layout that ECO changed 3.973% beyond the replacements at 51.97%
+utilization, with sign-off's placement, electrical and slack checks passing
+(+0.083 ns setup, +0.069 ns hold); the other checks were not run on it.
+
+``make handoff`` wrote the 78 views of the three variants from run 14's
+databases, and ``make pictures`` the layout pictures. The release runs of
+the partition's three configurations were started after run 14.

@@ -125,9 +125,11 @@ Open:
   against the target of under 4%, so `make eco-checks` failed in run 14.
   The area recovery that brings the partition under 52% after the kit
   update takes its changes from a share of 3.6%, and the legalization
-  around the new cells moves more. A share of 3.5% is the next step (a
-  trial on run 14's frozen layout is in `runs/r14_power_recovery.rst`); it
-  needs a whole run again.
+  around the new cells moves more. The share is now 3.5%: on run 14's
+  frozen layout the ECO then changes 3.973% at 51.97% utilization, +0.083
+  ns setup and +0.069 ns hold, with sign-off's placement, electrical and
+  slack checks passing. That trial ran those checks only, and the whole
+  run that would confirm it was not made before this release landed.
 - The release runs (`signoff run --release`) were started on the
   partition's three configurations after run 14 and had not ended when the
   release landed; the tops' were not started, since their normal runs fail.
