@@ -458,8 +458,9 @@ What is open
   recovery takes a share of 3.6% and legalization moves more cells. The
   share is now 3.5%, which a trial on run 14's frozen layout took to 3.973%
   at 51.97%; the whole sign-off of that ECO was not run.
-* The clock figures above are release 1.2's (run 13). The release runs of
-  release 1.3 were not completed before it landed.
+* The clock figures above are release 1.2's (run 13). The partition's three
+  configurations passed the release runs on run 14's databases; the tops'
+  were not run.
 * Density was not checked at either level.
 * The hand-off constraints lose the comments and the reasons for
   exceptions, which stay in ``constraints/``, and their port budgets name

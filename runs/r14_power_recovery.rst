@@ -301,8 +301,8 @@ tried. The change reaches both levels' layouts, so it needs a whole run
 again, and the rows stand in ``tb/pending`` (added after run 14, so run 14's
 reports say FAIL where a run now says OPEN).
 
-Not run on release 1.3's databases before it landed: the release runs of
-the tops (their normal runs fail), ``make clock-report``, and the pictures.
+Not run or not taken into the documents: the release runs of the tops
+(their normal runs fail) and the clock report.
 The partition ECO's 4.030% of changed instances failed ``make eco-checks``
 (the top's ECO changed 0.774%, and ``scripts/top_fix_frozen.py`` passed when
 run by hand, since make stopped the recipe at the first failure). After the
@@ -312,5 +312,7 @@ utilization, with sign-off's placement, electrical and slack checks passing
 (+0.083 ns setup, +0.069 ns hold); the other checks were not run on it.
 
 ``make handoff`` wrote the 78 views of the three variants from run 14's
-databases, and ``make pictures`` the layout pictures. The release runs of
-the partition's three configurations were started after run 14.
+databases, and ``make pictures`` the layout pictures. The release runs
+(``signoff run --release``) of the partition's three configurations passed
+on run 14's databases (excerpts in ``runs/excerpts/``); the tops' were not
+run, since their normal runs fail.

@@ -29,16 +29,17 @@ own check passed, the flat timing at all three variants included.
 
 | Configuration | Status (run 14) | Power, workload, typical corner |
 | --- | --- | --- |
-| `carrier_demod` | Signed off: SIGNOFF PASS, 46.84% utilization | 13.15 mW (target 13.77; 15.30 in release 1.2) |
+| `carrier_demod` | Signed off: SIGNOFF PASS, 46.84% utilization; SIGNOFF PASS at the release bars | 13.15 mW (target 13.77; 15.30 in release 1.2) |
 | `numfor_demod` | Not signed off: SIGNOFF FAIL on electrical alone, 7 pins of one scan-enable net over the slew limit at the slow corner (below) | 57.37 mW with four partitions (target 60.2; 66.92) |
-| `carrier_demod_eco` | SIGNOFF PASS, 51.97% utilization; the project's own count of instances changed beyond the replacements is 4.03%, **over the 4% target** (below) | 14.77 mW (target 15.41; 17.13) |
+| `carrier_demod_eco` | SIGNOFF PASS, 51.97% utilization; the project's own count of instances changed beyond the replacements is 4.03%, **over the 4% target** (below); SIGNOFF PASS at the release bars | 14.77 mW (target 15.41; 17.13) |
 | `numfor_demod_eco` | Not signed off: SIGNOFF FAIL on electrical alone, the same net | 64.09 mW (target 67.0; 74.45) |
-| `carrier_demod_fix` | SIGNOFF PASS, no cell added, removed, moved or resized, 18 nets rerouted; its layout is the ECO's, with the same 4.03% | 14.78 mW (target 15.41; 17.13) |
+| `carrier_demod_fix` | SIGNOFF PASS, no cell added, removed, moved or resized, 18 nets rerouted; its layout is the ECO's, with the same 4.03%; SIGNOFF PASS at the release bars | 14.78 mW (target 15.41; 17.13) |
 | `numfor_demod_fix` | Not signed off: SIGNOFF FAIL on electrical, and the frozen check open on its `tool:` row | 64.10 mW (target 67.0; 74.46) |
 
 `make handoff` wrote the 78 views of the three variants from run 14's
-databases; the release runs were not completed before the release landed
-(What is closed and what is open). Release 1.2 is commit 0ad4a5f, from
+databases. The release runs (`signoff run --release`) of the partition's
+three configurations passed on them; the tops' were not run, since their
+normal runs fail. Release 1.2 is commit 0ad4a5f, from
 which it still builds; its run 13 took 89 minutes with `make -j2 signoff`. Release 1.1 is commit aacae44.
 
 ## Targets and results
@@ -130,10 +131,8 @@ Open:
   ns setup and +0.069 ns hold, with sign-off's placement, electrical and
   slack checks passing. That trial ran those checks only, and the whole
   run that would confirm it was not made before this release landed.
-- The release runs (`signoff run --release`) were started on the
-  partition's three configurations after run 14 and had not ended when the
-  release landed; the tops' were not started, since their normal runs fail.
-  The clock figures below and in `doc/integration.rst` are release 1.2's.
+- The tops' release runs were not run, since their normal runs fail. The
+  clock figures below and in `doc/integration.rst` are release 1.2's.
 - The top's fix configuration: the sign-off command's frozen check stops
   with "frozen.start is the final layout itself" on the unchanged top layout,
   again with 1.6d in run 14; it stands open as a `tool:` row, and
