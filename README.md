@@ -39,8 +39,9 @@ own check passed, the flat timing at all three variants included.
 `make handoff` wrote the 78 views of the three variants from run 14's
 databases. The release runs (`signoff run --release`) of the partition's
 three configurations passed on them; the tops' were not run, since their
-normal runs fail. Release 1.2 is commit 0ad4a5f, from
-which it still builds; its run 13 took 89 minutes with `make -j2 signoff`. Release 1.1 is commit aacae44.
+normal runs fail. Release 1.2 is commit 0ad4a5f, from which it still
+builds; its run 13 took 89 minutes with `make -j2 signoff`. Release 1.1 is
+commit aacae44.
 
 ## Targets and results
 
@@ -67,7 +68,10 @@ signoff` on run 14's databases.
 | Throughput, 20 Msym/s per carrier | 20.25 Msym/s | | 20.25 Msym/s | | bench workload |
 | Dwell switch at most 22 cycles | | 14 cycles | | | `scripts/hop_latency.py` |
 | Flat timing across the hierarchy, setup and hold, func and shift | | met: setup +0.600 ns, hold +0.064 ns; through the copies' ports +1.703 / +0.109 ns | | met: setup +0.046 ns, hold +0.070 ns (fix the same); through the ports +1.240 / +0.112 ns | `scripts/flat_timing.py` |
+| No control output unknown after reset | | met, RTL and netlists | | met | `scripts/reset_xcheck.py` |
+| Cells, estimate 16,000 and 12,000 | 24,027 at synthesis, `FFE_TAPS` = 6 | 4,633 own | 34,764 placed | | synthesis, sign-off size |
 | DRC and LVS | clean | clean | clean | clean | sign-off drc, lvs |
+| Flow slack within 2% of the period of sign-off's | every gap within 2% of the period at every configuration | | | | `scripts/slack_correlation.py` |
 | No banned cell after the kit update | | | none | none | `scripts/banned_cells.py` |
 | Under 4% of placed cells changed beyond the replacements | | | **4.03%, missed** (1,133 instances, 9 over) | 0.77% | `scripts/eco_changes.py` |
 | Mutants caught, 26 of 30 and 14 of 20 in control logic | 30 of 30, 16 of 20 | 27 of 30, 18 of 20 | as frozen | 27 of 30, 18 of 20 | sign-off mutants |
