@@ -295,11 +295,13 @@ corner, and nothing else but the fix's frozen check, which stays open on its
 The seven pins hang on one scan-enable branch driven by ``rebuffer3169``, a
 drive-1 buffer that timing repair added (2.71 ns after the kit update, 2.75
 ns frozen). The scan enable is held by case analysis in the functional
-constraints, and the design repair after global routing is not told to
-repair such nets, as placement's is; this is the likely cause and was not
-tried. The change reaches both levels' layouts, so it needs a whole run
-again, and the rows stand in ``tb/pending`` (added after run 14, so run 14's
-reports say FAIL where a run now says OPEN).
+constraints. After the run, the design repair after global routing was given
+the case-ports option that placement's repair takes; both levels' routed
+layouts came out unchanged and the top's slew the same (2.747 ns), so the
+buffer probably comes from a later timing repair, after the last design
+repair. The cause is not yet found, and the rows stand in ``tb/pending``
+(added after run 14, so run 14's reports say FAIL where a run now says
+OPEN).
 
 Not run or not taken into the documents: the release runs of the tops
 (their normal runs fail) and the clock report.

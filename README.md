@@ -116,14 +116,12 @@ Open:
   the limit of 2.507 ns, at seven pins (the clock gate
   `u_smp_distribute.u_stage3.u_plan_gate`, two registers and the next
   buffers). Every other check of the tops passes, the mutant bar included
-  (27 of 30). The likely cause, not yet tried, is that the design repair
-  after global routing (`flow/lib/route.tcl`) leaves nets under case analysis
-  alone, because it is not given the case-ports option that placement's
-  repair takes, and the scan enable is
-  held by case analysis in the functional constraints; release 1.3's new
-  clock gates put more load on that branch. The fix, to give that repair the
-  same option, changes the layouts of both levels and needs a whole run
-  again; it was not made before this release landed. The rows stand in
+  (27 of 30). The scan enable is held by case analysis in the functional
+  constraints, and release 1.3's clock gates load the branch more. Giving
+  the design repair after global routing the case-ports option that
+  placement's repair takes was tried after run 14 and changed nothing, so
+  the buffer is probably added by a later timing repair, after the last
+  design repair; the cause is not yet found. The rows stand in
   `tb/pending`.
 - The partition's ECO changed 4.03% of its placed instances beyond the
   replacements (1,133 of 28,115: 546 removed, 301 resized, 286 moved),
