@@ -77,6 +77,38 @@ proc require_constrained {} {
   }
 }
 
+# Nets behind ports under set_case_analysis (the scan enable and test mode in the functional
+# constraints) are constants to the flow's timer: it estimates no wire for them, gives them no slew,
+# and the electrical repair passes them by. Sign-off still checks their slew, capacitance and
+# fanout. After the tree builder has moved the clock gates, a scan-enable branch of the top could
+# span 1.7 mm from a drive-1 buffer (2.75 ns of slew at the slow corner against 2.507). So the held
+# ports are let go for one look at the limits, and repaired where a limit is broken.
+proc repair_case_held_nets {estimate} {
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend held [get_full_name $port] $value
+    }
+  }
+  foreach {name value} $held {
+    unset_case_analysis [get_ports $name]
+  }
+  estimate_parasitics $estimate
+  set over [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+  puts "case-held ports [dict keys $held]: slew, capacitance and fanout misses $over"
+  if {[tcl::mathop::+ {*}$over] > 0} {
+    repair_design
+    puts "after their repair: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]\
+      [sta::max_fanout_violation_count]"
+  }
+  foreach {name value} $held {
+    set_case_analysis $value [get_ports $name]
+  }
+  estimate_parasitics $estimate
+}
+
 proc require_legal_placement {} {
   if {[catch {check_placement -verbose} error]} {
     error "illegal placement: $error"

@@ -28,6 +28,7 @@ report_checks -path_delay max -group_path_count 10000 -endpoint_path_count 1 -sl
   -format end > $results/4_cts_before_repair.setup.rpt
 
 repair_design
+repair_case_held_nets -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement

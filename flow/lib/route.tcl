@@ -26,6 +26,7 @@ estimate_parasitics -global_routing
 report_corners 5_route_global
 
 repair_design
+repair_case_held_nets -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
