@@ -1,85 +1,85 @@
 name,figure,value
 carrier_demod,bench_carrier_msps,20.25
-carrier_demod,cell_area_um2,405676
+carrier_demod,cell_area_um2,405713
 carrier_demod,core_area_um2,1.41519e+06
 carrier_demod,die_area_um2,1.428e+06
 carrier_demod,excepted_endpoints,10
 carrier_demod,exceptions,7
-carrier_demod,hold_slack_ns,0.065522
+carrier_demod,hold_slack_ns,0.065756
 carrier_demod,max_delays_ns,2
 carrier_demod,period_ns,7.518
-carrier_demod,power_mw,13.1508
-carrier_demod,setup_slack_ns,0.600186
+carrier_demod,power_mw,13.1482
+carrier_demod,setup_slack_ns,0.619686
 carrier_demod,synth_cells,24027
 carrier_demod,timed_endpoints,13651
-carrier_demod,wire_length_um,1.3401e+06
+carrier_demod,wire_length_um,1.34024e+06
 carrier_demod_eco,bench_carrier_msps,20.25
-carrier_demod_eco,cell_area_um2,478254
+carrier_demod_eco,cell_area_um2,478399
 carrier_demod_eco,core_area_um2,1.41519e+06
 carrier_demod_eco,die_area_um2,1.428e+06
 carrier_demod_eco,excepted_endpoints,10
 carrier_demod_eco,exceptions,7
-carrier_demod_eco,hold_slack_ns,0.068026
+carrier_demod_eco,hold_slack_ns,0.06742
 carrier_demod_eco,max_delays_ns,2
 carrier_demod_eco,period_ns,7.518
-carrier_demod_eco,power_mw,14.7727
-carrier_demod_eco,setup_slack_ns,0.045608
+carrier_demod_eco,power_mw,14.785
+carrier_demod_eco,setup_slack_ns,0.058467
 carrier_demod_eco,synth_cells,24027
 carrier_demod_eco,timed_endpoints,13651
-carrier_demod_eco,wire_length_um,1.48789e+06
+carrier_demod_eco,wire_length_um,1.48748e+06
 carrier_demod_fix,bench_carrier_msps,20.25
-carrier_demod_fix,cell_area_um2,478254
+carrier_demod_fix,cell_area_um2,478399
 carrier_demod_fix,core_area_um2,1.41519e+06
 carrier_demod_fix,die_area_um2,1.428e+06
 carrier_demod_fix,excepted_endpoints,10
 carrier_demod_fix,exceptions,7
-carrier_demod_fix,hold_slack_ns,0.068042
+carrier_demod_fix,hold_slack_ns,0.067486
 carrier_demod_fix,max_delays_ns,2
 carrier_demod_fix,period_ns,7.518
-carrier_demod_fix,power_mw,14.7746
-carrier_demod_fix,setup_slack_ns,0.045588
+carrier_demod_fix,power_mw,14.7869
+carrier_demod_fix,setup_slack_ns,0.058445
 carrier_demod_fix,synth_cells,24011
 carrier_demod_fix,timed_endpoints,13651
-carrier_demod_fix,wire_length_um,1.48943e+06
+carrier_demod_fix,wire_length_um,1.48902e+06
 numfor_demod,bench_carrier_msps,20.25
-numfor_demod,cell_area_um2,226869
+numfor_demod,cell_area_um2,226746
 numfor_demod,core_area_um2,7.90471e+06
 numfor_demod,die_area_um2,7.9524e+06
 numfor_demod,excepted_endpoints,42
 numfor_demod,exceptions,15
-numfor_demod,hold_slack_ns,0.063836
+numfor_demod,hold_slack_ns,0.035255
 numfor_demod,max_delays_ns,32
 numfor_demod,period_ns,7.518
-numfor_demod,power_mw,57.374
-numfor_demod,setup_slack_ns,1.38983
+numfor_demod,power_mw,57.3118
+numfor_demod,setup_slack_ns,1.10121
 numfor_demod,synth_cells,4633
 numfor_demod,timed_endpoints,12202
-numfor_demod,wire_length_um,1.41205e+06
+numfor_demod,wire_length_um,1.445e+06
 numfor_demod_eco,bench_carrier_msps,20.25
-numfor_demod_eco,cell_area_um2,242932
+numfor_demod_eco,cell_area_um2,242974
 numfor_demod_eco,core_area_um2,7.90471e+06
 numfor_demod_eco,die_area_um2,7.9524e+06
 numfor_demod_eco,excepted_endpoints,42
 numfor_demod_eco,exceptions,15
-numfor_demod_eco,hold_slack_ns,0.069983
+numfor_demod_eco,hold_slack_ns,0.028868
 numfor_demod_eco,max_delays_ns,32
 numfor_demod_eco,period_ns,7.518
-numfor_demod_eco,power_mw,64.0907
-numfor_demod_eco,setup_slack_ns,1.17558
+numfor_demod_eco,power_mw,64.0834
+numfor_demod_eco,setup_slack_ns,0.658919
 numfor_demod_eco,synth_cells,4633
 numfor_demod_eco,timed_endpoints,12202
-numfor_demod_eco,wire_length_um,1.43282e+06
+numfor_demod_eco,wire_length_um,1.46688e+06
 numfor_demod_fix,bench_carrier_msps,20.25
-numfor_demod_fix,cell_area_um2,242932
+numfor_demod_fix,cell_area_um2,242974
 numfor_demod_fix,core_area_um2,7.90471e+06
 numfor_demod_fix,die_area_um2,7.9524e+06
 numfor_demod_fix,excepted_endpoints,42
 numfor_demod_fix,exceptions,15
-numfor_demod_fix,hold_slack_ns,0.069983
+numfor_demod_fix,hold_slack_ns,0.028868
 numfor_demod_fix,max_delays_ns,32
 numfor_demod_fix,period_ns,7.518
-numfor_demod_fix,power_mw,64.0989
-numfor_demod_fix,setup_slack_ns,1.17558
+numfor_demod_fix,power_mw,64.0915
+numfor_demod_fix,setup_slack_ns,0.658919
 numfor_demod_fix,synth_cells,4633
 numfor_demod_fix,timed_endpoints,12202
-numfor_demod_fix,wire_length_um,1.43282e+06
+numfor_demod_fix,wire_length_um,1.46688e+06
