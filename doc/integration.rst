@@ -4,13 +4,13 @@ Integration notes
 Numfor-DEMOD is delivered as one hardened block, ``numfor_demod``, that
 contains four placed copies of the hardened partition ``carrier_demod``. The
 chip sees only the top's ports (Numfor-DEMOD interface, Top-level ports).
-Figures below come from run 13 of the run records (release 1.2), the
-databases of ``make -j2 signoff`` on a clean checkout of commit 0ad4a5f, and
-``make handoff`` and ``make clock-report`` on them, unless another run is
-named. Release 1.3's power, supply current, IR drop, variants and open items
-are run 14's (commit 1ecfe6a), and ``make handoff`` wrote its 78 views from
-run 14's databases; its clock figures and the other tables were not taken
-again.
+Release 1.3's figures come from run 15 of the run records, the databases
+of ``make -j2 signoff`` on a clean checkout of commit e953b3e, and ``make
+handoff`` (78 views) and ``make clock-report`` on them, unless another run is
+named: power, supply current, IR drop, clocks, variants and open items. The
+spare clusters, the port timing and the pin tables are release 1.2's (run 13
+at commit 0ad4a5f) where they say so; release 1.3 changed neither the
+floorplan nor the ports.
 
 Variants
 --------
@@ -23,10 +23,10 @@ extraction rules, which ``make kit`` builds into ``build/kit`` from the
 installed kit. A chip built with the updated kit must use the ECO variant,
 read with ``build/kit``; the frozen variant belongs to the kit as installed.
 Both have the same outline, pins, pin order and clock tree. In release 1.3
-(run 14) the partition is signed off in every variant, at 51.97% after the
-kit update, and the top is not: it fails the sign-off command's electrical
-check on one scan-enable net (What is open, below). Release 1.2's top
-missed the mutant bar, which release 1.3 meets (27 of 30).
+(run 15) both levels are signed off in the frozen and ECO variants, the
+partition at 51.98% after the kit update, with 3.82% of its instances
+changed beyond the replacements. Release 1.2's top missed the mutant bar,
+which release 1.3 meets (27 of 30).
 
 Release 1.2 adds a third variant, ``fix``, a metal-only fix on the ECO
 variant's layouts (Spare cells and metal-only fixes, below). It sends each
@@ -214,8 +214,8 @@ block's west and east edges, or by straps of its own on TopMetal2 over them.
 The static IR-drop limit of 3% is shared as 1.5% inside the partitions and
 1.5% in the top's grid, measured from the TopMetal2 pins, so the chip grid
 must deliver the supply at those pins with its own drop budgeted separately.
-Run 14 gives 0.058% in the partition and 0.113% in the top (frozen), and
-0.066% and 0.119% after the ECO and the fix.
+Run 15 gives 0.058% in the partition and 0.070% in the top (frozen), and
+0.068% and 0.073% after the ECO and the fix.
 
 The power below is sign-off's, on the testbench's sustained workload (all
 four carriers at 20.25 Msym/s over six dwells of QPSK, 8PSK and 16APSK,
@@ -229,7 +229,7 @@ at its TopMetal1 pins. The SRAMs' part (about 1.7 mW in each partition and
 estimate. A workload with more traffic, or a slower or hotter corner, draws
 more.
 
-.. list-table:: Power and supply current (run 14)
+.. list-table:: Power and supply current (run 15)
    :header-rows: 1
 
    * - Level and variant
@@ -241,24 +241,24 @@ more.
      - 10.96
      - 15.30
    * - ``carrier_demod``, ECO
-     - 14.77
-     - 12.31
+     - 14.79
+     - 12.32
      - 17.13
    * - ``carrier_demod``, fix
-     - 14.78
-     - 12.31
+     - 14.79
+     - 12.32
      - 17.13
    * - ``numfor_demod``, frozen, four partitions included
-     - 57.37
-     - 47.81
+     - 57.31
+     - 47.76
      - 66.92
    * - ``numfor_demod``, ECO
-     - 64.09
-     - 53.41
+     - 64.08
+     - 53.40
      - 74.45
    * - ``numfor_demod``, fix
-     - 64.10
-     - 53.42
+     - 64.09
+     - 53.41
      - 74.46
 
 Clocks
@@ -268,7 +268,7 @@ Clocks
 other. Each clock pin drives one tree, which reaches the partitions' clock
 pins ahead of the top's registers by the partitions' own insertion delay.
 The table gives the clock's arrival at the registers, from the pin, at each
-corner (``make clock-report``, on the hand-off parasitics of run 13; slow
+corner (``make clock-report``, on the hand-off parasitics of run 15; slow
 with the maximum RC, fast with the minimum). Skew is the spread between the
 earliest and latest register of the level, and the port registers are those
 next to the block's signal pins.
@@ -283,88 +283,88 @@ next to the block's signal pins.
      - Fast
    * - ``clk_core``, top registers, mean (min to max)
      - frozen
-     - 3.551 (3.262 to 3.861)
-     - 2.283 (2.113 to 2.430)
-     - 1.561 (1.454 to 1.618)
+     - 3.461 (3.266 to 3.683)
+     - 2.234 (2.067 to 2.352)
+     - 1.531 (1.383 to 1.593)
    * - ``clk_core``, top registers, mean (min to max)
      - ECO
-     - 3.674 (3.360 to 4.016)
-     - 2.360 (2.177 to 2.525)
-     - 1.611 (1.497 to 1.676)
+     - 3.580 (3.377 to 3.822)
+     - 2.309 (2.149 to 2.441)
+     - 1.580 (1.435 to 1.651)
    * - ``clk_core``, port registers, min to max
      - frozen
-     - 3.432 to 3.688
-     - 2.222 to 2.331
-     - 1.466 to 1.577
+     - 3.379 to 3.675
+     - 2.205 to 2.352
+     - 1.497 to 1.593
    * - ``clk_core``, port registers, min to max
      - ECO
-     - 3.541 to 3.821
-     - 2.306 to 2.414
-     - 1.522 to 1.631
+     - 3.483 to 3.822
+     - 2.273 to 2.441
+     - 1.551 to 1.651
    * - ``clk_core``, partition clock pins, min to max
      - frozen
-     - 1.878 to 1.938
-     - 1.252 to 1.295
-     - 0.898 to 0.930
+     - 1.792 to 2.010
+     - 1.198 to 1.335
+     - 0.860 to 0.948
    * - ``clk_core``, partition clock pins, min to max
      - ECO
-     - 1.943 to 2.008
-     - 1.295 to 1.341
-     - 0.927 to 0.962
+     - 1.854 to 2.079
+     - 1.240 to 1.382
+     - 0.889 to 0.980
    * - ``clk_core`` inside a partition, from its pin, mean (min to max)
      - frozen
-     - 1.450 (1.322 to 1.561)
-     - 0.904 (0.824 to 0.963)
-     - 0.594 (0.536 to 0.637)
+     - 1.322 (1.157 to 1.518)
+     - 0.824 (0.722 to 0.937)
+     - 0.549 (0.482 to 0.617)
    * - ``clk_core`` inside a partition, from its pin, mean (min to max)
      - ECO
-     - 1.513 (1.381 to 1.638)
-     - 0.940 (0.860 to 1.010)
-     - 0.618 (0.562 to 0.656)
+     - 1.395 (1.226 to 1.604)
+     - 0.865 (0.761 to 0.985)
+     - 0.572 (0.503 to 0.645)
    * - ``clk_core`` inside a partition, port registers, min to max
      - frozen
-     - 1.333 to 1.491
-     - 0.828 to 0.941
-     - 0.536 to 0.631
+     - 1.157 to 1.437
+     - 0.722 to 0.892
+     - 0.484 to 0.595
    * - ``clk_core`` inside a partition, port registers, min to max
      - ECO
-     - 1.396 to 1.553
-     - 0.864 to 0.971
-     - 0.562 to 0.651
+     - 1.226 to 1.517
+     - 0.762 to 0.937
+     - 0.506 to 0.620
    * - ``clk_core`` inside a partition, SRAM clock pins ahead of the registers' mean
      - frozen
-     - 0.516 to 0.630
-     - 0.330 to 0.399
-     - 0.219 to 0.267
+     - 0.377 to 0.564
+     - 0.221 to 0.355
+     - 0.134 to 0.234
    * - ``clk_core`` inside a partition, SRAM clock pins ahead of the registers' mean
      - ECO
-     - 0.551 to 0.655
-     - 0.350 to 0.413
-     - 0.233 to 0.276
+     - 0.380 to 0.585
+     - 0.222 to 0.366
+     - 0.133 to 0.241
    * - ``clk_core``, skew of the top's registers
      - frozen, ECO
-     - 0.599, 0.657
-     - 0.317, 0.348
-     - 0.164, 0.179
+     - 0.418, 0.444
+     - 0.285, 0.292
+     - 0.210, 0.216
    * - ``clk_core``, skew inside a partition
      - frozen, ECO
-     - 0.239, 0.258
-     - 0.139, 0.150
-     - 0.101, 0.094
+     - 0.361, 0.378
+     - 0.215, 0.223
+     - 0.135, 0.142
    * - ``clk_ref``, registers, mean (min to max)
      - frozen
-     - 1.181 (1.179 to 1.186)
-     - 0.797 (0.793 to 0.811)
-     - 0.574 (0.569 to 0.591)
+     - 0.782 (0.775 to 0.784)
+     - 0.482 (0.477 to 0.483)
+     - 0.311 (0.307 to 0.312)
    * - ``clk_ref``, registers, mean (min to max)
      - ECO
-     - 1.239 (1.237 to 1.246)
-     - 0.835 (0.831 to 0.851)
-     - 0.602 (0.597 to 0.621)
+     - 0.823 (0.816 to 0.825)
+     - 0.507 (0.502 to 0.508)
+     - 0.326 (0.322 to 0.327)
 
 The partition's SRAMs are clocked ahead of its registers on purpose
-(specification, Clock trees): 0.52 to 0.66 ns at the slow corner and 0.22 to
-0.28 ns at the fast corner in run 13, both variants. The top's SRAMs sit on its tree like
+(specification, Clock trees): 0.38 to 0.59 ns at the slow corner and 0.13 to
+0.24 ns at the fast corner in run 15, both variants. The top's SRAMs sit on its tree like
 registers.
 
 Port timing
@@ -445,22 +445,12 @@ cover the block's empty stretches.
 What is open
 ------------
 
-* Release 1.3 (run 14): the three tops fail sign-off's electrical check at
-  the slow corner, on one scan-enable branch driven by ``rebuffer3169``
-  (2.71 to 2.75 ns of slew at seven pins, against 2.507 ns). The scan enable
-  is held by case analysis in the functional constraints, so the net carries
-  no functional timing, but the slew limit holds in every mode. The top's
-  fix variant is also open on the sign-off command's frozen check, which
-  takes the unchanged top layout as a configuration error
-  (``scripts/top_fix_frozen.py`` stands in).
-* The partition's ECO changes 4.03% of its placed instances beyond the
-  replacements (run 14), over the target of under 4%, because its area
-  recovery takes a share of 3.6% and legalization moves more cells. The
-  share is now 3.5%, which a trial on run 14's frozen layout took to 3.973%
-  at 51.97%; the whole sign-off of that ECO was not run.
-* The clock figures above are release 1.2's (run 13). The partition's three
-  configurations passed the release runs on run 14's databases; the tops'
-  were not run.
+* The top's fix variant is open on the sign-off command's frozen check,
+  which takes the unchanged top layout as a configuration error, also when
+  given a copy of the start layout (it compares content);
+  ``scripts/top_fix_frozen.py`` stands in and passes. Its release run fails
+  on that check alone; the other five configurations passed their release
+  runs on run 15's databases.
 * Density was not checked at either level.
 * The hand-off constraints lose the comments and the reasons for
   exceptions, which stay in ``constraints/``, and their port budgets name

@@ -601,3 +601,63 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Release 1.3: power recovery and the flat timing restored
+   * - 15
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.620 (sign-off)
+     - 0
+     - +0.066 (sign-off, fast)
+     - 0
+     - 0
+     - 405,713
+     - Release 1.3, the whole clean run
+   * - 15
+     - ``numfor_demod``
+     - GDS, SIGNOFF PASS
+     - +1.101 (sign-off)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.3, the whole clean run
+   * - 15
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.058 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 478,399
+     - Release 1.3, the whole clean run
+   * - 15
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.659 (sign-off)
+     - 0
+     - +0.029 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.3, the whole clean run
+   * - 15
+     - ``carrier_demod`` fix
+     - GDS, SIGNOFF PASS
+     - +0.058 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 478,399
+     - Release 1.3, the whole clean run
+   * - 15
+     - ``numfor_demod`` fix
+     - GDS, SIGNOFF OPEN (frozen, a tool: row)
+     - +0.659 (sign-off)
+     - 0
+     - +0.029 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.3, the whole clean run

@@ -17,128 +17,115 @@ workload by clock gates on registers that hold their value (specification,
 Power at the workload), and restores the flat timing across the hierarchy.
 RTL freeze 1.3 covers both levels; the spares, the kit update's ECO and the
 metal-only LLR fix of release 1.2 are taken again on the new frozen layouts
-by their scripts. Its figures come from commit 1ecfe6a: run 14 of
-`runs/runs.rst` was `make -j3 SIGNOFF_JOBS=5 signoff RECORD=--record` on a
-clean checkout of it, on a 15-core, 47 GB machine, with sign-off 1.6d
-(three chains at once with five jobs each in place of `-j2` and eight,
-to fit the time left). The six sign-offs ended 57 minutes after
-the start, builds included, and the own checks 17 minutes later in the
-same target, which then failed: the three tops are not signed off, and the
-partition ECO's count of changed instances is over its target. Every other
-own check passed, the flat timing at all three variants included.
+by their scripts. Its figures come from commit e953b3e: run 15 of
+`runs/runs.rst` was `make -j2 signoff RECORD=--record` on a clean checkout
+of it, on a 15-core, 47 GB machine, with sign-off 1.6d. The target exited 0
+after 99 minutes: the six sign-offs ended 87 minutes after the start,
+builds included, and the own checks, every one of which passed, 11 minutes
+later. Release runs ran beside it from minute 37 on, so the time is
+somewhat longer than the target alone would take (`runs/r15_release_1_3.rst`).
 
-| Configuration | Status (run 14) | Power, workload, typical corner |
+| Configuration | Status (run 15) | Power, workload, typical corner |
 | --- | --- | --- |
 | `carrier_demod` | Signed off: SIGNOFF PASS, 46.84% utilization; SIGNOFF PASS at the release bars | 13.15 mW (target 13.77; 15.30 in release 1.2) |
-| `numfor_demod` | Not signed off: SIGNOFF FAIL on electrical alone, 7 pins of one scan-enable net over the slew limit at the slow corner (below) | 57.37 mW with four partitions (target 60.2; 66.92) |
-| `carrier_demod_eco` | SIGNOFF PASS, 51.97% utilization; the project's own count of instances changed beyond the replacements is 4.03%, **over the 4% target** (below); SIGNOFF PASS at the release bars | 14.77 mW (target 15.41; 17.13) |
-| `numfor_demod_eco` | Not signed off: SIGNOFF FAIL on electrical alone, the same net | 64.09 mW (target 67.0; 74.45) |
-| `carrier_demod_fix` | SIGNOFF PASS, no cell added, removed, moved or resized, 18 nets rerouted; its layout is the ECO's, with the same 4.03%; SIGNOFF PASS at the release bars | 14.78 mW (target 15.41; 17.13) |
-| `numfor_demod_fix` | Not signed off: SIGNOFF FAIL on electrical, and the frozen check open on its `tool:` row | 64.10 mW (target 67.0; 74.46) |
+| `numfor_demod` | Signed off: SIGNOFF PASS; SIGNOFF PASS at the release bars | 57.31 mW with four partitions (target 60.2; 66.92) |
+| `carrier_demod_eco` | Signed off: SIGNOFF PASS, 51.98% utilization, 3.82% of instances changed beyond the replacements; SIGNOFF PASS at the release bars | 14.79 mW (target 15.41; 17.13) |
+| `numfor_demod_eco` | Signed off: SIGNOFF PASS; SIGNOFF PASS at the release bars | 64.08 mW (target 67.0; 74.45) |
+| `carrier_demod_fix` | Signed off: SIGNOFF PASS, no cell added, removed, moved or resized, 18 nets rerouted; SIGNOFF PASS at the release bars | 14.79 mW (target 15.41; 17.13) |
+| `numfor_demod_fix` | Open: SIGNOFF OPEN, every check passes but the frozen check, which stands on its `tool:` row (below); at the release bars SIGNOFF FAIL on that check alone, since nothing may stay open there | 64.09 mW (target 67.0; 74.46) |
 
-`make handoff` wrote the 78 views of the three variants from run 14's
-databases. The release runs (`signoff run --release`) of the partition's
-three configurations passed on them; the tops' were not run, since their
-normal runs fail. Release 1.2 is commit 0ad4a5f, from which it still
-builds; its run 13 took 89 minutes with `make -j2 signoff`. Release 1.1 is
-commit aacae44.
+`make handoff` wrote the 78 views of the three variants, and `make
+clock-report` the clock figures below, from run 15's databases. Release 1.2
+is commit 0ad4a5f, from which it still builds; its run 13 took 89 minutes
+with `make -j2 signoff`. Release 1.1 is commit aacae44.
 
 ## Targets and results
 
-Sign-off figures are the command's whole runs of run 14 (release 1.3). The
+Sign-off figures are the command's whole runs of run 15 (release 1.3). The
 last column names the check or the project's own script, run by `make
-signoff` on run 14's databases.
+signoff` on run 15's databases.
 
 | Target (the specification's) | Partition | Top | Partition after ECO | Top after ECO | Source |
 | --- | --- | --- | --- | --- | --- |
-| 133 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns setup uncertainty | +0.600 ns | +1.390 ns | +0.046 ns | +1.176 ns | sign-off slack |
-| Hold at fast, 50 ps uncertainty | +0.066 ns | +0.064 ns | +0.068 ns | +0.070 ns | sign-off slack |
+| 133 MHz at slow, 1.08 V, 125 C, 5% OCV, 0.22 ns setup uncertainty | +0.620 ns | +1.101 ns | +0.058 ns | +0.659 ns | sign-off slack |
+| Hold at fast, 50 ps uncertainty | +0.066 ns | +0.035 ns | +0.067 ns | +0.029 ns | sign-off slack |
 | Modes func and shift, 25 MHz shift | met | met | met | met | sign-off slack |
-| Slew, capacitance and fanout | met | **missed**: 7 pins of one scan-enable net over the slew limit | met | **missed**: 7 pins of one scan-enable net over the slew limit | sign-off electrical |
-| Power on the workload, at most 13.77 / 60.2 / 15.41 / 67.0 mW | 13.15 mW (15.30 in release 1.2) | 57.37 mW (66.92) | 14.77 mW (17.13) | 64.09 mW (74.45) | sign-off power, goals |
-| Supply current at 1.2 V | 10.96 mA | 47.81 mA, four partitions included | 12.31 mA | 53.41 mA | power / 1.2 V |
+| Slew, capacitance and fanout | met | met | met | met | sign-off electrical |
+| Power on the workload, at most 13.77 / 60.2 / 15.41 / 67.0 mW | 13.15 mW (15.30 in release 1.2) | 57.31 mW (66.92) | 14.79 mW (17.13) | 64.08 mW (74.45) | sign-off power, goals |
+| Supply current at 1.2 V | 10.96 mA | 47.76 mA, four partitions included | 12.32 mA | 53.40 mA | power / 1.2 V |
 | Reference clock 10 MHz, asynchronous, strobe only | no `clk_ref` | one synchronizer | no `clk_ref` | one synchronizer | sign-off crossings |
 | Sample input 3.4 ns, LLR output 3.0 ns, ready input 3.0 ns | own budgets of 1.5 ns | met | own budgets | met | sign-off sdc, slack |
 | Full scan, clock gating throughout | 2 chains, spares on them | 10 chains intact; 98.5% behind a gate | 2 chains | 10 chains intact | `scripts/scan_shift.py`, `scripts/clock_gating_share.py` |
 | Outline 4:1, partitions in one row, channels at most 40 um | 1,360 x 1,050 um | 5,640 x 1,410 um | unchanged | unchanged | sign-off goals, frozen |
-| Partition utilization 52% | 46.84% | | 51.97% | | sign-off goals |
+| Partition utilization 52% | 46.84% | | 51.98% | | sign-off goals |
 | Edges: samples south, LLRs north, clocks, strobe and scan west | met | met | unchanged | unchanged | `scripts/check_floorplan.tcl`, sign-off frozen |
 | Signal layers | Metal1 to Metal5 | up to TopMetal1 | same | same | sign-off routing |
-| Static IR drop, 1.5% per level | 0.058% | 0.113% | 0.066% | 0.119% | sign-off ir |
+| Static IR drop, 1.5% per level | 0.058% | 0.070% | 0.068% | 0.073% | sign-off ir |
 | Throughput, 20 Msym/s per carrier | 20.25 Msym/s | | 20.25 Msym/s | | bench workload |
 | Dwell switch at most 22 cycles | | 14 cycles | | | `scripts/hop_latency.py` |
-| Flat timing across the hierarchy, setup and hold, func and shift | | met: setup +0.600 ns, hold +0.064 ns; through the copies' ports +1.703 / +0.109 ns | | met: setup +0.046 ns, hold +0.070 ns (fix the same); through the ports +1.240 / +0.112 ns | `scripts/flat_timing.py` |
+| Flat timing across the hierarchy, setup and hold, func and shift | | met: setup +0.620 ns, hold +0.035 ns; through the copies' ports +1.425 / +0.105 ns | | met: setup +0.059 ns, hold +0.029 ns (fix the same); through the ports +1.074 / +0.115 ns | `scripts/flat_timing.py` |
 | No control output unknown after reset | | met, RTL and netlists | | met | `scripts/reset_xcheck.py` |
-| Cells, estimate 16,000 and 12,000 | 24,027 at synthesis, `FFE_TAPS` = 6 | 4,633 own | 34,764 placed | | synthesis, sign-off size |
+| Cells, estimate 16,000 and 12,000 | 24,027 at synthesis, `FFE_TAPS` = 6 | 4,633 own | 34,767 placed | | synthesis, sign-off size |
 | DRC and LVS | clean | clean | clean | clean | sign-off drc, lvs |
 | Flow slack within 2% of the period of sign-off's | every gap within 2% of the period at every configuration | | | | `scripts/slack_correlation.py` |
 | No banned cell after the kit update | | | none | none | `scripts/banned_cells.py` |
-| Under 4% of placed cells changed beyond the replacements | | | **4.03%, missed** (1,133 instances, 9 over) | 0.77% | `scripts/eco_changes.py` |
+| Under 4% of placed cells changed beyond the replacements | | | 3.82% (1,075 of 28,118) | 0.75% | `scripts/eco_changes.py` |
 | Mutants caught, 26 of 30 and 14 of 20 in control logic | 30 of 30, 16 of 20 | 27 of 30, 18 of 20 | as frozen | 27 of 30, 18 of 20 | sign-off mutants |
 | Changed control modules equal to release 1.2, register by register | 6 modules proved | 6 modules proved (8 parameter sets) | | | `tests/gating/gating_proof.py` |
 
 ## Clock trees
 
-The project's own figures from run 13 (release 1.2; `make clock-report`, on
+The project's own figures from run 15 (release 1.3; `make clock-report`, on
 the parasitics that sign-off extracts), in ns from the clock pin, frozen
 variant; the ECO's are given in `doc/integration.rst`, and the fix variant's
-equal the ECO's. Release 1.3's figures were not taken into the documents.
+equal the ECO's.
 
 | Level and sinks | Slow | Typical | Fast |
 | --- | --- | --- | --- |
-| `clk_core`, top registers, mean (min to max) | 3.551 (3.262 to 3.861) | 2.283 (2.113 to 2.430) | 1.561 (1.454 to 1.618) |
-| `clk_core`, port registers, min to max | 3.432 to 3.688 | 2.222 to 2.331 | 1.466 to 1.577 |
-| `clk_core`, partition clock pins, min to max | 1.878 to 1.938 | 1.252 to 1.295 | 0.898 to 0.930 |
-| `clk_core` inside a partition, from its pin, mean (min to max) | 1.450 (1.322 to 1.561) | 0.904 (0.824 to 0.963) | 0.594 (0.536 to 0.637) |
-| `clk_core` inside a partition, port registers, min to max | 1.333 to 1.491 | 0.828 to 0.941 | 0.536 to 0.631 |
-| `clk_core` inside a partition, SRAM clock pins ahead of the registers' mean | 0.516 to 0.630 | 0.330 to 0.399 | 0.219 to 0.267 |
-| `clk_core`, skew of the top's registers (frozen, ECO) | 0.599, 0.657 | 0.317, 0.348 | 0.164, 0.179 |
-| `clk_core`, skew inside a partition (frozen, ECO) | 0.239, 0.258 | 0.139, 0.150 | 0.101, 0.094 |
-| `clk_ref`, registers, mean (min to max) | 1.181 (1.179 to 1.186) | 0.797 (0.793 to 0.811) | 0.574 (0.569 to 0.591) |
+| `clk_core`, top registers, mean (min to max) | 3.461 (3.266 to 3.683) | 2.234 (2.067 to 2.352) | 1.531 (1.383 to 1.593) |
+| `clk_core`, port registers, min to max | 3.379 to 3.675 | 2.205 to 2.352 | 1.497 to 1.593 |
+| `clk_core`, partition clock pins, min to max | 1.792 to 2.010 | 1.198 to 1.335 | 0.860 to 0.948 |
+| `clk_core` inside a partition, from its pin, mean (min to max) | 1.322 (1.157 to 1.518) | 0.824 (0.722 to 0.937) | 0.549 (0.482 to 0.617) |
+| `clk_core` inside a partition, port registers, min to max | 1.157 to 1.437 | 0.722 to 0.892 | 0.484 to 0.595 |
+| `clk_core` inside a partition, SRAM clock pins ahead of the registers' mean | 0.377 to 0.564 | 0.221 to 0.355 | 0.134 to 0.234 |
+| `clk_core`, skew of the top's registers (frozen, ECO) | 0.418, 0.444 | 0.285, 0.292 | 0.210, 0.216 |
+| `clk_core`, skew inside a partition (frozen, ECO) | 0.361, 0.378 | 0.215, 0.223 | 0.135, 0.142 |
+| `clk_ref`, registers, mean (min to max) | 0.782 (0.775 to 0.784) | 0.482 (0.477 to 0.483) | 0.311 (0.307 to 0.312) |
+
+Against release 1.2 the partition's tree is shorter and wider (mean 1.322 for
+1.450 ns, skew 0.361 for 0.239 ns at slow), since release 1.3's clock gates
+split it into more branches, and the four partition clock pins spread by
+0.218 ns (0.060 in release 1.2). The flat timing counts both.
 
 ## What is closed and what is open
 
 Closed in release 1.3: the power targets are met at all six
-configurations, 13.7 to 14.3% below release 1.2 (13.15 mW for the frozen
-partition, 14.77 mW after the kit update, 57.37 and 64.09 mW for the tops);
-the partition's three configurations pass sign-off; the recovery plan and its review are in the
-specification and `doc/design_review.rst`, and every changed control module
-is proved equal to release 1.2 register by register; the flat timing runs
-again (the crash was the script's own check on the spare gates' unconnected
-outputs, `runs/r14_power_recovery.rst`); the top's mutant bar is met by the
-new draw; the LLR fix and the spares were taken again by their scripts.
+configurations, 13.7 to 14.4% below release 1.2 (13.15 mW for the frozen
+partition, 14.79 mW after the kit update, 57.31 and 64.08 mW for the tops);
+five configurations are signed off and the sixth is open on a `tool:` row
+alone; a whole clean `make -j2 signoff` exits 0 (run 15); the recovery plan
+and its review are in the specification and `doc/design_review.rst`, and
+every changed control module is proved equal to release 1.2 register by
+register; the flat timing runs again at all three variants (the crash was
+the script's own check on the spare gates' unconnected outputs,
+`runs/r14_power_recovery.rst`); the top's mutant bar is met by the new draw;
+the LLR fix and the spares were taken again by their scripts.
+
+Run 14's two misses are closed in run 15 (`runs/r15_release_1_3.rst`). The
+tops' slew misses were a scan-enable net that the tree builder stretched to
+1.7 mm when it moved a clock gate, and that no later repair saw, because the
+flow's timer gives nets under case analysis no wire and no slew; the flow now
+repairs such nets with the case analysis lifted. The partition ECO's change
+count is 3.82% with the recovery share of 3.5%.
 
 Open:
 
-- The three tops fail sign-off's electrical check on one net: the
-  scan-enable branch driven by `rebuffer3169` (a drive-1 buffer that timing
-  repair added) reaches 2.71 to 2.75 ns of slew at the slow corner against
-  the limit of 2.507 ns, at seven pins (the clock gate
-  `u_smp_distribute.u_stage3.u_plan_gate`, two registers and the next
-  buffers). Every other check of the tops passes, the mutant bar included
-  (27 of 30). The scan enable is held by case analysis in the functional
-  constraints, and release 1.3's clock gates load the branch more. Giving
-  the design repair after global routing the case-ports option that
-  placement's repair takes was tried after run 14 and changed nothing, so
-  the buffer is probably added by a later timing repair, after the last
-  design repair; the cause is not yet found. The rows stand in
-  `tb/pending`.
-- The partition's ECO changed 4.03% of its placed instances beyond the
-  replacements (1,133 of 28,115: 546 removed, 301 resized, 286 moved),
-  against the target of under 4%, so `make eco-checks` failed in run 14.
-  The area recovery that brings the partition under 52% after the kit
-  update takes its changes from a share of 3.6%, and the legalization
-  around the new cells moves more. The share is now 3.5%: on run 14's
-  frozen layout the ECO then changes 3.973% at 51.97% utilization, +0.083
-  ns setup and +0.069 ns hold, with sign-off's placement, electrical and
-  slack checks passing. That trial ran those checks only, and the whole
-  run that would confirm it was not made before this release landed.
-- The tops' release runs were not run, since their normal runs fail. The
-  clock figures below and in `doc/integration.rst` are release 1.2's.
 - The top's fix configuration: the sign-off command's frozen check stops
   with "frozen.start is the final layout itself" on the unchanged top layout,
-  again with 1.6d in run 14; it stands open as a `tool:` row, and
-  `scripts/top_fix_frozen.py` (in `make eco-checks`) stands in.
+  again with 1.6d in run 15, and the same with a copy of the start DEF under
+  another name, so the command compares content. It stands open as a
+  `tool:` row, `scripts/top_fix_frozen.py` (in `make eco-checks`) stands in
+  and passes, and the configuration's release run fails on that check alone.
 - The fix stage takes spare gates only; a fix that needs a new state bit
   would rewire a spare flip-flop's D and Q, which it does not yet do.
 - The kit's density rules were not run at either level (the sign-off
@@ -203,7 +190,7 @@ as installed in `$PDK_ROOT`, with the flow platform in `$FLOW_HOME`.
 | `make ci` | Model and kit-check tests; `signoff run --only lock,design,bench,mutants,coverage` at both levels; the partition through placement with its equivalence check; the top placed on the placed partition's views; `signoff run --early` at both levels; the updated kit; the floorplan, scan, reset, clock-gating and dwell-switch checks; the context bench, the survivor proof and the gating proof |
 | `make gds views top-views` | Both levels from synthesis to GDS, with their Liberty views and abstracts |
 | `make kit eco` | The late kit update, built from the installed kit, and the ECO of both frozen levels |
-| `make -j2 signoff` | Everything from a clean checkout to GDS, ECOs and the fix included, whole sign-off of the six configurations in three chains, two at a time, then the project's own checks and the verdicts; a failing configuration or check does not stop the rest, and fails the target at the end (`RECORD=--record` writes the figures into `runs/signoff.csv`); 89 minutes to the end of sign-off for release 1.2 (run 13) on a 15-core, 47 GB machine, and 57 minutes for release 1.3 (run 14) with `-j3 SIGNOFF_JOBS=5` |
+| `make -j2 signoff` | Everything from a clean checkout to GDS, ECOs and the fix included, whole sign-off of the six configurations in three chains, two at a time, then the project's own checks and the verdicts; a failing configuration or check does not stop the rest, and fails the target at the end (`RECORD=--record` writes the figures into `runs/signoff.csv`); 89 minutes to the end of sign-off for release 1.2 (run 13) on a 15-core, 47 GB machine, and 87 minutes for release 1.3 (run 15; 99 minutes with the own checks, with release runs beside it) |
 | `make handoff` | The hand-off views of both levels, frozen, ECO and fix, into `build/handoff/` |
 | `make context-bench` | The context controller's own bench (commits across a prefetch), also in CI |
 | `make gating-proof` | Proves each control module changed since release 1.2 equal to its release 1.2 version, register by register (`tests/gating/`); also in CI |
