@@ -226,7 +226,10 @@ Address map
      - Plan length minus one
    * - 15:8
      - Restart entry
-   * - 31:16
+   * - 16
+     - ``HOLD`` in the hold and gap fix (``numfor_demod_fix2``), reserved
+       and written 0 in the other variants
+   * - 31:17
      - Reserved, written 0
 
 A write to ``PLAN_CTRL`` sets the length and restarts the plan: the dwell
@@ -237,6 +240,18 @@ is announced as the first dwell, read from the plan SRAM as it stands. After
 power-up, when the plan SRAM holds no valid entry, write the plan and then
 ``PLAN_CTRL`` before the first hop, so that the first dwell is announced
 again from the written plan.
+
+In the hold and gap fix, ``HOLD`` (reset 0, cleared by a core reset) stops
+the plan on one entry. While it is 1, every hop announces the entry that the
+hop before it announced, read again from the plan SRAM. A write with
+``HOLD`` at 1, or at 0 while ``HOLD`` is 0, sets the length and restarts the
+plan as above, so a write with ``HOLD`` at 1 holds the plan on its restart
+entry. A write with ``HOLD`` at 0 while ``HOLD`` is 1 releases the hold: it
+sets the length, ignores the restart entry, and leaves the dwell already
+announced as it is, and the next hop announces the entry after the held one,
+in order. A hop in the cycle of a write sees ``HOLD`` as it was before the
+write. The specification gives the scheduler's steps cycle by cycle (Hold
+and gap fix).
 
 Plan entry (one 32-bit word per dwell), for each carrier c:
 
@@ -367,12 +382,21 @@ absent, and its four fields hold a value that depends on the variant.
      - Each field
    * - Frozen and kit-update ECO (``carrier_demod``, ``carrier_demod_eco``)
      - 10000 (-16), which no LLR takes
-   * - LLR fix (``carrier_demod_fix``)
+   * - LLR fix, and hold and gap fix (``carrier_demod_fix``,
+       ``carrier_demod_fix2``)
      - 00000, as in an erasure
 
 The FEC decoder clamps every field to -15 to +15 before it reads ``llr_tag``,
-so it would take 10000 as a confident value. The fix variant sends zeros for
-this reason. Every other bit, tag and handshake is the same in all variants.
+so it would take 10000 as a confident value. The fix variants send zeros for
+this reason.
+
+In the hold and gap fix (``carrier_demod_fix2``), every payload symbol from
+the first one lost to a full buffer to the end of its dwell is an erasure
+with every LLR 0, although only the lost ones were missing. The header
+passes are unchanged, each dwell starts without the gap, and the context
+written back holds the taps from before the gap, since erasures make no LMS
+update. The beat count, tags and flags are those of the other variants.
+Every other bit, tag and handshake is the same in all variants.
 
 ``llr_tag[1:0]`` is the carrier, ``llr_tag[2]`` marks a dwell's first beat and
 ``llr_tag[3]`` its last. A dwell of one or two payload symbols gives a single
@@ -595,6 +619,14 @@ Requests that meet
      - The write applies to the next announcement. If the next dwell was
        already announced, it is announced again with the restart entry, and
        the partition prefetches it again into its idle bank.
+   * - ``PLAN_CTRL`` write that releases ``HOLD`` in the cycle of a hop
+       (hold and gap fix)
+     - The hop announces the held entry again, since it sees ``HOLD`` from
+       before the write. The hop after it announces the entry after the
+       held one.
+   * - A loss in a payload and the symbols after it (hold and gap fix)
+     - The lost symbol and every later payload symbol of the dwell are
+       erasures, whatever the buffer holds for them.
 
 Resets
 ------
@@ -631,4 +663,7 @@ both clocks must run during reset. At power-up, hold both resets until
        the first edge after, gives no hop. Core logic continues;
        a lost hop is recovered by a ``PLAN_CTRL`` write.
 
-A reset of one domain alone never gives a spurious hop.
+A reset of one domain alone never gives a spurious hop. In the hold and gap
+fix, ``rst_core_n`` also clears ``HOLD`` and every partition's gap flag, so
+the plan restarts at entry 0 without the hold; ``rst_ref_n`` alone changes
+neither.

@@ -1592,3 +1592,145 @@ synthesis, register by register, and against the patched RTL. The patch
 script's own check, on fresh random patterns, is not a proof. The top's
 layout and netlist are its ECO's; its fix configuration places the fixed
 partition's views and layout.
+
+Hold and gap fix
+----------------
+
+The second metal revision adds two functions that each need a new state bit:
+a plan hold at the top and a gap erasure in the partition. Both are taken
+metal-only on the LLR fix's databases, on spare flip-flops and spare gates,
+as the configurations ``carrier_demod_fix2`` and ``numfor_demod_fix2``. The
+frozen, kit-update and LLR fix variants keep their behaviour. The changes
+at the ports are given in the interface manual (Numfor-DEMOD interface,
+``PLAN_CTRL`` and LLR port).
+
+Plan hold
+~~~~~~~~~
+
+``PLAN_CTRL`` bit 16 is ``HOLD``. It lets a terminal stay on one beam while
+it acquires, without rewriting the plan. The scheduler keeps it in the
+register ``u_hop_scheduler.plan_hold``, on the ungated ``clk_core`` with the
+synchronized core reset.
+
+In the hop scheduler a write is the cycle in which the scheduler takes a
+``PLAN_CTRL`` write from the configuration relay, and a hop is a cycle with
+the synchronized hop event. A hop advances the plan only when the previous
+announcement has left (Hop path). Each write loads ``HOLD`` from bit 16 and
+the length from bits 7:0, and the new ``HOLD`` is seen from the next cycle.
+
+.. list-table:: Scheduler steps with the hold
+   :header-rows: 1
+
+   * - Event in a cycle
+     - ``HOLD`` before
+     - Announced entry
+     - Announcement sent
+   * - Hop that advances the plan, no write
+     - 0
+     - The next entry in order, wrapping after the last
+     - Yes
+   * - Hop that advances the plan, no write
+     - 1
+     - Unchanged (the held entry)
+     - Yes, the held entry again, read again from the plan SRAM
+   * - Write with bit 16 at 1, or at 0 while ``HOLD`` is 0
+     - Either
+     - The restart entry
+     - Yes, also when the next dwell was already announced
+   * - Write with bit 16 at 0 while ``HOLD`` is 1 (a release)
+     - 1
+     - Unchanged; the restart entry field is not used
+     - Only if a hop advances the plan in the same cycle
+   * - Write and a hop that advances the plan
+     - Either
+     - As for the write alone
+     - Yes
+
+A release therefore leaves the dwell that is already announced as it is,
+and the first hop after it that advances the plan announces the entry after
+the held one, wrapping by the length that the release wrote. The entry that
+a hop in the cycle of the release announces is the held one, because the
+hold is taken from before the write. A hop that meets a read in flight does
+not advance the plan, as before, so it announces nothing new whatever
+``HOLD`` holds. A core reset clears ``HOLD`` with the plan position and
+length. ``rst_ref_n`` alone does not reach it; a hop lost to that reset
+leaves the held entry announced.
+
+Gap erasure
+~~~~~~~~~~~
+
+In a dwell's payload, every symbol from the first lost symbol to the end of
+the dwell is processed as an erased symbol. After a gap the loop and the
+equalizer have lost their place, so the FEC decoder gets erasures in place
+of confident LLRs, and the context written back holds the taps from before
+the gap.
+
+The sequencer keeps the register ``u_sequencer.payload_gap``, on the ungated
+``clk_core`` with the synchronized core reset. It is set in the cycle after
+a slot start that puts a payload record with the erased flag into the
+engine pass, that is a lost payload symbol. It is cleared in the cycle after
+every dwell start that fetches (a dwell whose modulation is not idle), and
+by a core reset. While it is set, each payload record that a slot start
+builds has the erased flag. Slot starts are at least five cycles apart, so
+the record of the next symbol after the lost one already has the flag.
+
+A symbol erased in this way keeps its own samples in the FFE window, which
+serve its neighbours too. Like a lost symbol, its phase error is 0, it makes
+no LMS update, and its LLRs are 0; its slot advances the NCO by the
+frequency term, and the slicer's point enters the DFE history. The header
+pass and the replay are never erased by the flag, and the loss counts, the
+buffer and the end markers are unchanged.
+
+.. list-table:: Where a loss meets the flag
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Loss in the last symbol of the payload
+     - That symbol is erased, as before, through the end marker's trailing
+       losses. The flag is set, and the next dwell that fetches clears it
+       before its first record.
+   * - Loss in the first payload symbol after the replay
+     - The whole payload is erased.
+   * - Loss in the header
+     - The header symbol is erased in the header pass and in the replay, as
+       before. The flag is not set.
+   * - Dwell with an idle modulation after a gap
+     - It builds no record, and the flag stays set until the next dwell
+       that fetches.
+
+Patch and fix
+~~~~~~~~~~~~~
+
+The RTL, model, bench and case changes stand in ``eco/plan_hold_gap`` as
+patches that make applies after the LLR fix's to a copy of the sources in
+``build/fix2/src``. Both levels are synthesized from that copy as the
+frozen levels were. ``scripts/fix_patch.py`` compares each patched netlist
+with the level's routed fix netlist by random simulation, as for the LLR
+fix. A register of the patched netlist that the routed netlist lacks is a
+new state bit: its next state is built from spare gates, and the patch
+names it for a spare flip-flop. Where the change reaches a register's input
+through a signal that several registers share (a select or an enable), the
+patch moves that signal's loads inside the changed cone to one new gate in
+place of rebuilding every register's input.
+
+``flow/lib/fix.tcl`` gives each new state bit the nearest unused spare
+flip-flop to the centre of the nets that its logic reads and drives. It
+moves the flip-flop's D from its tie net to the new logic and adds the new
+loads to its Q, whose net also feeds the next register's scan input. Clock,
+reset, scan enable and the chain stay, so full scan holds and the used
+flip-flop shifts and captures its new function. A spare flip-flop resets to
+0, which is the reset value of both new bits. The gates of the patch take
+spare gates as in the LLR fix, no cell is added, removed, moved or resized,
+and only the touched nets are routed again. The stage writes the worst
+setup slack through each touched net before and after the fix, at the
+flow's extraction, into ``7_fix_slack.txt``.
+
+The spare flip-flop keeps its instance name (``spare_NN_sdfrbpq_1``), so
+the fixed netlist and the patched netlists name the new bit differently.
+The equivalence checks pair registers by their next-state functions as well
+as by name, so the spare flip-flop is paired with ``u_sequencer.payload_gap`` or
+``u_hop_scheduler.plan_hold`` by its function; a register that stays
+unpaired, or a point that stays undecided, fails the check.
+``fix_patch.py`` writes the pairs into ``fix_registers.txt`` beside the
+patch for the record.
