@@ -14,6 +14,7 @@ import netlist
 SUPPLY_PINS = {"VDD", "VSS", "VPWR", "VGND", "VPB", "VNB"}
 SYNTHESIS_SUFFIX = re.compile(r"\$_[A-Z0-9]+(_[A-Z0-9]+)*_$")
 DRIVE_SUFFIX = re.compile(r"_\d+$")
+SPARE_NAME = re.compile(r"spare_\d+_")
 PLAIN_WORD = re.compile(r"[A-Za-z0-9_.:/-]+")
 FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'*&+|^()])")
 
@@ -116,12 +117,73 @@ def compile_function(text, source):
     return eval(f"lambda M{arguments}: {body}"), names
 
 
+def function_tree(text):
+    # a Liberty function as a tree of ("and"|"or"|"xor", a, b), ("not", a), ("var", name), ("const", v)
+    tokens = FUNCTION_TOKEN.findall(text.strip())
+    index = [0]
+
+    def peek():
+        return tokens[index[0]] if index[0] < len(tokens) else None
+
+    def take():
+        index[0] += 1
+        return tokens[index[0] - 1]
+
+    def starts_operand(token):
+        return token is not None and token not in ("'", "*", "&", "+", "|", "^", ")")
+
+    def either():
+        left = both()
+        while peek() in ("+", "|"):
+            take()
+            left = ("or", left, both())
+        return left
+
+    def both():
+        left = exclusive()
+        while peek() in ("*", "&") or starts_operand(peek()):
+            if peek() in ("*", "&"):
+                take()
+            left = ("and", left, exclusive())
+        return left
+
+    def exclusive():
+        left = negation()
+        while peek() == "^":
+            take()
+            left = ("xor", left, negation())
+        return left
+
+    def negation():
+        if peek() == "!":
+            take()
+            return ("not", negation())
+        value = operand()
+        while peek() == "'":
+            take()
+            value = ("not", value)
+        return value
+
+    def operand():
+        token = take()
+        if token == "(":
+            value = either()
+            take()
+            return value
+        if token in ("0", "1"):
+            return ("const", int(token))
+        return ("var", token)
+
+    return either()
+
+
 class CellModel:
     def __init__(self, name):
         self.name = name
         self.kind = "logic"
         self.pins = {}
         self.functions = {}
+        self.texts = {}
         self.nextstate_type = {}
         self.states = {}
         self.next_state = None
@@ -167,6 +229,7 @@ def cell_model(name, cell, source):
             function = group.attribute("function") or group.attribute("state_function")
             if direction == "output" and function:
                 model.functions[pin] = compile_function(function, source)
+                model.texts[pin] = function
             model.nextstate_type[pin] = group.attribute("nextstate_type")
             if (group.attribute("clock_gate_enable_pin") or "").lower() == "true":
                 model.enable_pin = pin
@@ -239,6 +302,7 @@ class Circuit:
         self.inferred = collections.Counter()
         self.floating = []
         self.gate_names = {}
+        self.node_pins = {}
         self.read_ports(module)
         self.read_instances(module, models)
         self.build()
@@ -367,6 +431,7 @@ class Circuit:
                         self.sources.append((net, f"pin {name}/{bit}", False))
                     else:
                         self.sinks[f"pin {name}/{bit}"] = Sink("macro pin", identity, [net], (name, bit), net)
+                        self.sinks[f"pin {name}/{bit}"].pins = (index, [bit])
                 continue
             if model.kind in ("register", "gate"):
                 self.add_storage(index, name, model, pins)
@@ -377,6 +442,7 @@ class Circuit:
                 function, variables = model.functions[bit]
                 inputs = [self.variable_net(name, model, pins, variable) for variable in variables]
                 self.nodes.append((net, function, inputs, index))
+                self.node_pins[net] = variables
 
         self.order_nodes()
         read = {net for _, _, inputs, _ in self.nodes for net in inputs}
@@ -417,6 +483,7 @@ class Circuit:
                 raise InputError(f"{self.label}: clock gate cell {model.name} has no enable pin")
             self.sinks[f"enable {name}"] = Sink(
                 "clock-gate enable", any_of, pin_nets(chosen), (name, chosen[0]), pins.get(chosen[0], 0))
+            self.sinks[f"enable {name}"].pins = (index, chosen)
             return
         register = register_name(name)
         function, names = model.next_state
@@ -424,6 +491,7 @@ class Circuit:
         load = (name, data[0]) if len(data) == 1 else None
         self.sinks[f"D {register}"] = Sink("register D", function, pin_nets(names), load,
                                            pins.get(data[0], 0) if load else None)
+        self.sinks[f"D {register}"].pins = (index, list(names))
         for kind, storage in (("clear", model.clear), ("preset", model.preset), ("enable", model.latch_enable)):
             if storage is None:
                 continue
@@ -431,6 +499,7 @@ class Circuit:
             load = (name, names[0]) if len(names) == 1 else None
             self.sinks[f"{kind} {register}"] = Sink(
                 f"register {kind}", function, pin_nets(names), load, pins.get(names[0], 0) if load else None)
+            self.sinks[f"{kind} {register}"].pins = (index, list(names))
 
     def order_nodes(self):
         producer = {node[0]: position for position, node in enumerate(self.nodes)}
@@ -474,6 +543,7 @@ class Circuit:
 
 class Sink:
     def __init__(self, kind, function, inputs, load, data_net):
+        self.pins = None
         self.kind = kind
         self.function = function
         self.inputs = inputs
@@ -656,13 +726,17 @@ class Patch:
             if driver[0] != "port" and routed.instances[driver[0]][2].kind == "gate":
                 continue
             self.index[value].append(net)
-        taken = set(routed.by_name)
+        taken = set(routed.by_name) | set(routed.names)
+        self.prefix = "fix_gate"
         self.number = 0
         self.taken = taken
+        self.new_registers = set()
+        self.excluded = set()
+        self.texts = {}
 
     def new_name(self):
         while True:
-            name = f"fix_gate_{self.number}"
+            name = f"{self.prefix}_{self.number}"
             self.number += 1
             if name not in self.taken:
                 self.taken.add(name)
@@ -708,6 +782,10 @@ class Patch:
 
     # a copy of the signal that can take one more load within the fanout limit comes first
     def choose(self, candidates):
+        candidates = [net for net in candidates if net not in self.excluded]
+        if not candidates:
+            return None
+
         def rank(net):
             fanout = len(self.routed.loads.get(net, [])) + self.added[net]
             return (fanout >= self.max_fanout, self.near.get(net, 100), fanout, self.routed.names[net])
@@ -737,6 +815,13 @@ class Patch:
                     return gate
         raise PatchError(f"no tie cell for {value} in the Liberty")
 
+    def operand_gate(self, operand):
+        # a buffer in front of any operand, so that loads can move to a gate of the patch
+        cell, input_pin, output_pin = self.single_input_cell(False)
+        name = self.new_name()
+        self.gates.append((name, cell, [(input_pin, operand)], output_pin))
+        return name
+
     def single_input_gate(self, chosen, inverting):
         cell, input_pin, output_pin = self.single_input_cell(inverting)
         name = self.new_name()
@@ -757,7 +842,8 @@ class Patch:
             if chosen is not None:
                 self.used_nets.add(chosen)
                 return ("net", self.routed.names[chosen])
-            inverted = [net for net in self.index.get(value ^ self.mask, []) if net in self.inverters]
+            inverted = [net for net in self.index.get(value ^ self.mask, [])
+                        if net in self.inverters and net not in self.excluded]
             if inverted:
                 return ("patch", self.inverters[inverted[0]])
             candidates = self.index.get(value ^ self.mask)
@@ -766,10 +852,19 @@ class Patch:
                 self.used_nets.add(chosen)
                 self.inverters[chosen] = self.single_input_gate(chosen, True)
                 return ("patch", self.inverters[chosen])
-            if self.index.get(value) or self.index.get(value ^ self.mask):
+            usable = [net for net in self.index.get(value, []) + self.index.get(value ^ self.mask, [])
+                      if net not in self.excluded]
+            if usable:
                 raise PatchError(f"{trail}: every routed copy of patched net {self.patched.names[net]} and of its"
                                  f" complement has {self.max_fanout} loads already")
         driver = self.patched.drivers.get(net)
+        if driver is not None and driver[0] not in ("port", "state") \
+                and self.patched.instances[driver[0]][2].kind == "register":
+            register = register_name(self.patched.instances[driver[0]][0])
+            if register in self.new_registers:
+                if top:
+                    return ("patch", self.operand_gate(("reg", register)))
+                return ("reg", register)
         if top and (driver is None or driver[0] in ("port", "state")):
             # the new function already exists as a routed register, port or macro output
             found = self.realize(net, False, trail)
@@ -794,6 +889,7 @@ class Patch:
         for pin in variables:
             inputs.append((pin, self.realize(pins.get(pin, 0), False, f"{trail} <- {name}/{pin}")))
         if self.families and family(cell) not in self.families:
+            self.texts[(function, tuple(variables))] = model.texts.get(output_pin)
             gate = self.recast(function, variables, inputs, pins, f"{trail} <- {name} ({cell})")
         else:
             gate = self.new_name()
@@ -824,8 +920,18 @@ class Patch:
                                           for slot in range(count)]) == table[row]
                            for row in range(1 << count)):
                         best = (cost, name, order, permutation, flips, output)
+        if count == 3 and (best is None or best[0] > 1):
+            pair = self.recast_pair(table, best[0] if best is not None else None)
+            if pair is not None:
+                return self.place_pair(pair, inputs, pins)
         if best is None:
-            raise PatchError(f"{trail}: no cell of the families {' '.join(sorted(self.families))} gives its function")
+            text = self.texts.get((function, tuple(variables)))
+            if text is None:
+                raise PatchError(f"{trail}: no cell of the families {' '.join(sorted(self.families))} gives its function")
+            operands = {variable: operand for variable, (pin, operand) in zip(variables, inputs)}
+            values = {variable: self.patched_values[pins.get(pin, 0)] for variable, (pin, operand) in zip(variables, inputs)}
+            operand = self.map_tree(function_tree(text), operands, values, trail)[0]
+            return operand[1] if operand[0] == "patch" else self.operand_gate(operand)
         _, name, order, permutation, flips, output = best
         connected = []
         for slot, pin in enumerate(order):
@@ -835,6 +941,98 @@ class Patch:
             connected.append((pin, operand))
         gate = self.new_name()
         self.gates.append((gate, name, connected, output))
+        return gate
+
+    def family_cell(self, wanted):
+        for name, function, order, output in self.two_input_cells():
+            if family(name) == wanted:
+                return name, order, output
+        return None
+
+    def map_tree(self, tree, operands, values, trail):
+        # a cell's function taken apart into two-input spare gates and inverters; returns the operand
+        # and its value
+        kind = tree[0]
+        if kind == "var":
+            return operands[tree[1]], values[tree[1]]
+        if kind == "const":
+            return ("const", tree[1]), self.mask if tree[1] else 0
+        if kind == "not":
+            inner = tree[1]
+            if inner[0] in ("and", "or"):
+                cell = self.family_cell("sg13g2_nand2" if inner[0] == "and" else "sg13g2_nor2")
+                if cell is not None:
+                    left, left_value = self.map_tree(inner[1], operands, values, trail)
+                    right, right_value = self.map_tree(inner[2], operands, values, trail)
+                    value = (left_value & right_value) if inner[0] == "and" else (left_value | right_value)
+                    return ("patch", self.two_input_gate(cell, left, right)), value ^ self.mask
+            operand, value = self.map_tree(inner, operands, values, trail)
+            return self.complement(operand, value), value ^ self.mask
+        left, left_value = self.map_tree(tree[1], operands, values, trail)
+        right, right_value = self.map_tree(tree[2], operands, values, trail)
+        wanted = {"and": "sg13g2_and2", "or": "sg13g2_or2", "xor": "sg13g2_xor2"}[kind]
+        cell = self.family_cell(wanted)
+        if cell is None:
+            raise PatchError(f"{trail}: no {wanted} among the spares")
+        value = {"and": left_value & right_value, "or": left_value | right_value,
+                 "xor": left_value ^ right_value}[kind]
+        return ("patch", self.two_input_gate(cell, left, right)), value
+
+    def two_input_gate(self, cell, left, right):
+        name, order, output = cell
+        gate = self.new_name()
+        self.gates.append((gate, name, [(order[0], left), (order[1], right)], output))
+        return gate
+
+    def two_input_cells(self):
+        cells = []
+        for name in sorted(self.models):
+            model = self.models[name]
+            if family(name) in self.families and model.kind == "logic" and len(model.outputs()) == 1:
+                function, order = model.functions[model.outputs()[0]]
+                if len(order) == 2:
+                    cells.append((name, function, order, model.outputs()[0]))
+        return cells
+
+    def recast_pair(self, table, single_cost):
+        # a three-input function as two spare gates, outer(inner(a, b), c), with the fewest inverters
+        best = None
+        cells = self.two_input_cells()
+        for permutation in itertools.permutations(range(3)):
+            for flips in range(8):
+                cost = 1 + bin(flips).count("1")
+                if (single_cost is not None and cost >= single_cost) or (best is not None and cost >= best[0]):
+                    continue
+                for inner in cells:
+                    for outer in cells:
+                        for slot in range(2):
+                            def value(row):
+                                bits = [((row >> permutation[k]) & 1) ^ ((flips >> k) & 1) for k in range(3)]
+                                first = inner[1](1, bits[0], bits[1])
+                                arguments = [first, bits[2]] if slot == 0 else [bits[2], first]
+                                return outer[1](1, *arguments)
+                            if all(value(row) == table[row] for row in range(8)):
+                                best = (cost, permutation, flips, inner, outer, slot)
+                                break
+                        if best is not None and best[0] == cost:
+                            break
+                    if best is not None and best[0] == cost:
+                        break
+        return best
+
+    def place_pair(self, pair, inputs, pins):
+        _, permutation, flips, inner, outer, slot = pair
+        operands = []
+        for k in range(3):
+            source_pin, operand = inputs[permutation[k]]
+            if (flips >> k) & 1:
+                operand = self.complement(operand, self.patched_values[pins.get(source_pin, 0)])
+            operands.append(operand)
+        first = self.new_name()
+        self.gates.append((first, inner[0], [(inner[2][0], operands[0]), (inner[2][1], operands[1])], inner[3]))
+        outer_operands = [("patch", first), operands[2]] if slot == 0 else [operands[2], ("patch", first)]
+        gate = self.new_name()
+        self.gates.append((gate, outer[0], list(zip(outer[2], outer_operands)), outer[3]))
         return gate
 
     def complement(self, operand, value):
@@ -857,6 +1055,311 @@ class Patch:
         return ("patch", gate)
 
 
+# Cuts. Where a changed register input differs through a signal that several registers share (a
+# select or an enable), moving that signal's loads inside the changed cone to one new gate mends
+# them all, in place of a new gate at every register input.
+
+class CutSearch:
+    def __init__(self, routed, patched, patched_values, values, changed, common, mask, max_fanout):
+        self.routed = routed
+        self.mask = mask
+        self.max_fanout = max_fanout
+        self.changed = set(changed)
+        self.common = set(common)
+        self.patched_values = patched_values
+        self.patched_sinks = patched.sink_values(patched_values, mask)
+        self.values = values
+        self.overrides = {}
+        self.nodes_at = collections.defaultdict(list)
+        for position, node in enumerate(routed.nodes):
+            self.nodes_at[node[3]].append(position)
+        self.sinks_at = collections.defaultdict(list)
+        for key, sink in routed.sinks.items():
+            if sink.pins is not None:
+                self.sinks_at[sink.pins[0]].append(key)
+        self.reach_memo = {}
+        self.sinks = routed.sink_values(values, mask)
+
+    def instance_reach(self, index, budget):
+        # sink keys that an instance's outputs reach through logic, or None past the budget
+        if index in self.reach_memo:
+            return self.reach_memo[index]
+        found = set()
+        pending = [index]
+        seen = {index}
+        while pending:
+            current = pending.pop()
+            name, cell, model, pins = self.routed.instances[current]
+            for bit in model.outputs():
+                net = pins.get(bit)
+                for load in self.routed.loads.get(net, []) if net is not None else []:
+                    if load[0] == "port":
+                        found.add(f"port {load[1]}")
+                        continue
+                    load_index, pin = load
+                    if self.routed.instances[load_index][2].kind == "logic":
+                        if load_index not in seen:
+                            seen.add(load_index)
+                            pending.append(load_index)
+                            if len(seen) > budget:
+                                self.reach_memo[index] = None
+                                return None
+                    else:
+                        found.update(self.load_sinks(load_index, pin))
+        self.reach_memo[index] = found
+        return found
+
+    def load_sinks(self, index, pin):
+        keys = [key for key in self.sinks_at.get(index, []) if pin in self.routed.sinks[key].pins[1]]
+        return keys or [f"unread {index}/{pin}"]
+
+    def load_reach(self, load):
+        index, pin = load
+        if self.routed.instances[index][2].kind == "logic":
+            return self.instance_reach(index, 400)
+        return set(self.load_sinks(index, pin))
+
+    def forward(self, indices):
+        positions = set()
+        keys = set()
+        pending = list(indices)
+        seen = set(pending)
+        while pending:
+            current = pending.pop()
+            keys.update(self.sinks_at.get(current, []))
+            if self.routed.instances[current][2].kind != "logic":
+                continue
+            for position in self.nodes_at.get(current, []):
+                positions.add(position)
+                for load in self.routed.loads.get(self.routed.nodes[position][0], []):
+                    if load[0] == "port":
+                        keys.add(f"port {load[1]}")
+                    elif load[0] not in seen and self.routed.instances[load[0]][2].kind == "logic":
+                        seen.add(load[0])
+                        pending.append(load[0])
+                    elif load[0] not in seen:
+                        seen.add(load[0])
+                        keys.update(self.sinks_at.get(load[0], []))
+        return sorted(positions), keys
+
+    def evaluate(self, overrides, indices):
+        values = list(self.values)
+        positions, keys = self.forward(indices)
+        nodes = self.routed.nodes
+        for position in positions:
+            net, function, inputs, index = nodes[position]
+            override = overrides.get(index)
+            if override:
+                pins = self.routed.node_pins[net]
+                arguments = [override.get(pin, values[source]) for pin, source in zip(pins, inputs)]
+            else:
+                arguments = [values[source] for source in inputs]
+            values[net] = function(self.mask, *arguments)
+        sinks = dict(self.sinks)
+        for key in keys:
+            sink = self.routed.sinks.get(key)
+            if sink is None:
+                continue
+            override = overrides.get(sink.pins[0]) if sink.pins else None
+            if override:
+                arguments = [override.get(pin, values[net]) for pin, net in zip(sink.pins[1], sink.inputs)]
+            else:
+                arguments = [values[net] for net in sink.inputs]
+            sinks[key] = sink.function(self.mask, *arguments)
+        return values, sinks, keys
+
+    def mismatch(self, sinks):
+        return sum(bin(sinks[key] ^ self.patched_sinks[key]).count("1") for key in self.changed)
+
+    def candidates(self, routed_index, depth=8):
+        # routed nets in the changed cone, with their loads whose every sink is a changed one
+        nets = set()
+        frontier = [self.routed.sinks[key].inputs for key in self.changed]
+        frontier = {net for inputs in frontier for net in inputs}
+        for level in range(depth):
+            following = set()
+            for net in frontier:
+                if net < 2 or net in nets:
+                    continue
+                nets.add(net)
+                driver = self.routed.drivers.get(net)
+                if driver is None or driver[0] in ("port", "state"):
+                    continue
+                if self.routed.instances[driver[0]][2].kind != "logic":
+                    continue
+                following.update(self.routed.instances[driver[0]][3][bit]
+                                 for bit in self.routed.instances[driver[0]][2].inputs()
+                                 if bit in self.routed.instances[driver[0]][3])
+            frontier = following
+        found = []
+        for net in sorted(nets):
+            loads = []
+            for load in self.routed.loads.get(net, []):
+                if load[0] == "port":
+                    continue
+                reach = self.load_reach(load)
+                if reach and reach <= self.changed:
+                    loads.append(load)
+            if loads and len(loads) <= self.max_fanout:
+                found.append((net, loads))
+        return found
+
+    def search(self, patched, new_values, cost, limit=6, log=print):
+        cuts = []
+        best_total = self.mismatch(self.sinks)
+        visible = 0
+        for key in self.changed:
+            visible |= self.sinks[key] ^ self.patched_sinks[key]
+        candidates = self.candidates(None)
+        log(f"cut search: {len(candidates)} routed nets with loads inside the changed cone,"
+            f" {len(new_values)} new patched signals, mismatch {best_total} pattern bits")
+        while best_total and len(cuts) < limit:
+            best = None
+            for net, loads in candidates:
+                if any(net == cut[0] for cut in cuts):
+                    continue
+                indices = {load[0] for load in loads}
+                for value, patched_net in new_values:
+                    # a cut changes its signal only where the change shows at a register input
+                    if (self.values[net] ^ value) & ~visible & self.mask:
+                        continue
+                    overrides = {index: dict(pins) for index, pins in self.overrides.items()}
+                    for index, pin in loads:
+                        overrides.setdefault(index, {})[pin] = value
+                    _, sinks, keys = self.evaluate(overrides, indices | set(self.overrides))
+                    if any(key in self.common and key not in self.changed
+                           and sinks[key] != self.patched_sinks[key] for key in keys):
+                        continue
+                    if any(key.startswith("unread ") for key in keys):
+                        continue
+                    total = self.mismatch(sinks)
+                    if total >= best_total or (best is not None and total > best[0][0]):
+                        continue
+                    gates = cost(patched_net)
+                    if gates is None:
+                        continue
+                    rank = (total, gates, -len(loads))
+                    if best is None or rank < best[0]:
+                        best = (rank, net, loads, value, patched_net, overrides)
+            if best is None:
+                break
+            rank, net, loads, value, patched_net, overrides = best
+            total = rank[0]
+            self.overrides = overrides
+            indices = set(overrides)
+            self.values, self.sinks, _ = self.evaluate(overrides, indices)
+            cuts.append((net, loads, patched_net))
+            log(f"  cut at {self.routed.names[net]}: {len(loads)} loads take patched"
+                f" {'the complement of ' if patched_net[1] else ''}{patched.names[patched_net[0]]},"
+                f" mismatch {best_total} -> {total}")
+            best_total = total
+        return cuts, best_total
+
+
+def spare_registers(routed):
+    return [index for index, (name, cell, model, pins) in enumerate(routed.instances)
+            if model.kind == "register" and SPARE_NAME.match(name)]
+
+
+def new_state_bits(routed, patched, routed_values, patched_values, mask):
+    # registers that only the patched netlist has, each checked against a spare flip-flop: reset to
+    # 0 by the same reset, and clocked straight from a clock port, since the spares are ungated
+    names = sorted(patched.registers() - routed.registers())
+    if not names:
+        return []
+    spares = spare_registers(routed)
+    if not spares:
+        raise PatchError(f"new state bits {listing(names)} but the routed netlist has no spare flip-flop")
+    routed_sinks = routed.sink_values(routed_values, mask)
+    patched_sinks = patched.sink_values(patched_values, mask)
+    spare_clear = routed_sinks.get(f"clear {register_name(routed.instances[spares[0]][0])}")
+    for name in names:
+        if f"preset {name}" in patched.sinks:
+            raise PatchError(f"new state bit {name} resets to 1, and a spare flip-flop resets to 0")
+        if f"clear {name}" not in patched_sinks:
+            raise PatchError(f"new state bit {name} has no reset, and a spare flip-flop has one")
+        if spare_clear is None or patched_sinks[f"clear {name}"] != spare_clear:
+            raise PatchError(f"new state bit {name} is reset by another signal than the spare flip-flops")
+        index = next(position for position, instance in enumerate(patched.instances)
+                     if patched.instances[position][2].kind == "register" and register_name(instance[0]) == name)
+        instance_name, cell, model, pins = patched.instances[index]
+        for pin in model.clock_pins:
+            net = pins.get(pin)
+            while True:
+                driver = patched.drivers.get(net)
+                if driver is None:
+                    raise PatchError(f"new state bit {name}: clock pin {pin} is undriven")
+                if driver[0] == "port":
+                    break
+                if driver[0] == "state":
+                    raise PatchError(f"new state bit {name} is clocked by a register")
+                driver_name, driver_cell, driver_model, driver_pins = patched.instances[driver[0]]
+                inputs = [bit for bit in driver_model.inputs() if bit in driver_pins]
+                if driver_model.kind != "logic" or len(inputs) != 1:
+                    raise PatchError(f"new state bit {name} is clocked through {driver_cell} {driver_name},"
+                                     " and a spare flip-flop is on the free-running clock")
+                net = driver_pins[inputs[0]]
+    return names
+
+
+def new_signals(routed, patched, routed_values, patched_values, changed, mask, depth=8):
+    # patched signals in the changed cones that no routed net carries
+    known = set(routed_values)
+    frontier = {net for key in changed for net in patched.sinks[key].inputs}
+    seen = set()
+    found = {}
+    for level in range(depth):
+        following = set()
+        for net in frontier:
+            if net < 2 or net in seen:
+                continue
+            seen.add(net)
+            value = patched_values[net]
+            if value not in known and value not in (0, mask) and value not in found:
+                found[value] = net
+            driver = patched.drivers.get(net)
+            if driver is None or driver[0] in ("port", "state"):
+                continue
+            name, cell, model, pins = patched.instances[driver[0]]
+            if model.kind == "logic":
+                following.update(pins[bit] for bit in model.inputs() if bit in pins)
+        frontier = following
+    signals = []
+    for value, net in sorted(found.items(), key=lambda item: patched.names[item[1]]):
+        signals.append((value, (net, False)))
+        if value ^ mask not in known and value ^ mask not in found:
+            signals.append((value ^ mask, (net, True)))
+    return signals
+
+
+def register_instances(routed, patched, registers):
+    # each new state bit as the patched netlist's register, on a spare flip-flop's clock and reset
+    spare_name, spare_cell, spare_model, spare_pins = routed.instances[spare_registers(routed)[0]]
+    spare_clock = [routed.names[spare_pins[pin]] for pin in spare_model.clock_pins]
+    spare_clear = [routed.names[spare_pins[pin]] for pin in spare_model.clear[1]]
+    made = []
+    for register, gate in registers:
+        index = next(position for position, instance in enumerate(patched.instances)
+                     if instance[2].kind == "register" and register_name(instance[0]) == register)
+        name, cell, model, pins = patched.instances[index]
+        data_pin = patched.sinks[f"D {register}"].load[1]
+        clear_pins = model.clear[1] if model.clear else []
+        connected = {}
+        for pin, direction in model.pins.items():
+            if pin == data_pin:
+                connected[pin] = ("patch", gate)
+            elif pin in model.clock_pins:
+                connected[pin] = ("net", spare_clock[0])
+            elif pin in clear_pins:
+                connected[pin] = ("net", spare_clear[0])
+            elif direction == "output" and model.functions.get(pin) and \
+                    patched.instances[index][3].get(pin) is not None and \
+                    patched.drivers.get(patched.instances[index][3][pin], (None,))[0] == index:
+                connected[pin] = ("reg", register)
+        made.append((cell, register, connected))
+    return made
+
+
 class PatchError(Exception):
     pass
 
@@ -865,8 +1368,8 @@ def family(cell):
     return DRIVE_SUFFIX.sub("", cell)
 
 
-def applied(module, patch_gates, loads):
-    # the routed module with the patch gates added and the loads moved to them
+def applied(module, patch_gates, loads, registers=()):
+    # the routed module with the patch gates and new state bits added and the loads moved to them
     gate_output = {name: f"{name}/{output}" for name, cell, inputs, output in patch_gates}
     instances = list(module.instances)
     moved = collections.defaultdict(dict)
@@ -901,8 +1404,16 @@ def applied(module, patch_gates, loads):
                 pins[pin] = [("net", value, None)]
             elif kind == "patch":
                 pins[pin] = [("net", gate_output[value], None)]
+            elif kind == "reg":
+                pins[pin] = [("net", f"{value}/Q", None)]
             else:
                 pins[pin] = [("const", [str(value)])]
+        instances.append((cell, name, pins))
+    for cell, name, connected in registers:
+        pins = {}
+        for pin, (kind, value) in connected.items():
+            net = {"patch": lambda: gate_output[value], "net": lambda: value, "reg": lambda: f"{value}/Q"}[kind]()
+            pins[pin] = [("net", net, None)]
         instances.append((cell, name, pins))
     copy = netlist.Module(module.name)
     copy.ports = module.ports
@@ -926,9 +1437,12 @@ def routed_terms(module, terms):
     return result
 
 
-def write_patch(path, routed_path, patched_path, gates, loads):
+def write_patch(path, routed_path, patched_path, gates, loads, registers=()):
     lines = [f"# generated by scripts/fix_patch.py from routed {routed_path} and patched {patched_path}",
-             "set fix_gates {"]
+             "set fix_registers {"]
+    for register, gate in registers:
+        lines.append(f"  {{{tcl_word(register)} {tcl_word(gate)}}}")
+    lines += ["}", "set fix_gates {"]
     for name, cell, inputs, output in gates:
         pins = " ".join(f"{tcl_word(pin)} {{{kind} {tcl_word(str(value))}}}" for pin, (kind, value) in inputs)
         lines.append(f"  {{{tcl_word(name)} {tcl_word(family(cell))} {{{pins}}} {tcl_word(output)}}}")
@@ -979,6 +1493,7 @@ def main():
     parser.add_argument("--max-gates", type=int, default=32)
     parser.add_argument("--families", help="cell families that the patch may use, the spares' (all when left out)")
     parser.add_argument("--max-fanout", type=int, required=True, help="loads that a routed net may have after the patch")
+    parser.add_argument("--prefix", default="fix_gate", help="name of the patch's gates and nets, before their number")
     options = parser.parse_args()
     started = time.time()
 
@@ -1046,7 +1561,56 @@ def main():
                   options.max_fanout, options.families.split() if options.families else [])
     loads = []
     failed = []
-    for key in changed:
+
+    # new state bits, each for a spare flip-flop
+    try:
+        new_registers = new_state_bits(routed, patched, routed_values, patched_values, signatures.mask)
+    except PatchError as error:
+        print(f"fix_patch: {error}", file=sys.stderr)
+        return 1
+    patch.new_registers = set(new_registers)
+    patch.prefix = options.prefix
+    print(f"new state bits: {listing(new_registers)}")
+
+    # shared selects and enables first, then each register input that still differs
+    search = CutSearch(routed, patched, patched_values, routed_values, changed, common, signatures.mask,
+                       options.max_fanout)
+    costs = {}
+
+    def cost(patched_net):
+        # gates that a cut to this signal would take, found by a trial that is then undone
+        if patched_net not in costs:
+            kept = (len(patch.gates), dict(patch.made), dict(patch.inverters), set(patch.used_nets),
+                    collections.Counter(patch.added), patch.number, set(patch.taken))
+            try:
+                operand = patch.realize(patched_net[0], False, "trial")
+                if patched_net[1]:
+                    patch.complement(operand, patch.patched_values[patched_net[0]])
+                costs[patched_net] = len(patch.gates) - kept[0]
+            except PatchError:
+                costs[patched_net] = None
+            patch.gates = patch.gates[:kept[0]]
+            patch.made, patch.inverters, patch.used_nets, patch.added, patch.number, patch.taken = kept[1:]
+        return costs[patched_net]
+
+    cuts, left = search.search(patched, new_signals(routed, patched, routed_values, patched_values, changed,
+                                                    signatures.mask), cost)
+    if cuts:
+        positions, _ = search.forward({load[0] for net, cut_loads, patched_net in cuts for load in cut_loads})
+        patch.excluded = {routed.nodes[position][0] for position in positions}
+    for net, cut_loads, patched_net in cuts:
+        patch.near = {}
+        operand = patch.realize(patched_net[0], False, f"cut at {routed.names[net]}")
+        if patched_net[1]:
+            operand = patch.complement(operand, patch.patched_values[patched_net[0]])
+        gate = operand[1] if operand[0] == "patch" else patch.operand_gate(operand)
+        for index, pin in cut_loads:
+            loads.append((routed.instances[index][0], pin, gate))
+    remaining = [key for key in changed if search.sinks[key] != search.patched_sinks[key]]
+    if cuts:
+        print(f"register inputs left to mend one by one after the cuts: {len(remaining)}")
+
+    for key in remaining:
         routed_sink = routed.sinks[key]
         patched_sink = patched.sinks[key]
         if routed_sink.load is None or patched_sink.data_net is None:
@@ -1070,10 +1634,38 @@ def main():
                 if variables and len(variables) == 1 and function(1, 0) == 0 and function(1, 1) == 1:
                     instance, pin = routed.instances[driver[0]][0], variables[0]
         loads.append((instance, pin, gate))
+    registers = []
+    for register in new_registers:
+        data_net = patched.sinks[f"D {register}"].data_net
+        patch.near = {}
+        try:
+            gate = patch.realize(data_net, True, f"D {register}")[1]
+        except PatchError as error:
+            failed.append(str(error))
+            continue
+        registers.append((register, gate))
     for message in failed:
         print(f"  not patched: {message}")
+    if failed:
+        print(f"fix_patch: {len(failed)} changes could not be patched", file=sys.stderr)
+        return 1
+
+    # a gate over the fanout limit gets copies, each with the same inputs and its share of the loads
+    for name, cell, inputs, output in list(patch.gates):
+        users = [position for position, load in enumerate(loads) if load[2] == name]
+        internal = sum(1 for gate in patch.gates for pin, source in gate[2] if source == ("patch", name))
+        room = options.max_fanout - internal
+        if len(users) + internal <= options.max_fanout:
+            continue
+        for start in range(max(room, 1), len(users), options.max_fanout):
+            copy = patch.new_name()
+            patch.gates.append((copy, cell, list(inputs), output))
+            for position in users[start:start + options.max_fanout]:
+                loads[position] = (loads[position][0], loads[position][1], copy)
 
     print(f"patch gates: {len(patch.gates)}")
+    for register, gate in registers:
+        print(f"  new state bit {register} on a spare flip-flop, next state from {gate}")
     for name, cell, inputs, output in patch.gates:
         reads = "".join(f" {pin}={kind} {value}" for pin, (kind, value) in inputs)
         fanout = sum(1 for load in loads if load[2] == name)
@@ -1085,7 +1677,7 @@ def main():
 
     # self-check on fresh patterns
     try:
-        checked_module = applied(routed_module, patch.gates, loads)
+        checked_module = applied(routed_module, patch.gates, loads, register_instances(routed, patched, registers))
         checked = Circuit(f"{options.routed} with the patch", checked_module, models)
     except InputError as error:
         print(f"fix_patch: self-check could not build the patched routed netlist: {error}", file=sys.stderr)
@@ -1114,7 +1706,7 @@ def main():
     print(f"self-check: all {len(checked_common)} sinks equal the patched netlist on fresh patterns")
 
     try:
-        write_patch(options.out, options.routed, options.patched, patch.gates, loads)
+        write_patch(options.out, options.routed, options.patched, patch.gates, loads, registers)
     except InputError as error:
         print(f"fix_patch: {error}", file=sys.stderr)
         return 2
