@@ -12,7 +12,40 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set fix_registers {}
 source $env(FIX_PATCH)
+
+# worst setup slack through a net at the slow corner, on whatever parasitics are loaded
+proc slack_through {name} {
+  set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+  if {![llength $net]} {
+    return "none"
+  }
+  set paths [find_timing_paths -through $net -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return "unconstrained"
+  }
+  format "%.3f" [get_property [lindex $paths 0] slack]
+}
+
+# the routed nets that the patch reads or moves loads from, timed on the start's parasitics
+read_spef $env(START)/6_final.spef
+set slack_before {}
+foreach gate $fix_gates {
+  foreach {pin source} [lindex $gate 2] {
+    if {[lindex $source 0] eq "net"} {
+      dict set slack_before [lindex $source 1] [slack_through [lindex $source 1]]
+    }
+  }
+}
+foreach load $fix_loads {
+  lassign $load load_inst load_pin load_gate
+  set inst [$block findInst $load_inst]
+  if {$inst ne "NULL" && [[$inst findITerm $load_pin] getNet] ne "NULL"} {
+    set name [[[$inst findITerm $load_pin] getNet] getName]
+    dict set slack_before $name [slack_through $name]
+  }
+}
 
 # every cell's master, place and orientation before the fix
 set before {}
@@ -25,9 +58,20 @@ proc family_of {master} {
   return $family
 }
 
+# A spare flip-flop whose data is still on a tie net
+proc unused_spare_flop {inst} {
+  set data [$inst findITerm D]
+  if {![[$inst getMaster] isSequential] || $data eq "NULL" || [$data getNet] eq "NULL"} {
+    return 0
+  }
+  regexp {^spare_[0-9]+_low(_[0-9]+)?$} [[$data getNet] getName]
+}
+
 # A spare gate whose inputs are all on its cluster's tie nets and whose output drives nothing.
-# Spare flip-flops are on the chains and reset tree, and are not taken by this stage.
 proc unused_spare {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return 0
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "CLK"} {
@@ -85,7 +129,77 @@ set taken {}
 set touched {}
 set gate_net {}
 set gate_inst {}
+set register_net {}
+set register_inst {}
 set log [open $results/7_fix.txt w]
+
+# Each new state bit takes the nearest unused spare flip-flop to the nets that the gates around it
+# read and the loads that they drive. Its Q net, which also feeds the next scan input, carries the bit.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [unused_spare_flop $inst]} {
+    lappend flops $inst
+  }
+}
+foreach register $fix_registers {
+  lassign $register name data_gate
+  set points {}
+  foreach gate $fix_gates {
+    lassign $gate gate_name family pins output
+    set reads [expr {$gate_name eq $data_gate}]
+    foreach {pin source} $pins {
+      if {$source eq [list reg $name]} {
+        set reads 1
+      }
+    }
+    if {!$reads} {
+      continue
+    }
+    foreach {pin source} $pins {
+      if {[lindex $source 0] eq "net"} {
+        set centre [net_centre [$block findNet [lindex $source 1]]]
+        if {[llength $centre]} {
+          lappend points $centre
+        }
+      }
+    }
+    foreach load $fix_loads {
+      if {[lindex $load 2] eq $gate_name} {
+        lappend points [[$block findInst [lindex $load 0]] getLocation]
+      }
+    }
+  }
+  if {![llength $points]} {
+    error "fix: new state bit $name has no gate input or load to place it by"
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  set best ""
+  foreach inst $flops {
+    if {[dict exists $taken [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "fix: no unused spare flip-flop is left for $name"
+  }
+  dict set taken [$best getName] 1
+  dict set register_inst $name $best
+  dict set register_net $name [[$best findITerm Q] getNet]
+  dict set slack_before [string map {\\ {}} [[[$best findITerm Q] getNet] getName]] \
+    [slack_through [[[$best findITerm Q] getNet] getName]]
+  [[$best findITerm Q] getNet] setDoNotTouch 0
+  dict set touched [[[$best findITerm Q] getNet] getName] 1
+  puts $log [format "%s on %s (%s), %.1f um (x plus y) from the centre of its pins, Q net %s" $name \
+    [$best getName] [[$best getMaster] getName] [microns $best_distance] [[[$best findITerm Q] getNet] getName]]
+}
+
 foreach gate $fix_gates {
   lassign $gate name family pins output
   set points {}
@@ -105,6 +219,10 @@ foreach gate $fix_gates {
       if {[llength $centre]} {
         lappend points $centre
       }
+    } elseif {[lindex $source 0] eq "reg"} {
+      lappend points [[dict get $register_inst [lindex $source 1]] getLocation]
+    } elseif {[lindex $source 0] eq "patch" && [dict exists $gate_inst [lindex $source 1]]} {
+      lappend points [[dict get $gate_inst [lindex $source 1]] getLocation]
     }
   }
   if {![llength $points]} {
@@ -164,6 +282,7 @@ foreach gate $fix_gates {
     switch $kind {
       net { set net [$block findNet $value] }
       patch { set net [dict get $gate_net $value] }
+      reg { set net [dict get $register_net $value] }
       const { set net [constant_net $block $cluster $value] }
       default { error "fix: gate $name pin $pin has an unknown source $source" }
     }
@@ -177,6 +296,24 @@ dict for {name inst} $gate_inst {
   $inst setDoNotTouch 1
 }
 
+# each used flip-flop's data moves from its tie net to the new logic
+set pairs [open $results/7_fix_registers.txt w]
+foreach register $fix_registers {
+  lassign $register name data_gate
+  set inst [dict get $register_inst $name]
+  set data [$inst findITerm D]
+  set tie [$data getNet]
+  $tie setDoNotTouch 0
+  dict set touched [$tie getName] 1
+  $inst setDoNotTouch 0
+  $data disconnect
+  $data connect [dict get $gate_net $data_gate]
+  $inst setDoNotTouch 1
+  puts $log "  [$inst getName]/D: [$tie getName] -> [[dict get $gate_net $data_gate] getName]"
+  puts $pairs "[$inst getName] $name"
+}
+close $pairs
+
 # changed loads move to the patch gates' outputs
 foreach load $fix_loads {
   lassign $load load_inst load_pin load_gate
@@ -189,7 +326,7 @@ foreach load $fix_loads {
   dict set touched [$old getName] 1
   $iterm disconnect
   $iterm connect [dict get $gate_net $load_gate]
-  puts $log "  $load_inst/$load_pin: [$old getName] -> fix_$load_gate"
+  puts $log "  $load_inst/$load_pin: [$old getName] -> $load_gate"
 }
 close $log
 
@@ -203,7 +340,8 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 detailed_route -output_drc $results/7_fix_drc.rpt -verbose 1
-puts "fix: [llength $fix_gates] gates on spares, [llength $fix_loads] loads moved, [dict size $touched] nets routed again"
+puts "fix: [llength $fix_registers] flip-flops and [llength $fix_gates] gates on spares, [llength $fix_loads] loads moved,\
+  [dict size $touched] nets routed again"
 
 # nothing below the first metal may change
 set changed {}
@@ -231,6 +369,25 @@ extract_parasitics -ext_model_file $env(EXTRACTION_RULES)
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
 require_constrained
+
+# slack through every touched net, before the fix and after it on the new extraction
+set out [open $results/7_fix_slack.txt w]
+puts $out "net before after"
+set names {}
+foreach name [concat [dict keys $touched] [dict keys $slack_before]] {
+  lappend names [string map {\\ {}} $name]
+}
+foreach name [lsort -unique $names] {
+  if {[dict exists $slack_before $name]} {
+    set before [dict get $slack_before $name]
+  } elseif {[string match fix*_gate_* $name]} {
+    set before "new"
+  } else {
+    set before "-"
+  }
+  puts $out "$name $before [slack_through $name]"
+}
+close $out
 report_tree 6_final_clock
 report_corners 6_final
 report_stage 6_final
