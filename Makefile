@@ -430,16 +430,16 @@ $(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level),$(BUILD)/$(level)_eco,
 $(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level),$(BUILD)/$(level)_fix,fix_env,$(FIX_LEFS_$(level)),$(KIT)/sg13g2_tech.lef,$(KIT)/IHP_rcx_patterns.rules)))
 
 .PHONY: rc-corners
-rc-corners: $(foreach level,$(LEVELS),$(foreach variant,_ _eco _fix,$(BUILD)/$(level)$(variant:_=)/6_final_rc.corners.rpt))
+rc-corners: $(foreach level,$(LEVELS),$(foreach variant,_ _eco _fix _fix2,$(BUILD)/$(level)$(variant:_=)/6_final_rc.corners.rpt))
 
 # no banned cell in either ECO netlist, and under 4% of each level's placed instances changed
 # beyond the banned cells' replacements
 .PHONY: eco eco-checks
 eco: $(foreach level,$(LEVELS),$(level)-eco)
 
-eco-checks: eco fix
+eco-checks: eco fix fix2
 	python3 scripts/kit_check.py $(KIT)
-	python3 scripts/banned_cells.py --kit $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/6_final.v $(BUILD)/$(level)_fix/6_final.v)
+	python3 scripts/banned_cells.py --kit $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/6_final.v $(BUILD)/$(level)_fix/6_final.v $(BUILD)/$(level)_fix2/6_final.v)
 	$(foreach level,$(LEVELS),python3 scripts/eco_changes.py --frozen $(BUILD)/$(level)/6_final.def --eco $(BUILD)/$(level)_eco/6_final.def --limit 4.0 &&) true
 	python3 scripts/top_fix_frozen.py --start-def $(BUILD)/$(TOP)_eco/6_final.def --fix-def $(BUILD)/$(TOP)_fix/6_final.def \
 	  --start-lef $(BUILD)/$(PARTITION)_eco/6_final.lef --fix-lef $(FIX_PARTITION_LEF) --macro $(PARTITION)
@@ -518,11 +518,12 @@ ci-checks: ci-flow kit
 # The frozen levels, their ECOs and the metal-only fix are signed off in three chains, of which
 # 'make -j2 signoff' runs two side by side; in each, the top follows its partition, whose report
 # it reads.
-.PHONY: signoff-frozen signoff-eco signoff-fix signoff-$(PARTITION) signoff-$(PARTITION)_eco signoff-$(PARTITION)_fix
+.PHONY: signoff-frozen signoff-eco signoff-fix signoff-fix2 signoff-$(PARTITION) signoff-$(PARTITION)_eco signoff-$(PARTITION)_fix \
+	signoff-$(PARTITION)_fix2
 # A configuration or a check that fails does not stop the others: each chain goes on, every check
 # runs, and the verdicts are read from the reports at the end. The target fails if any check failed
 # or any configuration is not signed off or open.
-signoff: signoff-frozen signoff-eco signoff-fix
+signoff: signoff-frozen signoff-eco signoff-fix signoff-fix2
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
@@ -530,6 +531,8 @@ signoff: signoff-frozen signoff-eco signoff-fix
 	$(MAKE) flat-timing VARIANT=_eco || status=1; \
 	$(MAKE) own-checks VARIANT=_fix || status=1; \
 	$(MAKE) flat-timing VARIANT=_fix || status=1; \
+	$(MAKE) own-checks VARIANT=_fix2 || status=1; \
+	$(MAKE) flat-timing VARIANT=_fix2 || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) correlation || status=1; \
 	python3 scripts/signoff_verdicts.py $(foreach name,$(SIGNOFF_NAMES),$(BUILD)/signoff/$(name)/report.json) || status=1; \
@@ -559,6 +562,12 @@ signoff-$(PARTITION)_fix: $(PARTITION)-fix fix-sources
 
 signoff-fix: signoff-$(PARTITION)_fix $(TOP)-fix
 	$(call signoff_chain,$(TOP)_fix,$(RECORD))
+
+signoff-$(PARTITION)_fix2: $(PARTITION)-fix2 fix2-sources
+	$(call signoff_chain,$(PARTITION)_fix2,$(RECORD))
+
+signoff-fix2: signoff-$(PARTITION)_fix2 $(TOP)-fix2
+	$(call signoff_chain,$(TOP)_fix2,$(RECORD))
 
 # The project's own checks on the frozen levels, or with VARIANT=_eco on the ECO's
 VARIANT :=
@@ -643,6 +652,9 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level),eco,$(BUILD)/$(le
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level),fix,$(BUILD)/$(level)_fix,fix_env,$(FIX_LEFS_$(level)),$(call fix_libs_$(level),slow),$(KIT)/sg13g2_tech.lef,$(KIT)/IHP_rcx_patterns.rules)))
 .SECONDARY: $(foreach level,$(LEVELS),$(foreach m,$(MODES),$(BUILD)/$(level)/handoff_$(m).stamp $(BUILD)/$(level)_eco/handoff_$(m).stamp $(BUILD)/$(level)_fix/handoff_$(m).stamp))
 
+# the hold and gap fix's sources, layouts and views
+include eco/fix2.mk
+
 .PHONY: handoff
 handoff: $(HANDOFF_TARGETS)
 	@missing=0; for view in $(HANDOFF_FILES); do \
@@ -685,13 +697,13 @@ worst-paths:
 
 # Short excerpts of the four sign-off runs for runs/excerpts, from their reports
 EXCERPT_FIGURES := setup_slack_ns hold_slack_ns utilisation_pct power_mw ir_drop_pct
-SIGNOFF_NAMES := $(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco $(PARTITION)_fix $(TOP)_fix
+SIGNOFF_NAMES := $(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco $(PARTITION)_fix $(TOP)_fix $(PARTITION)_fix2 $(TOP)_fix2
 .PHONY: excerpts
 excerpts:
 	@mkdir -p runs/excerpts
 	$(foreach name,$(SIGNOFF_NAMES),python3 scripts/signoff_excerpt.py $(BUILD)/signoff/$(name)/report.json \
 	  --title "Excerpt of the whole sign-off run of $(name), from make signoff on a clean checkout" \
-	  --figures $(EXCERPT_FIGURES) $(if $(filter %_eco %_fix,$(name)),cells_added cells_removed cells_resized cells_moved nets_rerouted) \
+	  --figures $(EXCERPT_FIGURES) $(if $(filter %_eco %_fix %_fix2,$(name)),cells_added cells_removed cells_resized cells_moved nets_rerouted) \
 	  > runs/excerpts/$(name)_signoff.txt &&) true
 
 include eco/fix.mk
