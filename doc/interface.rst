@@ -241,17 +241,29 @@ power-up, when the plan SRAM holds no valid entry, write the plan and then
 ``PLAN_CTRL`` before the first hop, so that the first dwell is announced
 again from the written plan.
 
+The entry after entry ``P`` is ``P + 1`` while ``P`` is below the last
+entry (length minus one), and entry 0 from the last entry or from any entry
+above it, for example after a restart entry beyond a shortened plan.
+
 In the hold and gap fix, ``HOLD`` (reset 0, cleared by a core reset) stops
-the plan on one entry. While it is 1, every hop announces the entry that the
-hop before it announced, read again from the plan SRAM. A write with
-``HOLD`` at 1, or at 0 while ``HOLD`` is 0, sets the length and restarts the
-plan as above, so a write with ``HOLD`` at 1 holds the plan on its restart
-entry. A write with ``HOLD`` at 0 while ``HOLD`` is 1 releases the hold: it
-sets the length, ignores the restart entry, and leaves the dwell already
-announced as it is, and the next hop announces the entry after the held one,
-in order. A hop in the cycle of a write sees ``HOLD`` as it was before the
-write. The specification gives the scheduler's steps cycle by cycle (Hold
-and gap fix).
+the plan on one entry. While it is 1, every hop announces again the entry
+that was announced last, read again from the plan SRAM. A write with
+``HOLD`` at 1, or at 0 while ``HOLD`` is 0, sets the length and announces
+the restart entry as above; with ``HOLD`` at 1 every later hop announces that
+entry again. A write with ``HOLD`` at 0 while ``HOLD`` is 1 releases the
+hold: it sets the length, ignores the restart entry, and leaves the dwell
+already announced as it is, and the next hop announces the entry after the
+held one. A hop in the cycle of a write sees ``HOLD`` as it was before the
+write. The specification gives the scheduler's steps (Hold and gap fix).
+
+``PLAN_CTRL`` cannot be read, so software keeps its own copy of ``HOLD`` and
+clears it after ``rst_core_n``. While ``HOLD`` is 1, a write with bit 16 at 0
+is always a release. To restart at a chosen entry while holding, write the
+entry with bit 16 at 1, and release with a second write. A ``PLAN_CTRL``
+beat sampled at the sample port within 8 ``clk_core`` cycles of the
+``clk_ref`` edge that samples a strobe's rise may be taken before or after
+that hop (the order is free), so write ``PLAN_CTRL`` away from the hops, for
+example in the middle of a dwell.
 
 Plan entry (one 32-bit word per dwell), for each carrier c:
 
@@ -395,8 +407,9 @@ the first one lost to a full buffer to the end of its dwell is an erasure
 with every LLR 0, although only the lost ones were missing. The header
 passes are unchanged, each dwell starts without the gap, and the context
 written back holds the taps from before the gap, since erasures make no LMS
-update. The beat count, tags and flags are those of the other variants.
-Every other bit, tag and handshake is the same in all variants.
+update. One lost symbol therefore erases the rest of its payload. The beat
+count, tags and flags are those of the other variants. Every other bit, tag
+and handshake is the same as in the LLR fix.
 
 ``llr_tag[1:0]`` is the carrier, ``llr_tag[2]`` marks a dwell's first beat and
 ``llr_tag[3]`` its last. A dwell of one or two payload symbols gives a single
@@ -615,15 +628,17 @@ Requests that meet
    * - Hop while a configuration packet is open
      - The packet continues. Its writes apply as above, so a packet that
        spans a dwell start may be taken partly by each dwell.
-   * - ``PLAN_CTRL`` write while a hop is being processed
+   * - ``PLAN_CTRL`` write, other than a release of ``HOLD``, while a hop is
+       being processed
      - The write applies to the next announcement. If the next dwell was
        already announced, it is announced again with the restart entry, and
        the partition prefetches it again into its idle bank.
-   * - ``PLAN_CTRL`` write that releases ``HOLD`` in the cycle of a hop
-       (hold and gap fix)
-     - The hop announces the held entry again, since it sees ``HOLD`` from
-       before the write. The hop after it announces the entry after the
-       held one.
+   * - ``PLAN_CTRL`` write that releases ``HOLD`` in the cycle of a hop or
+       while a hop is being processed (hold and gap fix)
+     - The held entry stays announced for the dwell after that hop, since a
+       hop in the write's cycle sees ``HOLD`` from before the write and a
+       release sends no announcement. The next hop announces the entry after
+       the held one.
    * - A loss in a payload and the symbols after it (hold and gap fix)
      - The lost symbol and every later payload symbol of the dwell are
        erasures, whatever the buffer holds for them.

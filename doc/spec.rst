@@ -424,8 +424,11 @@ the hop event, so a level that is high when the core reset ends gives none.
 
 On the event ``smp_ingress`` advances the dwell number, and the scheduler
 sends ``hop_event`` down the bus. It then reads the next plan entry and sends
-``hop_load`` with each carrier's context and modulation. After reset release
-the scheduler announces entry 0.
+``hop_load`` with each carrier's context and modulation. The read and the
+load take four cycles. A hop that arrives while a plan read or its load is
+still in flight does not advance the plan, so the entry being announced
+serves the dwell after it too. After reset release the scheduler announces
+entry 0.
 
 The dwell switch, from the synchronized hop event to the new context in use
 with the old one written back, is budgeted for the farthest partition
@@ -1201,9 +1204,8 @@ one moves only its D to the new logic and adds its Q's new loads; its clock,
 reset, scan enable and chain stay. ``scripts/scan_shift.py`` and
 ``scripts/check_floorplan.tcl`` want every register on a chain, spares too,
 and fail on one that is not. The spare flip-flops count as ungated registers
-in the gating share. The fix stage (LLR fix) takes spare gates only; a fix
-that needs a new state bit would rewire a spare flip-flop's D and Q by the
-same stage, which is not yet written for registers.
+in the gating share. The fix stage takes a new state bit on the nearest
+unused spare flip-flop (Hold and gap fix).
 
 Reach
 ~~~~~
@@ -1615,7 +1617,8 @@ synchronized core reset.
 In the hop scheduler a write is the cycle in which the scheduler takes a
 ``PLAN_CTRL`` write from the configuration relay, and a hop is a cycle with
 the synchronized hop event. A hop advances the plan only when the previous
-announcement has left (Hop path). Each write loads ``HOLD`` from bit 16 and
+announcement has left (Hop path). The entry after the last one, or after
+any entry above it, is entry 0. Each write loads ``HOLD`` from bit 16 and
 the length from bits 7:0, and the new ``HOLD`` is seen from the next cycle.
 
 .. list-table:: Scheduler steps with the hold
@@ -1660,19 +1663,25 @@ Gap erasure
 ~~~~~~~~~~~
 
 In a dwell's payload, every symbol from the first lost symbol to the end of
-the dwell is processed as an erased symbol. After a gap the loop and the
-equalizer have lost their place, so the FEC decoder gets erasures in place
-of confident LLRs, and the context written back holds the taps from before
-the gap.
+the dwell is processed as an erased symbol, so one loss erases the rest of
+the payload. Symbols are lost only when the source outruns the
+demodulator, and the loop and equalizer state after such a gap is not
+trusted, so the FEC decoder gets erasures in place of confident LLRs, and
+the context written back holds the taps from before the gap.
 
 The sequencer keeps the register ``u_sequencer.payload_gap``, on the ungated
 ``clk_core`` with the synchronized core reset. It is set in the cycle after
 a slot start that puts a payload record with the erased flag into the
-engine pass, that is a lost payload symbol. It is cleared in the cycle after
-every dwell start that fetches (a dwell whose modulation is not idle), and
-by a core reset. While it is set, each payload record that a slot start
-builds has the erased flag. Slot starts are at least five cycles apart, so
-the record of the next symbol after the lost one already has the flag.
+engine pass. It is cleared in the cycle after the dwell switch of every
+dwell whose modulation is not idle (the sequencer's dwell start), which
+comes only after the previous dwell's last symbol has left the recurrence,
+and by a core reset. In the cycle of that dwell start the clear wins, and no
+record of the new dwell exists yet: its first slot starts only after the FFE
+window's preload, at least two cycles later, and sees the flag clear. The
+first erased payload record of a dwell is therefore a lost symbol. While the
+flag is set, each payload record that a slot start builds has the erased
+flag. Slot starts are at least five cycles apart, so the record of the next
+symbol after the lost one already has the flag.
 
 A symbol erased in this way keeps its own samples in the FFE window, which
 serve its neighbours too. Like a lost symbol, its phase error is 0, it makes
