@@ -72,7 +72,11 @@
    "+test=loss",
    "+test=backpressure +seed=3",
    "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=reset_ref"
+   "+test=reset_ref",
+   "+test=plan_hold",
+   "+test=plan_hold_edge",
+   "+test=plan_hold_reset",
+   "+test=gap"
   ]
  },
  "spec": "doc/spec.rst",

@@ -1,3 +1,28 @@
+diff -ru a/rtl/carrier/carrier_demod.sv b/rtl/carrier/carrier_demod.sv
+--- a/rtl/carrier/carrier_demod.sv
++++ b/rtl/carrier/carrier_demod.sv
+@@ -584,8 +584,20 @@
+   // done within the partition's share of the switch budget; the counter feeds the check only
+   logic       hop_quick;
+   logic [4:0] hop_wait;
++  logic [3:0] load_recent;
+ 
+-  assign hop_quick = hop_event && switch_ready && !fetch_start && (!dwell_busy || dwell_empty);
++  // An announcement still in the input stages when the hop arrives has not yet cleared
++  // switch_ready, and the switch waits for its fetch. The interface excludes such a late
++  // PLAN_CTRL write, so the check leaves that hop out.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      load_recent <= 4'd0;
++    end else begin
++      load_recent <= {load_recent[2:0], hop_load};
++    end
++  end
++
++  assign hop_quick = hop_event && switch_ready && !fetch_start && (!dwell_busy || dwell_empty) && (load_recent == 4'd0);
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
 diff -ru a/rtl/carrier/symbol_sequencer.sv b/rtl/carrier/symbol_sequencer.sv
 --- a/rtl/carrier/symbol_sequencer.sv
 +++ b/rtl/carrier/symbol_sequencer.sv
