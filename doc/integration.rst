@@ -36,6 +36,34 @@ that of the ECO variant. Its partition differs from the ECO's in metal only,
 and the top's own layout is the ECO's, with the fixed partition placed in
 it. A chip that takes the fix reads it with ``build/kit`` too.
 
+Release 1.4 adds a fourth variant, ``fix2``, the hold and gap fix, a second
+metal revision on the fix variant's layouts at both levels. At the ports it
+adds ``PLAN_CTRL`` bit 16 (``HOLD``), which holds the plan on one entry, and
+erases every payload symbol of a dwell from its first lost symbol on
+(Numfor-DEMOD interface, ``PLAN_CTRL`` and LLR port). Pins, pin order,
+outline, clock tree and base layers are those of the fix variant. Each level
+has one new register, on a spare flip-flop:
+
+.. list-table:: New registers of the fix2 variant
+   :header-rows: 1
+
+   * - Level
+     - Register in the patched RTL
+     - Instance in the layout
+     - Reset
+   * - ``carrier_demod``
+     - ``u_sequencer.payload_gap``
+     - ``spare_03_sdfrbpq_1``
+     - 0, core reset
+   * - ``numfor_demod``
+     - ``u_hop_scheduler.plan_hold``
+     - ``spare_04_sdfrbpq_1``
+     - 0, core reset
+
+The layout keeps the spare flip-flop's name, so a tool that pairs the fixed
+netlist with the patched RTL by name must take this table, which the fix
+stage also writes as ``build/<level>_fix2/7_fix_registers.txt``.
+
 Spare cells and metal-only fixes
 --------------------------------
 
@@ -73,9 +101,44 @@ finds the gates that turn the routed netlist into the new function, and
 the nets that it touched. The stage stops if any cell was added, removed,
 moved or resized. The LLR fix took four ``and2_2`` and one ``inv_2`` of
 clusters 13 and 14 and moved eight register inputs of ``u_pack``; sign-off
-counts no cell changed and 19 nets routed again (run 13). The fix stage
-takes spare gates only: a fix that needs a new state bit would rewire a
-spare flip-flop's D and Q, which the stage does not yet do.
+counts no cell changed and 19 nets routed again (run 13).
+
+A change that needs a new state bit is taken the same way, as the hold and
+gap fix was. ``scripts/fix_patch.py`` finds the registers that only the
+patched netlist has, checks that each resets to 0 with the core reset and is
+clocked straight from ``clk_core``, and writes its next-state logic as
+spare gates. ``flow/lib/fix.tcl`` gives each such register the nearest
+unused spare flip-flop, moves only its D from the tie net to the new logic
+and adds the new loads to its Q; clock, reset, scan enable and chain stay,
+so the used flip-flop shifts and captures its new function. The script
+stops on a new register that resets to 1 or sits behind a clock gate, so
+such a bit is written in the patched RTL inverted, or with a load enable on
+the free-running clock.
+
+.. list-table:: Spares used and left after the fix2 variant
+   :header-rows: 1
+
+   * - Level
+     - Used by the LLR fix
+     - Used by the hold and gap fix
+     - Left
+   * - ``carrier_demod``
+     - 4 ``and2_2`` and 1 ``inv_2`` (clusters 13 and 14)
+     - 1 flip-flop and 8 gates of cluster 3, 1 ``or2_2`` of cluster 7
+     - 13 flip-flops, 154 gates
+   * - ``numfor_demod``
+     - none
+     - 1 flip-flop of cluster 4, 22 gates of clusters 2 to 7
+     - 15 flip-flops, 170 gates
+
+To order the next metal revision: write the change as patches in a new
+folder of ``eco/``, cumulative with the earlier ones, add a source copy,
+synthesis and layout rules as ``eco/fix2.mk`` does, and run the level's new
+fix target. Read ``fix_patch.log`` (changed register inputs, new state bits,
+cuts and gates) and ``7_fix.txt`` and ``7_fix_slack.txt`` in the level's
+results (spares taken, distance, rewired pins, and the worst setup slack
+through each touched net before and after), then sign off the new
+configuration against the previous revision's layout as its frozen start.
 
 Hand-off views
 --------------

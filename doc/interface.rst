@@ -262,8 +262,10 @@ is always a release. To restart at a chosen entry while holding, write the
 entry with bit 16 at 1, and release with a second write. A ``PLAN_CTRL``
 beat sampled at the sample port within 8 ``clk_core`` cycles of the
 ``clk_ref`` edge that samples a strobe's rise may be taken before or after
-that hop (the order is free), so write ``PLAN_CTRL`` away from the hops, for
-example in the middle of a dwell.
+that hop (the order is free). A write that announces a dwell again just
+before its hop also makes that hop's switch wait for the new fetch
+(Requests that meet). Write ``PLAN_CTRL`` at least 64 ``clk_core`` cycles
+away from a hop, for example in the middle of a dwell.
 
 Plan entry (one 32-bit word per dwell), for each carrier c:
 
@@ -632,7 +634,12 @@ Requests that meet
        being processed
      - The write applies to the next announcement. If the next dwell was
        already announced, it is announced again with the restart entry, and
-       the partition prefetches it again into its idle bank.
+       the partition prefetches it again into its idle bank. If that
+       announcement reaches a partition within four cycles before the hop
+       that starts the dwell, the partition's switch waits for the new
+       fetch and exceeds the dwell switch bound (up to 46 cycles in the
+       partition, in every variant). Software keeps such writes at least 64
+       cycles away from a hop.
    * - ``PLAN_CTRL`` write that releases ``HOLD`` in the cycle of a hop or
        while a hop is being processed (hold and gap fix)
      - The held entry stays announced for the dwell after that hop, since a

@@ -462,8 +462,16 @@ on the workload is 14 cycles, for the first hop after reset (Record of runs,
 first full pass).
 
 The bound holds for a hop at which the old dwell's symbols are finished,
-which the guard gap ensures for a source that keeps the interface rules. An
-assertion in the RTL checks it on every such hop.
+which the guard gap ensures for a source that keeps the interface rules, and
+whose dwell was announced in time. An announcement that reaches the
+partition within four cycles before the hop (a ``PLAN_CTRL`` write just
+before a hop, which the interface excludes) is still in the partition's
+input stages and has not yet withdrawn the ready banks. The switch then
+waits for the new fetch, and took up to 46 cycles in the partition in the
+hold and gap fix's bench (``+test=plan_hold_edge``), in every variant. An
+assertion in the RTL checks the bound on every hop that it covers; in the
+hold and gap fix it also leaves out a hop that comes within four cycles of
+an announcement.
 
 LLR flow control
 ~~~~~~~~~~~~~~~~

@@ -12,8 +12,12 @@ $(FIX2_SRC)/patches.txt: $(BUILD)/fix2/src.stamp FORCE
 	  for patch in $(FIX2_PATCHES); do patch -d $(FIX2_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch > $(BUILD)/fix2/patch.log || \
 	  { cat $(BUILD)/fix2/patch.log; echo "$$patch does not apply"; rm -rf $(FIX2_SRC); exit 1; }; done && sha256sum $(FIX2_PATCHES) > $@)
 
-.PHONY: fix2-sources
+.PHONY: fix2-sources fix2-model-test
 fix2-sources: $(FIX2_SRC)/patches.txt
+
+# the patched reference model's own tests
+fix2-model-test: fix2-sources
+	cd $(FIX2_SRC) && python3 -m pytest -q -p no:cacheprovider model/tests
 
 # both patched levels, synthesized exactly as the frozen ones
 define fix2_synth_rules
