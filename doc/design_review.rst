@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice before design work, and its area recovery for
-release 1.1, its spare cells and its power recovery for release 1.3 once
-more before each change, each time by a reader who had no
+release 1.1, its spare cells, its power recovery for release 1.3 and the
+hold and gap fix of release 1.4 once more before each change, each time by a reader who had no
 part in it and was given only the requirements and the plan. Each row gives a
 failing case that they worked through, its severity, the fix now in the
 specification, and the bench run or script that covers it. Bench runs are
@@ -450,3 +450,117 @@ without gaps between slots, the first slot after reset, ``FFE_TAPS`` from 6
 to 12, the DFE's held tap-1 product, the demapper's present flags, the
 datapath's waits under back-pressure, scan shift and capture through the new
 gates, each reset alone, the area, and the targets' arithmetic.
+
+Hold and gap fix review
+-----------------------
+
+The specification and interface text of the hold and gap fix were reviewed
+before the patches, by a reader given only the requirements, the
+specification and the interface manual. H11 was found afterwards by the
+patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Hold on entry 10 of an 8-entry plan, then a release that shortens the
+       plan to 4 entries: "the entry after the held one" could be 11 or 0.
+       A restart entry beyond the length raises the same question.
+     - high
+     - The interface states the wrap: the entry after ``P`` is ``P + 1``
+       below the last entry, and 0 from the last entry or above it.
+     - ``plan_hold`` (plan of length one); the patched model's
+       ``test_plan_hold_and_release``
+   * - H2
+     - A release while a hop is being processed met the older row that says
+       every write announces its restart entry again.
+     - high
+     - The older row now excludes a release; a new row gives the release in
+       the cycle of a hop or while one is processed.
+     - ``plan_hold`` (three hops waiting, release and ``HOLD`` writes between
+       them)
+   * - H3
+     - "In the cycle of a hop" cannot be placed from the ports, so two designs
+       with different decoder depths could both meet the text.
+     - high
+     - The interface gives the window in port terms (a beat within 8 cycles
+       of the strobe's sampling edge may fall either side) and tells
+       software to keep ``PLAN_CTRL`` writes 64 cycles from a hop.
+     - ``plan_hold_edge`` (a write at every offset from -10 to +10 cycles,
+       early or late outcome only, and one switch from early to late)
+   * - H4
+     - "Dwell start that fetches" did not name the event that clears the gap
+       flag; clearing it at the next ``hop_event`` would give confident LLRs
+       to a backlog of the gapped dwell.
+     - medium
+     - Cleared in the cycle after the dwell switch of a dwell that is not
+       idle, which comes after the old dwell's last symbol.
+     - ``gap`` (a, b: the next dwell exact after a gapped one)
+   * - H5
+     - Set and clear priority and the first record of a dwell after a gap
+       were not given.
+     - medium
+     - The clear wins in its cycle, no record of the new dwell exists yet,
+       and the first slot comes at least two cycles later.
+     - ``gap`` (b, c)
+   * - H6
+     - The interface's "the entry that the hop before it announced" disagreed
+       with the table after a write with ``HOLD`` at 1.
+     - medium
+     - Rewritten as "the entry that was announced last".
+     - ``plan_hold`` (``HOLD`` written again while held moves the hold)
+   * - H7
+     - A write with bit 16 at 0 is a release or a restart depending on state
+       that software cannot read, for example after a hop lost to
+       ``rst_ref_n``.
+     - medium
+     - The interface says software keeps its own copy of ``HOLD``, cleared
+       after ``rst_core_n``, and how to restart while holding.
+     - ``plan_hold_reset``
+   * - H8
+     - One lost symbol erases up to the rest of a long payload, and the
+       stated reason contradicted Lost symbols.
+     - medium
+     - No change to the function, which is the one ordered. The reason is
+       restated and the consequence is said plainly.
+     - ``gap`` (a)
+   * - H9
+     - Context memory does not say where waiting announcements are kept when
+       three hops wait with different contexts.
+     - medium
+     - No change: it predates the fix and is not altered by it. Three hops
+       waiting, with a release between them that changes the next context,
+       give the dwells in order.
+     - ``plan_hold``
+   * - H10
+     - References to rules that Hop path did not hold, the spare flip-flop
+       text saying new state bits were not yet taken, and "the same in all
+       variants" beside a table where the variants differ.
+     - low
+     - Hop path gives the four-cycle read and the hop that does not advance
+       the plan; both texts corrected.
+     - documents only
+   * - H11
+     - A ``PLAN_CTRL`` write whose announcement reaches a partition within
+       four cycles before the hop made that hop's switch wait for the new
+       fetch: up to 46 cycles in the partition, against its share of 17.
+       The LLR fix's RTL does the same.
+     - high
+     - The interface excludes such writes (64 cycles from a hop), the
+       specification states the case, and the fix2 RTL's switch check leaves
+       out a hop within four cycles of an announcement. The open list keeps
+       it, since every variant has it.
+     - ``plan_hold_edge``
+
+Cases that held: a normal write and a release in the cycle of a hop, a loss
+in the last payload symbol (the flag is set before the next switch), a loss
+in the first payload symbol after the replay (the whole payload erased),
+losses in the header alone (no gap), each reset alone in mid-traffic and a
+write in the first cycle after ``rst_core_n``, and scan shift and capture
+through the used spare flip-flops.
