@@ -582,7 +582,7 @@ own-checks:
 	python3 scripts/scan_shift.py $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
 	python3 scripts/scan_shift.py $(BUILD)/$(TOP)$(VARIANT)/6_final.v $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
 	$(MAKE) em
-	$(if $(filter _fix2,$(VARIANT)),$(MAKE) fix2-model-test)
+	$(if $(filter _fix2,$(VARIANT)),$(MAKE) fix2-model-test fix2-rtl-checks)
 
 # flat timing of the top with its partition copies, on both levels' sign-off outputs
 FLAT_CELL_LIBS := $(if $(VARIANT),$(KIT),$(PLATFORM_DIR)/lib)

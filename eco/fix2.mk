@@ -15,9 +15,16 @@ $(FIX2_SRC)/patches.txt: $(BUILD)/fix2/src.stamp FORCE
 .PHONY: fix2-sources fix2-model-test
 fix2-sources: $(FIX2_SRC)/patches.txt
 
-# the patched reference model's own tests
+# the patched reference model's own tests, and the dwell switch and reset checks on the patched
+# RTL with the patched bench
+.PHONY: fix2-rtl-checks
 fix2-model-test: fix2-sources
 	cd $(FIX2_SRC) && python3 -m pytest -q -p no:cacheprovider model/tests
+
+fix2-rtl-checks: fix2-sources
+	printf '%s\n' $(addprefix $(FIX2_SRC)/,$(call packages_first,$(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/carrier/*.sv))) > $(BUILD)/fix2/rtl.f
+	python3 scripts/hop_latency.py -f $(BUILD)/fix2/rtl.f --bench $(FIX2_SRC)/tb/numfor_demod_tb.sv
+	python3 scripts/reset_xcheck.py -f $(BUILD)/fix2/rtl.f
 
 # both patched levels, synthesized exactly as the frozen ones
 define fix2_synth_rules

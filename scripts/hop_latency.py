@@ -7,15 +7,16 @@ import sys
 import simulation
 
 LIMIT = 22
-BENCH = [os.path.join(simulation.ROOT, "tb", "numfor_demod_tb.sv"),
-         os.path.join(simulation.ROOT, "tests", "latency", "hop_latency_tb.sv")]
 
 parser = argparse.ArgumentParser(
     description="Cycles from the synchronized hop event to the last partition's hop_done, over a test case.")
 parser.add_argument("-f", "--files", metavar="LIST", help="file list of the design (default: the RTL)")
 parser.add_argument("--case", default="workload", help="test case in tests/cases")
+parser.add_argument("--bench", default=os.path.join(simulation.ROOT, "tb", "numfor_demod_tb.sv"),
+                    help="top-level testbench (default: tb/numfor_demod_tb.sv)")
 parser.add_argument("--timeout", type=float, default=1800.0, help="seconds")
 options = parser.parse_args()
+BENCH = [os.path.abspath(options.bench), os.path.join(simulation.ROOT, "tests", "latency", "hop_latency_tb.sv")]
 
 work = os.path.join(simulation.BUILD, "latency")
 file_list = os.path.join(work, "files.f")
@@ -23,6 +24,8 @@ log = os.path.join(work, "sim.log")
 try:
     if not os.path.isdir(os.path.join(simulation.ROOT, "tests", "cases", options.case)):
         raise simulation.SetupError(f"no test case {options.case}")
+    if not os.path.isfile(BENCH[0]):
+        raise simulation.SetupError(f"no testbench {options.bench}")
     design = simulation.read_file_list(options.files) + simulation.sram_models() if options.files \
         else simulation.rtl_files()
     simulation.write_file_list(file_list, design + BENCH, defines=["FUNCTIONAL"])
