@@ -75,15 +75,11 @@
    "+test=workload +case=workload",
    "+test=dwell_length",
    "+test=hop_phase",
-   "+test=hop_phase +case=min_dwell",
    "+test=contexts",
-   "+test=collisions",
    "+test=packets",
-   "+test=odd_payload",
    "+test=loss",
    "+test=backpressure +seed=6",
    "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=reset_ref",
    "+test=plan_hold",
    "+test=plan_hold_edge",
    "+test=plan_hold_reset",

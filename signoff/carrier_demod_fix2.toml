@@ -18,6 +18,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The bench holds at most twelve runs. Twelve of the patched bench's sixteen run in the design's
+# list, the four new ones of the hold and gap fix among them; the other four run here, from the
+# same bench.
+[[extra_bench]]
+top = "numfor_demod_tb"
+files = ["build/fix2/src/rtl/common/sram_256x32.sv", "build/fix2/src/rtl/top/bus_stage.sv", "build/fix2/src/rtl/top/cfg_decoder.sv", "build/fix2/src/rtl/top/hop_scheduler.sv", "build/fix2/src/rtl/top/hop_sync.sv", "build/fix2/src/rtl/top/llr_merge.sv", "build/fix2/src/rtl/top/merge_fifo.sv", "build/fix2/src/rtl/top/numfor_demod.sv", "build/fix2/src/rtl/top/ref_server.sv", "build/fix2/src/rtl/top/relay_stage.sv", "build/fix2/src/rtl/top/smp_distribute.sv", "build/fix2/src/rtl/top/smp_ingress.sv", "build/fix2/src/tb/numfor_demod_tb.sv"]
+plusargs = ["+test=hop_phase +case=min_dwell", "+test=odd_payload", "+test=collisions", "+test=reset_ref"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/carrier_demod/func.sdc"]

@@ -32,6 +32,14 @@ top = "numfor_demod_reset_tb"
 files = ["tests/top/numfor_demod_reset_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# The bench holds at most twelve runs. Twelve of the patched bench's sixteen run in the design's
+# list, the four new ones of the hold and gap fix among them; the other four run here, from the
+# same bench.
+[[extra_bench]]
+top = "numfor_demod_tb"
+files = ["build/fix2/src/tb/numfor_demod_tb.sv"]
+plusargs = ["+test=hop_phase +case=min_dwell", "+test=odd_payload", "+test=collisions", "+test=reset_ref"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/numfor_demod/func.sdc"]
