@@ -661,3 +661,23 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Release 1.3, the whole clean run
+   * - 16
+     - ``carrier_demod`` fix2
+     - GDS, sign-off: every check passed but ``record``
+     - +0.058 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 478,399
+     - Hold and gap fix, first layout and sign-off
+   * - 16
+     - ``numfor_demod`` fix2
+     - GDS, sign-off: every check passed but ``design`` (16 bench runs), ``levels`` and ``record``
+     - +0.476 (sign-off)
+     - 0
+     - +0.028 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Hold and gap fix, first layout and sign-off
