@@ -1257,10 +1257,12 @@ tie-low cells and the stitched flip-flops, are in the table.
      - Release 1.2 (run 13)
      - Run 14
      - Release 1.3 (run 15)
+     - Release 1.4 (run 17)
    * - Frozen
      - 45.96%
      - 46.39%
      - 46.33%
+     - 46.84%
      - 46.84%
      - 46.84%
    * - After the kit update
@@ -1269,11 +1271,20 @@ tie-low cells and the stitched flip-flops, are in the table.
      - 51.53%
      - 51.97%
      - 51.98%
+     - 51.98%
    * - After the LLR fix
      -
      - 51.49% (no cell added)
      - 51.53% (no cell added)
      - 51.97% (no cell added)
+     - 51.98% (no cell added)
+     - 51.98% (no cell added)
+   * - After the hold and gap fix
+     -
+     -
+     -
+     -
+     -
      - 51.98% (no cell added)
 
 The figures are sign-off's, from the runs named.
@@ -1463,42 +1474,63 @@ after the flow's repair of the case-held scan nets.
      - Run 14
      - Run 15 (release 1.3)
      - Change, run 13 to run 15
+     - Run 17 (release 1.4)
    * - ``carrier_demod``
      - 15.30
      - 13.77
      - 13.15
      - 13.15
      - -14.1%
+     - 13.15
    * - ``carrier_demod_eco``
      - 17.13
      - 15.41
      - 14.77
      - 14.79
      - -13.7%
+     - 14.79
    * - ``carrier_demod_fix``
      - 17.13
      - 15.41
      - 14.78
      - 14.79
      - -13.7%
+     - 14.79
+   * - ``carrier_demod_fix2``
+     -
+     - 15.41
+     -
+     -
+     -
+     - 14.79
    * - ``numfor_demod``
      - 66.92
      - 60.2
      - 57.37
      - 57.31
      - -14.4%
+     - 57.31
    * - ``numfor_demod_eco``
      - 74.45
      - 67.0
      - 64.09
      - 64.08
      - -13.9%
+     - 64.08
    * - ``numfor_demod_fix``
      - 74.46
      - 67.0
      - 64.10
      - 64.09
      - -13.9%
+     - 64.09
+   * - ``numfor_demod_fix2``
+     -
+     - 67.0
+     -
+     -
+     -
+     - 64.10
 
 .. list-table:: Saving of each change in the frozen partition against its estimate (mW, run 13 to run 14, by unit from the power tables)
    :header-rows: 1
@@ -1748,6 +1780,13 @@ the fixed netlist and the patched netlists name the new bit differently.
 The equivalence checks pair registers by their next-state functions as well
 as by name, so the spare flip-flop is paired with ``u_sequencer.payload_gap`` or
 ``u_hop_scheduler.plan_hold`` by its function; a register that stays
-unpaired, or a point that stays undecided, fails the check.
-``fix_patch.py`` writes the pairs into ``fix_registers.txt`` beside the
-patch for the record.
+unpaired, or a point that stays undecided, fails the check. The fix stage
+writes the pairs into ``7_fix_registers.txt`` in the level's results.
+
+In run 17 (release 1.4) the partition's fix took ``spare_03_sdfrbpq_1`` and
+nine spare gates, with one load moved and 26 nets routed again, and the
+top's fix took ``spare_04_sdfrbpq_1`` and 22 spare gates, with 20 loads
+moved and 53 nets routed again. Sign-off counts no cell added, removed,
+moved or resized at either level. The worst setup slack through a touched
+net is +0.776 ns in the partition and +1.023 ns at the top (Record of runs,
+run 16).
