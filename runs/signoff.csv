@@ -41,6 +41,20 @@ carrier_demod_fix,setup_slack_ns,0.058445
 carrier_demod_fix,synth_cells,24011
 carrier_demod_fix,timed_endpoints,13651
 carrier_demod_fix,wire_length_um,1.48902e+06
+carrier_demod_fix2,bench_carrier_msps,20.25
+carrier_demod_fix2,cell_area_um2,478399
+carrier_demod_fix2,core_area_um2,1.41519e+06
+carrier_demod_fix2,die_area_um2,1.428e+06
+carrier_demod_fix2,excepted_endpoints,10
+carrier_demod_fix2,exceptions,7
+carrier_demod_fix2,hold_slack_ns,0.067349
+carrier_demod_fix2,max_delays_ns,2
+carrier_demod_fix2,period_ns,7.518
+carrier_demod_fix2,power_mw,14.7882
+carrier_demod_fix2,setup_slack_ns,0.058443
+carrier_demod_fix2,synth_cells,24045
+carrier_demod_fix2,timed_endpoints,13653
+carrier_demod_fix2,wire_length_um,1.49096e+06
 numfor_demod,bench_carrier_msps,20.25
 numfor_demod,cell_area_um2,226746
 numfor_demod,core_area_um2,7.90471e+06
@@ -83,3 +97,17 @@ numfor_demod_fix,setup_slack_ns,0.658919
 numfor_demod_fix,synth_cells,4633
 numfor_demod_fix,timed_endpoints,12202
 numfor_demod_fix,wire_length_um,1.46688e+06
+numfor_demod_fix2,bench_carrier_msps,20.25
+numfor_demod_fix2,cell_area_um2,242974
+numfor_demod_fix2,core_area_um2,7.90471e+06
+numfor_demod_fix2,die_area_um2,7.9524e+06
+numfor_demod_fix2,excepted_endpoints,42
+numfor_demod_fix2,exceptions,15
+numfor_demod_fix2,hold_slack_ns,0.028202
+numfor_demod_fix2,max_delays_ns,32
+numfor_demod_fix2,period_ns,7.518
+numfor_demod_fix2,power_mw,64.1049
+numfor_demod_fix2,setup_slack_ns,0.475808
+numfor_demod_fix2,synth_cells,4661
+numfor_demod_fix2,timed_endpoints,12204
+numfor_demod_fix2,wire_length_um,1.48734e+06

@@ -10,40 +10,44 @@ the top, `numfor_demod`.
 
 ![numfor_demod floorplan](doc/images/numfor_demod.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 takes the block's power down at the testbench's sustained
-workload by clock gates on registers that hold their value (specification,
-Power at the workload), and restores the flat timing across the hierarchy.
-RTL freeze 1.3 covers both levels; the spares, the kit update's ECO and the
-metal-only LLR fix of release 1.2 are taken again on the new frozen layouts
-by their scripts. Its figures come from commit e953b3e: run 15 of
-`runs/runs.rst` was `make -j2 signoff RECORD=--record` on a clean checkout
-of it, on a 15-core, 47 GB machine, with sign-off 1.6d. The target exited 0
-after 99 minutes: the six sign-offs ended 87 minutes after the start,
-builds included, and the own checks, every one of which passed, 11 minutes
-later. Release runs ran beside it from minute 37 on, so the time is
-somewhat longer than the target alone would take (`runs/r15_release_1_3.rst`).
+Release 1.4 adds a second metal revision, the hold and gap fix, at both
+levels: `PLAN_CTRL` bit 16 (`HOLD`) holds the hop plan on one entry, and a
+partition erases every payload symbol of a dwell from its first lost symbol
+on (`doc/interface.rst`, `PLAN_CTRL` and LLR port). Each level needs one new
+state bit, which the fix stage takes on a spare flip-flop, with spare gates
+for its logic, on the LLR fix's databases; no cell is added, removed, moved
+or resized. The frozen, ECO and LLR fix configurations of release 1.3 are
+unchanged. The figures come from commit aaca39f: run 17 of `runs/runs.rst`
+was `make -j2 signoff RECORD=--record` on a clean checkout of it, on a
+15-core, 47 GB machine, with sign-off 1.6d. The target exited 0 after 120
+minutes: the eight sign-offs ended 104 minutes after the start, builds
+included, and the own checks, every one of which passed, 16 minutes later.
+Release runs ran beside it from minute 55 on, so the time is somewhat
+longer than the target alone would take. Release 1.3 is commit e953b3e,
+from which it still builds (run 15, 99 minutes for six configurations).
 
-| Configuration | Status (run 15) | Power, workload, typical corner |
+| Configuration | Status (run 17) | Power, workload, typical corner |
 | --- | --- | --- |
-| `carrier_demod` | Signed off: SIGNOFF PASS, 46.84% utilization; SIGNOFF PASS at the release bars | 13.15 mW (target 13.77; 15.30 in release 1.2) |
-| `numfor_demod` | Signed off: SIGNOFF PASS; SIGNOFF PASS at the release bars | 57.31 mW with four partitions (target 60.2; 66.92) |
-| `carrier_demod_eco` | Signed off: SIGNOFF PASS, 51.98% utilization, 3.82% of instances changed beyond the replacements; SIGNOFF PASS at the release bars | 14.79 mW (target 15.41; 17.13) |
-| `numfor_demod_eco` | Signed off: SIGNOFF PASS; SIGNOFF PASS at the release bars | 64.08 mW (target 67.0; 74.45) |
-| `carrier_demod_fix` | Signed off: SIGNOFF PASS, no cell added, removed, moved or resized, 18 nets rerouted; SIGNOFF PASS at the release bars | 14.79 mW (target 15.41; 17.13) |
-| `numfor_demod_fix` | Open: SIGNOFF OPEN, every check passes but the frozen check, which stands on its `tool:` row (below); at the release bars SIGNOFF FAIL on that check alone, since nothing may stay open there | 64.09 mW (target 67.0; 74.46) |
+| `carrier_demod` | Signed off: SIGNOFF PASS, 46.84% utilization; SIGNOFF PASS at the release bars | 13.15 mW (target 13.77) |
+| `numfor_demod` | Signed off: SIGNOFF PASS; SIGNOFF PASS at the release bars | 57.31 mW with four partitions (target 60.2) |
+| `carrier_demod_eco` | Signed off: SIGNOFF PASS, 51.98% utilization, 3.82% of instances changed beyond the replacements; SIGNOFF PASS at the release bars | 14.79 mW (target 15.41) |
+| `numfor_demod_eco` | Signed off: SIGNOFF PASS; SIGNOFF PASS at the release bars | 64.08 mW (target 67.0) |
+| `carrier_demod_fix` | Signed off: SIGNOFF PASS, no cell added, removed, moved or resized, 18 nets rerouted; SIGNOFF PASS at the release bars | 14.79 mW (target 15.41) |
+| `numfor_demod_fix` | Open: SIGNOFF OPEN, every check passes but the frozen check, which stands on its `tool:` row (below); at the release bars SIGNOFF FAIL on that check alone | 64.09 mW (target 67.0) |
+| `carrier_demod_fix2` | Signed off: SIGNOFF PASS, 51.98% utilization, no cell added, removed, moved or resized, 26 nets rerouted; SIGNOFF PASS at the release bars | 14.79 mW (target 15.41) |
+| `numfor_demod_fix2` | Signed off: SIGNOFF PASS, no cell added, removed, moved or resized, 53 nets rerouted; SIGNOFF PASS at the release bars | 64.10 mW (target 67.0) |
 
-`make handoff` wrote the 78 views of the three variants, and `make
-clock-report` the clock figures below, from run 15's databases. Release 1.2
-is commit 0ad4a5f, from which it still builds; its run 13 took 89 minutes
-with `make -j2 signoff`. Release 1.1 is commit aacae44.
+`make handoff` wrote the views of the four variants from run 17's
+databases. Release 1.2 is commit 0ad4a5f and release 1.1 commit aacae44.
 
 ## Targets and results
 
-Sign-off figures are the command's whole runs of run 15 (release 1.3). The
-last column names the check or the project's own script, run by `make
-signoff` on run 15's databases.
+Sign-off figures are the command's whole runs of run 17 (release 1.4), which
+equal run 15's for the six configurations of release 1.3. The last column
+names the check or the project's own script, run by `make signoff` on run
+17's databases.
 
 | Target (the specification's) | Partition | Top | Partition after ECO | Top after ECO | Source |
 | --- | --- | --- | --- | --- | --- |
@@ -73,12 +77,28 @@ signoff` on run 15's databases.
 | Mutants caught, 26 of 30 and 14 of 20 in control logic | 30 of 30, 16 of 20 | 27 of 30, 18 of 20 | as frozen | 27 of 30, 18 of 20 | sign-off mutants |
 | Changed control modules equal to release 1.2, register by register | 6 modules proved | 6 modules proved (8 parameter sets) | | | `tests/gating/gating_proof.py` |
 
+The fix2 variant (hold and gap fix) against the same targets, run 17:
+
+| Target (the specification's) | Partition, fix2 | Top, fix2 | Source |
+| --- | --- | --- | --- |
+| Setup at slow / hold at fast | +0.058 / +0.067 ns | +0.476 / +0.028 ns | sign-off slack |
+| Power on the workload, at most 15.41 / 67.0 mW | 14.79 mW | 64.10 mW | sign-off power, goals |
+| Metal-only: cells added, removed, resized, moved; base layers, clock tree, pins, outline kept | 0, 0, 0, 0; kept | 0, 0, 0, 0; kept | sign-off frozen (start: the LLR fix's layout) |
+| Utilization unchanged from the fix | 51.98% | | sign-off goals |
+| Fixed netlist equal to the patched synthesis and RTL, the spare flip-flop paired with the new register | proved | proved | sign-off equiv, rtl |
+| Full scan, every spare on a chain, the used one included | 2 chains, 14 spare flip-flops | 10 chains, 71 spare flip-flops | `scripts/scan_shift.py` |
+| Flat timing, setup and hold | | +0.059 / +0.028 ns; through the copies' ports +0.922 / +0.110 ns | `scripts/flat_timing.py` |
+| Dwell switch at most 22 cycles, patched RTL and bench | | 14 cycles | `scripts/hop_latency.py` |
+| IR drop, EM, electrical, DRC, LVS, mutants, coverage | met | met | sign-off, `scripts/check_em.py` |
+| No banned cell | none | none | `scripts/banned_cells.py` |
+
 ## Clock trees
 
 The project's own figures from run 15 (release 1.3; `make clock-report`, on
 the parasitics that sign-off extracts), in ns from the clock pin, frozen
-variant; the ECO's are given in `doc/integration.rst`, and the fix variant's
-equal the ECO's.
+variant; the ECO's are given in `doc/integration.rst`, and the fix and fix2
+variants keep the ECO's trees (sign-off's frozen check). Run 17 rebuilt the
+same layouts.
 
 | Level and sinks | Slow | Typical | Fast |
 | --- | --- | --- | --- |
@@ -99,35 +119,36 @@ split it into more branches, and the four partition clock pins spread by
 
 ## What is closed and what is open
 
-Closed in release 1.3: the power targets are met at all six
-configurations, 13.7 to 14.4% below release 1.2 (13.15 mW for the frozen
-partition, 14.79 mW after the kit update, 57.31 and 64.08 mW for the tops);
-five configurations are signed off and the sixth is open on a `tool:` row
-alone; a whole clean `make -j2 signoff` exits 0 (run 15); the recovery plan
-and its review are in the specification and `doc/design_review.rst`, and
-every changed control module is proved equal to release 1.2 register by
-register; the flat timing runs again at all three variants (the crash was
-the script's own check on the spare gates' unconnected outputs,
-`runs/r14_power_recovery.rst`); the top's mutant bar is met by the new draw;
-the LLR fix and the spares were taken again by their scripts.
-
-Run 14's two misses are closed in run 15 (`runs/r15_release_1_3.rst`). The
-tops' slew misses were a scan-enable net that the tree builder stretched to
-1.7 mm when it moved a clock gate, and that no later repair saw, because the
-flow's timer gives nets under case analysis no wire and no slew; the flow now
-repairs such nets with the case analysis lifted. The partition ECO's change
-count is 3.82% with the recovery share of 3.5%.
+Closed in release 1.4: the hold and gap fix is specified by variant
+(`doc/spec.rst`, Hold and gap fix; `doc/interface.rst`), reviewed before its
+patches (`doc/design_review.rst`, H1 to H11), tested by four new bench runs
+in the patched bench, and taken metal-only at both levels on spare
+flip-flops and gates by script; both fix2 configurations are signed off and
+pass at the release bars, and the other six keep release 1.3's verdicts. The
+fix stage now takes new state bits (`runs/r16_hold_gap_fix.rst`).
 
 Open:
 
 - The top's fix configuration: the sign-off command's frozen check stops
   with "frozen.start is the final layout itself" on the unchanged top layout,
-  again with 1.6d in run 15, and the same with a copy of the start DEF under
-  another name, so the command compares content. It stands open as a
+  again with 1.6d in runs 15, 16 and 17, and the same with a copy of the
+  start DEF under another name, so the command compares content. The fix2
+  top, whose layout does change, passes the same check. It stands open as a
   `tool:` row, `scripts/top_fix_frozen.py` (in `make eco-checks`) stands in
   and passes, and the configuration's release run fails on that check alone.
-- The fix stage takes spare gates only; a fix that needs a new state bit
-  would rewire a spare flip-flop's D and Q, which it does not yet do.
+- A `PLAN_CTRL` write whose announcement reaches a partition within four
+  cycles before a hop makes that hop's switch wait for the new fetch: up to
+  46 cycles in the partition against its share of 17, in every variant. The
+  patched bench found it (`+test=plan_hold_edge`); the interface now keeps
+  such writes 64 cycles from a hop, and only the fix2 RTL's switch check
+  leaves that hop out (`doc/design_review.rst`, H11).
+- The fix2 configurations run twelve of the patched bench's sixteen runs in
+  the design's list (the four new ones and eight older ones); the other four
+  run in an extra bench, which mutants and coverage use (each must pass
+  there with no mutant), but the release bars do not.
+- The top's fix2 patch takes 22 spare gates, some of them up to 1,177 um
+  from their pins, since a cluster holds one `or2` and two inverters; every
+  touched path keeps at least +1.0 ns.
 - The kit's density rules were not run at either level (the sign-off
   command notes that density was not checked), and the GDS holds no metal or
   Activ fill shapes: density fill is left to the chip (`doc/integration.rst`).
@@ -190,14 +211,15 @@ as installed in `$PDK_ROOT`, with the flow platform in `$FLOW_HOME`.
 | `make ci` | Model and kit-check tests; `signoff run --only lock,design,bench,mutants,coverage` at both levels; the partition through placement with its equivalence check; the top placed on the placed partition's views; `signoff run --early` at both levels; the updated kit; the floorplan, scan, reset, clock-gating and dwell-switch checks; the context bench, the survivor proof and the gating proof |
 | `make gds views top-views` | Both levels from synthesis to GDS, with their Liberty views and abstracts |
 | `make kit eco` | The late kit update, built from the installed kit, and the ECO of both frozen levels |
-| `make -j2 signoff` | Everything from a clean checkout to GDS, ECOs and the fix included, whole sign-off of the six configurations in three chains, two at a time, then the project's own checks and the verdicts; a failing configuration or check does not stop the rest, and fails the target at the end (`RECORD=--record` writes the figures into `runs/signoff.csv`); 89 minutes to the end of sign-off for release 1.2 (run 13) on a 15-core, 47 GB machine, and 87 minutes for release 1.3 (run 15; 99 minutes with the own checks, with release runs beside it) |
-| `make handoff` | The hand-off views of both levels, frozen, ECO and fix, into `build/handoff/` |
+| `make -j2 signoff` | Everything from a clean checkout to GDS, ECOs and the fix included, whole sign-off of the eight configurations in four chains, two at a time, then the project's own checks and the verdicts; a failing configuration or check does not stop the rest, and fails the target at the end (`RECORD=--record` writes the figures into `runs/signoff.csv`); 89 minutes to the end of sign-off for release 1.2 (run 13) on a 15-core, 47 GB machine, 87 minutes for release 1.3 (run 15; 99 minutes with the own checks, with release runs beside it), and 104 minutes for release 1.4 (run 17; 120 with the own checks) |
+| `make handoff` | The hand-off views of both levels, frozen, ECO, fix and fix2, into `build/handoff/` |
 | `make context-bench` | The context controller's own bench (commits across a prefetch), also in CI |
 | `make gating-proof` | Proves each control module changed since release 1.2 equal to its release 1.2 version, register by register (`tests/gating/`); also in CI |
-| `make flat-timing` | Times the top with its four partition copies flat, in both modes at the slow and fast corners (`VARIANT=_eco` or `_fix` for the others) |
+| `make flat-timing` | Times the top with its four partition copies flat, in both modes at the slow and fast corners (`VARIANT=_eco`, `_fix` or `_fix2` for the others) |
 | `python3 scripts/power_breakdown.py FOLDER...` | Power tables by class and unit from sign-off run folders (the specification's power tables) |
 | `make survivor-proof` | Proves the five survivors of the top's mutant draw equal to the RTL where their outputs are read, where the sign-off command's proof stops undecided; also in CI |
 | `make fix` | The metal-only LLR fix on spares of the ECO databases (patches in `eco/`) |
+| `make fix2` | The hold and gap fix on spare flip-flops and gates of the LLR fix's databases (patches in `eco/plan_hold_gap`) |
 | `make clock-report`, `make eco-bound`, `make unit-size`, `make worst-paths`, `make pin-table`, `make pictures` | The figures and tables of the documents |
 | `make cases` | Regenerates `tests/cases/` from the model |
 
