@@ -4,10 +4,12 @@ Integration notes
 Numfor-DEMOD is delivered as one hardened block, ``numfor_demod``, that
 contains four placed copies of the hardened partition ``carrier_demod``. The
 chip sees only the top's ports (Numfor-DEMOD interface, Top-level ports).
-Release 1.3's figures come from run 15 of the run records, the databases
-of ``make -j2 signoff`` on a clean checkout of commit e953b3e, and ``make
-handoff`` (78 views) and ``make clock-report`` on them, unless another run is
-named: power, supply current, IR drop, clocks, variants and open items. The
+Release 1.4's figures come from run 17 of the run records, the databases
+of ``make -j2 signoff`` on a clean checkout of commit aaca39f, and ``make
+handoff`` (104 views) and ``make clock-report`` on them. Run 17 rebuilt the
+six configurations of release 1.3 (commit e953b3e, run 15) with the same
+layouts and figures, so the power, supply current, IR drop and clock tables
+below name run 15 and hold for run 17 as well. The
 spare clusters, the port timing and the pin tables are release 1.2's (run 13
 at commit 0ad4a5f) where they say so; release 1.3 changed neither the
 floorplan nor the ports.
@@ -143,10 +145,11 @@ configuration against the previous revision's layout as its frozen start.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels, frozen, after the ECO and
-after the LLR fix, into ``build/handoff/<variant>/<level>/``, where the
-variant is ``frozen``, ``eco`` or ``fix`` and the level is ``carrier_demod``
-or ``numfor_demod``. Every file is
+``make handoff`` writes the views of both levels, frozen, after the ECO,
+after the LLR fix and after the hold and gap fix, into
+``build/handoff/<variant>/<level>/``, where the variant is ``frozen``,
+``eco``, ``fix`` or ``fix2`` and the level is ``carrier_demod`` or
+``numfor_demod``. Every file is
 named after its level. GDS, DEF, LEF and Liberty are copies of what the flow
 and the ECO wrote. The netlists, the parasitics and the constraints are
 written from the level's final layout by ``flow/lib/handoff.tcl``. The target
@@ -512,8 +515,15 @@ What is open
   which takes the unchanged top layout as a configuration error, also when
   given a copy of the start layout (it compares content);
   ``scripts/top_fix_frozen.py`` stands in and passes. Its release run fails
-  on that check alone; the other five configurations passed their release
-  runs on run 15's databases.
+  on that check alone; the other seven configurations passed their release
+  runs on run 17's databases.
+* A ``PLAN_CTRL`` write whose announcement reaches a partition within four
+  cycles before a hop delays that hop's switch to up to 46 cycles in the
+  partition, in every variant. Keep ``PLAN_CTRL`` writes 64 cycles from a
+  hop (Numfor-DEMOD interface, Requests that meet).
+* The fix2 configurations run four of the patched bench's older runs in an
+  extra bench, which the release bars do not count, since the sign-off
+  command takes twelve runs at most.
 * Density was not checked at either level.
 * The hand-off constraints lose the comments and the reasons for
   exceptions, which stay in ``constraints/``, and their port budgets name

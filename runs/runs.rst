@@ -681,3 +681,83 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Hold and gap fix, first layout and sign-off
+   * - 17
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.620 (sign-off)
+     - 0
+     - +0.066 (sign-off, fast)
+     - 0
+     - 0
+     - 405,713
+     - Release 1.4, the whole clean run
+   * - 17
+     - ``numfor_demod``
+     - GDS, SIGNOFF PASS
+     - +1.101 (sign-off)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.4, the whole clean run
+   * - 17
+     - ``carrier_demod`` eco
+     - GDS, SIGNOFF PASS
+     - +0.058 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 478,399
+     - Release 1.4, the whole clean run
+   * - 17
+     - ``numfor_demod`` eco
+     - GDS, SIGNOFF PASS
+     - +0.659 (sign-off)
+     - 0
+     - +0.029 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.4, the whole clean run
+   * - 17
+     - ``carrier_demod`` fix
+     - GDS, SIGNOFF PASS
+     - +0.058 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 478,399
+     - Release 1.4, the whole clean run
+   * - 17
+     - ``numfor_demod`` fix
+     - GDS, SIGNOFF OPEN (frozen, a tool: row)
+     - +0.659 (sign-off)
+     - 0
+     - +0.029 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.4, the whole clean run
+   * - 17
+     - ``carrier_demod`` fix2
+     - GDS, SIGNOFF PASS
+     - +0.058 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 478,399
+     - Release 1.4, the whole clean run
+   * - 17
+     - ``numfor_demod`` fix2
+     - GDS, SIGNOFF PASS
+     - +0.476 (sign-off)
+     - 0
+     - +0.028 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.4, the whole clean run
