@@ -554,9 +554,11 @@ patched bench.
      - high
      - The interface excludes such writes (64 cycles from a hop), the
        specification states the case, and the fix2 RTL's switch check leaves
-       out a hop within four cycles of an announcement. The open list keeps
-       it, since every variant has it.
-     - ``plan_hold_edge``
+       out a hop within four cycles of an announcement. The late
+       announcement fix (fix3) removes the fault: the scheduler sends one
+       announcement a dwell, a later write's load waits for the next hop,
+       and the fix3 RTL's check covers every hop (Late announcement fix).
+     - ``plan_hold_edge`` (fix2); ``late_announce`` (fix3)
 
 Cases that held: a normal write and a release in the cycle of a hop, a loss
 in the last payload symbol (the flag is set before the next switch), a loss
@@ -564,3 +566,142 @@ in the first payload symbol after the replay (the whole payload erased),
 losses in the header alone (no gap), each reset alone in mid-traffic and a
 write in the first cycle after ``rst_core_n``, and scan shift and capture
 through the used spare flip-flops.
+
+Late announcement fix review
+----------------------------
+
+The specification and interface text of the late announcement fix were
+reviewed before the patches by a reader given only the requirements, the
+specification and the interface manual, who worked the cases of a write at
+each offset around a hop, ``HOLD``, waiting hops, a plan of length one,
+each reset alone, reference SRAM writes, scan and plan SRAM writes through
+the text. The design changed after the review: the four-cycle window and
+its counter gave way to one announcement a dwell (L1, L14), so rows refer
+to the text as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A hop that met a read in flight left the window open for the whole
+       dwell, so a write in the middle of it replaced the prepared dwell.
+     - high
+     - The scheduler now sends one announcement a dwell; a load in flight
+       at a hop leaves after it as that hop's announcement and closes the
+       dwell to later ones.
+     - ``late_announce``; model ``test_write_either_side_of_a_hop``
+   * - L2
+     - With a hop waiting, two loads after it (the hop's own and a
+       write's) could be read as two queued dwells.
+     - high
+     - One announcement a dwell, and the text says that loads between two
+       hops announce one dwell, the last winning, in every variant.
+     - ``plan_hold`` (three hops waiting); ``late_announce``
+   * - L3
+     - A hop that comes before its dwell's announcement (the read delayed
+       by plan SRAM writes) leaves the partitions waiting.
+     - medium
+     - Not fixed: the fix in the partition needed more than a patch's 32
+       gates. The interface keeps plan SRAM packets out of the 16 cycles
+       after a strobe's sampling edge, in every variant; the open list
+       keeps it.
+     - probe of run 18 only
+   * - L4
+     - A switch that ends late behind waiting hops, or a late first hop,
+       delays the fetch for the next hop, which the check then covers.
+     - medium
+     - The check leaves out a hop within 34 cycles of the end of the last
+       switch, and the start-up rule covers the first hop; the text lists
+       every case that the bound leaves out and why.
+     - ``plan_hold``, ``dwell_length`` (waiting hops); the switch check
+   * - L5
+     - The window's edge differed between the two documents and was not
+       given at the port.
+     - medium
+     - The window is now the hop's own cycle only; the interface gives the
+       port's three-cycle latency and the band in which the order is free.
+     - ``late_announce`` (a write passes each hop one offset after a
+       release)
+   * - L6
+     - "Starts a plan read" was not defined, nor whether two reads overlap.
+     - medium
+     - The rule is on the loads, which the text defines cycle by cycle;
+       the read runs as before.
+     - ``late_announce``
+   * - L7
+     - Reference SRAM writes delay the fetch, and the 64-cycle rule counted
+       from the ``PLAN_CTRL`` write.
+     - medium
+     - New interface row on reference SRAM writes while a partition
+       fetches; the 64 cycles count from the announcement.
+     - not tested (listed)
+   * - L8
+     - A second load while a reference request is open adds a round trip
+       to the fetch.
+     - low
+     - With one announcement a dwell the case no longer arises after the
+       first hop.
+     - ``late_announce``
+   * - L9
+     - Sentences that fix3 contradicts: "a ``hop_load`` announces the dwell
+       that starts at the next ``hop_event``", Hop path's exclusion and 46
+       cycles, and which partition is farthest.
+     - low
+     - Each qualified by variant; 50 cycles from run 18; ``u_carrier0`` is
+       behind the most bus stages.
+     - documents only
+   * - L10
+     - The table's ``P`` did not fit its last row.
+     - medium
+     - ``P``, ``Q``, ``R`` and ``N`` defined once, by dwell.
+     - model ``test_write_mid_dwell_waits_for_next_hop``
+   * - L11
+     - Variant lists (absent symbol, gap erasure, resets, release in a
+       hop's cycle) did not name fix3.
+     - low
+     - Extended to fix3.
+     - documents only
+   * - L12
+     - The requirements' bound has no stated exceptions.
+     - low
+     - The specification lists the cases that the bound and the check
+       leave out, each with its reason.
+     - the switch check
+   * - L13
+     - Approximate figures (about 42, about 13).
+     - low
+     - The fetch time is derived (ten cycles a reference word, 43 at
+       most) and the 13-cycle read budget from it.
+     - ``late_announce`` (worst switch 10 cycles, run 18)
+   * - L14
+     - Scan could load counter values that the text did not define, and
+       the top's spares are far from the scheduler.
+     - low
+     - No counter remains; the spares taken and their distances are in the
+       run record.
+     - scan shift check
+   * - L15
+     - Resets cutting a write-back or a switch, and ``hop_done`` for a cut
+       switch, are not described.
+     - low
+     - No change: the behaviour predates the fix and is the same in every
+       variant.
+     - ``reset_core``
+   * - L16
+     - When ``hop_done`` pulses if the next context equals the live one.
+     - low
+     - No change: it predates the fix (Context memory gives it).
+     - ``contexts``
+
+Cases that held: a write in the middle of a dwell at either partition, a
+second write while a load waits, ``HOLD`` set by a waiting write, releases
+with and without a waiting load, a plan SRAM write to the entry before its
+read, a plan of length one, a core reset clearing the new registers and the
+waiting load, ``rst_ref_n`` alone, and scan through the used spare
+flip-flops.

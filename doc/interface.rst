@@ -227,8 +227,9 @@ Address map
    * - 15:8
      - Restart entry
    * - 16
-     - ``HOLD`` in the hold and gap fix (``numfor_demod_fix2``), reserved
-       and written 0 in the other variants
+     - ``HOLD`` in the hold and gap fix and the late announcement fix
+       (``numfor_demod_fix2``, ``numfor_demod_fix3``), reserved and
+       written 0 in the other variants
    * - 31:17
      - Reserved, written 0
 
@@ -241,11 +242,31 @@ power-up, when the plan SRAM holds no valid entry, write the plan and then
 ``PLAN_CTRL`` before the first hop, so that the first dwell is announced
 again from the written plan.
 
+In the late announcement fix (``numfor_demod_fix3``) a write other than a
+release takes effect one hop later, so that no write ever replaces a dwell
+that the partitions have prepared for the next hop. The dwell that starts at
+the first hop after the write keeps the entry announced before the write,
+and the restart entry starts at the second hop after the write; later
+dwells follow it in order. Two exceptions. A write that the scheduler takes
+in the cycle of a hop's synchronized event starts at the first hop after
+that hop. The scheduler takes a ``PLAN_CTRL`` beat three cycles after the
+sample port samples it, and the synchronized event follows the ``clk_ref``
+sampling edge by two to four cycles, so a beat sampled from 1 cycle before
+to 1 cycle after that edge may fall in the hop's cycle. And before the first
+hop after a core reset every write is announced at once, so the start-up
+procedure above still gives the first dwell the restart entry. For the
+first hop's switch to meet the bound, its strobe's sampling edge comes at
+least 64 ``clk_core`` cycles after the last write and after the core leaves
+reset (start-up rule). No other rule keeps ``PLAN_CTRL`` writes away from
+hops in this variant. The plan entry of a write is read at the write, so
+write the plan SRAM before ``PLAN_CTRL``. The specification gives the cycle-by-cycle outcome (Late announcement fix).
+
 The entry after entry ``P`` is ``P + 1`` while ``P`` is below the last
 entry (length minus one), and entry 0 from the last entry or from any entry
 above it, for example after a restart entry beyond a shortened plan.
 
-In the hold and gap fix, ``HOLD`` (reset 0, cleared by a core reset) stops
+In the hold and gap fix and the late announcement fix, ``HOLD`` (reset 0,
+cleared by a core reset) stops
 the plan on one entry. While it is 1, every hop announces again the entry
 that was announced last, read again from the plan SRAM. A write with
 ``HOLD`` at 1, or at 0 while ``HOLD`` is 0, sets the length and announces
@@ -255,6 +276,10 @@ hold: it sets the length, ignores the restart entry, and leaves the dwell
 already announced as it is, and the next hop announces the entry after the
 held one. A hop in the cycle of a write sees ``HOLD`` as it was before the
 write. The specification gives the scheduler's steps (Hold and gap fix).
+In the late announcement fix a write that sets ``HOLD`` is announced one
+hop later like any other write, and a release keeps the entry already
+announced or, if a write's announcement is still waiting for its hop, that
+write's entry.
 
 ``PLAN_CTRL`` cannot be read, so software keeps its own copy of ``HOLD`` and
 clears it after ``rst_core_n``. While ``HOLD`` is 1, a write with bit 16 at 0
@@ -262,10 +287,14 @@ is always a release. To restart at a chosen entry while holding, write the
 entry with bit 16 at 1, and release with a second write. A ``PLAN_CTRL``
 beat sampled at the sample port within 8 ``clk_core`` cycles of the
 ``clk_ref`` edge that samples a strobe's rise may be taken before or after
-that hop (the order is free). A write that announces a dwell again just
-before its hop also makes that hop's switch wait for the new fetch
-(Requests that meet). Write ``PLAN_CTRL`` at least 64 ``clk_core`` cycles
-away from a hop, for example in the middle of a dwell.
+that hop (the order is free); in the late announcement fix it decides
+whether the write takes effect at the first or the second hop after it
+(above). In the frozen, kit-update, LLR fix
+and hold and gap fix variants a write that announces a dwell again less than about
+42 cycles before its hop makes that hop's switch wait for the new fetch
+(Requests that meet); in those variants write ``PLAN_CTRL`` at least 64
+``clk_core`` cycles away from a hop, for example in the middle of a dwell.
+The late announcement fix has no such rule.
 
 Plan entry (one 32-bit word per dwell), for each carrier c:
 
@@ -396,15 +425,17 @@ absent, and its four fields hold a value that depends on the variant.
      - Each field
    * - Frozen and kit-update ECO (``carrier_demod``, ``carrier_demod_eco``)
      - 10000 (-16), which no LLR takes
-   * - LLR fix, and hold and gap fix (``carrier_demod_fix``,
-       ``carrier_demod_fix2``)
+   * - LLR fix, hold and gap fix and late announcement fix
+       (``carrier_demod_fix``, ``carrier_demod_fix2``,
+       ``carrier_demod_fix3``)
      - 00000, as in an erasure
 
 The FEC decoder clamps every field to -15 to +15 before it reads ``llr_tag``,
 so it would take 10000 as a confident value. The fix variants send zeros for
 this reason.
 
-In the hold and gap fix (``carrier_demod_fix2``), every payload symbol from
+In the hold and gap fix and the late announcement fix (``carrier_demod_fix2``,
+``carrier_demod_fix3``), every payload symbol from
 the first one lost to a full buffer to the end of its dwell is an erasure
 with every LLR 0, although only the lost ones were missing. The header
 passes are unchanged, each dwell starts without the gap, and the context
@@ -582,7 +613,9 @@ The partition holds ``ref_req`` and ``ref_addr`` until it sees ``ref_valid``,
 has one request open at a time, and drops ``ref_req`` for at least one cycle
 between requests. ``hop_load`` and ``hop_event`` are one-cycle pulses and
 never arrive in the same cycle. A ``hop_load`` announces the dwell that starts
-at the next ``hop_event``. ``hop_done`` is a one-cycle pulse for every
+at the next ``hop_event``, or, while a hop waits for its switch, the dwell
+after the waiting hop; several loads between two hops announce one dwell,
+and the last wins. ``hop_done`` is a one-cycle pulse for every
 ``hop_event``.
 
 Requests that meet
@@ -602,9 +635,11 @@ Requests that meet
        Reference words are fetched for every announced dwell, also when its
        context is the live one, so a write applies to every dwell announced
        after the write. A dwell announced again by ``PLAN_CTRL`` fetches its
-       words within 64 cycles of that write; a reference SRAM write in those
+       words within 64 cycles of its announcement, which is the write in
+       every variant but the late announcement fix, and there the write or
+       the next hop after it (Address map); a reference SRAM write in those
        64 cycles may or may not reach it, so write the reference SRAM before
-       ``PLAN_CTRL`` or at least 64 cycles after it.
+       ``PLAN_CTRL`` or at least 64 cycles after the announcement.
    * - Two or more partitions requesting reference words
      - Served round-robin. The order is free. Each request is served within
        8 cycles while no configuration write to the reference SRAM is
@@ -631,22 +666,51 @@ Requests that meet
      - The packet continues. Its writes apply as above, so a packet that
        spans a dwell start may be taken partly by each dwell.
    * - ``PLAN_CTRL`` write, other than a release of ``HOLD``, while a hop is
-       being processed
+       being processed or shortly before it (frozen, kit-update, LLR fix
+       and hold and gap fix variants)
      - The write applies to the next announcement. If the next dwell was
        already announced, it is announced again with the restart entry, and
        the partition prefetches it again into its idle bank. If that
-       announcement reaches a partition within four cycles before the hop
-       that starts the dwell, the partition's switch waits for the new
-       fetch and exceeds the dwell switch bound (up to 46 cycles in the
-       partition, in every variant). Software keeps such writes at least 64
-       cycles away from a hop.
+       announcement reaches a partition less than about 42 cycles before
+       the hop that starts the dwell, the partition's switch waits for the
+       new fetch and exceeds the dwell switch bound (50 cycles in the
+       partition measured, Record of runs, run 18). Software keeps such
+       writes at least 64 cycles away from a hop.
+   * - ``PLAN_CTRL`` write, other than a release of ``HOLD``, at any time
+       after the first hop since a core reset (late announcement fix)
+     - Announced right after the next hop, which then does not advance the
+       plan, or with that hop's own announcement when the scheduler takes
+       it in the hop's cycle. The scheduler sends one announcement a dwell,
+       so a hop never finds its prepared dwell replaced less than 42 cycles
+       before it, and every switch after the first meets the bound. No time
+       rule applies.
+   * - Plan SRAM writes right after a hop (every variant)
+     - Configuration writes take the plan SRAM's port first, so each word
+       written in the cycles after a hop delays that hop's announcement by
+       a cycle. The next switch stays within the bound while the
+       announcement's read starts within 13 cycles of the hop. An
+       announcement delayed past the next hop leaves every partition
+       waiting until a core reset, in every variant (found by a probe,
+       Record of runs, run 18). Keep plan SRAM packets out of the 16
+       ``clk_core`` cycles after a strobe's sampling edge, or write the
+       plan while hops stop.
+   * - Reference SRAM writes while a partition fetches (every variant)
+     - Writes take the reference SRAM's port first, so each word written
+       while a dwell's reference words are fetched delays the fetch by up
+       to a cycle. The switch bound assumes no reference SRAM write in the
+       50 ``clk_core`` cycles after the hop after which the dwell is
+       announced, or after the write that announces it at once; write the
+       reference SRAM outside those cycles, for example before
+       ``PLAN_CTRL``.
    * - ``PLAN_CTRL`` write that releases ``HOLD`` in the cycle of a hop or
-       while a hop is being processed (hold and gap fix)
+       while a hop is being processed (hold and gap fix, late
+       announcement fix)
      - The held entry stays announced for the dwell after that hop, since a
        hop in the write's cycle sees ``HOLD`` from before the write and a
        release sends no announcement. The next hop announces the entry after
        the held one.
-   * - A loss in a payload and the symbols after it (hold and gap fix)
+   * - A loss in a payload and the symbols after it (hold and gap fix,
+       late announcement fix)
      - The lost symbol and every later payload symbol of the dwell are
        erasures, whatever the buffer holds for them.
 
@@ -683,9 +747,10 @@ both clocks must run during reset. At power-up, hold both resets until
        third rising edge of ``clk_ref`` after the pin falls to the third
        after it rises. A strobe sampled while they are in reset, or high on
        the first edge after, gives no hop. Core logic continues;
-       a lost hop is recovered by a ``PLAN_CTRL`` write.
+       a lost hop is recovered by a ``PLAN_CTRL`` write (in the late
+       announcement fix that write takes effect one hop later, as any
+       other).
 
-A reset of one domain alone never gives a spurious hop. In the hold and gap
-fix, ``rst_core_n`` also clears ``HOLD`` and every partition's gap flag, so
+A reset of one domain alone never gives a spurious hop. In the hold and gap fix and the late announcement fix, ``rst_core_n`` also clears ``HOLD`` and every partition's gap flag, so
 the plan restarts at entry 0 without the hold; ``rst_ref_n`` alone changes
 neither.

@@ -463,15 +463,15 @@ first full pass).
 
 The bound holds for a hop at which the old dwell's symbols are finished,
 which the guard gap ensures for a source that keeps the interface rules, and
-whose dwell was announced in time. An announcement that reaches the
-partition within four cycles before the hop (a ``PLAN_CTRL`` write just
-before a hop, which the interface excludes) is still in the partition's
-input stages and has not yet withdrawn the ready banks. The switch then
-waits for the new fetch, and took up to 46 cycles in the partition in the
-hold and gap fix's bench (``+test=plan_hold_edge``), in every variant. An
-assertion in the RTL checks the bound on every hop that it covers; in the
-hold and gap fix it also leaves out a hop that comes within four cycles of
-an announcement.
+whose dwell was announced in time. In the frozen, kit-update, LLR fix and
+hold and gap fix variants a ``PLAN_CTRL`` write that announces a dwell again
+less than 43 cycles before its hop reaches a partition (which their
+interface rule excludes) withdraws the ready banks, and the switch waits for
+the new fetch, 50 cycles in the partition at the worst measured (Record of
+runs, run 18). Their assertion leaves out a hop whose banks are not ready,
+and in the hold and gap fix also a hop within four cycles of an
+announcement. The late announcement fix removes the fault and checks every
+hop (Late announcement fix).
 
 LLR flow control
 ~~~~~~~~~~~~~~~~
@@ -1790,3 +1790,269 @@ moved and 53 nets routed again. Sign-off counts no cell added, removed,
 moved or resized at either level. The worst setup slack through a touched
 net is +0.776 ns in the partition and +1.023 ns at the top (Record of runs,
 run 16).
+
+Late announcement fix
+---------------------
+
+The third metal revision, the configurations ``carrier_demod_fix3`` and
+``numfor_demod_fix3`` (variant fix3), is built on the hold and gap fix's
+databases. It bounds the dwell switch whatever the time of a ``PLAN_CTRL``
+write. The frozen, kit-update, LLR fix and hold and gap fix variants keep
+their behaviour, which the integration notes list as errata.
+
+The fault
+~~~~~~~~~
+
+In every earlier variant a ``PLAN_CTRL`` write announces its restart entry
+at once. The announcement withdraws the dwell that the partitions have
+prepared for the next hop: its tap bank and reference bank are the only
+idle banks, so the new context and reference words are fetched into them
+again. The tap bank takes seven cycles after the announcement is taken.
+Each reference word takes ten: the request is registered at the partition,
+passes two bus stages to the reference server, which serves it within 8
+cycles, and the word returns through the same stages. With the first
+request one cycle after the announcement and one cycle to mark the bank
+valid, the four words take at most 43 cycles. A hop that comes in those
+cycles waits for the fetch.
+
+The cycles below are from the hold and gap fix's RTL and bench, run
+``+test=plan_hold_edge`` with the switch check put on every hop (Record of
+runs, run 18), at ``u_carrier0``, one of the two partitions behind the most
+bus stages. Cycle ``c`` is the one in which the scheduler takes the
+``PLAN_CTRL`` write (a release sweep's write, one cycle before the strobe's
+sampling edge).
+
+.. list-table:: A late announcement in the hold and gap fix
+   :header-rows: 1
+
+   * - Cycle
+     - Where the announcement and the hop are
+   * - ``c``
+     - The scheduler takes the write; the bank of the announced entry
+       (context 2) is ready in every partition (``switch_ready`` is 1).
+   * - ``c + 1`` to ``c + 3``
+     - Plan read pending, issued and active.
+   * - ``c + 4``
+     - ``hop_load`` leaves the scheduler in the cycle of the synchronized
+       hop event. The load has left, so the hop advances the plan.
+   * - ``c + 5``
+     - ``hop_event`` leaves the scheduler.
+   * - ``c + 8``
+     - ``hop_load`` is in the partition's port register.
+   * - ``c + 9``
+     - ``hop_event`` is in the port register; the context controller takes
+       the announcement (context 4), while ``switch_ready`` still shows the
+       withdrawn bank.
+   * - ``c + 10``, ``c + 11``
+     - The tap bank is no longer valid and the reference fetch starts
+       again from word 0; the hop waits (``hop_pending`` 1).
+   * - ``c + 12``
+     - The post-hop announcement arrives and is queued.
+   * - ``c + 17``
+     - The tap bank of context 4 is valid.
+   * - ``c + 20`` to ``c + 50``
+     - The four reference words arrive, one every ten cycles.
+   * - ``c + 52``
+     - The switch (``dwell_switch``), then the write-back of the old context.
+   * - ``c + 59``
+     - ``hop_done``, 50 cycles after ``hop_event`` reached the port, against
+       the partition's share of 17.
+
+The hold and gap fix's switch check left out a hop that came within four
+cycles of an announcement and a hop whose banks were not ready, so it saw
+only the first case. With both exclusions removed the same RTL and bench
+fail the check in ``plan_hold_edge`` and also in ``reset_core``, ``gap`` and
+``reset_ref``, whose ``PLAN_CTRL`` writes come 24 to 37 cycles before a hop
+(Record of runs, run 18). An announcement taken less than 43 cycles before
+a hop reaches the partition is late.
+
+A partition cannot see a hop coming, and it has no third bank in which to
+fetch a new dwell while keeping the prepared one, so no rule in the
+partition can both apply an announcement at once and keep every switch
+within its share. The one time at which a new announcement is safe is just
+after a hop: strobes are at least four ``clk_ref`` cycles apart, so
+synchronized hop events are at least 51 ``clk_core`` cycles apart, and a
+fetch that starts in the first cycles of a dwell ends before the next hop
+can arrive.
+
+The same reading found a second fault, which the fix leaves. After a switch
+whose queue is empty no dwell is announced until the post-hop announcement
+arrives. A hop that comes before it (the scheduler's read delayed by plan
+SRAM writes, which take the port first) waits, and the announcement that
+then arrives is queued behind it instead of serving it, so that hop and
+every later one wait until a core reset. A probe that held the scheduler's
+read for 500 cycles after a hop showed it in the hold and gap fix's RTL
+(Record of runs, run 18). A fix in the partition's announcement logic was
+tried and needed more than the 32 gates that a patch may take, so every
+variant keeps it and the interface keeps plan SRAM writes out of the cycles
+after a hop (Requests that meet).
+
+The outcome
+~~~~~~~~~~~
+
+The fix keeps each prepared dwell until its hop. After the first hop since
+a core reset, the scheduler sends one announcement (``hop_load``) for each
+dwell, the first after the dwell's hop. The plan read runs as before, but a
+later load waits in the scheduler's output stage, as a load that meets a
+hop already waits one cycle. The next hop finds the load waiting, so it does
+not advance the plan (as any hop that meets a read or load in flight, Hop
+path), and the load leaves after the hop's ``hop_event`` as that hop's
+announcement, for the dwell after it. The hop itself switches to the dwell
+that was prepared before the write.
+
+The choice is built on spares at the top alone (two flags on spare
+flip-flops, and the next state of the load and its wait), so the
+partition's netlist and layout are those of the hold and gap fix. It makes
+the dwell that a write reaches depend only on the write's time relative to
+the hops, which the scheduler sees, and not on the partitions' fetch state.
+The cost is that a write in the middle of a dwell reaches the dwell after
+next. An announcement leaves at most seven cycles after its hop's event
+unless plan SRAM writes delay it (below), so every fetch ends by 50 cycles
+after ``hop_event`` reached a partition, before the next hop can (at least
+51 cycles later).
+
+In the table ``h`` is the cycle of the synchronized event of hop ``H``,
+which starts dwell ``D``, and ``h'`` that of the hop before it. ``P`` is
+the entry of dwell ``D`` as it was announced before the write, ``Q`` the
+entry that ``H`` announces when it advances the plan, ``R`` the write's
+restart entry and ``N`` the entry after ``R`` in order. Each row gives the
+cycle in which the scheduler takes the write.
+
+.. list-table:: Outcome of a ``PLAN_CTRL`` write (not a release), fix3
+   :header-rows: 1
+
+   * - Write taken in cycle
+     - Dwell ``D``
+     - Dwells after ``D``
+     - Why
+   * - Before the first hop after a core reset, at least 64 cycles before
+       its strobe's sampling edge
+     - ``R`` (``H`` is the first hop)
+     - ``N``
+     - Until the first hop every load leaves at once.
+   * - ``h'`` (the previous hop's cycle)
+     - ``R``
+     - ``N``
+     - The previous hop sees the state before the write; the write's entry
+       replaces that hop's own announcement, whose read starts at
+       ``h' + 1``, so it is the one announcement of ``D``.
+   * - ``h' + 1`` to ``h - 1``
+     - ``P``
+     - ``R``, ``N``
+     - ``D`` has had its announcement, so the write's load waits for
+       ``H``, which does not advance the plan; the load leaves at
+       ``h + 2`` at the earliest. A write in the last three cycles before
+       ``h`` has its read or load still in flight at ``h``, with the same
+       outcome.
+   * - ``h``
+     - ``P``
+     - ``R``, ``N``
+     - As the row for ``h'``, one hop later.
+   * - ``h + 1`` until the next hop
+     - ``P``
+     - ``Q``, then ``R``, ``N``
+     - ``H`` has announced ``Q``; the write counts for the hop after ``H``.
+
+A write that sets ``HOLD`` is announced in the same way, and from the hop
+after which its entry is announced every hop announces that entry again. A
+release (a write with bit 16 at 0 while ``HOLD`` is 1) starts no read and
+keeps the entry already announced, or the entry of a load that waits for
+its hop; the next hop that advances the plan announces the entry after it.
+While a load waits, a second write reads its entry into the waiting load
+(the last write wins) and the load still waits. The waiting load holds the
+plan entry as it was read at the write, so a plan SRAM write to that entry
+after the ``PLAN_CTRL`` write reaches only later announcements; write the
+plan before ``PLAN_CTRL``. The partitions fetch the reference words after
+the load arrives.
+
+The scheduler's own announcement after a hop that advances the plan leaves
+four cycles after the hop unless plan SRAM writes hold the port. A read
+delayed by them still makes the dwell's one announcement, and leaves as
+soon as it is done; the next switch is then within the bound only if the
+read starts within 13 cycles of the hop (the budget above), which a plan
+SRAM packet of more words right after a hop can prevent (interface manual,
+Requests that meet). A load that waits for a hop, or is in flight when it
+comes, leaves after the hop as that hop's announcement.
+
+Registers and resets
+~~~~~~~~~~~~~~~~~~~~
+
+The scheduler's new registers are on the ungated ``clk_core`` with the
+synchronized core reset, because they are taken on spare flip-flops.
+
+.. list-table:: New registers of the fix3 variant
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Next state
+   * - ``u_hop_scheduler.window_sent``
+     - 0
+     - 0 in the cycle after a hop; otherwise set in the cycle after a load
+       leaves
+   * - ``u_hop_scheduler.hop_seen``
+     - 0
+     - Set in the cycle after the first hop
+
+A load leaves in the cycle after it is ready (its read active, or waiting)
+if no hop comes in that cycle and either ``hop_seen`` is 0 or neither
+``window_sent`` nor the output register ``hop_load`` is 1; otherwise it
+waits. A core reset clears both registers, so after it the scheduler
+announces entry 0 at once and every load leaves until the first hop, as
+the start-up procedure needs. A core reset in the middle of a switch
+clears a waiting load with the rest of the plan state, as in every
+variant, and the first cycle after it is the first of a new start-up.
+``rst_ref_n`` alone reaches neither; a hop lost to it leaves them as they
+were, and a waiting load waits for the next hop that is not lost.
+
+Switch bound and check
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the fix3 variant the dwell switch ends within 22 cycles, whatever the
+time of any ``PLAN_CTRL`` write, at every hop that the check covers. The
+partition's check in the fix3 RTL covers each hop that finds no earlier hop
+waiting, the old dwell's symbols finished or none received, and the last
+switch ended at least 34 cycles before, other than the first hop since the
+partition's reset, with no condition on the banks or on a recent
+announcement. It fails if ``hop_done`` comes more than 17 cycles after the
+hop.
+
+The requirements' bound is read as applying to these hops. The cases left
+out, each for a reason that no announcement time causes, are:
+
+* a hop that waits behind an earlier one or behind a dwell still being
+  processed, whose switch waits for that work by design (interface manual,
+  at most three waiting hops);
+* a hop that comes less than 34 cycles after a switch that ended late
+  behind waiting hops, because the idle bank is busy until that switch's
+  write-back ends and the fetch for this hop can only start then (the fetch,
+  exchange and write-back take 51 cycles after that write-back ends, and
+  51 less the 17-cycle share is 34);
+* the first hop after a core reset, whose announcement the start-up
+  procedure sends at the software's time; it meets the bound under the
+  start-up rule;
+* an announcement delayed by plan SRAM writes, or a fetch delayed by
+  reference SRAM writes, which the interface manual keeps away from hops.
+
+Patch and fix
+~~~~~~~~~~~~~
+
+The RTL, model, bench and case changes stand in ``eco/late_announce`` as
+patches that make applies after the hold and gap fix's to a copy of the
+sources in ``build/fix3/src``, and both levels are synthesized from it as
+before. The partition's patched RTL changes only its switch check, which
+synthesis leaves out, so its synthesized netlist and its fix3 layout equal
+the hold and gap fix's. The top's fix stage takes the two new registers on
+spare flip-flops and the gates on spare gates of the fix2 database, as in
+the hold and gap fix. The rule gates the load's output stage rather than
+the plan read, because the read's enable lies on the path from the
+configuration relay to the plan SRAM's clock gate, which has no slack for
+the far spares that are left at the top (a first patch on the read's
+enable missed timing by 2.98 ns there), and it keeps no cycle count after a
+hop, because a three-bit count took 34 spare gates spread over the die and
+missed timing by 4.2 ns (Record of runs, run 18). A register that the hold
+and gap fix put on a spare flip-flop is paired with that spare (``--registers`` of
+``scripts/fix_patch.py``, from the fix2 stage's ``7_fix_registers.txt``).
+Where every copy of a signal already has the fanout limit's eight loads, a
+patch gate that already reads a copy takes it through a new spare buffer,
+which then serves every gate of the patch that needs the signal.
