@@ -583,13 +583,19 @@ class Signatures:
         return found
 
 
-def read_circuit(path, models, label):
+def read_circuit(path, models, label, renamed=None):
     try:
         modules = netlist.read_modules([path])
         top = netlist.guess_top(modules)
     except netlist.NetlistError as error:
         raise InputError(str(error))
     module = modules[top]
+    if renamed:
+        missing = set(renamed) - {register_name(name) for _, name, _ in module.instances}
+        module.instances = [(cell, renamed.get(register_name(name), name), pins)
+                            for cell, name, pins in module.instances]
+        if missing:
+            raise InputError(f"{path}: no register {listing(sorted(missing))} to pair with its spare flip-flop")
     used = {cell for cell, _, _ in module.instances}
     nested = sorted(used & set(modules))
     if nested:
@@ -714,6 +720,8 @@ class Patch:
         self.gates = []
         self.made = {}
         self.inverters = {}
+        self.stand_ins = 0
+        self.shared = {}
         self.used_nets = set()
         self.near = {}
         self.index = collections.defaultdict(list)
@@ -780,6 +788,29 @@ class Patch:
                 frontier = following if len(seen) < 20000 else []
         return distance
 
+    # Every copy of the signal is full: two inverters in series take the load of a patch gate that
+    # already reads a copy, and serve that gate and every later one that needs the signal or its
+    # complement. Inverters, since the spare mixes hold no buffer.
+    def share(self, value):
+        if value in self.shared:
+            return self.shared[value]
+        for position, (name, cell, inputs, output) in enumerate(self.gates):
+            for pin, operand in inputs:
+                if operand[0] != "net":
+                    continue
+                net = self.routed.ids[operand[1]]
+                read = self.routed_values[net]
+                if net not in self.used_nets or read not in (value, value ^ self.mask):
+                    continue
+                first = self.single_input_gate(net, True)
+                second = self.unary(("patch", first), True)
+                self.gates[position] = (name, cell, [(other, ("patch", second) if other == pin else source)
+                                                     for other, source in inputs], output)
+                self.shared[read] = second
+                self.shared[read ^ self.mask] = first
+                return self.shared[value]
+        return None
+
     # a copy of the signal that can take one more load within the fanout limit comes first
     def choose(self, candidates):
         candidates = [net for net in candidates if net not in self.excluded]
@@ -815,17 +846,34 @@ class Patch:
                     return gate
         raise PatchError(f"no tie cell for {value} in the Liberty")
 
-    def operand_gate(self, operand):
-        # a buffer in front of any operand, so that loads can move to a gate of the patch
-        cell, input_pin, output_pin = self.single_input_cell(False)
-        name = self.new_name()
-        self.gates.append((name, cell, [(input_pin, operand)], output_pin))
-        return name
-
-    def single_input_gate(self, chosen, inverting):
+    def unary(self, operand, inverting):
+        # An inverter or buffer; where the spares hold none of its family near enough to use, a
+        # two-input gate of the spare families with its other input tied takes its place.
         cell, input_pin, output_pin = self.single_input_cell(inverting)
         name = self.new_name()
-        self.gates.append((name, cell, [(input_pin, ("net", self.routed.names[chosen]))], output_pin))
+        if not self.families or family(cell) in self.families:
+            self.gates.append((name, cell, [(input_pin, operand)], output_pin))
+            return name
+        # the stand-ins take turns among the families, so that no one family runs short near the patch
+        choices = [(wanted, tie) for wanted, tie in
+                   ((("sg13g2_nand2", 1), ("sg13g2_xor2", 1), ("sg13g2_nor2", 0)) if inverting
+                    else (("sg13g2_and2", 1), ("sg13g2_or2", 0))) if wanted in self.families]
+        self.stand_ins += 1
+        turn = self.stand_ins % len(choices) if choices else 0
+        for wanted, tie in choices[turn:] + choices[:turn]:
+            cell = min((name for name in self.models if family(name) == wanted), key=lambda name: (len(name), name))
+            model = self.models[cell]
+            first, second = sorted(model.inputs())[:2]
+            self.gates.append((name, cell, [(first, operand), (second, ("const", tie))], model.outputs()[0]))
+            return name
+        raise PatchError(f"no {'inverter' if inverting else 'buffer'} among the spare families")
+
+    def operand_gate(self, operand):
+        # a buffer in front of any operand, so that loads can move to a gate of the patch
+        return self.unary(operand, False)
+
+    def single_input_gate(self, chosen, inverting):
+        name = self.unary(("net", self.routed.names[chosen]), inverting)
         return name
 
     def realize(self, net, top, trail):
@@ -854,6 +902,9 @@ class Patch:
                 return ("patch", self.inverters[chosen])
             usable = [net for net in self.index.get(value, []) + self.index.get(value ^ self.mask, [])
                       if net not in self.excluded]
+            shared = self.share(value) if usable else None
+            if shared is not None:
+                return ("patch", shared)
             if usable:
                 raise PatchError(f"{trail}: every routed copy of patched net {self.patched.names[net]} and of its"
                                  f" complement has {self.max_fanout} loads already")
@@ -1049,10 +1100,7 @@ class Patch:
             if source not in self.inverters:
                 self.inverters[source] = self.single_input_gate(source, True)
             return ("patch", self.inverters[source])
-        cell, input_pin, output_pin = self.single_input_cell(True)
-        gate = self.new_name()
-        self.gates.append((gate, cell, [(input_pin, operand)], output_pin))
-        return ("patch", gate)
+        return ("patch", self.unary(operand, True))
 
 
 # Cuts. Where a changed register input differs through a signal that several registers share (a
@@ -1437,7 +1485,7 @@ def routed_terms(module, terms):
     return result
 
 
-def write_patch(path, routed_path, patched_path, gates, loads, registers=()):
+def write_patch(path, routed_path, patched_path, gates, loads, registers=(), free=None):
     lines = [f"# generated by scripts/fix_patch.py from routed {routed_path} and patched {patched_path}",
              "set fix_registers {"]
     for register, gate in registers:
@@ -1451,6 +1499,10 @@ def write_patch(path, routed_path, patched_path, gates, loads, registers=()):
     for instance, pin, gate in loads:
         lines.append(f"  {{{tcl_word(instance) if instance else '{}'} {tcl_word(pin)} {tcl_word(gate)}}}")
     lines.append("}")
+    if free is not None:
+        lines.append("set fix_free {")
+        lines += [f"  {tcl_word(name)}" for name in free]
+        lines.append("}")
     text = "\n".join(lines) + "\n"
     try:
         with open(path, "w") as handle:
@@ -1494,13 +1546,26 @@ def main():
     parser.add_argument("--families", help="cell families that the patch may use, the spares' (all when left out)")
     parser.add_argument("--max-fanout", type=int, required=True, help="loads that a routed net may have after the patch")
     parser.add_argument("--prefix", default="fix_gate", help="name of the patch's gates and nets, before their number")
+    parser.add_argument("--reuse-unloaded", action="store_true",
+                        help="list the old drivers that the patch leaves without loads, for the fix stage to reuse")
+    parser.add_argument("--registers", metavar="FILE",
+                        help="spare flip-flops that an earlier fix took, one 'instance register' pair a line")
     options = parser.parse_args()
     started = time.time()
 
     try:
         models = read_models(options.liberty)
+        # a register that an earlier fix put on a spare flip-flop keeps the spare's name
+        renamed = {}
+        if options.registers:
+            with open(options.registers) as handle:
+                for number, line in enumerate(handle, 1):
+                    words = line.split()
+                    if len(words) != 2 or not SPARE_NAME.match(words[0]):
+                        raise InputError(f"{options.registers}:{number}: expected a spare instance and a register")
+                    renamed[words[1]] = words[0]
         routed_module, routed = read_circuit(options.routed, models, options.routed)
-        _, patched = read_circuit(options.patched, models, options.patched)
+        _, patched = read_circuit(options.patched, models, options.patched, renamed)
         held = {}
         for item in options.hold or []:
             port, _, value = item.partition("=")
@@ -1580,17 +1645,17 @@ def main():
     def cost(patched_net):
         # gates that a cut to this signal would take, found by a trial that is then undone
         if patched_net not in costs:
-            kept = (len(patch.gates), dict(patch.made), dict(patch.inverters), set(patch.used_nets),
-                    collections.Counter(patch.added), patch.number, set(patch.taken))
+            kept = (list(patch.gates), dict(patch.made), dict(patch.inverters), set(patch.used_nets),
+                    collections.Counter(patch.added), patch.number, set(patch.taken), dict(patch.shared))
             try:
                 operand = patch.realize(patched_net[0], False, "trial")
                 if patched_net[1]:
                     patch.complement(operand, patch.patched_values[patched_net[0]])
-                costs[patched_net] = len(patch.gates) - kept[0]
+                costs[patched_net] = len(patch.gates) - len(kept[0])
             except PatchError:
                 costs[patched_net] = None
-            patch.gates = patch.gates[:kept[0]]
-            patch.made, patch.inverters, patch.used_nets, patch.added, patch.number, patch.taken = kept[1:]
+            patch.gates = kept[0]
+            patch.made, patch.inverters, patch.used_nets, patch.added, patch.number, patch.taken, patch.shared = kept[1:]
         return costs[patched_net]
 
     cuts, left = search.search(patched, new_signals(routed, patched, routed_values, patched_values, changed,
@@ -1617,13 +1682,13 @@ def main():
             failed.append(f"{key}: no single data pin to move")
             continue
         patch.near = patch.nearness(routed_sink)
-        kept = (len(patch.gates), dict(patch.made), dict(patch.inverters), set(patch.used_nets))
+        kept = (list(patch.gates), dict(patch.made), dict(patch.inverters), set(patch.used_nets), dict(patch.shared))
         try:
             gate = patch.realize(patched_sink.data_net, True, key)[1]
         except PatchError as error:
             failed.append(str(error))
-            patch.gates = patch.gates[:kept[0]]
-            patch.made, patch.inverters, patch.used_nets = kept[1:]
+            patch.gates = kept[0]
+            patch.made, patch.inverters, patch.used_nets, patch.shared = kept[1:]
             continue
         instance, pin = routed_sink.load
         if not instance:
@@ -1692,9 +1757,9 @@ def main():
             outputs = [pins.get(pin) for pin in model.outputs()]
             before = any(routed.loads.get(routed.instances[routed.by_name[name]][3].get(pin)) for pin in model.outputs())
             if before and not any(checked.loads.get(net) for net in outputs if net is not None):
-                unloaded.append(f"{name} ({cell})")
+                unloaded.append((name, cell))
     if unloaded:
-        print(f"old drivers left without loads: {listing(unloaded)}")
+        print(f"old drivers left without loads: {listing([f'{name} ({cell})' for name, cell in unloaded])}")
     if still or lost:
         print(f"fix_patch: self-check failed, {len(still)} sinks still differ after the patch", file=sys.stderr)
         for key in still[:40]:
@@ -1706,7 +1771,8 @@ def main():
     print(f"self-check: all {len(checked_common)} sinks equal the patched netlist on fresh patterns")
 
     try:
-        write_patch(options.out, options.routed, options.patched, patch.gates, loads, registers)
+        write_patch(options.out, options.routed, options.patched, patch.gates, loads, registers,
+                    [name for name, cell in unloaded] if options.reuse_unloaded else None)
     except InputError as error:
         print(f"fix_patch: {error}", file=sys.stderr)
         return 2

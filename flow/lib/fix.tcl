@@ -125,6 +125,20 @@ foreach inst [$block getInsts] {
     lappend spares $inst
   }
 }
+
+# with FIX_PLACE=anchored, old drivers that the patch leaves without loads serve as spares too,
+# for gates with no tied input, since they stand by the nets that they used to drive
+set freed {}
+if {[info exists env(FIX_PLACE)] && $env(FIX_PLACE) eq "anchored" && [info exists fix_free]} {
+  foreach name $fix_free {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "fix: no instance $name in the database"
+    }
+    lappend spares $inst
+    dict set freed $name 1
+  }
+}
 set taken {}
 set touched {}
 set gate_net {}
@@ -169,6 +183,45 @@ foreach register $fix_registers {
       }
     }
   }
+  # a bit whose own gates reach only other gates of the patch is placed by the routed nets and
+  # loads of the gates next to them
+  set ring [list $data_gate [list reg $name]]
+  for {set step 0} {![llength $points] && $step < 6} {incr step} {
+    set next $ring
+    foreach gate $fix_gates {
+      lassign $gate gate_name family pins output
+      set near [expr {[lsearch -exact $ring $gate_name] >= 0}]
+      foreach {pin source} $pins {
+        if {[lsearch -exact $ring $source] >= 0 || ([lindex $source 0] eq "patch" && [lsearch -exact $ring [lindex $source 1]] >= 0)} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        continue
+      }
+      lappend next $gate_name
+      foreach {pin source} $pins {
+        if {[lindex $source 0] eq "patch"} {
+          lappend next [lindex $source 1]
+        }
+        if {[lindex $source 0] eq "reg"} {
+          lappend next $source
+        }
+        if {[lindex $source 0] eq "net"} {
+          set centre [net_centre [$block findNet [lindex $source 1]]]
+          if {[llength $centre]} {
+            lappend points $centre
+          }
+        }
+      }
+      foreach load $fix_loads {
+        if {[lindex $load 2] eq $gate_name} {
+          lappend points [[$block findInst [lindex $load 0]] getLocation]
+        }
+      }
+    }
+    set ring $next
+  }
   if {![llength $points]} {
     error "fix: new state bit $name has no gate input or load to place it by"
   }
@@ -200,7 +253,13 @@ foreach register $fix_registers {
     [$best getName] [[$best getMaster] getName] [microns $best_distance] [[[$best findITerm Q] getNet] getName]]
 }
 
-foreach gate $fix_gates {
+# Each gate goes to the nearest unused spare of its family to the centre of its pins. In list order
+# (the default) a gate is placed by its routed inputs and loads, its spare flip-flops and the gates
+# of the patch placed before it. With FIX_PLACE=anchored, gates with routed inputs or loads are
+# placed first, each by those alone, so that they stay by the paths they join; the rest follow by
+# the spare flip-flops and placed gates that they read or that read them.
+proc gate_points {gate routed_only {readers 0}} {
+  global block fix_loads fix_gates register_inst gate_inst
   lassign $gate name family pins output
   set points {}
   foreach load $fix_loads {
@@ -219,12 +278,66 @@ foreach gate $fix_gates {
       if {[llength $centre]} {
         lappend points $centre
       }
-    } elseif {[lindex $source 0] eq "reg"} {
+    }
+  }
+  if {$routed_only} {
+    return $points
+  }
+  foreach {pin source} $pins {
+    if {[lindex $source 0] eq "reg"} {
       lappend points [[dict get $register_inst [lindex $source 1]] getLocation]
     } elseif {[lindex $source 0] eq "patch" && [dict exists $gate_inst [lindex $source 1]]} {
       lappend points [[dict get $gate_inst [lindex $source 1]] getLocation]
     }
   }
+  foreach other [expr {$readers ? $fix_gates : {}}] {
+    lassign $other other_name other_family other_pins
+    if {![dict exists $gate_inst $other_name]} {
+      continue
+    }
+    foreach {pin source} $other_pins {
+      if {$source eq [list patch $name]} {
+        lappend points [[dict get $gate_inst $other_name] getLocation]
+      }
+    }
+  }
+  return $points
+}
+
+set anchored [expr {[info exists env(FIX_PLACE)] && $env(FIX_PLACE) eq "anchored"}]
+set order {}
+set left {}
+foreach gate $fix_gates {
+  if {!$anchored} {
+    lappend order [list $gate 0]
+  } elseif {[llength [gate_points $gate 1]]} {
+    # the gate on the routed net with the least slack chooses first
+    set worst 1e9
+    foreach {pin source} [lindex $gate 2] {
+      if {[lindex $source 0] eq "net"} {
+        set slack [slack_through [lindex $source 1]]
+        if {[string is double -strict $slack] && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    lappend order [list $gate 1 $worst]
+  } else {
+    lappend left $gate
+  }
+}
+if {$anchored} {
+  set order [lsort -real -index 2 $order]
+}
+if {![llength $order] && [llength $left]} {
+  lappend order [list [lindex $left 0] 0]
+  set left [lrange $left 1 end]
+}
+while {[llength $order]} {
+  lassign [lindex $order 0] gate routed_only
+  set order [lrange $order 1 end]
+  lassign $gate name family pins output
+  set points [gate_points $gate $routed_only $anchored]
   if {![llength $points]} {
     error "fix: gate $name has no load or input to place it by"
   }
@@ -234,8 +347,12 @@ foreach gate $fix_gates {
   # the nearest unused spare of the family
   set best ""
   set best_distance 0
+  set tied [expr {[string first "const" $pins] >= 0}]
   foreach inst $spares {
     if {[family_of [[$inst getMaster] getName]] ne $family || [dict exists $taken [$inst getName]]} {
+      continue
+    }
+    if {$tied && [dict exists $freed [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] spare_x spare_y
@@ -259,11 +376,31 @@ foreach gate $fix_gates {
     }
   }
   set net [odb::dbNet_create $block $name]
+  set old [[$best findITerm $output] getNet]
+  if {$old ne "NULL"} {
+    [$best findITerm $output] disconnect
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    } else {
+      dict set touched [$old getName] 1
+    }
+  }
   [$best findITerm $output] connect $net
   dict set gate_net $name $net
   dict set touched [$net getName] 1
   puts $log [format "%s %s on %s (%s), %.1f um (x plus y) from the centre of its pins" $name $family \
     [$best getName] [[$best getMaster] getName] [microns $best_distance]]
+
+  # once the anchored gates stand, the next gate that touches a placed one follows
+  if {![llength $order] && [llength $left]} {
+    set ready [lsearch -all -inline -not -exact [lmap gate $left { expr {[llength [gate_points $gate 0 1]] ? $gate : ""} }] ""]
+    if {![llength $ready]} {
+      error "fix: gates [lmap gate $left { lindex $gate 0 }] have no load or input to place them by"
+    }
+    set next [lindex $ready 0]
+    set left [lsearch -all -inline -not -exact $left $next]
+    lappend order [list $next 0]
+  }
 }
 
 # gate inputs: routed nets, other patch gates, or the cluster's tie nets
@@ -283,7 +420,10 @@ foreach gate $fix_gates {
       net { set net [$block findNet $value] }
       patch { set net [dict get $gate_net $value] }
       reg { set net [dict get $register_net $value] }
-      const { set net [constant_net $block $cluster $value] }
+      const {
+        set net [constant_net $block $cluster $value]
+        $net setDoNotTouch 0
+      }
       default { error "fix: gate $name pin $pin has an unknown source $source" }
     }
     $iterm connect $net
@@ -324,11 +464,25 @@ foreach load $fix_loads {
   set iterm [$inst findITerm $load_pin]
   set old [$iterm getNet]
   dict set touched [$old getName] 1
+
+  # a kept instance, such as a clock gate's cell, is released for the move and kept again
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   $iterm connect [dict get $gate_net $load_gate]
+  $inst setDoNotTouch $kept
   puts $log "  $load_inst/$load_pin: [$old getName] -> $load_gate"
 }
 close $log
+
+# a reused old driver's output net is left with neither driver nor load
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [dict size $freed] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+  }
+}
 
 # only the touched nets are routed again
 global_route -start_incremental
