@@ -430,19 +430,21 @@ $(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level),$(BUILD)/$(level)_eco,
 $(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level),$(BUILD)/$(level)_fix,fix_env,$(FIX_LEFS_$(level)),$(KIT)/sg13g2_tech.lef,$(KIT)/IHP_rcx_patterns.rules)))
 
 .PHONY: rc-corners
-rc-corners: $(foreach level,$(LEVELS),$(foreach variant,_ _eco _fix _fix2,$(BUILD)/$(level)$(variant:_=)/6_final_rc.corners.rpt))
+rc-corners: $(foreach level,$(LEVELS),$(foreach variant,_ _eco _fix _fix2 _fix3,$(BUILD)/$(level)$(variant:_=)/6_final_rc.corners.rpt))
 
 # no banned cell in either ECO netlist, and under 4% of each level's placed instances changed
 # beyond the banned cells' replacements
 .PHONY: eco eco-checks
 eco: $(foreach level,$(LEVELS),$(level)-eco)
 
-eco-checks: eco fix fix2
+eco-checks: eco fix fix2 fix3
 	python3 scripts/kit_check.py $(KIT)
-	python3 scripts/banned_cells.py --kit $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/6_final.v $(BUILD)/$(level)_fix/6_final.v $(BUILD)/$(level)_fix2/6_final.v)
+	python3 scripts/banned_cells.py --kit $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/6_final.v $(BUILD)/$(level)_fix/6_final.v $(BUILD)/$(level)_fix2/6_final.v $(BUILD)/$(level)_fix3/6_final.v)
 	$(foreach level,$(LEVELS),python3 scripts/eco_changes.py --frozen $(BUILD)/$(level)/6_final.def --eco $(BUILD)/$(level)_eco/6_final.def --limit 4.0 &&) true
 	python3 scripts/top_fix_frozen.py --start-def $(BUILD)/$(TOP)_eco/6_final.def --fix-def $(BUILD)/$(TOP)_fix/6_final.def \
 	  --start-lef $(BUILD)/$(PARTITION)_eco/6_final.lef --fix-lef $(FIX_PARTITION_LEF) --macro $(PARTITION)
+	python3 scripts/top_fix_frozen.py --start-def $(BUILD)/$(PARTITION)_fix2/6_final.def --fix-def $(BUILD)/$(PARTITION)_fix3/6_final.def \
+	  --start-lef $(FIX2_PARTITION_LEF) --fix-lef $(FIX3_PARTITION_LEF) --macro $(PARTITION)
 
 # the lowest utilization that any allowed replacement of the banned cells can reach in the frozen
 # partition, with 4% of its placed instances changed
@@ -518,12 +520,12 @@ ci-checks: ci-flow kit
 # The frozen levels, their ECOs and the metal-only fix are signed off in three chains, of which
 # 'make -j2 signoff' runs two side by side; in each, the top follows its partition, whose report
 # it reads.
-.PHONY: signoff-frozen signoff-eco signoff-fix signoff-fix2 signoff-$(PARTITION) signoff-$(PARTITION)_eco signoff-$(PARTITION)_fix \
-	signoff-$(PARTITION)_fix2
+.PHONY: signoff-frozen signoff-eco signoff-fix signoff-fix2 signoff-fix3 signoff-$(PARTITION) signoff-$(PARTITION)_eco signoff-$(PARTITION)_fix \
+	signoff-$(PARTITION)_fix2 signoff-$(PARTITION)_fix3
 # A configuration or a check that fails does not stop the others: each chain goes on, every check
 # runs, and the verdicts are read from the reports at the end. The target fails if any check failed
 # or any configuration is not signed off or open.
-signoff: signoff-frozen signoff-eco signoff-fix signoff-fix2
+signoff: signoff-frozen signoff-eco signoff-fix signoff-fix2 signoff-fix3
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
@@ -533,6 +535,8 @@ signoff: signoff-frozen signoff-eco signoff-fix signoff-fix2
 	$(MAKE) flat-timing VARIANT=_fix || status=1; \
 	$(MAKE) own-checks VARIANT=_fix2 || status=1; \
 	$(MAKE) flat-timing VARIANT=_fix2 || status=1; \
+	$(MAKE) own-checks VARIANT=_fix3 || status=1; \
+	$(MAKE) flat-timing VARIANT=_fix3 || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) correlation || status=1; \
 	python3 scripts/signoff_verdicts.py $(foreach name,$(SIGNOFF_NAMES),$(BUILD)/signoff/$(name)/report.json) || status=1; \
@@ -569,6 +573,12 @@ signoff-$(PARTITION)_fix2: $(PARTITION)-fix2 fix2-sources
 signoff-fix2: signoff-$(PARTITION)_fix2 $(TOP)-fix2
 	$(call signoff_chain,$(TOP)_fix2,$(RECORD))
 
+signoff-$(PARTITION)_fix3: $(PARTITION)-fix3 fix3-sources
+	$(call signoff_chain,$(PARTITION)_fix3,$(RECORD))
+
+signoff-fix3: signoff-$(PARTITION)_fix3 $(TOP)-fix3
+	$(call signoff_chain,$(TOP)_fix3,$(RECORD))
+
 # The project's own checks on the frozen levels, or with VARIANT=_eco on the ECO's
 VARIANT :=
 own-checks:
@@ -583,6 +593,7 @@ own-checks:
 	python3 scripts/scan_shift.py $(BUILD)/$(TOP)$(VARIANT)/6_final.v $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
 	$(MAKE) em
 	$(if $(filter _fix2,$(VARIANT)),$(MAKE) fix2-model-test fix2-rtl-checks)
+	$(if $(filter _fix3,$(VARIANT)),$(MAKE) fix3-model-test fix3-rtl-checks)
 
 # flat timing of the top with its partition copies, on both levels' sign-off outputs
 FLAT_CELL_LIBS := $(if $(VARIANT),$(KIT),$(PLATFORM_DIR)/lib)
@@ -656,6 +667,9 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level),fix,$(BUILD)/$(le
 # the hold and gap fix's sources, layouts and views
 include eco/fix2.mk
 
+# the late announcement fix's
+include eco/fix3.mk
+
 .PHONY: handoff
 handoff: $(HANDOFF_TARGETS)
 	@missing=0; for view in $(HANDOFF_FILES); do \
@@ -698,13 +712,13 @@ worst-paths:
 
 # Short excerpts of the four sign-off runs for runs/excerpts, from their reports
 EXCERPT_FIGURES := setup_slack_ns hold_slack_ns utilisation_pct power_mw ir_drop_pct
-SIGNOFF_NAMES := $(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco $(PARTITION)_fix $(TOP)_fix $(PARTITION)_fix2 $(TOP)_fix2
+SIGNOFF_NAMES := $(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco $(PARTITION)_fix $(TOP)_fix $(PARTITION)_fix2 $(TOP)_fix2 $(PARTITION)_fix3 $(TOP)_fix3
 .PHONY: excerpts
 excerpts:
 	@mkdir -p runs/excerpts
 	$(foreach name,$(SIGNOFF_NAMES),python3 scripts/signoff_excerpt.py $(BUILD)/signoff/$(name)/report.json \
 	  --title "Excerpt of the whole sign-off run of $(name), from make signoff on a clean checkout" \
-	  --figures $(EXCERPT_FIGURES) $(if $(filter %_eco %_fix %_fix2,$(name)),cells_added cells_removed cells_resized cells_moved nets_rerouted) \
+	  --figures $(EXCERPT_FIGURES) $(if $(filter %_eco %_fix %_fix2 %_fix3,$(name)),cells_added cells_removed cells_resized cells_moved nets_rerouted) \
 	  > runs/excerpts/$(name)_signoff.txt &&) true
 
 include eco/fix.mk

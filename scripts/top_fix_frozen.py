@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Stands in for sign-off's frozen check of the top's fix variant, which the sign-off command
-does not run on a layout equal to its start (integration notes, open items).
+"""Stands in for sign-off's frozen check of a fix variant whose layout equals its start, which the
+sign-off command does not run (integration notes, open items): the top's fix variant, and the
+partition's late announcement fix, whose netlist is the hold and gap fix's.
 
 A metal-only fix inside the partition leaves the top's own layout as it is, so the top's fix
 DEF must equal its kit-update DEF line for line, and the fixed partition's abstract must keep
