@@ -487,7 +487,7 @@ signoff_chain = $(call signoff_run,$(1),$(1),$(2)) || echo "signoff: $(1) not si
 RECORD :=
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks
-ci: model-test ci-function ci-flow ci-early ci-checks
+ci: model-test fix2-model-test fix3-model-test ci-function ci-flow ci-early ci-checks
 	@echo "ci: every step passed"
 
 ci-function:
