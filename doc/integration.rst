@@ -66,6 +66,93 @@ The layout keeps the spare flip-flop's name, so a tool that pairs the fixed
 netlist with the patched RTL by name must take this table, which the fix
 stage also writes as ``build/<level>_fix2/7_fix_registers.txt``.
 
+Release 1.5 adds a fifth variant, ``fix3``, the late announcement fix, a
+third metal revision on the fix2 variant's layouts, at the top alone. After
+the first hop since a core reset the hop scheduler sends one announcement a
+dwell, and a ``PLAN_CTRL`` write's announcement that comes later waits for
+the next hop (Numfor-DEMOD interface, ``PLAN_CTRL``; Numfor-DEMOD
+specification, Late announcement fix). Software sees a write in the middle
+of a dwell reach the dwell after next, and every dwell switch after the
+first meets the bound whatever the write's time. The partition's fix3
+netlist and layout are its fix2 ones; the top places them and has two new
+registers on spare flip-flops:
+
+.. list-table:: New registers of the fix3 variant
+   :header-rows: 1
+
+   * - Level
+     - Register in the patched RTL
+     - Instance in the layout
+     - Reset
+   * - ``numfor_demod``
+     - ``u_hop_scheduler.hop_seen``
+     - ``spare_03_sdfrbpq_1``
+     - 0, core reset
+   * - ``numfor_demod``
+     - ``u_hop_scheduler.window_sent``
+     - ``spare_02_sdfrbpq_1``
+     - 0, core reset
+   * - ``numfor_demod``
+     - ``u_hop_scheduler.plan_hold`` (from fix2)
+     - ``spare_04_sdfrbpq_1``
+     - 0, core reset
+   * - ``carrier_demod``
+     - ``u_sequencer.payload_gap`` (from fix2)
+     - ``spare_03_sdfrbpq_1``
+     - 0, core reset
+
+Errata by variant
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Frozen, ECO
+     - Fix
+     - Fix2
+     - Fix3
+   * - Absent symbol of an odd payload
+     - 10000 in each field
+     - 00000
+     - 00000
+     - 00000
+   * - ``PLAN_CTRL`` write whose announcement reaches a partition less
+       than 43 cycles before a hop
+     - the switch waits for the fetch (50 cycles in the partition, run 18)
+     - as frozen
+     - as frozen
+     - cannot happen: one announcement a dwell, a later write waits for
+       the next hop
+   * - Rule that keeps ``PLAN_CTRL`` writes 64 cycles from a hop
+     - needed
+     - needed
+     - needed
+     - dropped; a start-up rule for the first hop after a core reset only
+   * - Dwell that a ``PLAN_CTRL`` write in the middle of a dwell reaches
+     - the next
+     - the next
+     - the next
+     - the one after next
+   * - A hop that comes before its dwell's announcement (plan SRAM writes
+       delaying the read past the next hop)
+     - every partition waits until a core reset
+     - as frozen
+     - as frozen
+     - as frozen; the interface keeps plan SRAM packets out of the 16
+       cycles after a strobe
+   * - ``HOLD`` and the gap erasure
+     - absent
+     - absent
+     - present
+     - present
+   * - Switch check in the RTL
+     - leaves out hops whose banks are not ready
+     - as frozen
+     - also hops within four cycles of an announcement
+     - every hop but the first after a reset, one behind waiting hops, or
+       one within 34 cycles of a switch that ended late
+
 Spare cells and metal-only fixes
 --------------------------------
 
@@ -133,9 +220,20 @@ the free-running clock.
      - 1 flip-flop of cluster 4, 22 gates of clusters 2 to 7
      - 15 flip-flops, 170 gates
 
+The late announcement fix took, at the top, the flip-flops of clusters 2
+and 3 and 13 spare gates of clusters 1 to 4 (6 ``nor2_2``, 3 ``nand2_2``,
+2 ``and2_2`` and 2 ``xor2_1``, six of them standing in for inverters
+with a tied input), and reused one old driver that its patch left without
+loads (``_04184_``); the partition took none. Left after the fix3 variant:
+13 flip-flops and 154 gates in the partition, 13 flip-flops and 157 gates
+at the top. Clusters 2 to 5 of the top hold no ``inv_2`` or ``or2_2`` any
+more, and the next base-layer revision should give the south strip's
+clusters by the scheduler more inverters, ORs and flip-flops.
+
 To order the next metal revision: write the change as patches in a new
 folder of ``eco/``, cumulative with the earlier ones, add a source copy,
-synthesis and layout rules as ``eco/fix2.mk`` does, and run the level's new
+synthesis and layout rules as ``eco/fix3.mk`` does (with ``--registers``
+naming the previous revision's ``7_fix_registers.txt``), and run the level's new
 fix target. Read ``fix_patch.log`` (changed register inputs, new state bits,
 cuts and gates) and ``7_fix.txt`` and ``7_fix_slack.txt`` in the level's
 results (spares taken, distance, rewired pins, and the worst setup slack
@@ -146,9 +244,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels, frozen, after the ECO,
-after the LLR fix and after the hold and gap fix, into
-``build/handoff/<variant>/<level>/``, where the variant is ``frozen``,
-``eco``, ``fix`` or ``fix2`` and the level is ``carrier_demod`` or
+after the LLR fix, after the hold and gap fix and after the late
+announcement fix, into ``build/handoff/<variant>/<level>/``, where the
+variant is ``frozen``, ``eco``, ``fix``, ``fix2`` or ``fix3`` and the level is ``carrier_demod`` or
 ``numfor_demod``. Every file is
 named after its level. GDS, DEF, LEF and Liberty are copies of what the flow
 and the ECO wrote. The netlists, the parasitics and the constraints are
@@ -517,13 +615,23 @@ What is open
   ``scripts/top_fix_frozen.py`` stands in and passes. Its release run fails
   on that check alone; the other seven configurations passed their release
   runs on run 17's databases.
-* A ``PLAN_CTRL`` write whose announcement reaches a partition within four
-  cycles before a hop delays that hop's switch to up to 46 cycles in the
-  partition, in every variant. Keep ``PLAN_CTRL`` writes 64 cycles from a
-  hop (Numfor-DEMOD interface, Requests that meet).
+* The partition's fix3 variant is open on the same frozen check for the
+  same cause: the late announcement fix leaves the partition's layout as
+  the hold and gap fix left it. ``scripts/top_fix_frozen.py`` stands in for
+  it too.
+* In the frozen, ECO, fix and fix2 variants a ``PLAN_CTRL`` write whose
+  announcement reaches a partition less than 43 cycles before a hop delays
+  that hop's switch to up to 50 cycles in the partition; keep such writes
+  64 cycles from a hop (Numfor-DEMOD interface, Requests that meet). The
+  fix3 variant has no such case.
+* In every variant, plan SRAM writes in the cycles after a hop delay that
+  hop's announcement, and one delayed past the next hop leaves every
+  partition waiting until a core reset. Keep plan SRAM packets out of the
+  16 cycles after a strobe's sampling edge. No test drives it.
 * The fix2 configurations run four of the patched bench's older runs in an
   extra bench, which the release bars do not count, since the sign-off
-  command takes twelve runs at most.
+  command takes twelve runs at most. The fix3 configurations run every test
+  in their twelve runs.
 * Density was not checked at either level.
 * The hand-off constraints lose the comments and the reasons for
   exceptions, which stay in ``constraints/``, and their port budgets name
