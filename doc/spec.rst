@@ -2054,5 +2054,13 @@ missed timing by 4.2 ns (Record of runs, run 18). A register that the hold
 and gap fix put on a spare flip-flop is paired with that spare (``--registers`` of
 ``scripts/fix_patch.py``, from the fix2 stage's ``7_fix_registers.txt``).
 Where every copy of a signal already has the fanout limit's eight loads, a
-patch gate that already reads a copy takes it through a new spare buffer,
-which then serves every gate of the patch that needs the signal.
+patch gate that already reads a copy takes it through a pair of inverters,
+which then serve every gate of the patch that needs the signal or its
+complement. The hold and gap fix took every ``inv_2`` and ``or2_2`` of the
+top's clusters by the scheduler, so the top's fix3 patch uses neither
+family: an inverter is a spare ``nand2``, ``xor2`` or ``nor2`` with one input
+tied, in turn. The fix stage places the gates on the routed nets with the
+least slack first, and may reuse an old driver that the patch leaves
+without loads (one ``nor2_1`` beside the scheduler) as a spare of its family;
+both are options of the fix3 stage alone, so the earlier revisions' layouts
+do not change.
