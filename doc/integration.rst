@@ -4,12 +4,13 @@ Integration notes
 Numfor-DEMOD is delivered as one hardened block, ``numfor_demod``, that
 contains four placed copies of the hardened partition ``carrier_demod``. The
 chip sees only the top's ports (Numfor-DEMOD interface, Top-level ports).
-Release 1.4's figures come from run 17 of the run records, the databases
-of ``make -j2 signoff`` on a clean checkout of commit aaca39f, and ``make
-handoff`` (104 views) and ``make clock-report`` on them. Run 17 rebuilt the
-six configurations of release 1.3 (commit e953b3e, run 15) with the same
-layouts and figures, so the power, supply current, IR drop and clock tables
-below name run 15 and hold for run 17 as well. The
+Release 1.5's figures come from run 19 of the run records, the databases
+of ``make -j2 signoff`` on a clean checkout of commit f2f702f, and ``make
+handoff`` (130 views) on them. Run 19 rebuilt the eight configurations of
+release 1.4 (commit aaca39f, run 17) and run 17 the six of release 1.3
+(commit e953b3e, run 15) with the same layouts and figures, so the power,
+supply current, IR drop and clock tables below name run 15 and hold for
+runs 17 and 19 as well. The
 spare clusters, the port timing and the pin tables are release 1.2's (run 13
 at commit 0ad4a5f) where they say so; release 1.3 changed neither the
 floorplan nor the ports.
@@ -613,12 +614,14 @@ What is open
   which takes the unchanged top layout as a configuration error, also when
   given a copy of the start layout (it compares content);
   ``scripts/top_fix_frozen.py`` stands in and passes. Its release run fails
-  on that check alone; the other seven configurations passed their release
-  runs on run 17's databases.
+  on that check alone; on run 19's databases the release runs of the
+  frozen, ECO and fix2 configurations and of the partition's fix passed.
 * The partition's fix3 variant is open on the same frozen check for the
   same cause: the late announcement fix leaves the partition's layout as
   the hold and gap fix left it. ``scripts/top_fix_frozen.py`` stands in for
-  it too.
+  it too, and its release run fails on that check alone. The top's fix3
+  configuration passes every one of its own checks but is open on
+  ``levels``, since its partition's report is OPEN.
 * In the frozen, ECO, fix and fix2 variants a ``PLAN_CTRL`` write whose
   announcement reaches a partition less than 43 cycles before a hop delays
   that hop's switch to up to 50 cycles in the partition; keep such writes

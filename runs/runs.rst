@@ -761,3 +761,123 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Release 1.4, the whole clean run
+   * - 18
+     - ``carrier_demod`` fix3
+     - GDS (the fix2 layout), partial sign-off: ``equiv`` passed, ``frozen`` stopped (a tool: row)
+     - +0.058 (sign-off, fix2)
+     - 0
+     - +0.067 (sign-off, fix2)
+     - 0
+     - 0
+     - 478,399
+     - Late announcement fix, first build
+   * - 18
+     - ``numfor_demod`` fix3
+     - GDS, partial sign-off: ``frozen``, ``equiv``, ``rtl``, ``structure``, ``design`` and ``bench`` passed
+     - +0.915 (flow)
+     - 0
+     - +0.152 (flow)
+     - 0
+     - 0
+     - own cells only
+     - Late announcement fix, first layout
+   * - 19
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.620 (sign-off)
+     - 0
+     - +0.066 (sign-off, fast)
+     - 0
+     - 0
+     - 405,713
+     - Release 1.5, the whole clean run
+   * - 19
+     - ``numfor_demod``
+     - GDS, SIGNOFF PASS
+     - +1.101 (sign-off)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.5, the whole clean run
+   * - 19
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.058 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 478,399
+     - Release 1.5, the whole clean run
+   * - 19
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.659 (sign-off)
+     - 0
+     - +0.029 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.5, the whole clean run
+   * - 19
+     - ``carrier_demod`` fix
+     - GDS, SIGNOFF PASS
+     - +0.058 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 478,399
+     - Release 1.5, the whole clean run
+   * - 19
+     - ``numfor_demod`` fix
+     - GDS, SIGNOFF OPEN (frozen, a tool: row)
+     - +0.659 (sign-off)
+     - 0
+     - +0.029 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.5, the whole clean run
+   * - 19
+     - ``carrier_demod`` fix2
+     - GDS, SIGNOFF PASS
+     - +0.058 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 478,399
+     - Release 1.5, the whole clean run
+   * - 19
+     - ``numfor_demod`` fix2
+     - GDS, SIGNOFF PASS
+     - +0.476 (sign-off)
+     - 0
+     - +0.028 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.5, the whole clean run
+   * - 19
+     - ``carrier_demod`` fix3
+     - GDS, SIGNOFF OPEN (frozen, a tool: row)
+     - +0.058 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 478,399
+     - Release 1.5, the whole clean run
+   * - 19
+     - ``numfor_demod`` fix3
+     - GDS, SIGNOFF OPEN (levels, its partition open)
+     - +0.454 (sign-off)
+     - 0
+     - +0.034 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 1.5, the whole clean run

@@ -55,6 +55,20 @@ carrier_demod_fix2,setup_slack_ns,0.058443
 carrier_demod_fix2,synth_cells,24045
 carrier_demod_fix2,timed_endpoints,13653
 carrier_demod_fix2,wire_length_um,1.49096e+06
+carrier_demod_fix3,bench_carrier_msps,20.25
+carrier_demod_fix3,cell_area_um2,478399
+carrier_demod_fix3,core_area_um2,1.41519e+06
+carrier_demod_fix3,die_area_um2,1.428e+06
+carrier_demod_fix3,excepted_endpoints,10
+carrier_demod_fix3,exceptions,7
+carrier_demod_fix3,hold_slack_ns,0.067349
+carrier_demod_fix3,max_delays_ns,2
+carrier_demod_fix3,period_ns,7.518
+carrier_demod_fix3,power_mw,14.7882
+carrier_demod_fix3,setup_slack_ns,0.058443
+carrier_demod_fix3,synth_cells,24045
+carrier_demod_fix3,timed_endpoints,13653
+carrier_demod_fix3,wire_length_um,1.49096e+06
 numfor_demod,bench_carrier_msps,20.25
 numfor_demod,cell_area_um2,226746
 numfor_demod,core_area_um2,7.90471e+06
@@ -111,3 +125,17 @@ numfor_demod_fix2,setup_slack_ns,0.475808
 numfor_demod_fix2,synth_cells,4661
 numfor_demod_fix2,timed_endpoints,12204
 numfor_demod_fix2,wire_length_um,1.48734e+06
+numfor_demod_fix3,bench_carrier_msps,20.25
+numfor_demod_fix3,cell_area_um2,242974
+numfor_demod_fix3,core_area_um2,7.90471e+06
+numfor_demod_fix3,die_area_um2,7.9524e+06
+numfor_demod_fix3,excepted_endpoints,42
+numfor_demod_fix3,exceptions,15
+numfor_demod_fix3,hold_slack_ns,0.033671
+numfor_demod_fix3,max_delays_ns,32
+numfor_demod_fix3,period_ns,7.518
+numfor_demod_fix3,power_mw,64.107
+numfor_demod_fix3,setup_slack_ns,0.453944
+numfor_demod_fix3,synth_cells,4679
+numfor_demod_fix3,timed_endpoints,12208
+numfor_demod_fix3,wire_length_um,1.49469e+06

@@ -10,25 +10,30 @@ the top, `numfor_demod`.
 
 ![numfor_demod floorplan](doc/images/numfor_demod.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 adds a second metal revision, the hold and gap fix, at both
-levels: `PLAN_CTRL` bit 16 (`HOLD`) holds the hop plan on one entry, and a
-partition erases every payload symbol of a dwell from its first lost symbol
-on (`doc/interface.rst`, `PLAN_CTRL` and LLR port). Each level needs one new
-state bit, which the fix stage takes on a spare flip-flop, with spare gates
-for its logic, on the LLR fix's databases; no cell is added, removed, moved
-or resized. The frozen, ECO and LLR fix configurations of release 1.3 are
-unchanged. The figures come from commit aaca39f: run 17 of `runs/runs.rst`
-was `make -j2 signoff RECORD=--record` on a clean checkout of it, on a
-15-core, 47 GB machine, with sign-off 1.6d. The target exited 0 after 120
-minutes: the eight sign-offs ended 104 minutes after the start, builds
-included, and the own checks, every one of which passed, 16 minutes later.
-Release runs ran beside it from minute 55 on, so the time is somewhat
-longer than the target alone would take. Release 1.3 is commit e953b3e,
-from which it still builds (run 15, 99 minutes for six configurations).
+Release 1.5 adds a third metal revision, the late announcement fix, at the
+top alone: after the first hop since a core reset the hop scheduler sends
+one announcement a dwell, and a `PLAN_CTRL` write's announcement that comes
+later waits for the next hop, so no hop finds its prepared dwell replaced
+and every dwell switch after the first meets the 22-cycle bound whatever
+the write's time (`doc/spec.rst`, Late announcement fix; `doc/interface.rst`,
+`PLAN_CTRL`). A write in the middle of a dwell now reaches the dwell after
+next. The fix takes two spare flip-flops and 13 spare gates of the top,
+and one old driver that its patch leaves without loads, on the hold and
+gap fix's databases; no cell is added, removed, moved or resized. The
+partition's fix3 netlist and layout are its fix2 ones. The eight
+configurations of release 1.4 are unchanged. The figures come from commit
+f2f702f: run 19 of `runs/runs.rst` was `make -j2 signoff RECORD=--record` on
+a clean checkout of it, on a 15-core, 47 GB machine, with sign-off 1.6d.
+The target exited 0 after 148 minutes: the ten sign-offs ended 126
+minutes after the start, builds included, and the own checks, every one of
+which passed, 22 minutes later. Release runs ran beside it from minute 41
+on, so the time is somewhat longer than the target alone would take. Release 1.4 is commit
+aaca39f, from which it still builds (run 17, 120 minutes for eight
+configurations).
 
-| Configuration | Status (run 17) | Power, workload, typical corner |
+| Configuration | Status (run 19) | Power, workload, typical corner |
 | --- | --- | --- |
 | `carrier_demod` | Signed off: SIGNOFF PASS, 46.84% utilization; SIGNOFF PASS at the release bars | 13.15 mW (target 13.77) |
 | `numfor_demod` | Signed off: SIGNOFF PASS; SIGNOFF PASS at the release bars | 57.31 mW with four partitions (target 60.2) |
@@ -38,16 +43,19 @@ from which it still builds (run 15, 99 minutes for six configurations).
 | `numfor_demod_fix` | Open: SIGNOFF OPEN, every check passes but the frozen check, which stands on its `tool:` row (below); at the release bars SIGNOFF FAIL on that check alone | 64.09 mW (target 67.0) |
 | `carrier_demod_fix2` | Signed off: SIGNOFF PASS, 51.98% utilization, no cell added, removed, moved or resized, 26 nets rerouted; SIGNOFF PASS at the release bars | 14.79 mW (target 15.41) |
 | `numfor_demod_fix2` | Signed off: SIGNOFF PASS, no cell added, removed, moved or resized, 53 nets rerouted; SIGNOFF PASS at the release bars | 64.10 mW (target 67.0) |
+| `carrier_demod_fix3` | Open: SIGNOFF OPEN, every check passes but the frozen check, which stops on the layout that equals the fix2 one (a `tool:` row, below); at the release bars SIGNOFF FAIL on that check alone | 14.79 mW (target 15.41) |
+| `numfor_demod_fix3` | Open: SIGNOFF OPEN, every check passes but levels, which is open because its partition's report is; no cell added, removed, moved or resized, 35 nets rerouted; REL_numfor_demod_fix3 | 64.11 mW (target 67.0) |
 
-`make handoff` wrote the views of the four variants from run 17's
-databases. Release 1.2 is commit 0ad4a5f and release 1.1 commit aacae44.
+`make handoff` wrote the views of the five variants from run 19's
+databases. Release 1.3 is commit e953b3e, release 1.2 commit 0ad4a5f and
+release 1.1 commit aacae44.
 
 ## Targets and results
 
-Sign-off figures are the command's whole runs of run 17 (release 1.4), which
-equal run 15's for the six configurations of release 1.3. The last column
-names the check or the project's own script, run by `make signoff` on run
-17's databases.
+Sign-off figures are the command's whole runs of run 19 (release 1.5), which
+equal run 17's for the eight configurations of release 1.4 and run 15's for
+the six of release 1.3. The last column names the check or the project's
+own script, run by `make signoff` on run 19's databases.
 
 | Target (the specification's) | Partition | Top | Partition after ECO | Top after ECO | Source |
 | --- | --- | --- | --- | --- | --- |
@@ -92,6 +100,21 @@ The fix2 variant (hold and gap fix) against the same targets, run 17:
 | IR drop, EM, electrical, DRC, LVS, mutants, coverage | met | met | sign-off, `scripts/check_em.py` |
 | No banned cell | none | none | `scripts/banned_cells.py` |
 
+The fix3 variant (late announcement fix) against the same targets, run 19:
+
+| Target (the specification's) | Partition, fix3 | Top, fix3 | Source |
+| --- | --- | --- | --- |
+| Setup at slow / hold at fast | +0.058 / +0.067 ns | +0.454 / +0.034 ns | sign-off slack |
+| Power on the workload, at most 15.41 / 67.0 mW | 14.79 mW | 64.11 mW | sign-off power, goals |
+| Metal-only: cells added, removed, resized, moved; base layers, clock tree, pins, outline kept | the fix2 layout, line for line | 0, 0, 0, 0; kept; 35 nets rerouted | `scripts/top_fix_frozen.py` (partition), sign-off frozen (top; start: the fix2 layout) |
+| Utilization unchanged | 51.98% | | sign-off goals |
+| Fixed netlist equal to the patched synthesis and RTL, spare flip-flops paired with the new registers | proved | proved | sign-off equiv, rtl |
+| Full scan, every spare on a chain, the used ones included | 2 chains, 14 spare flip-flops | 10 chains, 71 spare flip-flops | `scripts/scan_shift.py` |
+| Flat timing, setup and hold | | +0.059 / +0.034 ns; through the copies' ports +0.893 / +0.110 ns | `scripts/flat_timing.py` |
+| Dwell switch at most 22 cycles on every hop the check covers, whatever the `PLAN_CTRL` write's time | 9 to 10 cycles in the partitions over 2,531 hops of the sweep (fix2: up to 49) | 14 cycles on the workload | `+test=late_announce` with the RTL's switch check, `scripts/hop_latency.py` |
+| IR drop, EM, electrical, DRC, LVS, mutants, coverage | met (100% / 80% mutants) | met (90% / 90%) | sign-off, `scripts/check_em.py` |
+| No banned cell | none | none | `scripts/banned_cells.py` |
+
 ## Clock trees
 
 The project's own figures from run 15 (release 1.3; `make clock-report`, on
@@ -119,36 +142,58 @@ split it into more branches, and the four partition clock pins spread by
 
 ## What is closed and what is open
 
-Closed in release 1.4: the hold and gap fix is specified by variant
-(`doc/spec.rst`, Hold and gap fix; `doc/interface.rst`), reviewed before its
-patches (`doc/design_review.rst`, H1 to H11), tested by four new bench runs
-in the patched bench, and taken metal-only at both levels on spare
-flip-flops and gates by script; both fix2 configurations are signed off and
-pass at the release bars, and the other six keep release 1.3's verdicts. The
-fix stage now takes new state bits (`runs/r16_hold_gap_fix.rst`).
+Closed in release 1.5: the late announcement fix is specified by variant
+(`doc/spec.rst`, Late announcement fix; `doc/interface.rst`), from its cause
+read cycle by cycle in a waveform of the hold and gap fix, reviewed before
+its patches (`doc/design_review.rst`, L1 to L16), tested by a sweep of a
+`PLAN_CTRL` write across every cycle around two hops (`+test=late_announce`,
+which fails on the hold and gap fix's RTL with the exclusion removed and
+passes on the fix3 RTL, with the switch check on every hop), and taken
+metal-only at the top by script. The interface's rule that kept `PLAN_CTRL`
+writes 64 cycles from a hop is dropped for fix3 and stays as an erratum of
+the other variants. The fix3 configurations run every test of their bench in
+the design's twelve runs. Both fix3 configurations pass every check but
+the ones below (`runs/r18_late_announce_fix.rst`,
+`runs/r19_release_1_5.rst`).
 
 Open:
 
 - The top's fix configuration: the sign-off command's frozen check stops
   with "frozen.start is the final layout itself" on the unchanged top layout,
-  again with 1.6d in runs 15, 16 and 17, and the same with a copy of the
-  start DEF under another name, so the command compares content. The fix2
-  top, whose layout does change, passes the same check. It stands open as a
-  `tool:` row, `scripts/top_fix_frozen.py` (in `make eco-checks`) stands in
-  and passes, and the configuration's release run fails on that check alone.
-- A `PLAN_CTRL` write whose announcement reaches a partition within four
-  cycles before a hop makes that hop's switch wait for the new fetch: up to
-  46 cycles in the partition against its share of 17, in every variant. The
-  patched bench found it (`+test=plan_hold_edge`); the interface now keeps
-  such writes 64 cycles from a hop, and only the fix2 RTL's switch check
-  leaves that hop out (`doc/design_review.rst`, H11).
+  again with 1.6d in runs 15, 16, 17 and 19, and the same with a copy of the
+  start DEF under another name, so the command compares content. It stands
+  open as a `tool:` row, `scripts/top_fix_frozen.py` (in `make eco-checks`)
+  stands in and passes, and the configuration's release run fails on that
+  check alone.
+- The partition's fix3 configuration, for the same cause: the late
+  announcement fix is at the top alone, so the partition's fix3 layout is
+  its fix2 layout, and the frozen check stops on it (runs 18 and 19). It
+  has its own `tool:` row, `scripts/top_fix_frozen.py` stands in and passes,
+  and its release run fails on that check alone. The layout is not changed
+  only so that the check can run.
+- The top's fix3 configuration is therefore open on `levels` (its
+  partition's report is OPEN), although every one of its own checks passes,
+  the frozen check included; its release run RELFIX3LINE.
+- Plan SRAM writes in the cycles after a hop delay that hop's announcement,
+  and one delayed past the next hop leaves every partition waiting until a
+  core reset, in every variant (found by a probe in run 18). The fix in the
+  partition needed more than a patch's 32 gates; the interface keeps plan
+  SRAM packets out of the 16 cycles after a strobe's sampling edge. No test
+  drives such a packet, nor reference SRAM writes during a fetch.
+- In fix3 a `PLAN_CTRL` write in the middle of a dwell reaches the dwell
+  after next, and the first hop after a core reset meets the switch bound
+  only under the start-up rule (the write at least 64 cycles before the
+  first strobe), as the specification states.
 - The fix2 configurations run twelve of the patched bench's sixteen runs in
   the design's list (the four new ones and eight older ones); the other four
   run in an extra bench, which mutants and coverage use (each must pass
   there with no mutant), but the release bars do not.
 - The top's fix2 patch takes 22 spare gates, some of them up to 1,177 um
   from their pins, since a cluster holds one `or2` and two inverters; every
-  touched path keeps at least +1.0 ns.
+  touched path keeps at least +1.0 ns. The fix3 patch found no inverter or
+  `or2` left by the scheduler and stands in tied NAND, XOR and NOR gates;
+  its new flip-flops are 370 and 745 um from their logic, and every touched
+  path keeps at least +1.17 ns at the flow's extraction.
 - The kit's density rules were not run at either level (the sign-off
   command notes that density was not checked), and the GDS holds no metal or
   Activ fill shapes: density fill is left to the chip (`doc/integration.rst`).
