@@ -50,7 +50,7 @@ pins, pin order and outline kept, 35 nets routed again.
 
 The release runs passed for seven configurations. ``numfor_demod_fix`` and
 ``carrier_demod_fix3`` failed on their frozen checks alone, and
-``numfor_demod_fix3`` RELFIX3.
+``numfor_demod_fix3`` failed on ``levels`` alone (its partition open).
 
 The fix3 variant
 ----------------

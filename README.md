@@ -44,7 +44,7 @@ configurations).
 | `carrier_demod_fix2` | Signed off: SIGNOFF PASS, 51.98% utilization, no cell added, removed, moved or resized, 26 nets rerouted; SIGNOFF PASS at the release bars | 14.79 mW (target 15.41) |
 | `numfor_demod_fix2` | Signed off: SIGNOFF PASS, no cell added, removed, moved or resized, 53 nets rerouted; SIGNOFF PASS at the release bars | 64.10 mW (target 67.0) |
 | `carrier_demod_fix3` | Open: SIGNOFF OPEN, every check passes but the frozen check, which stops on the layout that equals the fix2 one (a `tool:` row, below); at the release bars SIGNOFF FAIL on that check alone | 14.79 mW (target 15.41) |
-| `numfor_demod_fix3` | Open: SIGNOFF OPEN, every check passes but levels, which is open because its partition's report is; no cell added, removed, moved or resized, 35 nets rerouted; REL_numfor_demod_fix3 | 64.11 mW (target 67.0) |
+| `numfor_demod_fix3` | Open: SIGNOFF OPEN, every check passes but levels, which is open because its partition's report is; no cell added, removed, moved or resized, 35 nets rerouted; at the release bars SIGNOFF FAIL on levels alone | 64.11 mW (target 67.0) |
 
 `make handoff` wrote the views of the five variants from run 19's
 databases. Release 1.3 is commit e953b3e, release 1.2 commit 0ad4a5f and
@@ -173,7 +173,7 @@ Open:
   only so that the check can run.
 - The top's fix3 configuration is therefore open on `levels` (its
   partition's report is OPEN), although every one of its own checks passes,
-  the frozen check included; its release run RELFIX3LINE.
+  the frozen check included; its release run fails on `levels` alone.
 - Plan SRAM writes in the cycles after a hop delay that hop's announcement,
   and one delayed past the next hop leaves every partition waiting until a
   core reset, in every variant (found by a probe in run 18). The fix in the
