@@ -174,6 +174,12 @@ Open:
 - The top's fix3 configuration is therefore open on `levels` (its
   partition's report is OPEN), although every one of its own checks passes,
   the frozen check included; its release run fails on `levels` alone.
+- The late announcement's switch stays on this list: the fix3 variant
+  removes it and its sweep passes with the switch check on every hop, but
+  neither fix3 configuration is signed off (both OPEN, above), and the
+  frozen, ECO, fix and fix2 variants keep it as an erratum with the rule
+  that keeps `PLAN_CTRL` writes 64 cycles from a hop (up to 50 cycles in the
+  partition, run 18).
 - Plan SRAM writes in the cycles after a hop delay that hop's announcement,
   and one delayed past the next hop leaves every partition waiting until a
   core reset, in every variant (found by a probe in run 18). The fix in the
