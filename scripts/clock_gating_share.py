@@ -6,11 +6,11 @@ import sys
 
 import netlist
 
-AIM = 0.8
-
 parser = argparse.ArgumentParser(description="Share of registers clocked through a clock gate cell.")
 parser.add_argument("netlists", nargs="+", help="synthesized netlist, and the netlists of its partitions if wanted")
 parser.add_argument("--top", help="top module (default: the one module that no other instantiates)")
+parser.add_argument("--aim", type=float, default=0.8,
+                    help="least share behind a gate, as a fraction (default: 0.8, the specification's four fifths)")
 options = parser.parse_args()
 
 try:
@@ -70,7 +70,8 @@ share = gated / registers
 print(f"netlist: {' '.join(options.netlists)} (top {top})")
 print(f"registers: {registers}")
 print(f"behind a clock gate: {gated} ({share:.1%}), through {len(gates_used)} of {gate_cells} gate cells")
-print(f"aim: {AIM:.0%}, {'met' if share >= AIM else 'not met'}")
+met = share >= options.aim
+print(f"aim: {options.aim:.0%}, {'met' if met else 'not met'}")
 for root, count in ungated_roots.most_common():
     print(f"  ungated, clock from {root}: {count}")
 for group, count in ungated_groups.most_common(8):
@@ -78,3 +79,6 @@ for group, count in ungated_groups.most_common(8):
 boxes = collections.Counter(cell for _, cell in design.blackboxes)
 for cell, count in sorted(boxes.items()):
     print(f"not counted: {count} instance(s) of {cell}, which have no netlist here")
+
+if not met:
+    sys.exit(1)
