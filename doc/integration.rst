@@ -564,7 +564,8 @@ insertion delay above to its own clock arrival at the pins.
      - asynchronous; at most 7.0 ns of wire to the synchronizers, no hold
    * - ``scan_in`` (inputs), ``scan_out`` (outputs)
      - ``clk_core``, ``scan_out[0]`` on ``clk_ref``
-     - 1.0 ns at the tester's pins, timed in shift only
+     - at most 10 ns outside the block (a quarter of the 40 ns shift
+       period), hold 0 ns, timed in shift only
 
 Inputs are driven by the equivalent of ``sg13g2_buf_4`` and outputs see
 10 fF. The sample and LLR ports are registered next to the pins.
@@ -578,9 +579,9 @@ synchronizers assert and release on their clocks. At power-up, hold both
 resets low until ``clk_ref`` has made at least four rising edges. After
 that, ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and
 ``rst_ref_n`` for at least 4 ``clk_ref`` cycles; each may then be released
-alone. The core leaves reset on the third rising edge of ``clk_core`` after
-its pin rises, and a sample beat is taken from the fourth (Numfor-DEMOD
-interface, Resets).
+alone. The core leaves reset on the third or fourth rising edge of
+``clk_core`` after its pin rises, and a sample beat is taken from the fifth
+(Numfor-DEMOD interface, Resets).
 
 Test
 ----

@@ -320,8 +320,10 @@ Carrier registers
 Each field is taken by the carrier when the dwell's ``hop_event`` reaches it,
 and held for that dwell even when the dwell starts later because the previous
 one is still being processed. A write before a dwell's hop strobe therefore
-applies to that dwell, and a write after it to the next one. All reset to 0
-except where stated.
+applies to that dwell, and a write after it to the next one, except that a
+write sampled at the sample port within 8 ``clk_core`` cycles of the
+``clk_ref`` edge that samples the strobe may apply to either dwell, as for
+``PLAN_CTRL``. All reset to 0 except where stated.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +369,8 @@ The offset within the carrier's context region is
 ``{ctx[5:0], sram, word[1:0], half}``. The low half (``half`` 0) is held in a
 staging register. The write of the high half commits both halves, the high
 half with the staged low half, as one 64-bit word. Write each word low half
-first.
+first. The staged low half stays after the commit, so a later high half
+alone commits it again, and a core reset sets it to 0.
 
 The eight words of a context are numbered ``g = 4 * sram + word``. Word ``g``
 holds two taps and 16 bits of loop state:
@@ -604,18 +607,19 @@ port is registered inside the partition, except ``clk_core``, ``rst_core_n``,
 
 The partition's LLR port uses a registered permission instead of a per-beat
 handshake: a beat is transferred in every cycle in which ``llr_valid`` is 1,
-and the partition raises ``llr_valid`` only in a cycle after it has sampled
-``llr_ready`` high. The top holds ``llr_ready`` high while its merge FIFO for
-the carrier has room for the beats that can still arrive over the registered
-round trip.
+and a beat is transferred at edge ``n`` only if the partition sampled
+``llr_ready`` high at edge ``n - 2``. The top holds ``llr_ready`` high while
+its merge FIFO for the carrier has room for the beats that can still arrive
+over the registered round trip.
 
 The partition holds ``ref_req`` and ``ref_addr`` until it sees ``ref_valid``,
 has one request open at a time, and drops ``ref_req`` for at least one cycle
 between requests. ``hop_load`` and ``hop_event`` are one-cycle pulses and
-never arrive in the same cycle. A ``hop_load`` announces the dwell that starts
-at the next ``hop_event``, or, while a hop waits for its switch, the dwell
-after the waiting hop; several loads between two hops announce one dwell,
-and the last wins. ``hop_done`` is a one-cycle pulse for every
+never arrive in the same cycle. The first symbol of a dwell arrives at least
+3 cycles after its ``hop_event``. A ``hop_load`` announces the dwell that
+starts at the next ``hop_event``, or, while a hop waits for its switch, the
+dwell after the waiting hop; several loads between two hops announce one
+dwell, and the last wins. ``hop_done`` is a one-cycle pulse for every
 ``hop_event``.
 
 Requests that meet
@@ -638,8 +642,12 @@ Requests that meet
        words within 64 cycles of its announcement, which is the write in
        every variant but the late announcement fix, and there the write or
        the next hop after it (Address map); a reference SRAM write in those
-       64 cycles may or may not reach it, so write the reference SRAM before
-       ``PLAN_CTRL`` or at least 64 cycles after the announcement.
+       64 cycles may or may not reach it. While the hop before a dwell waits
+       for its switch, the partition has no free bank and fetches the
+       dwell's words after that switch, so a write more than 64 cycles after
+       the announcement can still reach the dwell. Write a context's
+       reference words while no dwell of that context is announced or in
+       progress.
    * - Two or more partitions requesting reference words
      - Served round-robin. The order is free. Each request is served within
        8 cycles while no configuration write to the reference SRAM is
@@ -733,20 +741,25 @@ both clocks must run during reset. At power-up, hold both resets until
      - Clears all core logic of the top and the partitions: open packets,
        plan position and length, announcements, banks and their valid bits,
        buffers, FIFOs and LLR beats in flight. SRAM contents (plan, reference,
-       contexts) are kept. The core is in reset from the third rising edge of
-       ``clk_core`` after the pin falls to the third after it rises. While it
-       is in reset, ``llr_valid`` is 0 and sample and configuration beats are
-       dropped. Beats sampled on the first three edges after the pin falls
-       may or may not take effect. A beat sampled on the fourth edge after
-       the pin rises is taken. After release the plan restarts at entry 0.
+       contexts) are kept. The core enters reset on the third or fourth
+       rising edge of ``clk_core`` after the pin falls, and leaves it on the
+       third or fourth after the pin rises, since the first synchronizer
+       stage may take a change close to an edge one edge late. While it is
+       in reset, ``llr_valid`` is 0 and sample and configuration beats are
+       dropped. A beat still in the pipeline when the reset acts is lost, so
+       beats sampled from the third edge before the pin falls may or may not
+       take effect. A beat sampled on the fifth edge after the pin rises is
+       taken. After release the plan restarts at entry 0.
        A strobe sampled by ``clk_ref`` at least 4 ``clk_core`` cycles before
        the core leaves reset gives no hop.
    * - ``rst_ref_n``
      - 4 ``clk_ref`` cycles
-     - Clears the strobe capture registers only. They are in reset from the
-       third rising edge of ``clk_ref`` after the pin falls to the third
-       after it rises. A strobe sampled while they are in reset, or high on
-       the first edge after, gives no hop. Core logic continues;
+     - Clears the strobe capture registers only. They enter reset on the
+       third or fourth rising edge of ``clk_ref`` after the pin falls, and
+       leave it on the third or fourth after the pin rises. A strobe sampled
+       while they are in reset, or high on the first edge after, gives no
+       hop. A strobe sampled on the sixth edge after the pin rises gives a
+       hop. Core logic continues;
        a lost hop is recovered by a ``PLAN_CTRL`` write (in the late
        announcement fix that write takes effect one hop later, as any
        other).

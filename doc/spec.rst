@@ -238,7 +238,8 @@ four reference words of the live and the next dwell.
   complete, and sets the bank's valid bit.
 * At the dwell switch the tap banks exchange roles in one cycle, unless the
   next context equals the live one, in which case the live bank is kept and
-  nothing is read or written. The reference banks always exchange.
+  nothing is read or written. For an idle dwell the tap banks always
+  exchange. The reference banks always exchange.
 * After an exchange the old context is written back from the now idle bank to
   both SRAMs (four cycles, both SRAMs in parallel), only if that bank is
   valid. The bank's valid bit is then cleared and ``hop_done`` pulses.
@@ -268,7 +269,7 @@ Feedforward equalizer
 
 Let ``s[i]`` be sample ``i`` of the dwell (two per symbol, symbol ``m``
 holding samples ``2m`` and ``2m+1``), with ``s[i] = 0`` outside
-``0 .. 2N-1`` and for erased symbols. With ``la = floor(FFE_TAPS / 4)`` the
+``0 .. 2N-1`` and for lost symbols. With ``la = floor(FFE_TAPS / 4)`` the
 window of symbol ``n`` is ``x_k = s[2(n + la) + 1 - k]`` for
 ``k = 0 .. FFE_TAPS-1``, and
 
@@ -1909,7 +1910,12 @@ The cost is that a write in the middle of a dwell reaches the dwell after
 next. An announcement leaves at most seven cycles after its hop's event
 unless plan SRAM writes delay it (below), so every fetch ends by 50 cycles
 after ``hop_event`` reached a partition, before the next hop can (at least
-51 cycles later).
+51 cycles later), as long as the hop before the dwell does not wait for
+its switch. While that hop waits, the partition has no free bank and
+fetches the dwell's words after the switch, so a reference SRAM write more
+than 64 cycles after the announcement can still reach the dwell. A
+context's reference words are therefore written while no dwell of that
+context is announced or in progress.
 
 In the table ``h`` is the cycle of the synchronized event of hop ``H``,
 which starts dwell ``D``, and ``h'`` that of the hop before it. ``P`` is

@@ -148,12 +148,12 @@ read cycle by cycle in a waveform of the hold and gap fix, reviewed before
 its patches (`doc/design_review.rst`, L1 to L16), tested by a sweep of a
 `PLAN_CTRL` write across every cycle around two hops (`+test=late_announce`,
 which fails on the hold and gap fix's RTL with the exclusion removed and
-passes on the fix3 RTL, with the switch check on every hop), and taken
-metal-only at the top by script. The interface's rule that kept `PLAN_CTRL`
-writes 64 cycles from a hop is dropped for fix3 and stays as an erratum of
-the other variants. The fix3 configurations run every test of their bench in
-the design's twelve runs. Both fix3 configurations pass every check but
-the ones below (`runs/r18_late_announce_fix.rst`,
+passes on the fix3 RTL, with the switch check on every hop that the check
+covers), and taken metal-only at the top by script. The interface's rule that
+kept `PLAN_CTRL` writes 64 cycles from a hop is dropped for fix3 and stays as
+an erratum of the other variants. The fix3 configurations run every test of
+their bench in the design's twelve runs. Both fix3 configurations pass every
+check but the ones below (`runs/r18_late_announce_fix.rst`,
 `runs/r19_release_1_5.rst`).
 
 Open:
@@ -174,12 +174,12 @@ Open:
 - The top's fix3 configuration is therefore open on `levels` (its
   partition's report is OPEN), although every one of its own checks passes,
   the frozen check included; its release run fails on `levels` alone.
-- The late announcement's switch stays on this list: the fix3 variant
-  removes it and its sweep passes with the switch check on every hop, but
-  neither fix3 configuration is signed off (both OPEN, above), and the
-  frozen, ECO, fix and fix2 variants keep it as an erratum with the rule
-  that keeps `PLAN_CTRL` writes 64 cycles from a hop (up to 50 cycles in the
-  partition, run 18).
+- The late announcement's switch stays on this list: the fix3 variant removes
+  it and its sweep passes with the switch check on every hop that the check
+  covers, but neither fix3 configuration is signed off (both OPEN, above),
+  and the frozen, ECO, fix and fix2 variants keep it as an erratum with the
+  rule that keeps `PLAN_CTRL` writes 64 cycles from a hop (up to 50 cycles in
+  the partition, run 18).
 - Plan SRAM writes in the cycles after a hop delay that hop's announcement,
   and one delayed past the next hop leaves every partition waiting until a
   core reset, in every variant (found by a probe in run 18). The fix in the
