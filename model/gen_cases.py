@@ -291,7 +291,8 @@ def case_contexts(ffe_taps):
             context.phase = (context.phase + 0x2000) % 65536
             builder.write_context(0, 1, context)
         if dwell == 3:
-            # re-announce dwell 3 so that carrier 3's new references apply to it
+            # restart at entry 3: the write waits for dwell 3's hop, so dwell 4 takes entry 3 again
+            # with carrier 3's new references
             builder.write_references([50])
             builder.write(packets.PLAN_CTRL, [packets.plan_ctrl(6, 3)])
         if dwell == 4:
@@ -396,14 +397,29 @@ def case_defaults(ffe_taps):
     return builder
 
 
+def case_gap(ffe_taps):
+    builder = CaseBuilder(ffe_taps, seed=108)
+    header = 32
+    entries = []
+    for dwell in range(4):
+        contexts = [16 * carrier + 12 + dwell for carrier in range(CARRIERS)]
+        modulations = [modulation_cycle(dwell, carrier) for carrier in range(CARRIERS)]
+        entries.append((contexts, modulations))
+    builder.setup(entries, [header] * CARRIERS)
+    for dwell in range(4):
+        builder.dwell([header + builder.source.integer(400, 440) for _ in range(CARRIERS)])
+    return builder
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "min_dwell": case_min_dwell,
     "short_dwell": case_short_dwell,
     "odd_payload": case_odd_payload,
-    "contexts": case_contexts,
+    "contexts_next": case_contexts,
     "config": case_config,
     "defaults": case_defaults,
+    "gap": case_gap,
 }
 
 CASE_TEXT = {
@@ -415,17 +431,20 @@ CASE_TEXT = {
                    "normal dwells. Every LLR is expected, because the switch waits for the backlog.",
     "odd_payload": "Odd and even payloads, payloads of one and two symbols, a header-only dwell, a dwell "
                    "shorter than its header, and dwells with ``HDR_LEN`` 0 written in a gap.",
-    "contexts": "Carrier 0 keeps context 1 for three dwells, with new reference and context words written "
+    "contexts_next": "Carrier 0 keeps context 1 for three dwells, with new reference and context words written "
                 "between them. Carrier 1 has an idle entry between two dwells and sends symbols in it, which "
-                "are dropped. Carrier 2 sends no beat in one dwell. A ``PLAN_CTRL`` write in gap 3 announces "
-                "dwell 3 again, so that carrier 3's new reference words apply to it. Carrier 3's registers "
-                "change in gap 4.",
+                "are dropped. Carrier 2 sends no beat in one dwell. A ``PLAN_CTRL`` write in gap 3 (restart "
+                "entry 3) waits for dwell 3's hop, so dwell 3 keeps entry 3 with the reference words fetched "
+                "before the write, dwell 4 takes entry 3 again with carrier 3's new reference words, and "
+                "dwell 5 takes entry 4. Carrier 3's registers change in gap 4.",
     "config": "Two short dwells whose gap-0 configuration contains a stray data beat, a 256-beat packet, "
               "context words in two-beat packets after a replaced staging value, packets closed early by "
               "a header, extra data beats, writes to unmapped addresses, and a ``PLAN_CTRL`` write (length 5, restart 1) replaced by the final one.",
     "defaults": "Two short dwells that leave ``MU`` at its reset value 0, on plan entries 64 and 65 "
                 "(``PLAN_CTRL`` length 66, restart 64). Each carrier's two contexts differ in bit 3 alone and "
                 "hold different taps and phase. The testbench plays it after core resets.",
+    "gap": "Four long dwells on every carrier with a 32-symbol header and a payload of 400 to 440 symbols, "
+           "each on a context of its own, so that a gap in one dwell leaves the next one clean.",
 }
 
 
@@ -519,7 +538,7 @@ def generate(directory, ffe_taps, names=None):
         write_case(name, builder, directory / name)
         summaries[name] = (len(builder.dwell_symbols), sum(map(len, builder.symbols)), sum(map(len, builder.llrs)))
     if not names:
-        (directory / "README.rst").write_text(readme(ffe_taps, summaries))
+        (directory / "cases.rst").write_text(readme(ffe_taps, summaries))
     return summaries
 
 

@@ -233,7 +233,7 @@ def demap(modulation, q, llr_shift):
 
 # llr beats
 
-ABSENT_SYMBOL = 0x84210
+ABSENT_SYMBOL = 0x00000
 
 
 def pack_symbol(llrs):

@@ -140,6 +140,7 @@ def run_dwell(context, modulation, symbols, references, registers, ffe_taps, los
     stream = []
     llrs = []
     position = 0
+    gap = False
 
     for stage, indices in stages:
         if stage == "replay":
@@ -155,7 +156,11 @@ def run_dwell(context, modulation, symbols, references, registers, ffe_taps, los
                 if dfe_steps is not None:
                     dfe = arith.apply_dfe_step(dfe, dfe_steps)
 
-            erased = sequence[n] is None
+            # from the first lost payload symbol on, the rest of the payload is erased
+            lost_here = sequence[n] is None
+            erased = lost_here or (stage == "payload" and gap)
+            if stage == "payload" and lost_here:
+                gap = True
             window = arith.ffe_window(samples, n, ffe_taps)
             y = arith.ffe_output(ffe, window)
             cos_value, sin_value = arith.phasor(phase)

@@ -38,6 +38,9 @@ class Demod:
         self.plan = [None] * 256
         self.reference = [None] * 256
         self.plan_length = 1
+        self.hold = False
+        self.window = True
+        self.waiting = None
         self.packet_address = 0
         self.packet_left = 0
         self.dwells = 0
@@ -56,8 +59,12 @@ class Demod:
 
     def write(self, address, data):
         if address == 0:
+            hold = bool(data >> 16 & 1)
             self.plan_length = (data & 0xFF) + 1
-            self.announce((data >> 8) & 0xFF)
+            # a write with HOLD at 0 while HOLD is 1 keeps the announced dwell, or the waiting one
+            if hold or not self.hold:
+                self.restart((data >> 8) & 0xFF)
+            self.hold = hold
         elif 0x100 <= address < 0x200:
             self.plan[address - 0x100] = data
         elif 0x200 <= address < 0x300:
@@ -68,8 +75,9 @@ class Demod:
 
     # hops
 
-    def announce(self, entry):
-        word = self.plan[entry]
+    def announce(self, entry, word=None):
+        if word is None:
+            word = self.plan[entry]
         if word is None:
             self.announced = Announcement(entry, None, None, None)
             return
@@ -80,15 +88,34 @@ class Demod:
             references.append(None if None in words else reference_codes(words))
         self.announced = Announcement(entry, contexts, modulations, references)
 
+    def restart(self, entry):
+        # Outside the window the plan entry is read at once but its announcement waits for the
+        # next hop, so the dwell already announced keeps that hop and the restart entry takes the
+        # dwell after it. The partitions fetch the reference words once the announcement arrives.
+        if self.window:
+            self.announce(entry)
+        else:
+            self.waiting = (entry, self.plan[entry])
+
     def next_entry(self, entry):
         return entry + 1 if entry + 1 < self.plan_length else 0
 
-    def dwell(self, symbols, lost=None):
-        """Runs one dwell from its hop; symbols and lost are indexed by carrier."""
+    def dwell(self, symbols, lost=None, window=False):
+        """Runs one dwell from its hop; symbols and lost are indexed by carrier.
+
+        With window set, the beats that follow are taken in the hop's own cycle, until the window
+        is closed again by setting window to False."""
         current = self.announced
         if current.contexts is None:
             raise ValueError(f"plan entry {current.entry} used before it was written")
-        self.announce(self.next_entry(current.entry))
+
+        # a hop that finds a read waiting does not advance the plan
+        if self.waiting is not None:
+            self.announce(*self.waiting)
+            self.waiting = None
+        else:
+            self.announce(current.entry if self.hold else self.next_entry(current.entry))
+        self.window = window
         self.dwells += 1
 
         results = []

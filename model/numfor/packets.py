@@ -25,8 +25,8 @@ def packet(address, words):
     return beats
 
 
-def plan_ctrl(length, restart=0):
-    return ((length - 1) & 0xFF) | ((restart & 0xFF) << 8)
+def plan_ctrl(length, restart=0, hold=False):
+    return ((length - 1) & 0xFF) | ((restart & 0xFF) << 8) | (int(hold) << 16)
 
 
 def plan_entry(contexts, modulations):

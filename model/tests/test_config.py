@@ -97,6 +97,46 @@ def test_plan_sequence_and_wrap():
     assert seen == [0, 1, 0, 1]
 
 
+def test_plan_hold_and_release():
+    demod = Demod(8)
+    entries = [([k] * 4, [QPSK] * 4) for k in range(4)]
+    setup(demod, entries)
+    seen = []
+
+    # every write below is taken in the window after a hop, so it is announced at once
+    def hop(count=1):
+        for _ in range(count):
+            seen.append(demod.announced.entry)
+            demod.dwell([[]] * 4, window=True)
+
+    def write(word):
+        for tag, value in packets.packet(0, [word]):
+            demod.beat(tag, value)
+
+    hop()
+    write(packets.plan_ctrl(4, 2, hold=True))
+    hop(3)
+    # a release keeps the held entry announced and ignores its restart entry
+    write(packets.plan_ctrl(4, 0))
+    hop(3)
+    write(packets.plan_ctrl(4, 3, hold=True))
+    write(packets.plan_ctrl(4, 1, hold=True))
+    hop(2)
+    write(packets.plan_ctrl(1, 2))
+    write(packets.plan_ctrl(1, 0))
+    hop(2)
+    assert seen == [0, 2, 2, 2, 2, 3, 0, 1, 1, 0, 0]
+
+    # plan entries are read again for every held announcement
+    write(packets.plan_ctrl(4, 3, hold=True))
+    hop()
+    for tag, value in packets.packet(0x103, [packets.plan_entry([5] * 4, [PSK8] * 4)]):
+        demod.beat(tag, value)
+    assert demod.announced.contexts == [3] * 4
+    hop()
+    assert demod.announced.contexts == [5] * 4 and demod.announced.modulations == [PSK8] * 4
+
+
 def test_references_are_taken_at_announcement():
     demod = Demod(8)
     entries = [([0] * 4, [QPSK] * 4), ([1] * 4, [QPSK] * 4), ([1] * 4, [QPSK] * 4)]
@@ -107,7 +147,7 @@ def test_references_are_taken_at_announcement():
     for tag, word in packets.packet(0x204, [3, 3, 3, 3]):
         demod.beat(tag, word)
     assert demod.announced.references[0][0] == 2
-    demod.dwell([[]] * 4)
+    demod.dwell([[]] * 4, window=True)
     assert demod.announced.references[0][0] == 3
 
     for tag, word in packets.packet(0x204, [1, 1, 1, 1]) + packets.packet(0, [packets.plan_ctrl(3, 2)]):

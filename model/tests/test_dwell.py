@@ -127,6 +127,34 @@ def test_erased_symbols():
     assert result.beats == [0, 0 | arith.ABSENT_SYMBOL << 20]
 
 
+def test_gap_erases_the_rest_of_the_payload():
+    registers = Registers(hdr_len=2, mu=packets.mu_value(4, 5), loop=packets.loop_value(0, 3), llr_shift=6)
+    symbols = [((40, -30), (10, 5)), ((-44, 30), (0, 0)), ((50, 50), (3, 3))] * 4
+    lossless = run_dwell(Context.initial(8), QPSK, symbols, [0, 3], registers, 8)
+    context = Context.initial(8)
+    result = run_dwell(context, QPSK, symbols[:5] + symbols[6:], [0, 3], registers, 8, lost=[5])
+    records = payload(result.stream)
+    assert [record.erased for record in records] == [False] * 3 + [True] * 7
+    assert result.llrs[:1] == lossless.llrs[:1]
+    assert result.llrs[3:] == [[0, 0]] * 7
+    assert all(record.phase_error == 0 for record in records[3:])
+    # the erased symbols after the loss keep their own samples, and the taps stay as before the gap
+    samples = [sample for symbol in expand_losses(symbols[:5] + symbols[6:], [5])
+               for sample in (symbol or [(0, 0), (0, 0)])]
+    assert records[6].y == arith.ffe_output(context.ffe, arith.ffe_window(samples, 8, 8))
+    assert records[4].decision == arith.slice_symbol(QPSK, records[4].q)[0]
+    assert records[5].q == arith.subtract_feedback(records[5].z, arith.feedback_sum(
+        context.dfe, [records[4].decision, records[3].decision, records[2].decision, records[1].decision]))
+
+
+def test_gap_not_set_by_header_losses():
+    registers = Registers(hdr_len=3, mu=packets.mu_value(4, 5), loop=packets.loop_value(0, 3), llr_shift=6)
+    symbols = flat_symbols(9, (50, -40))
+    result = run_dwell(Context.initial(8), QPSK, symbols, [0, 1, 2], registers, 8, lost=[1])
+    assert [record.erased for record in result.stream] == [False, True, False] * 2 + [False] * 7
+    assert all(llrs != [0, 0] for llrs in result.llrs)
+
+
 @pytest.mark.parametrize("count, beats", [(1, 1), (2, 1), (3, 2), (4, 2), (7, 4)])
 def test_llr_packing_of_odd_payloads(count, beats):
     registers = Registers(hdr_len=2, mu=FROZEN_TAPS, loop=FROZEN_LOOP, llr_shift=6)

@@ -580,12 +580,34 @@ module carrier_demod #(
     .llr_ready   (llr_ready)
   );
 
-  // a hop that finds the old dwell finished or without symbols and the next banks ready is
-  // done within the partition's share of the switch budget; the counter feeds the check only
+  // Every hop after the first since reset that finds no earlier hop waiting, the old dwell
+  // finished or without symbols, and the last switch ended at least 34 cycles before, is done
+  // within the partition's share of the switch budget, whenever its dwell was announced. A switch
+  // that ends later, behind waiting hops, may still hold the idle bank when the fetch for this hop
+  // has to start. The registers feed the check only.
   logic       hop_quick;
   logic [4:0] hop_wait;
+  logic       hop_seen;
+  logic [5:0] done_age;
 
-  assign hop_quick = hop_event && switch_ready && !fetch_start && (!dwell_busy || dwell_empty);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_seen <= 1'b0;
+      done_age <= 6'd0;
+    end else begin
+      if (hop_event) begin
+        hop_seen <= 1'b1;
+      end
+      if (hop_done) begin
+        done_age <= 6'd0;
+      end else if (done_age != 6'd63) begin
+        done_age <= done_age + 6'd1;
+      end
+    end
+  end
+
+  assign hop_quick = hop_event && hop_seen && dwell_current && (done_age >= 6'd34) && !fetch_start
+                     && (!dwell_busy || dwell_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -266,10 +266,24 @@ module symbol_sequencer #(
   assign ref_index = symbol_index[5:0];
   assign ref_code = live_refs[{ref_index, 1'b0} +: 2];
 
+  // Gap erasure: from a lost payload symbol to the dwell's end every payload record is erased.
+  // The flag is on the free-running clock because it is taken on a spare flip-flop.
+  logic payload_gap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_gap <= 1'b0;
+    end else if (fetch_start) begin
+      payload_gap <= 1'b0;
+    end else if (info_ahead[InfoErased] && info_ahead[InfoPayload]) begin
+      payload_gap <= 1'b1;
+    end
+  end
+
   always_comb begin
     info_new = '0;
     info_new[InfoValid] = new_valid;
-    info_new[InfoErased] = new_erased;
+    info_new[InfoErased] = new_erased || (payload_gap && new_valid && new_payload);
     info_new[InfoIndex +: 3] = (symbol_index > 8'd7) ? 3'd7 : symbol_index[2:0];
     info_new[InfoPayload] = new_valid && new_payload;
     info_new[InfoFirst] = new_first;

@@ -14,7 +14,7 @@ module hop_scheduler (
 
   logic unused_data;
 
-  assign unused_data = ^write_data[31:16];
+  assign unused_data = ^write_data[31:17];
 
   // plan position
   logic [7:0] plan_last;
@@ -27,6 +27,7 @@ module hop_scheduler (
   logic       announce_sent;
   logic       advance;
   logic       issue_read;
+  logic       window_open;
   logic       sram_enable;
   logic       sram_write;
 
@@ -38,6 +39,45 @@ module hop_scheduler (
 
   // configuration writes take the port first
   assign issue_read = read_pending && !plan_write;
+
+  // plan hold, on the free-running clock because it is taken on a spare flip-flop
+  logic plan_hold;
+  logic hold_release;
+
+  assign hold_release = plan_ctrl_write && plan_hold && !write_data[16];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_hold <= 1'b0;
+    end else if (plan_ctrl_write) begin
+      plan_hold <= write_data[16];
+    end
+  end
+
+  // After the first hop since reset, one announcement leaves for each dwell, the first after its
+  // hop. A later one waits for the next hop, which then does not advance the plan, so no
+  // announcement replaces a prepared dwell shortly before a hop. On the free-running clock because
+  // these registers are taken on spare flip-flops.
+  logic window_sent;
+  logic hop_seen;
+
+  assign window_open = !hop_seen || !(window_sent || hop_load);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_sent <= 1'b0;
+      hop_seen <= 1'b0;
+    end else begin
+      if (hop_sync_event) begin
+        window_sent <= 1'b0;
+      end else if (hop_load) begin
+        window_sent <= 1'b1;
+      end
+      if (hop_sync_event) begin
+        hop_seen <= 1'b1;
+      end
+    end
+  end
 
   // scheduler state, clocked while a write, a hop or a plan read is in
   // flight. every register here keeps its value while all of these are low
@@ -62,14 +102,17 @@ module hop_scheduler (
       announce_entry <= 8'd0;
       read_pending <= 1'b1;
     end else begin
+      // a release keeps the held entry, which the next hop then steps past
       if (plan_ctrl_write) begin
         plan_last <= write_data[7:0];
-        announce_entry <= write_data[15:8];
-      end else if (advance) begin
+        if (!hold_release) begin
+          announce_entry <= write_data[15:8];
+        end
+      end else if (advance && !plan_hold) begin
         announce_entry <= next_entry;
       end
 
-      if (plan_ctrl_write || advance) begin
+      if ((plan_ctrl_write && !hold_release) || advance) begin
         read_pending <= 1'b1;
       end else if (issue_read) begin
         read_pending <= 1'b0;
@@ -144,7 +187,7 @@ module hop_scheduler (
   end
 
   // a load that would leave together with a hop event waits one cycle, so
-  // no partition sees both at once
+  // no partition sees both at once, and a second one for a dwell waits for the next hop
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_event <= 1'b0;
@@ -152,8 +195,8 @@ module hop_scheduler (
       load_waiting <= 1'b0;
     end else begin
       hop_event <= hop_sync_event;
-      hop_load <= (read_active || load_waiting) && !hop_sync_event;
-      load_waiting <= (read_active || load_waiting) && hop_sync_event;
+      hop_load <= (read_active || load_waiting) && !hop_sync_event && window_open;
+      load_waiting <= (read_active || load_waiting) && (hop_sync_event || !window_open);
     end
   end
 

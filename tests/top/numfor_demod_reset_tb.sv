@@ -372,9 +372,11 @@ module numfor_demod_reset_tb;
     dwell("restart entry 1 after the core reset", 12, 1'b0, 1'b0);
     dwell("entry 0 after the restart entry", 14, 1'b1, 1'b0);
 
-    // back to a plan of one active entry
+    // back to a plan of one active entry; after the first hop the write waits
+    // for the next hop, which an empty dwell takes
     write_word(16'h0000, 32'h0000_0000);
     idle_cycles(80);
+    dwell("empty dwell that takes the PLAN_CTRL write", 0, 1'b0, 1'b0);
 
     // reference reset in mid-dwell: the dwell goes on, and strobes sampled in
     // that reset and on the first edge after it give no hop
