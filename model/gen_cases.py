@@ -3,6 +3,7 @@ import argparse
 import math
 import re
 import sys
+from contextlib import contextmanager
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -24,6 +25,16 @@ LLR_SHIFT = [6, 7, 6, 5]
 PHASE_SPREAD = 0.8
 
 
+@contextmanager
+def floor_steps():
+    mended = arith.step_shift
+    arith.step_shift = lambda value, shift: value >> shift
+    try:
+        yield
+    finally:
+        arith.step_shift = mended
+
+
 def rtl_ffe_taps():
     if CARRIER_RTL.exists():
         found = re.search(r"parameter\s+int\s+FFE_TAPS\s*=\s*(\d+)", CARRIER_RTL.read_text())
@@ -36,6 +47,7 @@ class CaseBuilder:
     def __init__(self, ffe_taps, seed):
         self.ffe_taps = ffe_taps
         self.demod = Demod(ffe_taps)
+        self.planner = Demod(ffe_taps)
         self.source = Source(seed)
         self.gap = 0
         self.config = []
@@ -53,6 +65,7 @@ class CaseBuilder:
         for tag, data in beats:
             self.config.append((self.gap, tag, data))
             self.demod.beat(tag, data)
+            self.planner.beat(tag, data)
 
     def write(self, address, words):
         self.send(packets.packet(address, list(words)))
@@ -101,8 +114,10 @@ class CaseBuilder:
         return Channel(channel.echoes, channel.frequency, SNR_DB[modulation])
 
     def receiver_phase(self, carrier, ctx):
-        # start the channel near the phase that the context's NCO and main tap expect
-        context = self.demod.carriers[carrier].context(ctx)
+        # Start the channel near the phase that the context's NCO and main tap expect in the planner,
+        # a second model whose LMS steps round toward minus infinity as when the cases were first
+        # written. The symbol files then stay as they were, whatever the rounding of the receiver.
+        context = self.planner.carriers[carrier].context(ctx)
         main = complex(*context.ffe[2 * (self.ffe_taps // 4) + 1])
         return 2 * math.pi * context.phase / 65536 - math.atan2(main.imag, main.real)
 
@@ -135,6 +150,8 @@ class CaseBuilder:
             sent.append(points[header:])
 
         results = self.demod.dwell(symbols)
+        with floor_steps():
+            self.planner.dwell(symbols)
         self.dwell_symbols.append([len(s) for s in symbols])
         self.dwell_beats.append([len(r.beats) for r in results])
         self.payloads.append([(sent[c], results[c]) for c in range(CARRIERS)])
@@ -285,7 +302,7 @@ def case_contexts(ffe_taps):
         if dwell == 2:
             # carrier 0 keeps context 1: new references reach dwell 3, new taps dwell 2
             builder.write_references([1])
-            context = builder.demod.carriers[0].context(1)
+            context = builder.planner.carriers[0].context(1)
             context.ffe = Context.initial(ffe_taps).ffe
             context.dfe = Context.initial(ffe_taps).dfe
             context.phase = (context.phase + 0x2000) % 65536
@@ -411,6 +428,82 @@ def case_gap(ffe_taps):
     return builder
 
 
+class TrackBuilder(CaseBuilder):
+    """Clean channels with white noise of fixed size, and the transmitted bit of every LLR field."""
+
+    def __init__(self, ffe_taps, seed, noise, max_offset):
+        super().__init__(ffe_taps, seed)
+        self.noise = noise
+        self.max_offset = max_offset
+        self.bits = [[] for _ in range(CARRIERS)]
+
+    def channel(self, carrier, ctx, modulation):
+        key = (carrier, ctx)
+        if key not in self.channels:
+            offset = self.source.uniform(-self.max_offset, self.max_offset)
+            self.channels[key] = Channel({0: 1.0}, offset / (2 * math.pi), 0.0, self.noise)
+        return self.channels[key]
+
+    def dwell(self, counts, spread=PHASE_SPREAD):
+        modulations = list(self.demod.announced.modulations)
+        results = super().dwell(counts, spread)
+        for carrier, (points, result) in enumerate(self.payloads[-1]):
+            if not result.beats:
+                continue
+            labels = {point: label for point, label in arith.CONSTELLATION[modulations[carrier]]}
+            width = arith.BITS_PER_SYMBOL[modulations[carrier]]
+            for start in range(0, len(points), 2):
+                value = 0
+                for slot, point in enumerate(points[start:start + 2]):
+                    value |= (labels[point] | ((1 << width) - 1) << 8) << (4 * slot)
+                self.bits[carrier].append(value)
+        return results
+
+    def bit_errors(self):
+        """Counts fields whose LLR is 0 or has the wrong sign, and the fields that carry a bit."""
+        errors = 0
+        total = 0
+        for carrier in range(CARRIERS):
+            for beat, bits in zip(self.llrs[carrier], self.bits[carrier]):
+                for field in range(8):
+                    if not bits >> (8 + field) & 1:
+                        continue
+                    llr = _field(beat, field)
+                    errors += llr == 0 or (llr < 0) != bool(bits >> field & 1)
+                    total += 1
+        return errors, total
+
+    def files(self):
+        files = super().files()
+        for carrier in range(CARRIERS):
+            files[f"bits_c{carrier}.hex"] = [f"{value:04x}" for value in self.bits[carrier]]
+        return files
+
+
+def _field(beat, field):
+    value = (beat >> (5 * field)) & 0x1F
+    return value - 32 if value & 0x10 else value
+
+
+def case_lms_track(ffe_taps):
+    builder = TrackBuilder(ffe_taps, seed=109, noise=2.0, max_offset=0.002)
+    header = 64
+    contexts = [16 * carrier + 1 for carrier in range(CARRIERS)]
+    entries = [(contexts, [modulation_cycle(dwell, carrier) for carrier in range(CARRIERS)])
+               for dwell in range(8)]
+    builder.write_references(contexts)
+    for carrier in range(CARRIERS):
+        builder.write_context(carrier, contexts[carrier])
+        builder.write_registers(carrier, header, mu=packets.mu_value(5, 5), loop=packets.loop_value(0, 2),
+                                llr_shift=2)
+    builder.write_plan(entries)
+
+    # a dwell of 250 reference cycles holds about 490 symbols at 20 Msym/s after its guard gap
+    for dwell in range(8):
+        builder.dwell([builder.source.integer(486, 494) for _ in range(CARRIERS)])
+    return builder
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "min_dwell": case_min_dwell,
@@ -420,6 +513,7 @@ CASE_BUILDERS = {
     "config": case_config,
     "defaults": case_defaults,
     "gap": case_gap,
+    "lms_track": case_lms_track,
 }
 
 CASE_TEXT = {
@@ -445,6 +539,13 @@ CASE_TEXT = {
                 "hold different taps and phase. The testbench plays it after core resets.",
     "gap": "Four long dwells on every carrier with a 32-symbol header and a payload of 400 to 440 symbols, "
            "each on a context of its own, so that a gap in one dwell leaves the next one clean.",
+    "lms_track": "Eight dwells of 486 to 494 symbols on every carrier, each carrier keeping one context "
+                 "throughout, so that its taps and loop state carry over from dwell to dwell. The "
+                 "modulation cycles through QPSK, 8PSK and 16APSK by dwell and carrier. The channel has no "
+                 "echo, a frequency offset of up to 0.002 rad a symbol and white noise of 2 LSB (standard "
+                 "deviation of each sample component). Every carrier runs with ``HDR_LEN`` 64, ``MU`` 0x55, "
+                 "``LOOP`` 0x20 and ``LLR_SHIFT`` 2. The model decides every payload bit right, and "
+                 "``bits_c0.hex`` to ``bits_c3.hex`` hold the transmitted bits.",
 }
 
 
@@ -456,11 +557,15 @@ def write_case(name, builder, directory):
 
 def readme(ffe_taps, summaries):
     lines = [
-        "Test cases",
-        "==========",
+        "Test cases as generated",
+        "=======================",
         "",
-        "Every file in this folder is generated by ``model/gen_cases.py`` from the reference model and is",
-        "not edited by hand. The hex files carry no comment, so this note stands for them. The cases were",
+        "This file and every case folder listed below are generated by ``model/gen_cases.py`` from the",
+        "reference model and are not edited by hand. ``README.rst`` is the locked note of the cases as",
+        "first specified; where the two differ, this file describes the design. The folder ``contexts``",
+        "holds the inputs of the announcement rule that ``contexts_next`` replaces (a ``PLAN_CTRL`` write",
+        "now waits for the next hop); the model no longer generates it and the bench does not run it.",
+        "The hex files carry no comment, so this note stands for them. The cases were",
         f"generated for ``FFE_TAPS`` = {ffe_taps}; run ``python3 model/gen_cases.py`` again after the",
         "parameter changes.",
         "",
@@ -492,6 +597,14 @@ def readme(ffe_taps, summaries):
         "   * - ``llr_c0.hex`` to ``llr_c3.hex``",
         "     - Expected LLR beats of the carrier: last-of-dwell flag in bit 41, first-of-dwell flag in",
         "       bit 40, ``llr_data`` in 39:0",
+        "   * - ``bits_c0.hex`` to ``bits_c3.hex``",
+        "     - Only in ``lms_track``. One line for each line of ``llr_c0.hex`` to ``llr_c3.hex``, in the",
+        "       same order. Bit k (k = 0 to 7) holds the transmitted bit of LLR field k, which is",
+        "       ``llr_data[5k+4:5k]``, so fields 0 to 3 are label bits 0 to 3 of the beat's first symbol",
+        "       and fields 4 to 7 those of its second. Bit 8+k is 1 when field k carries a payload bit,",
+        "       and 0 for bits that the modulation lacks and for an absent second symbol. A negative",
+        "       LLR decides bit 1 and a positive one bit 0. An LLR of 0 decides neither and counts as a",
+        "       bit error",
         "",
         "Dwell k starts at hop k+1 and uses plan entry k. Unless a case says otherwise the plan has one",
         "entry a dwell and ``PLAN_CTRL`` restarts it at entry 0.",
@@ -505,6 +618,11 @@ def readme(ffe_taps, summaries):
         "16APSK 23 dB). The constellation radius is 64 in sample units. Contexts start with the on-time",
         "feedforward tap at 1.0, other taps and the loop state 0. Every carrier runs with ``MU`` 0x54,",
         "``LOOP`` 0x30 and ``LLR_SHIFT`` 6, 7, 6 and 5 unless a case changes them.",
+        "",
+        "The context's estimate of the phase, and the loop state that ``contexts_next`` writes back, are",
+        "taken from a second model whose LMS steps round toward minus infinity, as they did when the cases",
+        "were first generated. The symbol and configuration files therefore do not depend on the rounding",
+        "of the LMS steps. The expected LLRs come from the model as it stands.",
         "",
         "Cases",
         "-----",

@@ -174,6 +174,11 @@ def replay_phase(phase, freq, header_length):
 
 # lms
 
+def step_shift(value, shift):
+    # the magnitude is shifted and the sign restored, so small steps of either sign are dropped alike
+    return value >> shift if value >= 0 else -(-value >> shift)
+
+
 def ffe_step(error, cos_value, sin_value, window, mu):
     if mu == 15:
         return None
@@ -185,7 +190,7 @@ def ffe_step(error, cos_value, sin_value, window, mu):
     for x_i, x_q in window:
         t_i = g_i * x_i + g_q * x_q
         t_q = g_q * x_i - g_i * x_q
-        steps.append((t_i >> mu, t_q >> mu))
+        steps.append((step_shift(t_i, mu), step_shift(t_q, mu)))
     return steps
 
 
@@ -198,7 +203,7 @@ def dfe_step(error, history, mu):
     for a_i, a_q in history:
         u_i = g_i * a_i + g_q * a_q
         u_q = g_q * a_i - g_i * a_q
-        steps.append((u_i >> mu, u_q >> mu))
+        steps.append((step_shift(u_i, mu), step_shift(u_q, mu)))
     return steps
 
 

@@ -30,11 +30,15 @@ class Source:
 
 @dataclass
 class Channel:
-    """A carrier's path: half-symbol-spaced echoes, frequency offset (cycles per symbol) and noise."""
+    """A carrier's path: half-symbol-spaced echoes, frequency offset (cycles per symbol) and noise.
+
+    noise, when given, is the standard deviation per component in sample LSBs and replaces snr_db.
+    """
 
     echoes: dict
     frequency: float
     snr_db: float
+    noise: float = None
 
     @classmethod
     def random(cls, source, snr_db, max_frequency=0.002):
@@ -65,6 +69,8 @@ def transmit(source, channel, points, phase, modulation):
     table = [complex(*point) for point, _ in arith.CONSTELLATION[modulation]]
     energy = sum(abs(point) ** 2 for point in table) / len(table) * SAMPLE_SCALE ** 2
     sigma = math.sqrt(energy / (2 * 10 ** (channel.snr_db / 10)))
+    if channel.noise is not None:
+        sigma = channel.noise
 
     samples = []
     for i in range(len(shaped)):

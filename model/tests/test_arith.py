@@ -75,14 +75,33 @@ def test_replay_phase():
 
 
 def test_lms_steps():
+    # -10 >> 4 and -70 >> 4 round toward zero
     steps = arith.ffe_step((10, -20), 255, 0, [(30, 40)], 4)
-    assert steps == [(-1, -5)]
-    assert arith.apply_ffe_step([(1024, 0)], steps) == [(1025, 5)]
+    assert steps == [(0, -4)]
+    assert arith.apply_ffe_step([(1024, 0)], steps) == [(1024, 4)]
     assert arith.ffe_step((10, 0), 0, 255, [(30, 40)], 0) == [(70, -10)]
     assert arith.ffe_step((10, -20), 255, 0, [(30, 40)], 15) is None
     steps = arith.dfe_step((-5, 7), [(181, -181)], 5)
-    assert steps == [(-12, 0)]
+    assert steps == [(-11, 0)]
     assert arith.apply_dfe_step([(2040, 0)], [(12, -3)]) == [(2047, -3)]
+
+
+FFE_SAMPLES = [(x_i, x_q) for x_i in range(-128, 128) for x_q in range(-128, 128)]
+DECISIONS = sorted({point for table in arith.CONSTELLATION.values() for point, _ in table})
+
+
+def negated(steps):
+    return None if steps is None else [(-s_i, -s_q) for s_i, s_q in steps]
+
+
+@pytest.mark.parametrize("mu", range(16))
+def test_lms_steps_are_odd(mu):
+    for error in [(1, 1), (1, -1)]:
+        opposite = (-error[0], -error[1])
+        forward = arith.ffe_step(error, 255, 0, FFE_SAMPLES, mu)
+        assert arith.ffe_step(opposite, 255, 0, FFE_SAMPLES, mu) == negated(forward)
+        forward = arith.dfe_step(error, DECISIONS, mu)
+        assert arith.dfe_step(opposite, DECISIONS, mu) == negated(forward)
 
 
 @pytest.mark.parametrize("q, point, label", [

@@ -16,7 +16,9 @@ def regenerated(tmp_path_factory):
 
 
 def committed_files():
-    return sorted(path.relative_to(CASES) for path in CASES.rglob("*") if path.is_file())
+    # the locked README.rst and the folder contexts are kept but no longer generated
+    relative = (path.relative_to(CASES) for path in CASES.rglob("*") if path.is_file())
+    return sorted(path for path in relative if path.name != "README.rst" and path.parts[0] != "contexts")
 
 
 def test_regeneration_matches_committed_files(regenerated):
@@ -45,6 +47,24 @@ def test_case_files_agree(name):
     gaps = [beat >> 36 for beat in read("config.hex")]
     assert gaps == sorted(gaps) and gaps[-1] < counts[0]
     assert all((beat >> 32) & 0xF in (14, 15) for beat in read("config.hex"))
+
+
+def test_lms_track_bits_agree_with_llrs():
+    directory = CASES / "lms_track"
+    read = lambda filename: [int(line, 16) for line in (directory / filename).read_text().split()]
+    for carrier in range(4):
+        llrs = read(f"llr_c{carrier}.hex")
+        bits = read(f"bits_c{carrier}.hex")
+        assert len(bits) == len(llrs)
+        for beat, value in zip(llrs, bits):
+            assert value >> 16 == 0
+            for field in range(8):
+                llr = (beat >> (5 * field)) & 0x1F
+                llr -= 32 if llr & 0x10 else 0
+                if value >> (8 + field) & 1:
+                    assert (llr < 0) == bool(value >> field & 1) and llr != 0
+                else:
+                    assert llr == 0 and not value >> field & 1
 
 
 def test_workload_decisions_mostly_right():

@@ -115,6 +115,8 @@ module lms #(
     logic signed [9:0]  term_q;
     logic signed [9:0]  step_i;
     logic signed [9:0]  step_q;
+    logic               round_i;
+    logic               round_q;
 
     assign tap_i = ffe_tap[24*j +: 12];
     assign tap_q = ffe_tap[24*j+12 +: 12];
@@ -128,8 +130,10 @@ module lms #(
     assign term_q = ffe_lane_sign[1] ? -base_q : base_q;
     assign step_i = term_i >>> mu_ffe;
     assign step_q = term_q >>> mu_ffe;
-    assign ffe_tap_new[24*j +: 12] = ffe_update ? saturate(14'(tap_i) - 14'(step_i)) : tap_i;
-    assign ffe_tap_new[24*j+12 +: 12] = ffe_update ? saturate(14'(tap_q) - 14'(step_q)) : tap_q;
+    assign round_i = round_toward_zero(11'(term_i), mu_ffe);
+    assign round_q = round_toward_zero(11'(term_q), mu_ffe);
+    assign ffe_tap_new[24*j +: 12] = ffe_update ? saturate(14'(tap_i) - 14'(step_i) - 14'(round_i)) : tap_i;
+    assign ffe_tap_new[24*j+12 +: 12] = ffe_update ? saturate(14'(tap_q) - 14'(step_q) - 14'(round_q)) : tap_q;
   end
 
   // feedback tap step
@@ -146,6 +150,8 @@ module lms #(
   logic signed [10:0] product_q;
   logic signed [10:0] feedback_step_i;
   logic signed [10:0] feedback_step_q;
+  logic               feedback_round_i;
+  logic               feedback_round_q;
 
   assign feedback_i = dfe_tap[11:0];
   assign feedback_q = dfe_tap[23:12];
@@ -160,8 +166,22 @@ module lms #(
   assign product_q = dfe_sign[1] ? -decision_base_q : decision_base_q;
   assign feedback_step_i = product_i >>> mu_dfe;
   assign feedback_step_q = product_q >>> mu_dfe;
-  assign dfe_tap_new[11:0] = dfe_update ? saturate(14'(feedback_i) + 14'(feedback_step_i)) : feedback_i;
-  assign dfe_tap_new[23:12] = dfe_update ? saturate(14'(feedback_q) + 14'(feedback_step_q)) : feedback_q;
+  assign feedback_round_i = round_toward_zero(product_i, mu_dfe);
+  assign feedback_round_q = round_toward_zero(product_q, mu_dfe);
+  assign dfe_tap_new[11:0] = dfe_update ? saturate(14'(feedback_i) + 14'(feedback_step_i) + 14'(feedback_round_i))
+                                        : feedback_i;
+  assign dfe_tap_new[23:12] = dfe_update ? saturate(14'(feedback_q) + 14'(feedback_step_q) + 14'(feedback_round_q))
+                                         : feedback_q;
+
+  // The steps round toward zero, as the arithmetic shift plus one where a negative value loses
+  // set bits. Rounding toward minus infinity would bias every step and drive the taps away. The
+  // one is taken as a carry into the tap's adder.
+  function automatic logic round_toward_zero(input logic signed [10:0] value, input logic [3:0] shift);
+    logic [15:0] dropped;
+
+    dropped = ~(16'hFFFF << shift);
+    return value[10] && ((16'(value) & dropped) != 16'd0);
+  endfunction
 
   function automatic logic [11:0] saturate(input logic signed [13:0] value);
     if (value > 14'sd2047) begin
