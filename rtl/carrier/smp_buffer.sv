@@ -35,6 +35,7 @@ module smp_buffer #(
   localparam int TagLsb = 40;
   localparam int LastBit = 42;
   localparam int MarkerBit = 43;
+  localparam int WideBit = 44;
 
   logic [8:0] write_ptr;
   logic [8:0] keep_ptr;
@@ -54,9 +55,9 @@ module smp_buffer #(
   logic       next_idle;
   logic       current_closed;
   logic       symbol_seen;
-  logic [7:0] loss_count;
-  logic       marker_pending;
-  logic [7:0] marker_loss;
+  logic [31:0] loss_count;
+  logic        marker_pending;
+  logic [31:0] marker_loss;
   logic [1:0] marker_tag;
 
   logic       symbol_ours;
@@ -64,7 +65,8 @@ module smp_buffer #(
   logic       symbol_lost;
   logic       marker_write;
   logic       write_now;
-  logic [7:0] loss_next;
+  logic [31:0] loss_next;
+  logic        loss_wide;
   logic       close_by_hop;
   logic       close_by_loss;
   logic       close_empty;
@@ -78,11 +80,16 @@ module smp_buffer #(
   always_comb begin
     loss_next = loss_count;
     if (symbol_lost) begin
-      loss_next = (loss_count == 8'hFF) ? loss_count : loss_count + 8'd1;
+      loss_next = (loss_count == 32'hFFFF_FFFF) ? loss_count : loss_count + 32'd1;
     end else if (symbol_write) begin
-      loss_next = 8'd0;
+      loss_next = 32'd0;
     end
   end
+
+  // A symbol after more than 255 losses in a row is stored as a loss record, with the whole
+  // count in place of its samples, and read back as an erasure. A run that long always reaches
+  // into the payload, where the gap erasure drops the symbol's samples anyway.
+  assign loss_wide = (loss_count[31:8] != 24'd0);
 
   // a dwell not closed by its last symbol gets an end marker holding its trailing losses
   assign close_by_hop = hop_event && opened && !current_idle && !current_closed;
@@ -108,13 +115,13 @@ module smp_buffer #(
     if (!rst_n) begin
       current_closed <= 1'b0;
       symbol_seen <= 1'b0;
-      loss_count <= 8'd0;
+      loss_count <= 32'd0;
       write_ptr <= 9'd0;
     end else begin
       if (hop_event) begin
         current_closed <= 1'b0;
         symbol_seen <= 1'b0;
-        loss_count <= 8'd0;
+        loss_count <= 32'd0;
       end else begin
         loss_count <= loss_next;
         if (symbol_ours) begin
@@ -144,6 +151,9 @@ module smp_buffer #(
   logic       current_valid;
   logic [31:0] current_data;
   logic [7:0] current_loss;
+  logic       current_long;
+  logic       current_wide;
+  logic       losses_left;
   logic       current_last;
   logic       current_marker;
   logic [7:0] item_index;
@@ -174,8 +184,8 @@ module smp_buffer #(
   assign skip = pass2 && within_preload;
   assign out_free = !item_valid || item_pop;
   assign produce = fetch_active && emit_ok && (skip || out_free)
-                   && (end_seen || (current_valid && (current_loss != 8'd0 || !current_marker)));
-  assign current_done = current_valid && !end_seen && (current_loss == 8'd0)
+                   && (end_seen || (current_valid && (losses_left || !current_marker)));
+  assign current_done = current_valid && !end_seen && !losses_left
                         && (current_marker || produce);
   assign load_current = fetch_active && !pass_done && !current_valid && !end_seen && (fifo_count != 2'd0);
   assign read_issue = fetch_active && !pass_done && !end_seen && (read_ptr != write_ptr)
@@ -186,10 +196,12 @@ module smp_buffer #(
   logic [47:0] read_word;
 
   always_comb begin
-    if (symbol_write) begin
-      write_word = {4'd0, 1'b0, smp_last, smp_dwell, loss_count, smp_data};
+    if (symbol_write && loss_wide) begin
+      write_word = {3'd0, 1'b1, 1'b0, smp_last, smp_dwell, 8'd0, loss_count};
+    end else if (symbol_write) begin
+      write_word = {3'd0, 1'b0, 1'b0, smp_last, smp_dwell, loss_count[7:0], smp_data};
     end else begin
-      write_word = {4'd0, 1'b1, 1'b1, marker_tag, marker_loss, 32'd0};
+      write_word = {3'd0, 1'b1, 1'b1, 1'b1, marker_tag, 8'd0, marker_loss};
     end
   end
 
@@ -203,11 +215,11 @@ module smp_buffer #(
   );
 
   // read data straight into a two-entry fifo
-  logic [43:0] fifo_words [2];
+  logic [44:0] fifo_words [2];
 
   for (genvar e = 0; e < 2; e++) begin : g_fifo
     logic        entry_clk;
-    logic [43:0] entry_word;
+    logic [44:0] entry_word;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -218,16 +230,16 @@ module smp_buffer #(
 
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_word <= 44'd0;
+        entry_word <= 45'd0;
       end else begin
-        entry_word <= read_word[43:0];
+        entry_word <= read_word[44:0];
       end
     end
 
     assign fifo_words[e] = entry_word;
   end
 
-  logic [43:0] head_word;
+  logic [44:0] head_word;
 
   assign head_word = fifo_words[fifo_head];
 
@@ -252,7 +264,7 @@ module smp_buffer #(
       current_idle <= 1'b1;
       next_idle <= 1'b1;
       marker_pending <= 1'b0;
-      marker_loss <= 8'd0;
+      marker_loss <= 32'd0;
       marker_tag <= 2'd0;
       dwell_cut <= 1'b0;
     end else begin
@@ -429,8 +441,11 @@ module smp_buffer #(
     end
   end
 
-  // word being expanded into erasures and its symbol
+  // word being expanded into erasures and its symbol. A loss record or an end marker counts its
+  // losses down in its data field.
   logic current_clk;
+
+  assign losses_left = current_long ? (current_data != 32'd0) : (current_loss != 8'd0);
 
   clock_gate u_current_gate (
     .clk         (clk),
@@ -443,14 +458,20 @@ module smp_buffer #(
     if (!rst_n) begin
       current_data <= 32'd0;
       current_loss <= 8'd0;
+      current_long <= 1'b0;
+      current_wide <= 1'b0;
       current_last <= 1'b0;
       current_marker <= 1'b0;
     end else if (load_current) begin
       current_data <= head_word[31:0];
       current_loss <= head_word[LossLsb +: 8];
+      current_long <= head_word[WideBit];
+      current_wide <= head_word[WideBit] && !head_word[MarkerBit];
       current_last <= head_word[LastBit];
       current_marker <= head_word[MarkerBit];
-    end else if (current_loss != 8'd0) begin
+    end else if (losses_left && current_long) begin
+      current_data <= current_data - 32'd1;
+    end else if (losses_left) begin
       current_loss <= current_loss - 8'd1;
     end
   end
@@ -478,9 +499,9 @@ module smp_buffer #(
       item_beyond <= 1'b0;
       item_erased <= 1'b0;
     end else begin
-      item_data <= (end_seen || (current_loss != 8'd0)) ? 32'd0 : current_data;
+      item_data <= (end_seen || losses_left || current_wide) ? 32'd0 : current_data;
       item_beyond <= end_seen;
-      item_erased <= !end_seen && (current_loss != 8'd0);
+      item_erased <= !end_seen && (losses_left || current_wide);
     end
   end
 
@@ -499,6 +520,6 @@ module smp_buffer #(
   // dwell number and spare bits are kept in the word but not needed to read it back
   logic unused_bits;
 
-  assign unused_bits = ^{head_word[TagLsb +: 2], read_word[47:44]};
+  assign unused_bits = ^{head_word[TagLsb +: 2], read_word[47:45]};
 
 endmodule
