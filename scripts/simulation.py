@@ -34,7 +34,9 @@ def sram_models():
         with open(path) as handle:
             used.update(word for word in handle.read().split() if word.startswith("RM_IHPSG13_"))
     models = [os.path.join(netlist.SRAM_MODELS, f"{name}.v") for name in sorted(used)]
-    return [os.path.join(netlist.SRAM_MODELS, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")] + models
+    cores = {"1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"}
+    kinds = sorted({name.split("_")[2] for name in used})
+    return [os.path.join(netlist.SRAM_MODELS, cores[kind]) for kind in kinds] + models
 
 
 def netlist_files(paths):

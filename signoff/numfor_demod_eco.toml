@@ -10,7 +10,7 @@ def = "build/numfor_demod_eco/6_final.def"
 gds = "build/numfor_demod_eco/6_final.gds"
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -40,7 +40,7 @@ result.dbu = layout.dbu
 result.create_cell(top.name).copy_tree(layout.cell(top.name))
 
 empty = [cell.name for cell in result.each_cell()
-         if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT")]
+         if cell.is_empty() and not cell.name.startswith(("RM_IHPSG13_1P_BITKIT", "RM_IHPSG13_2P_BITKIT"))]
 if empty:
     sys.exit(f"stream: {len(empty)} cells have no layout, such as {empty[:5]}")
 result.write(out)

@@ -12,7 +12,7 @@ set east_margin 20.0
 set south_strip 220.0
 set north_strip 140.0
 set channel 40.0
-set table_sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set table_sram RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # own chains on scan_in[1:0], the partitions' on 2 to 9 through the netlist
 set scan_chains 2

@@ -28,8 +28,7 @@ module hop_scheduler (
   logic       advance;
   logic       issue_read;
   logic       window_open;
-  logic       sram_enable;
-  logic       sram_write;
+  logic       write_enable;
 
   // the announced entry counts as sent once its load has left, so a hop
   // that overtakes the read keeps the entry for the dwell after it
@@ -37,10 +36,11 @@ module hop_scheduler (
   assign advance = hop_sync_event && announce_sent;
   assign next_entry = (announce_entry >= plan_last) ? 8'd0 : announce_entry + 8'd1;
 
-  // configuration writes take the port first
-  assign issue_read = read_pending && !plan_write;
+  // The read has a port of its own and waits only while its entry is being written, for one
+  // cycle, so that it returns the new word. No packet can delay an announcement further.
+  assign issue_read = read_pending && !(plan_write && (table_addr == announce_entry));
 
-  // plan hold, on the free-running clock because it is taken on a spare flip-flop
+  // plan hold
   logic plan_hold;
   logic hold_release;
 
@@ -56,8 +56,7 @@ module hop_scheduler (
 
   // After the first hop since reset, one announcement leaves for each dwell, the first after its
   // hop. A later one waits for the next hop, which then does not advance the plan, so no
-  // announcement replaces a prepared dwell shortly before a hop. On the free-running clock because
-  // these registers are taken on spare flip-flops.
+  // announcement replaces a prepared dwell shortly before a hop.
   logic window_sent;
   logic hop_seen;
 
@@ -84,7 +83,7 @@ module hop_scheduler (
   logic state_busy;
   logic state_clk;
 
-  assign state_busy = plan_ctrl_write || plan_write || hop_sync_event || read_pending || sram_enable || sram_write
+  assign state_busy = plan_ctrl_write || plan_write || hop_sync_event || read_pending || write_enable
                       || read_issued || read_active || load_waiting || hop_event || hop_load;
 
   // The gates below are open in reset, so that their registers are also cleared on the
@@ -120,56 +119,57 @@ module hop_scheduler (
     end
   end
 
-  // plan memory port
-  logic [7:0]  sram_addr;
+  // plan memory, written on one port and read on the other
+  logic [7:0]  write_addr;
   logic [31:0] sram_wdata;
+  logic [7:0]  read_addr;
   logic [31:0] sram_rdata;
-  logic        address_clk;
-  logic        wdata_clk;
+  logic        write_clk;
+  logic        read_clk;
 
-  clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (plan_write || issue_read),
-    .test_enable (test_enable),
-    .gated_clk   (address_clk)
-  );
-
-  clock_gate u_wdata_gate (
+  clock_gate u_write_gate (
     .clk         (clk),
     .enable      (plan_write),
     .test_enable (test_enable),
-    .gated_clk   (wdata_clk)
+    .gated_clk   (write_clk)
   );
 
-  always_ff @(posedge address_clk) begin
-    sram_addr <= plan_write ? table_addr : announce_entry;
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue_read),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_addr <= table_addr;
+    sram_wdata <= write_data;
   end
 
-  always_ff @(posedge wdata_clk) begin
-    sram_wdata <= write_data;
+  always_ff @(posedge read_clk) begin
+    read_addr <= announce_entry;
   end
 
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sram_enable <= 1'b0;
-      sram_write <= 1'b0;
+      write_enable <= 1'b0;
       read_issued <= 1'b0;
       read_active <= 1'b0;
     end else begin
-      sram_enable <= plan_write || issue_read;
-      sram_write <= plan_write;
+      write_enable <= plan_write;
       read_issued <= issue_read;
       read_active <= read_issued;
     end
   end
 
-  sram_256x32 u_plan_sram (
-    .clk    (clk),
-    .enable (sram_enable),
-    .write  (sram_write),
-    .addr   (sram_addr),
-    .wdata  (sram_wdata),
-    .rdata  (sram_rdata)
+  sram_256x32_2p u_plan_sram (
+    .clk          (clk),
+    .write_enable (write_enable),
+    .write_addr   (write_addr),
+    .wdata        (sram_wdata),
+    .read_enable  (read_issued),
+    .read_addr    (read_addr),
+    .rdata        (sram_rdata)
   );
 
   // announcement and dwell switch

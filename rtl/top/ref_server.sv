@@ -13,8 +13,7 @@ module ref_server (
 
   // request selection
   logic [3:0] served;
-  logic       sram_enable;
-  logic       sram_write;
+  logic       write_enable;
   logic [3:0] read_issued;
   logic [3:0] read_active;
   logic [3:0] eligible;
@@ -22,6 +21,9 @@ module ref_server (
   logic [1:0] grant_index;
   logic       grant_found;
   logic       issue_read;
+  logic       same_word;
+  logic       read_bypass;
+  logic       bypass_active;
 
   // a request line still shows the served request for the register round
   // trip to its partition, so it is served again only after it was seen low
@@ -38,8 +40,11 @@ module ref_server (
     end
   end
 
-  // configuration writes take the port first
-  assign issue_read = grant_found && !ref_write;
+  // Reads have a port of their own, so configuration writes never delay them. The macro has no
+  // conflict handling, so a read of the word being written in the same cycle leaves the macro
+  // alone and returns the written word.
+  assign issue_read = grant_found;
+  assign same_word = ref_write && (table_addr == ref_addr[grant_index]);
 
   logic [3:0] grant_select;
 
@@ -53,7 +58,7 @@ module ref_server (
   logic state_busy;
   logic state_clk;
 
-  assign state_busy = ref_write || (|ref_req) || (|served) || sram_enable || sram_write || (|read_issued)
+  assign state_busy = ref_write || (|ref_req) || (|served) || write_enable || (|read_issued)
                       || (|read_active) || (|ref_valid);
 
   // The gates below are open in reset, so that their registers are also cleared on the
@@ -77,57 +82,77 @@ module ref_server (
     end
   end
 
-  // reference memory port
-  logic [7:0]  sram_addr;
+  // reference memory, written on one port and read on the other
+  logic [7:0]  write_addr;
   logic [31:0] sram_wdata;
+  logic [7:0]  read_addr;
   logic [31:0] sram_rdata;
-  logic        address_clk;
-  logic        wdata_clk;
+  logic        write_clk;
+  logic        read_clk;
 
-  clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (ref_write || issue_read),
-    .test_enable (test_enable),
-    .gated_clk   (address_clk)
-  );
-
-  clock_gate u_wdata_gate (
+  clock_gate u_write_gate (
     .clk         (clk),
     .enable      (ref_write),
     .test_enable (test_enable),
-    .gated_clk   (wdata_clk)
+    .gated_clk   (write_clk)
   );
 
-  always_ff @(posedge address_clk) begin
-    sram_addr <= ref_write ? table_addr : ref_addr[grant_index];
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue_read),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_addr <= table_addr;
+    sram_wdata <= write_data;
   end
 
-  always_ff @(posedge wdata_clk) begin
-    sram_wdata <= write_data;
+  always_ff @(posedge read_clk) begin
+    read_addr <= ref_addr[grant_index];
   end
 
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sram_enable <= 1'b0;
-      sram_write <= 1'b0;
+      write_enable <= 1'b0;
       read_issued <= 4'd0;
       read_active <= 4'd0;
+      read_bypass <= 1'b0;
+      bypass_active <= 1'b0;
     end else begin
-      sram_enable <= ref_write || issue_read;
-      sram_write <= ref_write;
+      write_enable <= ref_write;
       read_issued <= grant_select;
       read_active <= read_issued;
+      read_bypass <= issue_read && same_word;
+      bypass_active <= read_bypass;
     end
   end
 
-  sram_256x32 u_ref_sram (
-    .clk    (clk),
-    .enable (sram_enable),
-    .write  (sram_write),
-    .addr   (sram_addr),
-    .wdata  (sram_wdata),
-    .rdata  (sram_rdata)
+  sram_256x32_2p u_ref_sram (
+    .clk          (clk),
+    .write_enable (write_enable),
+    .write_addr   (write_addr),
+    .wdata        (sram_wdata),
+    .read_enable  ((|read_issued) && !read_bypass),
+    .read_addr    (read_addr),
+    .rdata        (sram_rdata)
   );
+
+  // the written word, for a read that met its write
+  logic [31:0] bypass_word;
+  logic        bypass_clk;
+
+  clock_gate u_bypass_gate (
+    .clk         (clk),
+    .enable      (read_bypass),
+    .test_enable (test_enable),
+    .gated_clk   (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_word <= sram_wdata;
+  end
 
   // replies onto the bus head
   logic data_clk;
@@ -140,7 +165,7 @@ module ref_server (
   );
 
   always_ff @(posedge data_clk) begin
-    ref_data <= sram_rdata;
+    ref_data <= bypass_active ? bypass_word : sram_rdata;
   end
 
   always_ff @(posedge state_clk or negedge rst_n) begin

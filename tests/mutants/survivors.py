@@ -18,7 +18,7 @@ SECONDS = 300
 STEPS = 20
 CHECKS = {"sequencer_check"}
 
-HOP_RELAY = ["common/clock_gate.sv", "common/sram_256x32.sv", "top/hop_scheduler.sv", "top/relay_stage.sv"]
+HOP_RELAY = ["common/clock_gate.sv", "common/sram_256x32_2p.sv", "top/hop_scheduler.sv", "top/relay_stage.sv"]
 HOP_BUS = ["common/clock_gate.sv", "top/relay_stage.sv", "top/bus_stage.sv", "top/smp_distribute.sv"]
 PHASE_PATH = ["common/clock_gate.sv", "carrier/phase_detector.sv", "carrier/loop_filter.sv"]
 SEQUENCER = ["common/clock_gate.sv", "carrier/symbol_sequencer.sv"]
