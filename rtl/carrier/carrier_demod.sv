@@ -606,8 +606,8 @@ module carrier_demod #(
     end
   end
 
-  assign hop_quick = hop_event && hop_seen && dwell_current && (done_age >= 6'd34) && !fetch_start
-                     && (!dwell_busy || dwell_empty);
+  assign hop_quick = hop_event && hop_seen && dwell_current && (done_age >= 6'd34) && !hop_done
+                     && !fetch_start && (!dwell_busy || dwell_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

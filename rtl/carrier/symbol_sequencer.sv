@@ -267,7 +267,6 @@ module symbol_sequencer #(
   assign ref_code = live_refs[{ref_index, 1'b0} +: 2];
 
   // Gap erasure: from a lost payload symbol to the dwell's end every payload record is erased.
-  // The flag is on the free-running clock because it is taken on a spare flip-flop.
   logic payload_gap;
 
   always_ff @(posedge clk or negedge rst_n) begin
