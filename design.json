@@ -4,7 +4,7 @@
   "rtl/common/clock_gate.sv",
   "rtl/common/reset_sync.sv",
   "rtl/common/sync_bit.sv",
-  "rtl/common/sram_256x32.sv",
+  "rtl/common/sram_256x32_2p.sv",
   "rtl/common/sram_256x48.sv",
   "rtl/common/sram_256x64.sv",
   "rtl/carrier/carrier_demod.sv",
@@ -64,7 +64,7 @@
  "bench": {
   "top": "numfor_demod_tb",
   "files": [
-   "tb/numfor_demod_tb.sv"
+   "tests/top/numfor_demod_tb.sv"
   ],
   "inc": [],
   "data": [
@@ -75,21 +75,21 @@
    "+test=workload +case=workload",
    "+test=dwell_length",
    "+test=hop_phase",
-   "+test=hop_phase +case=min_dwell",
    "+test=contexts",
-   "+test=collisions",
-   "+test=packets",
-   "+test=odd_payload",
-   "+test=loss",
+   "+test=packets,loss,long_loss",
    "+test=backpressure +seed=6",
    "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=reset_ref"
+   "+test=plan_hold,plan_hold_reset,plan_packet",
+   "+test=late_announce,ref_packet",
+   "+test=gap",
+   "+test=hop_phase:min_dwell,odd_payload,lms_track",
+   "+test=reset_ref,collisions,done_hop"
   ]
  },
  "spec": "doc/spec.rst",
  "model": "model/numfor/device.py",
  "macros": [
-  "RM_IHPSG13_1P_256x32_c2_bm_bist",
+  "RM_IHPSG13_2P_256x32_c2_bm_bist",
   "RM_IHPSG13_1P_256x48_c2_bm_bist",
   "RM_IHPSG13_1P_256x64_c2_bm_bist",
   "carrier_demod"

@@ -40,7 +40,7 @@
  "bench": {
   "top": "numfor_demod_tb",
   "files": [
-   "rtl/common/sram_256x32.sv",
+   "rtl/common/sram_256x32_2p.sv",
    "rtl/top/bus_stage.sv",
    "rtl/top/cfg_decoder.sv",
    "rtl/top/hop_scheduler.sv",
@@ -52,7 +52,7 @@
    "rtl/top/relay_stage.sv",
    "rtl/top/smp_distribute.sv",
    "rtl/top/smp_ingress.sv",
-   "tb/numfor_demod_tb.sv"
+   "tests/top/numfor_demod_tb.sv"
   ],
   "inc": [],
   "data": [
@@ -64,15 +64,15 @@
    "+test=workload +case=workload",
    "+test=dwell_length",
    "+test=hop_phase",
-   "+test=hop_phase +case=min_dwell",
    "+test=contexts",
-   "+test=collisions",
-   "+test=packets",
-   "+test=odd_payload",
-   "+test=loss",
+   "+test=packets,loss,long_loss",
    "+test=backpressure +seed=3",
    "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=reset_ref"
+   "+test=plan_hold,plan_hold_reset,plan_packet",
+   "+test=late_announce,ref_packet",
+   "+test=gap",
+   "+test=hop_phase:min_dwell,odd_payload,lms_track",
+   "+test=reset_ref,collisions,done_hop"
   ]
  },
  "spec": "doc/spec.rst",

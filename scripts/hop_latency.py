@@ -12,8 +12,8 @@ parser = argparse.ArgumentParser(
     description="Cycles from the synchronized hop event to the last partition's hop_done, over a test case.")
 parser.add_argument("-f", "--files", metavar="LIST", help="file list of the design (default: the RTL)")
 parser.add_argument("--case", default="workload", help="test case in tests/cases")
-parser.add_argument("--bench", default=os.path.join(simulation.ROOT, "tb", "numfor_demod_tb.sv"),
-                    help="top-level testbench (default: tb/numfor_demod_tb.sv)")
+parser.add_argument("--bench", default=os.path.join(simulation.ROOT, "tests", "top", "numfor_demod_tb.sv"),
+                    help="top-level testbench (default: tests/top/numfor_demod_tb.sv)")
 parser.add_argument("--timeout", type=float, default=1800.0, help="seconds")
 options = parser.parse_args()
 BENCH = [os.path.abspath(options.bench), os.path.join(simulation.ROOT, "tests", "latency", "hop_latency_tb.sv")]

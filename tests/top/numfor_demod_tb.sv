@@ -59,6 +59,8 @@ module numfor_demod_tb;
   string case_name;
   string test_list [$];
   string default_case;
+  real default_rate_msps;
+  string case_root;
   real default_watchdog_us;
   real watchdog_from_ns;
   bit random_stalls_on;
@@ -108,6 +110,9 @@ module numfor_demod_tb;
   logic [43:0] llr_load [MaxBeats];
   logic [31:0] symbols [4][MaxSymbols];
   logic [43:0] llrs [4][MaxBeats];
+  logic [15:0] bits_load [MaxBeats];
+  logic [15:0] sent_bits [4][MaxBeats];
+  bit have_bits;
   int dwell_count;
   int config_count;
   int symbol_total [4];
@@ -162,6 +167,25 @@ module numfor_demod_tb;
   int gap_last_dwell;
   int header_loss_dwell;
   int exact_dwell;
+
+  // dwells that the bench builds itself: beats as received, each dwell's beat count in hop order, and the beats of a
+  // reference run for comparison
+  bit capture_mode;
+  logic [41:0] captured [4][$];
+  logic [41:0] reference_beats [4][$];
+  int expected_beats [4][$];
+  int expected_dwell [4][$];
+  int capture_dwell [4];
+  int capture_position [4];
+  int built_symbols [4];
+  real header_sampled_ns;
+
+  // beats that differ from the case are counted rather than failed one by one, and payload bits are decided by the
+  // sign of their LLR
+  bit tally_beats;
+  int tally_mismatches [4];
+  int bit_errors [4][3];
+  int bit_count [4][3];
 
   // plan probes: each plan entry has its own set of carriers that are not idle
   bit probe_mode;
@@ -223,6 +247,7 @@ module numfor_demod_tb;
   int unflag_every;
   int unflag_dwells;
   int unflagged_ends;
+  bit [3:0] unflag_mask;
   bit inject_reserved;
   bit inject_orphans;
   int inject_percent;
@@ -318,7 +343,7 @@ module numfor_demod_tb;
   task automatic load_case(string name);
     string dir;
     int sum;
-    dir = {"build/fix3/src/tests/cases/", name, "/"};
+    dir = {case_root, name, "/"};
     if (!file_exists({dir, "counts.hex"})) begin
       fail({"missing case ", dir});
       $finish;
@@ -343,6 +368,7 @@ module numfor_demod_tb;
     if (config_count > 0) $readmemh({dir, "config.hex"}, config_mem);
     $readmemh({dir, "dwells.hex"}, dwell_mem);
     have_dwell_beats = file_exists({dir, "dwell_llr.hex"});
+    have_bits = file_exists({dir, "bits_c0.hex"});
     if (have_dwell_beats) $readmemh({dir, "dwell_llr.hex"}, dwell_beats_mem);
     for (int c = 0; c < 4; c++) begin
       if (symbol_total[c] > 0) begin
@@ -352,6 +378,10 @@ module numfor_demod_tb;
       if (llr_total[c] > 0) begin
         $readmemh({dir, $sformatf("llr_c%0d.hex", c)}, llr_load);
         for (int i = 0; i < llr_total[c]; i++) llrs[c][i] = llr_load[i];
+        if (have_bits) begin
+          $readmemh({dir, $sformatf("bits_c%0d.hex", c)}, bits_load);
+          for (int i = 0; i < llr_total[c]; i++) sent_bits[c][i] = bits_load[i];
+        end
       end
       sum = 0;
       for (int k = 0; k < dwell_count; k++) begin
@@ -431,6 +461,7 @@ module numfor_demod_tb;
 
   function automatic void shadow_beat(port_beat_t beat);
     if (beat.tag == 4'd14) begin
+      header_sampled_ns = $realtime;
       shadow_open = 1;
       shadow_address = int'(beat.data[15:0]);
       shadow_left = (beat.data[23:16] == 0) ? 256 : int'(beat.data[23:16]);
@@ -579,6 +610,107 @@ module numfor_demod_tb;
     end
   endfunction
 
+  function automatic void push_counts(int dwell, bit [31:0] entry);
+    int n;
+    int header;
+    for (int c = 0; c < 4; c++) begin
+      n = dwell_symbols(dwell, c);
+      header = int'(shadow_reg[c][0][6:0]);
+      if (header > n) header = n;
+      if (entry[8 * c + 6 +: 2] == 2'd3 || n == header) continue;
+      expected_beats[c].push_back((n - header + 1) / 2);
+      expected_dwell[c].push_back(dwell);
+    end
+  endfunction
+
+  function automatic int expected_total(int c);
+    int sum;
+    sum = 0;
+    for (int i = 0; i < expected_beats[c].size(); i++) sum += expected_beats[c][i];
+    return sum;
+  endfunction
+
+  function automatic void capture_clear(bit keep = 1);
+    for (int c = 0; c < 4; c++) begin
+      captured[c].delete();
+      expected_beats[c].delete();
+      expected_dwell[c].delete();
+      capture_dwell[c] = 0;
+      capture_position[c] = 0;
+      if (!keep) reference_beats[c].delete();
+    end
+  endfunction
+
+  function automatic void keep_reference();
+    for (int c = 0; c < 4; c++) reference_beats[c] = captured[c];
+  endfunction
+
+  // flags against the dwell's beat count, and data against the reference run where there is one
+  function automatic void take_capture_beat(logic [3:0] tag, logic [39:0] data);
+    int c;
+    int index;
+    int beats;
+    c = int'(tag[1:0]);
+    beats_seen[c]++;
+    index = captured[c].size();
+    captured[c].push_back({tag[3], tag[2], data});
+    if (capture_dwell[c] >= expected_beats[c].size()) begin
+      fail($sformatf("carrier %0d: beat %h tag %h with none expected", c, data, tag));
+      return;
+    end
+    beats = expected_beats[c][capture_dwell[c]];
+    if (tag[2] !== (capture_position[c] == 0) || tag[3] !== (capture_position[c] == beats - 1))
+      fail($sformatf("carrier %0d dwell %0d beat %0d of %0d: flags first %b last %b", c,
+                     expected_dwell[c][capture_dwell[c]], capture_position[c], beats, tag[2], tag[3]));
+    if (index < reference_beats[c].size() && {tag[3], tag[2], data} !== reference_beats[c][index]) begin
+      fail($sformatf("carrier %0d dwell %0d beat %0d of %0d: got %h, the run without it gave %h", c,
+                     expected_dwell[c][capture_dwell[c]], capture_position[c], beats, data,
+                     reference_beats[c][index][39:0]));
+    end
+    capture_position[c]++;
+    if (capture_position[c] == beats) begin
+      capture_position[c] = 0;
+      capture_dwell[c]++;
+    end
+  endfunction
+
+  task automatic wait_captured(int limit_cycles = 20000);
+    int quiet;
+    int seen;
+    int last_seen;
+    bit done;
+    quiet = 0;
+    last_seen = -1;
+    forever begin
+      done = 1;
+      for (int c = 0; c < 4; c++)
+        if (captured[c].size() < expected_total(c)) done = 0;
+      if (done) break;
+      seen = beats_seen[0] + beats_seen[1] + beats_seen[2] + beats_seen[3];
+      if (seen != last_seen) quiet = 0;
+      else quiet++;
+      last_seen = seen;
+      if (quiet > limit_cycles) begin
+        for (int c = 0; c < 4; c++)
+          if (captured[c].size() < expected_total(c))
+            fail($sformatf("carrier %0d: %0d of %0d beats received, none for %0d cycles", c, captured[c].size(),
+                           expected_total(c), limit_cycles));
+        $finish;
+      end
+      tick();
+    end
+  endtask
+
+  function automatic void count_bit_errors(int c, int modulation, logic [39:0] data, logic [15:0] bits);
+    logic signed [4:0] llr;
+    for (int k = 0; k < 8; k++)
+      if (bits[8 + k]) begin
+        llr = data[5 * k +: 5];
+        bit_count[c][modulation]++;
+        if (llr == 0 || (bits[k] ? llr > 0 : llr < 0)) bit_errors[c][modulation]++;
+      end
+  endfunction
+
   function automatic void take_beat(logic [3:0] tag, logic [39:0] data);
     int c;
     dwell_record_t r;
@@ -626,7 +758,13 @@ module numfor_demod_tb;
         dwell_erasures[c]++;
       end
     end
-    if (data !== expected[39:0]) begin
+    if (have_bits && r.modulation < 3) count_bit_errors(c, r.modulation, data, sent_bits[c][r.first + beat_index[c]]);
+    if (data !== expected[39:0] && tally_beats && !r.lenient) begin
+      tally_mismatches[c]++;
+      if (tally_mismatches[c] <= 2)
+        $display("carrier %0d dwell %0d beat %0d of %0d (case beat %0d): got %h, expected %h", c, r.dwell,
+                 beat_index[c], r.beats, r.first + beat_index[c], data, expected[39:0]);
+    end else if (data !== expected[39:0]) begin
       if (r.lenient) dwell_mismatches[c]++;
       else fail($sformatf("carrier %0d dwell %0d beat %0d of %0d (case beat %0d): got %h, expected %h", c, r.dwell,
                           beat_index[c], r.beats, r.first + beat_index[c], data, expected[39:0]));
@@ -687,6 +825,7 @@ module numfor_demod_tb;
                          held_data, held_tag));
         if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
           if (probe_mode) take_probe_beat(llr_tag, llr_data);
+          else if (capture_mode) take_capture_beat(llr_tag, llr_data);
           else take_beat(llr_tag, llr_data);
         end
         waiting = (llr_valid === 1'b1 && llr_ready !== 1'b1);
@@ -768,7 +907,8 @@ module numfor_demod_tb;
     if (hop_kind == HopNone) return;
     shadow_live = shadow_pending;
     shadow_live_position = shadow_position;
-    if (hop_kind == HopDwell && !probe_mode) push_records(hop_case_dwell, shadow_pending);
+    if (hop_kind == HopDwell && capture_mode) push_counts(hop_case_dwell, shadow_pending);
+    else if (hop_kind == HopDwell && !probe_mode) push_records(hop_case_dwell, shadow_pending);
     // a write that waited for this hop replaces its advance and keeps the entry read at the write
     if (shadow_waiting) begin
       shadow_position = shadow_wait_position;
@@ -976,7 +1116,8 @@ module numfor_demod_tb;
   // some dwells end without the last flag, so that the next hop closes them; carrier 0 is always one of them
   function automatic void pick_unflagged(int k);
     int pattern;
-    for (int c = 0; c < 4; c++) unflagged[c] = 0;
+    for (int c = 0; c < 4; c++) unflagged[c] = unflag_mask[c];
+    if (unflag_mask != 0) return;
     if (unflag_every <= 0 || k + 1 >= dwell_count || needs_wait(k + 1)) return;
     unflag_dwells++;
     if (unflag_dwells % unflag_every != 0) return;
@@ -1642,7 +1783,7 @@ module numfor_demod_tb;
   endtask
 
   task automatic test_contexts();
-    load_case(case_name == "" ? "contexts" : case_name);
+    load_case(case_name == "" ? "contexts_next" : case_name);
     play_case();
     replay_with_hop(0, -10);
     ready_mode = ReadyRandom;
@@ -1655,7 +1796,7 @@ module numfor_demod_tb;
   endtask
 
   task automatic test_collisions();
-    load_case(case_name == "" ? "contexts" : case_name);
+    load_case(case_name == "" ? "contexts_next" : case_name);
     collision_hooks = 1;
     wait_before_hop = 1;
     play_case(Gap0Single);
@@ -1803,7 +1944,7 @@ module numfor_demod_tb;
   task automatic test_reset_core();
     int ref_index;
     int first_core_edge;
-    load_case(case_name == "" ? "contexts" : case_name);
+    load_case(case_name == "" ? "contexts_next" : case_name);
     play_case(Gap0RegistersFirst, 2);
 
     ready_mode = ReadyRandom;
@@ -1829,7 +1970,7 @@ module numfor_demod_tb;
       idle(100);
       play_case();
     end
-    load_case(case_name == "" ? "contexts" : case_name);
+    load_case(case_name == "" ? "contexts_next" : case_name);
     play_case(Gap0RegistersFirst, 2);
   endtask
 
@@ -1886,7 +2027,7 @@ module numfor_demod_tb;
 
   task automatic test_reset_ref();
     int sweep [$];
-    load_case(case_name == "" ? "contexts" : case_name);
+    load_case(case_name == "" ? "contexts_next" : case_name);
     start_pass(Gap0Normal);
     play_dwell();
     ref_reset_cycles = 400;
@@ -2501,6 +2642,318 @@ module numfor_demod_tb;
     play_case();
   endtask
 
+  // dwells built by the bench: random QPSK points on the on-time sample, contexts with the on-time tap at 1.0
+  function automatic bit [31:0] built_entry(int entry);
+    bit [31:0] word;
+    for (int c = 0; c < 4; c++) word[8 * c +: 8] = {2'((entry + c) % 3), 6'(1 + (entry + 3 * c) % 8)};
+    return word;
+  endfunction
+
+  function automatic logic [31:0] built_symbol();
+    logic [7:0] first_i;
+    logic [7:0] first_q;
+    first_i = 8'((rnd() % 2 == 0) ? 45 : -45) + 8'(rnd_range(-4, 4));
+    first_q = 8'((rnd() % 2 == 0) ? 45 : -45) + 8'(rnd_range(-4, 4));
+    return {8'(rnd_range(-30, 30)), 8'(rnd_range(-30, 30)), first_q, first_i};
+  endfunction
+
+  function automatic void built_reset();
+    for (int c = 0; c < 4; c++) built_symbols[c] = 0;
+    dwell_count = 0;
+  endfunction
+
+  function automatic void build_dwell(int k, int counts [4]);
+    for (int c = 0; c < 4; c++) begin
+      dwell_mem[k][16 * c +: 16] = 16'(counts[c]);
+      symbol_start[c][k] = built_symbols[c];
+      for (int i = 0; i < counts[c]; i++) symbols[c][built_symbols[c] + i] = built_symbol();
+      built_symbols[c] += counts[c];
+    end
+    if (k >= dwell_count) dwell_count = k + 1;
+  endfunction
+
+  // the whole plan and reference SRAMs, so that any packet can write a word again with the value it holds
+  task automatic built_memories();
+    queue_beat(4'd14, {8'd0, 8'd0, 16'h0100});
+    for (int entry = 0; entry < 256; entry++) queue_beat(4'd15, built_entry(entry));
+    queue_beat(4'd14, {8'd0, 8'd0, 16'h0200});
+    for (int word = 0; word < 256; word++) queue_beat(4'd15, rnd());
+    send_queue();
+  endtask
+
+  // after a core reset: contexts 1 to 8 of every carrier, the registers and PLAN_CTRL
+  task automatic built_config(int length, int headers [4], bit [7:0] mu, bit [7:0] loop, bit [3:0] llr_shift);
+    for (int c = 0; c < 4; c++)
+      for (int ctx = 1; ctx <= 8; ctx++) begin
+        queue_beat(4'd14, {8'd0, 8'd16, 16'('h1400 + 'h800 * c + 16 * ctx)});
+        for (int half = 0; half < 16; half++) queue_beat(4'd15, (half == 3) ? 32'h4 : 32'h0);
+      end
+    for (int c = 0; c < 4; c++) begin
+      queue_beat(4'd14, {8'd0, 8'd4, 16'('h1000 + 'h800 * c)});
+      queue_beat(4'd15, 32'(headers[c]));
+      queue_beat(4'd15, {24'd0, mu});
+      queue_beat(4'd15, {24'd0, loop});
+      queue_beat(4'd15, {28'd0, llr_shift});
+    end
+    queue_write(0, plan_ctrl(length, 0, 0));
+    send_queue();
+    idle(PlanSettle);
+  endtask
+
+  // the strobe of a built dwell, at least spacing clk_ref cycles after the last one and clear of the guard gap
+  task automatic built_hop(int k, int spacing);
+    int ref_index;
+    ref_index = first_edge_after(last_carrier_ns + 66.0 * period);
+    if (ref_index < last_strobe + spacing) ref_index = last_strobe + spacing;
+    schedule_strobe(ref_index, HopDwell, k);
+    stream_dwell(k);
+  endtask
+
+  // Plan or reference SRAM packet after a hop. Three dwells, then strobe S1 of an empty dwell, a packet whose header
+  // is sampled offset cycles after the first core edge behind S1's sampling edge, and strobe S2 exactly 4 clk_ref
+  // cycles after S1, followed by three more dwells. Every beat is compared with a run without the packet.
+  localparam int PacketNone = 0;
+  localparam int PacketPlan = 1;
+  localparam int PacketReference = 2;
+
+  task automatic packet_trial(int target, int length, int headers [4], int offset, int count, int first);
+    int ref_index;
+    real header_ns;
+    string name;
+    name = (target == PacketNone) ? "none" : (target == PacketPlan) ? "plan" : "reference";
+    $display("PACKET %s at 0x%0h, %0d words, header %0d cycles after S1, plan length %0d", name,
+             (target == PacketPlan ? 'h100 : 'h200) + first, count, offset, length);
+    core_reset(8);
+    capture_clear();
+    capture_mode = 1;
+    built_config(length, headers, 8'h54, 8'h30, 4'd6);
+    for (int k = 0; k < 3; k++) built_hop(k, rnd_range(12, 16));
+
+    ref_index = first_edge_after(last_carrier_ns + 66.0 * period);
+    if (ref_index < last_strobe + 12) ref_index = last_strobe + 12;
+    schedule_strobe(ref_index, HopEmpty, -1);
+    header_ns = ($floor(strobe_ns / period - 0.5) + 1.5 + offset) * period;
+    if (target != PacketNone) begin
+      while ($realtime < header_ns - 1.5 * period - Eps) tick();
+      queue_beat(4'd14, {8'd0, 8'(count), 16'((target == PacketPlan ? 'h100 : 'h200) + first)});
+      for (int i = 0; i < count; i++)
+        queue_beat(4'd15, (target == PacketPlan) ? shadow_plan[first + i] : shadow_ref[first + i]);
+    end
+    wait_strobe_done();
+    schedule_strobe(ref_index + 4, HopDwell, 3);
+    stream_dwell(3);
+    if (target != PacketNone && (header_sampled_ns < header_ns - Eps || header_sampled_ns > header_ns + Eps))
+      fail($sformatf("bench error: packet header sampled at %0.3f ns, planned at %0.3f ns", header_sampled_ns,
+                     header_ns));
+    for (int k = 4; k < 7; k++) built_hop(k, rnd_range(12, 16));
+    wait_captured();
+    $display("PACKET %s: %0d %0d %0d %0d beats", name, captured[0].size(), captured[1].size(), captured[2].size(),
+             captured[3].size());
+  endtask
+
+  // Every offset from 0 to 20 at each of three plan lengths and header lengths, each with its own run without a
+  // packet. The sizes rotate, so that the first offsets meet long and short packets.
+  task automatic packet_sweep(int target);
+    int lengths [3];
+    int sizes [7];
+    int headers [4];
+    int counts [4];
+    int count;
+    int first;
+    int trials;
+    lengths = '{3, 17, 30};
+    sizes = '{256, 13, 200, 40, 130, 77, 21};
+    rate_msps = 1000.0 / (6.7 * period);
+    built_reset();
+    built_memories();
+    trials = 0;
+    for (int g = 0; g < 3; g++) begin
+      for (int c = 0; c < 4; c++) headers[c] = (g + c) % 3;
+      for (int k = 0; k < 7; k++) begin
+        for (int c = 0; c < 4; c++) counts[c] = rnd_range(10, 18);
+        build_dwell(k, counts);
+      end
+      capture_clear(0);
+      packet_trial(PacketNone, lengths[g], headers, 0, 0, 0);
+      keep_reference();
+      for (int offset = 0; offset <= 20; offset++) begin
+        count = sizes[(offset + 3 * g) % 7];
+        first = (count == 256) ? 0 : rnd_range(0, 256 - count);
+        // S1 announces entry 4 of the plan (its dwell uses entry 3), so that a packet starting there may write the
+        // entry in the cycle of its read
+        if (target == PacketPlan && offset <= 3 && count < 256) first = 4 % lengths[g];
+        packet_trial(target, lengths[g], headers, offset, count, first);
+        trials++;
+      end
+    end
+    capture_mode = 0;
+    $display("PACKET %0d runs with a packet, every beat as without it", trials);
+  endtask
+
+  task automatic test_plan_packet();
+    packet_sweep(PacketPlan);
+  endtask
+
+  task automatic test_ref_packet();
+    packet_sweep(PacketReference);
+  endtask
+
+  // More than 255 symbols lost in a row in one dwell. The sink is held from the dwell's 50th symbol for 4,997
+  // cycles, so that the buffer fills and some 440 symbols find it full.
+  task automatic test_long_loss();
+    int headers [4];
+    int counts [4];
+    int payload;
+    int first_erased;
+    int later;
+    logic [19:0] symbol;
+    rate_msps = 20.0;
+    built_reset();
+    built_memories();
+    core_reset(8);
+    capture_clear(0);
+    capture_mode = 1;
+    headers = '{4, 4, 4, 4};
+    built_config(1, headers, 8'h77, 8'h86, 4'd4);
+    counts = '{756, 0, 0, 0};
+    build_dwell(0, counts);
+    payload = counts[0] - headers[0];
+    streaming_dwell = -1;
+    fork
+      begin
+        wait (streaming_dwell == 0 && dwell_sent[0] >= 50);
+        stall_active = 1;
+        stall_release_ns = $realtime + 4997.0 * period;
+        $display("llr_ready held low for 4997 cycles from symbol %0d", dwell_sent[0]);
+      end
+    join_none
+    built_hop(0, 4);
+    wait_captured();
+
+    first_erased = -1;
+    later = 0;
+    for (int i = 0; i < 2 * captured[0].size(); i++) begin
+      symbol = captured[0][i / 2][20 * (i % 2) +: 20];
+      if (i >= payload) continue;
+      if (first_erased < 0 && symbol == 20'd0) first_erased = i;
+      else if (first_erased >= 0 && symbol != 20'd0) later++;
+    end
+    $display("LOSS %0d beats for %0d payload symbols, erased from payload symbol %0d", captured[0].size(), payload,
+             first_erased);
+    if (captured[0].size() != (payload + 1) / 2)
+      fail($sformatf("%0d beats for %0d payload symbols", captured[0].size(), payload));
+    if (first_erased < 0) fail("the held sink lost no symbol");
+    else if (first_erased < 40) fail($sformatf("payload symbol %0d is erased before the sink was held", first_erased));
+    if (later > 0) fail($sformatf("%0d payload symbols after the first erasure have LLRs", later));
+    capture_mode = 0;
+  endtask
+
+  // Hop C in the cycle in which the late switch of hop B ends. Dwell A (header length 26, seven symbols a carrier,
+  // no last flag) is closed by hop B, whose switch waits for A's header pass and replay. Hop C follows B by spacing
+  // clk_ref cycles, and B's sampling edge lies in the given eighth of a core cycle. Dwells C and D carry payloads,
+  // which are compared with a run in which C comes well after B's switch.
+  //
+  // hop_done cannot be seen at the pins. On the RTL, B's switch ends 80 cycles after B's synchronized event in every
+  // partition, so the hops whose event comes that many cycles after B's are the ones that meet it. Both events are
+  // counted from the first core edge after their sampling edges, which the bench knows exactly.
+  localparam int LateSwitchCycles = 80;
+
+  int done_hits;
+
+  function automatic int core_edge_after(real t);
+    return int'($floor(t / period - 0.5)) + 1;
+  endfunction
+
+  task automatic done_trial(int spacing, int phase);
+    int ref_index;
+    int distance;
+    int headers [4];
+    core_reset(8);
+    capture_clear();
+    capture_mode = 1;
+    headers = '{26, 26, 26, 26};
+    built_config(4, headers, 8'h54, 8'h30, 4'd6);
+    unflag_mask = 4'hf;
+    built_hop(0, 4);
+    unflag_mask = 4'h0;
+
+    ref_index = first_edge_after(last_carrier_ns + 66.0 * period);
+    while (phase_bin(ref_index) != phase) ref_index++;
+    schedule_strobe(ref_index, HopDwell, 1);
+    wait_strobe_done();
+    schedule_strobe(ref_index + spacing, HopDwell, 2);
+    stream_dwell(2);
+    built_hop(3, 12);
+    wait_captured();
+    distance = core_edge_after(ref_time(ref_index + spacing)) - core_edge_after(ref_time(ref_index));
+    if (distance == LateSwitchCycles) done_hits++;
+    $display("DONE strobes %0d clk_ref cycles apart, phase %0d: C %0d cycles after B%s, %0d %0d %0d %0d beats", spacing,
+             phase, distance, (distance == LateSwitchCycles) ? " in the cycle of B's hop_done" : "", captured[0].size(),
+             captured[1].size(), captured[2].size(), captured[3].size());
+  endtask
+
+  task automatic test_done_hop();
+    int counts [4];
+    int trials;
+    rate_msps = 1000.0 / (6.7 * period);
+    built_reset();
+    built_memories();
+    counts = '{7, 7, 7, 7};
+    build_dwell(0, counts);
+    counts = '{0, 0, 0, 0};
+    build_dwell(1, counts);
+    for (int k = 2; k < 4; k++) begin
+      for (int c = 0; c < 4; c++) counts[c] = rnd_range(40, 60);
+      build_dwell(k, counts);
+    end
+    capture_clear(0);
+    done_trial(10, 0);
+    keep_reference();
+    done_hits = 0;
+    trials = 0;
+    for (int spacing = 5; spacing <= 7; spacing++)
+      for (int phase = 0; phase < 8; phase++) begin
+        done_trial(spacing, phase);
+        trials++;
+      end
+    capture_mode = 0;
+    $display("DONE %0d of %0d hops C in the cycle of B's hop_done", done_hits, trials);
+    if (done_hits == 0) fail("no hop C came in the cycle of B's hop_done");
+  endtask
+
+  // A clean signal on one context a carrier, carried over eight dwells: every payload bit must be decided right.
+  task automatic test_lms_track();
+    string names [3];
+    int errors_total;
+    int mismatches_total;
+    names = '{"QPSK", "8PSK", "16APSK"};
+    load_case(case_name == "" ? "lms_track" : case_name);
+    if (!have_bits) fail({"case ", loaded_case, " has no transmitted bits"});
+    for (int c = 0; c < 4; c++) begin
+      tally_mismatches[c] = 0;
+      for (int m = 0; m < 3; m++) begin
+        bit_errors[c][m] = 0;
+        bit_count[c][m] = 0;
+      end
+    end
+    tally_beats = 1;
+    play_case();
+    tally_beats = 0;
+    errors_total = 0;
+    mismatches_total = 0;
+    for (int c = 0; c < 4; c++) begin
+      for (int m = 0; m < 3; m++) begin
+        $display("TRACK carrier %0d %s: %0d bit errors in %0d bits", c, names[m], bit_errors[c][m], bit_count[c][m]);
+        errors_total += bit_errors[c][m];
+      end
+      $display("TRACK carrier %0d: %0d of %0d beats differ from the case", c, tally_mismatches[c], llr_total[c]);
+      mismatches_total += tally_mismatches[c];
+      if (bit_count[c][0] + bit_count[c][1] + bit_count[c][2] == 0) fail($sformatf("carrier %0d: no payload bit", c));
+    end
+    if (errors_total > 0) fail($sformatf("%0d bit errors", errors_total));
+    if (mismatches_total > 0) fail($sformatf("%0d beats differ from the case", mismatches_total));
+  endtask
+
   task automatic init_state();
     errors = 0;
     rng_state = 32'h9e3779b9 ^ seed;
@@ -2552,6 +3005,7 @@ module numfor_demod_tb;
     for (int c = 0; c < 4; c++) unflagged[c] = 0;
     late_carrier = -1;
     unflag_every = 0;
+    unflag_mask = 0;
     unflag_dwells = 0;
     unflagged_ends = 0;
     inject_reserved = 0;
@@ -2595,6 +3049,10 @@ module numfor_demod_tb;
     header_loss_dwell = -1;
     exact_dwell = -1;
     probe_mode = 0;
+    capture_mode = 0;
+    tally_beats = 0;
+    have_bits = 0;
+    header_sampled_ns = -1.0e6;
     probe_expected_beats = 0;
     probe_dwell_index = 0;
     for (int i = 0; i < 8; i++) release_done[i] = 0;
@@ -2636,6 +3094,8 @@ module numfor_demod_tb;
     void'($value$plusargs("ref_offset_ns=%f", ref_offset_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
+    case_root = "tests/cases/";
+    void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     max_failures = 8;
     extra_gap = 0;
@@ -2651,6 +3111,7 @@ module numfor_demod_tb;
     period = 2.0 * $floor(period_ns * 500.0 + 0.5) / 1000.0;
     ref_t0 = ref_offset_ns + 50.0;
     default_case = case_name;
+    default_rate_msps = rate_msps;
     default_watchdog_us = watchdog_us;
     watchdog_from_ns = 0.0;
     random_stalls_on = 0;
@@ -2715,6 +3176,7 @@ module numfor_demod_tb;
     closest_before = 1.0e9;
     closest_after = 1.0e9;
     unflag_every = 0;
+    unflag_mask = 0;
     unflag_dwells = 0;
     unflagged_ends = 0;
     inject_reserved = 0;
@@ -2747,6 +3209,9 @@ module numfor_demod_tb;
     header_loss_dwell = -1;
     exact_dwell = -1;
     probe_mode = 0;
+    capture_mode = 0;
+    capture_clear(0);
+    rate_msps = default_rate_msps;
     probe_expected_beats = 0;
     for (int i = 0; i < 8; i++) release_done[i] = 0;
     for (int c = 0; c < 4; c++)
@@ -2787,6 +3252,11 @@ module numfor_demod_tb;
       "late_announce": test_late_announce();
       "plan_hold_reset": test_plan_hold_reset();
       "gap": test_gap();
+      "plan_packet": test_plan_packet();
+      "ref_packet": test_ref_packet();
+      "long_loss": test_long_loss();
+      "done_hop": test_done_hop();
+      "lms_track": test_lms_track();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
