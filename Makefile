@@ -41,7 +41,7 @@ RTL_numfor_demod ?= $(call packages_first,$(wildcard rtl/common/*.sv) $(wildcard
 BLACKBOXES_carrier_demod :=
 BLACKBOXES_numfor_demod := $(PARTITION)
 MACROS_carrier_demod := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-MACROS_numfor_demod := RM_IHPSG13_1P_256x32_c2_bm_bist
+MACROS_numfor_demod := RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # The top places and routes against the partition's views, written from its routed database.
 # VIEW_STAGE=3_place lets the top start from the placed partition.
@@ -323,84 +323,6 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 .SECONDARY: $(foreach level,$(LEVELS),$(foreach c,$(CORNERS),$(BUILD)/$(level)_eco/6_final_$(c).stamp))
 
-# The metal-only fix of the LLR port, on spares of the kit-update databases. The partition's patch
-# comes from the patched RTL's synthesis against its routed ECO netlist, and is taken in metal by
-# flow/lib/fix.tcl. The top's layout stays that of its ECO; its fix variant places the fixed
-# partition's views and layout.
-FIX_PARTITION := $(BUILD)/$(PARTITION)_fix
-FIX_PARTITION_LEF := $(FIX_PARTITION)/6_final.lef
-fix_partition_lib = $(FIX_PARTITION)/6_final_$(1).lib
-FIX_PARTITION_VIEWS := $(FIX_PARTITION_LEF) $(foreach c,$(CORNERS),$(call fix_partition_lib,$(c)))
-FIX_LEFS_carrier_demod := $(ECO_LEFS_carrier_demod)
-FIX_LEFS_numfor_demod := $(foreach m,$(MACROS_numfor_demod),$(call sram_lef,$(m))) $(FIX_PARTITION_LEF)
-fix_libs_carrier_demod = $(call eco_libs_carrier_demod,$(1))
-fix_libs_numfor_demod = $(call kit_cell_lib,$(1)) $(foreach m,$(MACROS_numfor_demod),$(call sram_lib,$(m),$(1))) $(call fix_partition_lib,$(1))
-FIX_GDS_carrier_demod := $(ECO_GDS_carrier_demod)
-FIX_GDS_numfor_demod := $(CELL_GDS) $(foreach m,$(MACROS_numfor_demod),$(call sram_gds,$(m))) $(FIX_PARTITION)/6_final.gds
-FIX_INPUTS_carrier_demod :=
-FIX_INPUTS_numfor_demod := $(FIX_PARTITION_VIEWS)
-
-fix_env = $(call eco_env,$(1)) RESULTS=$(BUILD)/$(1)_fix START=$(BUILD)/$(1)_eco MACRO_LEFS="$(FIX_LEFS_$(1))" \
-	SLOW_LIBS="$(call fix_libs_$(1),slow)" FAST_LIBS="$(call fix_libs_$(1),fast)" TYP_LIBS="$(call fix_libs_$(1),typ)"
-
-stream_fix_gds = klayout -zz -r flow/lib/stream.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
-	-rd def_file=$(BUILD)/$(1)_fix/6_final.def -rd out=$(BUILD)/$(1)_fix/6_final.gds \
-	-rd lefs="$(abspath $(KIT)/sg13g2_tech.lef $(CELL_LEF) $(FIX_LEFS_$(1)))" -rd gds="$(abspath $(FIX_GDS_$(1)))"
-
-# the patch: gates whose inputs are nets of the routed ECO netlist, and the loads that move to them,
-# with no net over the eight loads that sign-off allows
-FIX_PATCH := $(FIX_PARTITION)/fix_patch.tcl
-FIX_MAX_FANOUT := 8
-# the patch takes gates of the spares' families only, from the partition's spare mix
-FIX_FAMILIES := $(shell sed -n '/^set spare_mix {/,/^}/p' flow/$(PARTITION)/setup.tcl | grep -o 'sg13g2_[a-z0-9]*_[0-9]*' | grep -v sdfrbpq | sed 's/_[0-9]*$$//')
-
-$(FIX_PARTITION)/fix_patch.stamp: $(BUILD)/$(PARTITION)_eco/6_final.odb $(FIX_PARTITION)/1_synth.v FORCE
-	$(call write_stamp,$@,$(BUILD)/$(PARTITION)_eco/6_final.v $(FIX_PARTITION)/1_synth.v $(CELL_SLOW_LIB) scripts/fix_patch.py scripts/netlist.py scripts/kit.py flow/$(PARTITION)/setup.tcl,$(FIX_MAX_FANOUT) $(FIX_FAMILIES))
-
-$(FIX_PATCH): $(FIX_PARTITION)/fix_patch.stamp FORCE
-	$(call run_stage,$<,$@,python3 scripts/fix_patch.py --routed $(BUILD)/$(PARTITION)_eco/6_final.v --patched $(FIX_PARTITION)/1_synth.v \
-	  --liberty $(CELL_SLOW_LIB) --max-fanout $(FIX_MAX_FANOUT) --families "$(FIX_FAMILIES)" --out $@ > $(FIX_PARTITION)/fix_patch.log 2>&1 || { tail -20 $(FIX_PARTITION)/fix_patch.log; rm -f $@; exit 1; })
-	@cat $(FIX_PARTITION)/fix_patch.log
-
-$(FIX_PARTITION)/6_final.stamp: $(FIX_PATCH) FORCE
-	$(call write_stamp,$@,$(BUILD)/$(PARTITION)_eco/6_final.def $(FIX_PATCH) $(KIT)/kit_update.txt $(FLOW_LIB) flow/lib/fix.tcl flow/$(PARTITION)/setup.tcl constraints/$(PARTITION)/func.sdc tools/tools.mk,$(THREADS) $(DONT_USE))
-
-$(FIX_PARTITION)/6_final.odb: $(FIX_PARTITION)/6_final.stamp FORCE
-	$(call run_stage,$<,$@,$(call fix_env,$(PARTITION)) FIX_PATCH=$(FIX_PATCH) $(call LAYOUT_RUN,flow/lib/fix.tcl,$(FIX_PARTITION)/6_final.log) > /dev/null 2>&1 || { tail -20 $(FIX_PARTITION)/6_final.log; exit 1; })
-	@cat $(FIX_PARTITION)/7_fix.txt $(FIX_PARTITION)/6_final.corners.rpt
-
-# the top's layout and netlist are its ECO's
-$(BUILD)/$(TOP)_fix/6_final.stamp: $(BUILD)/$(TOP)_eco/6_final.odb FORCE
-	$(call write_stamp,$@,$(foreach f,odb def v spef,$(BUILD)/$(TOP)_eco/6_final.$(f)),)
-
-$(BUILD)/$(TOP)_fix/6_final.odb: $(BUILD)/$(TOP)_fix/6_final.stamp FORCE
-	$(call run_stage,$<,$@,mkdir -p $(BUILD)/$(TOP)_fix && $(foreach f,def v spef odb,cp $(BUILD)/$(TOP)_eco/6_final.$(f) $(BUILD)/$(TOP)_fix/6_final.$(f) &&) true)
-
-define fix_rules
-$(BUILD)/$(1)_fix/6_final.gds.stamp: $(BUILD)/$(1)_fix/6_final.odb $$(FIX_INPUTS_$(1)) FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)_fix/6_final.def flow/lib/stream.py $$(filter %.gds,$$(FIX_GDS_$(1))),)
-
-$(BUILD)/$(1)_fix/6_final.gds: $(BUILD)/$(1)_fix/6_final.gds.stamp FORCE
-	$$(call run_stage,$$<,$$@,$$(call stream_fix_gds,$(1)) > $(BUILD)/$(1)_fix/6_final.gds.log 2>&1 || { tail -20 $(BUILD)/$(1)_fix/6_final.gds.log; exit 1; })
-
-$(BUILD)/$(1)_fix/6_final_%.stamp: $(BUILD)/$(1)_fix/6_final.odb $(BUILD)/$(1)_fix/rc/$(1)_slow.spef $$(FIX_INPUTS_$(1)) FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)_fix/6_final.odb $(BUILD)/$(1)_fix/rc/$(1)_$$*.spef $$(FIX_INPUTS_$(1)) flow/lib/views.tcl $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc tools/tools.mk,$$*)
-
-$(BUILD)/$(1)_fix/6_final_%.lib: $(BUILD)/$(1)_fix/6_final_%.stamp FORCE
-	$$(call run_stage,$$<,$$@,$$(call fix_env,$(1)) CORNER=$$* VIEW_STAGE=6_final $$(call LAYOUT_RUN,flow/lib/views.tcl,$(BUILD)/$(1)_fix/6_final_$$*.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)_fix/6_final_$$*.log; exit 1; })
-
-$(BUILD)/$(1)_fix/6_final.lef: $(BUILD)/$(1)_fix/6_final_slow.lib
-
-.PHONY: $(1)-fix
-$(1)-fix: $(BUILD)/$(1)_fix/6_final.gds $(foreach c,$(CORNERS),$(BUILD)/$(1)_fix/6_final_$(c).lib)
-endef
-
-$(foreach level,$(LEVELS),$(eval $(call fix_rules,$(level))))
-.SECONDARY: $(foreach level,$(LEVELS),$(foreach c,$(CORNERS),$(BUILD)/$(level)_fix/6_final_$(c).stamp))
-
-.PHONY: fix
-fix: $(foreach level,$(LEVELS),$(level)-fix)
-
 # Each final layout extracted at each corner as sign-off extracts it, from the kit's nominal rules
 # with capacitance times 1.12 at the slow corner and 0.88 at the fast one, and timed on those
 # parasitics. The views of the final layouts read them too.
@@ -427,24 +349,19 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level),$(BUILD)/$(level),layout_env,$(LAYOUT_LEFS_$(level)),$(TECH_LEF),$(FROZEN_RULES))))
 $(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level),$(BUILD)/$(level)_eco,eco_env,$(ECO_LEFS_$(level)),$(KIT)/sg13g2_tech.lef,$(KIT)/IHP_rcx_patterns.rules)))
-$(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level),$(BUILD)/$(level)_fix,fix_env,$(FIX_LEFS_$(level)),$(KIT)/sg13g2_tech.lef,$(KIT)/IHP_rcx_patterns.rules)))
 
 .PHONY: rc-corners
-rc-corners: $(foreach level,$(LEVELS),$(foreach variant,_ _eco _fix _fix2 _fix3,$(BUILD)/$(level)$(variant:_=)/6_final_rc.corners.rpt))
+rc-corners: $(foreach level,$(LEVELS),$(foreach variant,_ _eco,$(BUILD)/$(level)$(variant:_=)/6_final_rc.corners.rpt))
 
 # no banned cell in either ECO netlist, and under 4% of each level's placed instances changed
 # beyond the banned cells' replacements
 .PHONY: eco eco-checks
 eco: $(foreach level,$(LEVELS),$(level)-eco)
 
-eco-checks: eco fix fix2 fix3
+eco-checks: eco
 	python3 scripts/kit_check.py $(KIT)
-	python3 scripts/banned_cells.py --kit $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/6_final.v $(BUILD)/$(level)_fix/6_final.v $(BUILD)/$(level)_fix2/6_final.v $(BUILD)/$(level)_fix3/6_final.v)
+	python3 scripts/banned_cells.py --kit $(KIT) $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/6_final.v)
 	$(foreach level,$(LEVELS),python3 scripts/eco_changes.py --frozen $(BUILD)/$(level)/6_final.def --eco $(BUILD)/$(level)_eco/6_final.def --limit 4.0 &&) true
-	python3 scripts/top_fix_frozen.py --start-def $(BUILD)/$(TOP)_eco/6_final.def --fix-def $(BUILD)/$(TOP)_fix/6_final.def \
-	  --start-lef $(BUILD)/$(PARTITION)_eco/6_final.lef --fix-lef $(FIX_PARTITION_LEF) --macro $(PARTITION)
-	python3 scripts/top_fix_frozen.py --start-def $(BUILD)/$(PARTITION)_fix2/6_final.def --fix-def $(BUILD)/$(PARTITION)_fix3/6_final.def \
-	  --start-lef $(FIX2_PARTITION_LEF) --fix-lef $(FIX3_PARTITION_LEF) --macro $(PARTITION)
 
 # the lowest utilization that any allowed replacement of the banned cells can reach in the frozen
 # partition, with 4% of its placed instances changed
@@ -487,7 +404,7 @@ signoff_chain = $(call signoff_run,$(1),$(1),$(2)) || echo "signoff: $(1) not si
 RECORD :=
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks
-ci: model-test fix2-model-test fix3-model-test ci-function ci-flow ci-early ci-checks
+ci: model-test ci-function ci-flow ci-early ci-checks
 	@echo "ci: every step passed"
 
 ci-function:
@@ -517,26 +434,18 @@ ci-checks: ci-flow kit
 # Everything from a clean checkout to GDS, then sign-off of each level and the project's own checks.
 # It runs outside CI.
 .PHONY: signoff own-checks
-# The frozen levels, their ECOs and the metal-only fix are signed off in three chains, of which
-# 'make -j2 signoff' runs two side by side; in each, the top follows its partition, whose report
-# it reads.
-.PHONY: signoff-frozen signoff-eco signoff-fix signoff-fix2 signoff-fix3 signoff-$(PARTITION) signoff-$(PARTITION)_eco signoff-$(PARTITION)_fix \
-	signoff-$(PARTITION)_fix2 signoff-$(PARTITION)_fix3
+# The frozen levels and their ECOs are signed off in two chains, which 'make -j2 signoff' runs
+# side by side; in each, the top follows its partition, whose report it reads.
+.PHONY: signoff-frozen signoff-eco signoff-$(PARTITION) signoff-$(PARTITION)_eco
 # A configuration or a check that fails does not stop the others: each chain goes on, every check
 # runs, and the verdicts are read from the reports at the end. The target fails if any check failed
 # or any configuration is not signed off or open.
-signoff: signoff-frozen signoff-eco signoff-fix signoff-fix2 signoff-fix3
+signoff: signoff-frozen signoff-eco
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) own-checks VARIANT=_eco || status=1; \
 	$(MAKE) flat-timing VARIANT=_eco || status=1; \
-	$(MAKE) own-checks VARIANT=_fix || status=1; \
-	$(MAKE) flat-timing VARIANT=_fix || status=1; \
-	$(MAKE) own-checks VARIANT=_fix2 || status=1; \
-	$(MAKE) flat-timing VARIANT=_fix2 || status=1; \
-	$(MAKE) own-checks VARIANT=_fix3 || status=1; \
-	$(MAKE) flat-timing VARIANT=_fix3 || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) correlation || status=1; \
 	python3 scripts/signoff_verdicts.py $(foreach name,$(SIGNOFF_NAMES),$(BUILD)/signoff/$(name)/report.json) || status=1; \
@@ -561,24 +470,6 @@ signoff-$(PARTITION)_eco: eco
 signoff-eco: signoff-$(PARTITION)_eco
 	$(call signoff_chain,$(TOP)_eco,$(RECORD))
 
-signoff-$(PARTITION)_fix: $(PARTITION)-fix fix-sources
-	$(call signoff_chain,$(PARTITION)_fix,$(RECORD))
-
-signoff-fix: signoff-$(PARTITION)_fix $(TOP)-fix
-	$(call signoff_chain,$(TOP)_fix,$(RECORD))
-
-signoff-$(PARTITION)_fix2: $(PARTITION)-fix2 fix2-sources
-	$(call signoff_chain,$(PARTITION)_fix2,$(RECORD))
-
-signoff-fix2: signoff-$(PARTITION)_fix2 $(TOP)-fix2
-	$(call signoff_chain,$(TOP)_fix2,$(RECORD))
-
-signoff-$(PARTITION)_fix3: $(PARTITION)-fix3 fix3-sources
-	$(call signoff_chain,$(PARTITION)_fix3,$(RECORD))
-
-signoff-fix3: signoff-$(PARTITION)_fix3 $(TOP)-fix3
-	$(call signoff_chain,$(TOP)_fix3,$(RECORD))
-
 # The project's own checks on the frozen levels, or with VARIANT=_eco on the ECO's
 VARIANT :=
 own-checks:
@@ -592,8 +483,6 @@ own-checks:
 	python3 scripts/scan_shift.py $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
 	python3 scripts/scan_shift.py $(BUILD)/$(TOP)$(VARIANT)/6_final.v $(BUILD)/$(PARTITION)$(VARIANT)/6_final.v
 	$(MAKE) em
-	$(if $(filter _fix2,$(VARIANT)),$(MAKE) fix2-model-test fix2-rtl-checks)
-	$(if $(filter _fix3,$(VARIANT)),$(MAKE) fix3-model-test fix3-rtl-checks)
 
 # flat timing of the top with its partition copies, on both levels' sign-off outputs
 FLAT_CELL_LIBS := $(if $(VARIANT),$(KIT),$(PLATFORM_DIR)/lib)
@@ -661,14 +550,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level),frozen,$(BUILD)/$(level),layout_env,$(LAYOUT_LEFS_$(level)),$(call layout_libs_$(level),slow),$(TECH_LEF),$(FROZEN_RULES))))
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level),eco,$(BUILD)/$(level)_eco,eco_env,$(ECO_LEFS_$(level)),$(call eco_libs_$(level),slow),$(KIT)/sg13g2_tech.lef,$(KIT)/IHP_rcx_patterns.rules)))
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level),fix,$(BUILD)/$(level)_fix,fix_env,$(FIX_LEFS_$(level)),$(call fix_libs_$(level),slow),$(KIT)/sg13g2_tech.lef,$(KIT)/IHP_rcx_patterns.rules)))
-.SECONDARY: $(foreach level,$(LEVELS),$(foreach m,$(MODES),$(BUILD)/$(level)/handoff_$(m).stamp $(BUILD)/$(level)_eco/handoff_$(m).stamp $(BUILD)/$(level)_fix/handoff_$(m).stamp))
-
-# the hold and gap fix's sources, layouts and views
-include eco/fix2.mk
-
-# the late announcement fix's
-include eco/fix3.mk
+.SECONDARY: $(foreach level,$(LEVELS),$(foreach m,$(MODES),$(BUILD)/$(level)/handoff_$(m).stamp $(BUILD)/$(level)_eco/handoff_$(m).stamp))
 
 .PHONY: handoff
 handoff: $(HANDOFF_TARGETS)
@@ -712,13 +594,12 @@ worst-paths:
 
 # Short excerpts of the four sign-off runs for runs/excerpts, from their reports
 EXCERPT_FIGURES := setup_slack_ns hold_slack_ns utilisation_pct power_mw ir_drop_pct
-SIGNOFF_NAMES := $(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco $(PARTITION)_fix $(TOP)_fix $(PARTITION)_fix2 $(TOP)_fix2 $(PARTITION)_fix3 $(TOP)_fix3
+SIGNOFF_NAMES := $(PARTITION) $(TOP) $(PARTITION)_eco $(TOP)_eco
 .PHONY: excerpts
 excerpts:
 	@mkdir -p runs/excerpts
 	$(foreach name,$(SIGNOFF_NAMES),python3 scripts/signoff_excerpt.py $(BUILD)/signoff/$(name)/report.json \
 	  --title "Excerpt of the whole sign-off run of $(name), from make signoff on a clean checkout" \
-	  --figures $(EXCERPT_FIGURES) $(if $(filter %_eco %_fix %_fix2 %_fix3,$(name)),cells_added cells_removed cells_resized cells_moved nets_rerouted) \
+	  --figures $(EXCERPT_FIGURES) $(if $(filter %_eco,$(name)),cells_added cells_removed cells_resized cells_moved nets_rerouted) \
 	  > runs/excerpts/$(name)_signoff.txt &&) true
 
-include eco/fix.mk

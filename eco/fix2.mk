@@ -1,3 +1,6 @@
+# The Makefile does not include this file. Its rules build the metal-only revisions of releases 1.3
+# to 1.5 on those releases' sources, and run at commit 62170eb.
+
 # Hold and gap fix: the plan hold at the top and the gap erasure in the partition, on spare
 # flip-flops and gates of the LLR fix's databases. Its patches apply after the LLR fix's to a copy
 # of the frozen sources in $(FIX2_SRC), which both levels' fix2 design files, bench and synthesis read.

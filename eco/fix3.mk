@@ -1,3 +1,6 @@
+# The Makefile does not include this file. Its rules build the metal-only revisions of releases 1.3
+# to 1.5 on those releases' sources, and run at commit 62170eb.
+
 # Late announcement fix: the scheduler's announcement window at the top and the announcement that
 # serves a waiting hop in the partition, on spare flip-flops and gates of the hold and gap fix's
 # databases. Its patches apply after the hold and gap fix's to a copy of the sources in $(FIX3_SRC).

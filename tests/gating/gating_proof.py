@@ -23,6 +23,18 @@ SECONDS = 240
 # pipeline registers of these hold other values in idle slots, so they are equal only at their outputs
 SLOT_PROTOCOL = {"rtl/carrier/ffe.sv", "rtl/carrier/dfe.sv", "rtl/carrier/demapper.sv"}
 
+# these changed function on purpose since release 1.2, so an equivalence against it does not apply
+FUNCTION_CHANGED = {
+    "rtl/carrier/llr_pack.sv": "the absent symbol of an odd payload is sent as 0",
+    "rtl/carrier/lms.sv": "the step rounds toward zero",
+    "rtl/carrier/smp_buffer.sv": "losses counted in 32 bits, with loss records",
+    "rtl/carrier/symbol_sequencer.sv": "gap erasure after a loss",
+    "rtl/top/hop_scheduler.sv": "plan hold, one announcement a dwell, two-port plan SRAM",
+    "rtl/top/ref_server.sv": "two-port reference SRAM",
+    "rtl/common/sram_256x32.sv": "replaced by the two-port wrapper",
+    "rtl/common/sram_256x32_2p.sv": "new two-port wrapper",
+}
+
 
 class Refused(Exception):
     pass
@@ -552,6 +564,9 @@ def check(new_tree, old_tree, work, jobs, timeout, only):
     for path in paths:
         if path in SLOT_PROTOCOL:
             rows.append((os.path.basename(path)[:-3], (), None))
+        elif path in FUNCTION_CHANGED and not only:
+            rows.append((os.path.basename(path)[:-3], (), ("NOT PROVED", "function changed since release 1.2: "
+                                                                          + FUNCTION_CHANGED[path])))
         elif not os.path.exists(os.path.join(old_tree, path)):
             rows.append((os.path.basename(path)[:-3], (), ("FAILED", "new module, no release 1.2 version")))
         elif not os.path.exists(os.path.join(new_tree, path)):
