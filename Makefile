@@ -10,6 +10,10 @@ CELL_GDS := $(PDK)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 sram_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef) $(PDK)/sg13g2_sram/lef/$(1).lef)
 sram_gds = $(PDK)/sg13g2_sram/gds/$(1).gds
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+# The partition leaves out sg13g2_a22oi_1, which the late kit update bans and whose replacement
+# costs its ECO the most area (specification, Late kit update), so that the ECO fits the outline.
+DONT_USE_carrier_demod := $(DONT_USE) sg13g2_a22oi_1
+DONT_USE_numfor_demod := $(DONT_USE)
 
 # corners: the cells' and the SRAMs' Liberty names
 CORNERS := slow typ fast
@@ -81,17 +85,17 @@ layout_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1) FLOW_DIR=flow THREADS=$(THREADS) 
 	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	MACRO_LEFS="$(LAYOUT_LEFS_$(1))" SLOW_LIBS="$(call layout_libs_$(1),slow)" \
 	FAST_LIBS="$(call layout_libs_$(1),fast)" TYP_LIBS="$(call layout_libs_$(1),typ)" \
-	SDC=constraints/$(1)/func.sdc DONT_USE="$(DONT_USE)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+	SDC=constraints/$(1)/func.sdc DONT_USE="$(DONT_USE_$(1))" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 synth_env = DESIGN=$(1) STAGE_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 	SLOW_LIBS="$(CELL_SLOW_LIB) $(foreach m,$(MACROS_$(1)),$(call sram_slow_lib,$(m)))" \
-	TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" BLACKBOXES="$(BLACKBOXES_$(1))" \
+	TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
 	RTL_FILES="$(RTL_$(1))" SDC=constraints/$(1)/func.sdc
 
 # $(1) level, $(2) stage, $(3) the stage it starts from, $(4) script, $(5) the level's own scripts
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(3).odb $(FLOW_LIB) $$(LAYOUT_LIBS_$(1)) $(4) flow/$(1)/setup.tcl $(5) constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/$(3).odb $(FLOW_LIB) $$(LAYOUT_LIBS_$(1)) $(4) flow/$(1)/setup.tcl $(5) constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE_$(1)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call layout_env,$(1)) $$(call LAYOUT_RUN,$(4),$(BUILD)/$(1)/$(2).log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; })
@@ -106,19 +110,19 @@ stream_gds = klayout -zz -r flow/lib/stream.py -rd tech=$(PLATFORM_DIR)/sg13g2.l
 
 define level_rules
 $(BUILD)/$(1)/1_synth.stamp: FORCE
-	$$(call write_stamp,$$@,$$(RTL_$(1)) $(TECH_LEF) $(CELL_SLOW_LIB) $$(foreach m,$$(MACROS_$(1)),$$(call sram_slow_lib,$$(m))) tools/synth.tcl tools/tools.mk constraints/$(1)/func.sdc,$$(THREADS) $$(DONT_USE) $$(BLACKBOXES_$(1)))
+	$$(call write_stamp,$$@,$$(RTL_$(1)) $(TECH_LEF) $(CELL_SLOW_LIB) $$(foreach m,$$(MACROS_$(1)),$$(call sram_slow_lib,$$(m))) tools/synth.tcl tools/tools.mk constraints/$(1)/func.sdc,$$(THREADS) $$(DONT_USE_$(1)) $$(BLACKBOXES_$(1)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp FORCE
 	$$(call run_stage,$$<,$$@,rm -rf $(BUILD)/$(1)/1_synth.stages && $$(call synth_env,$(1)) $$(call SYNTH_RUN,$(BUILD)/$(1)/1_synth) > $(BUILD)/$(1)/1_synth.log 2>&1 && $$(call SYNTH_SUMMARY,$(BUILD)/$(1)/1_synth) || { tail -20 $(BUILD)/$(1)/1_synth.log; exit 1; })
 
 $(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $(FLOW_LIB) $$(VIEW_INPUTS_$(1)) FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/1_synth.v $(TECH_LEF) $(CELL_LEF) $$(LAYOUT_LEFS_$(1)) $(FLOW_LIB) $$(LAYOUT_LIBS_$(1)) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/1_synth.v $(TECH_LEF) $(CELL_LEF) $$(LAYOUT_LEFS_$(1)) $(FLOW_LIB) $$(LAYOUT_LIBS_$(1)) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE_$(1)))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call layout_env,$(1)) $$(call LAYOUT_RUN,flow/lib/floorplan.tcl,$(BUILD)/$(1)/2_floorplan.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/2_floorplan.log; exit 1; })
 
 $(BUILD)/$(1)/3_place.stamp: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB) $$(LAYOUT_LIBS_$(1)) flow/lib/place.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB) $$(LAYOUT_LIBS_$(1)) flow/lib/place.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE_$(1)))
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call layout_env,$(1)) $$(call LAYOUT_RUN,flow/lib/place.tcl,$(BUILD)/$(1)/3_place.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/3_place.log; exit 1; })
@@ -296,7 +300,7 @@ stream_eco_gds = klayout -zz -r flow/lib/stream.py -rd tech=$(PLATFORM_DIR)/sg13
 
 define eco_rules
 $(BUILD)/$(1)_eco/6_final.stamp: $(BUILD)/$(1)/6_final.odb $(KIT)/banned.txt $$(ECO_INPUTS_$(1)) FORCE
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/6_final.def $(KIT)/kit_update.txt $(FLOW_LIB) $$(ECO_INPUTS_$(1)) flow/lib/eco.tcl flow/lib/fill.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/6_final.def $(KIT)/kit_update.txt $(FLOW_LIB) $$(ECO_INPUTS_$(1)) flow/lib/eco.tcl flow/lib/fill.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1)/func.sdc tools/tools.mk,$$(THREADS) $$(DONT_USE_$(1)))
 
 $(BUILD)/$(1)_eco/6_final.odb: $(BUILD)/$(1)_eco/6_final.stamp FORCE
 	$$(call run_stage,$$<,$$@,$$(call eco_env,$(1)) $$(call LAYOUT_RUN,flow/lib/eco.tcl,$(BUILD)/$(1)_eco/6_final.log) > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)_eco/6_final.log; exit 1; })

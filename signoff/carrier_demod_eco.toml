@@ -15,7 +15,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # the top's plan and reference SRAMs, for the top-level bench that tests the partition in place
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
