@@ -277,6 +277,7 @@ module numfor_demod_tb;
   bit wait_before_hop;
   bit tight_gaps;
   int abort_cycle;
+  int pause_at;
   int stall_symbols;
   int stall_before_hop;
   int stall_gaps [$];
@@ -930,6 +931,7 @@ module numfor_demod_tb;
   // before a pending strobe only the held last beat of the old dwell may go; the new dwell starts after the gap
   function automatic bit may_send(int c, real sample_ns);
     if (remaining[c] == 0) return 0;
+    if (pause_at > 0 && dwell_sent[c] >= pause_at) return 0;
     if (credit[c] < 0.999999) return 0;
     if (sent_cycle[c] == cycle) return 0;
     if (c == hold_carrier && remaining[c] == 1) return sample_ns >= hold_sample_ns - Eps;
@@ -2798,6 +2800,32 @@ module numfor_demod_tb;
     packet_sweep(PacketReference);
   endtask
 
+  // The first erased payload symbol of a dwell in the captured beats, or -1, and a failure for any payload symbol
+  // with LLRs after it.
+  function automatic int first_erasure(int c, int first_beat, int payload, string what);
+    int first;
+    int later;
+    logic [19:0] symbol;
+    first = -1;
+    later = 0;
+    if (captured[c].size() < first_beat + (payload + 1) / 2) return -1;
+    for (int i = 0; i < payload; i++) begin
+      symbol = captured[c][first_beat + i / 2][20 * (i % 2) +: 20];
+      if (first < 0 && symbol == 20'd0) first = i;
+      else if (first >= 0 && symbol != 20'd0) later++;
+    end
+    if (later > 0) fail($sformatf("carrier %0d %s: %0d payload symbols after the first erasure have LLRs", c, what, later));
+    return first;
+  endfunction
+
+  function automatic int fewest_sent();
+    int fewest;
+    fewest = dwell_sent[0];
+    for (int c = 1; c < 4; c++)
+      if (dwell_sent[c] < fewest) fewest = dwell_sent[c];
+    return fewest;
+  endfunction
+
   // More than 255 symbols lost in a row in one dwell. The sink is held from the dwell's 50th symbol for 4,997
   // cycles, so that the buffer fills and some 440 symbols find it full.
   task automatic test_long_loss();
@@ -2805,8 +2833,6 @@ module numfor_demod_tb;
     int counts [4];
     int payload;
     int first_erased;
-    int later;
-    logic [19:0] symbol;
     rate_msps = 20.0;
     built_reset();
     built_memories();
@@ -2830,21 +2856,98 @@ module numfor_demod_tb;
     built_hop(0, 4);
     wait_captured();
 
-    first_erased = -1;
-    later = 0;
-    for (int i = 0; i < 2 * captured[0].size(); i++) begin
-      symbol = captured[0][i / 2][20 * (i % 2) +: 20];
-      if (i >= payload) continue;
-      if (first_erased < 0 && symbol == 20'd0) first_erased = i;
-      else if (first_erased >= 0 && symbol != 20'd0) later++;
-    end
+    first_erased = first_erasure(0, 0, payload, "dwell 0");
     $display("LOSS %0d beats for %0d payload symbols, erased from payload symbol %0d", captured[0].size(), payload,
              first_erased);
     if (captured[0].size() != (payload + 1) / 2)
       fail($sformatf("%0d beats for %0d payload symbols", captured[0].size(), payload));
     if (first_erased < 0) fail("the held sink lost no symbol");
     else if (first_erased < 40) fail($sformatf("payload symbol %0d is erased before the sink was held", first_erased));
-    if (later > 0) fail($sformatf("%0d payload symbols after the first erasure have LLRs", later));
+    capture_mode = 0;
+    for (int extra = 0; extra < 4; extra++) long_loss_every_carrier(extra);
+  endtask
+
+  // The same on every carrier at once, in three dwells. In dwell 0 (1,100 symbols a carrier) the sink is held from
+  // symbol 50, the source pauses after symbol 800 or more until the sink has been released, and the first symbol
+  // written after the pause holds the count of the loss run as a loss record. Dwell 1 (756 symbols or more, no last
+  // flag) is held until its last symbol has been lost, so that hop 2 closes it with an end marker that holds the
+  // trailing losses. Dwell 2 loses nothing. Each further pass sends one more symbol into both loss runs. A count is
+  // walked down bit by bit and a fault in one bit may show on odd counts alone, so each kind must be odd in some pass.
+  task automatic long_loss_every_carrier(int extra);
+    int headers [4];
+    int counts [4];
+    int payload [3];
+    int first_beat [3];
+    int first_erased;
+    built_reset();
+    core_reset(8);
+    capture_clear(0);
+    capture_mode = 1;
+    headers = '{4, 4, 4, 4};
+    built_config(1, headers, 8'h77, 8'h86, 4'd4);
+    payload = '{1096, 752 + extra, 56};
+    first_beat[0] = 0;
+    for (int k = 0; k < 3; k++) begin
+      for (int c = 0; c < 4; c++) counts[c] = payload[k] + headers[c];
+      build_dwell(k, counts);
+      if (k > 0) first_beat[k] = first_beat[k - 1] + (payload[k - 1] + 1) / 2;
+    end
+
+    streaming_dwell = -1;
+    pause_at = 800 + extra;
+    fork
+      begin
+        while (!(streaming_dwell == 0 && fewest_sent() >= 50)) tick();
+        stall_active = 1;
+        stall_release_ns = 0.0;
+        $display("llr_ready held low from symbol %0d of dwell 0 on every carrier", fewest_sent());
+        while (fewest_sent() < pause_at) tick();
+        idle(20);
+        stall_release_ns = $realtime;
+        idle(400);
+        $display("source paused after symbol %0d of dwell 0 until 400 cycles after llr_ready rose", pause_at);
+        pause_at = 0;
+      end
+    join_none
+    built_hop(0, 4);
+    wait_captured();
+
+    fork
+      begin
+        while (!(streaming_dwell == 1 && fewest_sent() >= 50)) tick();
+        stall_active = 1;
+        stall_release_ns = 0.0;
+        $display("llr_ready held low from symbol %0d of dwell 1 on every carrier", fewest_sent());
+        while (symbols_left() > 0) tick();
+        stall_release_ns = $realtime + 2.0 * period;
+        $display("llr_ready rises after the last symbol of dwell 1");
+      end
+    join_none
+    unflag_mask = 4'hf;
+    built_hop(1, 4);
+    unflag_mask = 4'h0;
+    built_hop(2, 4);
+    wait_captured();
+
+    for (int c = 0; c < 4; c++) begin
+      if (captured[c].size() != first_beat[2] + (payload[2] + 1) / 2) begin
+        fail($sformatf("carrier %0d: %0d beats for three dwells of %0d, %0d and %0d payload symbols", c,
+                       captured[c].size(), payload[0], payload[1], payload[2]));
+        continue;
+      end
+      for (int k = 0; k < 3; k++) begin
+        first_erased = first_erasure(c, first_beat[k], payload[k], $sformatf("dwell %0d", k));
+        $display("LOSS carrier %0d dwell %0d: %0d payload symbols, erased from %0d", c, k, payload[k], first_erased);
+        if (k == 2) begin
+          if (first_erased >= 0) fail($sformatf("carrier %0d dwell 2 lost no symbol but %0d is erased", c, first_erased));
+        end else if (first_erased < 0) begin
+          fail($sformatf("carrier %0d dwell %0d: the held sink lost no symbol", c, k));
+        end else if (first_erased < 40) begin
+          fail($sformatf("carrier %0d dwell %0d: payload symbol %0d is erased before the sink was held", c, k,
+                         first_erased));
+        end
+      end
+    end
     capture_mode = 0;
   endtask
 
@@ -3028,6 +3131,7 @@ module numfor_demod_tb;
     wait_before_hop = 0;
     tight_gaps = 0;
     abort_cycle = -1;
+    pause_at = 0;
     stall_symbols = 0;
     stall_before_hop = 0;
     ref_reset_cycles = 0;
