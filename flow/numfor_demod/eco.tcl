@@ -14,6 +14,7 @@ set eco_recovery_span 40.0
 set eco_recovery_margin 0.3
 
 # frozen cells may be sized where a path misses this setup slack at the slow corner after the
-# replacements are sized (0 turns it off)
+# replacements are sized (0 turns it off). The flow reads the LLR merge's output paths up to about
+# 0.2 ns better than sign-off after the kit update, so the rescue keeps 0.3 ns.
 set eco_setup_rescue 1
-set eco_rescue_margin 0.1
+set eco_rescue_margin 0.3
