@@ -28,8 +28,8 @@ if {![dict exists $cell_corners $corner]} {
 }
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set libraries [list $env(CELL_LIB_DIR)/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
-foreach size {256x32 256x48 256x64} {
-  lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_[dict get $sram_corners $corner].lib
+foreach sram {1P_256x48 1P_256x64 2P_256x32} {
+  lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_${sram}_c2_bm_bist_[dict get $sram_corners $corner].lib
 }
 foreach library $libraries {
   read_liberty [require $library]
