@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed twice before design work, and its area recovery for
-release 1.1, its spare cells, its power recovery for release 1.3 and the
-hold and gap fix of release 1.4 once more before each change, each time by a reader who had no
-part in it and was given only the requirements and the plan. Each row gives a
+release 1.1, its spare cells, its power recovery for release 1.3, the hold
+and gap fix of release 1.4 and the late announcement fix of release 1.5 once
+more before each change, each time by a reader who had no part in it and was
+given only the requirements and the plan. Each row gives a
 failing case that they worked through, its severity, the fix now in the
 specification, and the bench run or script that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -117,7 +118,9 @@ First review
      - An odd payload could not be delivered exactly, since the empty half of
        the last beat looked like a lost symbol.
      - medium
-     - Code 10000 marks an absent symbol; a lost symbol gives 0.
+     - The absent symbol's fields are 00000, as in an erasure, because the
+       FEC decoder clamps every field; the last-beat flag and the payload
+       length tell it from a symbol (interface manual, LLR port).
      - ``odd_payload``, ``loss``
    * - R14
      - The outline arithmetic did not close.
@@ -273,7 +276,7 @@ Spare cells and the LLR fix
 ---------------------------
 
 The spare plan and the metal-only fix of the LLR port (specification, Spare
-cells and LLR fix) were reviewed by a reader who had no part in them, given
+cells and Demapper) were reviewed by a reader who had no part in them, given
 only the requirements, the change asked for and the changed specification.
 
 .. list-table::
@@ -325,26 +328,26 @@ only the requirements, the change asked for and the changed specification.
        away costs about 0.8 ns.
      - low
      - Costs by kind of spare; a fix is timed on its own netlist.
-     - sign-off slack of ``carrier_demod_fix``
+     - sign-off slack of ``carrier_demod_fix`` (commit 62170eb)
    * - S6
      - "Two clusters within 120 um of the packer" cannot hold at the
        grid's spacing.
      - low
      - The text gives the measured distances (run 13: 73 to 130 um).
-     - ``build/carrier_demod_fix/7_fix.txt``
+     - ``build/carrier_demod_fix/7_fix.txt`` (commit 62170eb)
    * - S7
      - The fix may add no cell, so no antenna diode can be added after its
        routing.
      - low
      - Sign-off's antenna check runs on the fixed layout and passed.
-     - sign-off antenna of ``carrier_demod_fix``
+     - sign-off antenna of ``carrier_demod_fix`` (commit 62170eb)
    * - S8
      - The plan did not say whether the replaced gates keep their inputs,
        nor the loads on ``half_valid`` and its complement.
      - low
      - The old gates keep their inputs; the loads are given, and the patch
        script keeps every net within eight loads.
-     - sign-off electrical of ``carrier_demod_fix``
+     - sign-off electrical of ``carrier_demod_fix`` (commit 62170eb)
 
 Cases that held: the cluster area from the LEF (228.6 um2), no spare in the
 kit update's banned list, the wire resistance, the 100 um reach, the top's
@@ -489,11 +492,12 @@ patched bench.
      - "In the cycle of a hop" cannot be placed from the ports, so two designs
        with different decoder depths could both meet the text.
      - high
-     - The interface gives the window in port terms (a beat within 8 cycles
-       of the strobe's sampling edge may fall either side) and tells
-       software to keep ``PLAN_CTRL`` writes 64 cycles from a hop.
-     - ``plan_hold_edge`` (a write at every offset from -10 to +10 cycles,
-       early or late outcome only, and one switch from early to late)
+     - The interface gives the band in port terms (a beat within 8 cycles
+       of the strobe's sampling edge may fall either side), and a write
+       after the first hop takes effect one hop later, so no time rule
+       keeps writes away from hops.
+     - ``late_announce`` (writes and releases at every offset across two
+       hops, at several strobe spacings)
    * - H4
      - "Dwell start that fetches" did not name the event that clears the gap
        flag; clearing it at the next ``hop_event`` would give confident LLRs
@@ -552,13 +556,11 @@ patched bench.
        fetch: up to 46 cycles in the partition, against its share of 17.
        The LLR fix's RTL does the same.
      - high
-     - The interface excludes such writes (64 cycles from a hop), the
-       specification states the case, and the fix2 RTL's switch check leaves
-       out a hop within four cycles of an announcement. The late
-       announcement fix (fix3) removes the fault: the scheduler sends one
-       announcement a dwell, a later write's load waits for the next hop,
-       and the fix3 RTL's check covers every hop (Late announcement fix).
-     - ``plan_hold_edge`` (fix2); ``late_announce`` (fix3)
+     - After the first hop the scheduler sends one announcement a dwell,
+       and a later write's load waits for the next hop (specification,
+       Announcements). The switch check puts no condition on the banks or
+       on the time of an announcement (Switch bound and check).
+     - ``late_announce``; the switch check in every run
 
 Cases that held: a normal write and a release in the cycle of a hop, a loss
 in the last payload symbol (the flag is set before the next switch), a loss
@@ -601,25 +603,28 @@ to the text as it now stands.
        write's) could be read as two queued dwells.
      - high
      - One announcement a dwell, and the text says that loads between two
-       hops announce one dwell, the last winning, in every variant.
+       hops announce one dwell, the last winning.
      - ``plan_hold`` (three hops waiting); ``late_announce``
    * - L3
      - A hop that comes before its dwell's announcement (the read delayed
        by plan SRAM writes) leaves the partitions waiting.
      - medium
-     - Not fixed: the fix in the partition needed more than a patch's 32
-       gates. The interface keeps plan SRAM packets out of the 16 cycles
-       after a strobe's sampling edge, in every variant; the open list
-       keeps it.
-     - probe of run 18 only
+     - The plan SRAM has a read port of its own, so a plan packet holds
+       the hop's read for at most one cycle, when it writes the entry being
+       read, and the announcement leaves within five cycles of the hop
+       (specification, Plan and reference memories).
+     - ``plan_packet`` (a packet at every offset from 0 to 20 cycles after
+       a hop, against a run without it)
    * - L4
      - A switch that ends late behind waiting hops, or a late first hop,
        delays the fetch for the next hop, which the check then covers.
      - medium
      - The check leaves out a hop within 34 cycles of the end of the last
-       switch, and the start-up rule covers the first hop; the text lists
+       switch, a hop in the cycle of ``hop_done`` counting as 0 cycles
+       after it, and the start-up rule covers the first hop; the text lists
        every case that the bound leaves out and why.
-     - ``plan_hold``, ``dwell_length`` (waiting hops); the switch check
+     - ``plan_hold``, ``dwell_length`` (waiting hops), ``done_hop``; the
+       switch check
    * - L5
      - The window's edge differed between the two documents and was not
        given at the port.
@@ -638,9 +643,11 @@ to the text as it now stands.
      - Reference SRAM writes delay the fetch, and the 64-cycle rule counted
        from the ``PLAN_CTRL`` write.
      - medium
-     - New interface row on reference SRAM writes while a partition
-       fetches; the 64 cycles count from the announcement.
-     - not tested (listed)
+     - The reference SRAM has a read port of its own, and a read waits
+       only for a write to its own word (interface manual, Requests that
+       meet).
+     - ``ref_packet`` (a packet at every offset from 0 to 20 cycles after
+       a hop, against a run without it)
    * - L8
      - A second load while a reference request is open adds a round trip
        to the fetch.
@@ -653,8 +660,8 @@ to the text as it now stands.
        that starts at the next ``hop_event``", Hop path's exclusion and 46
        cycles, and which partition is farthest.
      - low
-     - Each qualified by variant; 50 cycles from run 18; ``u_carrier0`` is
-       behind the most bus stages.
+     - Each rewritten for the one design; ``u_carrier0`` is behind the
+       most bus stages.
      - documents only
    * - L10
      - The table's ``P`` did not fit its last row.
@@ -662,10 +669,10 @@ to the text as it now stands.
      - ``P``, ``Q``, ``R`` and ``N`` defined once, by dwell.
      - model ``test_write_mid_dwell_waits_for_next_hop``
    * - L11
-     - Variant lists (absent symbol, gap erasure, resets, release in a
-       hop's cycle) did not name fix3.
+     - Lists of behaviour by revision (absent symbol, gap erasure,
+       resets, release in a hop's cycle) were incomplete.
      - low
-     - Extended to fix3.
+     - The documents describe one design, with no list by revision.
      - documents only
    * - L12
      - The requirements' bound has no stated exceptions.
@@ -676,9 +683,9 @@ to the text as it now stands.
    * - L13
      - Approximate figures (about 42, about 13).
      - low
-     - The fetch time is derived (ten cycles a reference word, 43 at
-       most) and the 13-cycle read budget from it.
-     - ``late_announce`` (worst switch 10 cycles, run 18)
+     - The fetch time is derived (about ten cycles a reference word, 43 at
+       most) and the margin to the next hop from it.
+     - ``late_announce``
    * - L14
      - Scan could load counter values that the text did not define, and
        the top's spares are far from the scheduler.
@@ -690,8 +697,7 @@ to the text as it now stands.
      - Resets cutting a write-back or a switch, and ``hop_done`` for a cut
        switch, are not described.
      - low
-     - No change: the behaviour predates the fix and is the same in every
-       variant.
+     - No change: the behaviour predates the fix.
      - ``reset_core``
    * - L16
      - When ``hop_done`` pulses if the next context equals the live one.
@@ -705,3 +711,90 @@ with and without a waiting load, a plan SRAM write to the entry before its
 read, a plan of length one, a core reset clearing the new registers and the
 waiting load, ``rst_ref_n`` alone, and scan through the used spare
 flip-flops.
+
+Release 2.0 review
+------------------
+
+The specification and interface text of release 2.0 (two-port plan and
+reference SRAMs, loss records, the LMS step's rounding, the switch check,
+the partition's library without ``a22oi_1``, the announcement rule) were
+reviewed by a reader given only the requirements, the specification and the
+interface manual. The review came after the layouts of run 22 had been
+started, so no finding changed the design of this release; rows without a
+fix stay open and are on the README's open list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A hop that comes while the previous hop's late switch is writing back
+       (after its exchange, before its ``hop_done``) into a dwell that
+       received no symbol finds no hop waiting and the last switch more
+       than 34 cycles before, so the check covers it, but its fetch can
+       start only after that switch.
+     - high
+     - Open. The check's exclusions cover the cycle of ``hop_done`` only;
+       no test drives a hop into the other cycles of a late write-back.
+     - not covered
+   * - N2
+     - A sink that holds ``llr_ready`` low for several microseconds under
+       dwells of 20 symbols lets more than three hops wait, which the
+       interface places outside the design's limits, although the limit is
+       a rule for the source, which cannot see ``llr_ready``.
+     - high
+     - Open. The interface's limit on waiting hops has no counterpart for
+       the sink.
+     - not covered
+   * - N3
+     - The fetch's 43 cycles rest on about ten cycles a word, while the only
+       stated bound is service within 8 cycles; at that bound a fetch takes
+       61 cycles and the next hop's switch would exceed its share. The
+       interface's "within 50 cycles of that hop" and the specification's
+       47 or 48 cycles after the partition's ``hop_event`` count from
+       different events.
+     - medium
+     - Open (text). The measured switch stays at 14 cycles
+       (``scripts/hop_latency.py``).
+     - ``plan_packet``, ``ref_packet``, ``late_announce``
+   * - N4
+     - The budget table gives the partition 8 cycles of the switch, while
+       the partition's share is 17 and 14 were measured; the 34-cycle
+       exclusion is derived from the 8.
+     - medium
+     - Open (text).
+     - ``done_hop``
+   * - N5
+     - The first hop after a reset is never checked, and a late first
+       switch also leaves the second hop out of the check.
+     - medium
+     - Open. The start-up rule is the only guard.
+     - ``reset_core``, ``plan_hold_reset``
+   * - N6
+     - The cycle in which the announcement registers are sampled is not
+       given, so one reading lets a waiting load leave with a hop event.
+     - medium
+     - Open (text). The RTL holds a load that would leave with an event.
+     - ``late_announce``
+   * - N7
+     - The delay from the sample port to a plan SRAM write is not given, so
+       a restart entry written just before ``PLAN_CTRL`` may or may not be
+       announced.
+     - medium
+     - Open (text).
+     - not covered
+   * - N8
+     - Under ``HOLD`` on one entry a context is always announced or in use,
+       so the rule for reference writes cannot be kept, and reference words
+       written after ``PLAN_CTRL`` before the first hop miss the first
+       dwell.
+     - low
+     - Open (text).
+     - not covered
+
+No fault was found in the area budget after the ECO.

@@ -227,59 +227,55 @@ Address map
    * - 15:8
      - Restart entry
    * - 16
-     - ``HOLD`` in the hold and gap fix and the late announcement fix
-       (``numfor_demod_fix2``, ``numfor_demod_fix3``), reserved and
-       written 0 in the other variants
+     - ``HOLD``
    * - 31:17
      - Reserved, written 0
 
-A write to ``PLAN_CTRL`` sets the length and restarts the plan: the dwell
-announced next is the restart entry, and later dwells follow it in order,
-wrapping after entry (length minus one) to entry 0. The dwell in progress is
-not changed. After a core reset the plan has one entry (entry 0), and entry 0
-is announced as the first dwell, read from the plan SRAM as it stands. After
-power-up, when the plan SRAM holds no valid entry, write the plan and then
-``PLAN_CTRL`` before the first hop, so that the first dwell is announced
-again from the written plan.
+A write to ``PLAN_CTRL`` sets the length and restarts the plan at the restart
+entry, and later dwells follow it in order. The entry after entry ``P`` is
+``P + 1`` while ``P`` is below the last entry (length minus one), and entry 0
+from the last entry or from any entry above it, for example after a restart
+entry beyond a shortened plan. The dwell in progress is not changed. The plan
+entry of a write is read when the write is taken, so write the plan SRAM
+before ``PLAN_CTRL``.
 
-In the late announcement fix (``numfor_demod_fix3``) a write other than a
-release takes effect one hop later, so that no write ever replaces a dwell
-that the partitions have prepared for the next hop. The dwell that starts at
-the first hop after the write keeps the entry announced before the write,
-and the restart entry starts at the second hop after the write; later
-dwells follow it in order. Two exceptions. A write that the scheduler takes
-in the cycle of a hop's synchronized event starts at the first hop after
-that hop. The scheduler takes a ``PLAN_CTRL`` beat three cycles after the
-sample port samples it, and the synchronized event follows the ``clk_ref``
-sampling edge by two to four cycles, so a beat sampled from 1 cycle before
-to 1 cycle after that edge may fall in the hop's cycle. And before the first
-hop after a core reset every write is announced at once, so the start-up
-procedure above still gives the first dwell the restart entry. For the
-first hop's switch to meet the bound, its strobe's sampling edge comes at
-least 64 ``clk_core`` cycles after the last write and after the core leaves
-reset (start-up rule). No other rule keeps ``PLAN_CTRL`` writes away from
-hops in this variant. The plan entry of a write is read at the write, so
-write the plan SRAM before ``PLAN_CTRL``. The specification gives the cycle-by-cycle outcome (Late announcement fix).
+After a core reset the plan has one entry (entry 0), ``HOLD`` is 0, and entry
+0 is announced as the first dwell, read from the plan SRAM as it stands.
+Until the first hop after a core reset every write is announced at once.
+After power-up, when the plan SRAM holds no valid entry, write the plan and
+then ``PLAN_CTRL`` before the first hop, so that the first dwell is the
+restart entry (the start-up procedure). For the first hop's switch to meet
+the bound, its strobe's sampling edge comes at least 64 ``clk_core`` cycles
+after the last write and after the core leaves reset (the start-up rule).
 
-The entry after entry ``P`` is ``P + 1`` while ``P`` is below the last
-entry (length minus one), and entry 0 from the last entry or from any entry
-above it, for example after a restart entry beyond a shortened plan.
+After the first hop, each dwell is announced once, right after the hop that
+starts the dwell before it, so that no write ever replaces a dwell that the
+partitions have prepared for the next hop. A write therefore takes effect one
+hop later: the dwell that starts at the first hop after the write keeps the
+entry that the hop before the write announced, that hop does not advance the
+plan, and the restart entry starts at the second hop after the write. A write that the
+scheduler takes in the cycle of a hop's synchronized event is the exception.
+It replaces that hop's own announcement, so the restart entry starts at the
+first hop after that hop. The scheduler takes a ``PLAN_CTRL`` beat three
+cycles after the sample port samples it, and the synchronized event follows
+the ``clk_ref`` sampling edge by two to four cycles, so a beat sampled from
+1 cycle before to 1 cycle after that edge may fall in the hop's cycle. A
+second write while the first one's announcement still waits replaces it,
+and the last write wins. No rule keeps ``PLAN_CTRL`` writes away from hops.
+The specification gives the outcome cycle by cycle (Announcements).
 
-In the hold and gap fix and the late announcement fix, ``HOLD`` (reset 0,
-cleared by a core reset) stops
-the plan on one entry. While it is 1, every hop announces again the entry
-that was announced last, read again from the plan SRAM. A write with
-``HOLD`` at 1, or at 0 while ``HOLD`` is 0, sets the length and announces
-the restart entry as above; with ``HOLD`` at 1 every later hop announces that
-entry again. A write with ``HOLD`` at 0 while ``HOLD`` is 1 releases the
-hold: it sets the length, ignores the restart entry, and leaves the dwell
-already announced as it is, and the next hop announces the entry after the
-held one. A hop in the cycle of a write sees ``HOLD`` as it was before the
-write. The specification gives the scheduler's steps (Hold and gap fix).
-In the late announcement fix a write that sets ``HOLD`` is announced one
-hop later like any other write, and a release keeps the entry already
-announced or, if a write's announcement is still waiting for its hop, that
-write's entry.
+``HOLD`` (cleared by a core reset) stops the plan on one entry. While it is
+1, every hop that advances the plan announces again the entry that was
+announced last, read again from the plan SRAM. A write with ``HOLD`` at 1, or
+at 0 while ``HOLD`` is 0, sets the length and announces the restart entry as
+above, and with ``HOLD`` at 1 every later hop announces that entry again. A
+write with ``HOLD`` at 0 while ``HOLD`` is 1 releases the hold. It sets the
+length, ignores the restart entry, starts no plan read, and leaves the dwell
+already announced as it is, or, if a write's announcement still waits for
+its hop, that write's entry. The next hop that advances the plan announces
+the entry after the held one. A hop in the cycle of a write sees ``HOLD`` as
+it was before the write. The specification gives the scheduler's steps (Plan
+hold).
 
 ``PLAN_CTRL`` cannot be read, so software keeps its own copy of ``HOLD`` and
 clears it after ``rst_core_n``. While ``HOLD`` is 1, a write with bit 16 at 0
@@ -287,14 +283,8 @@ is always a release. To restart at a chosen entry while holding, write the
 entry with bit 16 at 1, and release with a second write. A ``PLAN_CTRL``
 beat sampled at the sample port within 8 ``clk_core`` cycles of the
 ``clk_ref`` edge that samples a strobe's rise may be taken before or after
-that hop (the order is free); in the late announcement fix it decides
-whether the write takes effect at the first or the second hop after it
-(above). In the frozen, kit-update, LLR fix
-and hold and gap fix variants a write that announces a dwell again less than about
-42 cycles before its hop makes that hop's switch wait for the new fetch
-(Requests that meet); in those variants write ``PLAN_CTRL`` at least 64
-``clk_core`` cycles away from a hop, for example in the middle of a dwell.
-The late announcement fix has no such rule.
+that hop (the order is free), and so it takes effect at the first or the
+second hop after it.
 
 Plan entry (one 32-bit word per dwell), for each carrier c:
 
@@ -418,34 +408,13 @@ in reset, ``llr_valid`` is 0.
 Each LLR is a 5-bit value from -15 to +15. A positive value means that the bit
 is more likely 0. Bits that the modulation lacks (bit 2 and 3 for QPSK, bit 3
 for 8PSK) are 0. A symbol that was lost to a full buffer has every LLR 0 (an
-erasure). When a dwell's payload is odd, the second symbol of its last beat is
-absent, and its four fields hold a value that depends on the variant.
-
-.. list-table:: Absent symbol
-   :header-rows: 1
-
-   * - Variant
-     - Each field
-   * - Frozen and kit-update ECO (``carrier_demod``, ``carrier_demod_eco``)
-     - 10000 (-16), which no LLR takes
-   * - LLR fix, hold and gap fix and late announcement fix
-       (``carrier_demod_fix``, ``carrier_demod_fix2``,
-       ``carrier_demod_fix3``)
-     - 00000, as in an erasure
-
-The FEC decoder clamps every field to -15 to +15 before it reads ``llr_tag``,
-so it would take 10000 as a confident value. The fix variants send zeros for
-this reason.
-
-In the hold and gap fix and the late announcement fix (``carrier_demod_fix2``,
-``carrier_demod_fix3``), every payload symbol from
-the first one lost to a full buffer to the end of its dwell is an erasure
-with every LLR 0, although only the lost ones were missing. The header
-passes are unchanged, each dwell starts without the gap, and the context
-written back holds the taps from before the gap, since erasures make no LMS
-update. One lost symbol therefore erases the rest of its payload. The beat
-count, tags and flags are those of the other variants. Every other bit, tag
-and handshake is the same as in the LLR fix.
+erasure). Every payload symbol from the first one lost to a full buffer to
+the end of its dwell is an erasure too, although only the lost ones were
+missing, so one lost symbol erases the rest of its payload. The header passes
+are not erased, each dwell starts without the gap, and the context written
+back holds the taps from before the gap, since erasures make no LMS update.
+When a dwell's payload is odd, the second symbol of its last beat is absent,
+and its four fields are 00000, as in an erasure. No field ever holds 10000.
 
 ``llr_tag[1:0]`` is the carrier, ``llr_tag[2]`` marks a dwell's first beat and
 ``llr_tag[3]`` its last. A dwell of one or two payload symbols gives a single
@@ -625,47 +594,59 @@ dwell, and the last wins. ``hop_done`` is a one-cycle pulse for every
 Requests that meet
 ------------------
 
+The plan SRAM and the reference SRAM have a write port for configuration and
+a read port of their own for the announcements and the reference fetches, so
+configuration packets never take a read's port.
+
 .. list-table::
    :header-rows: 1
 
    * - Requests
      - Outcome
-   * - Configuration write and the scheduler's read of the plan SRAM in the same cycle
-     - The write goes first. The read follows in the next cycle and returns
-       the new entry. An entry written before its announcement is used for
-       that dwell.
-   * - Configuration write and a partition's read of the reference SRAM
-     - The write goes first and the read follows, so it returns the new word.
-       Reference words are fetched for every announced dwell, also when its
-       context is the live one, so a write applies to every dwell announced
-       after the write. A dwell announced again by ``PLAN_CTRL`` fetches its
-       words within 64 cycles of its announcement, which is the write in
-       every variant but the late announcement fix, and there the write or
-       the next hop after it (Address map); a reference SRAM write in those
-       64 cycles may or may not reach it. While the hop before a dwell waits
-       for its switch, the partition has no free bank and fetches the
-       dwell's words after that switch, so a write more than 64 cycles after
-       the announcement can still reach the dwell. Write a context's
-       reference words while no dwell of that context is announced or in
-       progress.
+   * - Configuration write to a plan entry and the scheduler's read of the
+       same entry in the same cycle
+     - The read waits one cycle and returns the new entry. A write to
+       another entry and the read go ahead in the same cycle. The read of a
+       hop's announcement starts in the cycle after the hop's synchronized
+       event, and that of a ``PLAN_CTRL`` write in the cycle after the write.
+       An entry that the scheduler takes in or before the read's cycle is
+       used for that announcement, and a later write reaches only later
+       announcements.
+   * - Configuration write to a reference word and a partition's read of the
+       same word in the same cycle
+     - The read leaves the SRAM alone and returns the written word, with no
+       delay. A read issued before the write returns the old word. Reference words are fetched for every announced dwell, also
+       when its context is the live one, so a write applies to every dwell
+       whose fetch reads the word after the write. A dwell's words are
+       fetched once its announcement reaches the partition, which is right
+       after the hop before the dwell, or at the write before the first hop
+       (Address map), and end within 50 cycles of that hop. While the hop
+       before a dwell waits for its switch, the partition has no free bank
+       and fetches the dwell's words after that switch. A reference SRAM write in the cycles of a fetch may or
+       may not reach that dwell, so write a context's reference words while
+       no dwell of that context is announced or in progress.
    * - Two or more partitions requesting reference words
      - Served round-robin. The order is free. Each request is served within
-       8 cycles while no configuration write to the reference SRAM is
-       waiting, since writes go first.
+       8 cycles, whatever the configuration writes.
+   * - Configuration packets to the plan or reference SRAM, of any length,
+       at any time
+     - The writes take their own port. A plan read waits only for a write
+       to its own entry, and a reference read never waits, as in the rows
+       above. No time rule applies to these packets.
    * - Configuration write to a context word against prefetch or write-back
      - After the write, the SRAM and any bank that holds the context contain
        the written word, whatever the order. A write-back later in the same
        dwell saves the bank, which includes the write and any LMS updates
        made since. A write during the dwell that uses the context takes effect
-       at an unspecified symbol of that dwell; a write between dwells (in the
+       at an unspecified symbol of that dwell. A write between dwells (in the
        guard gap) applies from the next dwell's first symbol.
    * - Symbol write and read of the buffer SRAM in the same cycle
-     - The write goes first; the read waits one cycle. Neither is lost.
+     - The write goes first, and the read waits one cycle. Neither is lost.
    * - Beats of the four partitions at the LLR merge
      - Round-robin among carriers with a beat waiting. The order between
-       carriers is free; each carrier's order is kept and no beat is lost.
+       carriers is free. Each carrier's order is kept and no beat is lost.
    * - Configuration write to a carrier register in use
-     - The register changes at once; the carrier takes the new value at the
+     - The register changes at once. The carrier takes the new value at the
        next dwell's hop.
    * - Configuration write to the context staging register of another word
      - A low half followed by a low half of another word replaces the staged
@@ -673,52 +654,24 @@ Requests that meet
    * - Hop while a configuration packet is open
      - The packet continues. Its writes apply as above, so a packet that
        spans a dwell start may be taken partly by each dwell.
-   * - ``PLAN_CTRL`` write, other than a release of ``HOLD``, while a hop is
-       being processed or shortly before it (frozen, kit-update, LLR fix
-       and hold and gap fix variants)
-     - The write applies to the next announcement. If the next dwell was
-       already announced, it is announced again with the restart entry, and
-       the partition prefetches it again into its idle bank. If that
-       announcement reaches a partition less than about 42 cycles before
-       the hop that starts the dwell, the partition's switch waits for the
-       new fetch and exceeds the dwell switch bound (50 cycles in the
-       partition measured, Record of runs, run 18). Software keeps such
-       writes at least 64 cycles away from a hop.
-   * - ``PLAN_CTRL`` write, other than a release of ``HOLD``, at any time
-       after the first hop since a core reset (late announcement fix)
+   * - ``PLAN_CTRL`` write, other than a release of ``HOLD``, and hops,
+       after the first hop since a core reset
      - Announced right after the next hop, which then does not advance the
        plan, or with that hop's own announcement when the scheduler takes
-       it in the hop's cycle. The scheduler sends one announcement a dwell,
-       so a hop never finds its prepared dwell replaced less than 42 cycles
-       before it, and every switch after the first meets the bound. No time
-       rule applies.
-   * - Plan SRAM writes right after a hop (every variant)
-     - Configuration writes take the plan SRAM's port first, so each word
-       written in the cycles after a hop delays that hop's announcement by
-       a cycle. The next switch stays within the bound while the
-       announcement's read starts within 13 cycles of the hop. An
-       announcement delayed past the next hop leaves every partition
-       waiting until a core reset, in every variant (found by a probe,
-       Record of runs, run 18). Keep plan SRAM packets out of the 16
-       ``clk_core`` cycles after a strobe's sampling edge, or write the
-       plan while hops stop.
-   * - Reference SRAM writes while a partition fetches (every variant)
-     - Writes take the reference SRAM's port first, so each word written
-       while a dwell's reference words are fetched delays the fetch by up
-       to a cycle. The switch bound assumes no reference SRAM write in the
-       50 ``clk_core`` cycles after the hop after which the dwell is
-       announced, or after the write that announces it at once; write the
-       reference SRAM outside those cycles, for example before
-       ``PLAN_CTRL``.
+       it in the hop's cycle (Address map). The scheduler sends one
+       announcement a dwell, so a hop never finds its prepared dwell
+       replaced, and every switch after the first meets the bound whatever
+       the time of the write.
+   * - ``PLAN_CTRL`` write before the first hop since a core reset
+     - Announced at once. The first hop meets the bound under the start-up
+       rule (Address map).
    * - ``PLAN_CTRL`` write that releases ``HOLD`` in the cycle of a hop or
-       while a hop is being processed (hold and gap fix, late
-       announcement fix)
+       while a hop is being processed
      - The held entry stays announced for the dwell after that hop, since a
        hop in the write's cycle sees ``HOLD`` from before the write and a
-       release sends no announcement. The next hop announces the entry after
-       the held one.
-   * - A loss in a payload and the symbols after it (hold and gap fix,
-       late announcement fix)
+       release sends no announcement. The next hop that advances the plan
+       announces the entry after the held one.
+   * - A loss in a payload and the symbols after it
      - The lost symbol and every later payload symbol of the dwell are
        erasures, whatever the buffer holds for them.
 
@@ -739,7 +692,8 @@ both clocks must run during reset. At power-up, hold both resets until
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
      - Clears all core logic of the top and the partitions: open packets,
-       plan position and length, announcements, banks and their valid bits,
+       plan position and length, ``HOLD``, announcements and a waiting
+       load, banks and their valid bits, the gap erasure,
        buffers, FIFOs and LLR beats in flight. SRAM contents (plan, reference,
        contexts) are kept. The core enters reset on the third or fourth
        rising edge of ``clk_core`` after the pin falls, and leaves it on the
@@ -759,11 +713,11 @@ both clocks must run during reset. At power-up, hold both resets until
        leave it on the third or fourth after the pin rises. A strobe sampled
        while they are in reset, or high on the first edge after, gives no
        hop. A strobe sampled on the sixth edge after the pin rises gives a
-       hop. Core logic continues;
-       a lost hop is recovered by a ``PLAN_CTRL`` write (in the late
-       announcement fix that write takes effect one hop later, as any
-       other).
+       hop. Core logic continues, and ``HOLD``, the announcement state and
+       the gap erasure are kept. A lost hop is recovered by a ``PLAN_CTRL``
+       write, which takes effect one hop later like any other (Address
+       map).
 
-A reset of one domain alone never gives a spurious hop. In the hold and gap fix and the late announcement fix, ``rst_core_n`` also clears ``HOLD`` and every partition's gap flag, so
-the plan restarts at entry 0 without the hold; ``rst_ref_n`` alone changes
-neither.
+A reset of one domain alone never gives a spurious hop. After ``rst_core_n``
+the plan restarts at entry 0 without the hold, and every write is announced
+at once until the first hop.

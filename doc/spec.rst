@@ -163,9 +163,9 @@ dwell.
 A dwell that has received no symbol, stored or lost, when its closing
 ``hop_event`` arrives ends at that ``hop_event`` without a marker, provided
 that it is already the dwell in the datapath (every earlier dwell has
-switched). Its switch then keeps the bound of a finished dwell (Hop path). A
-dwell whose own switch still waits behind an earlier dwell is closed by its
-marker.
+switched). Its switch then keeps the bound of a finished dwell (Switch bound
+and check). A dwell whose own switch still waits behind an earlier dwell is
+closed by its marker.
 
 The dwell switch happens at ``hop_event`` once the old dwell's last symbol
 has left the recurrence and its last LMS updates are committed. New symbols
@@ -175,48 +175,109 @@ on its hops.
 Lost symbols
 ~~~~~~~~~~~~
 
-A symbol that finds the buffer full is lost. The partition counts lost symbols
-and stores with the next symbol of the same dwell the number lost just before
-it (0 to 255, saturating). Losses not followed by a stored symbol of their
-dwell are carried by its end marker. Each lost symbol is processed in its place
-as an erased symbol: both samples are zero, its phase error is 0, it makes no
-LMS update, and in the payload all its LLRs are 0. Otherwise it is processed
-like any symbol: its slot advances the NCO by the frequency term, and its
-decision (the reference point in the header passes, the slicer's point in the
-payload) enters the DFE history.
+A symbol that finds the buffer full is lost. The partition counts the lost
+symbols of the current dwell in a 32-bit counter, which a stored symbol of the
+dwell and each ``hop_event`` clear, and stores with the next symbol of the
+same dwell the number lost just before it. Losses not followed by a stored
+symbol of their dwell are carried by its end marker. The count saturates at
+2^32 - 1, which is more than three minutes of losses at 20 Msym/s.
 
-The buffer holds one 48-bit word for each stored symbol and each end marker:
+Each lost symbol is processed in its place as an erased symbol: both samples
+are zero, its phase error is 0, it makes no LMS update, and in the payload all
+its LLRs are 0. Otherwise it is processed like any symbol: its slot advances
+the NCO by the frequency term, and its decision (the reference point in the
+header passes, the slicer's point in the payload) enters the DFE history.
+
+In a dwell's payload, every symbol from the first lost symbol to the end of
+the dwell is erased (the gap erasure). Symbols are lost only when the source
+outruns the demodulator, and the loop and equalizer state after such a gap is
+not trusted, so the FEC decoder gets erasures in place of confident LLRs, and
+the context written back holds the taps from before the gap. A symbol erased
+in this way keeps its own samples in the FFE window, which serve its
+neighbours too. Otherwise it is processed like a lost symbol. The header pass
+and the replay are never erased by the gap, and the loss counts, the buffer
+and the end markers do not depend on it.
+
+.. list-table:: Where a loss meets the gap erasure
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Loss in the first payload symbol after the replay
+     - The whole payload is erased.
+   * - Loss in the last symbol of the payload
+     - That symbol is erased through the end marker's trailing losses. The
+       next dwell is not affected.
+   * - Loss in the header
+     - The header symbol is erased in the header pass and in the replay.
+       The payload is erased only from a lost payload symbol on.
+   * - Dwell with an idle modulation after a gap
+     - It builds no record. The next dwell that is not idle starts without
+       the gap.
+
+The sequencer keeps the gap in the register ``u_sequencer.payload_gap``, on
+the ungated ``clk_core`` with the synchronized core reset. It is set in the
+cycle after a slot start that puts an erased payload record into the engine
+pass, and cleared in the cycle after the dwell switch of every dwell whose
+modulation is not idle (the sequencer's dwell start), which comes only after
+the previous dwell's last symbol has left the recurrence, and by a core
+reset. In the cycle of that dwell start the clear wins, and no record of the
+new dwell exists yet: its first slot starts only after the FFE window's
+preload, at least two cycles later, and sees the flag clear. The first erased
+payload record of a dwell is therefore a lost symbol. While the flag is set,
+each payload record that a slot start builds is erased. Slot starts are at
+least five cycles apart, so the record of the next symbol after the lost one
+already has the flag.
+
+The buffer holds one 48-bit word for each stored symbol and each end marker.
+A symbol stored after more than 255 losses in a row is written as a loss
+record, with the whole count in place of its samples, and is read back as an
+erasure. A run that long always reaches into the payload (``HDR_LEN`` is at
+most 127), where the gap erasure erases the symbol anyway, so the record
+changes no LLR.
 
 .. list-table:: Buffer word
    :header-rows: 1
 
    * - Bits
-     - Symbol
+     - Symbol, at most 255 losses before it
+     - Loss record, more than 255 losses before it
      - End marker
    * - 31:0
      - Symbol beat as received
-     - 0
-   * - 39:32
      - Symbols of the dwell lost just before this one
      - Trailing losses of the dwell
+   * - 39:32
+     - Symbols of the dwell lost just before this one
+     - 0
+     - 0
    * - 41:40
+     - Dwell number
      - Dwell number
      - Dwell number
    * - 42
      - Last flag
+     - Last flag
      - 1
    * - 43
      - 0
+     - 0
      - 1
-   * - 47:44
+   * - 44
+     - 0
+     - 1
+     - 1
+   * - 47:45
+     - 0
      - 0
      - 0
 
-An entry is in use from its write until its last read, which for a header
-symbol is in the replay. A symbol is stored only while fewer than 252 of the
-256 entries are in use, and is lost otherwise. The last four entries are kept
-for end markers, so that a dwell can be closed also when symbols fill the
-buffer. A marker that finds every entry in use waits for a free one, and
+Bit 44 thus marks a word whose bits 31:0 hold a loss count, and bit 43 an end
+marker. An entry is in use from its write until its last read, which for a
+header symbol is in the replay. A symbol is stored only while fewer than 252
+of the 256 entries are in use, and is lost otherwise. The last four entries
+are kept for end markers, so that a dwell can be closed also when symbols fill
+the buffer. A marker that finds every entry in use waits for a free one, and
 symbols that arrive while it waits are lost.
 
 Context memory
@@ -355,12 +416,19 @@ and the back-rotated error ``e_b = (e_I C - e_Q S) + j (e_Q C + e_I S)``:
 
 * FFE, ``g = csgn(e_b)``, for each ``k``:
   ``t = (g_I x_I + g_Q x_Q) + j (g_Q x_I - g_I x_Q)`` and
-  ``c_k = sat12(c_k - (t >>> mu_ffe))`` per component.
+  ``c_k = sat12(c_k - step(t, mu_ffe))`` per component.
 * DFE, ``g = csgn(e_n)``, for each ``j``: with ``a = a_{n-j}``,
   ``u = (g_I a_I + g_Q a_Q) + j (g_Q a_I - g_I a_Q)`` and
-  ``d_j = sat12(d_j + (u >>> mu_dfe))`` per component.
+  ``d_j = sat12(d_j + step(u, mu_dfe))`` per component.
 
-A step of 15 makes no update. The update from stream symbol ``m`` (counting
+The step rounds toward zero:
+
+``step(v, m) = v >> m`` for ``v >= 0``, and ``-((-v) >> m)`` for ``v < 0``
+
+so that a small term of either sign is dropped alike. An arithmetic shift
+alone would round toward minus infinity and bias every tap. The RTL adds
+``2^m - 1`` to a negative value before the arithmetic shift, which gives the
+same result. A step of 15 makes no update. The update from stream symbol ``m`` (counting
 every symbol of the header pass, the replay and the payload in order) is used
 from stream symbol ``m + 3`` on: the FFE output and feedback sum of stream
 symbol ``m`` use the taps with every update from stream symbols 0 to ``m - 3``.
@@ -381,8 +449,11 @@ modulation, ``M0`` and ``M1`` are the least ``D`` over the points whose bit
 
 ``LLR_k = clamp((M1 - M0) >>> LLR_SHIFT, -15, 15)``
 
-Beats pair payload symbols in order; the first symbol of a pair is in bits
-19:0.
+Beats pair payload symbols in order, and the first symbol of a pair is in
+bits 19:0. When a dwell's payload is odd, the second symbol of its last beat
+is absent, and its four fields are 0, as in an erasure. The FEC decoder clamps
+every field to -15 to +15 before it reads ``llr_tag``, so no field may carry a
+value outside that range.
 
 Top
 ---
@@ -405,10 +476,11 @@ Top
      - Captures ``hop_strobe`` on ``clk_ref`` and brings it to ``clk_core``
        through a two-flop synchronizer and a rising-edge detector.
    * - ``hop_scheduler``
-     - Steps through the plan SRAM, announces each next dwell and sends the
-       dwell switch.
+     - Steps through the plan SRAM, or holds on one entry, announces each
+       next dwell and sends the dwell switch.
    * - ``ref_server``
-     - Serves reference words from the reference SRAM, round-robin.
+     - Serves the partitions' reference reads from the reference SRAM,
+       round-robin.
    * - ``llr_merge``
      - A FIFO for each partition, a round-robin merge and a two-entry skid
        buffer at the north pins.
@@ -424,12 +496,190 @@ into ``clk_core``, and a rising-edge detector whose history resets to 1 gives
 the hop event, so a level that is high when the core reset ends gives none.
 
 On the event ``smp_ingress`` advances the dwell number, and the scheduler
-sends ``hop_event`` down the bus. It then reads the next plan entry and sends
-``hop_load`` with each carrier's context and modulation. The read and the
-load take four cycles. A hop that arrives while a plan read or its load is
-still in flight does not advance the plan, so the entry being announced
-serves the dwell after it too. After reset release the scheduler announces
-entry 0.
+sends ``hop_event`` down the bus. A hop advances the plan when the previous
+announcement has left the scheduler. The announced entry then moves to the
+next one in order (or stays, while ``HOLD`` is 1), and the scheduler reads it
+from the plan SRAM and sends ``hop_load`` with each carrier's context and
+modulation. The read and the load take four cycles, so the load leaves in the
+fourth cycle after the synchronized event, or in the fifth when a
+configuration write to the same entry holds the read for a cycle (Plan and
+reference memories). A hop that arrives while a plan read or its load is
+still in flight, or while a load waits for it (Announcements), does not
+advance the plan, so the entry being announced serves the dwell after it. A
+load that would leave in the cycle of a synchronized event waits one cycle,
+so that no partition sees ``hop_load`` and ``hop_event`` at once. After a
+core reset the scheduler announces entry 0.
+
+Announcements
+~~~~~~~~~~~~~
+
+A ``PLAN_CTRL`` write sets the plan length and the announced entry, and
+starts a plan read whose load announces the restart entry. A partition has
+only two tap banks and two reference banks, so an announcement that replaces
+the dwell prepared for the next hop makes the partition fetch it again, and a
+hop that comes during that fetch waits for it. After the first hop since a
+core reset the scheduler therefore lets one load leave in each dwell, the
+first one after the dwell's hop. A later load, which only a ``PLAN_CTRL``
+write can start, waits in the scheduler's output stage for the next hop. That
+hop finds the load waiting, so it does not advance the plan, and the load
+leaves after the hop's ``hop_event`` as that hop's announcement, for the
+dwell after it. The hop itself switches to the dwell that was prepared before
+the write. Before the first hop every load leaves at once, as the start-up
+procedure needs (interface manual, Address map).
+
+The dwell that a write reaches thus depends only on the write's time relative
+to the hops, which the scheduler sees, and not on the partitions' fetch
+state, and a write in the middle of a dwell reaches the dwell after next. In
+the table ``h`` is the cycle of the synchronized event of hop ``H``, which
+starts dwell ``D``, and ``h'`` that of the hop before it. ``P`` is the entry
+of dwell ``D`` as it was announced before the write, ``Q`` the entry that
+``H`` announces when it advances the plan, ``R`` the write's restart entry
+and ``N`` the entry after ``R`` in order. Each row gives the cycle in which
+the scheduler takes the write.
+
+.. list-table:: Outcome of a ``PLAN_CTRL`` write (not a release)
+   :header-rows: 1
+
+   * - Write taken in cycle
+     - Dwell ``D``
+     - Dwells after ``D``
+     - Why
+   * - Before the first hop after a core reset, at least 64 cycles before
+       its strobe's sampling edge
+     - ``R`` (``H`` is the first hop)
+     - ``N``
+     - Until the first hop every load leaves at once.
+   * - ``h'`` (the previous hop's cycle)
+     - ``R``
+     - ``N``
+     - The previous hop sees the state before the write. The write's entry
+       replaces that hop's own announcement, whose read starts at
+       ``h' + 1``, so it is the one announcement of ``D``.
+   * - ``h' + 1`` to ``h - 1``
+     - ``P``
+     - ``R``, ``N``
+     - ``D`` has had its announcement, so the write's load waits for
+       ``H``, which does not advance the plan. The load leaves at
+       ``h + 2`` at the earliest. A write in the last three cycles before
+       ``h`` has its read or load still in flight at ``h``, with the same
+       outcome.
+   * - ``h``
+     - ``P``
+     - ``R``, ``N``
+     - As the row for ``h'``, one hop later.
+   * - ``h + 1`` until the next hop
+     - ``P``
+     - ``Q``, then ``R``, ``N``
+     - ``H`` has announced ``Q``, and the write counts for the hop after
+       ``H``.
+
+While a load waits, a second write reads its entry into the waiting load
+(the last write wins) and the load still waits. The waiting load holds the
+plan entry as it was read at the write, so a plan SRAM write to that entry
+after the ``PLAN_CTRL`` write reaches only later announcements. The plan is
+therefore written before ``PLAN_CTRL``. The partitions fetch the reference
+words after the load arrives.
+
+Two registers of the scheduler, on the ungated ``clk_core`` with the
+synchronized core reset, hold the rule:
+
+.. list-table:: Announcement registers
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Next state
+   * - ``u_hop_scheduler.window_sent``
+     - 0
+     - 0 in the cycle after a hop, otherwise set in the cycle after a load
+       leaves
+   * - ``u_hop_scheduler.hop_seen``
+     - 0
+     - Set in the cycle after the first hop
+
+A load leaves in the cycle after it is ready (its read active, or waiting)
+if no hop comes in that cycle and either ``hop_seen`` is 0 or neither
+``window_sent`` nor the output register ``hop_load`` is 1. Otherwise it
+waits. A core reset clears both registers, so after it the scheduler
+announces entry 0 at once and every load leaves until the first hop. A core
+reset in the middle of a switch clears a waiting load with the rest of the
+plan state, and the first cycle after it is the first of a new start-up.
+``rst_ref_n`` alone reaches neither register. A hop lost to it leaves them
+as they were, and a waiting load waits for the next hop that is not lost.
+
+Plan hold
+~~~~~~~~~
+
+``PLAN_CTRL`` bit 16 is ``HOLD``. It lets a terminal stay on one beam while
+it acquires, without rewriting the plan. The scheduler keeps it in the
+register ``u_hop_scheduler.plan_hold``, on the ungated ``clk_core`` with the
+synchronized core reset. Each write loads ``HOLD`` from bit 16 and the length
+from bits 7:0, and the new ``HOLD`` is seen from the next cycle. The entry
+after the last one, or after any entry above it, is entry 0.
+
+.. list-table:: Scheduler steps with the hold
+   :header-rows: 1
+
+   * - Event in a cycle
+     - ``HOLD`` before
+     - Announced entry
+     - Plan read and load
+   * - Hop that advances the plan, no write
+     - 0
+     - The next entry in order, wrapping after the last
+     - Yes
+   * - Hop that advances the plan, no write
+     - 1
+     - Unchanged (the held entry)
+     - Yes, the held entry again, read again from the plan SRAM
+   * - Write with bit 16 at 1, or at 0 while ``HOLD`` is 0
+     - Either
+     - The restart entry
+     - Yes, leaving as in Announcements
+   * - Write with bit 16 at 0 while ``HOLD`` is 1 (a release)
+     - 1
+     - Unchanged, and the restart entry field is not used
+     - Only if a hop advances the plan in the same cycle
+   * - Write and a hop that advances the plan
+     - Either
+     - As for the write alone
+     - Yes
+
+A write that sets ``HOLD`` is announced as any other write, and from the hop
+after which its entry is announced every hop that advances the plan announces
+that entry again. A release starts no read and keeps the entry already
+announced, or the entry of a load that waits for its hop. The first hop after
+it that advances the plan announces the entry after the held one, wrapping by
+the length that the release wrote. The entry that a hop in the cycle of the
+release announces is the held one, because the hold is taken from before the
+write. A hop that meets a read in flight or a waiting load does not advance
+the plan, so it announces nothing new whatever ``HOLD`` holds. A core reset
+clears ``HOLD`` with the plan position and length. ``rst_ref_n`` alone does
+not reach it, and a hop lost to that reset leaves the held entry announced.
+
+Plan and reference memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan SRAM and the reference SRAM are two-port macros
+(``RM_IHPSG13_2P_256x32_c2_bm_bist``, wrapper ``sram_256x32_2p``).
+Configuration writes use port A, and the scheduler's plan read and the
+reference server's reads use port B, so a configuration packet of any length
+never takes a read's port. The macro has no conflict handling, so no word is
+read on port B in the cycle in which it is written on port A.
+
+A plan read whose entry is written in the same cycle waits one cycle and then
+returns the new entry. A packet writes each word once, at consecutive
+addresses, so the same word is never written in two cycles in a row, and no
+packet delays an announcement by more than one cycle.
+
+A reference read whose word is written in the same cycle leaves the macro
+alone and returns the written word from the write data register, so
+reference reads never wait. The server issues one read a cycle, round-robin
+among the partitions' requests. A read issued before the write of its word
+returns the old word.
+
+Switch bound and check
+~~~~~~~~~~~~~~~~~~~~~~
 
 The dwell switch, from the synchronized hop event to the new context in use
 with the old one written back, is budgeted for the farthest partition
@@ -455,24 +705,50 @@ branch):
    * - Total, against a limit of 22
      - 13
 
-The partition's part is checked against a share of 17 cycles, and the top's
-against 5, by assertions in the RTL on every hop at which the old dwell's
-symbols are finished (which the guard gap ensures for a source that keeps the
-interface rules) or the old dwell received none. The worst switch measured
-on the workload is 14 cycles, for the first hop after reset (Record of runs,
-first full pass).
+The switch keeps this bound only when the next dwell's banks are ready at the
+hop. The tap bank is ready seven cycles after the announcement is taken. Each
+reference word takes about ten, since the request is registered at the
+partition, passes two bus stages to the reference server and returns through
+the same stages, and with the first request one cycle after the announcement
+and one cycle to mark the bank valid the four words take at most 43 cycles.
+Strobes are at least four ``clk_ref`` cycles apart, so synchronized hop events
+are at least 51 ``clk_core`` cycles apart. A dwell's one announcement leaves
+the scheduler three cycles after its hop's ``hop_event``, or four when a
+configuration write holds the plan read, and takes the same path, so its
+fetch ends 47 or 48 cycles after ``hop_event`` reached a partition, before
+the next hop can, with three cycles left. Configuration writes never hold a
+reference read (Plan and reference memories). This holds as long
+as the hop before the dwell does not wait for its switch. While that hop
+waits, the partition has no free bank and fetches the dwell's words after the
+switch.
 
-The bound holds for a hop at which the old dwell's symbols are finished,
-which the guard gap ensures for a source that keeps the interface rules, and
-whose dwell was announced in time. In the frozen, kit-update, LLR fix and
-hold and gap fix variants a ``PLAN_CTRL`` write that announces a dwell again
-less than 43 cycles before its hop reaches a partition (which their
-interface rule excludes) withdraws the ready banks, and the switch waits for
-the new fetch, 50 cycles in the partition at the worst measured (Record of
-runs, run 18). Their assertion leaves out a hop whose banks are not ready,
-and in the hold and gap fix also a hop within four cycles of an
-announcement. The late announcement fix removes the fault and checks every
-hop (Late announcement fix).
+The partition's share of the bound is 17 cycles and the top's 5. The top's
+assertion checks that ``hop_event`` reaches every partition within five
+cycles of the synchronized event. The partition's check covers each hop
+after the first since the partition's reset that finds no earlier hop
+waiting, the old dwell's symbols finished or none received, and the last
+switch ended at least 34 cycles before, other than a hop in the cycle in
+which the datapath starts a dwell that is not idle, and fails if ``hop_done`` comes more
+than 17 cycles after the hop. A hop in the cycle in which ``hop_done`` pulses
+counts as 0 cycles after that switch. The check puts no condition on the
+banks or on the time of any announcement.
+
+The requirements' bound is read as applying to these hops. The cases left
+out, each for a reason that no announcement time causes, are:
+
+* a hop that waits behind an earlier one or behind a dwell still being
+  processed, whose switch waits for that work by design (interface manual,
+  at most three waiting hops);
+* a hop that comes less than 34 cycles after a switch that ended late behind
+  waiting hops, because the idle bank is busy until that switch's write-back
+  ends and the fetch for this hop can only start then (the fetch, exchange
+  and write-back take 51 cycles after that write-back ends, and 51 less the
+  17-cycle share is 34);
+* the first hop after a core reset, whose announcement the start-up procedure
+  sends at the software's time, and which meets the bound under the start-up
+  rule (interface manual, Address map).
+
+The worst switch measured on the workload is 14 cycles, at the first hop of the workload, in ``u_carrier0`` (run 22) (``scripts/hop_latency.py``).
 
 LLR flow control
 ~~~~~~~~~~~~~~~~
@@ -507,8 +783,11 @@ nets with the case analysis lifted, after the tree is built (which moves the
 clock gates to their registers) and after global routing.
 Register groups with an enable are clock-gated, aiming at four fifths of all
 registers behind a gate. SRAMs, clock gates, synchronizers and reset
-synchronizers stand behind wrappers. SRAM BIST inputs are tied off,
-``A_DLY`` is tied to 1 and ``A_BM`` is tied high.
+synchronizers stand behind wrappers. SRAM BIST inputs are tied off and the
+delay inputs (``A_DLY``, ``B_DLY``) are tied to 1. Writes are whole words, so
+every write port's bit mask is tied high. Port A of the two-port SRAMs only
+writes (its read enable is tied low), and port B only reads (its write enable
+and bit mask are tied low).
 
 Clock trees
 ~~~~~~~~~~~
@@ -563,13 +842,11 @@ hold gains about 0.2 ns of it at the fast corner, while the write paths, which
 had the most slack of the three, lose it. The SRAMs of the top sit on its
 tree like registers, with no lead.
 
-In the routed partition of run 13 (release 1.2) the SRAMs are clocked 0.52 to
-0.63 ns ahead of the registers' mean at the slow corner and 0.22 to 0.27 ns at
-the fast corner, on the parasitics that sign-off extracts; in run 10
-(release 1.1) they were 0.50 to 0.52 ns and 0.20 to 0.23 ns ahead. In run 7 (release
-1.0) they were 0.43 to 0.58 ns and 0.17 to 0.24 ns ahead. In run 7 the worst
-read path had 1.58 ns of slack at the slow corner, the worst write path 1.23
-ns, and the SRAM inputs' hold 0.12 ns at the fast corner.
+In the routed partition of run 22 the SRAMs are clocked 0.573 to 0.681 ns
+ahead of the registers' mean at the slow corner and 0.247 to 0.262 ns at the
+fast corner, on the hand-off parasitics (``make clock-report``). The read
+and write paths and the SRAM inputs' hold meet sign-off's slack at every
+corner (run 22); their separate figures were not extracted.
 
 Sizes and margins
 -----------------
@@ -697,12 +974,14 @@ partition's width exceeds its height by 310 um.
 Planned size
 ~~~~~~~~~~~~
 
-The partition synthesizes to 23,453 cells (584,400 um2 with its SRAMs) in
-release 1.1, 1.5 times the plan's estimate of 16,000 cells (release 1.0:
-27,576 cells, 1.7 times), and the top's own logic to 4,613 cells
-against an estimate of 12,000. ``FFE_TAPS`` is 6, the smallest accepted
-value. In release 1.0 it moved the count least (about 28,600 cells at 8 taps
-and 32,900 at 12); release 1.1 was not synthesized at other tap counts. Nothing is padded or left out to meet the estimates.
+The partition synthesizes to 24,915 cells
+(607,858 um2 with its SRAMs)
+against the plan's estimate of 16,000 cells, and the top's own logic to
+4,759 cells against an estimate of 12,000.
+``FFE_TAPS`` is 6, the smallest accepted value. In release 1.0 it moved the
+count least (about 28,600 cells at 8 taps and 32,900 at 12), and later RTL
+was not synthesized at other tap counts. Nothing is padded or left out to
+meet the estimates.
 
 The tables below give each unit's cells and area at synthesis, with
 registers, combinational cells, clock gates and SRAMs apart. They come from a
@@ -737,7 +1016,8 @@ The units that exceed the plan are large for these reasons:
   registers (1,344 of its 1,484), and ``u_smp_distribute`` 420 pipeline
   registers that carry samples, configuration and reference words to the
   partitions. The plan's estimate for the top assumed more logic around
-  the scheduler and reference server, which are small beside their SRAMs.
+  the scheduler and reference server, which are small beside their
+  two-port SRAMs (96,267 um2 each).
 
 .. include:: unit_size.rst
 
@@ -773,6 +1053,15 @@ low would otherwise keep random values in registers that the gates hold
 (the top's mutant run from a random start did, in a loss counter). In silicon
 the asynchronous reset clears them by level in either case.
 
+Release 2.0 freezes the RTL of both
+levels again as of commit 286dcb3, with the
+same outline, edges and pins. It holds the plan hold (Plan hold), the gap
+erasure and the loss record (Lost symbols), the announcement rule
+(Announcements), the zero fields of an absent symbol (Demapper), the LMS
+step's rounding (LMS), the two-port plan and reference SRAMs (Plan and
+reference memories) and the switch check (Switch bound and check). Each
+change names its reason in its commit.
+
 In each partition the buffer SRAM sits at the south-west corner with its pins
 facing north. The two context SRAMs are stacked at the north-east corner with
 their pins facing south and a channel of about 100 um between them, because
@@ -785,19 +1074,24 @@ At the top, the plan SRAM and the hop scheduler sit at the west end of the
 south strip beside the strobe synchronizer. The sample pins, ingress,
 configuration decoder, reference server and reference SRAM sit at the middle
 of the south strip, and the LLR pins and the merge at the middle of the north
-strip.
+strip. Both two-port SRAMs (702.83 x 136.97 um) lie along the south edge of
+the core in MX orientation, with their pins facing north into the 220 um
+strip. The block holds 14 SRAMs, three in each partition and two at the
+top.
 
 .. figure:: images/carrier_demod.png
 
-   The partition's final placement by unit, with its SRAMs, pins and spare clusters (run 13).
+   The partition's final placement by unit, with its SRAMs, pins and spare
+   clusters (run 22).
 
 .. figure:: images/numfor_demod.png
 
-   The top, with the four partitions, its strips, its SRAMs and its spare clusters (run 13).
+   The top, with the four partitions, its strips, its SRAMs and its spare
+   clusters (run 22).
 
 .. figure:: images/carrier_demod_congestion.png
 
-   The partition's routing congestion at global route (run 13).
+   The partition's routing congestion at global route (run 22).
 
 The supply grids of both levels are drawn apart in
 ``images/carrier_demod_grid.png`` and ``images/numfor_demod_grid.png``.
@@ -876,6 +1170,14 @@ the database takes the new layers, and every banned instance is replaced:
      - ``dlygate4sd1_1`` and ``buf_1`` in series
    * - ``dlygate4sd3_1``
      - three ``dlygate4sd1_1`` in series
+
+The current freeze comes after the update was announced. Its partition is
+synthesized and repaired without ``sg13g2_a22oi_1``, whose replacement costs
+the ECO the most area (12.7 um2 each). With the full library the frozen
+partition held 3,218 of them, and ``make eco-bound`` showed that no allowed
+ECO on it could reach the 52% target (at least 52.017%, run 20). Without
+them the frozen partition fills 48.10% of its core, the bound falls to
+50.80%, and the ECO reaches 51.51% (run 20). The top keeps the full library.
 
 The pair of an ``a22oi_1`` or ``a221oi_1`` with the lower setup slack is
 taken as its A pair, which stays on the direct path. Every other cell is
@@ -1094,9 +1396,9 @@ reset are the same as in release 1.0, cycle for cycle at the ports.
 Spare cells
 -----------
 
-Release 1.2 places spare cells in both levels before their layouts are
-frozen, so that a functional change found after the base layers are made can
-be taken in metal alone. The spares are placed by ``flow/lib/spares.tcl`` in
+Both levels hold spare cells, placed before their layouts are frozen, so
+that a functional change found after the base layers are made can be taken
+in metal alone. The spares are placed by ``flow/lib/spares.tcl`` in
 the placement stage, after timed global placement and before repair and
 legalization. The core is cut into a grid of regions, and each region that
 holds enough placed standard cells gets one cluster at the centroid of those
@@ -1120,7 +1422,7 @@ and none stands over an SRAM or, at the top, over a partition.
      - 12 x 3 over the core
      - about 470 x 470 um
      - 100
-     - 16 (9 in the south strip, 7 in the north strip)
+     - 15, in the south and the north strip
 
 Mix
 ~~~
@@ -1213,8 +1515,8 @@ one moves only its D to the new logic and adds its Q's new loads; its clock,
 reset, scan enable and chain stay. ``scripts/scan_shift.py`` and
 ``scripts/check_floorplan.tcl`` want every register on a chain, spares too,
 and fail on one that is not. The spare flip-flops count as ungated registers
-in the gating share. The fix stage takes a new state bit on the nearest
-unused spare flip-flop (Hold and gap fix).
+in the gating share. A change that needs a new state bit takes the nearest
+unused spare flip-flop.
 
 Reach
 ~~~~~
@@ -1232,17 +1534,16 @@ its own netlist at sign-off parasitics and takes a spare closer to the path,
 or a cell of the path's own cone that the fix frees, where the slack is
 short. Regions that hold few cells get no cluster: the channel between the
 context SRAMs is up to about 480 um from the nearest cluster, so a fix
-there costs up to 0.65 ns. In run 14 the LLR fix took spares of two clusters
-97 to 267 um (x plus y) from the centres of their pins (run 13: 73 to 130 um).
+there costs up to 0.65 ns.
 
 Area
 ~~~~
 
 The spares enter the frozen layout, so the partition's 52% after the kit
 update counts them. Run 10 left 11,600 um2 of room under 52% after the ECO
-(51.18% of the 1,415,190 um2 core). The partition's 14 clusters take
-3,506 um2 (0.25% of the core); the top's 16 clusters take 4,006 um2, and the
-top has no utilization target. The layout around them is placed, repaired
+(51.18% of the 1,415,190 um2 core). A cluster takes 250.4 um2, so 14
+clusters take 3,506 um2 (0.25% of the partition's core). The top has no
+utilization target. The layout around them is placed, repaired
 and routed again, so the whole step is larger than the clusters alone: in
 run 12, with clusters of 228.6 um2 and one tie-low cell each, the frozen
 partition grew by 0.43 points and its ECO by 0.31 points, and 7,200 um2 of
@@ -1259,6 +1560,7 @@ tie-low cells and the stitched flip-flops, are in the table.
      - Run 14
      - Release 1.3 (run 15)
      - Release 1.4 (run 17)
+     - run 22
    * - Frozen
      - 45.96%
      - 46.39%
@@ -1266,6 +1568,7 @@ tie-low cells and the stitched flip-flops, are in the table.
      - 46.84%
      - 46.84%
      - 46.84%
+     - 48.10%
    * - After the kit update
      - 51.18%
      - 51.49%
@@ -1273,20 +1576,7 @@ tie-low cells and the stitched flip-flops, are in the table.
      - 51.97%
      - 51.98%
      - 51.98%
-   * - After the LLR fix
-     -
-     - 51.49% (no cell added)
-     - 51.53% (no cell added)
-     - 51.97% (no cell added)
-     - 51.98% (no cell added)
-     - 51.98% (no cell added)
-   * - After the hold and gap fix
-     -
-     -
-     -
-     -
-     -
-     - 51.98% (no cell added)
+     - 51.51%
 
 The figures are sign-off's, from the runs named.
 
@@ -1358,9 +1648,9 @@ Recovery plan
 
 The targets are 10% below run 13 at every configuration, on the same
 workload and period: the partition at most 13.77 mW frozen and 15.41 mW
-after the kit update and the fix, and the top at most 60.2 mW frozen and
-67.0 mW after the kit update and the fix. They stand as goals on
-``power_mw`` in each sign-off configuration. Because the top counts four
+after the kit update, and the top at most 60.2 mW frozen and 67.0 mW after
+the kit update. They stand as goals on ``power_mw`` in each sign-off
+configuration. Because the top counts four
 copies, the partition must come down by more than 10%, about 1.6 mW frozen
 and 1.9 mW after the kit update, unless the top's own logic comes down too.
 
@@ -1435,7 +1725,7 @@ register itself.
      - the enable paths into the gates' latches
 
 The RTL of both levels is frozen again for this release (RTL freeze), and
-the spares, the kit update's ECO and the LLR fix are taken again on the new
+the spares and the kit update's ECO are taken again on the new
 frozen databases by their scripts. The partition should then draw about 13.1 mW frozen and 14.9 mW after the kit
 update, and the top about 57 mW and 65 mW. The area cost, about 1,700 um2,
 is 0.12 points of the partition's core against the 6,600 um2 left under 52%
@@ -1453,9 +1743,8 @@ Left as they are:
 * The clock tree is built to the skew target of 0.15 ns and the fanout limit
   of eight, and its root and trunk buffers carry the whole partition. Fewer
   ungated registers lighten the tree's leaves without a change to it.
-* The spare flip-flops (14 in each partition, 16 at the top) stay on the
-  ungated clock, so that a fix that uses one needs no gate (about 0.08 mW in
-  each partition).
+* The spare flip-flops (one in each cluster) stay on the ungated clock, so
+  that a fix that uses one needs no gate (about 0.08 mW in each partition).
 * The kit update's replacements are made as before, since the ECO must
   stay under 4% of changed instances beyond them.
 
@@ -1476,6 +1765,7 @@ after the flow's repair of the case-held scan nets.
      - Run 15 (release 1.3)
      - Change, run 13 to run 15
      - Run 17 (release 1.4)
+     - run 22
    * - ``carrier_demod``
      - 15.30
      - 13.77
@@ -1483,6 +1773,7 @@ after the flow's repair of the case-held scan nets.
      - 13.15
      - -14.1%
      - 13.15
+     - 13.34
    * - ``carrier_demod_eco``
      - 17.13
      - 15.41
@@ -1490,20 +1781,7 @@ after the flow's repair of the case-held scan nets.
      - 14.79
      - -13.7%
      - 14.79
-   * - ``carrier_demod_fix``
-     - 17.13
-     - 15.41
-     - 14.78
-     - 14.79
-     - -13.7%
-     - 14.79
-   * - ``carrier_demod_fix2``
-     -
-     - 15.41
-     -
-     -
-     -
-     - 14.79
+     - 14.60
    * - ``numfor_demod``
      - 66.92
      - 60.2
@@ -1511,6 +1789,7 @@ after the flow's repair of the case-held scan nets.
      - 57.31
      - -14.4%
      - 57.31
+     - 58.54
    * - ``numfor_demod_eco``
      - 74.45
      - 67.0
@@ -1518,20 +1797,7 @@ after the flow's repair of the case-held scan nets.
      - 64.08
      - -13.9%
      - 64.08
-   * - ``numfor_demod_fix``
-     - 74.46
-     - 67.0
-     - 64.10
-     - 64.09
-     - -13.9%
-     - 64.09
-   * - ``numfor_demod_fix2``
-     -
-     - 67.0
-     -
-     -
-     -
-     - 64.10
+     - 63.76
 
 .. list-table:: Saving of each change in the frozen partition against its estimate (mW, run 13 to run 14, by unit from the power tables)
    :header-rows: 1
@@ -1580,493 +1846,3 @@ partition's figure.
 .. include:: power_r14.rst
 
 .. include:: power_r15.rst
-
-LLR fix
--------
-
-At integration with the FEC decoder, the absent second symbol of an odd
-payload's last beat must be sent as 00000 in each field in place of 10000,
-since the decoder clamps every field to -15 to +15 before it reads
-``llr_tag`` (Interface, LLR port). The change is taken as a metal-only fix on
-the kit-update databases. The frozen and kit-update configurations keep
-10000.
-
-The RTL change is one constant in ``llr_pack``. It stands with the model,
-bench and case changes as patches in ``eco/llr_absent_zero``, which make
-applies to a copy of the sources in ``build/fix/src``. The patched
-partition is synthesized as the frozen one was. ``scripts/fix_patch.py``
-compares that netlist with the routed kit-update netlist by random
-simulation of every register input, macro input and output port, with every
-register, macro output and input port as a free variable, and finds eight
-register inputs changed: bits 24, 29, 34 and 39 of both entries of the
-packer's output FIFO, the sign bits of the absent symbol's four fields. Each
-was ``half_valid ? llr : 1`` and becomes ``half_valid ? llr : 0``.
-
-.. list-table:: The fix in the routed partition (run 14)
-   :header-rows: 1
-
-   * - Before
-     - After
-   * - ``nand2b_1`` ``_27729_``, ``_27739_``, ``_27744_`` and ``or2_1``
-       ``_27734_`` drive the D pins of ``u_pack.g_entry[0..1].beat[24]``,
-       ``[29]``, ``[34]`` and ``[39]``
-     - four spare ``and2_2`` take the same field bit and ``half_valid``
-       and drive those D pins; the four old gates are left in place with
-       no load and keep their inputs, so that none floats
-   * - ``half_valid`` reaches the gates through ``u_pack.half_valid`` and
-       repair buffers whose copies are at or near eight loads
-     - one AND takes a copy with room (``net1810``); a spare ``inv_2`` on
-       the complement of ``half_valid`` (``_04633_``) feeds the other
-       three, so that no net passes eight loads
-
-The patched synthesis of release 1.3 maps two of the bits to ``nor2b``,
-which has no spare. ``scripts/fix_patch.py`` takes the spares' families
-from the spare mix and writes such a gate as a spare of the same function
-with inverted inputs (here an AND of the inverted complement), sharing one
-inverter among the gates that need it.
-
-``flow/lib/fix.tcl`` takes each gate of the patch on the nearest unused
-spare of its family, moves the changed loads to it, and routes only the
-nets that it touched. It stops if any cell was added, removed, moved or
-resized, so Metal1 and above may change and nothing below does. The fix is
-proved equal to the patched RTL by the sign-off command's equivalence
-checks in ``carrier_demod_fix``: the fixed netlist against the patched
-synthesis, register by register, and against the patched RTL. The patch
-script's own check, on fresh random patterns, is not a proof. The top's
-layout and netlist are its ECO's; its fix configuration places the fixed
-partition's views and layout.
-
-Hold and gap fix
-----------------
-
-The second metal revision adds two functions that each need a new state bit:
-a plan hold at the top and a gap erasure in the partition. Both are taken
-metal-only on the LLR fix's databases, on spare flip-flops and spare gates,
-as the configurations ``carrier_demod_fix2`` and ``numfor_demod_fix2``. The
-frozen, kit-update and LLR fix variants keep their behaviour. The changes
-at the ports are given in the interface manual (Numfor-DEMOD interface,
-``PLAN_CTRL`` and LLR port).
-
-Plan hold
-~~~~~~~~~
-
-``PLAN_CTRL`` bit 16 is ``HOLD``. It lets a terminal stay on one beam while
-it acquires, without rewriting the plan. The scheduler keeps it in the
-register ``u_hop_scheduler.plan_hold``, on the ungated ``clk_core`` with the
-synchronized core reset.
-
-In the hop scheduler a write is the cycle in which the scheduler takes a
-``PLAN_CTRL`` write from the configuration relay, and a hop is a cycle with
-the synchronized hop event. A hop advances the plan only when the previous
-announcement has left (Hop path). The entry after the last one, or after
-any entry above it, is entry 0. Each write loads ``HOLD`` from bit 16 and
-the length from bits 7:0, and the new ``HOLD`` is seen from the next cycle.
-
-.. list-table:: Scheduler steps with the hold
-   :header-rows: 1
-
-   * - Event in a cycle
-     - ``HOLD`` before
-     - Announced entry
-     - Announcement sent
-   * - Hop that advances the plan, no write
-     - 0
-     - The next entry in order, wrapping after the last
-     - Yes
-   * - Hop that advances the plan, no write
-     - 1
-     - Unchanged (the held entry)
-     - Yes, the held entry again, read again from the plan SRAM
-   * - Write with bit 16 at 1, or at 0 while ``HOLD`` is 0
-     - Either
-     - The restart entry
-     - Yes, also when the next dwell was already announced
-   * - Write with bit 16 at 0 while ``HOLD`` is 1 (a release)
-     - 1
-     - Unchanged; the restart entry field is not used
-     - Only if a hop advances the plan in the same cycle
-   * - Write and a hop that advances the plan
-     - Either
-     - As for the write alone
-     - Yes
-
-A release therefore leaves the dwell that is already announced as it is,
-and the first hop after it that advances the plan announces the entry after
-the held one, wrapping by the length that the release wrote. The entry that
-a hop in the cycle of the release announces is the held one, because the
-hold is taken from before the write. A hop that meets a read in flight does
-not advance the plan, as before, so it announces nothing new whatever
-``HOLD`` holds. A core reset clears ``HOLD`` with the plan position and
-length. ``rst_ref_n`` alone does not reach it; a hop lost to that reset
-leaves the held entry announced.
-
-Gap erasure
-~~~~~~~~~~~
-
-In a dwell's payload, every symbol from the first lost symbol to the end of
-the dwell is processed as an erased symbol, so one loss erases the rest of
-the payload. Symbols are lost only when the source outruns the
-demodulator, and the loop and equalizer state after such a gap is not
-trusted, so the FEC decoder gets erasures in place of confident LLRs, and
-the context written back holds the taps from before the gap.
-
-The sequencer keeps the register ``u_sequencer.payload_gap``, on the ungated
-``clk_core`` with the synchronized core reset. It is set in the cycle after
-a slot start that puts a payload record with the erased flag into the
-engine pass. It is cleared in the cycle after the dwell switch of every
-dwell whose modulation is not idle (the sequencer's dwell start), which
-comes only after the previous dwell's last symbol has left the recurrence,
-and by a core reset. In the cycle of that dwell start the clear wins, and no
-record of the new dwell exists yet: its first slot starts only after the FFE
-window's preload, at least two cycles later, and sees the flag clear. The
-first erased payload record of a dwell is therefore a lost symbol. While the
-flag is set, each payload record that a slot start builds has the erased
-flag. Slot starts are at least five cycles apart, so the record of the next
-symbol after the lost one already has the flag.
-
-A symbol erased in this way keeps its own samples in the FFE window, which
-serve its neighbours too. Like a lost symbol, its phase error is 0, it makes
-no LMS update, and its LLRs are 0; its slot advances the NCO by the
-frequency term, and the slicer's point enters the DFE history. The header
-pass and the replay are never erased by the flag, and the loss counts, the
-buffer and the end markers are unchanged.
-
-.. list-table:: Where a loss meets the flag
-   :header-rows: 1
-
-   * - Case
-     - Outcome
-   * - Loss in the last symbol of the payload
-     - That symbol is erased, as before, through the end marker's trailing
-       losses. The flag is set, and the next dwell that fetches clears it
-       before its first record.
-   * - Loss in the first payload symbol after the replay
-     - The whole payload is erased.
-   * - Loss in the header
-     - The header symbol is erased in the header pass and in the replay, as
-       before. The flag is not set.
-   * - Dwell with an idle modulation after a gap
-     - It builds no record, and the flag stays set until the next dwell
-       that fetches.
-
-Patch and fix
-~~~~~~~~~~~~~
-
-The RTL, model, bench and case changes stand in ``eco/plan_hold_gap`` as
-patches that make applies after the LLR fix's to a copy of the sources in
-``build/fix2/src``. Both levels are synthesized from that copy as the
-frozen levels were. ``scripts/fix_patch.py`` compares each patched netlist
-with the level's routed fix netlist by random simulation, as for the LLR
-fix. A register of the patched netlist that the routed netlist lacks is a
-new state bit: its next state is built from spare gates, and the patch
-names it for a spare flip-flop. Where the change reaches a register's input
-through a signal that several registers share (a select or an enable), the
-patch moves that signal's loads inside the changed cone to one new gate in
-place of rebuilding every register's input.
-
-``flow/lib/fix.tcl`` gives each new state bit the nearest unused spare
-flip-flop to the centre of the nets that its logic reads and drives. It
-moves the flip-flop's D from its tie net to the new logic and adds the new
-loads to its Q, whose net also feeds the next register's scan input. Clock,
-reset, scan enable and the chain stay, so full scan holds and the used
-flip-flop shifts and captures its new function. A spare flip-flop resets to
-0, which is the reset value of both new bits. The gates of the patch take
-spare gates as in the LLR fix, no cell is added, removed, moved or resized,
-and only the touched nets are routed again. The stage writes the worst
-setup slack through each touched net before and after the fix, at the
-flow's extraction, into ``7_fix_slack.txt``.
-
-The spare flip-flop keeps its instance name (``spare_NN_sdfrbpq_1``), so
-the fixed netlist and the patched netlists name the new bit differently.
-The equivalence checks pair registers by their next-state functions as well
-as by name, so the spare flip-flop is paired with ``u_sequencer.payload_gap`` or
-``u_hop_scheduler.plan_hold`` by its function; a register that stays
-unpaired, or a point that stays undecided, fails the check. The fix stage
-writes the pairs into ``7_fix_registers.txt`` in the level's results.
-
-In run 17 (release 1.4) the partition's fix took ``spare_03_sdfrbpq_1`` and
-nine spare gates, with one load moved and 26 nets routed again, and the
-top's fix took ``spare_04_sdfrbpq_1`` and 22 spare gates, with 20 loads
-moved and 53 nets routed again. Sign-off counts no cell added, removed,
-moved or resized at either level. The worst setup slack through a touched
-net is +0.776 ns in the partition and +1.023 ns at the top (Record of runs,
-run 16).
-
-Late announcement fix
----------------------
-
-The third metal revision, the configurations ``carrier_demod_fix3`` and
-``numfor_demod_fix3`` (variant fix3), is built on the hold and gap fix's
-databases. It bounds the dwell switch whatever the time of a ``PLAN_CTRL``
-write. The frozen, kit-update, LLR fix and hold and gap fix variants keep
-their behaviour, which the integration notes list as errata.
-
-The fault
-~~~~~~~~~
-
-In every earlier variant a ``PLAN_CTRL`` write announces its restart entry
-at once. The announcement withdraws the dwell that the partitions have
-prepared for the next hop: its tap bank and reference bank are the only
-idle banks, so the new context and reference words are fetched into them
-again. The tap bank takes seven cycles after the announcement is taken.
-Each reference word takes ten: the request is registered at the partition,
-passes two bus stages to the reference server, which serves it within 8
-cycles, and the word returns through the same stages. With the first
-request one cycle after the announcement and one cycle to mark the bank
-valid, the four words take at most 43 cycles. A hop that comes in those
-cycles waits for the fetch.
-
-The cycles below are from the hold and gap fix's RTL and bench, run
-``+test=plan_hold_edge`` with the switch check put on every hop (Record of
-runs, run 18), at ``u_carrier0``, one of the two partitions behind the most
-bus stages. Cycle ``c`` is the one in which the scheduler takes the
-``PLAN_CTRL`` write (a release sweep's write, one cycle before the strobe's
-sampling edge).
-
-.. list-table:: A late announcement in the hold and gap fix
-   :header-rows: 1
-
-   * - Cycle
-     - Where the announcement and the hop are
-   * - ``c``
-     - The scheduler takes the write; the bank of the announced entry
-       (context 2) is ready in every partition (``switch_ready`` is 1).
-   * - ``c + 1`` to ``c + 3``
-     - Plan read pending, issued and active.
-   * - ``c + 4``
-     - ``hop_load`` leaves the scheduler in the cycle of the synchronized
-       hop event. The load has left, so the hop advances the plan.
-   * - ``c + 5``
-     - ``hop_event`` leaves the scheduler.
-   * - ``c + 8``
-     - ``hop_load`` is in the partition's port register.
-   * - ``c + 9``
-     - ``hop_event`` is in the port register; the context controller takes
-       the announcement (context 4), while ``switch_ready`` still shows the
-       withdrawn bank.
-   * - ``c + 10``, ``c + 11``
-     - The tap bank is no longer valid and the reference fetch starts
-       again from word 0; the hop waits (``hop_pending`` 1).
-   * - ``c + 12``
-     - The post-hop announcement arrives and is queued.
-   * - ``c + 17``
-     - The tap bank of context 4 is valid.
-   * - ``c + 20`` to ``c + 50``
-     - The four reference words arrive, one every ten cycles.
-   * - ``c + 52``
-     - The switch (``dwell_switch``), then the write-back of the old context.
-   * - ``c + 59``
-     - ``hop_done``, 50 cycles after ``hop_event`` reached the port, against
-       the partition's share of 17.
-
-The hold and gap fix's switch check left out a hop that came within four
-cycles of an announcement and a hop whose banks were not ready, so it saw
-only the first case. With both exclusions removed the same RTL and bench
-fail the check in ``plan_hold_edge`` and also in ``reset_core``, ``gap`` and
-``reset_ref``, whose ``PLAN_CTRL`` writes come 24 to 37 cycles before a hop
-(Record of runs, run 18). An announcement taken less than 43 cycles before
-a hop reaches the partition is late.
-
-A partition cannot see a hop coming, and it has no third bank in which to
-fetch a new dwell while keeping the prepared one, so no rule in the
-partition can both apply an announcement at once and keep every switch
-within its share. The one time at which a new announcement is safe is just
-after a hop: strobes are at least four ``clk_ref`` cycles apart, so
-synchronized hop events are at least 51 ``clk_core`` cycles apart, and a
-fetch that starts in the first cycles of a dwell ends before the next hop
-can arrive.
-
-The same reading found a second fault, which the fix leaves. After a switch
-whose queue is empty no dwell is announced until the post-hop announcement
-arrives. A hop that comes before it (the scheduler's read delayed by plan
-SRAM writes, which take the port first) waits, and the announcement that
-then arrives is queued behind it instead of serving it, so that hop and
-every later one wait until a core reset. A probe that held the scheduler's
-read for 500 cycles after a hop showed it in the hold and gap fix's RTL
-(Record of runs, run 18). A fix in the partition's announcement logic was
-tried and needed more than the 32 gates that a patch may take, so every
-variant keeps it and the interface keeps plan SRAM writes out of the cycles
-after a hop (Requests that meet).
-
-The outcome
-~~~~~~~~~~~
-
-The fix keeps each prepared dwell until its hop. After the first hop since
-a core reset, the scheduler sends one announcement (``hop_load``) for each
-dwell, the first after the dwell's hop. The plan read runs as before, but a
-later load waits in the scheduler's output stage, as a load that meets a
-hop already waits one cycle. The next hop finds the load waiting, so it does
-not advance the plan (as any hop that meets a read or load in flight, Hop
-path), and the load leaves after the hop's ``hop_event`` as that hop's
-announcement, for the dwell after it. The hop itself switches to the dwell
-that was prepared before the write.
-
-The choice is built on spares at the top alone (two flags on spare
-flip-flops, and the next state of the load and its wait), so the
-partition's netlist and layout are those of the hold and gap fix. It makes
-the dwell that a write reaches depend only on the write's time relative to
-the hops, which the scheduler sees, and not on the partitions' fetch state.
-The cost is that a write in the middle of a dwell reaches the dwell after
-next. An announcement leaves at most seven cycles after its hop's event
-unless plan SRAM writes delay it (below), so every fetch ends by 50 cycles
-after ``hop_event`` reached a partition, before the next hop can (at least
-51 cycles later), as long as the hop before the dwell does not wait for
-its switch. While that hop waits, the partition has no free bank and
-fetches the dwell's words after the switch, so a reference SRAM write more
-than 64 cycles after the announcement can still reach the dwell. A
-context's reference words are therefore written while no dwell of that
-context is announced or in progress.
-
-In the table ``h`` is the cycle of the synchronized event of hop ``H``,
-which starts dwell ``D``, and ``h'`` that of the hop before it. ``P`` is
-the entry of dwell ``D`` as it was announced before the write, ``Q`` the
-entry that ``H`` announces when it advances the plan, ``R`` the write's
-restart entry and ``N`` the entry after ``R`` in order. Each row gives the
-cycle in which the scheduler takes the write.
-
-.. list-table:: Outcome of a ``PLAN_CTRL`` write (not a release), fix3
-   :header-rows: 1
-
-   * - Write taken in cycle
-     - Dwell ``D``
-     - Dwells after ``D``
-     - Why
-   * - Before the first hop after a core reset, at least 64 cycles before
-       its strobe's sampling edge
-     - ``R`` (``H`` is the first hop)
-     - ``N``
-     - Until the first hop every load leaves at once.
-   * - ``h'`` (the previous hop's cycle)
-     - ``R``
-     - ``N``
-     - The previous hop sees the state before the write; the write's entry
-       replaces that hop's own announcement, whose read starts at
-       ``h' + 1``, so it is the one announcement of ``D``.
-   * - ``h' + 1`` to ``h - 1``
-     - ``P``
-     - ``R``, ``N``
-     - ``D`` has had its announcement, so the write's load waits for
-       ``H``, which does not advance the plan; the load leaves at
-       ``h + 2`` at the earliest. A write in the last three cycles before
-       ``h`` has its read or load still in flight at ``h``, with the same
-       outcome.
-   * - ``h``
-     - ``P``
-     - ``R``, ``N``
-     - As the row for ``h'``, one hop later.
-   * - ``h + 1`` until the next hop
-     - ``P``
-     - ``Q``, then ``R``, ``N``
-     - ``H`` has announced ``Q``; the write counts for the hop after ``H``.
-
-A write that sets ``HOLD`` is announced in the same way, and from the hop
-after which its entry is announced every hop announces that entry again. A
-release (a write with bit 16 at 0 while ``HOLD`` is 1) starts no read and
-keeps the entry already announced, or the entry of a load that waits for
-its hop; the next hop that advances the plan announces the entry after it.
-While a load waits, a second write reads its entry into the waiting load
-(the last write wins) and the load still waits. The waiting load holds the
-plan entry as it was read at the write, so a plan SRAM write to that entry
-after the ``PLAN_CTRL`` write reaches only later announcements; write the
-plan before ``PLAN_CTRL``. The partitions fetch the reference words after
-the load arrives.
-
-The scheduler's own announcement after a hop that advances the plan leaves
-four cycles after the hop unless plan SRAM writes hold the port. A read
-delayed by them still makes the dwell's one announcement, and leaves as
-soon as it is done; the next switch is then within the bound only if the
-read starts within 13 cycles of the hop (the budget above), which a plan
-SRAM packet of more words right after a hop can prevent (interface manual,
-Requests that meet). A load that waits for a hop, or is in flight when it
-comes, leaves after the hop as that hop's announcement.
-
-Registers and resets
-~~~~~~~~~~~~~~~~~~~~
-
-The scheduler's new registers are on the ungated ``clk_core`` with the
-synchronized core reset, because they are taken on spare flip-flops.
-
-.. list-table:: New registers of the fix3 variant
-   :header-rows: 1
-
-   * - Register
-     - Reset
-     - Next state
-   * - ``u_hop_scheduler.window_sent``
-     - 0
-     - 0 in the cycle after a hop; otherwise set in the cycle after a load
-       leaves
-   * - ``u_hop_scheduler.hop_seen``
-     - 0
-     - Set in the cycle after the first hop
-
-A load leaves in the cycle after it is ready (its read active, or waiting)
-if no hop comes in that cycle and either ``hop_seen`` is 0 or neither
-``window_sent`` nor the output register ``hop_load`` is 1; otherwise it
-waits. A core reset clears both registers, so after it the scheduler
-announces entry 0 at once and every load leaves until the first hop, as
-the start-up procedure needs. A core reset in the middle of a switch
-clears a waiting load with the rest of the plan state, as in every
-variant, and the first cycle after it is the first of a new start-up.
-``rst_ref_n`` alone reaches neither; a hop lost to it leaves them as they
-were, and a waiting load waits for the next hop that is not lost.
-
-Switch bound and check
-~~~~~~~~~~~~~~~~~~~~~~
-
-In the fix3 variant the dwell switch ends within 22 cycles, whatever the
-time of any ``PLAN_CTRL`` write, at every hop that the check covers. The
-partition's check in the fix3 RTL covers each hop that finds no earlier hop
-waiting, the old dwell's symbols finished or none received, and the last
-switch ended at least 34 cycles before, other than the first hop since the
-partition's reset, with no condition on the banks or on a recent
-announcement. It fails if ``hop_done`` comes more than 17 cycles after the
-hop.
-
-The requirements' bound is read as applying to these hops. The cases left
-out, each for a reason that no announcement time causes, are:
-
-* a hop that waits behind an earlier one or behind a dwell still being
-  processed, whose switch waits for that work by design (interface manual,
-  at most three waiting hops);
-* a hop that comes less than 34 cycles after a switch that ended late
-  behind waiting hops, because the idle bank is busy until that switch's
-  write-back ends and the fetch for this hop can only start then (the fetch,
-  exchange and write-back take 51 cycles after that write-back ends, and
-  51 less the 17-cycle share is 34);
-* the first hop after a core reset, whose announcement the start-up
-  procedure sends at the software's time; it meets the bound under the
-  start-up rule;
-* an announcement delayed by plan SRAM writes, or a fetch delayed by
-  reference SRAM writes, which the interface manual keeps away from hops.
-
-Patch and fix
-~~~~~~~~~~~~~
-
-The RTL, model, bench and case changes stand in ``eco/late_announce`` as
-patches that make applies after the hold and gap fix's to a copy of the
-sources in ``build/fix3/src``, and both levels are synthesized from it as
-before. The partition's patched RTL changes only its switch check, which
-synthesis leaves out, so its synthesized netlist and its fix3 layout equal
-the hold and gap fix's. The top's fix stage takes the two new registers on
-spare flip-flops and the gates on spare gates of the fix2 database, as in
-the hold and gap fix. The rule gates the load's output stage rather than
-the plan read, because the read's enable lies on the path from the
-configuration relay to the plan SRAM's clock gate, which has no slack for
-the far spares that are left at the top (a first patch on the read's
-enable missed timing by 2.98 ns there), and it keeps no cycle count after a
-hop, because a three-bit count took 34 spare gates spread over the die and
-missed timing by 4.2 ns (Record of runs, run 18). A register that the hold
-and gap fix put on a spare flip-flop is paired with that spare (``--registers`` of
-``scripts/fix_patch.py``, from the fix2 stage's ``7_fix_registers.txt``).
-Where every copy of a signal already has the fanout limit's eight loads, a
-patch gate that already reads a copy takes it through a pair of inverters,
-which then serve every gate of the patch that needs the signal or its
-complement. The hold and gap fix took every ``inv_2`` and ``or2_2`` of the
-top's clusters by the scheduler, so the top's fix3 patch uses neither
-family: an inverter is a spare ``nand2``, ``xor2`` or ``nor2`` with one input
-tied, in turn. The fix stage places the gates on the routed nets with the
-least slack first, and may reuse an old driver that the patch leaves
-without loads (one ``nor2_1`` beside the scheduler) as a spare of its family;
-both are options of the fix3 stage alone, so the earlier revisions' layouts
-do not change.
