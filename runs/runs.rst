@@ -881,3 +881,93 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Release 1.5, the whole clean run
+   * - 20
+     - ``carrier_demod``
+     - GDS and ECO, not signed off
+     - +0.732 (ECO +0.172)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 423,452 (ECO 471,742)
+     - Merged sources: first layouts and the ECO's area
+   * - 20
+     - ``numfor_demod``
+     - GDS and ECO, not signed off
+     - +0.651 (ECO +0.145)
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - own cells only
+     - Merged sources: first layouts and the ECO's area
+   * - 21
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.641 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast)
+     - 0
+     - 0
+     - 423,452
+     - Release 2.0, the whole clean run
+   * - 21
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.120 (sign-off)
+     - 0
+     - +0.076 (sign-off, fast)
+     - 0
+     - 0
+     - 471,742
+     - Release 2.0, the whole clean run
+   * - 21
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF FAIL (slack)
+     - -0.059 (sign-off)
+     - -0.059
+     - not read
+     - 0
+     - 0
+     - own cells only
+     - Release 2.0, the whole clean run
+   * - 22
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.641 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast)
+     - 0
+     - 0
+     - 423,452
+     - Release 2.0, the whole clean run
+   * - 22
+     - ``numfor_demod``
+     - GDS, SIGNOFF PASS
+     - +0.426 (sign-off)
+     - 0
+     - +0.049 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 2.0, the whole clean run
+   * - 22
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.120 (sign-off)
+     - 0
+     - +0.076 (sign-off, fast)
+     - 0
+     - 0
+     - 471,742
+     - Release 2.0, the whole clean run
+   * - 22
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.119 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 2.0, the whole clean run
