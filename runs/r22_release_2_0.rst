@@ -15,8 +15,7 @@ one own check, the flat timing, which failed at link in all eight sessions::
 Its script read the Liberty of the single-port 256x32 SRAM that the top no
 longer uses. With the script mended (the commit after 286dcb3), ``make
 flat-timing`` and ``make flat-timing VARIANT=_eco`` pass on run 22's
-sign-off outputs. Every other own check passed in the run. Release runs of
-the four configurations followed on the same databases.
+sign-off outputs. Every other own check passed in the run.
 
 Run 21 before it
 ----------------
@@ -107,5 +106,7 @@ trials without an error, survivor proof, reset check of RTL and netlists,
 current density, no banned cell, 3.36% and 0.99% changed beyond the
 replacements, every flow slack within 2% of the period of sign-off's.
 
-Not run or not checked: density rules and fill, as before; the release
-runs' results are in ``runs/excerpts``.
+The release runs of the four configurations on run 22's databases
+(``signoff run --release``, three jobs each, side by side) all gave SIGNOFF
+PASS; their excerpts are in ``runs/excerpts``. Not run or not checked:
+density rules and fill, as before.
