@@ -256,7 +256,7 @@ entry that the hop before the write announced, that hop does not advance the
 plan, and the restart entry starts at the second hop after the write. A write that the
 scheduler takes in the cycle of a hop's synchronized event is the exception.
 It replaces that hop's own announcement, so the restart entry starts at the
-first hop after that hop. The scheduler takes a ``PLAN_CTRL`` beat three
+first hop after that hop. The scheduler takes a ``PLAN_CTRL`` or plan entry beat three
 cycles after the sample port samples it, and the synchronized event follows
 the ``clk_ref`` sampling edge by two to four cycles, so a beat sampled from
 1 cycle before to 1 cycle after that edge may fall in the hop's cycle. A
