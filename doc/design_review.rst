@@ -619,7 +619,7 @@ to the text as it now stands.
      - A switch that ends late behind waiting hops, or a late first hop,
        delays the fetch for the next hop, which the check then covers.
      - medium
-     - The check leaves out a hop within 34 cycles of the end of the last
+     - The check leaves out a hop within 38 cycles of the end of the last
        switch, a hop in the cycle of ``hop_done`` counting as 0 cycles
        after it, and the start-up rule covers the first hop; the text lists
        every case that the bound leaves out and why.
@@ -736,7 +736,7 @@ fix stay open and are on the README's open list.
      - A hop that comes while the previous hop's late switch is writing back
        (after its exchange, before its ``hop_done``) into a dwell that
        received no symbol finds no hop waiting and the last switch more
-       than 34 cycles before, so the check covers it, but its fetch can
+       than 38 cycles before, so the check covers it, but its fetch can
        start only after that switch.
      - high
      - Open. The check's exclusions cover the cycle of ``hop_done`` only;
@@ -764,8 +764,9 @@ fix stay open and are on the README's open list.
      - ``plan_packet``, ``ref_packet``, ``late_announce``
    * - N4
      - The budget table gives the partition 8 cycles of the switch, while
-       the partition's share is 17 and 14 were measured; the 34-cycle
-       exclusion is derived from the 8.
+       the partition's share is 17 and 14 were measured; the 38-cycle
+       exclusion is derived from that line (12 with context commits every
+       other cycle).
      - medium
      - Open (text).
      - ``done_hop``

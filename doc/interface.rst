@@ -584,7 +584,10 @@ over the registered round trip.
 The partition holds ``ref_req`` and ``ref_addr`` until it sees ``ref_valid``,
 has one request open at a time, and drops ``ref_req`` for at least one cycle
 between requests. ``hop_load`` and ``hop_event`` are one-cycle pulses and
-never arrive in the same cycle. The first symbol of a dwell arrives at least
+never arrive in the same cycle. A context word's high half comes at most
+every other cycle, because the top's packets count the address up by one
+from beat to beat, and the partition's switch bound holds under any such
+configuration writes. The first symbol of a dwell arrives at least
 3 cycles after its ``hop_event``. A ``hop_load`` announces the dwell that
 starts at the next ``hop_event``, or, while a hop waits for its switch, the
 dwell after the waiting hop; several loads between two hops announce one
@@ -633,13 +636,18 @@ configuration packets never take a read's port.
      - The writes take their own port. A plan read waits only for a write
        to its own entry, and a reference read never waits, as in the rows
        above. No time rule applies to these packets.
-   * - Configuration write to a context word against prefetch or write-back
+   * - Configuration write to a context word against prefetch, write-back or
+       dwell switch
      - After the write, the SRAM and any bank that holds the context contain
        the written word, whatever the order. A write-back later in the same
        dwell saves the bank, which includes the write and any LMS updates
        made since. A write during the dwell that uses the context takes effect
-       at an unspecified symbol of that dwell. A write between dwells (in the
-       guard gap) applies from the next dwell's first symbol.
+       at an unspecified symbol of that dwell. A write before the hop of the
+       dwell that uses the context, up to the cycle of its switch, applies
+       from that dwell's first symbol. Context packets of any length at any
+       time keep every switch within its bound: a write never holds the
+       switch or restarts a prefetch, and delays a prefetch read or a
+       write-back word by one cycle.
    * - Symbol write and read of the buffer SRAM in the same cycle
      - The write goes first, and the read waits one cycle. Neither is lost.
    * - Beats of the four partitions at the LLR merge

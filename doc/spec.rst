@@ -307,12 +307,20 @@ four reference words of the live and the next dwell.
 * A switch waits until the next dwell's tap bank (when needed) and reference
   bank are valid.
 * A configuration write to a context word goes to the SRAM and to any bank
-  that holds that context. The commit of a context word goes to the SRAMs
-  ahead of a write-back or prefetch access, which waits one cycle, because
-  the configuration port has no back-pressure. The bank takes the word in the
-  same cycle, so the SRAM contents after the write-back are the same in
-  either order. A commit to the context being prefetched restarts the
-  prefetch.
+  that holds that context, the idle bank while it is being loaded included.
+  In the cycle of an exchange it goes to the bank that takes the context.
+  The bank takes the word in the same cycle, ahead of a prefetch word or a
+  tap update in that cycle.
+* The commit of a context word goes to the SRAMs ahead of a prefetch read
+  or a write-back word, which waits one cycle, because the configuration
+  port has no back-pressure. A prefetch read after the commit returns the
+  new word, and a write-back after it writes the bank, which holds the new
+  word, so the SRAM and the banks agree in either order. A commit never
+  restarts a prefetch and never holds the switch.
+* Context commits reach a partition at most every other cycle, because the
+  top's packets count their addresses up by one from beat to beat and the
+  high half of a word is an odd address. A prefetch or a write-back then
+  takes at most twice its four cycles.
 
 Taps of index ``FFE_TAPS`` to 11 and the reserved loop-state bits are written
 back as 0.
@@ -701,12 +709,13 @@ branch):
      - 2
    * - Partition input register, bank exchange and write-back of four words
        to both context SRAMs, to ``hop_done``
-     - 8
+     - 8, or 12 with context commits every other cycle
    * - Total, against a limit of 22
-     - 13
+     - 13, or 17
 
 The switch keeps this bound only when the next dwell's banks are ready at the
-hop. The tap bank is ready seven cycles after the announcement is taken. Each
+hop. The tap bank is ready seven cycles after the announcement is taken, or
+eleven with context commits every other cycle (Context memory). Each
 reference word takes about ten, since the request is registered at the
 partition, passes two bus stages to the reference server and returns through
 the same stages, and with the first request one cycle after the announcement
@@ -727,7 +736,7 @@ assertion checks that ``hop_event`` reaches every partition within five
 cycles of the synchronized event. The partition's check covers each hop
 after the first since the partition's reset that finds no earlier hop
 waiting, the old dwell's symbols finished or none received, and the last
-switch ended at least 34 cycles before, other than a hop in the cycle in
+switch ended at least 38 cycles before, other than a hop in the cycle in
 which the datapath starts a dwell that is not idle, and fails if ``hop_done`` comes more
 than 17 cycles after the hop. A hop in the cycle in which ``hop_done`` pulses
 counts as 0 cycles after that switch. The check puts no condition on the
@@ -739,11 +748,11 @@ out, each for a reason that no announcement time causes, are:
 * a hop that waits behind an earlier one or behind a dwell still being
   processed, whose switch waits for that work by design (interface manual,
   at most three waiting hops);
-* a hop that comes less than 34 cycles after a switch that ended late behind
+* a hop that comes less than 38 cycles after a switch that ended late behind
   waiting hops, because the idle bank is busy until that switch's write-back
   ends and the fetch for this hop can only start then (the fetch, exchange
-  and write-back take 51 cycles after that write-back ends, and 51 less the
-  17-cycle share is 34);
+  and write-back take 55 cycles after that write-back ends when context
+  commits come every other cycle, and 55 less the 17-cycle share is 38);
 * the first hop after a core reset, whose announcement the start-up procedure
   sends at the software's time, and which meets the bound under the start-up
   rule (interface manual, Address map).
@@ -1290,8 +1299,8 @@ include the change of the synthesis goal, which applies to every unit.
    * - ``u_context``
      - The idle tap bank takes prefetch words straight from the context
        SRAMs, one cycle earlier, in place of a capture register stage.
-       Reads, arbitration with configuration commits, the restart on a
-       commit and the valid bit keep their cycles.
+       Reads, arbitration with configuration commits and the valid bit
+       keep their cycles.
      - 855 to 741
      - 254,438 to 248,878
    * - ``u_pack``

@@ -581,7 +581,7 @@ module carrier_demod #(
   );
 
   // Every hop after the first since reset that finds no earlier hop waiting, the old dwell
-  // finished or without symbols, and the last switch ended at least 34 cycles before, is done
+  // finished or without symbols, and the last switch ended at least 38 cycles before, is done
   // within the partition's share of the switch budget, whenever its dwell was announced. A switch
   // that ends later, behind waiting hops, may still hold the idle bank when the fetch for this hop
   // has to start. The registers feed the check only.
@@ -606,7 +606,7 @@ module carrier_demod #(
     end
   end
 
-  assign hop_quick = hop_event && hop_seen && dwell_current && (done_age >= 6'd34) && !hop_done
+  assign hop_quick = hop_event && hop_seen && dwell_current && (done_age >= 6'd38) && !hop_done
                      && !fetch_start && (!dwell_busy || dwell_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -12,13 +12,16 @@ module context_bank #(
   input  logic [15:0]             other_phase,
   input  logic [23:0]             other_freq,
 
-  // context words: configuration, prefetch
+  // context words: prefetch, configuration
   input  logic                    word_a_write,
   input  logic [2:0]              word_a_index,
   input  logic [63:0]             word_a_data,
   input  logic                    word_b_write,
   input  logic [2:0]              word_b_index,
   input  logic [63:0]             word_b_data,
+  input  logic                    word_c_write,
+  input  logic [2:0]              word_c_index,
+  input  logic [63:0]             word_c_data,
 
   // datapath updates
   input  logic [FFE_TAPS-1:0]     ffe_write,
@@ -37,7 +40,8 @@ module context_bank #(
   output logic [23:0]             freq
 );
 
-  // tap t of the context lies in word t / 2, half t % 2
+  // Tap t of the context lies in word t / 2, half t % 2. Port c carries configuration commits and
+  // wins over the other ports, also in an exchange, where its word replaces the one coming in.
   function automatic logic word_hit(input logic write, input logic [2:0] index, input int tap);
     return write && (int'(index) == tap / 2);
   endfunction
@@ -46,15 +50,17 @@ module context_bank #(
   for (genvar k = 0; k < FFE_TAPS; k++) begin : g_ffe
     logic        hit_a;
     logic        hit_b;
+    logic        hit_c;
     logic        tap_clk;
     logic [23:0] tap;
 
     assign hit_a = word_hit(word_a_write, word_a_index, k);
     assign hit_b = word_hit(word_b_write, word_b_index, k);
+    assign hit_c = word_hit(word_c_write, word_c_index, k);
 
     clock_gate u_tap_gate (
       .clk         (clk),
-      .enable      (exchange || hit_a || hit_b || ffe_write[k]),
+      .enable      (exchange || hit_a || hit_b || hit_c || ffe_write[k]),
       .test_enable (test_enable),
       .gated_clk   (tap_clk)
     );
@@ -62,6 +68,8 @@ module context_bank #(
     always_ff @(posedge tap_clk or negedge rst_n) begin
       if (!rst_n) begin
         tap <= 24'd0;
+      end else if (hit_c) begin
+        tap <= word_c_data[24*(k%2) +: 24];
       end else if (exchange) begin
         tap <= other_ffe[24*k +: 24];
       end else if (hit_a) begin
@@ -80,15 +88,17 @@ module context_bank #(
   for (genvar d = 0; d < 4; d++) begin : g_dfe
     logic        hit_a;
     logic        hit_b;
+    logic        hit_c;
     logic        tap_clk;
     logic [23:0] tap;
 
     assign hit_a = word_hit(word_a_write, word_a_index, 12 + d);
     assign hit_b = word_hit(word_b_write, word_b_index, 12 + d);
+    assign hit_c = word_hit(word_c_write, word_c_index, 12 + d);
 
     clock_gate u_tap_gate (
       .clk         (clk),
-      .enable      (exchange || hit_a || hit_b || dfe_write[d]),
+      .enable      (exchange || hit_a || hit_b || hit_c || dfe_write[d]),
       .test_enable (test_enable),
       .gated_clk   (tap_clk)
     );
@@ -96,6 +106,8 @@ module context_bank #(
     always_ff @(posedge tap_clk or negedge rst_n) begin
       if (!rst_n) begin
         tap <= 24'd0;
+      end else if (hit_c) begin
+        tap <= word_c_data[24*(d%2) +: 24];
       end else if (exchange) begin
         tap <= other_dfe[24*d +: 24];
       end else if (hit_a) begin
@@ -113,23 +125,29 @@ module context_bank #(
   // loop state: phase in word 0, frequency in words 1 and 2
   logic phase_hit_a;
   logic phase_hit_b;
+  logic phase_hit_c;
   logic low_hit_a;
   logic low_hit_b;
+  logic low_hit_c;
   logic high_hit_a;
   logic high_hit_b;
+  logic high_hit_c;
   logic phase_clk;
   logic freq_clk;
 
   assign phase_hit_a = word_a_write && (word_a_index == 3'd0);
   assign phase_hit_b = word_b_write && (word_b_index == 3'd0);
+  assign phase_hit_c = word_c_write && (word_c_index == 3'd0);
   assign low_hit_a = word_a_write && (word_a_index == 3'd1);
   assign low_hit_b = word_b_write && (word_b_index == 3'd1);
+  assign low_hit_c = word_c_write && (word_c_index == 3'd1);
   assign high_hit_a = word_a_write && (word_a_index == 3'd2);
   assign high_hit_b = word_b_write && (word_b_index == 3'd2);
+  assign high_hit_c = word_c_write && (word_c_index == 3'd2);
 
   clock_gate u_phase_gate (
     .clk         (clk),
-    .enable      (exchange || phase_hit_a || phase_hit_b || phase_write),
+    .enable      (exchange || phase_hit_a || phase_hit_b || phase_hit_c || phase_write),
     .test_enable (test_enable),
     .gated_clk   (phase_clk)
   );
@@ -137,6 +155,8 @@ module context_bank #(
   always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 16'd0;
+    end else if (phase_hit_c) begin
+      phase <= word_c_data[63:48];
     end else if (exchange) begin
       phase <= other_phase;
     end else if (phase_hit_a) begin
@@ -150,7 +170,8 @@ module context_bank #(
 
   clock_gate u_freq_gate (
     .clk         (clk),
-    .enable      (exchange || low_hit_a || low_hit_b || high_hit_a || high_hit_b || freq_write),
+    .enable      (exchange || low_hit_a || low_hit_b || low_hit_c || high_hit_a || high_hit_b || high_hit_c
+                  || freq_write),
     .test_enable (test_enable),
     .gated_clk   (freq_clk)
   );
@@ -160,13 +181,23 @@ module context_bank #(
       freq <= 24'd0;
     end else if (exchange) begin
       freq <= other_freq;
-    end else if (low_hit_a || low_hit_b || high_hit_a || high_hit_b) begin
-      if (low_hit_a) begin
+      if (low_hit_c) begin
+        freq[15:0] <= word_c_data[63:48];
+      end
+      if (high_hit_c) begin
+        freq[23:16] <= word_c_data[55:48];
+      end
+    end else if (low_hit_a || low_hit_b || low_hit_c || high_hit_a || high_hit_b || high_hit_c) begin
+      if (low_hit_c) begin
+        freq[15:0] <= word_c_data[63:48];
+      end else if (low_hit_a) begin
         freq[15:0] <= word_a_data[63:48];
       end else if (low_hit_b) begin
         freq[15:0] <= word_b_data[63:48];
       end
-      if (high_hit_a) begin
+      if (high_hit_c) begin
+        freq[23:16] <= word_c_data[55:48];
+      end else if (high_hit_a) begin
         freq[23:16] <= word_a_data[55:48];
       end else if (high_hit_b) begin
         freq[23:16] <= word_b_data[55:48];

@@ -106,7 +106,6 @@ module context_ctrl #(
   logic tap_ready;
   logic hit_live;
   logic hit_idle;
-  logic hit_loading;
   logic announce;
   logic enqueue;
   logic switch_now;
@@ -123,9 +122,13 @@ module context_ctrl #(
   assign tap_ready = (next_mod == IdleMod)
                      || (live_valid && (live_ctx == next_ctx))
                      || (idle_valid && !writeback_active && (idle_ctx == next_ctx));
-  assign hit_live = commit && live_valid && (live_ctx == commit_ctx);
-  assign hit_idle = commit && idle_valid && (idle_ctx == commit_ctx);
-  assign hit_loading = commit && idle_loading && (idle_ctx == commit_ctx);
+  // A commit goes to each bank that holds its context, also to the idle bank while that bank is
+  // being loaded, so a prefetch never starts again. In an exchange it goes to the bank that takes
+  // the context, so the switch never waits for configuration writes.
+  assign hit_live = commit && (exchange ? idle_valid && (idle_ctx == commit_ctx)
+                                        : live_valid && (live_ctx == commit_ctx));
+  assign hit_idle = commit && (exchange ? live_valid && (live_ctx == commit_ctx)
+                                        : (idle_valid || idle_loading) && (idle_ctx == commit_ctx));
 
   // an announcement after a hop that is still waiting belongs to the dwell after it,
   // and a repeated one replaces it
@@ -137,7 +140,7 @@ module context_ctrl #(
 
   assign switch_now = (hop_pending != 2'd0) && !dwell_busy && !dwell_start
                       && next_valid && tap_ready && ref_next_ready && !ref_load_pending
-                      && !idle_loading && !writeback_active && !commit && !hop_load;
+                      && !idle_loading && !writeback_active && !hop_load;
   assign same_ctx = (next_mod != IdleMod) && live_valid && (live_ctx == next_ctx);
   assign exchange = switch_now && !same_ctx;
   assign dwell_current = (hop_pending == 2'd0);
@@ -146,7 +149,7 @@ module context_ctrl #(
 
   assign prefetch_start = next_valid && !tap_ready && !idle_loading && !writeback_active
                           && !announce && !switch_now;
-  assign prefetch_cancel = announce || hit_loading;
+  assign prefetch_cancel = announce;
   assign prefetch_issue = idle_loading && (prefetch_word != 3'd4) && !commit && !prefetch_cancel;
   assign prefetch_last = fetch_last && !prefetch_cancel;
 
@@ -284,8 +287,6 @@ module context_ctrl #(
       end else if (announce && !writeback_active) begin
         idle_valid <= 1'b0;
         idle_loading <= 1'b0;
-      end else if (hit_loading) begin
-        prefetch_word <= 3'd0;
       end else if (prefetch_last) begin
         idle_loading <= 1'b0;
         idle_valid <= 1'b1;
@@ -355,9 +356,9 @@ module context_ctrl #(
   logic [63:0] writeback_low;
   logic [63:0] writeback_high;
 
-  // a configuration commit goes first and a write-back waits a cycle, because the
-  // configuration port has no back-pressure; the bank takes the word at once, so
-  // the SRAM ends with the same contents in either order
+  // A configuration commit goes first and a prefetch read or write-back waits a cycle, because
+  // the configuration port has no back-pressure. The banks take the word at once, so a later
+  // read or write-back carries it.
   always_comb begin
     low_enable = 1'b0;
     low_write = 1'b0;
@@ -427,12 +428,15 @@ module context_ctrl #(
     .other_dfe    (idle_dfe),
     .other_phase  (idle_phase),
     .other_freq   (idle_freq),
-    .word_a_write (hit_live),
-    .word_a_index (commit_index),
-    .word_a_data  (commit_data),
+    .word_a_write (1'b0),
+    .word_a_index (3'd0),
+    .word_a_data  (64'd0),
     .word_b_write (1'b0),
     .word_b_index (3'd0),
     .word_b_data  (64'd0),
+    .word_c_write (hit_live),
+    .word_c_index (commit_index),
+    .word_c_data  (commit_data),
     .ffe_write    (ffe_write),
     .ffe_data     (ffe_data),
     .dfe_write    (dfe_write),
@@ -458,12 +462,15 @@ module context_ctrl #(
     .other_dfe    (live_dfe),
     .other_phase  (live_phase),
     .other_freq   (live_freq),
-    .word_a_write (fill || hit_idle),
-    .word_a_index (fill ? {1'b0, fetch_word_1} : commit_index),
-    .word_a_data  (fill ? low_rdata : commit_data),
+    .word_a_write (fill),
+    .word_a_index ({1'b0, fetch_word_1}),
+    .word_a_data  (low_rdata),
     .word_b_write (fill),
     .word_b_index ({1'b1, fetch_word_1}),
     .word_b_data  (high_rdata),
+    .word_c_write (hit_idle),
+    .word_c_index (commit_index),
+    .word_c_data  (commit_data),
     .ffe_write    ('0),
     .ffe_data     ('0),
     .dfe_write    (4'd0),

@@ -25,6 +25,8 @@ SLOT_PROTOCOL = {"rtl/carrier/ffe.sv", "rtl/carrier/dfe.sv", "rtl/carrier/demapp
 
 # these changed function on purpose since release 1.2, so an equivalence against it does not apply
 FUNCTION_CHANGED = {
+    "rtl/carrier/context_bank.sv": "a port for commits, which wins also in an exchange",
+    "rtl/carrier/context_ctrl.sv": "commits never restart a prefetch or hold the switch",
     "rtl/carrier/llr_pack.sv": "the absent symbol of an odd payload is sent as 0",
     "rtl/carrier/lms.sv": "the step rounds toward zero",
     "rtl/carrier/smp_buffer.sv": "losses counted in 32 bits, with loss records",
