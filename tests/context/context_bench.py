@@ -14,7 +14,8 @@ DESIGN = [os.path.join(simulation.ROOT, "rtl", "common", "clock_gate.sv"),
           os.path.join(simulation.ROOT, "rtl", "carrier", "context_bank.sv")]
 
 parser = argparse.ArgumentParser(
-    description="Context controller bench: configuration commits swept across a prefetch, then the dwell switch.")
+    description="Context controller bench: configuration commits swept across a prefetch, and streams of"
+                " commits across the dwell switch.")
 parser.add_argument("--controller", default=os.path.join(simulation.ROOT, "rtl", "carrier", "context_ctrl.sv"),
                     help="context controller source (default: the RTL)")
 parser.add_argument("--seed", type=int, default=1)

@@ -43,8 +43,12 @@ package context_model_pkg;
 
     // unused feedforward taps and reserved loop-state bits come back as zero
     function logic [63:0] written_back(int ctx, int word);
+      return used_bits(word, words[ctx][word]);
+    endfunction
+
+    function logic [63:0] used_bits(int word, logic [63:0] word_value);
       logic [63:0] value;
-      value = words[ctx][word];
+      value = word_value;
       for (int half = 0; half < 2; half++) begin
         if ((2 * word + half >= ffe_taps) && (2 * word + half < 12)) value[24 * half +: 24] = 24'd0;
       end
