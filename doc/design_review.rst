@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed twice before design work, and its area recovery for
 release 1.1, its spare cells, its power recovery for release 1.3, the hold
-and gap fix of release 1.4 and the late announcement fix of release 1.5 once
-more before each change, each time by a reader who had no part in it and was
+and gap fix of release 1.4, the late announcement fix of release 1.5 and the
+context commit change of release 2.1 once more before each change, each time by a reader who had no part in it and was
 given only the requirements and the plan. Each row gives a
 failing case that they worked through, its severity, the fix now in the
 specification, and the bench run or script that covers it. Bench runs are
@@ -799,3 +799,102 @@ fix stay open and are on the README's open list.
      - not covered
 
 No fault was found in the area budget after the ECO.
+
+Context commit review
+---------------------
+
+The change that keeps configuration commits of context words from
+restarting a prefetch or holding a dwell switch (specification, Context
+memory and Switch bound and check, and the interface manual) was reviewed
+from the requirements, the specification and the interface manual alone,
+while the first layouts of its release ran. The fix of every row is in the
+text, the switch check or the tests of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the exclusion after any switch widened to 38 cycles, a switch
+       of 14 to 17 cycles, which meets its own check, leaves the next hop at
+       the minimum spacing of 51 cycles out of the check, so a slow switch
+       after it would go unseen.
+     - medium
+     - The 38-cycle exclusion applies only after a hop that the check left
+       out, whose switch may have ended late; a hop after a checked one is
+       always checked.
+     - ``context_packet``, ``done_hop``, ``dwell_length``; the switch check
+   * - C2
+     - "Differs from the live one" and "holds that context" ignore the valid
+       bit, so after a core reset or an idle dwell a reader would expect a
+       context to be kept that the design reads again.
+     - medium
+     - Context memory compares with a valid live bank, defines a bank that
+       holds a context as a valid bank of it or the idle bank being loaded
+       with it, and states that an idle dwell's exchange leaves the live
+       bank not valid.
+     - not covered by a test of its own
+   * - C3
+     - "The bank that takes the context" in an exchange has no clear
+       referent, and one reading loses a commit to the old context, which
+       its write-back would overwrite.
+     - medium
+     - In an exchange the contents of each bank move to the other one, and
+       the commit goes to the bank that receives that context, so the
+       write-back carries it.
+     - context bench (live context streams across the exchange)
+   * - C4
+     - "Before the hop of the dwell that uses the context" overlaps with
+       "during the dwell" when a hop waits or two dwells share a context,
+       and the switch cycle is not seen at the ports.
+     - medium
+     - Requests that meet defines a dwell as in progress from its switch
+       to the next, gives the outcome for each case and advises writing a
+       context while none of its dwells is announced or in progress.
+     - not covered
+   * - C5
+     - The tap bank is not ready seven cycles after the announcement when
+       a write-back is still running.
+     - low
+     - Switch bound and check counts from the announcement or the end of
+       the write-back, whichever is later.
+     - not covered
+   * - C6
+     - The frequency integrator spans two context words, so writing it to
+       a context in progress can mix a loop update between the commits.
+     - low
+     - Stated in Requests that meet.
+     - not covered
+   * - C7
+     - A core reset during a write-back leaves a context part old, part
+       new.
+     - low
+     - Stated under the core reset (Resets).
+     - not covered
+   * - C8
+     - "Every switch within its bound" overstates the bound, and the
+       start-up rule's "last write" does not say which writes count.
+     - low
+     - The row names the switches that the specification bounds, and the
+       start-up rule names ``PLAN_CTRL`` and plan entry writes.
+     - not covered
+   * - C9
+     - No test measures the switch with commits every other cycle.
+     - low
+     - Bench ``context_packet`` and the context bench's stream trials.
+     - ``context_packet``, context bench
+
+Cases that held: commits at most every other cycle for every packet that
+the interface allows (context base addresses are even, a packet counts the
+address up by one and packets are separated by their headers), at most one
+cycle's wait for each prefetch read and write-back word, the budget of 12 of
+the partition's 17 cycles and 17 of the top's 22, the 55-cycle fetch and
+switch after a late switch, the fetch's end before the next hop at normal
+spacing, the start-up rule with commits, and the contents of the SRAM and
+both banks for commits to the announced, live, old and other contexts at
+every point of the prefetch, exchange and write-back.

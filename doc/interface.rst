@@ -246,7 +246,8 @@ After power-up, when the plan SRAM holds no valid entry, write the plan and
 then ``PLAN_CTRL`` before the first hop, so that the first dwell is the
 restart entry (the start-up procedure). For the first hop's switch to meet
 the bound, its strobe's sampling edge comes at least 64 ``clk_core`` cycles
-after the last write and after the core leaves reset (the start-up rule).
+after the last ``PLAN_CTRL`` or plan entry write and after the core leaves
+reset (the start-up rule).
 
 After the first hop, each dwell is announced once, right after the hop that
 starts the dwell before it, so that no write ever replaces a dwell that the
@@ -639,15 +640,21 @@ configuration packets never take a read's port.
    * - Configuration write to a context word against prefetch, write-back or
        dwell switch
      - After the write, the SRAM and any bank that holds the context contain
-       the written word, whatever the order. A write-back later in the same
-       dwell saves the bank, which includes the write and any LMS updates
-       made since. A write during the dwell that uses the context takes effect
-       at an unspecified symbol of that dwell. A write before the hop of the
-       dwell that uses the context, up to the cycle of its switch, applies
-       from that dwell's first symbol. Context packets of any length at any
-       time keep every switch within its bound: a write never holds the
-       switch or restarts a prefetch, and delays a prefetch read or a
-       write-back word by one cycle.
+       the written word, whatever the order. A dwell is in progress from its
+       switch to the next switch. A write while no dwell of the context is
+       in progress applies from the first symbol of the next dwell that
+       uses it. A write while a dwell of the context is in progress takes
+       effect at an unspecified symbol of that dwell, and the write-back
+       saves the word with the LMS updates made after it, which later dwells
+       then use. The switch cycle is not seen at the ports, so write a
+       context while none of its dwells is announced or in progress when
+       the symbol at which the word applies matters. The frequency
+       integrator spans words 1 and 2, so a loop update can fall between
+       their commits to a context in progress. Context packets of any length
+       at any time keep every switch that the specification bounds (Switch
+       bound and check) within the bound: a write never holds the switch or
+       restarts a prefetch, and delays a prefetch read or a write-back word
+       by one cycle.
    * - Symbol write and read of the buffer SRAM in the same cycle
      - The write goes first, and the read waits one cycle. Neither is lost.
    * - Beats of the four partitions at the LLR merge
@@ -703,7 +710,8 @@ both clocks must run during reset. At power-up, hold both resets until
        plan position and length, ``HOLD``, announcements and a waiting
        load, banks and their valid bits, the gap erasure,
        buffers, FIFOs and LLR beats in flight. SRAM contents (plan, reference,
-       contexts) are kept. The core enters reset on the third or fourth
+       contexts) are kept, but a reset during a write-back leaves that
+       context with some words old and some new, so write it again. The core enters reset on the third or fourth
        rising edge of ``clk_core`` after the pin falls, and leaves it on the
        third or fourth after the pin rises, since the first synchronizer
        stage may take a change close to an edge one edge late. While it is

@@ -294,9 +294,11 @@ four reference words of the live and the next dwell.
 * ``hop_load`` announces the next dwell's context and modulation. The
   partition then fetches its four reference words into the idle reference
   bank, always, even when the context is the live one.
-* If the announced context differs from the live one, the partition reads
-  the context from both SRAMs into the idle tap bank once any write-back is
-  complete, and sets the bank's valid bit.
+* If the live bank is not valid or holds another context than the announced
+  one, the partition reads the context from both SRAMs into the idle tap
+  bank once any write-back is complete, and sets the bank's valid bit. The
+  exchange of an idle dwell leaves the live bank not valid, so the dwell
+  after it reads its context again.
 * At the dwell switch the tap banks exchange roles in one cycle, unless the
   next context equals the live one, in which case the live bank is kept and
   nothing is read or written. For an idle dwell the tap banks always
@@ -306,11 +308,12 @@ four reference words of the live and the next dwell.
   valid. The bank's valid bit is then cleared and ``hop_done`` pulses.
 * A switch waits until the next dwell's tap bank (when needed) and reference
   bank are valid.
-* A configuration write to a context word goes to the SRAM and to any bank
-  that holds that context, the idle bank while it is being loaded included.
-  In the cycle of an exchange it goes to the bank that takes the context.
-  The bank takes the word in the same cycle, ahead of a prefetch word or a
-  tap update in that cycle.
+* A configuration write to a context word goes to the SRAM and to each bank
+  that holds that context, that is, a valid bank of that context or the
+  idle bank while it is being loaded with it. In the cycle of an exchange
+  the contents of each bank move to the other one, and the write goes to
+  the bank that receives that context. The bank takes the word in the same
+  cycle, ahead of a prefetch word or a tap update in that cycle.
 * The commit of a context word goes to the SRAMs ahead of a prefetch read
   or a write-back word, which waits one cycle, because the configuration
   port has no back-pressure. A prefetch read after the commit returns the
@@ -714,8 +717,9 @@ branch):
      - 13, or 17
 
 The switch keeps this bound only when the next dwell's banks are ready at the
-hop. The tap bank is ready seven cycles after the announcement is taken, or
-eleven with context commits every other cycle (Context memory). Each
+hop. The tap bank is ready seven cycles after the announcement is taken or
+after the write-back ends, whichever is later, or eleven with context commits
+every other cycle (Context memory). Each
 reference word takes about ten, since the request is registered at the
 partition, passes two bus stages to the reference server and returns through
 the same stages, and with the first request one cycle after the announcement
@@ -735,11 +739,12 @@ The partition's share of the bound is 17 cycles and the top's 5. The top's
 assertion checks that ``hop_event`` reaches every partition within five
 cycles of the synchronized event. The partition's check covers each hop
 after the first since the partition's reset that finds no earlier hop
-waiting, the old dwell's symbols finished or none received, and the last
-switch ended at least 38 cycles before, other than a hop in the cycle in
+waiting and the old dwell's symbols finished or none received, and that,
+if the check left out the hop before it, comes at least 38 cycles after the
+last switch ended, other than a hop in the cycle in
 which the datapath starts a dwell that is not idle, and fails if ``hop_done`` comes more
 than 17 cycles after the hop. A hop in the cycle in which ``hop_done`` pulses
-counts as 0 cycles after that switch. The check puts no condition on the
+is left out, as one 0 cycles after that switch. The check puts no condition on the
 banks or on the time of any announcement.
 
 The requirements' bound is read as applying to these hops. The cases left
@@ -748,9 +753,10 @@ out, each for a reason that no announcement time causes, are:
 * a hop that waits behind an earlier one or behind a dwell still being
   processed, whose switch waits for that work by design (interface manual,
   at most three waiting hops);
-* a hop that comes less than 38 cycles after a switch that ended late behind
-  waiting hops, because the idle bank is busy until that switch's write-back
-  ends and the fetch for this hop can only start then (the fetch, exchange
+* a hop that comes less than 38 cycles after the switch of a hop that the
+  check left out, since such a switch may end late, behind waiting hops or
+  a dwell still being processed, and the idle bank is busy until its
+  write-back ends, so the fetch for this hop can only start then (the fetch, exchange
   and write-back take 55 cycles after that write-back ends when context
   commits come every other cycle, and 55 less the 17-cycle share is 38);
 * the first hop after a core reset, whose announcement the start-up procedure

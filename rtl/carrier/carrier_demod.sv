@@ -580,23 +580,28 @@ module carrier_demod #(
     .llr_ready   (llr_ready)
   );
 
-  // Every hop after the first since reset that finds no earlier hop waiting, the old dwell
-  // finished or without symbols, and the last switch ended at least 38 cycles before, is done
-  // within the partition's share of the switch budget, whenever its dwell was announced. A switch
-  // that ends later, behind waiting hops, may still hold the idle bank when the fetch for this hop
-  // has to start. The registers feed the check only.
+  // Every hop after the first since reset that finds no earlier hop waiting and the old dwell
+  // finished or without symbols is done within the partition's share of the switch budget,
+  // whenever its dwell was announced. After a hop that the check left out, whose switch may have
+  // ended late and held the idle bank when the fetch for the next dwell had to start, the next
+  // hop is checked only if that switch ended at least 38 cycles before it. The registers feed the
+  // check only.
+  logic       hop_covered;
   logic       hop_quick;
   logic [4:0] hop_wait;
   logic       hop_seen;
+  logic       last_left_out;
   logic [5:0] done_age;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_seen <= 1'b0;
+      last_left_out <= 1'b0;
       done_age <= 6'd0;
     end else begin
       if (hop_event) begin
         hop_seen <= 1'b1;
+        last_left_out <= !hop_covered;
       end
       if (hop_done) begin
         done_age <= 6'd0;
@@ -606,8 +611,9 @@ module carrier_demod #(
     end
   end
 
-  assign hop_quick = hop_event && hop_seen && dwell_current && (done_age >= 6'd38) && !hop_done
-                     && !fetch_start && (!dwell_busy || dwell_empty);
+  assign hop_covered = hop_seen && dwell_current && !hop_done && !fetch_start && (!dwell_busy || dwell_empty)
+                       && (!last_left_out || (done_age >= 6'd38));
+  assign hop_quick = hop_event && hop_covered;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
