@@ -80,7 +80,7 @@
    "+test=backpressure +seed=6",
    "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
    "+test=plan_hold,plan_hold_reset,plan_packet",
-   "+test=late_announce,ref_packet",
+   "+test=late_announce,ref_packet,context_packet",
    "+test=gap",
    "+test=hop_phase:min_dwell,odd_payload,lms_track",
    "+test=reset_ref,collisions,done_hop"

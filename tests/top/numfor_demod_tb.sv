@@ -461,6 +461,8 @@ module numfor_demod_tb;
   endfunction
 
   function automatic void shadow_beat(port_beat_t beat);
+    config_sampled++;
+    config_sampled_ns = $realtime;
     if (beat.tag == 4'd14) begin
       header_sampled_ns = $realtime;
       shadow_open = 1;
@@ -995,7 +997,7 @@ module numfor_demod_tb;
       end
     pick = -1;
     drive_kind = DriveIdle;
-    if (!port_quiet && !in_guard(sample_ns))
+    if (!port_quiet && !symbols_held && !in_guard(sample_ns))
       for (int i = 0; i < 4; i++)
         if (pick < 0 && may_send((lead + i) % 4, sample_ns)) pick = (lead + i) % 4;
     if (port_quiet) begin
@@ -3024,6 +3026,330 @@ module numfor_demod_tb;
     if (done_hits == 0) fail("no hop C came in the cycle of B's hop_done");
   endtask
 
+  // Context packets around hops. After each strobe's sampling edge carrier 0's announced context is written again with
+  // the words it holds (header, then sixteen halves, low half first), in packets that follow each other without a gap
+  // until offset cycles after the first core edge behind the next strobe's sampling edge, where the packets for the
+  // next announced context begin. Each trial has eight hops and sweeps the end offset over the seven after the first,
+  // and three trials for each strobe spacing cover offsets 0 to 20.
+  //
+  // hop_done cannot be seen at the pins, so the bench times each switch by the first LLR of a one-symbol dwell of
+  // carrier 0, sent as soon as the guard gap ends, and compares it with a run without packets. The bank exchange
+  // starts the dwell and the write-back follows it, and a switch without writes takes 8 of the partition's 17 cycles,
+  // so a first LLR more than 9 cycles late means a switch past the bound. The LLR also waits for its symbol, which
+  // hides the first cycles of a late switch, so the partition's own check remains the exact one.
+  localparam int SwitchHops = 7;
+  localparam int SwitchSlack = 9;
+
+  bit [31:0] context_halves [64][16];
+  bit context_known [64];
+  bit context_used [64];
+  bit [31:0] switch_plan [SwitchHops + 1];
+  int switch_reference [SwitchHops + 1];
+  int end_offsets [SwitchHops];
+  int case_offsets [3];
+  int case_contexts [3];
+  int first_beat_cycle [$];
+  bit switch_timing;
+  bit symbols_held;
+  bit feeder_on;
+  int feed_ctx;
+  int feed_half;
+  real feed_end_ns;
+  real feed_strobe_ns;
+  int feed_pushed;
+  int config_sampled;
+  real config_sampled_ns;
+  int ending_beat;
+  int ending_edge;
+  int ending_series;
+  int case_series;
+
+  always @(posedge clk_core)
+    if (switch_timing && llr_valid === 1'b1 && llr_ready === 1'b1 && llr_tag[2] === 1'b1 && llr_tag[1:0] === 2'd0)
+      first_beat_cycle.push_back(cycle);
+
+  // taps 0 to 5 and the feedback taps with the on-time tap near 1.0, a random phase, and every field that a
+  // write-back clears at zero, so that a context reads back as written after a dwell with frozen adaptation
+  function automatic void make_context(int ctx);
+    bit [23:0] taps [16];
+    bit [63:0] word;
+    for (int t = 0; t < 16; t++)
+      taps[t] = (t < 6 || t >= 12) ? {12'(rnd_range(-60, 60)), 12'(rnd_range(-60, 60))} : 24'd0;
+    taps[3][11:0] = 12'(1024 + rnd_range(-100, 100));
+    for (int g = 0; g < 8; g++) begin
+      word = {16'd0, taps[2 * g + 1], taps[2 * g]};
+      if (g == 0) word[63:48] = 16'(rnd());
+      context_halves[ctx][2 * g] = word[31:0];
+      context_halves[ctx][2 * g + 1] = word[63:32];
+    end
+    context_known[ctx] = 1;
+  endfunction
+
+  function automatic bit feeding();
+    return feed_ctx >= 0 && (core_edge_after($realtime) + 1.5) * period <= feed_end_ns + Eps;
+  endfunction
+
+  // one beat a cycle, queued only when its earliest sampling edge is not past the end
+  function automatic void feed_context();
+    if (!feeding() || config_queue.size() > 0) return;
+    if (feed_half == 0) queue_beat(4'd14, {8'd0, 8'd16, 16'('h1400 + 16 * feed_ctx)});
+    else queue_beat(4'd15, context_halves[feed_ctx][feed_half - 1]);
+    feed_half = (feed_half + 1) % 17;
+    feed_pushed++;
+  endfunction
+
+  function automatic void start_series(int ctx);
+    feed_strobe_ns = strobe_ns;
+    feed_ctx = ctx;
+    feed_half = 0;
+    feed_end_ns = 1.0e18;
+  endfunction
+
+  function automatic void stop_series(int series);
+    ending_beat = feed_pushed;
+    ending_edge = core_edge_after(strobe_ns);
+    ending_series = series;
+    feed_ctx = -1;
+    feed_end_ns = 1.0e18;
+  endfunction
+
+  // the sampling edge of a series' last beat, counted from the first core edge behind the strobe's sampling edge
+  function automatic void measure_end();
+    if (ending_beat == 0 || config_sampled < ending_beat) return;
+    if (ending_series < SwitchHops) end_offsets[ending_series] = $rtoi(config_sampled_ns / period) - ending_edge;
+    ending_beat = 0;
+    symbols_held = 0;
+  endfunction
+
+  task automatic feed_tick();
+    feed_context();
+    tick();
+    measure_end();
+  endtask
+
+  // Strobes spacing clk_ref cycles apart, the first in the given eighth of a core cycle, and with packets the series
+  // after strobe j ending offsets[j] cycles after strobe j + 1.
+  task automatic switch_trial(int spacing, int phase, int offsets [SwitchHops], bit packets);
+    int first;
+    int latency;
+    bit sent;
+    bit started;
+    string ends;
+    string delays;
+    core_reset(8);
+    idle(4);
+    capture_clear();
+    capture_mode = 1;
+    first_beat_cycle.delete();
+    switch_timing = 1;
+    for (int c = 0; c < 4; c++) begin
+      queue_beat(4'd14, {8'd0, 8'd4, 16'('h1000 + 'h800 * c)});
+      queue_beat(4'd15, 32'd0);
+      queue_beat(4'd15, 32'hff);
+      queue_beat(4'd15, 32'hff);
+      queue_beat(4'd15, 32'd6);
+    end
+    queue_beat(4'd14, {8'd0, 8'(SwitchHops + 1), 16'h0100});
+    for (int e = 0; e <= SwitchHops; e++) queue_beat(4'd15, switch_plan[e]);
+    queue_write(0, plan_ctrl(SwitchHops + 1, 0, 0));
+    send_queue();
+    idle(PlanSettle);
+    feed_ctx = -1;
+    feed_end_ns = 1.0e18;
+    feed_pushed = 0;
+    config_sampled = 0;
+    ending_beat = 0;
+    for (int j = 0; j < SwitchHops; j++) end_offsets[j] = -1;
+
+    first = first_edge_after($realtime + 2.0 * period);
+    while (phase_bin(first) != phase) first++;
+    for (int j = 0; j <= SwitchHops; j++) begin
+      schedule_strobe(first + j * spacing, HopDwell, j);
+      if (feed_ctx >= 0) feed_end_ns = (core_edge_after(strobe_ns) + offsets[j - 1] + 0.5) * period;
+      sent = 0;
+      started = 0;
+      while (!sent || remaining[0] > 0 || feed_end_ns < 1.0e17) begin
+        if (!strobe_active && !sent) begin
+          remaining[0] = dwell_symbols(j, 0);
+          symbol_next[0] = symbol_start[0][j];
+          credit[0] = 1.0;
+          dwell_sent[0] = 0;
+          dwell_hop_ns = strobe_ns;
+          sent = 1;
+        end
+        if (feed_ctx >= 0 && feed_end_ns < 1.0e17 && !feeding()) stop_series(j - 1);
+        if (packets && !started && feed_ctx < 0 && j < SwitchHops && (j > 0 || hop_applied)) begin
+          start_series(int'(switch_plan[j + 1][5:0]));
+          started = 1;
+        end
+        feed_tick();
+      end
+    end
+    wait_captured();
+    repeat (60) feed_tick();
+    switch_timing = 0;
+
+    ends = "";
+    delays = "";
+    if (packets)
+      for (int j = 0; j < SwitchHops; j++) begin
+        ends = {ends, $sformatf(" %0d", end_offsets[j])};
+        if (end_offsets[j] != offsets[j] && end_offsets[j] != offsets[j] + 1)
+          fail($sformatf("bench error: packets end %0d cycles after hop %0d, planned %0d", end_offsets[j], j + 2,
+                         offsets[j]));
+      end
+    if (dwell_symbols(0, 0) > 0) begin
+      if (first_beat_cycle.size() != SwitchHops + 1)
+        fail($sformatf("carrier 0: %0d dwells began, %0d expected", first_beat_cycle.size(), SwitchHops + 1));
+      for (int j = 0; j <= SwitchHops && j < first_beat_cycle.size(); j++) begin
+        latency = first_beat_cycle[j] - core_edge_after(ref_time(first + j * spacing));
+        if (!packets) begin
+          switch_reference[j] = latency;
+          delays = {delays, $sformatf(" %0d", latency)};
+        end else begin
+          if (j > 0) delays = {delays, $sformatf(" %0d", latency - switch_reference[j])};
+          if (latency - switch_reference[j] > SwitchSlack)
+            fail($sformatf("hop %0d: carrier 0's first LLR leaves %0d cycles after the strobe, %0d without packets", j + 1,
+                           latency, switch_reference[j]));
+        end
+      end
+    end
+    if (!packets)
+      $display("SWITCH strobes %0d clk_ref cycles apart, phase %0d, no packets: %s", spacing, phase,
+               (delays == "") ? "no symbols" : {"first LLRs", delays, " cycles after the strobes"});
+    else
+      $display("SWITCH strobes %0d clk_ref cycles apart, phase %0d: hops 2 to %0d with packets ending%s cycles after %s",
+               spacing, phase, SwitchHops + 1, ends, (delays == "") ? "their strobes, no symbols" :
+               {"their strobes, first LLRs", delays, " cycles later than without packets"});
+  endtask
+
+  // The gap case, in which every carrier 0 dwell uses a context for the first time, with the same packets writing the
+  // case's own words of each announced context that has not been used yet. The new dwell's symbols wait for the end of
+  // the packets, so that every write reaches the context before its first symbol, and every LLR is the case's.
+  function automatic void start_case_series(bit [31:0] entry);
+    int ctx;
+    ctx = int'(entry[5:0]);
+    if (entry[7:6] != 2'd3 && context_known[ctx] && !context_used[ctx]) start_series(ctx);
+  endfunction
+
+  task automatic case_feeder();
+    int first_hop;
+    int handled;
+    first_hop = hops_done;
+    handled = hops_done;
+    while (feeder_on) begin
+      if (hop_applied && hops_done > first_hop) context_used[shadow_live[5:0]] = 1;
+      if (feed_ctx >= 0 && feed_end_ns > 1.0e17 && strobe_active && hop_kind == HopDwell &&
+          strobe_ns > feed_strobe_ns + Eps) begin
+        feed_end_ns = (core_edge_after(strobe_ns) + case_offsets[case_series] + 0.5) * period;
+        symbols_held = 1;
+      end
+      if (feed_ctx >= 0 && feed_end_ns < 1.0e17 && !feeding()) begin
+        case_contexts[case_series] = feed_ctx;
+        context_used[feed_ctx] = 1;
+        stop_series(case_series);
+        case_series++;
+        handled = hops_done + (hop_applied ? 0 : 1);
+        if (case_series < 3) start_case_series(hop_applied ? shadow_pending : shadow_plan[next_position(1)]);
+      end else if (feed_ctx < 0 && hop_applied && hops_done > handled) begin
+        handled = hops_done;
+        // the case's own packets have all been sampled by the first hop
+        if (case_series == 0) begin
+          feed_pushed = 0;
+          config_sampled = 0;
+        end
+        if (case_series < 3) start_case_series(shadow_pending);
+      end
+      feed_context();
+      tick();
+      #(period / 4.0);
+      measure_end();
+    end
+  endtask
+
+  task automatic context_case();
+    int ctx;
+    core_reset(8);
+    load_case("gap");
+    collect_writes(0);
+    for (ctx = 0; ctx < 64; ctx++) begin
+      context_known[ctx] = 1;
+      context_used[ctx] = 0;
+      for (int h = 0; h < 16; h++)
+        if (final_value.exists('h1400 + 16 * ctx + h)) context_halves[ctx][h] = final_value['h1400 + 16 * ctx + h];
+        else context_known[ctx] = 0;
+    end
+    case_offsets = '{20, 9, 0};
+    case_series = 0;
+    for (int s = 0; s < 3; s++) begin
+      case_contexts[s] = -1;
+      end_offsets[s] = -1;
+    end
+    feed_ctx = -1;
+    feed_end_ns = 1.0e18;
+    feed_pushed = 0;
+    config_sampled = 0;
+    ending_beat = 0;
+    feeder_on = 1;
+    fork
+      case_feeder();
+    join_none
+    play_case();
+    feeder_on = 0;
+    tick();
+    for (int s = 0; s < 3; s++) begin
+      $display("CONTEXT case %s: packets for context %0d end %0d cycles after the strobe of its dwell, planned %0d",
+               loaded_case, case_contexts[s], end_offsets[s], case_offsets[s]);
+      if (case_contexts[s] < 0 || end_offsets[s] != case_offsets[s])
+        fail($sformatf("bench error: packets for the dwell after hop %0d of case %s did not run as planned", s + 1,
+                       loaded_case));
+    end
+  endtask
+
+  task automatic test_context_packet();
+    int offsets [SwitchHops];
+    int counts [4];
+    int phase;
+    int ctx;
+
+    // plan and reference SRAMs, then all 64 contexts of carrier 0, clear of the core resets on both sides
+    idle(4);
+    queue_beat(4'd14, {8'd0, 8'd0, 16'h0100});
+    for (int entry = 0; entry < 256; entry++) queue_beat(4'd15, 32'hc0c0c000);
+    queue_beat(4'd14, {8'd0, 8'd0, 16'h0200});
+    for (int word = 0; word < 256; word++) queue_beat(4'd15, rnd());
+    for (ctx = 0; ctx < 64; ctx++) begin
+      make_context(ctx);
+      queue_beat(4'd14, {8'd0, 8'd16, 16'('h1400 + 16 * ctx)});
+      for (int h = 0; h < 16; h++) queue_beat(4'd15, context_halves[ctx][h]);
+    end
+    send_queue();
+    idle(PlanSettle);
+
+    // with 5 clk_ref cycles between strobes the guard gaps leave no room for a symbol
+    for (int spacing = 5; spacing <= 8; spacing++) begin
+      ctx = rnd_range(0, 63);
+      for (int e = 0; e <= SwitchHops; e++) begin
+        ctx = (ctx + rnd_range(1, 63)) % 64;
+        switch_plan[e] = {24'hc0c0c0, 2'(rnd_range(0, 2)), 6'(ctx)};
+      end
+      built_reset();
+      counts = '{(spacing > 5) ? 1 : 0, 0, 0, 0};
+      for (int k = 0; k <= SwitchHops; k++) build_dwell(k, counts);
+      phase = rnd_range(0, 7);
+      capture_clear(0);
+      for (int j = 0; j < SwitchHops; j++) offsets[j] = 0;
+      switch_trial(spacing, phase, offsets, 0);
+      keep_reference();
+      for (int t = 0; t < 3; t++) begin
+        for (int j = 0; j < SwitchHops; j++) offsets[j] = (7 * t + 3 * j) % 21;
+        switch_trial(spacing, phase, offsets, 1);
+      end
+    end
+    capture_mode = 0;
+    context_case();
+  endtask
+
   // A clean signal on one context a carrier, carried over eight dwells: every payload bit must be decided right.
   task automatic test_lms_track();
     string names [3];
@@ -3161,6 +3487,10 @@ module numfor_demod_tb;
     probe_dwell_index = 0;
     for (int i = 0; i < 8; i++) release_done[i] = 0;
     streaming_dwell = -1;
+    switch_timing = 0;
+    symbols_held = 0;
+    feeder_on = 0;
+    feed_ctx = -1;
     shadow_live_position = 0;
     beats_checked = 0;
     shadow_plan_ctrl = '0;
@@ -3360,6 +3690,7 @@ module numfor_demod_tb;
       "ref_packet": test_ref_packet();
       "long_loss": test_long_loss();
       "done_hop": test_done_hop();
+      "context_packet": test_context_packet();
       "lms_track": test_lms_track();
       default: fail({"unknown test ", test_name});
     endcase
