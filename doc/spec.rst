@@ -1077,6 +1077,12 @@ step's rounding (LMS), the two-port plan and reference SRAMs (Plan and
 reference memories) and the switch check (Switch bound and check). Each
 change names its reason in its commit.
 
+Release 2.1 changes the partition's context controller and tap banks, so
+that configuration commits of context words never restart a prefetch or
+hold a dwell switch (Context memory), and the partition's switch check
+(Switch bound and check). The outline, edges and pins do not change, and
+both levels are laid out again from the RTL.
+
 In each partition the buffer SRAM sits at the south-west corner with its pins
 facing north. The two context SRAMs are stacked at the north-east corner with
 their pins facing south and a channel of about 100 um between them, because
