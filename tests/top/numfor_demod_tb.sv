@@ -3306,6 +3306,111 @@ module numfor_demod_tb;
     end
   endtask
 
+  // Context packets that end before a hop. In each trial of the defaults case, every carrier's context for the second
+  // dwell is written again with its own words in a tail of packets, long after the idle bank has fetched it, and the
+  // last tail ends offset cycles ahead of the first core edge behind the strobe's sampling edge. No write follows, so a
+  // word put wrongly into the idle bank reaches the dwell's LLRs. Every carrier and every trial's last tail take each
+  // kind once. Tap 0 is the only even tap of these contexts that is not 0, so a wrong write to another even tap shows
+  // only where word 0 is committed last, or followed by that tap's own word alone (kinds 0 and 2).
+  localparam int TailTrials = 4;
+
+  logic [31:0] tail_words [int];
+  int tail_kinds [TailTrials][4] = '{'{0, 2, 3, 1}, '{1, 3, 2, 0}, '{2, 0, 1, 3}, '{3, 1, 0, 2}};
+  int tail_offsets [TailTrials] = '{5, 9, 14, 20};
+  bit tail_on;
+  bit tail_sent;
+
+  function automatic int tail_length(int kind);
+    case (kind)
+      1: return 17;
+      3: return 5;
+      default: return 6;
+    endcase
+  endfunction
+
+  function automatic void queue_words(int base, int first, int count);
+    queue_beat(4'd14, {8'd0, 8'(2 * count), 16'(base + 2 * first)});
+    for (int h = 2 * first; h < 2 * (first + count); h++) queue_beat(4'd15, tail_words[base + h]);
+  endfunction
+
+  // kinds: word 7 then word 0, words 0 to 7, word 0 then word 2, words 0 and 1
+  function automatic void queue_tail(int base, int kind);
+    case (kind)
+      0: begin
+        queue_words(base, 7, 1);
+        queue_words(base, 0, 1);
+      end
+      1: queue_words(base, 0, 8);
+      2: begin
+        queue_words(base, 0, 1);
+        queue_words(base, 2, 1);
+      end
+      default: queue_words(base, 0, 2);
+    endcase
+  endfunction
+
+  // carrier t's tail goes last in trial t
+  task automatic tail_feeder(int trial);
+    bit [31:0] entry;
+    int bases [4];
+    int beats;
+    int ending;
+    int last_edge;
+    int c;
+    string ends;
+    while (tail_on && !(strobe_active && !hop_applied && hop_kind == HopDwell && hop_case_dwell == 1)) tick();
+    if (!tail_on) return;
+    entry = shadow_pending;
+    beats = 0;
+    for (c = 0; c < 4; c++) begin
+      bases[c] = 'h1400 + 'h800 * c + 16 * int'(entry[8 * c +: 6]);
+      for (int h = 0; h < 16; h++)
+        if (!tail_words.exists(bases[c] + h)) bases[c] = -1;
+      if (entry[8 * c + 6 +: 2] == 2'd3) bases[c] = -1;
+      if (bases[c] >= 0) beats += tail_length(tail_kinds[trial][c]);
+    end
+    ending = core_edge_after(strobe_ns);
+    last_edge = ending - tail_offsets[trial];
+    if (beats == 0 || config_queue.size() > 0 || core_edge_after($realtime) > last_edge - beats ||
+        last_edge - beats < core_edge_after(shadow_strobe_ns) + 64) begin
+      fail($sformatf("bench error: no room for %0d tail beats between the hops of case %s", beats, loaded_case));
+      return;
+    end
+
+    while (core_edge_after($realtime) < last_edge - beats) tick();
+    ends = "";
+    for (int i = 1; i <= 4; i++) begin
+      c = (trial + i) % 4;
+      if (bases[c] < 0) continue;
+      queue_tail(bases[c], tail_kinds[trial][c]);
+      ends = {ends, $sformatf(" %0d:%0d", c, tail_kinds[trial][c])};
+    end
+    while (config_queue.size() > 0) tick();
+    tick();
+    $display("CONTEXT tails of case %s, carrier:kind%s, end %0d cycles before the strobe of dwell 1, planned %0d",
+             loaded_case, ends, ending - $rtoi(config_sampled_ns / period), tail_offsets[trial]);
+    if ($rtoi(config_sampled_ns / period) != last_edge) fail("bench error: the tails did not end as planned");
+    tail_sent = 1;
+  endtask
+
+  task automatic context_tails();
+    for (int t = 0; t < TailTrials; t++) begin
+      core_reset(8);
+      load_case("defaults");
+      collect_writes(0);
+      tail_words = final_value;
+      tail_on = 1;
+      tail_sent = 0;
+      fork
+        tail_feeder(t);
+      join_none
+      play_case();
+      tail_on = 0;
+      tick();
+      if (!tail_sent) fail($sformatf("bench error: no tails in trial %0d of case %s", t, loaded_case));
+    end
+  endtask
+
   task automatic test_context_packet();
     int offsets [SwitchHops];
     int counts [4];
@@ -3348,6 +3453,7 @@ module numfor_demod_tb;
     end
     capture_mode = 0;
     context_case();
+    context_tails();
   endtask
 
   // A clean signal on one context a carrier, carried over eight dwells: every payload bit must be decided right.
