@@ -4,8 +4,8 @@ Integration notes
 Numfor-DEMOD is delivered as one hardened block, ``numfor_demod``, that
 contains four placed copies of the hardened partition ``carrier_demod``. The
 chip sees only the top's ports (Numfor-DEMOD interface, Top-level ports).
-The figures below come from run 22 of the run records, the
-databases of ``make -j2 signoff`` on a clean checkout of commit 286dcb3, and ``make handoff`` (52 views) on them. The pin
+The figures below come from run 24 of the run records, the
+databases of ``make -j2 signoff`` on a clean checkout of commit e1404fe, and ``make handoff`` (52 views) on them. The pin
 tables are written from the top's final DEF by ``scripts/pin_table.py``.
 Releases 1.1 to 1.5 and their metal-only revisions are described at commit
 62170eb.
@@ -21,7 +21,7 @@ extraction rules, which ``make kit`` builds into ``build/kit`` from the
 installed kit. A chip built with the updated kit must use the ECO variant,
 read with ``build/kit``, and the frozen variant belongs to the kit as
 installed. Both have the same function, outline, pins, pin order and clock
-tree. All four configurations are signed off (SIGNOFF PASS, run 22). After the kit update the partition fills 51.51% of its core, and 3.36% of its placed instances changed beyond the replacements (0.99% at the top).
+tree. All four configurations are signed off (SIGNOFF PASS, run 24). After the kit update the partition fills 51.84% of its core, and 2.84% of its placed instances changed beyond the replacements (1.09% at the top).
 
 Spare cells
 -----------
@@ -185,8 +185,8 @@ block's west and east edges, or by straps of its own on TopMetal2 over them.
 The static IR-drop limit of 3% is shared as 1.5% inside the partitions and
 1.5% in the top's grid, measured from the TopMetal2 pins, so the chip grid
 must deliver the supply at those pins with its own drop budgeted separately.
-run 22 gives 0.055% in the partition
-and 0.061% in the top (frozen), and 0.059% and 0.064% after the ECO.
+run 24 gives 0.055% in the partition
+and 0.117% in the top (frozen), and 0.057% and 0.121% after the ECO.
 
 The power below is sign-off's, on the testbench's sustained workload (all
 four carriers at 20.25 Msym/s over six dwells of QPSK, 8PSK and 16APSK,
@@ -200,24 +200,24 @@ at its TopMetal1 pins. The SRAMs' part (about 1.7 mW in each partition and
 estimate. A workload with more traffic, or a slower or hotter corner, draws
 more.
 
-.. list-table:: Power and supply current (run 22)
+.. list-table:: Power and supply current (run 24)
    :header-rows: 1
 
    * - Level and variant
      - Power (mW)
      - Current at 1.2 V (mA)
    * - ``carrier_demod``, frozen
-     - 13.34
-     - 11.12
+     - 13.26
+     - 11.05
    * - ``carrier_demod``, ECO
-     - 14.60
-     - 12.16
+     - 14.53
+     - 12.11
    * - ``numfor_demod``, frozen, four partitions included
-     - 58.54
-     - 48.78
+     - 58.10
+     - 48.42
    * - ``numfor_demod``, ECO, four partitions included
-     - 63.76
-     - 53.13
+     - 63.39
+     - 52.82
 
 Clocks
 ------
@@ -226,7 +226,7 @@ Clocks
 other. Each clock pin drives one tree, which reaches the partitions' clock
 pins ahead of the top's registers by the partitions' own insertion delay.
 The table gives the clock's arrival at the registers, from the pin, at each
-corner (``make clock-report``, on the hand-off parasitics of run 22; slow
+corner (``make clock-report``, on the hand-off parasitics of run 24; slow
 with the maximum RC, fast with the minimum). Skew is the spread between the
 earliest and latest register of the level, and the port registers are those
 next to the block's signal pins.
@@ -239,44 +239,44 @@ next to the block's signal pins.
      - Typical
      - Fast
    * - ``clk_core``, top registers
-     - 4.112 (3.881 to 4.362)
-     - 2.639 (2.500 to 2.735)
-     - 1.798 (1.696 to 1.872)
+     - 3.536 (3.259 to 3.825)
+     - 2.284 (2.099 to 2.429)
+     - 1.568 (1.424 to 1.625)
    * - ``clk_core``, top port registers, min to max
-     - 3.886 to 4.296
-     - 2.500 to 2.685
-     - 1.710 to 1.866
+     - 3.328 to 3.719
+     - 2.169 to 2.359
+     - 1.498 to 1.599
    * - ``clk_core``, partition clock pins, min to max
-     - 2.047 to 2.211
-     - 1.357 to 1.442
-     - 0.965 to 1.004
+     - 1.997 to 2.069
+     - 1.328 to 1.367
+     - 0.946 to 0.972
    * - ``clk_core`` inside a partition, from its pin
-     - 1.812 (1.712 to 1.898)
-     - 1.106 (1.038 to 1.166)
-     - 0.701 (0.646 to 0.756)
+     - 1.372 (1.223 to 1.498)
+     - 0.845 (0.757 to 0.912)
+     - 0.554 (0.492 to 0.610)
    * - ``clk_core`` inside a partition, port registers, min to max
-     - 1.717 to 1.858
-     - 1.038 to 1.128
-     - 0.647 to 0.722
+     - 1.230 to 1.469
+     - 0.757 to 0.889
+     - 0.497 to 0.570
    * - ``clk_core``, skew of the top's registers (frozen, ECO)
-     - 0.481, 0.522
-     - 0.235, 0.250
-     - 0.176, 0.170
+     - 0.566, 0.612
+     - 0.329, 0.351
+     - 0.202, 0.216
    * - ``clk_core``, skew inside a partition (frozen, ECO)
-     - 0.186, 0.213
-     - 0.128, 0.136
-     - 0.110, 0.112
+     - 0.275, 0.284
+     - 0.155, 0.158
+     - 0.118, 0.123
    * - ``clk_ref``, registers
-     - 0.337 (0.336 to 0.340)
-     - 0.210 (0.209 to 0.212)
-     - 0.134 (0.134 to 0.136)
+     - 0.558 (0.538 to 0.563)
+     - 0.359 (0.344 to 0.363)
+     - 0.247 (0.232 to 0.251)
 
 After the ECO the same trees arrive up to 0.14 ns later at the slow corner
-(top registers 4.248, partition registers 1.903 mean).
+(top registers 3.669, partition registers 1.435 mean).
 
 The partition's SRAMs are clocked ahead of its registers on purpose
-(specification, Clock trees): 0.573 to 0.681 ns ahead of the registers' mean at
-the slow corner and 0.247 to 0.262 ns at the fast
+(specification, Clock trees): 0.268 to 0.401 ns ahead of the registers' mean at
+the slow corner and 0.125 to 0.163 ns at the fast
 corner. The top's SRAMs sit on its tree like registers.
 
 Port timing
@@ -335,14 +335,14 @@ Test
 
 Every register, the spare flip-flops too, is on one of ten scan chains
 (``scan_in[9:0]`` to ``scan_out[9:0]``). Chains 0 and 1 hold the top's
-registers, 1,352 and 1,342 cells long, and chains 2 to 9 the
-partitions', two in each partition from west to east, 1,362 and 1,365 cells long. The ``clk_ref`` registers sit at the end of chain 0
+registers, 1,350 and 1,343 cells long, and chains 2 to 9 the
+partitions', two in each partition from west to east, 1,363 and 1,364 cells long. The ``clk_ref`` registers sit at the end of chain 0
 behind a lockup latch, so chain 0 ends on ``clk_ref``. In shift mode
 ``scan_en`` and ``scan_mode`` are 1, both clocks run in phase at 25 MHz,
 clock gates are transparent through their test enable, and the resets follow
 their pins, which must be held high. SRAM BIST inputs are tied off. The chain
 lengths and shift come from ``scripts/scan_shift.py`` on the final netlists
-of run 22, both variants.
+of run 24, both variants.
 
 Fill and density
 ----------------
@@ -358,7 +358,7 @@ cover the block's empty stretches.
 What is open
 ------------
 
-* None in run 22: the four configurations pass sign-off. Run 21's top ECO missed setup by 0.059 ns on one LLR merge path, which the ECO's rescue margin now covers (run records, run 22).
+* None in run 24: the four configurations pass sign-off. The flow's own final report of the top's ECO reads hold misses of up to 0.044 ns at the LLR outputs on the nominal extraction rules, where sign-off reads +0.070 ns at the fast corner (run records, run 24).
 * Density was not checked at either level.
 * The hand-off constraints lose the comments and the reasons for
   exceptions, which stay in ``constraints/``, and their port budgets name

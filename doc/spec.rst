@@ -763,7 +763,7 @@ out, each for a reason that no announcement time causes, are:
   sends at the software's time, and which meets the bound under the start-up
   rule (interface manual, Address map).
 
-The worst switch measured on the workload is 14 cycles, at the first hop of the workload, in ``u_carrier0`` (run 22) (``scripts/hop_latency.py``).
+The worst switch measured on the workload is 14 cycles, at the first hop of the workload, in ``u_carrier0`` (run 24) (``scripts/hop_latency.py``). With context packets rewriting the announced context across every hop, the bench's ``context_packet`` keeps each switch within the partition's share, and the context bench measures at most 10 cycles in the controller with commits every other cycle, against 6 without.
 
 LLR flow control
 ~~~~~~~~~~~~~~~~
@@ -857,11 +857,14 @@ hold gains about 0.2 ns of it at the fast corner, while the write paths, which
 had the most slack of the three, lose it. The SRAMs of the top sit on its
 tree like registers, with no lead.
 
-In the routed partition of run 22 the SRAMs are clocked 0.573 to 0.681 ns
-ahead of the registers' mean at the slow corner and 0.247 to 0.262 ns at the
-fast corner, on the hand-off parasitics (``make clock-report``). The read
-and write paths and the SRAM inputs' hold meet sign-off's slack at every
-corner (run 22); their separate figures were not extracted.
+In the routed partition of run 24 the SRAMs are clocked 0.268 to 0.401 ns
+ahead of the registers' mean at the slow corner and 0.125 to 0.163 ns at the
+fast corner, on the hand-off parasitics (``make clock-report``), less than
+the lead aimed at (in run 22 it was 0.573 to 0.681 ns and 0.247 to 0.262 ns).
+The read and write paths and the SRAM inputs' hold meet sign-off's slack at
+every corner (run 24). The partition's worst hold path ends at a data input
+of the upper context SRAM, from the idle tap bank, at +0.065 ns at the fast
+corner; the other figures were not extracted.
 
 Sizes and margins
 -----------------
@@ -1103,16 +1106,16 @@ top.
 .. figure:: images/carrier_demod.png
 
    The partition's final placement by unit, with its SRAMs, pins and spare
-   clusters (run 22).
+   clusters (run 24).
 
 .. figure:: images/numfor_demod.png
 
    The top, with the four partitions, its strips, its SRAMs and its spare
-   clusters (run 22).
+   clusters (run 24).
 
 .. figure:: images/carrier_demod_congestion.png
 
-   The partition's routing congestion at global route (run 22).
+   The partition's routing congestion at global route (run 24).
 
 The supply grids of both levels are drawn apart in
 ``images/carrier_demod_grid.png`` and ``images/numfor_demod_grid.png``.
@@ -1581,7 +1584,8 @@ tie-low cells and the stitched flip-flops, are in the table.
      - Run 14
      - Release 1.3 (run 15)
      - Release 1.4 (run 17)
-     - run 22
+     - Release 2.0 (run 22)
+     - Release 2.1 (run 24)
    * - Frozen
      - 45.96%
      - 46.39%
@@ -1590,6 +1594,7 @@ tie-low cells and the stitched flip-flops, are in the table.
      - 46.84%
      - 46.84%
      - 48.10%
+     - 48.25%
    * - After the kit update
      - 51.18%
      - 51.49%
@@ -1598,6 +1603,7 @@ tie-low cells and the stitched flip-flops, are in the table.
      - 51.98%
      - 51.98%
      - 51.51%
+     - 51.84%
 
 The figures are sign-off's, from the runs named.
 
@@ -1786,7 +1792,8 @@ after the flow's repair of the case-held scan nets.
      - Run 15 (release 1.3)
      - Change, run 13 to run 15
      - Run 17 (release 1.4)
-     - run 22
+     - Run 22 (release 2.0)
+     - Run 24 (release 2.1)
    * - ``carrier_demod``
      - 15.30
      - 13.77
@@ -1795,6 +1802,7 @@ after the flow's repair of the case-held scan nets.
      - -14.1%
      - 13.15
      - 13.34
+     - 13.26
    * - ``carrier_demod_eco``
      - 17.13
      - 15.41
@@ -1803,6 +1811,7 @@ after the flow's repair of the case-held scan nets.
      - -13.7%
      - 14.79
      - 14.60
+     - 14.53
    * - ``numfor_demod``
      - 66.92
      - 60.2
@@ -1811,6 +1820,7 @@ after the flow's repair of the case-held scan nets.
      - -14.4%
      - 57.31
      - 58.54
+     - 58.10
    * - ``numfor_demod_eco``
      - 74.45
      - 67.0
@@ -1819,6 +1829,7 @@ after the flow's repair of the case-held scan nets.
      - -13.9%
      - 64.08
      - 63.76
+     - 63.39
 
 .. list-table:: Saving of each change in the frozen partition against its estimate (mW, run 13 to run 14, by unit from the power tables)
    :header-rows: 1

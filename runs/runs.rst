@@ -971,3 +971,83 @@ recorded in ``runs/signoff.csv``, and excerpts of the whole runs are in
      - 0
      - own cells only
      - Release 2.0, the whole clean run
+   * - 23
+     - ``carrier_demod``
+     - GDS
+     - +0.572
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 425,618
+     - Release 2.1, the whole clean run (run 23 before it)
+   * - 23
+     - ``numfor_demod``
+     - GDS
+     - +0.330
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 2.1, the whole clean run (run 23 before it)
+   * - 23
+     - ``carrier_demod`` ECO
+     - GDS
+     - +0.187
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0
+     - 476,416
+     - Release 2.1, the whole clean run (run 23 before it)
+   * - 23
+     - ``numfor_demod`` ECO
+     - GDS, flow hold missed at the LLR outputs
+     - +0.313
+     - 0
+     - -0.044 (slow), -0.022 (fast); sign-off +0.070
+     - 0
+     - 0
+     - own cells only
+     - Release 2.1, the whole clean run (run 23 before it)
+   * - 24
+     - ``carrier_demod``
+     - GDS, SIGNOFF PASS
+     - +0.474 (sign-off)
+     - 0
+     - +0.064 (sign-off, fast)
+     - 0
+     - 0
+     - 425,618
+     - Release 2.1, the whole clean run
+   * - 24
+     - ``numfor_demod``
+     - GDS, SIGNOFF PASS
+     - +0.162 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 2.1, the whole clean run
+   * - 24
+     - ``carrier_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.060 (sign-off)
+     - 0
+     - +0.068 (sign-off, fast)
+     - 0
+     - 0
+     - 476,416
+     - Release 2.1, the whole clean run
+   * - 24
+     - ``numfor_demod`` ECO
+     - GDS, SIGNOFF PASS
+     - +0.142 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0
+     - 0
+     - own cells only
+     - Release 2.1, the whole clean run
