@@ -126,5 +126,6 @@ passed with 100% of the mutants caught, 85% in control logic (the three
 control survivors of run 24 remain), and the same coverage.
 
 The release runs of the four configurations on run 24's databases
-(``signoff run --release``, three jobs each, side by side) are recorded in
-the README. Not run or not checked: density rules and fill, as before.
+(``signoff run --release``, three jobs each, side by side, on the checkout of
+e1404fe) all gave SIGNOFF PASS; their excerpts are in ``runs/excerpts``.
+Not run or not checked: density rules and fill, as before.
