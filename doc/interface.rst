@@ -585,10 +585,11 @@ over the registered round trip.
 The partition holds ``ref_req`` and ``ref_addr`` until it sees ``ref_valid``,
 has one request open at a time, and drops ``ref_req`` for at least one cycle
 between requests. ``hop_load`` and ``hop_event`` are one-cycle pulses and
-never arrive in the same cycle. A context word's high half comes at most
-every other cycle, because the top's packets count the address up by one
+never arrive in the same cycle. The top sends a context word's high half
+at most every other cycle, because its packets count the address up by one
 from beat to beat, and the partition's switch bound holds under any such
-configuration writes. The first symbol of a dwell arrives at least
+configuration writes. High halves in consecutive cycles are written
+correctly but can hold the switch while they last. The first symbol of a dwell arrives at least
 3 cycles after its ``hop_event``. A ``hop_load`` announces the dwell that
 starts at the next ``hop_event``, or, while a hop waits for its switch, the
 dwell after the waiting hop; several loads between two hops announce one
